@@ -1,0 +1,345 @@
+// Ingress queue manager: the 128 cell slots of cbuf_ram0 and cbuf_ram1 are
+// handed out from a free bitmap and linked into N_FQ + 4 queues, with head,
+// tail and count per queue and one next pointer per cell, all in flops.
+// Allocation takes a spare cell found a cycle earlier by a priority encoder,
+// and a dequeue moves the head a cycle later, so neither the encoder nor the
+// next-pointer read sits behind the queue select. While the transmit side is in
+// reset every queue is emptied and all cells but the segmenter's are freed.
+module tfi_iqm #(
+    parameter int N_FQ = 64
+) (
+    input  logic                            clk,
+    input  logic                            rst_n,
+    input  logic                            test_en,
+
+    // Segmenter
+    input  logic                            alloc_req,
+    input  logic [$clog2(N_FQ + 4) - 1:0]   alloc_queue,
+    output logic                            alloc_gnt,
+    output logic [6:0]                      alloc_cell,
+    input  logic                            cbuf_wr_req,
+    input  logic [9:0]                      cbuf_wr_addr,
+    input  logic [63:0]                     cbuf_wr_data,
+    output logic                            cbuf_wr_gnt,
+    input  logic                            enq_req,
+    input  logic [$clog2(N_FQ + 4) - 1:0]   enq_queue,
+    input  logic [6:0]                      enq_cell,
+    input  logic                            release_req,
+    input  logic [6:0]                      release_cell,
+
+    // Calendar engine
+    output logic                            enq_valid,
+
+    // Calendar engine and transmit fetch in reset
+    input  logic                            tx_flush,
+
+    // Transmit fetch
+    input  logic                            deq_req,
+    input  logic [$clog2(N_FQ + 4) - 1:0]   deq_queue,
+    output logic [6:0]                      deq_cell,
+    input  logic                            cbuf_rd_req,
+    input  logic [9:0]                      cbuf_rd_addr,
+    output logic                            cbuf_rd_gnt,
+    output logic                            cbuf_rd_valid,
+    output logic [63:0]                     cbuf_rd_data,
+    input  logic                            free_req,
+    input  logic [6:0]                      free_cell,
+
+    // Counter event
+    output logic                            cnt_cell_drop
+);
+
+    localparam int QUEUES      = N_FQ + 4;
+    localparam int QW          = $clog2(QUEUES);
+    localparam int CELLS       = 128;
+    localparam int CELL_WIDTH  = $clog2(CELLS);
+    localparam int COUNT_WIDTH = 6;
+
+    // The limit of 32 is reached when count bit 5 is set. Cells admitted
+    // while earlier ones still wait to be enqueued can take a queue a few cells
+    // past 32, which the 6-bit count holds.
+    localparam int LIMIT_BIT = 5;
+
+    // Free list
+    logic [CELLS-1:0]                      free_map;
+    logic [CELLS-1:0]                      freed;
+    logic [CELLS-1:0]                      taken;
+    logic [CELLS-1:0]                      search_valid;
+    logic [CELLS-1:0][CELL_WIDTH-1:0]      search_index;
+    logic                                  found_valid;
+    logic [CELL_WIDTH-1:0]                 found_cell;
+    logic                                  spare_valid;
+    logic [CELL_WIDTH-1:0]                 spare_cell;
+    logic                                  spare_load;
+    logic [CELLS-1:0]                      seg_map;
+    logic [CELLS-1:0]                      seg_map_next;
+
+    // Queues
+    logic [QUEUES-1:0][CELL_WIDTH-1:0]     head;
+    logic [QUEUES-1:0][CELL_WIDTH-1:0]     tail;
+    logic [QUEUES-1:0][COUNT_WIDTH-1:0]    count;
+    logic [QUEUES-1:0]                     queue_full;
+    logic [QUEUES-1:0]                     queue_used;
+    logic [QUEUES-1:0]                     enq_hit;
+    logic [QUEUES-1:0]                     deq_hit;
+    logic [QUEUES-1:0]                     pop_hit;
+    logic [CELLS-1:0][CELL_WIDTH-1:0]      next_cell;
+    logic [CELL_WIDTH-1:0]                 enq_tail;
+    logic                                  link_write;
+    logic [CELLS-1:0]                      link_hit;
+    logic                                  pop_valid;
+    logic [QW-1:0]                         pop_queue;
+    logic [CELL_WIDTH-1:0]                 pop_cell;
+    logic [CELL_WIDTH-1:0]                 pop_next;
+    logic                                  take;
+
+    // Buffer RAMs
+    logic                                  read0;
+    logic                                  read1;
+    logic                                  write0;
+    logic                                  write1;
+    logic [63:0]                           rdata0;
+    logic [63:0]                           rdata1;
+    logic [2:0]                            read_valid_pipe;
+    logic [2:0]                            read_ram_pipe;
+
+    // Allocation
+    for (genvar q = 0; q < QUEUES; q++) begin : g_flags
+        assign queue_full[q] = count[q][LIMIT_BIT];
+        assign queue_used[q] = count[q] != '0;
+    end
+
+    assign alloc_gnt  = alloc_req & spare_valid & ~queue_full[alloc_queue] & ~tx_flush;
+    assign alloc_cell = spare_cell;
+    assign take       = alloc_req & alloc_gnt;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cnt_cell_drop <= 1'b0;
+        end else begin
+            cnt_cell_drop <= alloc_req & ~alloc_gnt;
+        end
+    end
+
+    // Lowest free cell, as a tree of pairwise picks seven levels deep
+    always_comb begin
+        search_valid = free_map;
+        search_index = '0;
+        for (int level = 0; level < CELL_WIDTH; level++) begin
+            for (int node = 0; node < (CELLS >> (level + 1)); node++) begin
+                if (search_valid[2 * node]) begin
+                    search_index[node] = search_index[2 * node];
+                end else begin
+                    search_index[node] = search_index[2 * node + 1] | CELL_WIDTH'(1 << level);
+                end
+                search_valid[node] = search_valid[2 * node] | search_valid[2 * node + 1];
+            end
+        end
+        found_valid = search_valid[0];
+        found_cell  = search_index[0];
+    end
+
+    // Spare cell, refilled in the cycle it is taken
+    assign spare_load = ~tx_flush & (take | ~spare_valid);
+    assign taken      = {CELLS{spare_load & found_valid}} & (CELLS'(1) << found_cell);
+    assign freed      = ({CELLS{free_req}} & (CELLS'(1) << free_cell))
+                      | ({CELLS{release_req}} & (CELLS'(1) << release_cell));
+
+    // Cells held by the segmenter, allocated and not yet enqueued or released
+    assign seg_map_next = (seg_map | ({CELLS{take}} & (CELLS'(1) << spare_cell)))
+                        & ~({CELLS{enq_req}} & (CELLS'(1) << enq_cell))
+                        & ~({CELLS{release_req}} & (CELLS'(1) << release_cell));
+
+    // A transmit-side reset loses the calendar's counts and the cell in
+    // fetch, so every cell outside the segmenter returns to the free list.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_map    <= '1;
+            seg_map     <= '0;
+            spare_valid <= 1'b0;
+            spare_cell  <= '0;
+        end else begin
+            seg_map <= seg_map_next;
+            if (tx_flush) begin
+                free_map <= ~seg_map_next;
+            end else begin
+                free_map <= (free_map & ~taken) | freed;
+            end
+            if (tx_flush) begin
+                spare_valid <= 1'b0;
+            end else if (spare_load) begin
+                spare_valid <= found_valid;
+                spare_cell  <= found_cell;
+            end
+        end
+    end
+
+    // Queue select decode
+    assign enq_hit = {QUEUES{enq_req & ~tx_flush}} & (QUEUES'(1) << enq_queue);
+    assign deq_hit = {QUEUES{deq_req & ~tx_flush}} & (QUEUES'(1) << deq_queue);
+    assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
+
+    // Dequeue
+    // The head moves to its successor in the cycle after the dequeue; a second
+    // dequeue of the same queue in that cycle takes the successor directly.
+    assign pop_next = next_cell[pop_cell];
+    assign deq_cell = (pop_valid & (pop_queue == deq_queue)) ? pop_next : head[deq_queue];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_valid <= 1'b0;
+            pop_queue <= '0;
+            pop_cell  <= '0;
+        end else begin
+            pop_valid <= deq_req & ~tx_flush;
+            pop_queue <= deq_queue;
+            pop_cell  <= deq_cell;
+        end
+    end
+
+    // Per-queue head, tail and count
+    // Each field is clocked only when it changes, so the registers need no
+    // hold path; a count moves only when exactly one of enqueue and dequeue hits.
+    for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+        logic                   head_load;
+        logic                   head_clk;
+        logic                   tail_clk;
+        logic                   count_clk;
+        logic [CELL_WIDTH-1:0]  queue_head;
+        logic [CELL_WIDTH-1:0]  queue_tail;
+        logic [COUNT_WIDTH-1:0] queue_count;
+
+        assign head_load = (enq_hit[q] & ~queue_used[q]) | pop_hit[q];
+
+        tfi_cg u_head_cg (
+            .clk     (clk),
+            .en      (head_load),
+            .test_en (test_en),
+            .gclk    (head_clk)
+        );
+
+        tfi_cg u_tail_cg (
+            .clk     (clk),
+            .en      (enq_hit[q]),
+            .test_en (test_en),
+            .gclk    (tail_clk)
+        );
+
+        tfi_cg u_count_cg (
+            .clk     (clk),
+            .en      ((enq_hit[q] ^ deq_hit[q]) | tx_flush),
+            .test_en (test_en),
+            .gclk    (count_clk)
+        );
+
+        always_ff @(posedge head_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_head <= '0;
+            end else if (enq_hit[q] & ~queue_used[q]) begin
+                queue_head <= enq_cell;
+            end else begin
+                queue_head <= pop_next;
+            end
+        end
+
+        always_ff @(posedge tail_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_tail <= '0;
+            end else begin
+                queue_tail <= enq_cell;
+            end
+        end
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_count <= '0;
+            end else if (tx_flush) begin
+                queue_count <= '0;
+            end else begin
+                queue_count <= queue_count + {{(COUNT_WIDTH - 1){deq_hit[q]}}, 1'b1};
+            end
+        end
+
+        assign head[q]  = queue_head;
+        assign tail[q]  = queue_tail;
+        assign count[q] = queue_count;
+    end
+
+    // Next pointers, one clock gate per cell
+    // An empty queue's tail is stale and may name a cell now in another list,
+    // so the link is written only into a queue that holds cells.
+    assign enq_tail   = tail[enq_queue];
+    assign link_write = enq_req & ~tx_flush & queue_used[enq_queue];
+    assign link_hit   = {CELLS{link_write}} & (CELLS'(1) << enq_tail);
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_link
+        logic                  link_clk;
+        logic [CELL_WIDTH-1:0] link_cell;
+
+        tfi_cg u_link_cg (
+            .clk     (clk),
+            .en      (link_hit[c]),
+            .test_en (test_en),
+            .gclk    (link_clk)
+        );
+
+        always_ff @(posedge link_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                link_cell <= '0;
+            end else begin
+                link_cell <= enq_cell;
+            end
+        end
+
+        assign next_cell[c] = link_cell;
+    end
+
+    // The cell joins its queue at this edge; the calendar engine takes the
+    // queue number from the segmenter's enq_queue
+    assign enq_valid = enq_req & ~tx_flush;
+
+    // Buffer RAM access, reads first
+    assign cbuf_rd_gnt = cbuf_rd_req;
+    assign read0       = cbuf_rd_req & ~cbuf_rd_addr[9];
+    assign read1       = cbuf_rd_req & cbuf_rd_addr[9];
+    assign cbuf_wr_gnt = cbuf_wr_req & ~(cbuf_wr_addr[9] ? read1 : read0);
+    assign write0      = cbuf_wr_gnt & ~cbuf_wr_addr[9];
+    assign write1      = cbuf_wr_gnt & cbuf_wr_addr[9];
+
+    tfi_sram_512x64 cbuf_ram0 (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .en    (read0 | write0),
+        .we    (~read0),
+        .addr  (read0 ? cbuf_rd_addr[8:0] : cbuf_wr_addr[8:0]),
+        .wdata (cbuf_wr_data),
+        .wmask ('1),
+        .rdata (rdata0)
+    );
+
+    tfi_sram_512x64 cbuf_ram1 (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .en    (read1 | write1),
+        .we    (~read1),
+        .addr  (read1 ? cbuf_rd_addr[8:0] : cbuf_wr_addr[8:0]),
+        .wdata (cbuf_wr_data),
+        .wmask ('1),
+        .rdata (rdata1)
+    );
+
+    // Read data returns three cycles after the grant
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid_pipe <= 3'd0;
+            read_ram_pipe   <= 3'd0;
+        end else begin
+            read_valid_pipe <= {read_valid_pipe[1:0], cbuf_rd_req};
+            read_ram_pipe   <= {read_ram_pipe[1:0], cbuf_rd_addr[9]};
+        end
+    end
+
+    assign cbuf_rd_valid = read_valid_pipe[2];
+    assign cbuf_rd_data  = read_ram_pipe[2] ? rdata1 : rdata0;
+
+endmodule
