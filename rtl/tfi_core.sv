@@ -303,6 +303,8 @@ module tfi_core #(
         cnt_frame_rx
     };
 
+    logic [7:0]          context_timeout;
+
     tfi_regs u_regs (
         .clk               (clk_core),
         .rst_n             (rst_regs_n),
@@ -318,6 +320,7 @@ module tfi_core #(
         .cal_swap_armed    (cal_swap_armed),
         .cal_swap_done     (cal_swap_done),
         .cal_operating     (cal_operating),
+        .context_timeout   (context_timeout),
         .shadow_ready      (~calendar_in_reset),
         .shadow_req        (shadow_req),
         .shadow_we         (shadow_we),
@@ -657,6 +660,7 @@ module tfi_core #(
         .clk               (clk_core),
         .rst_n             (rst_core_n),
         .test_en           (test_mode),
+        .context_timeout   (context_timeout),
         .core_time         (core_time),
         .core_time_valid   (core_time_valid),
         .slot_req          (slot_req),

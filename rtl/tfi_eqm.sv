@@ -10,6 +10,9 @@ module tfi_eqm (
     input  logic              rst_n,
     input  logic              test_en,
 
+    // Context time-out in units of 1024 core cycles, 0 = none
+    input  logic [7:0]        context_timeout,
+
     // Core copy of fabric time
     input  logic [31:0]       core_time,
     input  logic              core_time_valid,
@@ -65,9 +68,8 @@ module tfi_eqm (
     localparam logic [1:0] CONTEXT_ASSEMBLING = 2'd1;
     localparam logic [1:0] CONTEXT_DISCARDING = 2'd2;
 
-    // Context time-out in ticks of 256 cycles. Seventeen ticks discard a context
-    // between 4097 and 4352 cycles after its last cell, never before 4096.
-    localparam logic [4:0] CONTEXT_TICKS = 5'd17;
+    // Context time-out in ticks of 1024 cycles. A context is discarded between N and N + 1
+    // ticks after its last cell, where N is the programmed count; the age saturates at 255.
 
     // Header word fields written here
     localparam logic [63:0] NEXT_MASK    = {4'h0, 8'hFF, 52'd0};
@@ -148,7 +150,7 @@ module tfi_eqm (
     logic [15:0][7:0]   context_first;
     logic [15:0][2:0]   context_queue;
     logic [15:0][7:0]   context_last;
-    logic [15:0][4:0]   context_age;
+    logic [15:0][7:0]   context_age;
     logic [15:0]        context_allocate;
     logic [15:0]        context_discard;
     logic [15:0]        context_release;
@@ -165,7 +167,7 @@ module tfi_eqm (
     logic [3:0]         timeout_index;
     logic               discarding_found;
     logic [3:0]         discarding_index;
-    logic [7:0]         prescaler;
+    logic [9:0]         prescaler;
     logic               age_tick;
 
     // Egress queues
@@ -408,7 +410,8 @@ module tfi_eqm (
             context_match[index]      = context_state[index] == CONTEXT_ASSEMBLING
                                         && context_flow[index] == op_flow;
             context_timed_out[index]  = context_state[index] == CONTEXT_ASSEMBLING
-                                        && context_age[index] == CONTEXT_TICKS;
+                                        && context_timeout != 8'd0
+                                        && context_age[index] >= context_timeout;
             context_discarding[index] = context_state[index] == CONTEXT_DISCARDING;
             if (context_match[index]) begin
                 match_found = 1'b1;
@@ -744,13 +747,13 @@ module tfi_eqm (
     // Contexts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            prescaler <= 8'd0;
+            prescaler <= 10'd0;
         end else begin
-            prescaler <= prescaler + 8'd1;
+            prescaler <= prescaler + 10'd1;
         end
     end
 
-    assign age_tick = (prescaler == 8'hFF);
+    assign age_tick = (prescaler == 10'h3FF);
 
     for (genvar index = 0; index < 16; index++) begin : g_context
         logic context_clk;
@@ -759,7 +762,7 @@ module tfi_eqm (
             if (!rst_n) begin
                 context_state[index] <= CONTEXT_FREE;
                 context_last[index]  <= 8'd0;
-                context_age[index]   <= 5'd0;
+                context_age[index]   <= 8'd0;
             end else begin
                 if (context_allocate[index]) begin
                     context_state[index] <= CONTEXT_ASSEMBLING;
@@ -774,10 +777,10 @@ module tfi_eqm (
                 end
 
                 if (context_allocate[index] || context_append[index]) begin
-                    context_age[index] <= 5'd0;
+                    context_age[index] <= 8'd0;
                 end else if (age_tick && context_state[index] == CONTEXT_ASSEMBLING
-                             && context_age[index] != CONTEXT_TICKS) begin
-                    context_age[index] <= context_age[index] + 5'd1;
+                             && context_age[index] != 8'hFF) begin
+                    context_age[index] <= context_age[index] + 8'd1;
                 end
             end
         end

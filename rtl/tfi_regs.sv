@@ -37,6 +37,9 @@ module tfi_regs (
     input  logic        shadow_rvalid,
     input  logic [31:0] shadow_rdata,
 
+    // EGRESS: reassembly context time-out, units of 1024 core cycles
+    output logic [7:0]  context_timeout,
+
     // TIME_LOAD
     output logic [15:0] load_value,
     output logic        load_toggle,
@@ -86,6 +89,11 @@ module tfi_regs (
     localparam logic [15:0] ADDR_TIME_LOAD   = 16'h0003;
     localparam logic [15:0] ADDR_STATUS      = 16'h0004;
     localparam logic [15:0] ADDR_FABRIC_TIME = 16'h0005;
+    localparam logic [15:0] ADDR_EGRESS      = 16'h0006;
+
+    // 128 x 1024 cycles (1.14 ms) is longer than one calendar cycle (655 us), so a
+    // scheduled flow that owns a single slot per cycle still completes its frames.
+    localparam logic [7:0]  CONTEXT_TIMEOUT_RESET = 8'd128;
 
     // Decode
     logic        sel_counter;
@@ -147,6 +155,7 @@ module tfi_regs (
             ADDR_TIME_LOAD:   register_rdata = {15'd0, load_pending, load_value};
             ADDR_STATUS:      register_rdata = {22'd0, clock_present, link_locked, core_time_valid};
             ADDR_FABRIC_TIME: register_rdata = core_time;
+            ADDR_EGRESS:      register_rdata = {24'd0, context_timeout};
             default: begin
                 if (sel_counter) begin
                     register_rdata = counter[counter_index];
@@ -242,6 +251,15 @@ module tfi_regs (
             end else if (cal_swap_done) begin
                 cal_swap_armed <= 1'b0;
             end
+        end
+    end
+
+    // Egress settings
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_timeout <= CONTEXT_TIMEOUT_RESET;
+        end else if (register_write && spi_addr == ADDR_EGRESS) begin
+            context_timeout <= spi_wdata[7:0];
         end
     end
 

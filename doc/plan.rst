@@ -1,0 +1,800 @@
+===========
+Design plan
+===========
+
+beaumaris is a four-link time-sensitive cell fabric interface in IHP SG13G2.
+It takes frames from the line card's switch ASIC on an 8-bit host port, cuts
+them into 64-byte cells and sends each cell on one of four 4-bit fabric links
+in a slot that a 512-slot calendar assigns, or sprays best-effort cells into
+the slots left idle. On the way back it puts the cells of each flow in order,
+rebuilds the frames and hands each one to the host once fabric time has passed
+its time stamp plus the flow's release offset. The chip is one level, laid out
+flat with its pad ring: about 31,000 standard cells and nine SRAMs in a square
+core at 53 % utilisation, with the core clock at 115 MHz.
+
+What is seen at the pins and in the registers is in the interface
+specification. This plan covers how the design is built: its units, clocks,
+resets and test, floorplan, pads, budgets, and the protocol models.
+
+
+Design
+======
+
+Data flow
+---------
+
+Ingress runs from the east side to the west and south sides. The host receive
+path captures bytes at the pads and writes a 9-bit receive queue. The
+segmenter reads the queue on ``clk_core``, looks up the flow's next transmit
+number in the flow table, cuts 64-byte cells and writes them to the two cell
+buffers. The ingress queue manager links each cell into one of ``N_FQ``
+scheduled queues or four best-effort queues. The calendar engine reads one
+calendar entry per core cycle, grants queued cells to each link's slots and
+passes idle slots to the sprayer. The transmit fetch reads each granted cell
+from the cell buffer and writes it, nibble by nibble with its slot tag, into
+the link's transmit queue, from which the link transmitter sends it in its
+slot on ``clk_tx``.
+
+Egress runs the other way. Each link's receive path captures nibbles at the
+pads into a small receive queue. The deframer finds the cell boundary,
+descrambles and writes the cell into its link's reassembly bank. The
+resequencer checks each cell's number against the flow's expected number in
+the flow table and holds early cells in an 8-entry reorder table. The egress
+queue manager builds frames in 16 reassembly contexts, links each finished
+frame into one of eight egress queues and releases the head frame of a queue
+when fabric time has passed its stamp plus the flow's offset. The host
+transmit path reads the frame from the banks and sends it on the host port.
+
+Units
+-----
+
+Every unit runs on ``clk_core`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - unit
+     - domain
+     - function
+   * - ``tfi_host_rx``
+     - ``host_rx_clk``
+     - input registers at the pads, write side of the 9-bit receive queue
+   * - ``tfi_seg``
+     - core
+     - frame parse, cells of one header word and seven payload words, time
+       stamp, per-flow transmit number (read and written back in the flow
+       table, taken only by an enqueued cell), abort cell after a refused cell
+   * - ``tfi_iqm``
+     - core
+     - 128 cell slots in ``cbuf_ram0`` and ``cbuf_ram1``, free list,
+       ``N_FQ`` + 4 linked-list queues in flops, refusal counter
+   * - ``tfi_cal``
+     - core
+     - calendar engine: operating and shadow copy, five-cycle pipeline, one
+       grant queue per link; each grant carries a tag of its slot
+   * - ``tfi_spray``
+     - core
+     - fills idle slots from the four best-effort classes
+   * - ``tfi_txfetch``
+     - core
+     - reads each granted cell's eight words into the link's transmit queue,
+       frees the cell slot
+   * - ``tfi_slot_timer``
+     - ``clk_tx``
+     - ``cycle_start`` capture, fabric time, TIME_LOAD, slot-start events, the
+       copy of fabric time for the core
+   * - ``tfi_link_tx`` (4)
+     - ``clk_tx``
+     - transmit queue read side, slot check, scrambler, broken pattern,
+       forwarded clock
+   * - ``tfi_link_rx`` (4)
+     - ``link*_rx_clk``
+     - input registers at the pads, write side of the 4-bit receive queue
+   * - ``tfi_clkmon`` (5)
+     - core
+     - receive clock monitor for each link and the host
+   * - ``tfi_deframe`` (4)
+     - core
+     - hunt, lock and loss, descrambler, 64-bit words into bank ``i``, commit
+       on the next good header
+   * - ``tfi_reseq``
+     - core
+     - expected receive number in the flow table, reorder table, time-out
+       and full-table skips
+   * - ``tfi_eqm``
+     - core
+     - 16 reassembly contexts, frame discard rules, eight egress queues,
+       release test
+   * - ``tfi_host_tx``
+     - core and ``clk_tx``
+     - core side reads frames from the banks into a byte queue; ``clk_tx``
+       side drives the host transmit port
+   * - ``tfi_spi``
+     - ``spi_sclk``
+     - mode 0 frame logic, held in reset while ``spi_cs_n`` is high
+   * - ``tfi_regs``
+     - core
+     - registers, SPI core side, calendar shadow access and swap, flow-table
+       access pipeline, counters
+   * - ``tfi_clkrst``
+     - all
+     - test clock multiplexers, reset synchronisers, soft resets and the
+       combined resets of each queue
+
+SRAMs, clock gates, synchronisers, queues across clocks and pads are used
+through wrappers (``tfi_sram_*``, ``tfi_cg``, ``tfi_sync``, ``tfi_rst_sync``,
+``tfi_clkmux``, ``tfi_afifo``, ``tfi_pad_*``). The core is ``tfi_core``,
+instance ``u_core`` of the top ``beaumaris``, which also holds the pads and
+corner cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 18 22
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``cal_ram0``, ``cal_ram1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - calendar operating and shadow copy
+   * - ``cbuf_ram0``, ``cbuf_ram1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - ingress cell buffers, 64 cells each
+   * - ``rbank_ram0`` .. ``rbank_ram3``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - reassembly banks, one per link, 64 cells each
+   * - ``ftab_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - flow table, one word per flow ID
+
+The wrapper registers every SRAM input at the pins and the data output with
+no logic before it. A request presented in cycle ``t`` has its data in cycle
+``t + 3``, and a write is seen by a read presented one cycle later. The
+512-word macros take 6.4 ns from clock to output at the slow corner, against
+a period of 8.695 ns, which is why the output is registered at once. Bit masks
+are tied high except on ``ftab_ram``, where each writer changes only its own
+fields.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 16 40
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - ``clk_core``
+     - pad, north centre
+     - 8.695 ns; 40 ns in scan shift
+     - queueing, calendar, SRAMs, registers
+   * - ``clk_tx``
+     - pad, north centre
+     - 10.0 ns
+     - link and host transmit, slot timer, fabric time
+   * - ``link0_rx_clk`` .. ``link3_rx_clk``
+     - pads, west and south
+     - 10.0 ns
+     - input registers and receive-queue write side
+   * - ``host_rx_clk``
+     - pad, east
+     - 10.0 ns
+     - input registers and receive-queue write side
+   * - ``spi_sclk``
+     - pad, north
+     - 100 ns
+     - SPI frame logic, only during a frame
+   * - ``link*_tx_clk``, ``host_tx_clk``
+     - ``clk_tx`` at the output pads
+     - 10.0 ns
+     - forwarded clocks; transmit data is timed against them at the pins
+
+The eight source clocks are asynchronous to one another, each in a clock group
+of its own. Setup uncertainty is 3 % of the period and hold uncertainty
+50 ps.
+
+Domains are kept small. The receive and transmit domains hold only their pad
+registers, their side of each queue, the slot timer and the link transmitters.
+Everything else is on ``clk_core``, which is 15 % faster than the 100 MHz
+interfaces and so keeps up with one nibble or byte per cycle from each.
+
+Crossings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - from and to
+     - signal
+     - method
+   * - host receive to core
+     - byte and frame strobe
+     - ``tfi_afifo``, 9 bits
+   * - link receive to core
+     - nibbles
+     - ``tfi_afifo``, 4 bits, 8 deep
+   * - core to link transmit
+     - nibbles with slot tags
+     - ``tfi_afifo``, 5 bits, 32 deep
+   * - core to host transmit
+     - bytes with frame strobe
+     - ``tfi_afifo``
+   * - transmit to core
+     - fabric time and its valid flag
+     - held value, toggle through ``tfi_sync``, every 8 ticks
+   * - core to transmit
+     - TIME_LOAD
+     - held value, toggle through ``tfi_sync``
+   * - transmit and core
+     - late-cell events, timer moves, restart handshake
+     - toggles through ``tfi_sync``
+   * - SPI to core
+     - request with command, address and data
+     - request level through ``tfi_sync``, data held stable
+   * - core to SPI
+     - read data
+     - held value, taken by the frame logic at the end of the dummy byte
+   * - receive clocks to core
+     - clock activity
+     - ``tfi_clkmon`` samples a toggle from each domain through ``tfi_sync``
+
+Reset releases go through ``tfi_rst_sync`` in each domain, except the SPI
+domain. Every crossing is checked by sign-off's clock-domain check, and the
+testbench runs resets in each cycle of a transfer between clocks.
+
+In test mode every domain other than the core is clocked from ``clk_core``
+through a ``tfi_clkmux`` at the root of its tree, and the mux delay becomes
+part of that domain's insertion delay. A receive clock drives its capture
+flops with no more tree than the hold budget allows: data changes 1.0 ns after
+the clock at the pins at the earliest, the input pads' delays for clock and
+data nearly cancel, and so the mux, the local tree and OCV must fit in about
+0.5 ns.
+
+
+Reset and test
+==============
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+``tfi_rst_sync`` in each domain. The SPI frame logic is the exception: its
+clock runs only during a frame, so no synchroniser could release it, and it is
+held in reset while ``spi_cs_n`` is high instead. Each domain also has a soft
+reset from CONTROL. A domain's reset resets both sides of every queue it
+touches, and while any logic behind a port is in reset that port accepts no
+transfer. What each reset does alone, its minimum length and the ready times
+are in the interface specification, section Resets.
+
+Scan. The flops are stitched into eight chains.
+In test mode ``host_rx_data[k]`` is the input and ``host_tx_data[k]`` the
+output of chain ``k``, so no bidirectional pad is needed. Shift runs at 25 MHz
+on the ``clk_core`` pad with ``test_mode`` = 1 and ``scan_en`` = 1. Clocks of
+the other domains come from ``clk_core`` through their test clock
+multiplexers, reset synchronisers are bypassed, and clock gates are enabled
+through their test input. Chains are stitched in placement order after global
+placement, with lengths as equal as the domains allow. A lockup latch is
+inserted wherever a chain passes from one clock tree to another, because the
+trees are balanced separately and their skew in test mode is not bounded. No
+chain ends on a synchroniser's first stage.
+
+The flush test shifts a pattern through every chain and checks that it
+arrives at the chain's output after exactly the chain's length. It runs as a
+simulation of the final netlist in scan shift.
+
+The SRAM BIST ports are held inactive in every mode and ``A_DLY`` is tied to
+1.
+
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The pad ring takes 320 um from the die edge to the core side of the pads:
+70 um seal-ring offset, 70 um bond pad and 180 um pad. Between the pads and
+the core we leave 55 um for the core power ring. The die side is therefore the
+core side plus 750 um.
+
+A pad site is 80 um wide and the corner cells are 180 um square, so a side
+holds ``floor((D - 640) / 80)`` sites for a die side ``D`` in um. The largest
+side carries 24 pads and 25 sites are planned, which needs a die of at least
+2640 um.
+
+The core is sized from the first synthesis so that utilisation is 53 %, where
+utilisation is standard-cell area (without fill and decap) plus SRAM area over
+the whole core area, keep-out included. This is the same figure that sign-off
+reports as ``utilisation_pct``. With the SRAMs at 1,130,904 um2:
+
+    core side = sqrt((standard-cell area + 1,130,904 um2) / 0.53)
+
+At the planned 31,000 cells and about 28.5 um2 per cell (884,400 um2), the
+core side is 1950 um and the die 2700 um, with 25 sites a side. Leaving the
+0.09 mm2 keep-out out of the core area would make the same layout read 51.7 %.
+
+Rows and channels
+-----------------
+
+Macros are grouped by data flow so that only queue words and a few control
+nets cross a row of macros: the ingress group in the north half, the egress
+group in the south half. The figure shows the first floorplan for a 1950 um
+core.
+
+::
+
+   north pads: SPI, clk_tx, VSS, clk_core (centre), rst_n, cycle_start, test
+  +--------------------------------------------------------------------+
+  |          cal_ram0 (pins S) | trunk | cal_ram1 (pins S)   | keep-out|
+  |                                                          | 300x300 |
+  | W        ingress channel: seg, iqm, calendar, spray, txfetch, regs |
+  | I/O                                                              E |
+  | band cbuf_ram0 (pins N)     | gap |  cbuf_ram1 (pins N)        I/O |
+  | link rbank_ram0 (pins S)    | gap |  rbank_ram1 (pins S)      band |
+  | 0, 1     egress channel: ftab_ram, deframers, reseq, eqm,      host|
+  |          host_tx core side                                         |
+  |      rbank_ram2 (pins N)    | gap |  rbank_ram3 (pins N)           |
+  |                 south I/O band: links 2 and 3                      |
+  +--------------------------------------------------------------------+
+
+.. list-table:: Rows from north to south (1950 um core)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - row
+     - height (um)
+     - note
+   * - ``cal_ram0``, ``cal_ram1``, R0
+     - 191.34
+     - either side of a 100 um gap at the centre, pins facing south
+   * - ingress channel
+     - about 450
+     - 40 um halos on both sides
+   * - ``cbuf_ram0``, ``cbuf_ram1``, MX
+     - 191.34
+     - pins facing north
+   * - ``rbank_ram0``, ``rbank_ram1``, R0
+     - 191.34
+     - back to back with the cell buffers, pins facing south
+   * - egress channel
+     - about 450
+     - ``ftab_ram`` at its west end, pins facing the channel
+   * - ``rbank_ram2``, ``rbank_ram3``, MX
+     - 191.34
+     - pins facing north; the south halo lies in the I/O band
+   * - south I/O band
+     - 120
+     - links 2 and 3
+
+The four macro rows take 765 um and the south band 120 um. Four 40 um halos
+take 160 um, which leaves 905 um for the two channels. Across the core, two
+784.48 um macros and two 120 um bands take 1809 um, so the gap between the
+macros of a row is 141 um; halos may lie in the bands beside a row. The
+calendar row spans 933 um at the centre and ends 208 um short of the
+keep-out.
+
+SRAMs are placed horizontally only (R0 or MX), because their supply pins run
+upright on Metal4 and are crossed by Metal5 straps. A macro row blocks every
+vertical signal layer, and Metal5 runs horizontally, so a net crosses a row
+only through a gap. The gaps carry the clock trunk, the north-pad nets and
+the queue words of links 2 and 3; nothing else needs to cross a row. Soft
+placement blockages sit at the channel mouths.
+
+I/O bands about 120 um deep along the west, south and east edges hold each
+interface's pad-side logic and clock monitors. Macro halos may lie in a band
+beside a row, logic only beside a channel.
+
+Keep-out
+--------
+
+The 300 x 300 um area at the core's northeast corner is kept for the process
+and temperature monitor of the next revision. It has a hard placement
+blockage and a routing blockage on Metal1 to Metal5. Only the TopMetal1 and
+TopMetal2 grid straps cross it.
+
+Clock tree
+----------
+
+``clk_core`` enters at the north centre. A hand-placed trunk of double width
+and spacing runs from the pad to the core centre through the gap between the
+calendar macros and the gap of the middle rows. One buffered branch leaves it
+for each macro row and logic region, and the tree builder works below the
+branch taps with a fanout of at most 8, the kit's Liberty limit. SRAM clock
+pins are taken off the tree during clock tree synthesis and attached again at
+a tap chosen for early arrival within the skew budget. Their internal delay
+differs from a flop's, and an early clock helps both the read path and the
+SRAM input hold of 0.85 ns (address) to 1.08 ns (data) at the slow corner.
+
+``clk_tx`` gets a balanced branch to the launch flops and forwarded-clock
+cell of each link and the host, and to the slot timer. Receive clocks and
+``spi_sclk`` have local trees only. Registers on port paths stay within
+300 ps of their clock's mean arrival, so ``rst_n`` and ``cycle_start`` are
+captured at the balanced latency and their hold is met by delay on the data
+side.
+
+Power grid
+----------
+
+The core ring on TopMetal1 and TopMetal2 is joined to the supply pads.
+TopMetal1 straps run vertically and TopMetal2 straps horizontally over the
+whole core, the keep-out included, with Metal1 follow-pins in the rows. Each
+SRAM row gets Metal5 straps that cross its Metal4 supply pins and are joined
+up to TopMetal1. Static IR drop is held to 3 % per rail, fed from the real
+supply pads, and DC current density to the technology LEF's limits.
+TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs beside
+them for more than 50 um (the kit's rule TM2.bR); this holds for straps and
+rings and is measured on the final layout by a project script. Fill and the
+seal ring are added to the GDS.
+
+
+Pad list and bonding
+====================
+
+The chip has 82 pads: 40 for the links, 20 for the host, 4 for SPI, two
+clocks, reset, cycle start, two test pins, and three each of VDD, VSS, IOVDD
+and IOVSS. Outputs use 30 mA pads because they drive 10 pF.
+
+.. list-table:: Pads per side
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - side
+     - interfaces
+     - supplies
+     - pads
+   * - west
+     - links 0 and 1
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - south
+     - links 2 and 3
+     - VDD, VSS, IOVDD, IOVSS
+     - 24
+   * - east
+     - host
+     - VDD, IOVDD, IOVSS
+     - 23
+   * - north
+     - SPI, ``clk_tx``, ``clk_core``, ``rst_n``, ``cycle_start``, test
+     - VSS
+     - 11
+
+Each core supply has pads on three sides and every side has a core supply pad.
+Each interface's pads are contiguous with its clock in the middle of its data.
+On the west and south sides the four supply pads sit between the two links,
+next to the transmit pads of both, so the output current returns through the
+nearest pads. On the east side they sit between the host's transmit and
+receive groups. On the north side the clocks sit at the centre with VSS
+between them: the 11 pads take sites 8 to 18 of 25, and VSS is in site 13.
+On the other sides the pads are spread evenly over the 25 sites.
+
+The package is an 84-pin QFN with 21 pins a side. Pin 1 is at the top of the
+west side, and pins are numbered counterclockwise as seen from above, so the
+north side carries pins 64 to 84 from east to west. Pad order on each side
+runs the same way: west from north to south, south from west to east, east
+from south to north, north from east to west. Pads are bonded in ring order,
+so no two wires cross.
+
+The sides carry 24, 24, 23 and 11 pads against 21 pins each, so some pads
+near the corners bond to the first pins of the next side: four at the
+northwest corner, one at the southwest, two at the southeast and four at the
+northeast. The two spare pins, 68 and 80, are left unconnected, one at each
+end of the north group. The north group then sits at the centre of its side,
+with VSS on the centre pin 74 between ``clk_tx`` (73) and ``clk_core`` (75).
+The bond-wire lengths and angles at the corners are still to be checked
+against the assembly rules of the chosen package.
+
+
+.. csv-table:: Pads and bonding, in package pin order
+   :header: "pin", "pin side", "pad side", "pad order", "pad", "cell"
+   :widths: 8, 10, 10, 10, 30, 32
+
+   1, west, west, 5, ``link0_rx_data[0]``, ``sg13g2_IOPadIn``
+   2, west, west, 6, ``link0_tx_data[3]``, ``sg13g2_IOPadOut30mA``
+   3, west, west, 7, ``link0_tx_data[2]``, ``sg13g2_IOPadOut30mA``
+   4, west, west, 8, ``link0_tx_clk``, ``sg13g2_IOPadOut30mA``
+   5, west, west, 9, ``link0_tx_data[1]``, ``sg13g2_IOPadOut30mA``
+   6, west, west, 10, ``link0_tx_data[0]``, ``sg13g2_IOPadOut30mA``
+   7, west, west, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
+   8, west, west, 12, ``VDD``, ``sg13g2_IOPadVdd``
+   9, west, west, 13, ``VSS``, ``sg13g2_IOPadVss``
+   10, west, west, 14, ``IOVSS``, ``sg13g2_IOPadIOVss``
+   11, west, west, 15, ``link1_tx_data[3]``, ``sg13g2_IOPadOut30mA``
+   12, west, west, 16, ``link1_tx_data[2]``, ``sg13g2_IOPadOut30mA``
+   13, west, west, 17, ``link1_tx_clk``, ``sg13g2_IOPadOut30mA``
+   14, west, west, 18, ``link1_tx_data[1]``, ``sg13g2_IOPadOut30mA``
+   15, west, west, 19, ``link1_tx_data[0]``, ``sg13g2_IOPadOut30mA``
+   16, west, west, 20, ``link1_rx_data[3]``, ``sg13g2_IOPadIn``
+   17, west, west, 21, ``link1_rx_data[2]``, ``sg13g2_IOPadIn``
+   18, west, west, 22, ``link1_rx_clk``, ``sg13g2_IOPadIn``
+   19, west, west, 23, ``link1_rx_data[1]``, ``sg13g2_IOPadIn``
+   20, west, west, 24, ``link1_rx_data[0]``, ``sg13g2_IOPadIn``
+   21, west, south, 1, ``link2_rx_data[3]``, ``sg13g2_IOPadIn``
+   22, south, south, 2, ``link2_rx_data[2]``, ``sg13g2_IOPadIn``
+   23, south, south, 3, ``link2_rx_clk``, ``sg13g2_IOPadIn``
+   24, south, south, 4, ``link2_rx_data[1]``, ``sg13g2_IOPadIn``
+   25, south, south, 5, ``link2_rx_data[0]``, ``sg13g2_IOPadIn``
+   26, south, south, 6, ``link2_tx_data[3]``, ``sg13g2_IOPadOut30mA``
+   27, south, south, 7, ``link2_tx_data[2]``, ``sg13g2_IOPadOut30mA``
+   28, south, south, 8, ``link2_tx_clk``, ``sg13g2_IOPadOut30mA``
+   29, south, south, 9, ``link2_tx_data[1]``, ``sg13g2_IOPadOut30mA``
+   30, south, south, 10, ``link2_tx_data[0]``, ``sg13g2_IOPadOut30mA``
+   31, south, south, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
+   32, south, south, 12, ``VDD``, ``sg13g2_IOPadVdd``
+   33, south, south, 13, ``VSS``, ``sg13g2_IOPadVss``
+   34, south, south, 14, ``IOVSS``, ``sg13g2_IOPadIOVss``
+   35, south, south, 15, ``link3_tx_data[3]``, ``sg13g2_IOPadOut30mA``
+   36, south, south, 16, ``link3_tx_data[2]``, ``sg13g2_IOPadOut30mA``
+   37, south, south, 17, ``link3_tx_clk``, ``sg13g2_IOPadOut30mA``
+   38, south, south, 18, ``link3_tx_data[1]``, ``sg13g2_IOPadOut30mA``
+   39, south, south, 19, ``link3_tx_data[0]``, ``sg13g2_IOPadOut30mA``
+   40, south, south, 20, ``link3_rx_data[3]``, ``sg13g2_IOPadIn``
+   41, south, south, 21, ``link3_rx_data[2]``, ``sg13g2_IOPadIn``
+   42, south, south, 22, ``link3_rx_clk``, ``sg13g2_IOPadIn``
+   43, east, south, 23, ``link3_rx_data[1]``, ``sg13g2_IOPadIn``
+   44, east, south, 24, ``link3_rx_data[0]``, ``sg13g2_IOPadIn``
+   45, east, east, 1, ``host_tx_data[0]``, ``sg13g2_IOPadOut30mA``
+   46, east, east, 2, ``host_tx_data[1]``, ``sg13g2_IOPadOut30mA``
+   47, east, east, 3, ``host_tx_data[2]``, ``sg13g2_IOPadOut30mA``
+   48, east, east, 4, ``host_tx_data[3]``, ``sg13g2_IOPadOut30mA``
+   49, east, east, 5, ``host_tx_clk``, ``sg13g2_IOPadOut30mA``
+   50, east, east, 6, ``host_tx_data[4]``, ``sg13g2_IOPadOut30mA``
+   51, east, east, 7, ``host_tx_data[5]``, ``sg13g2_IOPadOut30mA``
+   52, east, east, 8, ``host_tx_data[6]``, ``sg13g2_IOPadOut30mA``
+   53, east, east, 9, ``host_tx_data[7]``, ``sg13g2_IOPadOut30mA``
+   54, east, east, 10, ``host_tx_frame``, ``sg13g2_IOPadOut30mA``
+   55, east, east, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
+   56, east, east, 12, ``IOVSS``, ``sg13g2_IOPadIOVss``
+   57, east, east, 13, ``VDD``, ``sg13g2_IOPadVdd``
+   58, east, east, 14, ``host_rx_data[0]``, ``sg13g2_IOPadIn``
+   59, east, east, 15, ``host_rx_data[1]``, ``sg13g2_IOPadIn``
+   60, east, east, 16, ``host_rx_data[2]``, ``sg13g2_IOPadIn``
+   61, east, east, 17, ``host_rx_data[3]``, ``sg13g2_IOPadIn``
+   62, east, east, 18, ``host_rx_clk``, ``sg13g2_IOPadIn``
+   63, east, east, 19, ``host_rx_data[4]``, ``sg13g2_IOPadIn``
+   64, north, east, 20, ``host_rx_data[5]``, ``sg13g2_IOPadIn``
+   65, north, east, 21, ``host_rx_data[6]``, ``sg13g2_IOPadIn``
+   66, north, east, 22, ``host_rx_data[7]``, ``sg13g2_IOPadIn``
+   67, north, east, 23, ``host_rx_frame``, ``sg13g2_IOPadIn``
+   68, north, , , (not connected),
+   69, north, north, 1, ``scan_en``, ``sg13g2_IOPadIn``
+   70, north, north, 2, ``test_mode``, ``sg13g2_IOPadIn``
+   71, north, north, 3, ``cycle_start``, ``sg13g2_IOPadIn``
+   72, north, north, 4, ``rst_n``, ``sg13g2_IOPadIn``
+   73, north, north, 5, ``clk_tx``, ``sg13g2_IOPadIn``
+   74, north, north, 6, ``VSS``, ``sg13g2_IOPadVss``
+   75, north, north, 7, ``clk_core``, ``sg13g2_IOPadIn``
+   76, north, north, 8, ``spi_miso``, ``sg13g2_IOPadOut30mA``
+   77, north, north, 9, ``spi_sclk``, ``sg13g2_IOPadIn``
+   78, north, north, 10, ``spi_mosi``, ``sg13g2_IOPadIn``
+   79, north, north, 11, ``spi_cs_n``, ``sg13g2_IOPadIn``
+   80, north, , , (not connected),
+   81, north, west, 1, ``link0_rx_data[3]``, ``sg13g2_IOPadIn``
+   82, north, west, 2, ``link0_rx_data[2]``, ``sg13g2_IOPadIn``
+   83, north, west, 3, ``link0_rx_clk``, ``sg13g2_IOPadIn``
+   84, north, west, 4, ``link0_rx_data[1]``, ``sg13g2_IOPadIn``
+
+
+Budgets
+=======
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - path
+     - rate
+   * - host port
+     - 8 bits at 100 MHz, 0.8 Gb/s each way
+   * - one link
+     - 4 bits at 100 MHz, 0.4 Gb/s; one cell per 128-cycle slot of 1.28 us
+   * - four links
+     - 1.6 Gb/s each way, of which 1.4 Gb/s is payload (56 of 64 bytes)
+   * - cells to the fabric
+     - at most four per slot, one per 320 ns
+
+A host frame of ``L`` payload bytes takes ``L + 2`` cycles of 10 ns (flow
+byte and idle cycle included) and needs ``ceil(L/56)`` cells. The fabric keeps
+up when ``32 * ceil(L/56) <= L + 2``. That holds for 30 to 56 bytes and for 62
+bytes and more; frames of 1 to 29 and 57 to 61 bytes arrive faster than four
+links can carry them, and only the 128-cell ingress buffer absorbs a burst of
+them. A workload that measures the sustained rate therefore uses frames of
+62 bytes or more.
+
+Cell timing
+-----------
+
+A slot is 128 ``clk_tx`` cycles, 1.28 us or 147.2 core cycles. The core moves
+one nibble per cycle into each link's transmit queue, so a cell of 128
+nibbles takes 128 of the 147 core cycles of a slot, and likewise one nibble
+per cycle out of each receive queue. The core is 15 % faster than the
+interfaces (115 MHz against 100 MHz), which is the slack on every queue.
+
+Per slot the cell buffers see at most 32 reads (four cells of eight words)
+and about 18 writes (a host cell every 64 core cycles), 50 accesses in 147
+cycles over two RAMs. Each bank sees at most 8 deframer writes per slot, one
+every 16 nibbles, and the host transmit side reads 8 words per 64 core cycles.
+
+Calendar latency
+----------------
+
+The calendar path is at most five core cycles from SRAM read to slot grant,
+counted in clock edges from the one that registers the entry's address at the
+RAM's pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - stage
+   * - 0
+     - address registered at the calendar RAM's pins
+   * - 1
+     - RAM read
+   * - 2
+     - entry registered at the RAM's output
+   * - 3
+     - conflict check: for each link the ``N_FQ``-way occupancy select, the
+       four link compares and the priority pick, with the reservation counts
+       updated in the same cycle for the next entry
+   * - 4
+     - idle links handed to the sprayer, class picked
+   * - 5
+     - grant written into the link's grant queue
+
+The conflict check must fit in one cycle of 8.695 ns less 0.261 ns of setup
+uncertainty. The engine reads one entry per cycle, so a whole calendar takes
+4.5 us of engine time against 655 us of slots, and it waits at the lead
+limit almost all the time. LEAD = 4 slots: a grant must reach the transmit
+fetch about one slot before its cell goes out (eight buffer reads, the
+queue crossing and the 200 ns lag of the core's slot copy take under 60 core
+cycles), and the rest is margin. After a restart the first cell goes out
+within LEAD + 1 slots, 6.4 us.
+
+Flow table and time-outs
+------------------------
+
+The resequencer makes two flow-table accesses per committed cell, at most
+eight per slot from four links, and the segmenter about two per cell. An SPI
+read therefore waits at most about 10 cycles for the pipeline and 3 for the
+data, well inside the 800 ns of the dummy byte.
+
+The resequencer time-out is 2048 core cycles (17.8 us), longer than the
+largest skew between a flow's cells on different links (LEAD plus two slots,
+7.7 us). The reassembly context time-out is 131,072 core cycles (1.14 ms),
+longer than one calendar cycle (655 us), because a scheduled flow that owns
+one slot per cycle receives one cell per cycle.
+
+Clock and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - budget
+     - figure
+   * - core clock
+     - 115 MHz at the slow corner with OCV; 8.695 ns against 6.4 ns SRAM
+       clock to output leaves 2.0 ns for the output register
+   * - ``clk_core`` tree
+     - insertion delay at most 3.5 ns from the pad, skew at most 0.6 ns
+       across flops and SRAM clock pins
+   * - hold buffers
+     - under 8 % of standard-cell area
+   * - utilisation
+     - 53 %, keep-out included in the core area
+   * - IR drop
+     - 3 % per rail
+   * - standard cells
+     - about 31,000, with ``N_FQ`` set from the first synthesis
+
+N_FQ sizing
+-----------
+
+``N_FQ`` moves the size most: each scheduled queue adds its head, tail and
+count flops in the ingress queue manager and a port of the calendar's
+occupancy select. It is set to the allowed value (32 to 128) whose synthesis
+comes nearest 31,000 standard cells.
+
+.. list-table:: N_FQ sizing (to be filled from the first synthesis)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - synthesis
+     - ``N_FQ``
+     - standard cells
+   * - first
+     - 64
+     - to be filled from the first synthesis
+   * - second
+     - to be filled from the first synthesis
+     - to be filled from the first synthesis
+   * - chosen
+     - to be filled from the first synthesis
+     - to be filled from the first synthesis
+
+
+Protocol models
+===============
+
+Two orderings are the main job of the egress side, so both are
+model-checked with rumur: the flow-table access pipeline and the
+resequencer. ``make model`` builds and runs both (outside CI); each must
+finish within five minutes.
+
+``model/murphi/ftab_pipeline.m`` steps the flow-table pipeline cycle by
+cycle: two flow IDs, three resequencer and two segmenter read-modify-writes
+and two SPI reads or writes, with the three-cycle read latency, the fixed
+priority and each client's rule of one read-modify-write at a time. It checks
+that no update is lost, that every read sees the latest write of its field,
+and that a waiting client is served once the clients above it are done. It
+explored 207,032 states in about 11 s on four threads.
+
+``model/murphi/reseq.m`` sends four cells of one flow, in two frames of two,
+over two links that keep their own order but may lose cells, into a
+resequencer with a two-entry table and hold and late windows scaled to
+sequence numbers modulo 16. It checks that cells are delivered in order and
+at most once, that every frame built at egress is whole, that the state
+never deadlocks, and that without loss, an early time-out or a full table
+every frame arrives. It explored 551 states in under a second. Runs with six
+cells, and with eight cells and a three-entry table, gave the same result.
+
+What had to be decided, now in the interface specification:
+
+* Each writer changes only its own fields. With whole-word writes the model
+  loses a segmenter update and an SPI write of the release offset (the DR-04
+  case).
+* Each client starts a read-modify-write only after its previous write-back
+  has been granted. A resequencer with two read-modify-writes in flight and
+  no forwarding loses an update.
+* A pipelined resequencer, if one is ever wanted, needs the value of the
+  latest earlier write of the flow forwarded until two cycles after that
+  write's grant. Checked with three in flight: forwarding for one cycle only,
+  or from the oldest earlier write, loses an update.
+* A skip reports the flow's open frame as lost before it delivers the held
+  cells. In the other order the next frame's first cell arrives while the
+  old frame is open.
+* A cell that finds the table full resynchronises its flow: the open frame is
+  reported lost, the flow's held cells are freed and the cell is delivered.
+  Order, single delivery and whole frames still hold.
+* The late window must reach back at least as far as the hold window reaches
+  forward. With it one short, a late cell falls into the resynchronise window
+  and is delivered out of order.
+* Without the time-out, held cells wait for ever once the missing cell is
+  lost.
+
+Each of these came from a counterexample when the rule was left out, and each
+is to be a case of the testbench: cells of one flow committed on several
+links in consecutive cycles with an SPI write to the same flow, a skip in
+mid-frame with the next frame's first cell held, a full reorder table with a
+gap, a late copy after a skip, and held cells whose missing cell is lost.
+
+What the models leave out:
+
+* Flow-table fields are small counters, not 8-bit numbers, and the start of
+  each operation is free, not paced by cell and frame timing.
+* The flow-table clear after ``rst_n`` and every reset are left out.
+* The resequencer model has one flow, so the table common to all flows and the
+  choice of which flow to skip are not covered.
+* Link skew is unbounded but only four cells are sent, so the resynchronise
+  window is never reached; in the chip, slot alignment keeps the disorder
+  within the hold window.
+* The time-out may fire at any time. One that fires while the missing cell is
+  still on a link is marked early and excused only from the completeness
+  check, as is a full-table resynchronisation.
+* Bank-full drops appear as lost cells; abort cells, the context time-out and
+  the release rule are not modelled.
