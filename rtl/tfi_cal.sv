@@ -67,6 +67,7 @@ module tfi_cal #(
     logic                  start_now;
     logic                  swap_now;
     logic                  operating_now;
+    logic [8:0]            jump_target;
     logic [9:0]            read_tag;
     logic [2:0]            in_flight;
 
@@ -177,7 +178,7 @@ module tfi_cal #(
             end
 
             if (start_now || jump_now) begin
-                next_slot <= core_slot + 9'(LEAD);
+                next_slot <= jump_target;
             end else if (read_now) begin
                 next_slot <= next_slot + 9'd1;
             end
@@ -185,12 +186,19 @@ module tfi_cal #(
     end
 
     // Copy select
-    // The swap is taken at the read of entry 0, which also covers a restart that lands on entry 0.
+    // The swap is taken with the read of entry 511, so that the read of entry 0 already goes to
+    // the new copy, or with a restart or jump that lands on or passes entry 0. The RAM select is
+    // then a register, which keeps the slow lead and credit compares off the address path.
     // While the engine is disabled an armed swap is taken at once: after rst_n the operating copy
     // holds whatever the SRAM powered up with, and the first calendar must not wait a whole cycle.
-    // A shadow access in the cycle of the swap already goes to the new shadow copy.
-    assign swap_now       = swap_armed & (~enable | (read_now & (next_slot == 9'd0)));
-    assign operating_now  = operating_copy ^ swap_now;
+    // A shadow access in the cycle of the swap still goes to the old shadow copy, which becomes
+    // the operating copy before any of its entries is read.
+    assign jump_target    = core_slot + 9'(LEAD);
+    assign swap_now       = swap_armed & (~enable
+                                          | (read_now & (next_slot == 9'd511))
+                                          | (start_now & (jump_target == 9'd0))
+                                          | (jump_now & (jump_target < next_slot)));
+    assign operating_now  = operating_copy;
     assign swap_done      = swap_now;
 
     // The copy select goes with the RAM contents, so only rst_n clears it, not a core soft reset.
@@ -198,7 +206,7 @@ module tfi_cal #(
         if (!copy_rst_n) begin
             operating_copy <= 1'b0;
         end else begin
-            operating_copy <= operating_now;
+            operating_copy <= operating_copy ^ swap_now;
         end
     end
 

@@ -177,6 +177,8 @@ module tfi_eqm (
     logic [7:0]         queue_head_valid;
     logic [7:0]         queue_known;
     logic [7:0]         queue_released;
+    logic [2:0]         scan_checked_late;
+    logic               scan_released_late;
     logic [7:0]         queue_immediate;
     logic [7:0][31:0]   queue_release;
     logic [7:0]         queue_eligible;
@@ -833,6 +835,18 @@ module tfi_eqm (
     assign scan_difference = core_time - scan_time;
     assign scan_released   = scan_fresh && (scan_immediate || !core_time_valid || !scan_difference[31]);
 
+    // Third stage, for timing: the 32-bit compare gets a cycle of its own. A head loaded
+    // meanwhile drops the result, as in the first stage.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_checked_late  <= 3'd0;
+            scan_released_late <= 1'b0;
+        end else begin
+            scan_checked_late  <= scan_checked;
+            scan_released_late <= scan_released && !queue_head_load[scan_checked];
+        end
+    end
+
     // Queues
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -849,8 +863,8 @@ module tfi_eqm (
             head_pending     <= 1'b0;
         end else begin
             scan_queue <= scan_queue + 3'd1;
-            if (queue_known[scan_checked] && scan_released) begin
-                queue_released[scan_checked] <= 1'b1;
+            if (queue_known[scan_checked_late] && scan_released_late) begin
+                queue_released[scan_checked_late] <= 1'b1;
             end
 
             for (int queue = 0; queue < 8; queue++) begin
