@@ -11,8 +11,8 @@ offset. Registers, the calendar and the flow table are reached over SPI.
 
 This document gives everything that is seen at the pins and in the registers.
 Sizes that depend on the number of scheduled flow queues are written with
-``N_FQ`` (64 planned, 32 to 128 allowed; the design plan, section Budgets,
-gives the final value).
+``N_FQ``, which is 32 in this design (64 planned, 32 to 128 allowed; the
+design plan, section N_FQ sizing, gives the reason).
 
 
 Ports
@@ -466,12 +466,15 @@ Swap rule:
 
 * SPI writes and reads of 0x1000 + ``s`` reach the shadow copy.
 * Writing 1 to CALENDAR[1] arms a swap. The swap happens when the engine's
-  read address wraps from 511 to 0, or at once while the engine is disabled.
-  From entry 0 on, the engine reads the other copy, CALENDAR[1] clears and
-  CALENDAR[2] toggles. The first slot governed by the new copy is therefore
-  slot 0 of a transmit cycle.
-* An SPI access in the cycle of the swap, or later, reaches the new shadow,
-  which holds the old operating contents. SPI writes are never blocked.
+  read address wraps from 511 to 0: it is taken in the core cycle in which
+  the engine reads entry 511 (or restarts or jumps to or past entry 0), and
+  happens at once while the engine is disabled. From entry 0 on, the engine
+  reads the other copy, CALENDAR[1] clears and CALENDAR[2] toggles. The first
+  slot governed by the new copy is therefore slot 0 of a transmit cycle.
+* An SPI access in the cycle of the swap still reaches the old shadow, which
+  becomes the operating copy before any of its entries is read; a later
+  access reaches the new shadow, which holds the old operating contents. SPI
+  writes are never blocked.
 * Writing 0 to CALENDAR[1] has no effect; an armed swap can't be withdrawn.
   A write of 1 in the cycle of a swap arms the next one.
 
@@ -546,9 +549,9 @@ counted once in register 0x1C, when:
 * one of its cells is dropped for want of a bank cell, or lost in a
   resequencer skip or resynchronisation;
 * its first cell finds no free context;
-* its context has received no cell for at least 131,072 core cycles
-  (1.14 ms, at most 139,264), longer than a calendar cycle so that a flow
-  with one slot per cycle is not cut;
+* its context has received no cell for N to N + 1 units of 1024 core cycles,
+  where N is the EGRESS register's time-out (reset 128: 1.14 ms, longer than
+  a calendar cycle, so that a flow with one slot per cycle is not cut);
 * a cell with ``first`` set arrives for the flow while its frame is open (the
   open frame is discarded and the new one opened).
 
@@ -652,6 +655,11 @@ writes to them or to read-only registers are ignored. Bits not listed read 0.
      - FABRIC_TIME
      - RO
      - the core's copy of fabric time
+   * - 0x0006
+     - EGRESS
+     - RW
+     - [7:0] reassembly context time-out in units of 1024 core cycles (reset
+       128, 1.14 ms); 0 turns the time-out off
    * - 0x0010 .. 0x001D
      - counters
      - RO
@@ -791,7 +799,8 @@ Where requests meet
    * - calendar copies
      - engine (read), SPI (write, read)
      - The engine reads only the operating copy and SPI reaches only the
-       shadow. An access in the swap cycle reaches the new shadow.
+       shadow. An access in the swap cycle reaches the old shadow, which
+       becomes the operating copy before any of its entries is read.
    * - counter
      - hardware event, SPI read
      - A read returns the value before or after the event; the order is free

@@ -710,22 +710,36 @@ count flops in the ingress queue manager and a port of the calendar's
 occupancy select. It is set to the allowed value (32 to 128) whose synthesis
 comes nearest 31,000 standard cells.
 
-.. list-table:: N_FQ sizing (to be filled from the first synthesis)
+.. list-table:: N_FQ sizing (flow synthesis, ``make synth``; cells without pads, SRAMs, buffers and ties)
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 20 25 25
 
    * - synthesis
      - ``N_FQ``
      - standard cells
+     - flip-flops
    * - first
      - 64
-     - to be filled from the first synthesis
+     - 50,123
+     - 11,347
    * - second
-     - to be filled from the first synthesis
-     - to be filled from the first synthesis
+     - 32
+     - 44,378
+     - 10,486
    * - chosen
-     - to be filled from the first synthesis
-     - to be filled from the first synthesis
+     - 32
+     - 44,378
+     - 10,486
+
+Each scheduled queue costs about 180 cells (50,123 less 44,378 over 32
+queues), and the rest of the design is about 38,600 cells, so even the smallest
+allowed value lies 43 % above the 31,000-cell estimate. ``N_FQ`` is 32, the
+allowed value nearest the estimate. The excess sits mostly in flip-flop
+storage that the plan keeps in flops: the ingress next-pointer array and
+per-queue state, the reassembly contexts and bank bitmaps, the transmit
+fetch word buffers and the link FIFOs. Every IHP flip-flop carries a reset
+pin, and ABC's delay mapping adds gates beside them. Both counts come from
+``flow/synth.tcl`` at the commit that set ``N_FQ`` to 32.
 
 
 Protocol models
