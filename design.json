@@ -116,8 +116,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "constraints/beaumaris_func.sdc",
-      "constraints/beaumaris_shift.sdc"
+      "constraints/beaumaris_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,88 @@
+# beaumaris, functional mode
+
+# Clocks from pads
+create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_tx -period 10.0 [get_ports clk_tx]
+foreach link {0 1 2 3} {
+    create_clock -name link${link}_rx_clk -period 10.0 [get_ports link${link}_rx_clk]
+}
+create_clock -name host_rx_clk -period 10.0 [get_ports host_rx_clk]
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+
+# Forwarded transmit clocks, on their output ports
+set forwarded_source clk_tx
+foreach port {link0_tx_clk link1_tx_clk link2_tx_clk link3_tx_clk host_tx_clk} {
+    create_generated_clock -name $port -source [get_ports $forwarded_source] -divide_by 1 [get_ports $port]
+}
+
+# Functional mode holds the test clock muxes on the functional clocks and scan off
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is low outside scan shift, so the flops take functional data
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/beaumaris_common.sdc
+
+# Receive data against the forwarded clock at its pin
+foreach link {0 1 2 3} {
+    set_input_delay -clock link${link}_rx_clk -max 4.0 [get_ports link${link}_rx_data*]
+    set_input_delay -clock link${link}_rx_clk -min 1.0 [get_ports link${link}_rx_data*]
+}
+set_input_delay -clock host_rx_clk -max 4.0 [get_ports {host_rx_data* host_rx_frame}]
+set_input_delay -clock host_rx_clk -min 1.0 [get_ports {host_rx_data* host_rx_frame}]
+
+# Transmit data against the forwarded clock at its pin
+foreach link {0 1 2 3} {
+    set_output_delay -clock link${link}_tx_clk -max 4.5 [get_ports link${link}_tx_data*]
+    set_output_delay -clock link${link}_tx_clk -min 0.0 [get_ports link${link}_tx_data*]
+}
+set_output_delay -clock host_tx_clk -max 4.5 [get_ports {host_tx_data* host_tx_frame}]
+set_output_delay -clock host_tx_clk -min 0.0 [get_ports {host_tx_data* host_tx_frame}]
+
+# SPI, mode 0
+set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# Reset and cycle start
+set_input_delay -clock clk_core -max 3.9 [get_ports rst_n]
+set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk_tx -max 3.9 [get_ports cycle_start]
+set_input_delay -clock clk_tx -min 0.0 [get_ports cycle_start]
+
+# Asynchronous clocks
+# The groups keep their paths (-allow_paths), so that the bounds below hold on every crossing.
+set_clock_groups -asynchronous -allow_paths \
+    -group {clk_tx link0_tx_clk link1_tx_clk link2_tx_clk link3_tx_clk host_tx_clk} \
+    -group clk_core -group link0_rx_clk -group link1_rx_clk -group link2_rx_clk -group link3_rx_clk \
+    -group host_rx_clk -group spi_sclk
+
+# Crossings
+# Each crossing carries a Gray pointer, a synchronised toggle with its held word, or a
+# reset into a synchroniser. rst_n is timed against clk_core, so its paths into the
+# other domains are among the clk_core crossings. The delay is bounded by the faster
+# clock's period without the clock trees, so that a word settles before the far side
+# can sample it. Hold between unrelated clocks has no meaning.
+set crossings {
+    clk_core clk_tx
+    clk_tx clk_core
+    clk_core link0_rx_clk
+    link0_rx_clk clk_core
+    clk_core link1_rx_clk
+    link1_rx_clk clk_core
+    clk_core link2_rx_clk
+    link2_rx_clk clk_core
+    clk_core link3_rx_clk
+    link3_rx_clk clk_core
+    clk_core host_rx_clk
+    host_rx_clk clk_core
+    clk_core spi_sclk
+    spi_sclk clk_core
+}
+foreach {launch capture} $crossings {
+    set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
+    # Crossing bounded by the faster clock's period, clock trees left out
+    set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
+    # No hold check between unrelated clocks
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

@@ -1,0 +1,74 @@
+# beaumaris implementation flow, run from the project's root: make -f flow/Makefile place
+
+OUT ?= build/flow
+N_FQ ?= 32
+THREADS ?= 4
+CORE_UTILISATION ?= 0.53
+# Empty: the die follows the core and the pad ring
+DIE_SIDE ?=
+# Between the pads' inner edge and the core: core ring and pad connections
+CORE_MARGIN ?= 50
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CORE_PERIOD_NS := 8.695
+
+export OUT_DIR := $(OUT)
+export FLOW_DIR := flow
+RTL_DIR ?= rtl
+export SDC_FUNC := constraints/beaumaris_func.sdc
+export RTL_DIR N_FQ THREADS CORE_UTILISATION DIE_SIDE CORE_MARGIN PLATFORM_DIR SRAM_DIR SRAM_MACROS CORE_PERIOD_NS
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+COMMON := flow/load.tcl $(wildcard constraints/*.sdc) | $(OUT)
+STAGES := floorplan macros scan grid global_place detail_place repair
+
+.PHONY: synth place check picture clean-flow $(STAGES)
+
+synth: $(OUT)/synth.v
+place: $(OUT)/repair.odb
+$(foreach stage,$(STAGES),$(eval $(stage): $(OUT)/$(stage).odb))
+
+$(OUT):
+	mkdir -p $@
+
+# N_FQ stamp, rewritten only when the value changes
+$(OUT)/n_fq: FORCE | $(OUT)
+	@echo $(N_FQ) | cmp -s - $@ || echo $(N_FQ) > $@
+FORCE:
+
+$(OUT)/synth.v: $(wildcard $(RTL_DIR)/*.sv) flow/synth.tcl flow/abc_delay.script $(OUT)/n_fq | $(OUT)
+	yosys -c flow/synth.tcl -q -l $(OUT)/synth.log > /dev/null
+
+# Each stage reads the previous stage's database
+$(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl
+$(OUT)/macros.odb: $(OUT)/floorplan.odb flow/macros.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/macros.log flow/macros.tcl
+$(OUT)/scan.odb: $(OUT)/macros.odb flow/scan.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
+$(OUT)/grid.odb: $(OUT)/scan.odb flow/grid.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/grid.log flow/grid.tcl
+$(OUT)/global_place.odb: $(OUT)/grid.odb flow/global_place.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/global_place.log flow/global_place.tcl
+$(OUT)/detail_place.odb: $(OUT)/global_place.odb flow/detail_place.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/detail_place.log flow/detail_place.tcl
+$(OUT)/repair.odb: $(OUT)/detail_place.odb flow/repair.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl
+
+# Floorplan and scan targets on a placed database (CHECKED: global_place, or repair)
+CHECKED ?= repair
+check: $(OUT)/$(CHECKED).odb
+	CHECKED=$(CHECKED) $(OPENROAD) -log $(OUT)/check_$(CHECKED).log flow/check_targets.tcl
+
+# Layout picture of the placed design
+picture: $(OUT)/placed.png
+$(OUT)/placed.png: $(OUT)/repair.odb flow/picture.py flow/write_def.tcl
+	STAGE=repair $(OPENROAD) -log $(OUT)/write_def.log flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py $(OUT)/repair.def $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+clean-flow:
+	rm -rf $(OUT)

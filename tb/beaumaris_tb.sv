@@ -1,0 +1,174 @@
+// Self-checking top-level testbench of beaumaris, links looped back
+`timescale 1ns/1ps
+
+module beaumaris_tb;
+
+    // Figures from the interface specification
+    localparam int      N_FQ            = 64;
+    localparam int      LEAD            = 4;
+    localparam int      CELL_BYTES      = 56;
+    localparam int      SLOT_TICKS      = 128;
+    localparam int      SLOTS           = 512;
+    localparam int      CALENDAR_CYCLES = 5;
+    localparam realtime TX_PERIOD       = 10.0;
+    localparam realtime SPI_HALF        = 50.0;
+    localparam realtime RST_MIN         = 100.0;
+    localparam realtime SOFT_READY      = 348.0;
+    localparam int      HOST_READY_CORE = 300;
+
+    // Loopback: the receive clock is the transmit clock delayed so that it samples the
+    // middle of the 4.5 ns to 10 ns window in which the chip's transmit data is stable.
+    localparam realtime LOOP_CLOCK_DELAY = 7.75;
+    localparam realtime HOST_DRIVE_DELAY = TX_PERIOD - 7.75;
+    localparam realtime TX_OUTPUT_MAX    = 4.5;
+
+    // Fabric time estimate from the link monitor: ticks from slot start to the sampled framing nibble
+    localparam int      HEADER_LATENCY   = 2;
+    localparam int      TIME_TOLERANCE   = 8;
+
+    // Registers
+    localparam logic [15:0] REG_ID          = 16'h0000;
+    localparam logic [15:0] REG_CONTROL     = 16'h0001;
+    localparam logic [15:0] REG_CALENDAR    = 16'h0002;
+    localparam logic [15:0] REG_TIME_LOAD   = 16'h0003;
+    localparam logic [15:0] REG_STATUS      = 16'h0004;
+    localparam logic [15:0] REG_FABRIC_TIME = 16'h0005;
+    localparam logic [15:0] REG_COUNTERS    = 16'h0010;
+    localparam logic [15:0] REG_SHADOW      = 16'h1000;
+    localparam logic [15:0] REG_FLOW_CONFIG = 16'h2000;
+    localparam logic [15:0] REG_FLOW_SEQ    = 16'h2100;
+    localparam logic [31:0] ID_VALUE        = 32'hBEA0_0001;
+
+    localparam logic [7:0] SOFT_CORE = 8'h01;
+    localparam logic [7:0] SOFT_TX   = 8'h02;
+    localparam logic [7:0] SOFT_SPI  = 8'h04;
+    localparam logic [7:0] SOFT_HRX  = 8'h80;
+
+    // Ports
+    logic        clk_core;
+    logic        clk_tx;
+    logic        rst_n;
+    logic        cycle_start;
+    logic        test_mode;
+    logic        scan_en;
+    logic        host_rx_clk;
+    logic        host_rx_frame;
+    logic [7:0]  host_rx_data;
+    logic        host_tx_clk;
+    logic        host_tx_frame;
+    logic [7:0]  host_tx_data;
+    logic        spi_sclk;
+    logic        spi_cs_n;
+    logic        spi_mosi;
+    logic        spi_miso;
+    logic [3:0]  link_tx_clk;
+    logic [15:0] link_tx_data;
+    logic [3:0]  link_rx_clk;
+    logic [15:0] link_rx_data;
+
+    beaumaris dut (
+        .link0_rx_clk  (link_rx_clk[0]),
+        .link0_rx_data (link_rx_data[3:0]),
+        .link0_tx_clk  (link_tx_clk[0]),
+        .link0_tx_data (link_tx_data[3:0]),
+        .link1_rx_clk  (link_rx_clk[1]),
+        .link1_rx_data (link_rx_data[7:4]),
+        .link1_tx_clk  (link_tx_clk[1]),
+        .link1_tx_data (link_tx_data[7:4]),
+        .link2_rx_clk  (link_rx_clk[2]),
+        .link2_rx_data (link_rx_data[11:8]),
+        .link2_tx_clk  (link_tx_clk[2]),
+        .link2_tx_data (link_tx_data[11:8]),
+        .link3_rx_clk  (link_rx_clk[3]),
+        .link3_rx_data (link_rx_data[15:12]),
+        .link3_tx_clk  (link_tx_clk[3]),
+        .link3_tx_data (link_tx_data[15:12]),
+        .host_rx_clk   (host_rx_clk),
+        .host_rx_frame (host_rx_frame),
+        .host_rx_data  (host_rx_data),
+        .host_tx_clk   (host_tx_clk),
+        .host_tx_frame (host_tx_frame),
+        .host_tx_data  (host_tx_data),
+        .spi_sclk      (spi_sclk),
+        .spi_cs_n      (spi_cs_n),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .clk_core      (clk_core),
+        .clk_tx        (clk_tx),
+        .rst_n         (rst_n),
+        .cycle_start   (cycle_start),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en)
+    );
+
+    // Run control
+    string   test_name;
+    int      seed;
+    realtime core_period;
+    realtime watchdog_ns;
+    bit      finishing;
+    int      random_state;
+
+    task automatic fail(input string reason);
+        if (!finishing) begin
+            finishing = 1'b1;
+            if ($test$plusargs("trace_frames")) begin
+                dump_frames();
+            end
+            $display("BENCH FAIL %s (at %0.0f ns)", reason, $realtime);
+            $finish(0);
+        end
+    endtask
+
+    function automatic int random_next();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >>> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state & 32'h7fff_ffff;
+    endfunction
+
+    function automatic int random_range(input int low, input int high);
+        return low + (random_next() % (high - low + 1));
+    endfunction
+
+    `include "beaumaris_tb_vectors.svh"
+    `include "beaumaris_tb_clocks.svh"
+    `include "beaumaris_tb_spi.svh"
+    `include "beaumaris_tb_host.svh"
+    `include "beaumaris_tb_link.svh"
+    `include "beaumaris_tb_tests.svh"
+
+    // Watchdog
+    initial begin
+        #1;
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    end
+
+    initial begin
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        rst_n = 1'b0;
+        cycle_start = 1'b0;
+        finishing = 1'b0;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        core_period = 8.695;
+        if ($value$plusargs("period_ns=%f", core_period)) begin
+            if (core_period < 8.0 || core_period > 9.0) begin
+                core_period = 8.695;
+            end
+        end
+        random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+        if (random_state == 0) begin
+            random_state = 1;
+        end
+        watchdog_ns = 1_500_000.0;
+        run_test();
+    end
+
+endmodule

@@ -1,0 +1,1007 @@
+// Test sequences, one per +test=NAME
+
+realtime rst_rise_time;
+int      cycle_model;
+bit      load_armed;
+int      load_value;
+int      first_valid_slot_after_jump;
+int      jump_epoch = -1;
+
+// Reset and time base
+
+task automatic hard_reset(input realtime length);
+    realtime start;
+    start = $realtime;
+    host_abort = 1'b1;
+    rst_n = 1'b0;
+    time_valid_model = 1'b0;
+    time_change_at.push_back($realtime);
+    load_armed = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    monitor_reset_event(4000.0);
+    cycle_model = 0;
+    copy_from.push_back(epoch_now * EPOCH);
+    copy_select.push_back(0);
+    shadow_copy = 1;
+    loss_window(start, $realtime + 30000.0);
+    cut_allowed_until = $realtime + 2000.0;
+    host_abort = 1'b0;
+endtask
+
+// rst_n while the host keeps driving its frame: the chip drops the part it sees
+task automatic hard_reset_keep_host(input realtime length);
+    realtime start;
+    start = $realtime;
+    rst_n = 1'b0;
+    time_valid_model = 1'b0;
+    time_change_at.push_back($realtime);
+    load_armed = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    monitor_reset_event(4000.0);
+    cycle_model = 0;
+    copy_from.push_back(epoch_now * EPOCH);
+    copy_select.push_back(0);
+    shadow_copy = 1;
+    loss_window(start, $realtime + 30000.0);
+endtask
+
+task automatic arm_time_load(input int value);
+    spi_write(REG_TIME_LOAD, value);
+    load_armed = 1'b1;
+    load_value = value;
+    #(1000.0);
+endtask
+
+// cycle_start, synchronous to clk_tx: the cycle count is loaded if armed, else it counts
+task automatic cycle_start_now();
+    int next_cycle;
+    @(posedge clk_tx);
+    #3.0;
+    if (estimate_ok) begin
+        cycle_model = estimate_value[31:16];
+    end
+    next_cycle = load_armed ? load_value : (cycle_model + 1) & 16'hFFFF;
+    cycle_start = 1'b1;
+    monitor_cycle_start_event(next_cycle);
+    if (load_armed && !time_valid_model) begin
+        time_change_at.push_back($realtime);
+    end
+    if (load_armed) begin
+        time_valid_model = 1'b1;
+    end
+    load_armed = 1'b0;
+    cycle_model = next_cycle;
+    jump_epoch = epoch_now;
+    first_valid_slot_after_jump = -1;
+    @(posedge clk_tx);
+    @(posedge clk_tx);
+    #3.0;
+    cycle_start = 1'b0;
+endtask
+
+// Soft reset through CONTROL; returns the time of the write's last sclk edge. The windows in
+// which the bench allows losses are opened before the write, since the reset acts at its end.
+task automatic soft_reset(input logic [7:0] bits, output realtime last_edge);
+    realtime start;
+    while (spi_busy) begin
+        #(SPI_HALF);
+    end
+    start = $realtime;
+    last_edge = start + SPI_HALF + 63.0 * 2.0 * SPI_HALF;
+    if (bits != SOFT_SPI) begin
+        loss_window(start, last_edge + 20000.0);
+    end
+    if (bits & SOFT_TX) begin
+        monitor_transmit_reset(last_edge, last_edge + SOFT_READY);
+        cut_allowed_until = last_edge + 3000.0;
+    end
+    if (bits & SOFT_CORE) begin
+        monitor_tolerate(last_edge + 3000.0);
+        cut_allowed_until = last_edge + 3000.0;
+    end
+    spi_write(REG_CONTROL, {24'h0, bits});
+    if (spi_last_rise != last_edge) begin
+        fail("bench: soft reset write ended at an unexpected time");
+    end
+endtask
+
+task automatic write_flow(input int flow, input int offset, input int queue);
+    spi_write(REG_FLOW_CONFIG + flow, {5'b0, queue[2:0], offset[23:0]});
+    flow_offset[flow] = offset;
+    flow_queue[flow] = queue;
+endtask
+
+task automatic configure_flows();
+    for (int f = 0; f < 256; f++) begin
+        if (flow_offset[f] != 0 || flow_queue[f] != 0) begin
+            write_flow(f, flow_offset[f], flow_queue[f]);
+        end
+    end
+endtask
+
+task automatic wait_links_locked(input string what);
+    logic [31:0] status;
+    for (int k = 0; k < 12; k++) begin
+        spi_read(REG_STATUS, status);
+        if (status[4:1] == 4'hF) begin
+            return;
+        end
+    end
+    fail($sformatf("%s: links not locked (STATUS 0x%08h)", what, status));
+endtask
+
+task automatic wait_monitor_locked();
+    realtime deadline;
+    deadline = $realtime + 40000.0;
+    while (!(mon_locked[0] && mon_locked[1] && mon_locked[2] && mon_locked[3] && estimate_ok)) begin
+        if ($realtime > deadline) begin
+            fail("link monitor found no framing within 40 us");
+        end
+        #(200.0);
+    end
+endtask
+
+// Power-up: reset with a random phase, first SPI access 100 ns after rst_n rises
+task automatic boot(input bit load_time, input int cycle_value);
+    choose_phases();
+    #(300.0 + random_range(0, 5000) / 100.0);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    monitor_reset_event(4000.0);
+    cycle_model = 0;
+    wait_until(rst_rise_time + 100.0);
+    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after rst_n");
+    configure_flows();
+    spi_write(REG_CALENDAR, 32'h1);
+    if (load_time) begin
+        arm_time_load(cycle_value);
+        cycle_start_now();
+    end
+    wait_links_locked("after power-up");
+    wait_monitor_locked();
+endtask
+
+// Unwritten calendar entries hold what the RAMs powered up with; a constant fill is taken as known
+task automatic calendar_power_up();
+    logic [31:0] value[4];
+    bit          same;
+    for (int k = 0; k < 4; k++) begin
+        spi_read(REG_SHADOW + 16'(100 * (k + 1)), value[k]);
+    end
+    same = value[0] == value[1] && value[1] == value[2] && value[2] == value[3]
+           && (value[0] == 32'h0 || value[0] == 32'hFFFF_FFFF);
+    if (same) begin
+        for (int c = 0; c < 2; c++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (!cal_known[c][s]) begin
+                    cal_known[c][s] = 1'b1;
+                    cal_value[c][s] = value[0];
+                end
+            end
+        end
+        $display("calendar RAMs power up as 0x%08h: unwritten entries are checked", value[0]);
+    end else begin
+        $display("calendar RAMs power up random: unwritten entries are learned, not checked");
+    end
+endtask
+
+task automatic write_calendar(input int slot, input int value);
+    spi_write(REG_SHADOW + 16'(slot), value);
+    cal_value[shadow_copy][slot] = value;
+    cal_known[shadow_copy][slot] = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+        cal_learned[shadow_copy][slot][l] = -2;
+    end
+endtask
+
+task automatic wait_frame_out(input int id, input realtime limit, input string what);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (!frames[id].delivered) begin
+        if ($realtime > deadline) begin
+            if ($test$plusargs("trace_frames")) begin
+                debug_registers();
+            end
+            fail($sformatf("%s: frame %0d did not leave the host port within %0.0f ns", what, id, limit));
+        end
+        #(200.0);
+    end
+endtask
+
+task automatic read_counter(input int index, output logic [31:0] value);
+    spi_read(REG_COUNTERS + 16'(index), value);
+endtask
+
+// Checks at the end of every run
+
+task automatic check_release_times();
+    logic [31:0] due;
+    int          early;
+    int          checked;
+    checked = 0;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].delivered && frames[id].stamp_known && frames[id].stamp_valid && frames[id].time_valid_out
+            && frames[id].estimate_ok_out && frames[id].time_valid_in) begin
+            due = frames[id].stamp + frames[id].offset;
+            early = int'(frames[id].estimate_out - due);
+            if (early < -TIME_TOLERANCE) begin
+                fail($sformatf("frame %0d left at fabric time 0x%08h, before stamp + offset 0x%08h", id,
+                               frames[id].estimate_out, due));
+            end
+            checked++;
+        end
+    end
+    $display("release time checked on %0d frames", checked);
+endtask
+
+task automatic finish_run(input realtime drain);
+    int delivered;
+    int lost;
+    wait_delivered(drain, test_name);
+    #(2000.0);
+    check_release_times();
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].abort_seen && frames[id].fate == 0 && !loss_permitted(id)) begin
+            fail($sformatf("frame %0d (flow %0d, sent at %0.0f ns) was aborted at ingress with no cause", id,
+                           frames[id].flow, frames[id].t_in_first));
+        end
+    end
+    delivered = 0;
+    lost = 0;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].delivered) begin
+            delivered++;
+        end else if (frames[id].sent && frames[id].fate == 0 && !frames[id].must_not_deliver) begin
+            lost++;
+        end
+    end
+    $display("frames: %0d sent, %0d delivered, %0d lost in reset or overload windows; cells: %0d checked, %0d valid, %0d cut, %0d unverified",
+             count_sent(), delivered, lost, cells_checked, cells_valid, cells_cut, cells_unverified);
+    if (cells_valid == 0) begin
+        fail("no valid cell was checked on the links");
+    end
+    $display("BENCH PASS");
+    $finish(0);
+endtask
+
+function automatic int count_sent();
+    int n;
+    n = 0;
+    for (int id = 0; id < frames.size(); id++) begin
+        n += frames[id].sent;
+    end
+    return n;
+endfunction
+
+// Host frame whose first byte arrives while a reset holds the port: discarded whole
+task automatic send_during_reset(input int id, input realtime when);
+    frames[id].must_not_deliver = 1'b1;
+    host_send(id, when);
+endtask
+
+// workload: sustained traffic, calendar swap, DR-01 resets, cycle start under traffic (case 5),
+// a scheduled cell for a far slot after the engine ran ahead with empty queues (case 1)
+task automatic test_workload();
+    int          first0;
+    int          last0;
+    int          arm_index;
+    int          old_copy;
+    realtime     rate_start;
+    realtime     rate_stop;
+    realtime     last_edge;
+    logic [31:0] value;
+    int          id21;
+
+    watchdog_ns = 1_400_000.0;
+    boot(1'b1, 16'h0100);
+    calendar_power_up();
+    first0 = group_first(0);
+    last0 = first0;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].group == 0) begin
+            last0 = id;
+        end
+    end
+    send_group_background(0);
+
+    // Rate window: from the start of an early frame of the steady stream at the host port to
+    // the end of the last; every frame wholly inside counts, one byte per cycle being line rate
+    rate_start = 0.0;
+    rate_stop = 0.0;
+
+    // Shadow copy of the calendar for the first slots of the cycle
+    for (int k = 0; k < calendar_slot.size(); k++) begin
+        write_calendar(calendar_slot[k], calendar_value[k]);
+    end
+    spi_expect(REG_SHADOW + 16'(calendar_slot[5]), 32'hFFFF_FFFF, calendar_value[5], "calendar shadow read-back");
+    wait_group(0);
+    if (current_slot() > 480) begin
+        fail("bench: calendar writes took past slot 480");
+    end
+
+    // Scheduled frames before the boundary, then the swap armed a few slots before it
+    wait_slot(486, 0);
+    must_use_since = $realtime;
+    send_group(1);
+    wait_slot(501, 0);
+    arm_index = current_cycle_index();
+    old_copy = copy_for(arm_index);
+    spi_write(REG_CALENDAR, 32'h3);
+    copy_from.push_back(arm_index + 1);
+    copy_select.push_back(1 - old_copy);
+    must_use_on = 1'b1;
+    wait_slot(3, 0);
+    if (current_cycle_index() != arm_index + 1) begin
+        fail("bench: swap check not in the cycle after the arm");
+    end
+    shadow_copy = old_copy;
+    spi_expect(REG_CALENDAR, 32'h7, {29'h0, 1'(1 - old_copy), 2'b01}, "calendar swap at the engine's wrap");
+    send_group(2);
+
+    // DR-01: core soft reset in mid-cycle; the engine restarts at the timer's slot plus the lead
+    wait_slot(current_slot() + 1, 64);
+    must_use_on = 1'b0;
+    soft_reset(SOFT_CORE, last_edge);
+    wait_links_locked("after the core soft reset");
+    must_use_since = $realtime;
+    must_use_on = 1'b1;
+    send_group(3);
+
+    // DR-01: transmit soft reset in mid-cell
+    wait_slot(current_slot() + 1, 20);
+    must_use_on = 1'b0;
+    soft_reset(SOFT_TX, last_edge);
+    #(3000.0);
+    must_use_since = $realtime;
+    must_use_on = 1'b1;
+    send_group(4);
+    if (current_slot() > 80) begin
+        fail("bench: scheduled traffic ran past the calendar entries written");
+    end
+
+    // Case 5: cycle_start moves the timer while the links are busy; sending resumes within a few slots
+    must_use_on = 1'b0;
+    // The far end relocks after the jump (4 missing headers, then 8 found), so cells sent
+    // within about 20 us of it may be lost.
+    send_group_background(5);
+    #(6000.0);
+    loss_window($realtime - 6000.0, $realtime + 30000.0);
+    cycle_start_now();
+    wait_group(5);
+    wait_monitor_locked();
+    wait_links_locked("after cycle_start");
+
+    // Case 1: flow 21's queue empty while the engine runs; its cell waits for slot 70
+    wait_slot(current_slot() + 1, 0);
+    must_use_since = $realtime;
+    must_use_on = 1'b1;
+    id21 = -1;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].group == 6 && frames[id].flow == 21) begin
+            id21 = id;
+        end
+    end
+    send_group(6);
+    if (current_slot() > 60) begin
+        fail("bench: case 1 started too late in the cycle");
+    end
+    wait_frame_out(id21, 100000.0, "case 1");
+    if (frames[id21].first_slot != 70 || frames[id21].first_link != 2) begin
+        fail($sformatf("case 1: flow 21's cell left in slot %0d on link %0d, its only slot is 70 on link 2",
+                       frames[id21].first_slot, frames[id21].first_link));
+    end
+    if (first_valid_slot_after_jump < 0 || first_valid_slot_after_jump > LEAD + 4) begin
+        fail($sformatf("case 5: first cell after cycle_start in slot %0d", first_valid_slot_after_jump));
+    end
+
+    wait_delivered(100000.0, "workload");
+    rate_start = frames[first0 + 4].t_out;
+    rate_stop = frames[last0].t_out_end;
+    rate_bytes = 0;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].delivered && frames[id].t_out >= rate_start && frames[id].t_out_end <= rate_stop) begin
+            rate_bytes += 1 + frames[id].length;
+        end
+    end
+    if (!frames[first0 + 4].delivered || !frames[last0].delivered || rate_stop <= rate_start) begin
+        fail("workload: no rate window");
+    end
+    $display("FIGURE workload_from_ns %0.0f", rate_start);
+    $display("FIGURE workload_to_ns %0.0f", rate_stop);
+    $display("FIGURE host_rate_pct %0.2f", 100.0 * rate_bytes * TX_PERIOD / (rate_stop - rate_start));
+    // Not observable at the ports: the calendar engine's pipeline of the specification
+    // (address, SRAM data, conflict check, sprayer hand-off, grant write) gives five cycles.
+    $display("FIGURE calendar_latency_cycles %0d", CALENDAR_CYCLES);
+    if (100.0 * rate_bytes * TX_PERIOD / (rate_stop - rate_start) < 99.0) begin
+        fail("workload: host rate below 99% of line rate");
+    end
+    finish_run(100000.0);
+endtask
+
+// rst_n in mid-traffic at its minimum length, alone and with the soft resets;
+// first SPI access 100 ns and first host frame 300 core cycles after it rises
+task automatic test_reset_hard();
+    realtime last_edge;
+    int      ready_id;
+    watchdog_ns = 700_000.0;
+    boot(1'b0, 0);
+    for (int round = 0; round < 3; round++) begin
+        send_group_background(2 * round);
+        #(random_range(4000, 9000) * 1.0 + random_range(0, 999) / 100.0);
+        if (round == 1) begin
+            // together with every soft reset
+            soft_reset(8'hFF, last_edge);
+            #(random_range(0, 200) * 1.0);
+        end
+        hard_reset(RST_MIN);
+        fork
+            begin
+                wait_until(rst_rise_time + RST_MIN);
+                spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first SPI access after rst_n");
+                spi_expect(REG_CALENDAR, 32'h7, 32'h0, "CALENDAR after rst_n");
+                spi_expect(REG_FLOW_SEQ + 16'd130, 32'hFFFF, 32'h0, "flow table cleared by rst_n");
+                spi_expect(REG_STATUS, 32'h1, 32'h0, "fabric time not valid after rst_n");
+            end
+            begin
+                wait_group(2 * round);
+                ready_id = group_first(2 * round + 1);
+                host_send(ready_id, rst_rise_time + HOST_READY_CORE * core_period);
+            end
+        join
+        configure_flows();
+        spi_write(REG_CALENDAR, 32'h1);
+        wait_links_locked("after rst_n");
+        wait_frame_out(ready_id, 60000.0, "frame at the host port's ready time after rst_n");
+    end
+    send_group(6);
+    finish_run(100000.0);
+endtask
+
+// Each soft reset alone in mid-traffic, then all together; an access when each is ready
+task automatic test_reset_soft();
+    logic [7:0]  bits[10];
+    string       names[10];
+    realtime     last_edge;
+    realtime     ready;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] discards[4];
+    int          ids[$];
+    realtime     start;
+    watchdog_ns = 900_000.0;
+    bits = '{SOFT_HRX, 8'h08, 8'h10, 8'h20, 8'h40, SOFT_TX, SOFT_SPI, SOFT_CORE, 8'hFF, SOFT_HRX};
+    names = '{"host rx", "rx link 0", "rx link 1", "rx link 2", "rx link 3", "tx", "spi", "core", "all", "host rx"};
+    boot(1'b1, 16'h0042);
+    for (int r = 0; r < 10; r++) begin
+        ids.delete();
+        for (int id = 0; id < frames.size(); id++) begin
+            if (frames[id].group == 2 * r + 1) begin
+                ids.push_back(id);
+            end
+        end
+        for (int l = 0; l < 4; l++) begin
+            read_counter(7 + l, discards[l]);
+        end
+        spi_read(REG_FABRIC_TIME, count_before);
+        if (bits[r] & SOFT_CORE) begin
+            // Cells queued while the engine is off survive nothing but wait for the relock
+            send_group_background(2 * r);
+            #(4000.0);
+            spi_write(REG_CALENDAR, 32'h0);
+        end else begin
+            send_group_background(2 * r);
+            #(6000.0 + random_range(0, 1000));
+        end
+        wait_group(2 * r);
+        start = $realtime;
+        fork
+            soft_reset(bits[r], last_edge);
+            begin
+                // A frame that starts while the port's logic is in reset is discarded whole
+                if (bits[r] & (SOFT_HRX | SOFT_CORE)) begin
+                    send_during_reset(ids[1], start + SPI_HALF + 63.0 * 2.0 * SPI_HALF + 120.0);
+                end
+            end
+        join
+        ready = last_edge + SOFT_READY;
+        if (bits[r] == SOFT_SPI) begin
+            spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after the SPI soft reset");
+        end
+        if (bits[r] & (SOFT_HRX | SOFT_CORE | SOFT_TX)) begin
+            host_send(ids[0], ready);
+        end else begin
+            // the deframer hunts again after its receive path is reset
+            wait_links_locked({"after the ", names[r], " soft reset"});
+            host_send(ids[0], $realtime);
+            host_send(ids[1], $realtime);
+        end
+        spi_expect(REG_CONTROL, 32'hFF, 32'h0, {"CONTROL self-clears after the ", names[r], " soft reset"});
+        if (bits[r] & SOFT_CORE) begin
+            wait_links_locked("after the core soft reset");
+            spi_write(REG_CALENDAR, 32'h1);
+        end
+        wait_frame_out(ids[0], 80000.0, {"frame at the ready time after the ", names[r], " soft reset"});
+        spi_read(REG_FABRIC_TIME, count_after);
+        spi_expect(REG_STATUS, 32'h3FF, 32'h3FF, {"STATUS after the ", names[r], " soft reset"});
+        if (bits[r] == SOFT_TX && int'(count_after - count_before) <= 0) begin
+            fail("fabric time did not keep running through the transmit soft reset");
+        end
+        if (bits[r] == SOFT_HRX || bits[r] == SOFT_SPI) begin
+            for (int l = 0; l < 4; l++) begin
+                read_counter(7 + l, count_after);
+                if (count_after != discards[l]) begin
+                    fail($sformatf("%s soft reset discarded cells on link %0d", names[r], l));
+                end
+            end
+        end
+    end
+    finish_run(100000.0);
+endtask
+
+// Resets swept over the cycles of a crossing: a host rx soft reset over a host frame's first
+// bytes into the core, then rst_n over the same crossing
+task automatic test_reset_sweep();
+    realtime last_edge;
+    realtime edge_time;
+    int      hit;
+    int      count_after;
+    watchdog_ns = 1_200_000.0;
+    boot(1'b0, 0);
+    for (int k = 0; k < 24; k++) begin
+        hit = group_first(k);
+        count_after = hit + 1;
+        // the frame's first byte lands from 6 host cycles before to 18 after the reset's start,
+        // stepping 1.087 host cycles so that both clock phases move too
+        edge_time = $realtime + SPI_HALF + 63.0 * 2.0 * SPI_HALF;
+        frames[hit].loss_allowed = 1'b1;
+        fork
+            soft_reset(SOFT_HRX, last_edge);
+            host_send(hit, edge_time - 60.0 + 10.87 * k);
+        join
+        host_send(count_after, last_edge + SOFT_READY);
+        wait_frame_out(count_after, 40000.0, $sformatf("sweep step %0d", k));
+    end
+    for (int k = 24; k < 32; k++) begin
+        hit = group_first(k);
+        count_after = hit + 1;
+        edge_time = $realtime + 2000.0;
+        frames[hit].loss_allowed = 1'b1;
+        fork
+            host_send(hit, edge_time);
+            begin
+                wait_until(edge_time - 40.0 + 8.87 * (k - 24));
+                hard_reset_keep_host(RST_MIN);
+            end
+        join
+        host_send(count_after, rst_rise_time + HOST_READY_CORE * core_period);
+        spi_write(REG_CALENDAR, 32'h1);
+        wait_links_locked("rst_n sweep");
+        wait_frame_out(count_after, 60000.0, $sformatf("rst_n sweep step %0d", k - 24));
+    end
+    finish_run(60000.0);
+endtask
+
+// DR-02 interleaved 27-cell frames into one egress queue; case 2: frames held in the banks
+// until bank 0 cannot take three more 27-cell frames
+task automatic test_dr02();
+    realtime     start;
+    logic [31:0] discarded;
+    watchdog_ns = 900_000.0;
+    boot(1'b1, 16'h0200);
+    send_group(0);
+    wait_delivered(80000.0, "DR-02 interleaved frames");
+    start = $realtime;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].group == 1 || frames[id].group == 2) begin
+            frames[id].loss_allowed = 1'b1;
+        end
+    end
+    send_group(1);
+    send_group(2);
+    // the held frames leave 250 us after they arrived; later frames find room again
+    wait_until(frames[group_first(2) - 1].t_in_first + 255000.0);
+    send_group(3);
+    wait_delivered(400000.0, "DR-02 bank fill");
+    read_counter(12, discarded);
+    if (discarded == 0) begin
+        fail("case 2: more cells held than the banks hold, but no frame was discarded at egress");
+    end
+    finish_run(40000.0);
+endtask
+
+// DR-03: time not valid, time loaded, release times, transmit reset, wrap, case 3
+task automatic test_dr03();
+    realtime     last_edge;
+    logic [31:0] t0;
+    logic [31:0] t1;
+    int          held;
+    int          stale;
+    int          id;
+    watchdog_ns = 900_000.0;
+    boot(1'b0, 0);
+
+    // Not valid: every frame leaves at once whatever its offset
+    send_group(0);
+    for (id = group_first(0); id < frames.size() && frames[id].group == 0; id++) begin
+        wait_frame_out(id, 30000.0, "release while fabric time is not valid");
+    end
+
+    // Load the cycle count at the next cycle_start
+    spi_write(REG_TIME_LOAD, 32'h1234);
+    load_armed = 1'b1;
+    load_value = 32'h1234;
+    spi_expect(REG_TIME_LOAD, 32'h1FFFF, 32'h11234, "TIME_LOAD pending");
+    cycle_start_now();
+    #(2000.0);
+    spi_expect(REG_STATUS, 32'h1, 32'h1, "fabric time valid after the load");
+    spi_expect(REG_TIME_LOAD, 32'h10000, 32'h0, "TIME_LOAD done");
+    spi_read(REG_FABRIC_TIME, t0);
+    if (t0[31:16] != 16'h1234) begin
+        fail($sformatf("FABRIC_TIME 0x%08h after loading cycle 0x1234", t0));
+    end
+    wait_monitor_locked();
+
+    // Release after stamp + offset, in order of release time
+    send_group(1);
+    wait_delivered(80000.0, "DR-03 releases");
+    check_prompt_release(1);
+
+    // Transmit soft reset: fabric time keeps running
+    send_group_background(2);
+    #(3000.0);
+    spi_read(REG_FABRIC_TIME, t0);
+    soft_reset(SOFT_TX, last_edge);
+    spi_read(REG_FABRIC_TIME, t1);
+    if (int'(t1 - t0) < 1200 || int'(t1 - t0) > 1400) begin
+        fail($sformatf("fabric time 0x%08h then 0x%08h across the transmit reset", t0, t1));
+    end
+    spi_expect(REG_STATUS, 32'h1, 32'h1, "fabric time valid after the transmit reset");
+    wait_group(2);
+    wait_delivered(80000.0, "after the transmit reset");
+
+    // Release time past the 32-bit wrap: held until fabric time wraps too
+    spi_write(REG_TIME_LOAD, 32'hFFFF);
+    load_armed = 1'b1;
+    load_value = 32'hFFFF;
+    #(1000.0);
+    cycle_start_now();
+    wait_monitor_locked();
+    send_group(3);
+    held = group_first(3);
+    #(30000.0);
+    if (frames[held].delivered) begin
+        fail("frame with a release time past the wrap left before fabric time wrapped");
+    end
+    spi_write(REG_TIME_LOAD, 32'h0);
+    load_armed = 1'b1;
+    load_value = 0;
+    #(1000.0);
+    cycle_start_now();
+    wait_monitor_locked();
+    wait_frame_out(held, 80000.0, "release after the wrap");
+
+    // Case 3: a frame stamped while the sender's time was not valid leaves at once at a receiver
+    // whose time is valid. The engine is off while it is cut, so it crosses after the load.
+    hard_reset(RST_MIN);
+    wait_until(rst_rise_time + 200.0);
+    configure_flows();
+    wait_links_locked("case 3");
+    wait_monitor_locked();
+    stale = group_first(4);
+    send_group(4);
+    spi_write(REG_TIME_LOAD, 32'h0777);
+    load_armed = 1'b1;
+    load_value = 32'h0777;
+    #(1000.0);
+    cycle_start_now();
+    wait_monitor_locked();
+    spi_write(REG_CALENDAR, 32'h1);
+    for (id = stale; id < frames.size(); id++) begin
+        wait_frame_out(id, 80000.0, "case 3: frame stamped without time");
+        if (frames[id].stamp_valid) begin
+            fail($sformatf("case 3: frame %0d cut while time was not valid has stamp-valid set", id));
+        end
+    end
+    finish_run(60000.0);
+endtask
+
+// Frames with an offset of at least 10 us leave within 3 us of their release time when the
+// host port was idle
+task automatic check_prompt_release(input int group);
+    logic [31:0] due;
+    int          late;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].group == group && frames[id].delivered && frames[id].stamp_known && frames[id].stamp_valid
+            && frames[id].offset >= 1000 && frames[id].estimate_ok_out
+            && frames[id].idle_before_out > 3000.0) begin
+            due = frames[id].stamp + frames[id].offset;
+            late = int'(frames[id].estimate_out - due);
+            if (late > 300) begin
+                fail($sformatf("frame %0d left %0d ticks after its release time", id, late));
+            end
+        end
+    end
+endtask
+
+// DR-04: four sprayed cells of one flow in one slot, with a flow table write in the window
+task automatic test_dr04();
+    int          id;
+    int          same_slot;
+    logic [31:0] value;
+    int          cells;
+    watchdog_ns = 700_000.0;
+    boot(1'b0, 0);
+    same_slot = 0;
+    cells = 0;
+    for (int k = 0; k < 8; k++) begin
+        id = group_first(k);
+        spi_write(REG_CALENDAR, 32'h0);
+        host_send(id, $realtime);
+        #(1000.0);
+        spi_write(REG_CALENDAR, 32'h1);
+        #(700.0 * k);
+        write_flow(200, k + 1, k % 8);
+        wait_frame_out(id, 40000.0, "DR-04");
+        cells += frames[id].cells;
+        if (frames[id].slot_mask_links == 4'hF) begin
+            same_slot++;
+        end
+        spi_expect(REG_FLOW_CONFIG + 16'd200, 32'h07FF_FFFF, {5'b0, 3'(k % 8), 24'(k + 1)},
+                   "DR-04 flow table write kept");
+        spi_expect(REG_FLOW_SEQ + 16'd200, 32'hFFFF, {8'(cells), 8'(cells)}, "DR-04 sequence numbers");
+    end
+    if (same_slot == 0) begin
+        fail("DR-04: no frame had its four cells in one slot on four links");
+    end
+    $display("DR-04: %0d of 8 frames had four cells in one slot", same_slot);
+    finish_run(40000.0);
+endtask
+
+// DR-05: two flows in one best-effort class under ingress overload; numbers per flow
+task automatic test_dr05();
+    logic [31:0] timeouts;
+    logic [31:0] dropped;
+    int          expected;
+    watchdog_ns = 700_000.0;
+    boot(1'b0, 0);
+    spi_write(REG_CALENDAR, 32'h0);
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].group == 0) begin
+            frames[id].loss_allowed = 1'b1;
+        end
+    end
+    send_group(0);
+    read_counter(1, dropped);
+    if (dropped == 0) begin
+        fail("DR-05: no ingress cell was dropped, the overload did not happen");
+    end
+    spi_write(REG_CALENDAR, 32'h1);
+    // the queued cells take a few slots to leave
+    #(30000.0);
+    wait_delivered(80000.0, "DR-05 overload");
+    send_group(1);
+    wait_delivered(80000.0, "DR-05 after the overload");
+    read_counter(11, timeouts);
+    if (timeouts != 0) begin
+        fail($sformatf("DR-05: %0d resequencer time-outs", timeouts));
+    end
+    // Sequence numbers run on across frames of each flow, aborted frames included
+    foreach (frames[id]) begin
+        if (frames[id].seq_known) begin
+            expected = -1;
+            for (int j = id + 1; j < frames.size(); j++) begin
+                if (frames[j].flow == frames[id].flow && frames[j].seq_known) begin
+                    if (frames[j].seq_first != ((frames[id].seq_first + frames[id].cells_seen) & 8'hFF)) begin
+                        fail($sformatf("DR-05: flow %0d frame %0d starts at sequence %0d after frame %0d (%0d + %0d cells)",
+                                       frames[id].flow, j, frames[j].seq_first, id, frames[id].seq_first,
+                                       frames[id].cells_seen));
+                    end
+                    break;
+                end
+            end
+        end
+    end
+    finish_run(40000.0);
+endtask
+
+// DR-06: register port across resets
+task automatic test_dr06();
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime     last_edge;
+    logic [31:0] frames_in;
+    logic [31:0] frames_out;
+    watchdog_ns = 500_000.0;
+    boot(1'b0, 0);
+
+    // Register map
+    spi_expect(16'h0123, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    spi_write(16'h0123, 32'h5A5A_5A5A);
+    spi_expect(16'h0123, 32'hFFFF_FFFF, 32'h0, "write to an unmapped address");
+    spi_expect(REG_CALENDAR, 32'h7, 32'h1, "CALENDAR");
+    spi_write(REG_CALENDAR, 32'h5);
+    spi_expect(REG_CALENDAR, 32'h5, 32'h1, "CALENDAR bit 2 is read-only");
+    spi_write(REG_TIME_LOAD, 32'h5555);
+    spi_expect(REG_TIME_LOAD, 32'h1FFFF, 32'h15555, "TIME_LOAD");
+    spi_expect(REG_STATUS, 32'h3FF, 32'h3FE, "STATUS: links locked, clocks present, time not valid");
+    spi_write(REG_SHADOW + 16'd77, 32'h8182_8384);
+    spi_expect(REG_SHADOW + 16'd77, 32'hFFFF_FFFF, 32'h8182_8384, "calendar shadow entry");
+    spi_write(REG_FLOW_CONFIG + 16'd131, 32'h0312_3456);
+    spi_expect(REG_FLOW_CONFIG + 16'd131, 32'h07FF_FFFF, 32'h0312_3456, "flow table entry");
+    write_flow(131, 0, 0);
+
+    // Short frames and unknown commands are ignored
+    spi_frame({8'h00, REG_SHADOW + 16'd77, 8'h00, 32'h1111_1111}, 63, unused);
+    spi_frame({8'h55, REG_SHADOW + 16'd77, 8'h00, 32'h2222_2222}, 64, unused);
+    spi_expect(REG_SHADOW + 16'd77, 32'hFFFF_FFFF, 32'h8182_8384, "short frame and unknown command ignored");
+
+    // Counters follow the frames
+    read_counter(0, frames_in);
+    read_counter(13, frames_out);
+    send_group(0);
+    wait_delivered(40000.0, "DR-06 traffic");
+    spi_expect(REG_COUNTERS, 32'hFFFF_FFFF, frames_in + 4, "host frames received");
+    spi_expect(REG_COUNTERS + 16'd13, 32'hFFFF_FFFF, frames_out + 4, "frames sent to host");
+
+    // SPI soft reset, then the next frame at once
+    soft_reset(SOFT_SPI, last_edge);
+    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after the SPI soft reset");
+    spi_expect(REG_CONTROL, 32'hFF, 32'h0, "CONTROL after the SPI soft reset");
+
+    // Core soft reset keeps the registers and the flow table
+    soft_reset(SOFT_CORE, last_edge);
+    spi_expect(REG_CALENDAR, 32'h3, 32'h1, "CALENDAR kept by the core soft reset");
+    spi_expect(REG_SHADOW + 16'd77, 32'hFFFF_FFFF, 32'h8182_8384, "calendar kept by the core soft reset");
+
+    // rst_n in mid-frame: the cut frame is ignored, the next one at 100 ns works
+    fork
+        spi_write(REG_SHADOW + 16'd78, 32'h0BAD_0BAD);
+        begin
+            #(2000.0);
+            hard_reset(RST_MIN);
+        end
+    join
+    wait_until(rst_rise_time + 20000.0);
+    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "access after rst_n in mid-frame");
+    spi_write(REG_SHADOW + 16'd79, 32'h0000_1234);
+    fork
+        begin
+            spi_write(REG_SHADOW + 16'd79, 32'h0BAD_0BAD);
+        end
+        begin
+            #(1000.0);
+            spi_cs_n = 1'b1;
+            hard_reset(RST_MIN);
+        end
+    join
+    #(500.0);
+    spi_expect(REG_SHADOW + 16'd79, 32'hFFFF_FFFF, 32'h0000_1234, "write cut by rst_n ignored");
+    spi_write(REG_CALENDAR, 32'h1);
+    wait_links_locked("DR-06 after rst_n");
+    finish_run(40000.0);
+endtask
+
+// DR-07: receive clocks stopped mid-cell; case 4 repeated bytes after a dropout; case 6 core
+// reset while a cell is arriving
+task automatic test_dr07();
+    logic [31:0] status;
+    logic [31:0] count_before[4];
+    logic [31:0] count_after;
+    realtime     last_edge;
+    realtime     stop_time;
+    watchdog_ns = 900_000.0;
+    boot(1'b0, 0);
+    for (int k = 0; k < 4; k++) begin
+        for (int l = 0; l < 4; l++) begin
+            read_counter(7 + l, count_before[l]);
+        end
+        send_group_background(k);
+        #(5000.0);
+        wait_slot(current_slot() + 1, 40);
+        stop_time = $realtime;
+        link_clock_stop[k] = 1'b1;
+        loss_window(stop_time - 2000.0, stop_time + 40000.0);
+        spi_read(REG_STATUS, status);
+        if (status[5 + k]) begin
+            fail($sformatf("DR-07: STATUS shows link %0d's clock present while it is stopped", k));
+        end
+        link_clock_stop[k] = 1'b0;
+        wait_group(k);
+        wait_links_locked("DR-07 after a clock stop");
+        // Frames of a flow that lost a cell may wait for the resequencer's time-out; one sent
+        // after that must arrive
+        wait_until(stop_time + 40000.0);
+        send_group(8 + k);
+        for (int l = 0; l < 4; l++) begin
+            read_counter(7 + l, count_after);
+            if (l != k && count_after != count_before[l]) begin
+                fail($sformatf("DR-07: stopping link %0d's clock discarded cells on link %0d", k, l));
+            end
+        end
+        wait_delivered(80000.0, "DR-07 link clock stop");
+    end
+
+    // Host receive clock stopped in mid-frame: that frame is discarded whole
+    send_group_background(4);
+    #(3000.0);
+    host_clock_stop = 1'b1;
+    loss_window($realtime - 20000.0, $realtime + 20000.0);
+    #(2000.0);
+    spi_expect(REG_STATUS, 32'h200, 32'h0, "host clock not present");
+    host_clock_stop = 1'b0;
+    wait_group(4);
+    wait_delivered(80000.0, "DR-07 host clock stop");
+
+    // Case 4: repeated-byte payloads through link 0 right after its clock returns
+    wait_slot(current_slot() + 1, 60);
+    link_clock_stop[0] = 1'b1;
+    #(1500.0);
+    link_clock_stop[0] = 1'b0;
+    loss_window($realtime - 3000.0, $realtime + 40000.0);
+    send_group(5);
+    wait_delivered(80000.0, "case 4 repeated bytes");
+
+    // Case 6: core reset while a cell is arriving, then normal and malformed frames
+    send_group_background(6);
+    #(4000.0);
+    wait_slot(current_slot() + 6, 0);
+    last_edge = $realtime + 6500.0 + 640.0;
+    cut_allowed_until = last_edge + 3000.0;
+    monitor_tolerate(last_edge + 3000.0);
+    loss_window(last_edge - 20000.0, last_edge + 20000.0);
+    spi_write_ending_at(REG_CONTROL, SOFT_CORE, last_edge);
+    loss_window(last_edge - 20000.0, last_edge + 20000.0);
+    monitor_tolerate(last_edge + 3000.0);
+    cut_allowed_until = last_edge + 3000.0;
+    wait_group(6);
+    wait_links_locked("case 6");
+    send_group(7);
+    finish_run(80000.0);
+endtask
+
+task automatic run_test();
+    read_vectors("scrambler");
+    scrambler_self_check();
+    frames.delete();
+    payload_pool.delete();
+    read_vectors(test_name);
+    case (test_name)
+        "workload": test_workload();
+        "reset_hard": test_reset_hard();
+        "reset_soft": test_reset_soft();
+        "reset_sweep": test_reset_sweep();
+        "dr02": test_dr02();
+        "dr03": test_dr03();
+        "dr04": test_dr04();
+        "dr05": test_dr05();
+        "dr06": test_dr06();
+        "dr07": test_dr07();
+        default: fail($sformatf("unknown test %s", test_name));
+    endcase
+endtask
+
+task automatic dump_frames();
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].sent) begin
+            $display("frame %0d group %0d flow %0d len %0d in %0.0f-%0.0f out %0.0f delivered %0d lost %0d cells %0d/%0d abort %0d stamp %08h/%0d seq %0d",
+                     id, frames[id].group, frames[id].flow, frames[id].length, frames[id].t_in_first,
+                     frames[id].t_in_last, frames[id].t_out, frames[id].delivered, frames[id].lost,
+                     frames[id].cells_seen, frames[id].cells, frames[id].abort_seen, frames[id].stamp,
+                     frames[id].stamp_valid, frames[id].seq_first);
+        end
+    end
+endtask
+
+task automatic debug_registers();
+    logic [31:0] value;
+    spi_read(REG_STATUS, value);
+    $display("STATUS %08h", value);
+    for (int k = 0; k < 14; k++) begin
+        read_counter(k, value);
+        $display("counter 0x%02h = %0d", 16 + k, value);
+    end
+endtask
