@@ -235,8 +235,11 @@ module tfi_core #(
     // Clocks and resets
     // The calendar engine's reset is also read as a level on clk_core: it is
     // released by a clk_core flop and asserted from one (or by rst_n, which
-    // resets the readers too), so it is an ordinary timed path here.
-    assign calendar_in_reset = ~rst_core_tx_n;
+    // resets the readers too), so it is an ordinary timed path here. Only a
+    // core reset clears the engine and the transmit fetch. A transmit reset
+    // restarts them through the flush that the slot timer raises in its own
+    // reset, so cells waiting in the ingress queues keep their place.
+    assign calendar_in_reset = ~rst_core_n;
 
     tfi_clkrst u_clkrst (
         .clk_core           (clk_core),
@@ -431,7 +434,6 @@ module tfi_core #(
         .release_req   (release_req),
         .release_cell  (release_cell),
         .enq_valid     (enq_valid),
-        .tx_flush      (calendar_in_reset),
         .deq_req       (deq_req),
         .deq_queue     (deq_queue),
         .deq_cell      (deq_cell),
@@ -447,7 +449,7 @@ module tfi_core #(
 
     // Slot timer and fabric time
     // Fabric time and its core copy are cleared by rst_n only. The flush request
-    // follows the tx reset and its core end follows the calendar's reset.
+    // follows the tx reset and its core end follows a reset of either domain.
     tfi_slot_timer u_slot_timer (
         .clk_tx          (clk_tx_muxed),
         .rst_n           (rst_tx_n),
@@ -484,7 +486,7 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_cal (
         .clk            (clk_core),
-        .rst_n          (rst_core_tx_n),
+        .rst_n          (rst_core_n),
         .copy_rst_n     (rst_regs_n),
         .test_en        (test_mode),
         .enable         (cal_enable),
@@ -515,7 +517,7 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_txfetch (
         .clk           (clk_core),
-        .rst_n         (rst_core_tx_n),
+        .rst_n         (rst_core_n),
         .test_en       (test_mode),
         .flush         (flush_core),
         .flush_idle    (txfetch_flush_idle),

@@ -3,8 +3,7 @@
 // tail and count per queue and one next pointer per cell, all in flops.
 // Allocation takes a spare cell found a cycle earlier by a priority encoder,
 // and a dequeue moves the head a cycle later, so neither the encoder nor the
-// next-pointer read sits behind the queue select. While the transmit side is in
-// reset every queue is emptied and all cells but the segmenter's are freed.
+// next-pointer read sits behind the queue select.
 module tfi_iqm #(
     parameter int N_FQ = 64
 ) (
@@ -29,9 +28,6 @@ module tfi_iqm #(
 
     // Calendar engine
     output logic                            enq_valid,
-
-    // Calendar engine and transmit fetch in reset
-    input  logic                            tx_flush,
 
     // Transmit fetch
     input  logic                            deq_req,
@@ -71,8 +67,6 @@ module tfi_iqm #(
     logic                                  spare_valid;
     logic [CELL_WIDTH-1:0]                 spare_cell;
     logic                                  spare_load;
-    logic [CELLS-1:0]                      seg_map;
-    logic [CELLS-1:0]                      seg_map_next;
 
     // Queues
     logic [QUEUES-1:0][CELL_WIDTH-1:0]     head;
@@ -109,7 +103,7 @@ module tfi_iqm #(
         assign queue_used[q] = count[q] != '0;
     end
 
-    assign alloc_gnt  = alloc_req & spare_valid & ~queue_full[alloc_queue] & ~tx_flush;
+    assign alloc_gnt  = alloc_req & spare_valid & ~queue_full[alloc_queue];
     assign alloc_cell = spare_cell;
     assign take       = alloc_req & alloc_gnt;
 
@@ -140,34 +134,19 @@ module tfi_iqm #(
     end
 
     // Spare cell, refilled in the cycle it is taken
-    assign spare_load = ~tx_flush & (take | ~spare_valid);
+    assign spare_load = take | ~spare_valid;
     assign taken      = {CELLS{spare_load & found_valid}} & (CELLS'(1) << found_cell);
     assign freed      = ({CELLS{free_req}} & (CELLS'(1) << free_cell))
                       | ({CELLS{release_req}} & (CELLS'(1) << release_cell));
 
-    // Cells held by the segmenter, allocated and not yet enqueued or released
-    assign seg_map_next = (seg_map | ({CELLS{take}} & (CELLS'(1) << spare_cell)))
-                        & ~({CELLS{enq_req}} & (CELLS'(1) << enq_cell))
-                        & ~({CELLS{release_req}} & (CELLS'(1) << release_cell));
-
-    // A transmit-side reset loses the calendar's counts and the cell in
-    // fetch, so every cell outside the segmenter returns to the free list.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_map    <= '1;
-            seg_map     <= '0;
             spare_valid <= 1'b0;
             spare_cell  <= '0;
         end else begin
-            seg_map <= seg_map_next;
-            if (tx_flush) begin
-                free_map <= ~seg_map_next;
-            end else begin
-                free_map <= (free_map & ~taken) | freed;
-            end
-            if (tx_flush) begin
-                spare_valid <= 1'b0;
-            end else if (spare_load) begin
+            free_map <= (free_map & ~taken) | freed;
+            if (spare_load) begin
                 spare_valid <= found_valid;
                 spare_cell  <= found_cell;
             end
@@ -175,8 +154,8 @@ module tfi_iqm #(
     end
 
     // Queue select decode
-    assign enq_hit = {QUEUES{enq_req & ~tx_flush}} & (QUEUES'(1) << enq_queue);
-    assign deq_hit = {QUEUES{deq_req & ~tx_flush}} & (QUEUES'(1) << deq_queue);
+    assign enq_hit = {QUEUES{enq_req}} & (QUEUES'(1) << enq_queue);
+    assign deq_hit = {QUEUES{deq_req}} & (QUEUES'(1) << deq_queue);
     assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
 
     // Dequeue
@@ -191,7 +170,7 @@ module tfi_iqm #(
             pop_queue <= '0;
             pop_cell  <= '0;
         end else begin
-            pop_valid <= deq_req & ~tx_flush;
+            pop_valid <= deq_req;
             pop_queue <= deq_queue;
             pop_cell  <= deq_cell;
         end
@@ -225,9 +204,11 @@ module tfi_iqm #(
             .gclk    (tail_clk)
         );
 
+        // The count gate also opens in reset, so that the count clears even when a
+        // simulation starts with the reset already low and gives no reset edge.
         tfi_cg u_count_cg (
             .clk     (clk),
-            .en      ((enq_hit[q] ^ deq_hit[q]) | tx_flush),
+            .en      ((enq_hit[q] ^ deq_hit[q]) | ~rst_n),
             .test_en (test_en),
             .gclk    (count_clk)
         );
@@ -253,8 +234,6 @@ module tfi_iqm #(
         always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_count <= '0;
-            end else if (tx_flush) begin
-                queue_count <= '0;
             end else begin
                 queue_count <= queue_count + {{(COUNT_WIDTH - 1){deq_hit[q]}}, 1'b1};
             end
@@ -269,7 +248,7 @@ module tfi_iqm #(
     // An empty queue's tail is stale and may name a cell now in another list,
     // so the link is written only into a queue that holds cells.
     assign enq_tail   = tail[enq_queue];
-    assign link_write = enq_req & ~tx_flush & queue_used[enq_queue];
+    assign link_write = enq_req & queue_used[enq_queue];
     assign link_hit   = {CELLS{link_write}} & (CELLS'(1) << enq_tail);
 
     for (genvar c = 0; c < CELLS; c++) begin : g_link
@@ -296,7 +275,7 @@ module tfi_iqm #(
 
     // The cell joins its queue at this edge; the calendar engine takes the
     // queue number from the segmenter's enq_queue
-    assign enq_valid = enq_req & ~tx_flush;
+    assign enq_valid = enq_req;
 
     // Buffer RAM access, reads first
     assign cbuf_rd_gnt = cbuf_rd_req;

@@ -177,9 +177,11 @@ module tfi_link_tx (
         scrambled[0] = plain[0] ^ scrambler[35] ^ scrambler[54];
     end
 
+    // The gate also opens in reset, so that the scrambler clears even when a
+    // simulation starts with the reset already low and gives no reset edge.
     tfi_cg u_scrambler_gate (
         .clk     (clk_tx),
-        .en      (advance),
+        .en      (advance | ~rst_n),
         .test_en (test_en),
         .gclk    (scrambler_clk)
     );

@@ -266,9 +266,12 @@ module tfi_regs (
     // Time load
     assign load_enable = register_write & (spi_addr == ADDR_TIME_LOAD);
 
+    // The gates below also open while rst_n is low. An asynchronous reset that is
+    // already low when simulation starts gives no edge, so a flop whose clock is
+    // gated off would keep its random start value in RTL and gate-level runs.
     tfi_cg u_load_gate (
         .clk     (clk),
-        .en      (load_enable),
+        .en      (load_enable | ~rst_n),
         .test_en (test_en),
         .gclk    (load_clk)
     );
@@ -295,7 +298,7 @@ module tfi_regs (
         logic        counter_clk;
         logic [31:0] count;
 
-        assign counter_enable = count_event[index] & ~(&count);
+        assign counter_enable = (count_event[index] & ~(&count)) | ~rst_n;
 
         tfi_cg u_gate (
             .clk     (clk),

@@ -4,7 +4,8 @@
 // read from the flow table, and the cell is passed on, held in the eight-entry reorder table,
 // freed as a late copy, or resynchronises its flow. Held cells that come into order follow at
 // once, and only the expected-number field is written back, through the mask. A cell held for
-// 2048 cycles makes its flow skip to the lowest held number and report its open frame lost.
+// 2048 cycles, or for 256 while the table is full, makes its flow skip to the lowest held number
+// and report its open frame lost.
 module tfi_reseq (
     input  logic              clk,
     input  logic              rst_n,
@@ -57,6 +58,12 @@ module tfi_reseq (
     // 2049 and 2176 cycles after the cell was held, never before 2048.
     localparam logic [4:0] HOLD_TICKS = 5'd17;
 
+    // With the table full, an entry held for two ticks (256 cycles, about two slots) is skipped
+    // at once. Cells of one flow on different links arrive within a slot of each other, so a
+    // gap that old is a lost cell; waiting for the time-out would let the flow's next frame fill
+    // the table and be lost to a resynchronisation.
+    localparam logic [4:0] FULL_HOLD_TICKS = 5'd2;
+
     // Buffer and table entry: {drop, seq, flow, slot, first, last, abort}
     localparam int ENTRY_WIDTH = 26;
     localparam int DROP_BIT    = 25;
@@ -102,6 +109,7 @@ module tfi_reseq (
     logic [7:0]                        table_match;
     logic [7:0]                        table_flow_match;
     logic [7:0]                        table_timed_out;
+    logic                              table_full;
     logic                              match_found;
     logic [2:0]                        match_index;
     logic                              flow_found;
@@ -219,13 +227,17 @@ module tfi_reseq (
     end
 
     // Table searches
+    assign table_full = &table_valid;
+
     always_comb begin
         for (int entry = 0; entry < 8; entry++) begin
             table_flow_match[entry] = table_valid[entry]
                                       && table_entry[entry][FLOW_TOP -: 8] == op_flow;
             table_match[entry]      = table_flow_match[entry]
                                       && table_entry[entry][SEQ_TOP -: 8] == expected;
-            table_timed_out[entry]  = table_valid[entry] && table_age[entry] == HOLD_TICKS;
+            table_timed_out[entry]  = table_valid[entry]
+                                      && (table_age[entry] == HOLD_TICKS
+                                          || (table_full && table_age[entry] >= FULL_HOLD_TICKS));
         end
     end
 

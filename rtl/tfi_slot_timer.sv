@@ -231,9 +231,11 @@ module tfi_slot_timer (
 
     assign core_capture = held_toggle_core ^ held_toggle_seen;
 
+    // The gate also opens in reset, so that the copy reads 0 and not valid
+    // even when a simulation starts with the reset already low and gives no edge.
     tfi_cg u_core_gate (
         .clk     (clk_core),
-        .en      (core_capture),
+        .en      (core_capture | ~core_time_rst_n),
         .test_en (test_en),
         .gclk    (core_clk)
     );
