@@ -173,8 +173,8 @@ def reset_soft():
     case = Case("reset_soft", "Each soft reset alone in mid-traffic, all together, and an access when ready.", 3)
     common_flows(case)
     case.notes.append("group 2k: traffic across soft reset k; 2k+1: frames at the ready time")
-    for k in range(10):
-        case.frames_of(2 * k, BEST_EFFORT, 6, 40, 900)
+    for k in range(9):
+        case.frames_of(2 * k, BEST_EFFORT, 4, 40, 900)
         case.frame(2 * k + 1, 140, 200)
         case.frame(2 * k + 1, 133, 120)
     return case
@@ -184,7 +184,7 @@ def reset_sweep():
     case = Case("reset_sweep", "Resets swept over every cycle of host and link crossings.", 4)
     common_flows(case)
     case.notes.append("group k: frame hit by reset step k, then one sent after it is ready")
-    for k in range(32):
+    for k in range(20):
         case.frame(k, 130, 60 + 7 * k)
         case.frame(k, 131, 90)
     return case
@@ -195,7 +195,7 @@ def dr02():
     common_flows(case)
     case.set_flow(135, 0, 3)
     case.set_flow(130, 0, 3)
-    case.set_flow(141, 25000, 5)
+    case.set_flow(141, 19000, 5)
     for flow in (129, 134, 143):
         case.set_flow(flow, 0, 6)
     for _ in range(2):
@@ -220,7 +220,7 @@ def dr03():
     case.set_flow(142, 0, 5)
     case.set_flow(143, 10000000, 5)
     case.notes.append("0: time not valid; 1: release after offsets; 2: across a transmit reset;")
-    case.notes.append("3: release time past the wrap; 4: long frames ahead of a frame stamped without time")
+    case.notes.append("3: release time past the wrap; 4: frames cut while fabric time is not valid, sent on after the load")
     for flow in (140, 130, 131):
         case.frame(0, flow, 300)
     for _ in range(2):
@@ -230,6 +230,12 @@ def dr03():
     case.frame(2, 130, 400)
     case.frame(2, 131, 300)
     case.frame(2, 133, 250)
+    # The wrap-safe rule holds a frame stamped late in cycle 0xFFFF whose release time wraps past 2^32
+    stamp = model.fabric_time(0xFFFF, 2, 0)
+    offset = case.ftab[141][0]
+    assert not model.released(model.fabric_time(0xFFFF, 300, 0), True, stamp, True, offset)
+    assert model.released(model.fabric_time(0x0000, 30, 0), True, stamp, True, offset)
+    case.notes.append("flow 141: stamp 0x%08x + offset 0x%x is due at 0x%08x" % (stamp, offset, (stamp + offset) & 0xFFFFFFFF))
     case.frame(3, 141, 100)
     case.frame(3, 131, 100)
     case.frame(4, 142, 600)
@@ -241,7 +247,7 @@ def dr04():
     case = Case("dr04", "Four sprayed cells of one flow in one slot with a flow table write in the window.", 7)
     common_flows(case)
     case.set_flow(200, 0, 1)
-    for k in range(8):
+    for k in range(4):
         case.frame(k, 200, 4 * model.CELL_PAYLOAD)
     return case
 

@@ -419,7 +419,6 @@ module tfi_core #(
     ) u_iqm (
         .clk           (clk_core),
         .rst_n         (rst_core_n),
-        .test_en       (test_mode),
         .alloc_req     (alloc_req),
         .alloc_queue   (alloc_queue),
         .alloc_gnt     (alloc_gnt),

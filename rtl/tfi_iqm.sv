@@ -9,7 +9,6 @@ module tfi_iqm #(
 ) (
     input  logic                            clk,
     input  logic                            rst_n,
-    input  logic                            test_en,
 
     // Segmenter
     input  logic                            alloc_req,
@@ -177,64 +176,39 @@ module tfi_iqm #(
     end
 
     // Per-queue head, tail and count
-    // Each field is clocked only when it changes, so the registers need no
-    // hold path; a count moves only when exactly one of enqueue and dequeue hits.
+    // The fields are 6 and 7 bits wide, below the 16-bit banks that get a clock
+    // gate, so they take plain enables. A count moves only when exactly one of
+    // enqueue and dequeue hits.
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
         logic                   head_load;
-        logic                   head_clk;
-        logic                   tail_clk;
-        logic                   count_clk;
         logic [CELL_WIDTH-1:0]  queue_head;
         logic [CELL_WIDTH-1:0]  queue_tail;
         logic [COUNT_WIDTH-1:0] queue_count;
 
         assign head_load = (enq_hit[q] & ~queue_used[q]) | pop_hit[q];
 
-        tfi_cg u_head_cg (
-            .clk     (clk),
-            .en      (head_load),
-            .test_en (test_en),
-            .gclk    (head_clk)
-        );
-
-        tfi_cg u_tail_cg (
-            .clk     (clk),
-            .en      (enq_hit[q]),
-            .test_en (test_en),
-            .gclk    (tail_clk)
-        );
-
-        // The count gate also opens in reset, so that the count clears even when a
-        // simulation starts with the reset already low and gives no reset edge.
-        tfi_cg u_count_cg (
-            .clk     (clk),
-            .en      ((enq_hit[q] ^ deq_hit[q]) | ~rst_n),
-            .test_en (test_en),
-            .gclk    (count_clk)
-        );
-
-        always_ff @(posedge head_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_head <= '0;
             end else if (enq_hit[q] & ~queue_used[q]) begin
                 queue_head <= enq_cell;
-            end else begin
+            end else if (head_load) begin
                 queue_head <= pop_next;
             end
         end
 
-        always_ff @(posedge tail_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_tail <= '0;
-            end else begin
+            end else if (enq_hit[q]) begin
                 queue_tail <= enq_cell;
             end
         end
 
-        always_ff @(posedge count_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_count <= '0;
-            end else begin
+            end else if (enq_hit[q] ^ deq_hit[q]) begin
                 queue_count <= queue_count + {{(COUNT_WIDTH - 1){deq_hit[q]}}, 1'b1};
             end
         end
@@ -244,7 +218,7 @@ module tfi_iqm #(
         assign count[q] = queue_count;
     end
 
-    // Next pointers, one clock gate per cell
+    // Next pointers, 7 bits per cell, with plain enables
     // An empty queue's tail is stale and may name a cell now in another list,
     // so the link is written only into a queue that holds cells.
     assign enq_tail   = tail[enq_queue];
@@ -252,20 +226,12 @@ module tfi_iqm #(
     assign link_hit   = {CELLS{link_write}} & (CELLS'(1) << enq_tail);
 
     for (genvar c = 0; c < CELLS; c++) begin : g_link
-        logic                  link_clk;
         logic [CELL_WIDTH-1:0] link_cell;
 
-        tfi_cg u_link_cg (
-            .clk     (clk),
-            .en      (link_hit[c]),
-            .test_en (test_en),
-            .gclk    (link_clk)
-        );
-
-        always_ff @(posedge link_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 link_cell <= '0;
-            end else begin
+            end else if (link_hit[c]) begin
                 link_cell <= enq_cell;
             end
         end

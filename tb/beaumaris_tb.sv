@@ -17,10 +17,11 @@ module beaumaris_tb;
     localparam int      HOST_READY_CORE = 300;
 
     // Loopback: the receive clock is the transmit clock delayed so that it samples the
-    // middle of the 4.5 ns to 10 ns window in which the chip's transmit data is stable.
+    // middle of the 4.5 ns to 10 ns window in which the chip's transmit data is stable; the
+    // data then changes 2.25 ns after the receive clock, inside the 1 ns to 4 ns input budget.
+    // Host data is driven 2.25 ns after host_rx_clk for the same reason.
     localparam realtime LOOP_CLOCK_DELAY = 7.75;
-    localparam realtime HOST_DRIVE_DELAY = TX_PERIOD - 7.75;
-    localparam realtime TX_OUTPUT_MAX    = 4.5;
+    localparam realtime HOST_DRIVE_DELAY = TX_PERIOD - LOOP_CLOCK_DELAY;
 
     // Fabric time estimate from the link monitor: ticks from slot start to the sampled framing nibble
     localparam int      HEADER_LATENCY   = 2;
@@ -33,6 +34,7 @@ module beaumaris_tb;
     localparam logic [15:0] REG_TIME_LOAD   = 16'h0003;
     localparam logic [15:0] REG_STATUS      = 16'h0004;
     localparam logic [15:0] REG_FABRIC_TIME = 16'h0005;
+    localparam logic [15:0] REG_EGRESS      = 16'h0006;
     localparam logic [15:0] REG_COUNTERS    = 16'h0010;
     localparam logic [15:0] REG_SHADOW      = 16'h1000;
     localparam logic [15:0] REG_FLOW_CONFIG = 16'h2000;
@@ -146,9 +148,11 @@ module beaumaris_tb;
     end
 
     initial begin
+        // Resets that are asserted from time 0 make no edge in simulation, so rst_n and spi_cs_n
+        // each fall (rise) once at 1 ns.
         test_mode = 1'b0;
         scan_en = 1'b0;
-        rst_n = 1'b0;
+        rst_n = 1'b1;
         cycle_start = 1'b0;
         finishing = 1'b0;
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -168,6 +172,12 @@ module beaumaris_tb;
             random_state = 1;
         end
         watchdog_ns = 1_500_000.0;
+        fork
+            begin
+                #1;
+                rst_n = 1'b0;
+            end
+        join_none
         run_test();
     end
 

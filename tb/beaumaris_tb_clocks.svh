@@ -2,9 +2,7 @@
 
 realtime phase_core;
 realtime phase_tx;
-realtime phase_host;
 bit      host_clock_stop;
-bit      host_clock_running;
 logic [3:0] link_clock_delayed;
 logic [3:0] link_clock_stop;
 logic [3:0] link_clock_gate;
@@ -42,16 +40,13 @@ end
 // good a test of an asynchronous port as another.
 initial begin
     host_rx_clk = 1'b0;
-    host_clock_running = 1'b1;
     #1;
     #(phase_tx + LOOP_CLOCK_DELAY);
     forever begin
         if (host_clock_stop) begin
-            host_clock_running = 1'b0;
             host_rx_clk = 1'b0;
             #(TX_PERIOD);
         end else begin
-            host_clock_running = 1'b1;
             host_rx_clk = 1'b1;
             #(TX_PERIOD / 2.0);
             host_rx_clk = 1'b0;

@@ -11,7 +11,6 @@ int      host_frames_out;
 int      host_frames_cut;
 realtime host_last_end;
 longint  rate_bytes;
-bit      rate_on;
 
 initial begin
     host_rx_frame = 1'b0;
@@ -22,7 +21,6 @@ initial begin
     host_frames_cut = 0;
     host_last_end = 0.0;
     rate_bytes = 0;
-    rate_on = 1'b0;
     cut_allowed_until = 0.0;
     send_count = 0;
     for (int f = 0; f < 256; f++) begin
@@ -125,9 +123,6 @@ always @(posedge host_clock_delayed) begin
             out_bytes.delete();
         end
         out_bytes.push_back(host_tx_data);
-        if (rate_on) begin
-            rate_bytes++;
-        end
     end else begin
         if (out_active) begin
             out_active = 1'b0;

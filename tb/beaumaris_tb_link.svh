@@ -40,8 +40,8 @@ int          cells_checked;
 int          cells_valid;
 int          cells_cut;
 int          cells_unverified;
-int          cells_per_link[4];
 int          cells_idle;
+int          cells_scheduled_known;
 
 // Calendar model: both RAMs, what the bench wrote or learned
 int          cal_value[2][SLOTS];
@@ -73,7 +73,6 @@ initial begin
         ref_pending[i] = 1'b0;
         tolerate_until[i] = 1.0e12;
         scrambler_restart_until[i] = 0.0;
-        cells_per_link[i] = 0;
         for (int p = 0; p < SLOT_TICKS; p++) begin
             mon_count[i][p] = 0;
         end
@@ -104,6 +103,7 @@ initial begin
     cells_cut = 0;
     cells_unverified = 0;
     cells_idle = 0;
+    cells_scheduled_known = 0;
 end
 
 function automatic logic [3:0] descramble(inout logic [57:0] state, input logic [3:0] value);
@@ -539,7 +539,6 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     end
 
     cells_valid++;
-    cells_per_link[i]++;
     if (cycle_index / EPOCH == jump_epoch && first_valid_slot_after_jump < 0) begin
         first_valid_slot_after_jump = slot;
     end
@@ -577,6 +576,7 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     // Slot: a scheduled cell only in a slot its flow owns on this link
     if (!best_effort) begin
         if (known) begin
+            cells_scheduled_known++;
             if (owner != flow) begin
                 fail($sformatf("%s: cell of scheduled flow %0d in a slot the calendar (copy %0d) gives to %0d",
                                where, flow, copy, owner));
@@ -593,7 +593,19 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
                        backlog(owner, when)));
     end
 
-    // Payload: has_tag frames name themselves in the first four bytes of every cell
+    // An abort cell's payload is not used: it belongs to the frame of its flow with its stamp
+    if (abort) begin
+        for (int j = frames.size() - 1; j >= 0; j--) begin
+            if (frames[j].flow == flow && frames[j].stamp_known && frames[j].stamp == stamp) begin
+                frames[j].abort_seen = 1'b1;
+                frames[j].cells_seen++;
+                break;
+            end
+        end
+        return;
+    end
+
+    // Payload: tagged frames name themselves in the first four bytes of every cell
     id = -1;
     if (length >= 4) begin
         id = {words[1][63:56], words[1][55:48]};
@@ -605,7 +617,7 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
         end
     end
     if (id < 0) begin
-        if (!flow_untagged(flow) && !abort && length >= 4) begin
+        if (!flow_untagged(flow) && length >= 4) begin
             fail($sformatf("%s: cell of flow %0d (seq %0d, %0d bytes, first word %016h) belongs to no frame sent",
                            where, flow, seq, length, words[1]));
         end
@@ -629,10 +641,10 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     if (first != (index == 0)) begin
         fail($sformatf("%s: frame %0d cell %0d has first flag %0d", where, id, index, first));
     end
-    if (!abort && last != (index == frames[id].cells - 1)) begin
+    if (last != (index == frames[id].cells - 1) && frames[id].fate != 2) begin
         fail($sformatf("%s: frame %0d cell %0d has last flag %0d", where, id, index, last));
     end
-    if (!abort && length != expected_length) begin
+    if (length != expected_length) begin
         fail($sformatf("%s: frame %0d cell %0d carries %0d bytes, expected %0d", where, id, index, length,
                        expected_length));
     end
@@ -643,10 +655,7 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
                            frame_byte(id, CELL_BYTES * index + k)));
         end
     end
-    if (abort) begin
-        frames[id].abort_seen = 1'b1;
-    end
-    if (frames[id].fate == 2 && index == frames[id].cells - 1 && !abort) begin
+    if (frames[id].fate == 2 && index == frames[id].cells - 1) begin
         fail($sformatf("%s: frame %0d is longer than 1536 bytes but its last cell has no abort flag", where, id));
     end
 

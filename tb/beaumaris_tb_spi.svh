@@ -6,9 +6,11 @@ realtime spi_frame_start;
 
 initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     spi_busy = 1'b0;
+    #1;
+    spi_cs_n = 1'b1;
 end
 
 // One frame of nbits bits, rising edges 50 ns after cs_n falls and every 100 ns after.

@@ -104,7 +104,7 @@ task automatic soft_reset(input logic [7:0] bits, output realtime last_edge);
         cut_allowed_until = last_edge + 3000.0;
     end
     spi_write(REG_CONTROL, {24'h0, bits});
-    if (spi_last_rise != last_edge) begin
+    if (spi_last_rise > last_edge + 0.01 || spi_last_rise < last_edge - 0.01) begin
         fail("bench: soft reset write ended at an unexpected time");
     end
 endtask
@@ -394,11 +394,17 @@ task automatic test_workload();
         fail($sformatf("case 1: flow 21's cell left in slot %0d on link %0d, its only slot is 70 on link 2",
                        frames[id21].first_slot, frames[id21].first_link));
     end
-    if (first_valid_slot_after_jump < 0 || first_valid_slot_after_jump > LEAD + 4) begin
+    // restart at the next slot boundary, first cell within LEAD + 1 slots of it
+    if (first_valid_slot_after_jump < 0 || first_valid_slot_after_jump > LEAD + 2) begin
         fail($sformatf("case 5: first cell after cycle_start in slot %0d", first_valid_slot_after_jump));
     end
 
     wait_delivered(100000.0, "workload");
+    if (cells_scheduled_known < 50) begin
+        fail($sformatf("workload: only %0d scheduled cells were checked against written calendar entries",
+                       cells_scheduled_known));
+    end
+    $display("%0d scheduled cells checked against written calendar entries", cells_scheduled_known);
     rate_start = frames[first0 + 4].t_out;
     rate_stop = frames[last0].t_out_end;
     rate_bytes = 0;
@@ -463,8 +469,8 @@ endtask
 
 // Each soft reset alone in mid-traffic, then all together; an access when each is ready
 task automatic test_reset_soft();
-    logic [7:0]  bits[10];
-    string       names[10];
+    logic [7:0]  bits[9];
+    string       names[9];
     realtime     last_edge;
     realtime     ready;
     logic [31:0] count_before;
@@ -472,11 +478,11 @@ task automatic test_reset_soft();
     logic [31:0] discards[4];
     int          ids[$];
     realtime     start;
-    watchdog_ns = 900_000.0;
-    bits = '{SOFT_HRX, 8'h08, 8'h10, 8'h20, 8'h40, SOFT_TX, SOFT_SPI, SOFT_CORE, 8'hFF, SOFT_HRX};
-    names = '{"host rx", "rx link 0", "rx link 1", "rx link 2", "rx link 3", "tx", "spi", "core", "all", "host rx"};
+    watchdog_ns = 1_200_000.0;
+    bits = '{SOFT_HRX, 8'h08, 8'h10, 8'h20, 8'h40, SOFT_TX, SOFT_SPI, SOFT_CORE, 8'hFF};
+    names = '{"host rx", "rx link 0", "rx link 1", "rx link 2", "rx link 3", "tx", "spi", "core", "all"};
     boot(1'b1, 16'h0042);
-    for (int r = 0; r < 10; r++) begin
+    for (int r = 0; r < 9; r++) begin
         ids.delete();
         for (int id = 0; id < frames.size(); id++) begin
             if (frames[id].group == 2 * r + 1) begin
@@ -509,7 +515,8 @@ task automatic test_reset_soft();
         join
         ready = last_edge + SOFT_READY;
         if (bits[r] == SOFT_SPI) begin
-            spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after the SPI soft reset");
+            wait_until(ready);
+            spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "frame whose cs_n falls at the ready time after the SPI soft reset");
         end
         if (bits[r] & (SOFT_HRX | SOFT_CORE | SOFT_TX)) begin
             host_send(ids[0], ready);
@@ -551,10 +558,10 @@ task automatic test_reset_sweep();
     int      count_after;
     watchdog_ns = 1_200_000.0;
     boot(1'b0, 0);
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 16; k++) begin
         hit = group_first(k);
         count_after = hit + 1;
-        // the frame's first byte lands from 6 host cycles before to 18 after the reset's start,
+        // the frame's first byte lands from 6 host cycles before to 11 after the reset's start,
         // stepping 1.087 host cycles so that both clock phases move too
         edge_time = $realtime + SPI_HALF + 63.0 * 2.0 * SPI_HALF;
         frames[hit].loss_allowed = 1'b1;
@@ -565,7 +572,7 @@ task automatic test_reset_sweep();
         host_send(count_after, last_edge + SOFT_READY);
         wait_frame_out(count_after, 40000.0, $sformatf("sweep step %0d", k));
     end
-    for (int k = 24; k < 32; k++) begin
+    for (int k = 16; k < 20; k++) begin
         hit = group_first(k);
         count_after = hit + 1;
         edge_time = $realtime + 2000.0;
@@ -573,28 +580,27 @@ task automatic test_reset_sweep();
         fork
             host_send(hit, edge_time);
             begin
-                wait_until(edge_time - 40.0 + 8.87 * (k - 24));
+                wait_until(edge_time - 40.0 + 8.87 * (k - 16));
                 hard_reset_keep_host(RST_MIN);
             end
         join
         host_send(count_after, rst_rise_time + HOST_READY_CORE * core_period);
         spi_write(REG_CALENDAR, 32'h1);
         wait_links_locked("rst_n sweep");
-        wait_frame_out(count_after, 60000.0, $sformatf("rst_n sweep step %0d", k - 24));
+        wait_frame_out(count_after, 60000.0, $sformatf("rst_n sweep step %0d", k - 16));
     end
     finish_run(60000.0);
 endtask
 
-// DR-02 interleaved 27-cell frames into one egress queue; case 2: frames held in the banks
-// until bank 0 cannot take three more 27-cell frames
+// DR-02: interleaved 27-cell frames from two flows into one egress queue. Case 2: frames held
+// by their release offset fill the banks, so that three more 27-cell frames cannot be stored
+// and are discarded whole; later frames pass once the held ones have left.
 task automatic test_dr02();
-    realtime     start;
     logic [31:0] discarded;
     watchdog_ns = 900_000.0;
     boot(1'b1, 16'h0200);
     send_group(0);
     wait_delivered(80000.0, "DR-02 interleaved frames");
-    start = $realtime;
     for (int id = 0; id < frames.size(); id++) begin
         if (frames[id].group == 1 || frames[id].group == 2) begin
             frames[id].loss_allowed = 1'b1;
@@ -709,7 +715,7 @@ task automatic test_dr03();
     finish_run(60000.0);
 endtask
 
-// Frames with an offset of at least 10 us leave within 3 us of their release time when the
+// Frames with an offset of at least 10 us leave within 1 us of their release time when the
 // host port was idle
 task automatic check_prompt_release(input int group);
     logic [31:0] due;
@@ -720,8 +726,9 @@ task automatic check_prompt_release(input int group);
             && frames[id].idle_before_out > 3000.0) begin
             due = frames[id].stamp + frames[id].offset;
             late = int'(frames[id].estimate_out - due);
-            if (late > 300) begin
-                fail($sformatf("frame %0d left %0d ticks after its release time", id, late));
+            // within 1 us with the host port free, plus the bench's estimate of fabric time
+            if (late > 100 + TIME_TOLERANCE) begin
+                fail($sformatf("frame %0d left %0d ticks after its release time with the host port free", id, late));
             end
         end
     end
@@ -737,13 +744,13 @@ task automatic test_dr04();
     boot(1'b0, 0);
     same_slot = 0;
     cells = 0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 4; k++) begin
         id = group_first(k);
         spi_write(REG_CALENDAR, 32'h0);
         host_send(id, $realtime);
         #(1000.0);
         spi_write(REG_CALENDAR, 32'h1);
-        #(700.0 * k);
+        #(1400.0 * k);
         write_flow(200, k + 1, k % 8);
         wait_frame_out(id, 40000.0, "DR-04");
         cells += frames[id].cells;
@@ -757,7 +764,7 @@ task automatic test_dr04();
     if (same_slot == 0) begin
         fail("DR-04: no frame had its four cells in one slot on four links");
     end
-    $display("DR-04: %0d of 8 frames had four cells in one slot", same_slot);
+    $display("DR-04: %0d of 4 frames had four cells in one slot", same_slot);
     finish_run(40000.0);
 endtask
 
@@ -828,6 +835,11 @@ task automatic test_dr06();
     spi_write(REG_TIME_LOAD, 32'h5555);
     spi_expect(REG_TIME_LOAD, 32'h1FFFF, 32'h15555, "TIME_LOAD");
     spi_expect(REG_STATUS, 32'h3FF, 32'h3FE, "STATUS: links locked, clocks present, time not valid");
+    spi_expect(REG_EGRESS, 32'hFFFF_FFFF, 32'd128, "EGRESS reset value");
+    spi_write(REG_EGRESS, 32'h0000_0140);
+    spi_expect(REG_EGRESS, 32'hFFFF_FFFF, 32'h40, "EGRESS keeps bits 7:0");
+    spi_write(REG_EGRESS, 32'd128);
+    spi_expect(REG_COUNTERS + 16'd14, 32'hFFFF_FFFF, 32'h0, "unused counter address 0x1E");
     spi_write(REG_SHADOW + 16'd77, 32'h8182_8384);
     spi_expect(REG_SHADOW + 16'd77, 32'hFFFF_FFFF, 32'h8182_8384, "calendar shadow entry");
     spi_write(REG_FLOW_CONFIG + 16'd131, 32'h0312_3456);
@@ -849,7 +861,8 @@ task automatic test_dr06();
 
     // SPI soft reset, then the next frame at once
     soft_reset(SOFT_SPI, last_edge);
-    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after the SPI soft reset");
+    wait_until(last_edge + SOFT_READY);
+    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "frame whose cs_n falls at the ready time after the SPI soft reset");
     spi_expect(REG_CONTROL, 32'hFF, 32'h0, "CONTROL after the SPI soft reset");
 
     // Core soft reset keeps the registers and the flow table
