@@ -5,10 +5,32 @@ THREADS ?= 4
 N_FQ ?= 32
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) N_FQ=$(N_FQ)
 
-.PHONY: synth place check picture test test-function test-flow test-early
+.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-flow test-early
 
-synth place picture:
+synth place picture cts finish gds:
 	$(FLOW) $@
+
+route:
+	$(FLOW) detail_route
+
+# Bench vectors from the reference model (written to tests/cases)
+vectors:
+	python3 model/gen_vectors.py
+
+# Protocol models (outside CI) and the project's own measurements
+include model/Makefile
+include scripts/measure.mk
+
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command,
+# then the measurements that it does not make, on the final database
+SIGNOFF_OUT := build/signoff/beaumaris
+signoff:
+	$(FLOW) gds
+	signoff run signoff/beaumaris.toml -j $(JOBS) --out $(SIGNOFF_OUT); \
+	status=$$?; \
+	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
+	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
 
 check:
 	$(FLOW) check CHECKED=repair

@@ -57,6 +57,9 @@ $(OUT)/detail_place.odb: $(OUT)/global_place.odb flow/detail_place.tcl $(COMMON)
 $(OUT)/repair.odb: $(OUT)/detail_place.odb flow/repair.tcl $(COMMON)
 	$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl
 
+# Clock tree, routing, finishing and GDS
+include flow/backend.mk
+
 # Floorplan and scan targets on a placed database (CHECKED: global_place, or repair)
 CHECKED ?= repair
 check: $(OUT)/$(CHECKED).odb

@@ -94,6 +94,9 @@ module tfi_host_tx (
     logic                        drop_now;
     logic                        fifo_up;
     logic                        byte_stall;
+    logic                        byte_take;
+    logic                        pending_valid;
+    logic [8:0]                  pending_byte;
 
     // Byte FIFO
     logic                        fifo_write;
@@ -250,8 +253,30 @@ module tfi_host_tx (
     end
 
     assign drop_now   = frame_start ? !fifo_up : (dropping || !fifo_up);
-    assign byte_stall = byte_wanted && !drop_now && fifo_full;
-    assign fifo_write = byte_wanted && !drop_now && !fifo_full;
+    assign byte_stall = byte_wanted && !drop_now && pending_valid && fifo_full;
+    assign byte_take  = byte_wanted && !drop_now && !byte_stall;
+    assign fifo_write = pending_valid && !fifo_full && fifo_up;
+
+    // Byte register in front of the FIFO
+    // The byte select from the word buffer and the FIFO's write decode each get a
+    // cycle of their own; the register adds one byte of buffering and no gap.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_valid <= 1'b0;
+            pending_byte  <= 9'd0;
+        end else begin
+            if (!fifo_up) begin
+                pending_valid <= 1'b0;
+            end else if (byte_take) begin
+                pending_valid <= 1'b1;
+            end else if (fifo_write) begin
+                pending_valid <= 1'b0;
+            end
+            if (byte_take) begin
+                pending_byte <= {byte_last, byte_value};
+            end
+        end
+    end
 
     always_comb begin
         word_pop = 1'b0;
@@ -282,7 +307,7 @@ module tfi_host_tx (
             dropping       <= 1'b0;
             cnt_frame_sent <= 1'b0;
         end else begin
-            cnt_frame_sent <= fifo_write && byte_last;
+            cnt_frame_sent <= fifo_write && pending_byte[8];
 
             if (header_step && word_pop) begin
                 cell_length <= header_length;
@@ -305,7 +330,7 @@ module tfi_host_tx (
         .wr_clk   (clk),
         .wr_rst_n (fifo_rst_n),
         .wr_en    (fifo_write),
-        .wr_data  ({byte_last, byte_value}),
+        .wr_data  (pending_byte),
         .wr_full  (fifo_full),
         /* verilator lint_off PINCONNECTEMPTY */
         .wr_level (),

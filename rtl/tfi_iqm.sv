@@ -79,6 +79,9 @@ module tfi_iqm #(
     logic [CELLS-1:0][CELL_WIDTH-1:0]      next_cell;
     logic [CELL_WIDTH-1:0]                 enq_tail;
     logic                                  link_write;
+    logic                                  link_pending;
+    logic [CELL_WIDTH-1:0]                 link_pending_from;
+    logic [CELL_WIDTH-1:0]                 link_pending_to;
     logic [CELLS-1:0]                      link_hit;
     logic                                  pop_valid;
     logic [QW-1:0]                         pop_queue;
@@ -160,7 +163,8 @@ module tfi_iqm #(
     // Dequeue
     // The head moves to its successor in the cycle after the dequeue; a second
     // dequeue of the same queue in that cycle takes the successor directly.
-    assign pop_next = next_cell[pop_cell];
+    // A link written in the cycle before the pop is still in its register
+    assign pop_next = (link_pending & (link_pending_from == pop_cell)) ? link_pending_to : next_cell[pop_cell];
     assign deq_cell = (pop_valid & (pop_queue == deq_queue)) ? pop_next : head[deq_queue];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -221,9 +225,23 @@ module tfi_iqm #(
     // Next pointers, 7 bits per cell, with plain enables
     // An empty queue's tail is stale and may name a cell now in another list,
     // so the link is written only into a queue that holds cells.
+    // The link is registered first and written a cycle later, so the tail select
+    // and the 128-way decode are in different cycles; pop_next forwards it.
     assign enq_tail   = tail[enq_queue];
     assign link_write = enq_req & queue_used[enq_queue];
-    assign link_hit   = {CELLS{link_write}} & (CELLS'(1) << enq_tail);
+    assign link_hit   = {CELLS{link_pending}} & (CELLS'(1) << link_pending_from);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_pending      <= 1'b0;
+            link_pending_from <= '0;
+            link_pending_to   <= '0;
+        end else begin
+            link_pending      <= link_write;
+            link_pending_from <= enq_tail;
+            link_pending_to   <= enq_cell;
+        end
+    end
 
     for (genvar c = 0; c < CELLS; c++) begin : g_link
         logic [CELL_WIDTH-1:0] link_cell;
@@ -232,7 +250,7 @@ module tfi_iqm #(
             if (!rst_n) begin
                 link_cell <= '0;
             end else if (link_hit[c]) begin
-                link_cell <= enq_cell;
+                link_cell <= link_pending_to;
             end
         end
 
