@@ -22,7 +22,7 @@ export RTL_DIR N_FQ THREADS CORE_UTILISATION DIE_SIDE CORE_MARGIN PLATFORM_DIR S
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 COMMON := flow/load.tcl $(wildcard constraints/*.sdc) | $(OUT)
-STAGES := floorplan macros scan grid global_place detail_place repair
+STAGES := floorplan macros scan grid global_place scan_stitch detail_place repair
 
 .PHONY: synth place check picture clean-flow $(STAGES)
 
@@ -52,7 +52,9 @@ $(OUT)/grid.odb: $(OUT)/scan.odb flow/grid.tcl $(COMMON)
 	$(OPENROAD) -log $(OUT)/grid.log flow/grid.tcl
 $(OUT)/global_place.odb: $(OUT)/grid.odb flow/global_place.tcl $(COMMON)
 	$(OPENROAD) -log $(OUT)/global_place.log flow/global_place.tcl
-$(OUT)/detail_place.odb: $(OUT)/global_place.odb flow/detail_place.tcl $(COMMON)
+$(OUT)/scan_stitch.odb: $(OUT)/global_place.odb flow/scan_stitch.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/scan_stitch.log flow/scan_stitch.tcl
+$(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb flow/detail_place.tcl $(COMMON)
 	$(OPENROAD) -log $(OUT)/detail_place.log flow/detail_place.tcl
 $(OUT)/repair.odb: $(OUT)/detail_place.odb flow/repair.tcl $(COMMON)
 	$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $out/global_place.odb
+read_db $out/scan_stitch.odb
 read_constraints
 set_layers
 

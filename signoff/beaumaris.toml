@@ -75,6 +75,7 @@ reason = "an SPI request's address, data and direction are held from before its 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_fifo.rd_gray",
+        "u_core.g_link_rx[*].u_link_rx.u_fifo.rd_bin[3]",
         "u_core.g_link_rx[*].u_link_rx.u_fifo.wr_gray", "u_core.g_link_tx[*].u_link_tx.late_level",
         "u_core.g_link_tx[*].u_link_tx.u_fifo.rd_gray", "u_core.g_link_tx[*].u_link_tx.u_fifo.wr_gray",
         "u_core.u_host_rx.u_fifo.rd_gray", "u_core.u_host_rx.u_fifo.wr_gray",
@@ -82,7 +83,7 @@ from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_f
         "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack", "u_core.u_slot_timer.flush_clear",
         "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_applied",
         "u_core.u_spi.ack_toggle", "u_core.u_spi.request_toggle"]
-reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser"
+reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a read pointer's top Gray bit with the equal top binary bit, so one link's crossing bears the rd_bin name"
 
 [[crossing]]
 scheme = "reset"
@@ -97,3 +98,9 @@ from = ["u_core.g_link_rx[*].u_link_rx.u_fifo.storage", "u_core.g_link_tx[*].u_l
         "u_core.u_spi.held_rdata",
         "u_core.u_regs.load_value", "u_core.u_slot_timer.held"]
 reason = "FIFO entries and held words, stable while the synchronised Gray pointer or toggle from their own side announces them"
+
+# Scan lockup latches between clock domains on a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where a scan chain passes from one clock domain to the next, transparent while the launching clock is low"
