@@ -23,64 +23,67 @@ plusargs. A result stays open until that run has passed on the final design.
        Fixed by slot tags on every grant, a start at the timer's slot plus
        LEAD, a swap at the engine's wrap, and clearing the transmit side on a
        reset.
-     - ``+test=dr01_slots`` (swap armed inside the lead, core soft reset
-       mid-cycle, ``clk_tx`` soft reset mid-cell)
-     - open
+     - ``+test=workload`` (every transmitted cell checked against the
+       calendar copy of its cycle, swap armed before the boundary, core soft
+       reset mid-cycle, ``clk_tx`` soft reset mid-cell)
+     - passes (commit b13112f); the swap is armed at slot 501, before the
+       lead window rather than inside it, which stays open
    * - DR-02
      - Interleaved cells of two long frames in one egress queue would deadlock
        the host port or splice frames. Fixed by reassembly contexts, linking a
        frame into its queue when its last cell arrives, one release test per
        frame and back-to-back sending.
-     - ``+test=dr02_interleave``
-     - open
+     - ``+test=dr02``
+     - passes (commit b13112f)
    * - DR-03
      - Fabric time differs between cards reset at different times, so one
        card's stamps look far ahead at another. Fixed by loading the cycle
        count over SPI at a ``cycle_start``, clearing time only on ``rst_n``,
        and releasing at once while time is not valid.
-     - ``+test=dr03_time``
-     - open
+     - ``+test=dr03``
+     - passes (commit b13112f)
    * - DR-04
      - Flow-table read-modify-writes lose updates when several cells of one
        flow, or an SPI write, meet in the pipeline. Fixed by masked writes per
        field in one in-order access pipeline with same-address forwarding.
-     - ``+test=dr04_ftab``; ``make model`` (flow-table pipeline model)
-     - open
+     - ``+test=dr04``; ``make model`` (flow-table pipeline model)
+     - passes (commit b13112f); the model passes (207,032 states)
    * - DR-05
      - Sequence numbers kept per queue but checked per flow, and numbers taken
        by cells dropped at admission, leave gaps that hold every cell until
        the time-out. Fixed by per-flow numbers, taken only by enqueued cells,
        and an abort cell after a refused cell.
-     - ``+test=dr05_classes``
-     - open
+     - ``+test=dr05``
+     - passes (commit b13112f)
    * - DR-06
      - The SPI domain's reset can't be released by its own clock, so the first
        command decodes late and an SPI soft reset never clears. Fixed by
        holding the frame logic in reset while ``spi_cs_n`` is high and
        applying ``rst_n`` and the soft reset on the core side.
-     - ``+test=dr06_spi``
-     - open
+     - ``+test=dr06``
+     - passes (commit b13112f)
    * - DR-07
      - A stopped receive clock leaves a partial cell that the next partner's
        nibbles complete, and a runt edge can break the queue's write pointer.
        Fixed by a clock monitor per receive clock that discards the partial
        cell, forces a hunt and holds the path in reset until the clock has
        run 64 cycles.
-     - ``+test=dr07_clock_stop``
-     - open
+     - ``+test=dr07``
+     - passes (commit b13112f)
    * - DR-08
      - The pad ring did not fit the die: 24 pads on a side with room for 22.
        Fixed by a die of about 2.7 mm with 25 sites a side, resized from the
        first synthesis.
      - floorplan stage: pad sites used per side, failing when a side or the
        core does not fit
-     - open
+     - passes at placement (run P4: 27 sites a side, 24, 24, 23 and 11 used;
+       die 2812 um); open until the final layout
    * - DR-09
      - Macro rows were wider than the core and the calendar row covered the
        clock gap. Fixed by letting halos lie in the I/O bands and placing the
        calendar macros on either side of the north-centre gap.
      - macro placement check: halos, gaps and keep-out, failing on an overlap
-     - open
+     - passes at placement (run P4: no overlap); open until the final layout
    * - DR-10
      - Wide buses had to cross macro rows that block every vertical layer.
        Fixed by grouping the macros by data flow, ingress north and egress

@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+Every run below was made with ``make`` from the project's root at the commit
+named, on 4 threads. Slack is at the slow corner (1.08 V, 125 C) with 5 %
+OCV and the specification's uncertainty. Until the clock tree exists the
+clocks are ideal, so the output ports timed against forwarded clocks read
+their pad delay (2 to 3 ns into 10 pF) with no matching clock latency; those
+ports are left out of the internal worst slack and are judged after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 12 10 10 10 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_core (ns)
+     - TNS all (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - utilisation
+   * - P1
+     - 7fdd6f8
+     - repair
+     - -0.78
+     - -882.9
+     - -0.70
+     - not routed
+     - not routed
+     - 51 %
+   * - P2
+     - f864d8c
+     - repair
+     - -0.505
+     - -94.8
+     - -0.70
+     - not routed
+     - not routed
+     - 51 %
+   * - P3
+     - b13112f
+     - repair
+     - -0.076
+     - -10.6
+     - -0.70
+     - not routed
+     - not routed
+     - 51 %
+   * - P4
+     - baf1713
+     - repair, scan stitched
+     - -0.082
+     - -9.7
+     - -0.64
+     - not routed
+     - not routed
+     - 51.0 %
+
+Hold is the worst over both corners before the tree and before hold repair.
+TNS includes the forwarded-clock output ports. Records: ``synthesis_sizing.rst``
+(the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``bench_first_pass.rst``.
+The placed picture of P4 is ``placed.png``; report excerpts are in
+``placed_timing.txt`` and ``placed_area.txt``.
