@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup in the functional mode
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -repair_tns 100
 
 detailed_placement
 check_placement -verbose
@@ -43,6 +43,15 @@ puts $file "worst setup paths (slow corner)"
 foreach path [lrange [find_timing_paths -corner slow -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {
     puts $file [format "  %8.3f  %s -> %s" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst setup slack by capturing clock; until the tree is built a forwarded clock
+# reaches its port with no delay, while its data still pass the output pad
+puts $file "worst setup slack by capturing clock (slow corner)"
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    puts $file [format "  %8.3f  %-14s %s" [get_property $path slack] [expr {$clock eq "" ? "unclocked" : [get_name $clock]}] \
+        [get_full_name [get_property $path endpoint]]]
 }
 close $file
 report_design_area >> $report
