@@ -60,6 +60,8 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
+# Buffers and their output nets are named apart, as parasitics files cannot tell
+# an instance's pins from the inner nodes of a net of the same name
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set input_net $root_net
 set trunk_nets {}
@@ -67,7 +69,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set x [expr {round($root_x + ($centre_x - $root_x) * $fraction)}]
     set y [expr {round($first_y + ($centre_y - $first_y) * $fraction)}]
-    set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$stage]
+    set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_buffer_$stage]
     $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block clk_core_trunk_$stage]
@@ -85,7 +87,7 @@ puts "trunk: [expr {$stages + 1}] x $trunk_cell over [format %.0f [expr {$trunk_
 # delayed by that much once both are built. Each branch is then balanced in itself.
 proc branch {name location input_net} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] ${name}_buffer]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
@@ -94,7 +96,7 @@ proc branch {name location input_net} {
     [$buffer findITerm X] connect $net
     return $net
 }
-set tap_location [[$block findInst clk_core_trunk_$stages] getLocation]
+set tap_location [[$block findInst clk_core_trunk_buffer_$stages] getLocation]
 set register_net [branch clk_core_registers $tap_location $tap_net]
 set gate_net [branch clk_core_gates $tap_location $tap_net]
 foreach iterm $loads {
@@ -248,6 +250,135 @@ proc nets_below {net} {
     return $nets
 }
 
+# Taps: nets below a branch with room under the fanout limit, with their driver's arrival
+proc tap_candidates {net} {
+    set taps {}
+    foreach tap [nets_below $net] {
+        set loads 0
+        set points {}
+        foreach iterm [$tap getITerms] {
+            lappend points [lrange [$iterm getAvgXY] 1 2]
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads < $::max_fanout} {
+            lappend taps [list $tap [arrival [driver_of $tap]] $points]
+        }
+    }
+    return $taps
+}
+
+# The tap whose arrival at the pin comes nearest the wanted one, within reach
+# The stub to a tap is taken at 0.03 ns per 100 um.
+set stub_delay 0.0003
+proc nearest_tap {pin wanted taps reach} {
+    lassign [$pin getAvgXY] found px py
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net at points
+        set distance 1e12
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {min($distance, (abs($x - $px) + abs($y - $py)) / double($::dbu))}]
+        }
+        if {$distance > $reach} {
+            continue
+        }
+        set error [expr {abs($at + $::stub_delay * $distance - $wanted)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return $best
+}
+
+# Gated branches evened out
+# Each gate and the tree behind it take 0.3 to 1.1 ns. The target is the upper quartile
+# over the gated flops: a quicker gate gets delay buffers ahead of its clock pin and a
+# slower one an earlier tap on the gate branch, so that the gated flops share one
+# window. A second pass tops up the delay where the first fell short.
+set gate_delay_cell sg13g2_buf_2
+set gate_delay_step 0.1
+set gate_tolerance 0.05
+proc gate_delays {} {
+    set gates {}
+    foreach iterm [sinks_below $::gate_net] {
+        if {![is_gate [$iterm getInst]]} {
+            continue
+        }
+        set at [arrival $iterm]
+        set below [arrivals [sinks_below [output_net [$iterm getInst]] 1]]
+        lappend gates [list $iterm $at [expr {([lindex $below 0] + [lindex $below end]) / 2.0 - $at}] [llength $below]]
+    }
+    return $gates
+}
+set gates [gate_delays]
+set weighted {}
+foreach gate $gates {
+    lassign $gate iterm at behind flops
+    lappend weighted {*}[lrepeat $flops $behind]
+}
+set gate_target [lindex [lsort -real $weighted] [expr {int(0.75 * [llength $weighted])}]]
+set delay_master [[ord::get_db] findMaster $gate_delay_cell]
+set delayed 0
+set retapped 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set taps [tap_candidates $gate_net]
+    foreach gate $gates {
+        lassign $gate iterm at behind
+        # Earlier taps for slower gates, in the first pass only
+        if {$pass == 0 && $behind - $gate_target > $gate_tolerance} {
+            set tap [nearest_tap $iterm [expr {$at - ($behind - $gate_target)}] $taps 300.0]
+            if {$tap ne "" && $tap ne [$iterm getNet]} {
+                $iterm disconnect
+                $iterm connect $tap
+                incr retapped
+            }
+            continue
+        }
+        set shortfall [expr {$gate_target - $behind}]
+        set count [expr {int(round($shortfall / $gate_delay_step))}]
+        if {$shortfall < $gate_tolerance || $count < 1} {
+            continue
+        }
+        # Chain of delay buffers at the gate
+        set net [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name clk_core_gate_delay_[incr delayed]
+            set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            set net $output
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Delay behind each gate now counts from the branch net, ahead of its delay buffers
+    set gates {}
+    foreach gate [gate_delays] {
+        lassign $gate iterm at behind flops
+        set start $iterm
+        while {[string match clk_core_gate_delay_* [[$start getNet] getName]]} {
+            set start [[[driver_of [$start getNet]] getInst] findITerm A]
+        }
+        set start_at [arrival $start]
+        lappend gates [list $start $start_at [expr {$behind + $at - $start_at}] $flops]
+    }
+}
+puts "gates: [llength $gates], delay behind a gate [format %.3f $gate_target] ns (upper quartile over flops); $delayed delay buffers added, $retapped gates moved to earlier taps"
+
 # Register branch delayed to the gated flops
 set flops [arrivals [sinks_below $register_net]]
 set gated [arrivals [sinks_below $gate_net 1]]
@@ -268,54 +399,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock pins on the early side of the flops' window
-# Each is hung on the register branch net, with room under the fanout limit, whose
-# arrival at the pin comes nearest the wanted one. A_CLK loads its net with 4 fF only.
-# The stub to a tap is taken at 0.03 ns per 100 um.
+# Each is hung on the register branch net whose arrival at the pin comes nearest the
+# wanted one. A_CLK loads its net with 4 fF only.
+# The specification's skew limit, less a lead that keeps the SRAMs inside it
+set skew_limit 0.6
 set sram_lead 0.15
-set stub_delay 0.0003
 set tap_search 300.0
 set flops [arrivals [sinks_below $register_net]]
 set gated [arrivals [sinks_below $gate_net 1]]
 set window_low [lindex [lsort -real [concat $flops $gated]] 0]
 set window_high [lindex [lsort -real [concat $flops $gated]] end]
-set wanted [expr {$window_high - $sram_lead - 0.6 + 2.0 * $sram_lead}]
-set wanted [expr {max($window_low, $window_high - 0.6 + $sram_lead)}]
-set taps {}
-foreach net [nets_below $register_net] {
-    set loads 0
-    set points {}
-    foreach iterm [$net getITerms] {
-        lappend points [lrange [$iterm getAvgXY] 1 2]
-        if {![$iterm isOutputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads < $max_fanout} {
-        lappend taps [list $net [arrival [driver_of $net]] $points]
-    }
-}
+set wanted [expr {max($window_low, $window_high - $skew_limit + $sram_lead)}]
+set taps [tap_candidates $register_net]
 foreach sram $srams {
     set pin [$sram findITerm A_CLK]
-    lassign [$pin getAvgXY] found px py
-    set best ""
-    set best_error 1e9
-    foreach tap $taps {
-        lassign $tap net at points
-        set distance 1e12
-        foreach point $points {
-            lassign $point x y
-            set distance [expr {min($distance, (abs($x - $px) + abs($y - $py)) / double($dbu))}]
-        }
-        if {$distance > $tap_search} {
-            continue
-        }
-        set error [expr {abs($at + $stub_delay * $distance - $wanted)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
-        }
-    }
-    $pin connect $best
+    $pin connect [nearest_tap $pin $wanted $taps $tap_search]
 }
 estimate_parasitics -placement
 
@@ -345,3 +443,63 @@ puts $report "Before timing repair"
 core_clock_report $report
 close $report
 core_clock_report stdout
+
+# Setup repair, then hold at both corners
+# The hold margin covers the step from estimated to extracted parasitics.
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    return [expr {$area / $::dbu / $::dbu}]
+}
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+set hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Hold buffers against the standard-cell area
+set hold_cells {}
+set core_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+        continue
+    }
+    lappend core_cells $inst
+    if {![dict exists $existing [$inst getName]]} {
+        lappend hold_cells $inst
+    }
+}
+set hold_area [cell_area $hold_cells]
+set core_area [cell_area $core_cells]
+
+# Reports
+estimate_parasitics -placement
+set report [open $out/cts.rpt a]
+puts $report "\nAfter timing repair"
+core_clock_report $report
+puts $report [format "hold buffers: %d cells, %.0f um2 of %.0f um2 standard-cell area (%.2f%%)" \
+    [llength $hold_cells] $hold_area $core_area [expr {100.0 * $hold_area / $core_area}]]
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+        puts $report [format "%s %s: worst slack %.3f ns at %s" $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $report
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > $out/cts_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded >> $out/cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.rpt
+report_design_area
+
+write_stage cts

@@ -1,0 +1,43 @@
+# Clock tree, routing, finishing and GDS, included by flow/Makefile after its placement stages
+
+BACKEND_STAGES := cts global_route detail_route finish gds
+# Detailed routing may run on more threads than the other stages (ROUTE_THREADS=8)
+ROUTE_THREADS ?= $(THREADS)
+OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
+
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_LEFS)
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+    $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_GDS)
+
+.PHONY: $(BACKEND_STAGES)
+cts: $(OUT)/cts.odb
+global_route: $(OUT)/global_route.odb
+detail_route: $(OUT)/detail_route.odb
+finish: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+
+$(OUT)/cts.odb: $(OUT)/repair.odb flow/cts.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl
+$(OUT)/global_route.odb: $(OUT)/cts.odb flow/global_route.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/global_route.log flow/global_route.tcl
+$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl $(COMMON)
+	$(OPENROAD_ROUTE) -log $(OUT)/detail_route.log flow/detail_route.tcl
+
+# final.def and final.v come with final.odb
+$(OUT)/final.odb: $(OUT)/detail_route.odb flow/finish.tcl $(COMMON)
+	$(OPENROAD) -log $(OUT)/finish.log flow/finish.tcl
+$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
+
+# GDS: cells, pads and SRAMs from their own layouts, the kit's seal ring, then the
+# kit's metal fill (Metal1 to TopMetal2)
+$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/gds.py \
+	    -rd definition=$(OUT)/final.def -rd output=$(OUT)/final_unfilled.gds \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(OUT)/gds.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	    -rd output_file=$@ -rd no_activ $(OUT)/final_unfilled.gds >> $(OUT)/gds.log 2>&1

@@ -1,0 +1,151 @@
+# Fill cells, final checks and the hand-off views: final.odb, final.def, final.v
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $out/detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Instances named like a net get a suffix
+# A parasitics file names a net's inner nodes NET:N and pins INSTANCE:PIN, so an
+# instance that shares a net's name makes those nodes unreadable.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+        incr renamed
+    }
+}
+puts "instances renamed apart from nets: $renamed"
+
+# Fill cells, without decap: the kit's decap cells break its Metal1 rules (M1.b)
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Wide gaps left open for Activ fill
+# The kit's fill cells hold no Activ, and the chip needs 35% Activ over the die. Fill
+# shapes may not lie over a cell, so runs of fill cells wider than open_gap are taken
+# out again and the GDS gets Activ fill there. Each opening is cut to a 4.8 um grid
+# (ten sites) and the ends are filled again, so that the NWell edges of neighbouring
+# rows either line up or lie 4.8 um apart (NW.b asks 0.62 um).
+set open_gap 10.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set opening_grid [expr {10 * $site_width}]
+set core_left [[$block getCoreArea] xMin]
+set fill_masters {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+    lappend fill_masters [[ord::get_db] findMaster $name]
+}
+proc refill {block masters x1 x2 y orient prefix} {
+    set x $x1
+    foreach master $masters {
+        while {$x + [$master getWidth] <= $x2} {
+            set inst [odb::dbInst_create $block $master ${prefix}_[incr ::refilled]]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [$master getWidth]}]
+        }
+    }
+}
+set refilled 0
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend fill_rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+    }
+}
+set opened 0
+set opened_area 0.0
+dict for {y cells} $fill_rows {
+    set run {}
+    set run_end -1
+    foreach cell [concat [lsort -integer -index 0 $cells] [list {-1 -1 {}}]] {
+        lassign $cell x1 x2 inst
+        if {$x1 != $run_end && [llength $run]} {
+            set run_start [lindex $run 0 0]
+            set start [expr {$core_left + int(ceil(($run_start - $core_left) / double($opening_grid))) * $opening_grid}]
+            set end [expr {$core_left + int(floor(($run_end - $core_left) / double($opening_grid))) * $opening_grid}]
+            if {($end - $start) / double($dbu) >= $open_gap} {
+                set orient [[lindex $run 0 2] getOrient]
+                set height [[[lindex $run 0 2] getMaster] getHeight]
+                foreach member $run {
+                    odb::dbInst_destroy [lindex $member 2]
+                }
+                refill $block $fill_masters $run_start $start $y $orient FILL_EDGE
+                refill $block $fill_masters $end $run_end $y $orient FILL_EDGE
+                incr opened
+                set opened_area [expr {$opened_area + ($end - $start) * double($height) / $dbu / $dbu}]
+            }
+            set run {}
+        }
+        if {$inst ne {}} {
+            lappend run $cell
+            set run_end $x2
+        }
+    }
+}
+puts "gaps opened for Activ fill: $opened, [format %.0f $opened_area] um2"
+check_placement -verbose
+global_connect
+foreach net {VDD VSS IOVDD IOVSS} {
+    check_power_grid -net $net
+}
+
+set antennas [check_antennas -report_file $out/final_antennas.rpt]
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+
+# Views, written before extraction, which drops the router's patches
+write_stage final
+write_def $out/final.def
+# Physical-only cells (fill, I/O fill, corners, bond pads) have no logic view
+set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Corner bondpad_70x70
+    sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000}
+write_verilog -remove_cells $physical_only $out/final.v
+
+# Timing on extracted parasitics (nominal extraction rules at both corners)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
+
+# Hold buffers (named hold* by the resizer) against the standard-cell area, fill left out
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match sg13g2_fill_* [$master getName]]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+
+set report [open $out/final.rpt w]
+puts $report "antenna violations (technology LEF rules): $antennas"
+puts $report [format "hold buffers: %.0f um2 of %.0f um2 standard-cell area (%.2f%%)" $hold_area $cell_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+puts $report "gaps opened for Activ fill: $opened, [format %.0f $opened_area] um2"
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+        puts $report [format "%s %s: worst slack %.3f ns at %s" $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $report
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded > $out/final_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded >> $out/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
+report_design_area
