@@ -516,12 +516,17 @@ For a committed cell with number ``S`` it takes ``d = (S - E) mod 256``:
      - resynchronise: report the flow's open frame as lost, free its held
        cells, then ``E`` = ``S + 1`` and deliver
 
-The reorder table has 8 entries, used by all flows together. A cell that
-must be held when the table has no free entry resynchronises its flow as for
-``d`` = 16 to 239. A held cell that has waited at least 2048 core cycles
-(17.8 us, at most 2176) makes its flow skip: the resequencer reports the
-flow's open frame as lost, sets ``E`` to the lowest held number of the flow
-and delivers as for ``d`` = 0. Each skip counts in register 0x1B. The
+The reorder table has 8 entries, used by all flows together. A held cell
+that has waited at least 2048 core cycles (17.8 us, at most 2176) makes its
+flow skip: the resequencer reports the flow's open frame as lost, sets ``E``
+to the lowest held number of the flow and delivers as for ``d`` = 0. While
+the table is full, the same skip is taken as soon as a held cell has waited
+256 core cycles (about two slots): a gap that old is a lost cell, and waiting
+for the full time-out would let the flow's next frame fill the table. A cell
+that must be held when the table is full and no entry is old enough
+resynchronises its flow as for ``d`` = 16 to 239. Each skip counts in
+register 0x1B. When a cell was lost, the rest of its frame is discarded;
+the flow's next frame is normally delivered whole. The
 resequencer takes one cell at a time and finishes its flow-table write-back
 before it reads for the next.
 
@@ -846,8 +851,12 @@ CONTROL, and each receive path is held in reset while its clock is lost.
        calendar and flow table are kept, and SPI works throughout.
    * - transmit (CONTROL[1])
      - Link transmitters, host transmit output side, transmit queues and the
-       host byte queue (both sides), grant queues and transmit fetch; the
-       engine restarts. The slot timer and fabric time keep running.
+       host byte queue (both sides), and the grant queues and transmit fetch
+       through the flush; the engine restarts. The ingress queues are kept:
+       granted cells not yet fetched return to their queues, while cells
+       already fetched or in a transmit queue are lost, with their sequence
+       numbers (the far end skips them). The slot timer and fabric time keep
+       running.
    * - SPI (CONTROL[2])
      - The SPI core side drops requests: a read returns all ones, a write is
        ignored.
