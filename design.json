@@ -102,7 +102,8 @@
       "+test=dr04",
       "+test=dr05",
       "+test=dr06",
-      "+test=dr07"
+      "+test=dr07",
+      "+test=contexts"
     ]
   },
   "spec": "doc/interface.rst",

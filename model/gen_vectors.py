@@ -293,10 +293,30 @@ def dr07():
     return case
 
 
+def contexts():
+    case = Case("contexts", "Sixteen frames in reassembly at once, context time-out, counters read back exactly.", 11)
+    case.notes.append("group 0: flows 16..31 then 15, three cells each, sent round-robin by the calendar: the")
+    case.notes.append("seventeenth open frame (flow 15) finds no free context; flow 23 waits in egress queue 7")
+    case.notes.append("1: flow 5, whose first cell alone is sent (context time-out); 2: flow 6, its other cells")
+    case.notes.append("sent after five time-out units with the time-out off; 3: best-effort flow 72 (address bit 6)")
+    case.set_flow(23, 45000, 7)
+    for flow in list(range(16, 32)) + [15]:
+        case.frame(0, flow, 3 * model.CELL_PAYLOAD)
+    case.frame(1, 5, 3 * model.CELL_PAYLOAD)
+    case.frame(2, 6, 3 * model.CELL_PAYLOAD)
+    case.frame(3, 72, 2 * model.CELL_PAYLOAD)
+    case.notes.append("4: flow 7, six cells on link 0 while 5: best-effort classes 0..3 with 3, 6, 12 and 28 cells")
+    case.notes.append("take the idle links")
+    case.frame(4, 7, 6 * model.CELL_PAYLOAD)
+    for flow, cells in ((128, 3), (129, 6), (130, 12), (131, 14), (131, 14)):
+        case.frame(5, flow, cells * model.CELL_PAYLOAD)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     scrambler_case()
-    for build in (workload, reset_hard, reset_soft, reset_sweep, dr02, dr03, dr04, dr05, dr06, dr07):
+    for build in (workload, reset_hard, reset_soft, reset_sweep, dr02, dr03, dr04, dr05, dr06, dr07, contexts):
         build().write()
 
 

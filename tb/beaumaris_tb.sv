@@ -4,7 +4,7 @@
 module beaumaris_tb;
 
     // Figures from the interface specification
-    localparam int      N_FQ            = 64;
+    localparam int      N_FQ            = 32;
     localparam int      LEAD            = 4;
     localparam int      CELL_BYTES      = 56;
     localparam int      SLOT_TICKS      = 128;

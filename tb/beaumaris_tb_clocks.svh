@@ -5,6 +5,9 @@ realtime phase_tx;
 bit      host_clock_stop;
 logic [3:0] link_clock_delayed;
 logic [3:0] link_clock_stop;
+logic [15:0] link_override_mask;
+logic [15:0] link_override_value;
+bit         ports_unchecked;
 logic [3:0] link_clock_gate;
 logic       host_clock_delayed;
 
@@ -84,12 +87,14 @@ end
 
 assign link_clock_delayed = {4{clk_tx_delayed}};
 assign link_rx_clk = link_clock_delayed & ~link_clock_gate;
-assign link_rx_data = link_tx_data;
+assign link_rx_data = (link_tx_data & ~link_override_mask) | (link_override_value & link_override_mask);
 assign host_clock_delayed = clk_tx_delayed;
 
 initial begin
     link_clock_stop = 4'b0000;
     link_clock_gate = 4'b0000;
+    link_override_mask = 16'h0;
+    link_override_value = 16'h0;
     host_clock_stop = 1'b0;
     port_check_from = 200.0;
 end

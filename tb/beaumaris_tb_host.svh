@@ -113,7 +113,9 @@ bit           out_estimate_ok;
 bit           out_time_valid;
 
 always @(posedge host_clock_delayed) begin
-    if (host_tx_frame === 1'b1) begin
+    if (ports_unchecked) begin
+        // test mode
+    end else if (host_tx_frame === 1'b1) begin
         if (!out_active) begin
             out_active = 1'b1;
             out_start = $realtime;

@@ -253,9 +253,37 @@ task automatic wait_slot(input int slot, input int tick);
     #(target * TX_PERIOD);
 endtask
 
+// Changes on the receive side of a link: the broken pattern in the header of a chosen slot (the
+// far end of a cut cell, with the cell it heads intact), or until a given time the header of
+// every eighth slot removed, so that no eight headers in a row arrive
+int      break_slot[4] = '{-1, -1, -1, -1};
+realtime sparse_headers_until[4] = '{0.0, 0.0, 0.0, 0.0};
+
+// Best-effort cells of each class seen in each slot
+int spray_cells[SLOTS][4];
+
+always @(negedge clk_tx_delayed) begin
+    for (int i = 0; i < 4; i++) begin
+        link_override_mask[4 * i +: 4] <= 4'h0;
+        if (mon_locked[i] && tl_valid[i] && mon_pos[i] == mon_next_header[i]) begin
+            if (break_slot[i] >= 0 && slot_of(i, mon_pos[i]) == break_slot[i]) begin
+                link_override_mask[4 * i +: 4] <= 4'hF;
+                link_override_value[4 * i +: 4] <= 4'h4;
+                break_slot[i] = -1;
+            end else if ($realtime < sparse_headers_until[i] && slot_of(i, mon_pos[i]) % 8 == 7) begin
+                link_override_mask[4 * i +: 4] <= 4'hF;
+                link_override_value[4 * i +: 4] <= 4'h0;
+            end
+        end
+    end
+end
+
 // Nibble stream
 always @(posedge clk_tx_delayed) begin
     for (int i = 0; i < 4; i++) begin
+        if (ports_unchecked) begin
+            break;
+        end
         monitor_nibble(i, link_tx_data[4 * i +: 4]);
     end
 end
@@ -539,6 +567,9 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     end
 
     cells_valid++;
+    if (h[39]) begin
+        spray_cells[slot][h[45:44]]++;
+    end
     if (cycle_index / EPOCH == jump_epoch && first_valid_slot_after_jump < 0) begin
         first_valid_slot_after_jump = slot;
     end

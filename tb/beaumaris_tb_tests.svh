@@ -264,6 +264,9 @@ task automatic finish_run(input realtime drain);
     if (cells_valid == 0) begin
         fail("no valid cell was checked on the links");
     end
+    if (probe_test_mode) begin
+        test_mode_probe();
+    end
     $display("BENCH PASS");
     $finish(0);
 endtask
@@ -976,6 +979,314 @@ task automatic test_dr07();
     finish_run(80000.0);
 endtask
 
+// Calendar window in the shadow copy: four idle entries, the owners, seven idle entries. The
+// engine reads at most LEAD + 1 entries past the timer, so the idle entries around the owners
+// keep it off unwritten entries while it is enabled for the window.
+task automatic write_window(input int first, input int owners[$]);
+    for (int s = -4; s < owners.size() + 7; s++) begin
+        if (s >= 0 && s < owners.size()) begin
+            write_calendar((first + s + SLOTS) % SLOTS, owners[s]);
+        end else begin
+            write_calendar((first + s + SLOTS) % SLOTS, 0);
+        end
+    end
+endtask
+
+// Enables the engine for a window's entries only: on five slots before its first entry, off
+// once the engine has read the last
+task automatic run_window(input int first, input int count);
+    wait_slot((first - 10 + SLOTS) % SLOTS, 0);
+    spi_write(REG_CALENDAR, 32'h1);
+    wait_slot((first + count - 4 + SLOTS) % SLOTS, 0);
+    spi_write(REG_CALENDAR, 32'h0);
+endtask
+
+task automatic expect_counter(input int index, input int expected, input string what);
+    logic [31:0] value;
+    read_counter(index, value);
+    if (value != 32'(expected)) begin
+        fail($sformatf("counter 0x%02h (%s) is %0d, expected %0d", 16 + index, what, value, expected));
+    end
+endtask
+
+// Best-effort cells per class in the entries around a sprayer window against the interface
+// specification's sequence: row r holds the classes with more than r cells, in order from the
+// class pointer, the idle links take the rows in turn, and the pointer moves to the class after
+// the last one served. The pointer at the window's start is not known, so each is tried.
+task automatic check_spray(input int window);
+    int first;
+    int counts[4];
+    int pointer;
+    int idle_links;
+    int taken[4];
+    int served;
+    int last;
+    bit ok;
+    bit matched;
+    string seen;
+
+    first = 99;
+    for (int s = 0; s >= -6; s--) begin
+        for (int c = 0; c < 4; c++) begin
+            if (spray_cells[(window + s + SLOTS) % SLOTS][c] != 0) begin
+                first = s;
+            end
+        end
+    end
+    if (first > 0) begin
+        fail("sprayer: no best-effort cell before the window's first entry");
+    end
+    seen = "";
+    for (int s = first; s <= 10; s++) begin
+        seen = {seen, " "};
+        for (int c = 0; c < 4; c++) begin
+            seen = {seen, $sformatf("%0d", spray_cells[(window + s + SLOTS) % SLOTS][c])};
+        end
+    end
+    matched = 1'b0;
+    for (int start_pointer = 0; start_pointer < 4; start_pointer++) begin
+        counts = '{3, 6, 12, 28};
+        pointer = start_pointer;
+        ok = 1'b1;
+        for (int s = first; s <= 10 && ok; s++) begin
+            idle_links = (s == 0) ? 2 : (s >= 1 && s <= 6) ? 3 : 4;
+            taken = '{0, 0, 0, 0};
+            served = 0;
+            last = -1;
+            for (int row = 0; row < 4; row++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (counts[(pointer + k) % 4] > row && served < idle_links) begin
+                        taken[(pointer + k) % 4]++;
+                        served++;
+                        last = (pointer + k) % 4;
+                    end
+                end
+            end
+            for (int c = 0; c < 4; c++) begin
+                if (taken[c] != spray_cells[(window + s + SLOTS) % SLOTS][c]) begin
+                    ok = 1'b0;
+                end
+                counts[c] -= taken[c];
+            end
+            if (last >= 0) begin
+                pointer = (last + 1) % 4;
+            end
+        end
+        matched |= ok;
+    end
+    $display("sprayer: cells of classes 0..3 per entry from entry %0d:%s", first, seen);
+    if (!matched) begin
+        fail("sprayer: cells per class and entry do not follow the round-robin sequence");
+    end
+endtask
+
+// contexts: sixteen frames in reassembly at once and a seventeenth with no free context, the
+// context time-out on and off, and every counter read back exactly
+task automatic test_contexts();
+    int          order[17];
+    int          owners[$];
+    int          start;
+    int          window_y;
+    int          flow;
+    int          id_none;
+    int          id_timeout;
+    logic [31:0] value;
+    realtime     returned;
+    int          window_spray;
+
+    watchdog_ns = 1_500_000.0;
+    boot(1'b1, 16'h0300);
+    for (int k = 0; k < 14; k++) begin
+        expect_counter(k, 0, "after rst_n");
+    end
+    spi_expect(REG_EGRESS, 32'hFFFF_FFFF, 32'd128, "EGRESS after rst_n");
+    spi_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after rst_n");
+    spi_expect(REG_FLOW_SEQ + 16'd200, 32'hFFFF_FFFF, 32'h0, "flow 200 sequence numbers after rst_n");
+
+    // Flow table entries 8 and 72 differ only in address bit 6
+    spi_write(REG_FLOW_CONFIG + 16'd8, 32'h0265_4321);
+    spi_write(REG_FLOW_CONFIG + 16'd72, 32'h0512_3456);
+    spi_expect(REG_FLOW_CONFIG + 16'd8, 32'h07FF_FFFF, 32'h0265_4321, "flow table entry 8 beside entry 72");
+    spi_expect(REG_FLOW_CONFIG + 16'd72, 32'h07FF_FFFF, 32'h0512_3456, "flow table entry 72");
+    write_flow(8, 0, 0);
+    write_flow(72, 0, 0);
+    send_group(3);
+    wait_delivered(40000.0, "best-effort flow 72");
+    spi_expect(REG_FLOW_SEQ + 16'd72, 32'hFFFF_FFFF, 32'h0202, "flow 72 sequence numbers after two cells");
+    spi_expect(REG_FLOW_SEQ + 16'd8, 32'hFFFF_FFFF, 32'h0, "flow 8 sequence numbers, flow unused");
+
+    // Engine off while the queues fill; a context times out after two units
+    spi_write(REG_CALENDAR, 32'h0);
+    spi_write(REG_EGRESS, 32'd2);
+    send_group(0);
+    send_group(1);
+    send_group(2);
+    id_none = -1;
+    id_timeout = -1;
+    for (int id = 0; id < frames.size(); id++) begin
+        if (frames[id].flow == 15) begin
+            id_none = id;
+        end
+        if (frames[id].flow == 5) begin
+            id_timeout = id;
+        end
+    end
+    frames[id_none].must_not_deliver = 1'b1;
+    frames[id_timeout].must_not_deliver = 1'b1;
+
+    // Window 1: flows 16..31 and 15 in turn, one cell per link and slot, then flow 5's first cell
+    for (int k = 0; k < 16; k++) begin
+        order[k] = 16 + k;
+    end
+    order[16] = 15;
+    owners.delete();
+    for (int s = 0; s < 13; s++) begin
+        value = 0;
+        for (int l = 0; l < 4; l++) begin
+            flow = (4 * s + l < 51) ? order[(4 * s + l) % 17] : 5;
+            value |= (32'h80 | 32'(flow)) << (8 * l);
+        end
+        owners.push_back(value);
+    end
+    // 53 writes of 6.5 us take about 270 slots
+    start = (current_slot() + 300) % SLOTS;
+    window_y = (start + 60) % SLOTS;
+    window_spray = (window_y + 45) % SLOTS;
+    write_window(start, owners);
+    owners.delete();
+    owners.push_back(32'h0000_0086);
+    write_window(window_y, owners);
+    owners.delete();
+    owners.push_back(32'h0000_8686);
+    for (int s = 0; s < 6; s++) begin
+        owners.push_back(32'h0000_0087);
+    end
+    write_window(window_spray, owners);
+
+    $display("contexts: windows at slots %0d, %0d, %0d written by slot %0d", start, window_y, window_spray,
+             current_slot());
+
+    // With the engine off the swap is taken at once
+    spi_write(REG_CALENDAR, 32'h2);
+    copy_from.push_back(current_cycle_index());
+    copy_select.push_back(shadow_copy);
+    shadow_copy = 1 - shadow_copy;
+    spi_expect(REG_CALENDAR, 32'h3, 32'h0, "swap taken at once with the engine off");
+    if ((start - current_slot() + SLOTS) % SLOTS < 12 || (start - current_slot() + SLOTS) % SLOTS > 300) begin
+        fail("bench: calendar windows written too late");
+    end
+
+    // The first cell of the window on link 2 comes after an idle cell and under a broken
+    // pattern: the deframer keeps it
+    break_slot[2] = start;
+    run_window(start, 13);
+    $display("contexts: window of sixteen flows sent by slot %0d", current_slot());
+    // flow 5's context: no cell for two units, so discarded and counted
+    wait_slot((start + 38) % SLOTS, 0);
+    expect_counter(12, 2, "frames discarded at egress: no free context, then the time-out");
+    if (frames[id_none].delivered || frames[id_timeout].delivered) begin
+        fail("frame with no free context or timed out left the host port");
+    end
+
+    // Time-out off: flow 6's frame waits more than five units for its second cell, which comes
+    // in the sprayer's window
+    spi_write(REG_EGRESS, 32'd0);
+    run_window(window_y, 1);
+
+    // Sprayer: after flow 6's cells, each entry gives link 0 to flow 7; the best-effort classes
+    // hold 3, 6, 12 and 28 cells and take the idle links
+    send_group(4);
+    send_group(5);
+    for (int s = -6; s < 12; s++) begin
+        for (int c = 0; c < 4; c++) begin
+            spray_cells[(window_spray + s + SLOTS) % SLOTS][c] = 0;
+        end
+    end
+    run_window(window_spray, 7);
+    wait_slot((window_spray + 13) % SLOTS, 0);
+    check_spray(window_spray);
+    spi_write(REG_CALENDAR, 32'h1);
+    $display("contexts: sprayer window checked by slot %0d", current_slot());
+    wait_delivered(60000.0, "contexts");
+    #(2000.0);
+
+    // Every counter against the frames the bench sent and received
+    expect_counter(0, count_sent(), "host frames received");
+    expect_counter(1, 0, "ingress cells dropped");
+    expect_counter(2, 0, "frames aborted at ingress");
+    for (int l = 0; l < 4; l++) begin
+        expect_counter(3 + l, 0, $sformatf("link %0d late heads", l));
+        expect_counter(7 + l, 0, $sformatf("link %0d cells discarded", l));
+    end
+    expect_counter(11, 0, "resequencer time-outs");
+    expect_counter(12, 2, "frames discarded at egress");
+    expect_counter(13, host_frames_out, "frames sent to host");
+    for (int k = 0; k < 17; k++) begin
+        spi_expect(REG_FLOW_SEQ + 16'(order[k]), 32'hFFFF_FFFF, 32'h0303,
+                   $sformatf("flow %0d sequence numbers", order[k]));
+    end
+    spi_expect(REG_FLOW_SEQ + 16'd5, 32'hFFFF_FFFF, 32'h0103, "flow 5 sequence numbers, two cells still queued");
+    spi_expect(REG_FLOW_SEQ + 16'd6, 32'hFFFF_FFFF, 32'h0303, "flow 6 sequence numbers");
+    if (break_slot[2] >= 0) begin
+        fail("bench: the broken pattern was not sent on link 2");
+    end
+
+    // Lock takes eight headers in a row: after link 3's clock stops and returns, seven headers
+    // in a row never lock it
+    sparse_headers_until[3] = $realtime + 45000.0;
+    link_clock_stop[3] = 1'b1;
+    #(1500.0);
+    link_clock_stop[3] = 1'b0;
+    returned = $realtime;
+    wait_until(returned + 30000.0);
+    spi_read(REG_STATUS, value);
+    if (value[4] || !value[8]) begin
+        fail($sformatf("STATUS 0x%08h: link 3 locked with no eight headers in a row", value));
+    end
+    wait_until(sparse_headers_until[3]);
+    wait_links_locked("after seven headers in a row");
+    probe_test_mode = 1'b1;
+    finish_run(20000.0);
+endtask
+
+// Test mode clocks the SPI frame logic from clk_core: a read frame shifted on clk_core edges
+// reaches its data phase, where miso is driven (all ones while no answer has come), and is 0
+// before it. The ports are not checked in test mode, and the run ends after the probe.
+bit probe_test_mode;
+
+task automatic test_mode_probe();
+    logic [63:0] bits;
+    int          driven;
+    ports_unchecked = 1'b1;
+    port_check_from = 1.0e12;
+    bits = {8'h80, REG_ID, 8'h00, 32'h0};
+    // spi_cs_n falls with test_mode, so the frame starts at the next clk_core edge
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    spi_mosi = bits[63];
+    spi_cs_n = 1'b0;
+    driven = 0;
+    for (int b = 0; b < 64; b++) begin
+        @(posedge clk_core);
+        #1.0;
+        if (b < 32 && spi_miso !== 1'b0) begin
+            fail($sformatf("test mode: spi_miso is %b in bit %0d, outside the data phase", spi_miso, b));
+        end
+        if (b >= 33 && spi_miso === 1'b1) begin
+            driven++;
+        end
+        @(negedge clk_core);
+        if (b < 63) begin
+            spi_mosi = bits[62 - b];
+        end
+    end
+    spi_cs_n = 1'b1;
+    if (driven == 0) begin
+        fail("test mode: SPI frame clocked by clk_core never reached its data phase");
+    end
+    $display("test mode: miso high in %0d of 31 data bits", driven);
+endtask
+
 task automatic run_test();
     read_vectors("scrambler");
     scrambler_self_check();
@@ -993,6 +1304,7 @@ task automatic run_test();
         "dr05": test_dr05();
         "dr06": test_dr06();
         "dr07": test_dr07();
+        "contexts": test_contexts();
         default: fail($sformatf("unknown test %s", test_name));
     endcase
 endtask
