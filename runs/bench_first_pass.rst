@@ -32,4 +32,8 @@ Result at commit b13112f: all ten runs pass from the default start, with
 ``+verilator+rand+reset+2`` and with ``+verilator+rand+reset+1``;
 ``FIGURE host_rate_pct 99.79``, ``FIGURE calendar_latency_cycles 5``.
 Coverage passes (lines and branches over 90 %); mutants caught 16 of 30 and
-12 of 20 in control logic on the run of commit f864d8c, below the bars.
+12 of 20 in control logic on the run of commit f864d8c, below the bars. An
+eleventh run, ``+test=contexts`` (commit 61c08df), reads every counter back
+exactly, tests the context limit and time-out, flow-table entries with
+address bit 6 set and framing faults on the looped-back links: 22 of 30 and
+16 of 20 (the control bar of 14 is met, the bar of 26 is not).

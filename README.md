@@ -46,16 +46,17 @@ the allowed value nearest it (design plan, section N_FQ sizing).
 
 ## Closed and open
 
-Closed: the bench's ten runs pass (from default, random and all-ones start
-states); coverage of lines and branches is above 90 %; the early sign-off
+Closed: the bench's eleven runs pass (from default, random and all-ones start
+states, about 24 s together); coverage of lines and branches is above 90 %;
+mutants in control logic are caught at 16 of 20 (bar 14); the early sign-off
 check (lock, sdc, constrained, exceptions) passes on the placed database;
 DR-02 to DR-07 and the six cases of the second design review pass their
 bench runs; DR-08 and DR-09 pass at placement.
 
 Open, with their pending rows in `signoff/pending` and `tb/pending`:
 
-- mutants: below the bars at the last run (see the pending rows for the
-  figures);
+- mutants over all modules: 22 of 30 caught (bar 26); five survivors cannot
+  be seen at the ports and three need tests not written yet (pending row);
 - DR-01: the swap is armed before the lead window, not inside it;
 - clock tree, routing, GDS, IR drop, DRC, LVS and the full sign-off run;
   DR-10 to DR-12 need them;
