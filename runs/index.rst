@@ -58,12 +58,24 @@ ports are left out of the internal worst slack and are judged after the tree.
      - not routed
      - not routed
      - 51.0 %
+   * - R1
+     - 61c08df
+     - GDS (unjudged)
+     - -1.800
+     - not recorded
+     - -1.00
+     - 0
+     - 1 short
+     - 51.0 % (placement)
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
 ``-skip_last_gasp``, slack by capturing clock in the report); P1 used the earlier
 script.
-TNS includes the forwarded-clock output ports. Records: ``synthesis_sizing.rst``
+TNS includes the forwarded-clock output ports. R1's slack is from the
+routed database with extracted parasitics, both corners in one session, so
+the forwarded clocks' figures mix corners. Records: ``routed_first.rst``,
+``synthesis_sizing.rst``
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``bench_first_pass.rst``.
 The placed picture of P4 is ``placed.png``; report excerpts are in
 ``placed_timing.txt`` and ``placed_area.txt``.
