@@ -58,8 +58,11 @@ Open, with their pending rows in `signoff/pending` and `tb/pending`:
 - mutants over all modules: 22 of 30 caught (bar 26); five survivors cannot
   be seen at the ports and three need tests not written yet (pending row);
 - DR-01: the swap is armed before the lead window, not inside it;
-- clock tree, routing, GDS, IR drop, DRC, LVS and the full sign-off run;
-  DR-10 to DR-12 need them;
+- clock tree, routing and GDS have run once (run R1, `runs/routed_first.rst`:
+  no global-route overflow, one short, setup -1.80 ns, hold -1.00 ns at the
+  transmit ports, clk_core skew 0.95 ns before routing) but are not closed;
+  IR drop, DRC, LVS and the full sign-off run have not been run; DR-10 to
+  DR-12 need them;
 - the logic of links 2 and 3 is placed up to 2 mm from its south pads.
 
 ## Documents
