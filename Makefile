@@ -5,7 +5,7 @@ THREADS ?= 4
 N_FQ ?= 32
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) N_FQ=$(N_FQ)
 
-.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-flow test-early
+.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-xcheck test-flow test-early
 
 synth place picture cts finish gds:
 	$(FLOW) $@
@@ -20,6 +20,7 @@ vectors:
 # Protocol models (outside CI) and the project's own measurements
 include model/Makefile
 include scripts/measure.mk
+include tests/xcheck/xcheck.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command,
 # then the measurements that it does not make, on the final database
@@ -35,12 +36,16 @@ signoff:
 check:
 	$(FLOW) check CHECKED=repair
 
-# CI: functional sign-off groups, the flow through placement with its targets,
-# and the early sign-off of the placed database
-test: test-function test-flow test-early
+# CI: functional sign-off groups, the four-state reset check, the flow through
+# placement with its targets, and the early sign-off of the placed database
+test: test-function test-xcheck test-flow test-early
 
 test-function:
 	signoff run signoff/beaumaris.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+test-xcheck:
+	$(MAKE) xcheck
+	$(MAKE) xcheck-selftest
 
 test-flow:
 	$(FLOW) detail_place
