@@ -1,14 +1,29 @@
-# Share of standard-cell area taken by the hold buffers that the flow inserted
+# Share of standard-cell area taken by the hold buffers and delay chains that the flow inserted
 
 source [file join [file dirname [info script]] cell_area.tcl]
 
 # Limit: the specification's hold-buffer target, under 8% of standard-cell area
 set share_limit 8.0
-# OpenROAD's repair_timing -hold names each buffer it inserts hold<number>
-set prefix [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "hold"}]
+# Hold cells by instance name: repair_timing -hold names each buffer it inserts
+# hold<number>, and the clock-tree stage names its fixed delay chains on the transmit
+# data pads and the scan inputs transmit_delay_<number>_cell and scan_in_delay_<number>_cell.
+# HOLD_PREFIX replaces the list with one prefix (empty: every cell).
+set prefixes [expr {[info exists ::env(HOLD_PREFIX)] ? [list $::env(HOLD_PREFIX)] : {hold transmit_delay_ scan_in_delay_}}]
+
+# Position of the first prefix that starts the name, or -1
+proc hold_prefix {name} {
+    set index 0
+    foreach prefix $::prefixes {
+        if {[string match "${prefix}*" $name]} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
 
 proc measure {} {
-    global share_limit prefix
+    global share_limit prefixes
     read_db [need_file $::env(MEASURE_DB)]
     set block [ord::get_db_block]
     if {$block eq "NULL"} {
@@ -19,6 +34,7 @@ proc measure {} {
     set cells 0
     set hold_area 0.0
     set hold_masters [dict create]
+    set hold_by_prefix [lrepeat [llength $prefixes] 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_counted_cell $master]} {
@@ -27,9 +43,11 @@ proc measure {} {
         set area [master_area_um2 $master]
         set cell_area [expr {$cell_area + $area}]
         incr cells
-        if {[string match "${prefix}*" [$inst getName]]} {
+        set index [hold_prefix [$inst getName]]
+        if {$index >= 0} {
             set hold_area [expr {$hold_area + $area}]
             dict incr hold_masters [$master getName]
+            lset hold_by_prefix $index [expr {[lindex $hold_by_prefix $index] + 1}]
         }
     }
     if {$cells == 0} {
@@ -37,9 +55,11 @@ proc measure {} {
     }
 
     set hold_cells [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
-    measure_line hold_buffers $hold_cells prefix $prefix masters [expr {$hold_cells ? [dict get $hold_masters] : "none"}]
+    measure_line hold_buffers $hold_cells masters [expr {$hold_cells ? [dict get $hold_masters] : "none"}]
+    set patterns [lmap prefix $prefixes {set prefix "${prefix}*"}]
+    measure_line hold_buffers_by_name {*}[concat {*}[lmap pattern $patterns count $hold_by_prefix {list $pattern $count}]]
     if {$hold_cells == 0} {
-        measure_line hold_buffers_note "no instance is named ${prefix}*: the database has had no hold repair, or its buffers carry another prefix (HOLD_PREFIX)"
+        measure_line hold_buffers_note "no instance is named [join $patterns {, }]: the database has had no hold repair and no delay chains, or they carry other names (HOLD_PREFIX)"
     }
     measure_line hold_buffer_area_um2 [format %.1f $hold_area]
     measure_line standard_cell_area_um2 [format %.1f $cell_area] cells $cells "(no fill, decap, pads or macros)"

@@ -17,7 +17,7 @@ MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MEASURE_MODES := func:constraints/beaumaris_func.sdc shift:constraints/beaumaris_shift.sdc
 MEASURE_OPENROAD := openroad -no_init -exit -threads $(MEASURE_THREADS)
 MEASURE_TARGETS := measure-clock-tree measure-hold-share measure-utilisation measure-clock-slew \
-    measure-current measure-tm2 measure-scan
+    measure-current measure-tm2 measure-scan measure-shift-paths
 
 .PHONY: measure measure-selftest $(MEASURE_TARGETS)
 
@@ -76,10 +76,17 @@ measure-scan: | $(MEASURE_OUT)
 	    $(MEASURE_OUT)/scan); \
 	exit $$status
 
+# The shift-mode false path from the data inputs to D pins, shown on the netlist
+measure-shift-paths: | $(MEASURE_OUT)
+	@status=0; $(call measure_run,shift_paths,MEASURE_DB=$(MEASURE_DB) MEASURE_SDC=constraints/beaumaris_shift.sdc \
+	    $(MEASURE_OPENROAD) scripts/shift_paths.tcl); \
+	exit $$status
+
 # Self-test: each script on a bad input must fail with a limit broken (status 1) and
 # say so in its MEASURE lines, or with an error (status 2) where the input lacks a figure.
 # Bad inputs written by hand are in tests/cases; those that follow the measured
-# design are made here, under $(MEASURE_OUT)/selftest.
+# design are made here, under $(MEASURE_OUT)/selftest. The shift-path case names
+# test_mode as the scan enable, which drives no SCE pin, so no D pin is proved.
 SELFTEST := $(MEASURE_OUT)/selftest
 # (arguments: case name, expected status, pattern of the failing line, command)
 expect_failure = $(4) > $(SELFTEST)/$(1).log 2>&1; code=$$?; grep '^MEASURE' $(SELFTEST)/$(1).log | sed 's/^/    /'; \
@@ -111,4 +118,6 @@ measure-selftest: | $(SELFTEST)
 	awk '!/^ *#/ && NF == 4 && $$1 == 0 { $$2 = $$2 + 1 } { print }' $(MEASURE_CHAINS) > $(SELFTEST)/scan_chains_long.txt; \
 	$(call expect_failure,scan,1,^MEASURE scan_chain_length 0 .* FAIL$$,tclsh scripts/scan_flush.tcl $(MEASURE_NETLIST) \
 	    $(SELFTEST)/scan_chains_long.txt $(SELFTEST)/scan); \
+	$(call expect_failure,shift_paths,1,^MEASURE shift_false_path_unproved [1-9][0-9]* limit 0 FAIL$$,MEASURE_DB=$(MEASURE_DB) \
+	    MEASURE_SDC=constraints/beaumaris_shift.sdc MEASURE_SCAN_ENABLE=test_mode $(MEASURE_OPENROAD) scripts/shift_paths.tcl); \
 	exit $$status

@@ -79,11 +79,12 @@ from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_f
         "u_core.g_link_rx[*].u_link_rx.u_fifo.wr_gray", "u_core.g_link_tx[*].u_link_tx.late_level",
         "u_core.g_link_tx[*].u_link_tx.u_fifo.rd_gray", "u_core.g_link_tx[*].u_link_tx.u_fifo.wr_gray",
         "u_core.u_host_rx.u_fifo.rd_gray", "u_core.u_host_rx.u_fifo.wr_gray",
-        "u_core.u_host_tx.u_byte_fifo.rd_gray", "u_core.u_host_tx.u_byte_fifo.wr_gray",
+        "u_core.u_host_tx.u_byte_fifo.rd_gray", "u_core.u_host_tx.u_byte_fifo.rd_bin[4]",
+        "u_core.u_host_tx.u_byte_fifo.wr_gray",
         "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack", "u_core.u_slot_timer.flush_clear",
         "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_applied",
         "u_core.u_spi.ack_toggle", "u_core.u_spi.request_toggle"]
-reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a read pointer's top Gray bit with the equal top binary bit, so one link's crossing bears the rd_bin name"
+reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a read pointer's top Gray bit with the equal top binary bit, so a crossing can bear the rd_bin name (one link's and the host transmit FIFO's)"
 
 [[crossing]]
 scheme = "reset"
