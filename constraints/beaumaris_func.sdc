@@ -86,3 +86,11 @@ foreach {launch capture} $crossings {
     # No hold check between unrelated clocks
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# Scan inputs in functional mode
+# host_rx_data also drives each chain's first scan pin, through the delay cells that
+# hold it in shift. With scan_en low no flop takes that pin, so these paths keep a
+# bound of two core periods instead of the crossing's one.
+set scan_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == SCD"]
+set scan_bound [expr {2.0 * [get_property [get_clocks clk_core] period]}]
+set_max_delay -ignore_clock_latency $scan_bound -from [get_ports host_rx_data*] -to $scan_pins

@@ -285,7 +285,15 @@ through their test input. Chains are stitched in placement order after global
 placement, with lengths as equal as the domains allow. A lockup latch is
 inserted wherever a chain passes from one clock tree to another, because the
 trees are balanced separately and their skew in test mode is not bounded. No
-chain ends on a synchroniser's first stage.
+chain ends on a synchroniser's first stage. Falling-edge flops lead the chain
+that holds their root's rising-edge flops: at the end of a chain one would
+drive the scan output half a period after the rising edge, too late for the
+tester's strobe. Six delay cells ahead of each chain's first scan pin hold it
+against a scan input that may change at the clock edge, since the first flop
+sees that edge up to 3 ns later. The tester holds ``rst_n`` high through
+shift, and in shift the data inputs' paths to D pins are false (every scan
+flop takes its scan input); a project script proves on the final netlist that
+each D pin they reach belongs to a scan flop enabled by ``scan_en``.
 
 The flush test shifts a pattern through every chain and checks that it
 arrives at the chain's output after exactly the chain's length. It runs as a
@@ -406,27 +414,48 @@ Clock tree
 
 ``clk_core`` enters at the north centre. A hand-placed trunk of double width
 and spacing runs from the pad to the core centre through the gap between the
-calendar macros and the gap of the middle rows. One buffered branch leaves it
-for each macro row and logic region, and the tree builder works below the
-branch taps with a fanout of at most 8, the kit's Liberty limit. SRAM clock
-pins are taken off the tree during clock tree synthesis and attached again at
-a tap chosen for early arrival within the skew budget. Their internal delay
-differs from a flop's, and an early clock helps both the read path and the
-SRAM input hold of 0.85 ns (address) to 1.08 ns (data) at the slow corner.
+calendar macros and the gap of the middle rows. At its end the clock splits
+into a branch for the clock gates and a register branch, and the register
+branch into four regions: the west and east halves of the two tall logic
+bands, north and south of the middle SRAM rows. Each region has a buffered
+feeder from the trunk's end and a tree of its own built inside it, and the
+feeders are evened out by delay buffers once the trees stand; flops in the
+channels and the centre gap join the nearest region. One tree over the whole
+core (run R1) put branch points on the SRAM rows and fed the far half of the
+south band over long repeated wires, 0.95 ns late. The tree builder works
+below each region's root with a fanout of at most 8, the kit's Liberty limit,
+and any clock net it leaves above that limit is split by position into
+groups of eight. Gated branches are evened out by delay buffers ahead of the
+quicker gates. SRAM clock pins are taken off the tree during clock tree
+synthesis and attached again at a tap chosen for early arrival within the
+skew budget. Their internal delay differs from a flop's, and an early clock
+helps both the read path and the SRAM input hold of 0.85 ns (address) to
+1.08 ns (data) at the slow corner.
 
-``clk_tx`` gets a balanced branch to the launch flops and forwarded-clock
-cell of each link and the host, and to the slot timer. Receive clocks and
-``spi_sclk`` have local trees only. Registers on port paths stay within
-300 ps of their clock's mean arrival, so ``rst_n`` and ``cycle_start`` are
-captured at the balanced latency and their hold is met by delay on the data
-side.
+``clk_tx`` has its own tree. Each link's forwarding gate takes its clock from
+the leaf that clocks the link's ``tx_data`` flops, so that clock and data
+leave the core together. The output pad rises about 0.5 ns slower than it
+falls into the board load, so a falling data bit would leave ahead of the
+forwarded clock's rising edge; delay cells ahead of each transmit data and
+frame pad (three at the host pins, four at the links) keep the hold at the
+pins. Receive clocks and ``spi_sclk`` have local trees only. The SPI output
+flop is clocked from the clock mux itself, ahead of the SPI tree, and sits
+with its inverter beside the ``spi_miso`` pad, since the pin has 7 ns from
+the falling edge to the board's 40 ns window. Registers on port paths stay
+within 300 ps of their clock's mean arrival, so ``rst_n`` and
+``cycle_start`` are captured at the balanced latency and their hold is met
+by delay on the data side. The test clock mux of the transmit clock stays on
+the ``clk_core`` pad's net, so that in scan shift the transmit flops come
+about as late as the core flops.
 
 Power grid
 ----------
 
 The core ring on TopMetal1 and TopMetal2 is joined to the supply pads.
 TopMetal1 straps run vertically and TopMetal2 straps horizontally over the
-whole core, the keep-out included, with Metal1 follow-pins in the rows. Each
+whole core, the keep-out included, with Metal1 follow-pins in the rows. The
+rows end 2 um short of each SRAM, whose abstract blocks no Metal1, so that no
+follow-pin crosses a macro. Each
 SRAM row gets Metal5 straps that cross its Metal4 supply pins and are joined
 up to TopMetal1. Static IR drop is held to 3 % per rail, fed from the real
 supply pads, and DC current density to the technology LEF's limits.

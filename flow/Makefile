@@ -21,7 +21,19 @@ export SDC_FUNC := constraints/beaumaris_func.sdc
 export RTL_DIR N_FQ THREADS CORE_UTILISATION DIE_SIDE CORE_MARGIN PLATFORM_DIR SRAM_DIR SRAM_MACROS CORE_PERIOD_NS
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
-COMMON := flow/load.tcl $(wildcard constraints/*.sdc) | $(OUT)
+
+# Content stamps of the sources
+# A checkout laid anew gives every file a new date, so a stage depends on a stamp of
+# each source it reads, which holds the source's checksum and is rewritten only when
+# that changes. A first stamp is dated at the epoch: a build folder kept from an
+# earlier checkout then counts as up to date.
+STAMPS := $(OUT)/stamps
+stamp = $(foreach file,$(1),$(STAMPS)/$(file).md5)
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@if [ -f $@ ]; then md5sum $* | cmp -s - $@ || md5sum $* > $@; else md5sum $* > $@ && touch -d @0 $@; fi
+
+COMMON := $(call stamp,flow/load.tcl $(wildcard constraints/*.sdc)) | $(OUT)
 STAGES := floorplan macros scan grid global_place scan_stitch detail_place repair
 
 .PHONY: synth place check picture clean-flow $(STAGES)
@@ -38,25 +50,25 @@ $(OUT)/n_fq: FORCE | $(OUT)
 	@echo $(N_FQ) | cmp -s - $@ || echo $(N_FQ) > $@
 FORCE:
 
-$(OUT)/synth.v: $(wildcard $(RTL_DIR)/*.sv) flow/synth.tcl flow/abc_delay.script $(OUT)/n_fq | $(OUT)
+$(OUT)/synth.v: $(call stamp,$(wildcard $(RTL_DIR)/*.sv) flow/synth.tcl flow/abc_delay.script) $(OUT)/n_fq | $(OUT)
 	yosys -c flow/synth.tcl -q -l $(OUT)/synth.log > /dev/null
 
 # Each stage reads the previous stage's database
-$(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(COMMON)
+$(OUT)/floorplan.odb: $(OUT)/synth.v $(call stamp,flow/floorplan.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/floorplan.log flow/floorplan.tcl
-$(OUT)/macros.odb: $(OUT)/floorplan.odb flow/macros.tcl $(COMMON)
+$(OUT)/macros.odb: $(OUT)/floorplan.odb $(call stamp,flow/macros.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/macros.log flow/macros.tcl
-$(OUT)/scan.odb: $(OUT)/macros.odb flow/scan.tcl $(COMMON)
+$(OUT)/scan.odb: $(OUT)/macros.odb $(call stamp,flow/scan.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
-$(OUT)/grid.odb: $(OUT)/scan.odb flow/grid.tcl $(COMMON)
+$(OUT)/grid.odb: $(OUT)/scan.odb $(call stamp,flow/grid.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/grid.log flow/grid.tcl
-$(OUT)/global_place.odb: $(OUT)/grid.odb flow/global_place.tcl $(COMMON)
+$(OUT)/global_place.odb: $(OUT)/grid.odb $(call stamp,flow/global_place.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/global_place.log flow/global_place.tcl
-$(OUT)/scan_stitch.odb: $(OUT)/global_place.odb flow/scan_stitch.tcl $(COMMON)
+$(OUT)/scan_stitch.odb: $(OUT)/global_place.odb $(call stamp,flow/scan_stitch.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/scan_stitch.log flow/scan_stitch.tcl
-$(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb flow/detail_place.tcl $(COMMON)
+$(OUT)/detail_place.odb: $(OUT)/scan_stitch.odb $(call stamp,flow/detail_place.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/detail_place.log flow/detail_place.tcl
-$(OUT)/repair.odb: $(OUT)/detail_place.odb flow/repair.tcl $(COMMON)
+$(OUT)/repair.odb: $(OUT)/detail_place.odb $(call stamp,flow/repair.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/repair.log flow/repair.tcl
 
 # Clock tree, routing, finishing and GDS
@@ -69,7 +81,7 @@ check: $(OUT)/$(CHECKED).odb
 
 # Layout picture of the placed design
 picture: $(OUT)/placed.png
-$(OUT)/placed.png: $(OUT)/repair.odb flow/picture.py flow/write_def.tcl
+$(OUT)/placed.png: $(OUT)/repair.odb $(call stamp,flow/picture.py flow/write_def.tcl)
 	STAGE=repair $(OPENROAD) -log $(OUT)/write_def.log flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(OUT)/repair.def $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \

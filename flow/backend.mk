@@ -1,6 +1,7 @@
-# Clock tree, routing, finishing and GDS, included by flow/Makefile after its placement stages
+# Clock tree, routing, repair on the extracted wires, finishing and GDS, included by
+# flow/Makefile after its placement stages
 
-BACKEND_STAGES := cts global_route detail_route finish gds
+BACKEND_STAGES := cts global_route detail_route eco finish gds
 # Detailed routing may run on more threads than the other stages (ROUTE_THREADS=8)
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
@@ -17,24 +18,28 @@ GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
 detail_route: $(OUT)/detail_route.odb
+eco: $(OUT)/eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
-$(OUT)/cts.odb: $(OUT)/repair.odb flow/cts.tcl $(COMMON)
+$(OUT)/cts.odb: $(OUT)/repair.odb $(call stamp,flow/cts.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl
-$(OUT)/global_route.odb: $(OUT)/cts.odb flow/global_route.tcl $(COMMON)
+$(OUT)/global_route.odb: $(OUT)/cts.odb $(call stamp,flow/global_route.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/global_route.log flow/global_route.tcl
-$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl $(COMMON)
+$(OUT)/detail_route.odb: $(OUT)/global_route.odb $(call stamp,flow/detail_route.tcl) $(COMMON)
 	$(OPENROAD_ROUTE) -log $(OUT)/detail_route.log flow/detail_route.tcl
 
+$(OUT)/eco.odb: $(OUT)/detail_route.odb $(call stamp,flow/eco.tcl) $(COMMON)
+	$(OPENROAD_ROUTE) -log $(OUT)/eco.log flow/eco.tcl
+
 # final.def and final.v come with final.odb
-$(OUT)/final.odb: $(OUT)/detail_route.odb flow/finish.tcl $(COMMON)
+$(OUT)/final.odb: $(OUT)/eco.odb $(call stamp,flow/finish.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/finish.log flow/finish.tcl
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 
 # GDS: cells, pads and SRAMs from their own layouts, the kit's seal ring, then the
 # kit's metal fill (Metal1 to TopMetal2)
-$(OUT)/final.gds: $(OUT)/final.def flow/gds.py
+$(OUT)/final.gds: $(OUT)/final.def $(call stamp,flow/gds.py)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd definition=$(OUT)/final.def -rd output=$(OUT)/final_unfilled.gds \
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \

@@ -53,9 +53,11 @@ set trunk_length [expr {hypot($centre_x - $root_x, $first_y - $centre_y)}]
 set stages [expr {int(ceil($trunk_length / ($buffer_step * $dbu)))}]
 
 # Loads of the pad, moved to the end of the trunk
+# The transmit clock's test mux stays on the pad's net, beside it: in scan shift its
+# flops then come about as late as the core flops, not a whole core tree later.
 set loads {}
 foreach iterm [$root_net getITerms] {
-    if {$iterm ne $root_pin} {
+    if {$iterm ne $root_pin && ![string match *u_clk_tx_mux* [[$iterm getInst] getName]]} {
         lappend loads $iterm
     }
 }
@@ -99,16 +101,76 @@ proc branch {name location input_net} {
 set tap_location [[$block findInst clk_core_trunk_buffer_$stages] getLocation]
 set register_net [branch clk_core_registers $tap_location $tap_net]
 set gate_net [branch clk_core_gates $tap_location $tap_net]
+
+# Register branch by logic band
+# The SRAM rows cut the core into bands of logic. One tree over the whole core put
+# branch points on the macros and fed a band's far half from across a row, up to
+# 0.95 ns late (run R1). Each half of the two tall bands, north and south of the middle
+# rows, gets a feeder of its own from the trunk's end and a tree built inside it; the
+# feeders are evened out once the trees stand. Flops outside the tall bands (the
+# channels and the centre gap) join the nearest region.
+proc macro_rows {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend rows [list [$box yMin] [$box yMax]]
+        }
+    }
+    return [lsort -integer -index 0 -unique $rows]
+}
+set free_bands {}
+set band_bottom [$core yMin]
+foreach row [concat [macro_rows] [list [list [$core yMax] [$core yMax]]]] {
+    lassign $row row_bottom row_top
+    if {$row_bottom > $band_bottom} {
+        lappend free_bands [list [expr {$row_bottom - $band_bottom}] $band_bottom $row_bottom]
+    }
+    set band_bottom [expr {max($band_bottom, $row_top)}]
+}
+set tall_bands [lrange [lsort -integer -decreasing -index 0 $free_bands] 0 1]
+set regions {}
+foreach band $tall_bands {
+    lassign $band height bottom top
+    lappend regions [list [$core xMin] $bottom $centre_x $top]
+    lappend regions [list $centre_x $bottom [$core xMax] $top]
+}
+proc region_distance {region x y} {
+    lassign $region x1 y1 x2 y2
+    return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+}
+set region_nets {}
+set feeder_cells 0
+foreach region $regions {
+    lassign $region x1 y1 x2 y2
+    set index [llength $region_nets]
+    set target_x [expr {($x1 + $x2) / 2}]
+    set target_y [expr {($y1 + $y2) / 2}]
+    lassign $tap_location from_x from_y
+    set steps [expr {max(1, int(ceil((abs($target_x - $from_x) + abs($target_y - $from_y)) / ($buffer_step * $dbu))))}]
+    set input_net $register_net
+    for {set step 1} {$step <= $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set location [list [expr {round($from_x + ($target_x - $from_x) * $fraction)}] \
+            [expr {round($from_y + ($target_y - $from_y) * $fraction)}]]
+        set input_net [branch clk_core_region_${index}_$step $location $input_net]
+        incr feeder_cells
+    }
+    lappend region_nets $input_net
+}
 foreach iterm $loads {
     set master [[[$iterm getInst] getMaster] getName]
     $iterm disconnect
     if {[string match sg13g2_*lgcp_* $master]} {
         $iterm connect $gate_net
-    } else {
-        $iterm connect $register_net
+        continue
     }
+    lassign [$iterm getAvgXY] found x y
+    set distances [lmap region $regions {region_distance $region $x $y}]
+    $iterm connect [lindex $region_nets [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
 }
 global_connect
+puts "register branch: [llength $regions] regions, $feeder_cells feeder buffers"
 
 # Trunk wires at double width and spacing, the tap net left to the tree builder
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
@@ -119,7 +181,7 @@ foreach net [lrange $trunk_nets 0 end-1] {
 # Clock nets below the trunk and below each pad
 # Followed through buffers, inverters, the test clock muxes and the clock gates, so
 # that every gated branch and every receive clock gets a tree of its own.
-set clock_nets [list $register_net $gate_net]
+set clock_nets [concat $region_nets [list $gate_net]]
 foreach port {clk_tx link0_rx_clk link1_rx_clk link2_rx_clk link3_rx_clk host_rx_clk spi_sclk} {
     lappend clock_nets [[pad_core_pin $port] getNet]
 }
@@ -250,20 +312,23 @@ proc nets_below {net} {
     return $nets
 }
 
-# Taps: nets below a branch with room under the fanout limit, with their driver's arrival
+# Taps: nets below a branch with room under the fanout limit, with the arrival at each
+# of their pins; a stub joins a tap where its wire already passes, so the pin's arrival
+# counts, not the driver's
 proc tap_candidates {net} {
     set taps {}
     foreach tap [nets_below $net] {
         set loads 0
         set points {}
         foreach iterm [$tap getITerms] {
-            lappend points [lrange [$iterm getAvgXY] 1 2]
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y [arrival $iterm]]
             if {![$iterm isOutputSignal]} {
                 incr loads
             }
         }
         if {$loads < $::max_fanout} {
-            lappend taps [list $tap [arrival [driver_of $tap]] $points]
+            lappend taps [list $tap $loads $points]
         }
     }
     return $taps
@@ -277,19 +342,18 @@ proc nearest_tap {pin wanted taps reach} {
     set best ""
     set best_error 1e9
     foreach tap $taps {
-        lassign $tap net at points
-        set distance 1e12
+        lassign $tap net loads points
         foreach point $points {
-            lassign $point x y
-            set distance [expr {min($distance, (abs($x - $px) + abs($y - $py)) / double($::dbu))}]
-        }
-        if {$distance > $reach} {
-            continue
-        }
-        set error [expr {abs($at + $::stub_delay * $distance - $wanted)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
+            lassign $point x y at
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
+            set error [expr {abs($at + $::stub_delay * $distance - $wanted)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $net
+            }
         }
     }
     return $best
@@ -379,6 +443,30 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "gates: [llength $gates], delay behind a gate [format %.3f $gate_target] ns (upper quartile over flops); $delayed delay buffers added, $retapped gates moved to earlier taps"
 
+# Regions evened out
+# Each region's feeder takes delay buffers at its head until its median flop comes
+# with the slowest region's.
+set branch_driver [driver_of $register_net]
+set stage_delay [expr {[arrival $branch_driver] - [arrival [[$branch_driver getInst] findITerm A]]}]
+set region_medians [lmap net $region_nets {median [arrivals [sinks_below $net]]}]
+set slowest_region [tcl::mathfunc::max {*}$region_medians]
+set region_delays {}
+foreach net $region_nets region_median $region_medians index [lsearch -all $region_nets *] {
+    set count [expr {int(round(($slowest_region - $region_median) / $stage_delay))}]
+    lappend region_delays $count
+    set head [[$block findInst clk_core_region_${index}_1_buffer] findITerm A]
+    set input_net $register_net
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set input_net [branch clk_core_region_${index}_delay_$stage $tap_location $input_net]
+    }
+    $head disconnect
+    $head connect $input_net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "regions: medians [join [lmap m $region_medians {format %.3f $m}] {, }] ns before; delay buffers [join $region_delays {, }]; medians now [join [lmap net $region_nets {format %.3f [median [arrivals [sinks_below $net]]]}] {, }] ns"
+
 # Register branch delayed to the gated flops
 set flops [arrivals [sinks_below $register_net]]
 set gated [arrivals [sinks_below $gate_net 1]]
@@ -398,6 +486,227 @@ puts "register branch delayed by $delay_stages x $trunk_cell ([format %.3f $stag
 detailed_placement
 estimate_parasitics -placement
 
+# Forwarded clocks from their data flops' leaf
+# Each link's forwarding gate takes the clock of the leaf that clocks its tx_data
+# flops, so that clock and data leave the core together.
+set forwarded 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *u_forward_gate.u_gate $name]} {
+        continue
+    }
+    set prefix "[string range $name 0 [expr {[string first u_forward_gate $name] - 1}]]tx_data"
+    set leaf ""
+    foreach flop [$block getInsts] {
+        if {[string first $prefix [$flop getName]] == 0 && [$flop findITerm CLK] ne "NULL"} {
+            set leaf [[$flop findITerm CLK] getNet]
+            break
+        }
+    }
+    if {$leaf eq ""} {
+        error "no tx_data flops beside $name"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr forwarded
+}
+puts "forwarding gates on their data flops' leaf: $forwarded"
+
+# SPI output flop at the root of its tree
+# spi_miso leaves half a period after its falling edge, and the output pad takes 4.4 ns
+# of that into the board load at the slow corner; run R1 missed it by 0.21 ns. The
+# flop's clock inverter is fed from the clock mux itself, ahead of the tree's three
+# buffers (0.5 ns).
+set miso_flop ""
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_spi.miso_q* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set miso_flop $inst
+    }
+}
+if {$miso_flop eq ""} {
+    error "no SPI output flop u_core.u_spi.miso_q"
+}
+set sclk_root ""
+foreach iterm [[[pad_core_pin spi_sclk] getNet] getITerms] {
+    if {[string match *u_spi_sclk_mux* [[$iterm getInst] getName]]} {
+        set sclk_root [output_net [$iterm getInst]]
+    }
+}
+set miso_driver [driver_of [[$miso_flop findITerm CLK] getNet]]
+if {$sclk_root eq "" || $miso_driver eq ""} {
+    error "no SPI clock mux or no driver of the SPI output flop's clock"
+}
+set miso_input [[$miso_driver getInst] findITerm A]
+$miso_input disconnect
+$miso_input connect $sclk_root
+
+# The mux beside the clock pad, the inverter and the flop beside the data pad: placement
+# had put them with the SPI logic, a millimetre from both pads
+proc pad_pin_location {port pin} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [lrange [[[$iterm getInst] findITerm $pin] getAvgXY] 1 2]
+        }
+    }
+    error "port $port reaches no pad"
+}
+[[driver_of $sclk_root] getInst] setLocation {*}[pad_pin_location spi_sclk p2c]
+[$miso_driver getInst] setLocation {*}[pad_pin_location spi_miso c2p]
+$miso_flop setLocation {*}[pad_pin_location spi_miso c2p]
+global_connect
+detailed_placement
+puts "SPI output flop's clock [[$miso_driver getInst] getName] fed from [$sclk_root getName]; mux, inverter and flop moved beside their pads"
+
+# Clock nets over the fanout limit
+# The tree builder leaves a small gated branch behind one buffer with up to 16 sinks,
+# against the kit's fanout limit of 8. Such a net's loads are cut by position into
+# groups of at most 8, each behind a buffer of its own at the group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf_* [$driver_inst getName]] && ![is_gate $driver_inst]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
+        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
+        set name clk_split_[incr split_count]
+        set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock nets over the fanout limit split behind $split_count buffers"
+
+# Checkpoint with the tree built, for restarts of the balancing below
+write_db $out/cts_tree.odb
+
+# Early core clock leaves delayed
+# A leaf whose flops come earlier than the window's bottom gets delay buffers ahead
+# of its driver. The window is centred on the median flop and narrower than the skew
+# limit, leaving room for the SRAMs' lead and for the step from estimated to
+# extracted wires. Late leaves are left alone: in a trial on this design no tap within
+# reach of them came earlier than their own feed.
+set window_above 0.2
+set window_below 0.25
+set leaf_delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set leaf_delay_step 0.1
+proc flop_leaves {root} {
+    set leaves {}
+    foreach net [nets_below $root] {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
+        set clocks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_gate [$iterm getInst]]} {
+                lappend clocks $iterm
+            }
+        }
+        if {[llength $clocks]} {
+            lappend leaves [list $net [$driver getInst] [arrivals $clocks]]
+        }
+    }
+    return $leaves
+}
+proc remove_idle_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![is_buffer $inst] || ![string match clk* [$inst getName]] && ![string match wire* [$inst getName]]} {
+                continue
+            }
+            set output [output_net $inst]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return $removed
+}
+set all_flops [concat [arrivals [sinks_below $register_net]] [arrivals [sinks_below $gate_net 1]]]
+set leaf_centre [median $all_flops]
+set leaf_high [expr {$leaf_centre + $window_above}]
+set leaf_low [expr {$leaf_centre - $window_below}]
+set leaves_delayed 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach leaf [flop_leaves $register_net] {
+        lassign $leaf net driver times
+        set input [$driver findITerm A]
+        set late [lindex $times end]
+        set early [lindex $times 0]
+        if {$early < $leaf_low} {
+            set count [expr {int(ceil(($leaf_low - $early) / $leaf_delay_step))}]
+            set source [$input getNet]
+            lassign [$driver getLocation] x y
+            for {set stage 0} {$stage < $count} {incr stage} {
+                set name clk_core_leaf_delay_[incr leaves_delayed]
+                set buffer [odb::dbInst_create $block $leaf_delay_master ${name}_buffer]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block $name]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm X] connect $output
+                set source $output
+            }
+            $input disconnect
+            $input connect $source
+        }
+    }
+    set idle [remove_idle_buffers]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set flops [arrivals [sinks_below $register_net]]
+    puts [format "leaf pass %d: window %.3f to %.3f ns, flops now %.3f to %.3f ns; %d delay buffers, %d idle buffers removed" \
+        $pass $leaf_low $leaf_high [lindex $flops 0] [lindex $flops end] $leaves_delayed $idle]
+}
+
 # SRAM clock pins on the early side of the flops' window
 # Each is hung on the register branch net whose arrival at the pin comes nearest the
 # wanted one. A_CLK loads its net with 4 fF only.
@@ -416,6 +725,98 @@ foreach sram $srams {
     $pin connect [nearest_tap $pin $wanted $taps $tap_search]
 }
 estimate_parasitics -placement
+
+# Transmit data behind the forwarded clock
+# The output pad rises about 0.5 ns slower than it falls into the board load, so a
+# falling data bit leaves ahead of the forwarded clock's rising edge: run R1 read hold
+# down to -0.67 ns at the fast corner at these pins, with 2.9 ns of setup to spare at
+# the slow one. Delay cells ahead of each transmit data and frame pad move the data
+# behind the clock: three of 0.27 ns each at the fast corner (0.6 ns at the slow one),
+# and at the links a fourth of 0.14 ns (0.3 ns), where a trial left 0.05 ns of hold;
+# the host pins keep three, where that trial left 0.7 ns of setup.
+set transmit_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set transmit_short_master [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+set transmit_delayed 0
+set transmit_pins 0
+foreach port [$block getBTerms] {
+    if {![regexp {^(link[0-9]_tx_data|host_tx_data|host_tx_frame)} [$port getName]]} {
+        continue
+    }
+    set chain [lrepeat 3 $transmit_delay_master]
+    if {[string match link* [$port getName]]} {
+        lappend chain $transmit_short_master
+    }
+    incr transmit_pins
+    set pad_input ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad_input [[$iterm getInst] findITerm c2p]
+        }
+    }
+    if {$pad_input eq ""} {
+        error "port [$port getName] reaches no output pad"
+    }
+    set source [$pad_input getNet]
+    lassign [$pad_input getAvgXY] found x y
+    foreach master $chain {
+        set name transmit_delay_[incr transmit_delayed]
+        set cell [odb::dbInst_create $block $master ${name}_cell]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        [$cell findITerm A] connect $source
+        [$cell findITerm X] connect $output
+        # Kept by the resizer, which would take them for idle buffers
+        $cell setDoNotTouch 1
+        set source $output
+    }
+    $pad_input disconnect
+    $pad_input connect $source
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "transmit pins delayed: $transmit_pins, $transmit_delayed delay cells"
+
+# Scan inputs behind the tree
+# In scan shift the tester may change a scan input at the clock edge, and the chain's
+# first flop sees that edge up to 3.1 ns later at the slow corner (run R1). Six delay
+# cells (3.6 ns at the slow corner, 1.6 ns at the fast one, where the tree is about
+# twice as fast) ahead of each chain's first scan pin hold it; the 30 ns setup budget
+# of a shift cycle leaves room for them.
+set scan_delay_cells 6
+set scan_delayed 0
+foreach port [$block getBTerms] {
+    if {![string match {host_rx_data*} [$port getName]]} {
+        continue
+    }
+    set pad_output [pad_core_pin [$port getName]]
+    set net [$pad_output getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            continue
+        }
+        set source $net
+        lassign [$iterm getAvgXY] found x y
+        for {set stage 0} {$stage < $scan_delay_cells} {incr stage} {
+            set name scan_in_delay_[incr scan_delayed]
+            set cell [odb::dbInst_create $block $transmit_delay_master ${name}_cell]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            [$cell findITerm A] connect $source
+            [$cell findITerm X] connect $output
+            $cell setDoNotTouch 1
+            set source $output
+        }
+        $iterm disconnect
+        $iterm connect $source
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "scan inputs delayed: [expr {$scan_delayed / $scan_delay_cells}] x $scan_delay_cells cells"
 
 # Core clock figures at the slow corner, before timing repair
 proc core_clock_report {file} {

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $out/detail_route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers
@@ -95,6 +95,37 @@ global_connect
 foreach net {VDD VSS IOVDD IOVSS} {
     check_power_grid -net $net
 }
+
+# Ports on their bond pads' Metal5
+# Signals end at Metal5, and the bond pad carries every metal from Metal2 up, so each
+# signal port's pin moves from the pad's TopMetal2 to its Metal5 on the same square.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set ports_moved 0
+foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach bpin [$port getBPins] {
+        set squares {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend squares [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![llength $squares]} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $port]
+        foreach square $squares {
+            odb::dbBox_create $moved $metal5 {*}$square
+        }
+        $moved setPlacementStatus $status
+        incr ports_moved
+    }
+}
+puts "port pins moved to Metal5: $ports_moved"
 
 set antennas [check_antennas -report_file $out/final_antennas.rpt]
 if {![design_is_routed]} {

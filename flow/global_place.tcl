@@ -21,11 +21,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     }
 }
-set free_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set free_area [expr {$free_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
-}
+# The core less its hard blockages (macros with their halos, the keep-out); the rows,
+# cut around the macros, would count the macros twice
+set core [$block getCoreArea]
+set free_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin])}]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         set box [$blockage getBBox]

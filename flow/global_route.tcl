@@ -74,11 +74,23 @@ set existing [dict create]
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
+# Forwarded-clock pins left out of hold repair
+# With two corners in one session a generated clock's latency mixes them, so the flow
+# reads hold misses at these pins that the sign-off, one corner at a time, does not;
+# the clock tree stage sets their delay.
+set_false_path -hold -to [get_ports {link*_tx_data* host_tx_data* host_tx_frame}]
+
+# Margins: detailed routes run longer than the global ones, and the slow corner's
+# extraction takes maximum RC; run R1 lost up to 1.9 ns of setup from here to sign-off
+# through weak drivers on long nets.
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.2
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 reroute_changes
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 reroute_changes
 set added 0

@@ -31,6 +31,11 @@ add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# Rows cut around the SRAMs
+# The SRAM abstracts block no Metal1, so followpins along rows that run under a macro
+# would cross its inner Metal1; rows end 2 um short of each macro instead.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
 pdngen
 
 # Every supply pin on its net, and each net's grid in one piece with the macros and pads

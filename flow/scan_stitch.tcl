@@ -185,7 +185,7 @@ proc distance {a b} {
 
 # Shift cycles
 # A falling-edge flop behind a rising-edge one takes its bit in the same cycle and adds
-# no shift cycle. Falling-edge flops therefore only end a chain.
+# no shift cycle, and so does one at the head of a chain, behind the tester's input.
 set rising_cycles 0
 set falling_domains {}
 dict for {domain members} $domains {
@@ -335,7 +335,7 @@ foreach pad $pad_order region $region_order {
     set chain_region([lindex $pad 0]) [lindex $region 0]
 }
 
-# Falling-edge domains end the chain that holds their root's rising edge
+# Falling-edge domains lead the chain that holds their root's rising edge
 set chain_falling [lrepeat $chain_count {}]
 foreach domain $falling_domains {
     set root [lindex $domain 0]
@@ -351,25 +351,34 @@ foreach domain $falling_domains {
     lset chain_falling $home [concat [lindex $chain_falling $home] [list $domain]]
 }
 
-# Order within each chain: segments by nearness from the scan-in pad, falling edges last
+# Order within each chain: falling edges first, then segments by nearness from the scan-in pad
+# A falling-edge flop at the end of a chain would drive its scan output half a period
+# after the rising edge, too late for the tester's strobe. At the head it takes the
+# tester's bit at the falling edge and hands it to its root's rising-edge flops, which
+# follow it at once.
 set chain_units [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set region $chain_region($chain)
     set segments [list [lindex $regions $region]]
     set domain [lindex $region_domain $region]
-    set tail {}
+    set head {}
+    foreach falling [lindex $chain_falling $chain] {
+        lappend head [dict get $domains $falling]
+    }
     if {$domain ne ""} {
-        if {[llength [lindex $chain_falling $chain]] > 0} {
-            set tail [list [dict get $domains $domain]]
+        if {[llength $head] > 0} {
+            lappend head [dict get $domains $domain]
         } else {
             lappend segments [dict get $domains $domain]
         }
     }
-    foreach falling [lindex $chain_falling $chain] {
-        lappend tail [dict get $domains $falling]
-    }
     set here [pin_location [[pad_of_port "host_rx_data\[$chain\]"] findITerm p2c]]
     set ordered {}
+    foreach segment $head {
+        set segment [nearest_order $segment $here]
+        set ordered [concat $ordered $segment]
+        set here [unit_exit [lindex $segment end]]
+    }
     while {[llength $segments] > 0} {
         set gaps [lmap segment $segments {distance $here [centroid $segment]}]
         set next [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
@@ -377,11 +386,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set ordered [concat $ordered $segment]
         set here [unit_exit [lindex $segment end]]
         set segments [lreplace $segments $next $next]
-    }
-    foreach segment $tail {
-        set segment [nearest_order $segment $here]
-        set ordered [concat $ordered $segment]
-        set here [unit_exit [lindex $segment end]]
     }
     dict set chain_units $chain $ordered
 }

@@ -56,10 +56,12 @@ Failed, with the diagnosis and what the next run changes:
 * lvs: 300,764 faults where the Metal1 followpins of the rows ran across the
   SRAMs, whose abstracts block no Metal1, and the short above. The power grid
   stage now cuts the rows 2 um short of each SRAM.
-* drc: the kit's density deck found GatPoly at 7.7 % over the die (minimum
-  15 %), Metal2 at 33.4 % (minimum 35 %) and 39 windows of 800 um on Metal2
-  to Metal5 under 25 %. The rest of the deck was still running when this
-  record was written.
+* drc (72 minutes): the kit's density deck found GatPoly at 7.7 % over the
+  die (minimum 15 %), Metal2 at 33.4 % (minimum 35 %) and 39 windows of 800 um
+  on Metal2 to Metal5 under 25 %; the main deck found 189,921 Metal1 spacing
+  (M1.b) and 72,930 wide-line spacing (M1.e) faults, all where the follow-pins
+  meet the SRAMs' inner Metal1, the same places as the LVS faults. The fill
+  is taken up in the GDS stage; the row cut removes the Metal1 faults.
 
 The clock tree of R1 spread the core flops over 2.61 to 3.56 ns: one tree
 over the whole core put branch points on the SRAM rows and fed the far half
