@@ -36,7 +36,7 @@ $(STAMPS)/%.md5: FORCE
 COMMON := $(call stamp,flow/load.tcl $(wildcard constraints/*.sdc)) | $(OUT)
 STAGES := floorplan macros scan grid global_place scan_stitch detail_place repair
 
-.PHONY: synth place check picture clean-flow $(STAGES)
+.PHONY: synth place check picture routed-picture clean-flow $(STAGES)
 
 synth: $(OUT)/synth.v
 place: $(OUT)/repair.odb
@@ -84,6 +84,13 @@ picture: $(OUT)/placed.png
 $(OUT)/placed.png: $(OUT)/repair.odb $(call stamp,flow/picture.py flow/write_def.tcl)
 	STAGE=repair $(OPENROAD) -log $(OUT)/write_def.log flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py $(OUT)/repair.def $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# Layout picture of the routed chip
+routed-picture: $(OUT)/routed.png
+$(OUT)/routed.png: $(OUT)/final.def $(call stamp,flow/picture.py)
+	$(PYTHON_EXE) flow/picture.py $(OUT)/final.def $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 

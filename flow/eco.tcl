@@ -17,6 +17,110 @@ hold_port_nets
 # one corner at a time, does not; the clock tree stage sets their delay.
 set_false_path -hold -to [get_ports {link*_tx_data* host_tx_data* host_tx_frame}]
 
+# Cells as routed, so that only new and resized cells move below
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+
+# SPI frame reset off the delayed reset trunk
+# Hold repair puts delay on the rst_n trunk for the reset synchronisers' removal check
+# (rst_n may change at the clock edge, which reaches them 3 ns later). The SPI frame
+# registers, released by rst_n without a synchroniser, then missed their crossing
+# bound (run S1: -0.64 ns). The gate that makes their reset takes rst_n from the
+# pad's own net instead.
+proc is_buffer_cell {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set reset_pad_net ""
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        set reset_pad_net [[[$iterm getInst] findITerm p2c] getNet]
+    }
+}
+if {$reset_pad_net eq ""} {
+    error "rst_n reaches no input pad"
+}
+set reset_tree [dict create [$reset_pad_net getName] 1]
+set pending [list $reset_pad_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [is_buffer_cell $inst]} {
+            set next [output_of $inst]
+            if {$next ne "NULL" && ![dict exists $reset_tree [$next getName]]} {
+                dict set reset_tree [$next getName] 1
+                lappend pending $next
+            }
+        }
+    }
+}
+set reset_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_core.u_spi.* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} {
+        continue
+    }
+    set gate [driver_inst [[$inst findITerm RESET_B] getNet]]
+    while {$gate ne "" && [is_buffer_cell $gate]} {
+        set gate [driver_inst [[$gate findITerm A] getNet]]
+    }
+    # Combinational gates only: a flop or a pad there is not the SPI's own reset gate
+    if {$gate ne "" && [$gate findITerm CLK] eq "NULL" && [[$gate getMaster] isCore]} {
+        dict set reset_gates [$gate getName] $gate
+    }
+}
+# Each gate input fed from the trunk through buffers, or through an inverter and
+# buffers, gets its own copy of that path's inverter on the pad's net, so that the
+# trunk's other loads keep their delay
+set rewired 0
+dict for {name gate} $reset_gates {
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $reset_pad_net} {
+            continue
+        }
+        set source [driver_inst $net]
+        while {$source ne "" && [is_buffer_cell $source]} {
+            set source [driver_inst [[$source findITerm A] getNet]]
+        }
+        set inverted [expr {$source ne "" && [string match sg13g2_inv_* [[$source getMaster] getName]]
+            && [dict exists $reset_tree [[[$source findITerm A] getNet] getName]]}]
+        if {!$inverted && ![dict exists $reset_tree [$net getName]]} {
+            continue
+        }
+        set feed $reset_pad_net
+        incr rewired
+        if {$inverted} {
+            set copy [odb::dbInst_create $block [$source getMaster] spi_reset_inverter_$rewired]
+            $copy setLocation {*}[$gate getLocation]
+            $copy setPlacementStatus PLACED
+            set feed [odb::dbNet_create $block spi_reset_$rewired]
+            [$copy findITerm A] connect $reset_pad_net
+            [$copy findITerm Y] connect $feed
+        }
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+puts "SPI frame reset gates: [dict size $reset_gates]; gate inputs fed from the rst_n pad's net: $rewired"
+
 # Extracted parasitics
 # The kit's extraction rules at nominal, for both corners; the margins below cover
 # the slow corner's maximum RC.
@@ -41,11 +145,6 @@ proc timing_summary {label} {
 }
 timing_summary "before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_before.rpt
-
-set existing [dict create]
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] [[$inst getMaster] getName]
-}
 
 # Repairs
 # Slew, capacitance and fanout first, then setup with a margin for the slow corner's

@@ -91,7 +91,22 @@ dict for {y cells} $fill_rows {
 }
 puts "gaps opened for Activ fill: $opened, [format %.0f $opened_area] um2"
 check_placement -verbose
+
+# Supply pins of the cells kept from the resizer
+# global_connect leaves a dont_touch instance alone, so the delay cells that the clock
+# tree stage keeps are released for it and kept again.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "supply pins joined on [llength $kept] kept cells"
 foreach net {VDD VSS IOVDD IOVSS} {
     check_power_grid -net $net
 }

@@ -23,8 +23,10 @@ for key, value in {"background-color": "#ffffff", "grid-visible": "false", "text
 view.load_layout(definition, options, True)
 layout = view.active_cellview().layout()
 
-# Outlines in grey, placement blockages and the keep-out in red, the grid's top metals faint
-colours = {"OUTLINE": 0x404040, "PLACEMENT_BLK": 0xd02020, "TopMetal1": 0xc0a000, "TopMetal2": 0x2060d0}
+# Outlines in grey, placement blockages and the keep-out in red, the grid's top metals faint;
+# a routed DEF also shows its signal wires on Metal2 to Metal5
+colours = {"OUTLINE": 0x404040, "PLACEMENT_BLK": 0xd02020, "TopMetal1": 0xc0a000, "TopMetal2": 0x2060d0,
+           "Metal2": 0x80c080, "Metal3": 0x8080e0, "Metal4": 0xe0a060, "Metal5": 0xc080c0}
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
