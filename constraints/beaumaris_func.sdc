@@ -90,7 +90,8 @@ foreach {launch capture} $crossings {
 # Scan inputs in functional mode
 # host_rx_data also drives each chain's first scan pin, through the delay cells that
 # hold it in shift. With scan_en low no flop takes that pin, so these paths keep a
-# bound of two core periods instead of the crossing's one.
+# bound of two core periods instead of the crossing's one. The bound is set from the
+# inputs' clock, so that the inputs stay synchronous to it.
 set scan_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == SCD"]
 set scan_bound [expr {2.0 * [get_property [get_clocks clk_core] period]}]
-set_max_delay -ignore_clock_latency $scan_bound -from [get_ports host_rx_data*] -to $scan_pins
+set_max_delay -ignore_clock_latency $scan_bound -from [get_clocks host_rx_clk] -to $scan_pins

@@ -29,10 +29,11 @@ set outputs [get_ports {link*_tx_data* host_tx_data* host_tx_frame spi_miso}]
 set_output_delay -clock clk_core -max 10.0 $outputs
 set_output_delay -clock clk_core -min 0.0 $outputs
 
-# Data inputs in shift
-# With scan_en high every scan flop takes its scan input, so an input's path to a D pin
-# captures nothing; the scan inputs' paths to the chains' first scan pins stay timed.
-# scripts/shift_paths.tcl shows on the final netlist that every D pin these paths
-# reach belongs to a scan flop enabled by scan_en.
+# D pins in shift
+# With scan_en high every flop is a scan flop that takes its scan input, so no path
+# into a D pin captures anything in shift: not from the data inputs, nor a clock
+# crossing that shift runs on one clock. The scan paths into the SCD pins stay timed.
+# scripts/shift_paths.tcl shows on the final netlist that every flop is a scan flop
+# enabled by scan_en.
 set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == D"]
-set_false_path -from [get_ports {link*_rx_data* host_rx_data* host_rx_frame spi_mosi spi_cs_n cycle_start}] -to $flop_data_pins
+set_false_path -to $flop_data_pins

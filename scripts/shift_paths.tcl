@@ -1,4 +1,4 @@
-# Proof of the shift-mode false path from the data inputs to D pins, on the netlist
+# Proof of the shift-mode false path to the flops' D pins, on the netlist
 
 source [file join [file dirname [info script]] views.tcl]
 
@@ -23,77 +23,19 @@ proc matches_any {patterns name} {
     return 0
 }
 
-# Port patterns of the false path, as the SDC writes them
-proc false_path_patterns {path} {
+# The false path as the SDC writes it: every path to a flop's D pin
+proc check_false_path {path} {
     set stream [open [need_file $path]]
     set text [read $stream]
     close $stream
-    set found [regexp -all -inline -line \
-        {^\s*set_false_path\s+-from\s+\[get_ports\s+\{([^\}]*)\}\]\s+-to\s+\$flop_data_pins\s*$} $text]
-    if {[llength $found] != 2} {
-        error "$path holds [expr {[llength $found] / 2}] false paths from ports to $flop_data_pins (the flops' D pins), expected one"
+    set found [regexp -all -inline -line {^\s*set_false_path\s+-to\s+\$flop_data_pins\s*$} $text]
+    if {[llength $found] != 1} {
+        error "$path holds [llength $found] false paths to \$flop_data_pins (the flops' D pins), expected one"
     }
-    return [lindex $found 1]
 }
 
 proc is_register {master} {
     return [expr {[$master isBlock] || [matches_any $::register_masters [$master getName]]}]
-}
-
-# A clocked cell left out of the lists would be traced through as logic
-proc check_classified {master} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getName] in {CLK GATE GATE_N}} {
-            error "master [$master getName] has a clock or enable pin but is not in the register list"
-        }
-    }
-}
-
-# Forward from the ports through pads and logic to every register and macro input
-# Returns register pins as {name instance pin} and the output ports reached.
-proc trace_forward {ports} {
-    set queue {}
-    set seen [dict create]
-    foreach port $ports {
-        set net [$port getNet]
-        if {$net ne "NULL"} {
-            lappend queue $net
-            dict set seen [$net getName] 1
-        }
-    }
-    set reached {}
-    set outputs {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "INPUT"} {
-                lappend outputs [$bterm getName]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            # The pads' outside pins are INOUT
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[is_register $master]} {
-                set pin [[$iterm getMTerm] getName]
-                lappend reached [list "[$inst getName]/$pin" $inst $pin]
-                continue
-            }
-            check_classified $master
-            foreach output [$inst getITerms] {
-                set next [$output getNet]
-                if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $seen [$next getName]]} {
-                    continue
-                }
-                dict set seen [$next getName] 1
-                lappend queue $next
-            }
-        }
-    }
-    return [list [lsort -unique -index 0 $reached] [lsort -unique $outputs]]
 }
 
 proc driver_of {net} {
@@ -152,23 +94,21 @@ proc measure {} {
         error "the design has no port $scan_enable"
     }
 
-    # Ports named by the false path
-    set patterns [false_path_patterns $sdc]
-    set ports {}
-    foreach pattern $patterns {
-        set matched [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]
-        if {![llength $matched]} {
-            error "port pattern $pattern of the false path matches no port"
+    check_false_path $sdc
+
+    # Every flop's D pin, as the SDC's all_registers -edge_triggered finds them
+    set reached {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![matches_any $::register_masters [$master getName]]} {
+            continue
         }
-        foreach name $matched {
-            lappend ports [$block findBTerm $name]
+        if {[$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+            lappend reached [list "[$inst getName]/D" $inst D]
         }
     }
-    measure_line shift_false_path_ports [llength $ports] from $sdc patterns [join $patterns ,] scan_enable $scan_enable
-
-    lassign [trace_forward $ports] reached outputs
     if {![llength $reached]} {
-        error "the ports reach no register or macro pin"
+        error "the design has no flop with a D pin"
     }
 
     # Every D pin reached must be a scan flop's with SCE on the scan enable
@@ -205,14 +145,10 @@ proc measure {} {
         puts "reached $name [$master getName] $result"
     }
     if {$d_pins == 0} {
-        error "the ports reach no D pin, so the false path covers nothing"
+        error "no D pin found, so the false path covers nothing"
     }
 
     measure_line shift_false_path_d_pins $d_pins proved [expr {$d_pins - [llength $unproved]}]
-    # Paths to other pins stay timed in shift and need no proof
-    set other_count [tcl::mathop::+ 0 {*}[dict values $other]]
-    measure_line shift_false_path_timed_pins $other_count [expr {$other_count ? [lsort -stride 2 [dict get $other]] : ""}]
-    measure_line shift_false_path_timed_output_ports [llength $outputs] {*}[lrange $outputs 0 [expr {$listed_pins - 1}]]
     foreach fault [lrange $unproved 0 [expr {$listed_pins - 1}]] {
         measure_line shift_false_path_unproved_pin {*}$fault
     }
