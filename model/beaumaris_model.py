@@ -234,6 +234,39 @@ class SlotScheduler:
         return sent
 
 
+def spray_entry(counts, pointer, idle_links=LINKS):
+    """Cells per best-effort class that one entry's idle links take, and the class pointer after it.
+
+    The offer sequence starts at the class pointer: one cell of every class that has one, then a
+    second of every class that has two, and so on. The idle links take the sequence in order,
+    and the pointer moves to the class after the last one served.
+    """
+    taken = [0] * BEST_EFFORT_CLASSES
+    served = 0
+    last = None
+    for row in range(LINKS):
+        for k in range(BEST_EFFORT_CLASSES):
+            class_index = (pointer + k) % BEST_EFFORT_CLASSES
+            if counts[class_index] > row and served < idle_links:
+                taken[class_index] += 1
+                served += 1
+                last = class_index
+    if last is not None:
+        pointer = (last + 1) % BEST_EFFORT_CLASSES
+    return taken, pointer
+
+
+def spray_group(counts, pointer, idle_links=LINKS):
+    """Entries that spray a group of queued cells with nothing else arriving."""
+    left = list(counts)
+    entries = []
+    while sum(left) > 0:
+        taken, pointer = spray_entry(left, pointer, idle_links)
+        entries.append(taken)
+        left = [c - t for c, t in zip(left, taken)]
+    return entries, pointer
+
+
 # Release rule (egress)
 
 def released(fabric_time, time_valid, stamp, stamp_valid, offset):

@@ -42,6 +42,7 @@ int          cells_cut;
 int          cells_unverified;
 int          cells_idle;
 int          cells_scheduled_known;
+int          cells_on_link[4];
 
 // Calendar model: both RAMs, what the bench wrote or learned
 int          cal_value[2][SLOTS];
@@ -104,6 +105,7 @@ initial begin
     cells_unverified = 0;
     cells_idle = 0;
     cells_scheduled_known = 0;
+    cells_on_link = '{0, 0, 0, 0};
 end
 
 function automatic logic [3:0] descramble(inout logic [57:0] state, input logic [3:0] value);
@@ -259,8 +261,16 @@ endtask
 int      break_slot[4] = '{-1, -1, -1, -1};
 realtime sparse_headers_until[4] = '{0.0, 0.0, 0.0, 0.0};
 
-// Best-effort cells of each class seen in each slot
-int spray_cells[SLOTS][4];
+// Best-effort cells of each class seen in each slot, and every best-effort cell in the order
+// seen, by slot count since the start of the run
+int     spray_cells[SLOTS][4];
+longint spray_log_slot[$];
+int     spray_log_class[$];
+
+// The header after the first cell of the next frame of each flow in break_flows is sent broken,
+// on whichever link that cell went. The cell's header word is descrambled as soon as it has
+// arrived, so the bench knows the link more than a hundred nibbles before the header to break.
+int      break_flows[$];
 
 always @(negedge clk_tx_delayed) begin
     for (int i = 0; i < 4; i++) begin
@@ -315,6 +325,28 @@ task automatic monitor_nibble(input int i, input logic [3:0] value);
         end else begin
             fail($sformatf("link %0d: no framing pattern at the start of slot %0d (nibble %0h)", i, slot_of(i, pos),
                            value));
+        end
+    end else if (break_flows.size() > 0 && tl_valid[i] && pos == mon_last_header[i] + 15
+                 && mon_synced[i][(mon_last_header[i] - 1) % HISTORY]) begin
+        monitor_break_after(i, mon_last_header[i]);
+    end
+endtask
+
+// Header word of the cell starting at header h, from a copy of the descrambler state
+task automatic monitor_break_after(input int i, input longint h);
+    logic [57:0] state;
+    logic [63:0] header;
+    state = mon_state[i];
+    header = '0;
+    header[63:60] = mon_raw[i][h % HISTORY];
+    for (int k = 1; k < 16; k++) begin
+        header[63 - 4 * k -: 4] = descramble(state, mon_raw[i][(h + k) % HISTORY]);
+    end
+    for (int k = 0; k < break_flows.size(); k++) begin
+        if (header[43] && header[42] && header[51:44] == break_flows[k]) begin
+            break_slot[i] = (slot_of(i, h) + 1) % SLOTS;
+            break_flows.delete(k);
+            break;
         end
     end
 endtask
@@ -567,8 +599,11 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     end
 
     cells_valid++;
+    cells_on_link[i]++;
     if (h[39]) begin
         spray_cells[slot][h[45:44]]++;
+        spray_log_slot.push_back(longint'(cycle_index) * SLOTS + slot);
+        spray_log_class.push_back(h[45:44]);
     end
     if (cycle_index / EPOCH == jump_epoch && first_valid_slot_after_jump < 0) begin
         first_valid_slot_after_jump = slot;

@@ -595,12 +595,47 @@ task automatic test_reset_sweep();
     finish_run(60000.0);
 endtask
 
+// Queues a group with the engine off, then lets the engine spray it alone. The engine stays off
+// for more than LEAD + 1 slots, so that it restarts at the lead and reads no entry already due.
+localparam realtime ENGINE_REST = 10000.0;
+
+task automatic send_group_alone(input int group);
+    realtime off_end;
+    spi_write(REG_CALENDAR, 32'h0);
+    off_end = $realtime;
+    send_group(group);
+    wait_until(off_end + ENGINE_REST);
+    spi_write(REG_CALENDAR, 32'h1);
+endtask
+
+// Waits until every cell of a group has been seen on the links
+task automatic wait_group_sent(input int group, input realtime limit, input string what);
+    realtime deadline;
+    bit      pending;
+    deadline = $realtime + limit;
+    forever begin
+        pending = 1'b0;
+        for (int id = 0; id < frames.size(); id++) begin
+            if (frames[id].group == group && frames[id].cells_seen < frames[id].cells) begin
+                pending = 1'b1;
+            end
+        end
+        if (!pending) begin
+            break;
+        end
+        if ($realtime > deadline) begin
+            fail($sformatf("%s: cells of group %0d not all sent within %0.0f ns", what, group, limit));
+        end
+        #(200.0);
+    end
+endtask
+
 // DR-02: interleaved 27-cell frames from two flows into one egress queue. Case 2: frames held
 // by their release offset fill the banks, so that three more 27-cell frames cannot be stored
 // and are discarded whole; later frames pass once the held ones have left.
 task automatic test_dr02();
     logic [31:0] discarded;
-    watchdog_ns = 900_000.0;
+    watchdog_ns = 1_600_000.0;
     boot(1'b1, 16'h0200);
     send_group(0);
     wait_delivered(80000.0, "DR-02 interleaved frames");
@@ -619,7 +654,56 @@ task automatic test_dr02();
     if (discarded == 0) begin
         fail("case 2: more cells held than the banks hold, but no frame was discarded at egress");
     end
+    test_bank_fill();
     finish_run(40000.0);
+endtask
+
+// Every bank filled to exactly its 64 cells. Flow 148's four cells, sprayed in one entry, take
+// one cell of each bank and hold egress queue 2 until their release time. Three rounds of 84
+// cells then queue behind them, each sprayed four to an entry, so every bank gets 21 a round and
+// none may be lost. Flow 149's eight cells that follow find every bank full and are dropped.
+// Once flow 148 is released the queue leaves as one train, in which every frame follows the one
+// before with exactly one idle cycle.
+task automatic test_bank_fill();
+    int          hold;
+    int          extra;
+    int          on_link[4];
+    logic [31:0] discarded_before;
+    int          checked;
+
+    read_counter(12, discarded_before);
+    on_link = cells_on_link;
+    hold = group_first(4);
+    extra = group_first(8);
+    frames[extra].must_not_deliver = 1'b1;
+    for (int group = 4; group <= 7; group++) begin
+        send_group_alone(group);
+        wait_group_sent(group, 60000.0, "bank fill");
+    end
+    for (int l = 0; l < 4; l++) begin
+        if (cells_on_link[l] - on_link[l] != 64) begin
+            fail($sformatf("bench: bank fill sent %0d cells on link %0d, not 64", cells_on_link[l] - on_link[l], l));
+        end
+    end
+    #(3000.0);
+    expect_counter(12, discarded_before, "frames discarded at egress while the banks fill to 64 cells");
+    send_group_alone(8);
+    wait_group_sent(8, 20000.0, "cells into full banks");
+    if (frames[hold].delivered) begin
+        fail("bench: flow 148 left before the banks were full");
+    end
+    wait_frame_out(hold, 300000.0, "flow 148 at its release time");
+    wait_delivered(200000.0, "bank fill");
+
+    checked = 0;
+    for (int id = hold + 1; id < extra; id++) begin
+        if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
+            fail($sformatf("frame %0d of the train behind flow 148 left %0.0f ns after the frame before it, not one cycle",
+                           id, frames[id].idle_before_out));
+        end
+        checked++;
+    end
+    $display("bank fill: 64 cells in each bank, %0d frames of the train each one idle cycle after the last", checked);
 endtask
 
 // DR-03: time not valid, time loaded, release times, transmit reset, wrap, case 3
@@ -768,7 +852,53 @@ task automatic test_dr04();
         fail("DR-04: no frame had its four cells in one slot on four links");
     end
     $display("DR-04: %0d of 4 frames had four cells in one slot", same_slot);
+    check_spray_groups(4, 8);
     finish_run(40000.0);
+endtask
+
+// Sprayer groups, each queued with the engine off and sprayed alone: the best-effort cells of
+// each class in each entry against the model's sequence in the vectors, which also carries the
+// class pointer from one group to the next
+task automatic check_spray_groups(input int first_group, input int last_group);
+    int     mark[$];
+    int     expect_index;
+    int     taken[4];
+    longint slot;
+    string  seen;
+    for (int group = first_group; group <= last_group; group++) begin
+        mark.push_back(spray_log_slot.size());
+        send_group_alone(group);
+        wait_group_sent(group, 30000.0, "sprayer group");
+    end
+    mark.push_back(spray_log_slot.size());
+    expect_index = 0;
+    for (int g = 0; g <= last_group - first_group; g++) begin
+        int k;
+        seen = "";
+        k = mark[g];
+        while (k < mark[g + 1]) begin
+            slot = spray_log_slot[k];
+            taken = '{0, 0, 0, 0};
+            while (k < mark[g + 1] && spray_log_slot[k] == slot) begin
+                taken[spray_log_class[k]]++;
+                k++;
+            end
+            seen = {seen, $sformatf(" %0d%0d%0d%0d", taken[0], taken[1], taken[2], taken[3])};
+            // An entry with no best-effort cell inside a group counts as a mismatch too
+            if (expect_index >= spray_expect_group.size() || spray_expect_group[expect_index] != first_group + g
+                || taken != spray_expect_taken[expect_index]
+                || (k < mark[g + 1] && spray_log_slot[k] != slot + 1)) begin
+                fail($sformatf("sprayer group %0d: cells per class in an entry%s, not as the model's sequence",
+                               first_group + g, seen));
+            end
+            expect_index++;
+        end
+        if (expect_index < spray_expect_group.size() && spray_expect_group[expect_index] == first_group + g) begin
+            fail($sformatf("sprayer group %0d: cells per class in an entry%s, not as the model's sequence",
+                           first_group + g, seen));
+        end
+        $display("sprayer group %0d: cells of classes 0..3 per entry%s", first_group + g, seen);
+    end
 endtask
 
 // DR-05: two flows in one best-effort class under ingress overload; numbers per flow
@@ -799,6 +929,8 @@ task automatic test_dr05();
     if (timeouts != 0) begin
         fail($sformatf("DR-05: %0d resequencer time-outs", timeouts));
     end
+    test_full_table();
+
     // Sequence numbers run on across frames of each flow, aborted frames included
     foreach (frames[id]) begin
         if (frames[id].seq_known) begin
@@ -816,6 +948,39 @@ task automatic test_dr05();
         end
     end
     finish_run(40000.0);
+endtask
+
+// Full reorder table. Each trial's cells, all of one class, are sprayed four to an entry:
+//   entry 1: flow 144 x3, flow 136's first cell (lost)
+//   entry 2: flow 136's other four, held in reorder entries 0 to 3
+//   entry 3: flows 148 and 152, flow 140's first cell (lost) and its second, held in entry 4
+//   entry 4: three more of flow 140 fill the table; flow 136, held 294 cycles, is skipped
+//   entry 5: three more of flow 140 fill the table again, about 294 cycles after entry 4 was held
+// The specification skips the gap as soon as a held cell has waited 256 cycles with the table
+// full, so flow 140's second frame is delivered whole, one skip per flow. The trials fall at
+// different phases of the resequencer's 128-cycle age tick.
+task automatic test_full_table();
+    logic [31:0] timeouts_before;
+    int          trials;
+    int          first;
+    int          kept;
+    trials = 0;
+    read_counter(11, timeouts_before);
+    for (int group = 2; group_first(group) >= 0; group++) begin
+        first = group_first(group);
+        kept = first + 5;
+        frames[first + 1].must_not_deliver = 1'b1;
+        frames[first + 4].must_not_deliver = 1'b1;
+        break_flows = '{frames[first + 1].flow, frames[first + 4].flow};
+        send_group_alone(group);
+        wait_frame_out(kept, 40000.0, "full reorder table: the frame after the lost cell");
+        if (break_flows.size() != 0) begin
+            fail("bench: the first cell of a frame to cut was not seen");
+        end
+        trials++;
+    end
+    #(3000.0);
+    expect_counter(11, timeouts_before + 2 * trials, "resequencer time-outs, one skip per full table");
 endtask
 
 // DR-06: register port across resets

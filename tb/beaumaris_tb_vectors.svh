@@ -54,6 +54,8 @@ int          calendar_value[$];
 int          own_slot[$];
 int          own_link[$];
 int          own_flow[$];
+int          spray_expect_group[$];
+int          spray_expect_taken[$][4];
 
 // Model stream for the descrambler self-check
 logic [3:0]  model_nibbles[$];
@@ -141,6 +143,10 @@ task automatic read_vectors(input string name);
                     fail($sformatf("%s: order list names frame %0d", path, values[1]));
                 end
             end
+        end else if (keyword == "spray") begin
+            r = $fscanf(fd, "%d %d %d %d %d", values[0], values[1], values[2], values[3], values[4]);
+            spray_expect_group.push_back(values[0]);
+            spray_expect_taken.push_back('{values[1], values[2], values[3], values[4]});
         end else if (keyword == "nibbles") begin
             r = $fscanf(fd, "%d", count);
         end else if (keyword == "n") begin
