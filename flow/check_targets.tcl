@@ -286,7 +286,91 @@ if {[llength $plain]} {
 if {$undriven} {
     fail "$undriven scan flops have an open scan enable"
 }
-note "scan chains: not stitched at this stage, so their number and ends are not checked"
+# Chains, once stitched: eight, each from host_rx_data[k] to host_tx_data[k], equal in
+# length to a cycle, and none ending on a synchroniser's first stage
+proc through_buffers {net direction} {
+    # Follows buffers and delay cells up (to the driver) or down (to the single load)
+    for {set step 0} {$step < 32} {incr step} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {$direction eq "up" && [$iterm isOutputSignal]} {
+                set next [[$inst findITerm A] getNet]
+            } elseif {$direction eq "down" && [$iterm isInputSignal]} {
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return $net
+        }
+        set net $next
+    }
+    return $net
+}
+proc pad_net_of {port pin} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm $pin] getNet]
+        }
+    }
+    return "NULL"
+}
+set chain_file $out/scan_chains.txt
+if {![file exists $chain_file]} {
+    note "scan chains: not stitched at this stage, so their number and ends are not checked"
+} else {
+    set chains {}
+    set stream [open $chain_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^\s*#} $line] || [llength $line] != 4} {
+            continue
+        }
+        lappend chains $line
+    }
+    close $stream
+    set chain_count 8
+    if {[llength $chains] != $chain_count} {
+        fail "[llength $chains] scan chains in $chain_file, $chain_count planned"
+    }
+    set lengths {}
+    foreach chain $chains {
+        lassign $chain index length first last
+        lappend lengths $length
+        # The database keeps a name's brackets escaped
+        set first_inst [$block findInst [string map {[ \\[ ] \\]} $first]]
+        set last_inst [$block findInst [string map {[ \\[ ] \\]} $last]]
+        if {$first_inst eq "NULL" || $last_inst eq "NULL"} {
+            fail "scan chain $index: its first or last flop is not in the design"
+            continue
+        }
+        set scan_in [through_buffers [[$first_inst findITerm SCD] getNet] up]
+        if {$scan_in ne [pad_net_of "host_rx_data\[$index\]" p2c]} {
+            fail "scan chain $index does not start at host_rx_data\[$index\]"
+        }
+        set scan_out [through_buffers [[$last_inst findITerm Q] getNet] down]
+        set reaches 0
+        foreach iterm [$scan_out getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [through_buffers [[$inst findITerm X] getNet] down] eq [pad_net_of "host_tx_data\[$index\]" c2p]} {
+                set reaches 1
+            }
+        }
+        if {!$reaches} {
+            fail "scan chain $index does not end at host_tx_data\[$index\]'s test mux"
+        }
+        if {[string match *sync.meta* $last]} {
+            fail "scan chain $index ends on a synchroniser's first stage ($last)"
+        }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    note "scan chains: [llength $chains], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] cycles, ends checked"
+    if {$spread > 1} {
+        fail "scan chain lengths differ by $spread cycles"
+    }
+}
 
 set report [open $out/check_$::env(CHECKED).rpt w]
 foreach line $lines {
