@@ -471,6 +471,11 @@ Swap rule:
   happens at once while the engine is disabled. From entry 0 on, the engine
   reads the other copy, CALENDAR[1] clears and CALENDAR[2] toggles. The first
   slot governed by the new copy is therefore slot 0 of a transmit cycle.
+* While its grant queues have room the engine reads entry ``s`` early in
+  timer slot ``s`` - LEAD, so it reads entry 511 within 200 ns after timer
+  slot 507 begins. A swap armed in slot 506 or earlier governs the next
+  transmit cycle; one armed later in the cycle, inside the lead, is taken at
+  the next wrap and first governs slot 0 of the cycle after next.
 * An SPI access in the cycle of the swap still reaches the old shadow, which
   becomes the operating copy before any of its entries is read; a later
   access reaches the new shadow, which holds the old operating contents. SPI
@@ -481,8 +486,9 @@ Swap rule:
 To load a calendar after ``rst_n``, software writes all 512 shadow entries,
 arms a swap (which happens at once while the engine is disabled), writes the
 same entries again, and then sets CALENDAR[0]. Later changes are written to
-the shadow and armed; the swap then waits for the wrap, at most one cycle
-(655 us).
+the shadow and armed; the swap then waits for the engine's wrap, at most one
+cycle (655 us), and the first slot the new copy governs can come up to LEAD
+slots after that.
 
 Restarts: after a reset of the core or the transmit domain, and whenever
 ``cycle_start`` moves the timer or a link finds a late cell, the transmit side

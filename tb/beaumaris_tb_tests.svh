@@ -299,7 +299,7 @@ task automatic test_workload();
     logic [31:0] value;
     int          id21;
 
-    watchdog_ns = 1_400_000.0;
+    watchdog_ns = 2_100_000.0;
     boot(1'b1, 16'h0100);
     calendar_power_up();
     first0 = group_first(0);
@@ -326,23 +326,36 @@ task automatic test_workload();
         fail("bench: calendar writes took past slot 480");
     end
 
-    // Scheduled frames before the boundary, then the swap armed a few slots before it
+    // Scheduled frames before the boundary, then the swap armed inside the lead
     wait_slot(486, 0);
     must_use_since = $realtime;
     send_group(1);
-    wait_slot(501, 0);
+
+    // The engine reads entry 511 early in timer slot 507, LEAD slots ahead, so a swap armed in
+    // slot 509 misses that wrap and is taken at the next one. The write ends at tick 64 and takes
+    // effect within 4 core cycles, two slots clear of either wrap. Every cell of the cycle after
+    // the arm is checked against the old copy.
+    wait_slot(502, 0);
     arm_index = current_cycle_index();
     old_copy = copy_for(arm_index);
-    spi_write(REG_CALENDAR, 32'h3);
-    copy_from.push_back(arm_index + 1);
+    spi_write_ending_at(REG_CALENDAR, 32'h3, $realtime + (7 * SLOT_TICKS + 64) * TX_PERIOD);
+    if (current_slot() != 509 || current_cycle_index() != arm_index) begin
+        fail("bench: swap not armed in slot 509");
+    end
+    copy_from.push_back(arm_index + 2);
     copy_select.push_back(1 - old_copy);
     must_use_on = 1'b1;
     wait_slot(3, 0);
     if (current_cycle_index() != arm_index + 1) begin
         fail("bench: swap check not in the cycle after the arm");
     end
+    spi_expect(REG_CALENDAR, 32'h7, {29'h0, 1'(old_copy), 2'b11}, "calendar swap armed inside the lead, still pending");
+    wait_slot(3, 0);
+    if (current_cycle_index() != arm_index + 2) begin
+        fail("bench: swap check not in the second cycle after the arm");
+    end
     shadow_copy = old_copy;
-    spi_expect(REG_CALENDAR, 32'h7, {29'h0, 1'(1 - old_copy), 2'b01}, "calendar swap at the engine's wrap");
+    spi_expect(REG_CALENDAR, 32'h7, {29'h0, 1'(1 - old_copy), 2'b01}, "calendar swap at the engine's next wrap");
     send_group(2);
 
     // DR-01: core soft reset in mid-cycle; the engine restarts at the timer's slot plus the lead
