@@ -38,11 +38,11 @@ $(OUT)/final.odb: $(OUT)/eco.odb $(call stamp,flow/finish.tcl) $(COMMON)
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 
 # GDS: cells, pads and SRAMs from their own layouts, the kit's seal ring, then the
-# kit's metal fill (Metal1 to TopMetal2)
-$(OUT)/final.gds: $(OUT)/final.def $(call stamp,flow/gds.py)
+# project's fill (Activ, GatPoly, Metal1 to TopMetal2) to the kit's density rules
+$(OUT)/final.gds: $(OUT)/final.def $(call stamp,flow/gds.py flow/fill.py)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd definition=$(OUT)/final.def -rd output=$(OUT)/final_unfilled.gds \
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(OUT)/gds.log 2>&1
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
-	    -rd output_file=$@ -rd no_activ $(OUT)/final_unfilled.gds >> $(OUT)/gds.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/fill.py \
+	    -rd input=$(OUT)/final_unfilled.gds -rd output=$@ >> $(OUT)/gds.log 2>&1

@@ -68,47 +68,13 @@ sealring = layout.add_pcell_variant(sealring_library, declaration.id(), {"w": f"
 top.insert(pya.DCellInstArray(sealring, pya.DTrans(die.left, die.bottom)))
 
 # Keep-out: routing blockages of the DEF on Metal1 to Metal5, kept free of fill too
-# (the kit's fill leaves a layer's nofill shapes, datatype 23, empty)
+# (the fill leaves a layer's nofill shapes, datatype 23, empty)
 metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 with open(definition) as text:
     blockages = re.findall(r"-\s+LAYER\s+(Metal[1-5])\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text.read())
-keep_out = pya.Region()
 for name, *corners in blockages:
     box = pya.DBox(*[float(value) / units for value in corners])
     top.shapes(layout.layer(metal_layers[name], 23)).insert(box)
-    keep_out.insert(box.to_itype(layout.dbu))
-keep_out.merge()
-
-# Activ fill outside every cell
-# The kit's Activ fill step takes too long on a die of this size, so Activ:filler squares
-# (3.4 um at a 5.0 um pitch, the kit's own fill sizes) go wherever no cell lies: in the
-# gaps of the rows, the halos and around the core. Every cell outline
-# is kept 1.1 um clear (Activ fill to Cont and GatPoly), and the seal ring's margin
-# of 70 um along the die edge too.
-fill_size = 3.4
-fill_pitch = 5.0
-cell_clearance = 1.1
-edge_margin = 70.0
-dbu = layout.dbu
-cells = pya.Region()
-for inst in top.each_inst():
-    if inst.cell_index != sealring and not layout.cell(inst.cell_index).name.startswith("VIA_"):
-        cells.insert(inst.bbox())
-cells.merge()
-cells.size(int(round(cell_clearance / dbu)))
-inner = die.enlarged(-edge_margin, -edge_margin)
-free = pya.Region(inner.to_itype(dbu)) - cells - keep_out
-squares = pya.Region()
-steps_x = int(inner.width() // fill_pitch)
-steps_y = int(inner.height() // fill_pitch)
-for i in range(steps_x):
-    for j in range(steps_y):
-        x = inner.left + i * fill_pitch
-        y = inner.bottom + j * fill_pitch
-        squares.insert(pya.DBox(x, y, x + fill_size, y + fill_size).to_itype(dbu))
-activ_fill = squares.inside(free)
-top.shapes(layout.layer(1, 22)).insert(activ_fill)
-print(f"Activ fill: {activ_fill.count()} squares, {activ_fill.area() * dbu * dbu / (die.width() * die.height()) * 100:.1f}% of the die")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
