@@ -32,7 +32,8 @@ def gds_layer(lyp):
     found = re.search(r"<name>TopMetal2\.drawing</name>", text)
     if not found:
         fail(f"{lyp} names no TopMetal2.drawing")
-    block = text[text.rfind("<properties>", 0, found.start()):found.end()]
+    # The entry runs from its <properties> to the next </properties>; <source> follows <name>
+    block = text[text.rfind("<properties>", 0, found.start()):text.find("</properties>", found.end())]
     source = re.search(r"<source>(\d+)/(\d+)", block)
     if not source:
         fail(f"{lyp} gives TopMetal2.drawing no layer")
