@@ -1,5 +1,6 @@
 """Layout picture of a stage's DEF, drawn by KLayout: cell and macro outlines, blockages and the top-metal grid."""
 
+import os
 import sys
 
 import klayout.db as db
@@ -44,4 +45,6 @@ for index in layout.layer_indexes():
 
 view.max_hier_levels = 2
 view.zoom_fit()
-view.save_image(picture, 1600, 1600)
+# Square picture, 1600 pixels unless PICTURE_SIZE says otherwise
+size = int(os.environ.get("PICTURE_SIZE", "1600"))
+view.save_image(picture, size, size)
