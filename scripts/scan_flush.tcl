@@ -167,6 +167,9 @@ proc main {netlist chains_path work} {
     dict for {index chain} $chains {
         lassign $chain length first last
         lappend probes "assign first_q\[$index\] = dut.\\$first .Q;"
+        # A falling-edge flop (synthesis names it _DFF_N... or _DFFE_N...) leads a chain
+        # and takes the tester's bit in the same cycle
+        lappend probes "assign first_falling\[$index\] = 1'b[regexp {\$_DFFE?_N} $first];"
         lappend probes "assign last_q\[$index\] = dut.\\$last .Q;"
     }
     write_file $work/scan_probes.svh [join $probes \n]\n

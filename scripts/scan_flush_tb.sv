@@ -61,6 +61,7 @@ module scan_flush_tb;
     // Q of each chain's first and last flop
     logic [CHAINS-1:0] first_q;
     logic [CHAINS-1:0] last_q;
+    logic [CHAINS-1:0] first_falling;
     `include "scan_probes.svh"
 
     bit sent [CHAINS][CYCLES];
@@ -73,8 +74,9 @@ module scan_flush_tb;
     // One 16-bit Fibonacci LFSR per chain (x^16 + x^14 + x^13 + x^11 + 1), seeded apart
     logic [15:0] lfsr [CHAINS];
 
-    // Reset low for two cycles, then shift; inputs change at the falling edge and
-    // outputs are read just before the rising edge
+    // Reset low for two cycles, then shift; inputs change a quarter period after the
+    // rising edge, as the shift constraints' tester does, and outputs are read just
+    // before the rising edge
     initial begin
         for (int k = 0; k < CHAINS; k++) begin
             lfsr[k] = 16'hACE1 ^ (16'(k) * 16'h1F35);
@@ -83,17 +85,19 @@ module scan_flush_tb;
         end
         repeat (2) @(posedge clk_core);
         for (int t = 0; t < CYCLES; t++) begin
-            @(negedge clk_core);
+            @(posedge clk_core);
+            #(PERIOD_NS / 4);
             rst_n = 1'b1;
             for (int k = 0; k < CHAINS; k++) begin
                 lfsr[k] = {lfsr[k][14:0], lfsr[k][15] ^ lfsr[k][13] ^ lfsr[k][12] ^ lfsr[k][10]};
                 scan_in[k] = lfsr[k][0];
                 sent[k][t] = lfsr[k][0];
             end
-            #(PERIOD_NS / 2 - 1);
+            #(PERIOD_NS * 3 / 4 - 1);
             for (int k = 0; k < CHAINS; k++) begin
                 seen[k][t] = scan_out[k];
-                if (t >= 1 && first_q[k] != sent[k][t - 1]) begin
+                // A rising-edge head holds the last cycle's bit, a falling-edge head this cycle's
+                if (t >= 1 && first_q[k] != (first_falling[k] ? sent[k][t] : sent[k][t - 1])) begin
                     first_errors[k]++;
                 end
                 if (last_q[k] != scan_out[k]) begin
