@@ -771,6 +771,27 @@ pin, and ABC's delay mapping adds gates beside them. Both counts come from
 ``flow/synth.tcl`` at the commit that set ``N_FQ`` to 32.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit b13112f, the last commit that changed ``rtl/``;
+the full pass (clock tree, routing, GDS and sign-off in both modes) was made
+on it. A later RTL change needs a reason from a report, a review or a failing
+test, and goes in as an ECO: the frozen RTL and scripts stay, and the change
+is a patch with its own sign-off configuration.
+
+Three behaviours that the bench found at the ports differ from the interface
+specification and stay open against the frozen RTL:
+
+* After a frame whose last cell holds 30 bytes or fewer, the next ready frame
+  follows 5 to 12 idle cycles later (15 to 25 after frames of 1 to 16 bytes),
+  not one; the bench holds the one-cycle rule only behind last cells of 40
+  bytes.
+* A frame whose cells are all dropped at full banks, its first included, is
+  not counted in register 0x1C.
+* In line-rate bursts of frames of 1 to 9 bytes the stamp lags the first byte
+  by more than 8 ticks; the bench's runs avoid such bursts.
+
 Protocol models
 ===============
 

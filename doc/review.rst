@@ -24,10 +24,12 @@ plusargs. A result stays open until that run has passed on the final design.
        LEAD, a swap at the engine's wrap, and clearing the transmit side on a
        reset.
      - ``+test=workload`` (every transmitted cell checked against the
-       calendar copy of its cycle, swap armed before the boundary, core soft
-       reset mid-cycle, ``clk_tx`` soft reset mid-cell)
-     - passes (commit b13112f); the swap is armed at slot 501, before the
-       lead window rather than inside it, which stays open
+       calendar copy of its cycle, swap armed inside the lead window at
+       timer slot 509, core soft reset mid-cycle, ``clk_tx`` soft reset
+       mid-cell)
+     - passes (commit ac9dc72, and on the final netlist in run S2's gate
+       simulation); the case of an engine restart that passes entry 0 with a
+       swap armed is not tested
    * - DR-02
      - Interleaved cells of two long frames in one egress queue would deadlock
        the host port or splice frames. Fixed by reassembly contexts, linking a
@@ -76,31 +78,39 @@ plusargs. A result stays open until that run has passed on the final design.
        first synthesis.
      - floorplan stage: pad sites used per side, failing when a side or the
        core does not fit
-     - passes at placement (run P4: 27 sites a side, 24, 24, 23 and 11 used;
-       die 2812 um); open until the final layout
+     - passes on the final layout (run R2: 27 sites a side, 24, 24, 23 and
+       11 used; die 2812 um)
    * - DR-09
      - Macro rows were wider than the core and the calendar row covered the
        clock gap. Fixed by letting halos lie in the I/O bands and placing the
        calendar macros on either side of the north-centre gap.
      - macro placement check: halos, gaps and keep-out, failing on an overlap
-     - passes at placement (run P4: no overlap); open until the final layout
+     - passes on the final layout (run R2's macro stage: no overlap; sign-off
+       macros check 15 of 15 in run S2)
    * - DR-10
      - Wide buses had to cross macro rows that block every vertical layer.
        Fixed by grouping the macros by data flow, ingress north and egress
        south, so only queue words cross a row.
      - global route with no overflow; report of the nets crossing each macro
        row
-     - open
+     - passes (run R2: no overflow on any layer, Metal2 at 34 %); crossing
+       the rows: 5 signal nets at the calendar row, 355 at the cell buffers,
+       291 at the upper banks, 444 beside the flow table, 98 at the lower
+       banks
    * - DR-11
      - An early clock tap for the ``cycle_start`` register failed the port
        skew check. Fixed by capturing ``rst_n`` and ``cycle_start`` at the
        balanced latency and meeting their hold with delay on the data side.
      - sign-off skew at port registers; hold at the slow and fast corners
-     - open
+     - ``rst_n`` and ``cycle_start`` pass (no port-skew or hold miss at
+       them in run S2); open for the transmit port registers, 0.53 ns from
+       their clock's mean (limit 0.5), and the SPI output flop in shift
    * - DR-12
      - Utilisation was defined apart from the sign-off figure, so a 53 % plan
        would read 51.7 %. Fixed by counting standard cells (no fill or decap)
        plus SRAMs over the whole core, keep-out included.
      - project utilisation script on the final database against sign-off's
        ``utilisation_pct``
-     - open
+     - the definitions agree (55.39 % both, run S2 on R2); the figure itself
+       misses the 53 % plan, since the tree, repairs and delay cells grew the
+       cells by 26 % where the floorplan allowed 15 %

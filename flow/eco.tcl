@@ -194,16 +194,23 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/eco_congestion.rpt -verbose
 
+# Antennas repaired in up to three rounds, each routed again in this session: a
+# routed database read back stops the router on the slanted joins at off-grid pins
+# (DRT-1010), so no later stage can route. One round left 19 nets in run R2.
 set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
-if {[check_antennas -report_file $out/eco_antennas.rpt]} {
+for {set round 0} {$round < 3 && [check_antennas -report_file $out/eco_antennas.rpt]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 3
     detailed_route {*}$route_options
-    check_antennas -report_file $out/eco_antennas.rpt
 }
+puts "antenna rounds: $round"
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
+
+# Database written before extraction, which drops the router's patches (a database
+# written after it read 19,000 minimum-area faults in run S2)
+write_stage eco
 
 # Timing on the new wires
 extract eco_after
@@ -229,5 +236,3 @@ foreach corner {slow fast} {
     }
 }
 close $report
-
-write_stage eco

@@ -67,6 +67,33 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 1 short
      - 51.0 % (placement)
+   * - S1
+     - 2a9a5ea
+     - sign-off of R1 (logic, layout, timing, decks)
+     - -2.723
+     - -450
+     - -0.833 (transmit pins)
+     - 0
+     - 262,851 (Metal1 at the SRAMs), density
+     - not read
+   * - R2
+     - a534ec3
+     - GDS
+     - -1.141 (S2)
+     - -109.8 (S2)
+     - -0.098 (S2, shift)
+     - 0
+     - 66,976 (S2)
+     - 55.39 %
+   * - S2
+     - ac9dc72
+     - full sign-off of R2, recorded
+     - -1.141
+     - -109.8
+     - -0.098
+     - 0
+     - 66,976, all but three minimum-area
+     - 55.39 %
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -74,8 +101,13 @@ Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
 script.
 TNS includes the forwarded-clock output ports. R1's slack is from the
 routed database with extracted parasitics, both corners in one session, so
-the forwarded clocks' figures mix corners. Records: ``routed_first.rst``,
+the forwarded clocks' figures mix corners. S1 and S2 are sign-off runs: their slack is the sign-off command's, one corner
+at a time on extracted parasitics (S1's TNS is setup over all endpoints). R2's
+figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
+``signoff_second.rst`` (with ``signoff.csv``), ``routed_first.rst``,
 ``synthesis_sizing.rst``
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``bench_first_pass.rst``.
-The placed picture of P4 is ``placed.png``; report excerpts are in
-``placed_timing.txt`` and ``placed_area.txt``.
+The placed picture of P4 is ``placed.png`` and the routed picture of R2
+``routed.png``; report excerpts are in ``placed_timing.txt``,
+``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt`` and
+``signoff_second.txt``.
