@@ -94,6 +94,24 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 66,976, all but three minimum-area
      - 55.39 %
+   * - R3
+     - df093b9
+     - GDS (R2's repair stage again)
+     - -1.141 (S3)
+     - -109.8 (S3)
+     - -0.098 (S3, shift)
+     - 0
+     - 0 (S3)
+     - 55.39 %
+   * - S3
+     - df093b9
+     - full sign-off of R3, recorded
+     - -1.141
+     - -109.8
+     - -0.098
+     - 0
+     - 0
+     - 55.39 %
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -104,10 +122,10 @@ routed database with extracted parasitics, both corners in one session, so
 the forwarded clocks' figures mix corners. S1 and S2 are sign-off runs: their slack is the sign-off command's, one corner
 at a time on extracted parasitics (S1's TNS is setup over all endpoints). R2's
 figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
-``signoff_second.rst`` (with ``signoff.csv``), ``routed_first.rst``,
+``signoff_second.rst``, ``signoff_third.rst`` (with ``signoff.csv``), ``routed_first.rst``,
 ``synthesis_sizing.rst``
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``bench_first_pass.rst``.
 The placed picture of P4 is ``placed.png`` and the routed picture of R2
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
-``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt`` and
-``signoff_second.txt``.
+``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
+``signoff_second.txt`` and ``signoff_third.txt``.

@@ -47,3 +47,15 @@ What changed against R1, and what each change gave:
   inverter, ahead of the trunk that hold repair delays.
 
 The sign-off run S2 on this layout is in ``index.rst`` and the README.
+
+Run R3
+------
+
+Run S2 found 19,227 minimum-area markers that the router had not reported:
+the repair stage wrote its database after ``extract_parasitics``, which drops
+the router's patches. With ``flow/eco.tcl`` writing before it extracts
+(commit df093b9), the repair stage ran again by hand on R2's detailed route
+(6 threads, 41 minutes), then the finishing and GDS stages; the run gave the
+same cells, slack and six antenna nets as R2, and its database holds the
+patches. Run S3 judged it: the routing check finds no marker at all, the two
+Metal2 places of R2 included.

@@ -10,12 +10,15 @@ passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 
 <img src="runs/routed_small.png" width="400" alt="routed chip, run R2">
 
-The picture is the routed chip of run R2 (built at commit a534ec3); the
-full-size picture is `runs/routed.png`. **The design is not signed off**: the
-full sign-off run S2 on R2's GDS ends SIGNOFF FAIL (run before its
-failures were listed); each failure now has a row in `signoff/pending`, and
-the largest, the dropped minimum-area patches, has its fix committed but not
-yet judged.
+The picture is the routed chip of run R2 (built at commit a534ec3; run R3
+repeats its cells and wires); the full-size picture is `runs/routed.png`.
+**The design is not signed off.** The last full sign-off run, S3 on R3's GDS,
+found routing and DRC clean and LVS passing; it ended SIGNOFF FAIL only on
+pending rows written for S2's markers, which matched nothing and are removed.
+Every other failure (antenna, slack, clocks, electrical) stands on a row in
+`signoff/pending`, so a full run on R3 would now end SIGNOFF OPEN; that run
+was not made, only the routing check again, which passes
+(`runs/signoff_third.rst`).
 
 ## Targets and results
 
@@ -27,31 +30,33 @@ sign-off timing itself.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | -1.141 ns slow, +1.228 typical, +2.489 fast (237 endpoints miss at slow) | S2 on R2 |
-| hold, func | not negative | +0.086 ns slow, +0.048 typical, -0.007 fast (one SRAM input) | S2 on R2 |
-| setup / hold, shift (25 MHz) | not negative | setup -0.905 ns slow (spi_miso, no scan output), hold -0.057 to -0.098 ns (one scan input) | S2 on R2 |
-| transmit pins against forwarded clocks | 4.5 ns into 10 pF, hold at the pin | met at every corner (no output hold miss) | S2 on R2 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.171 ns slow, 2.018 typical, 1.363 fast | `make measure`, R2 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.325 ns slow, 0.224 typical, 0.152 fast | `make measure`, R2 |
-| hold buffers | under 8 % of cell area | 1.54 % | `make measure`, R2 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | -1.141 ns slow, +1.228 typical, +2.489 fast (237 endpoints miss at slow) | S2 on R2, S3 on R3 |
+| hold, func | not negative | +0.086 ns slow, +0.048 typical, -0.007 fast (one SRAM input) | S2 on R2, S3 on R3 |
+| setup / hold, shift (25 MHz) | not negative | setup -0.905 ns slow (spi_miso, no scan output), hold -0.057 to -0.098 ns (one scan input) | S2 on R2, S3 on R3 |
+| transmit pins against forwarded clocks | 4.5 ns into 10 pF, hold at the pin | met at every corner (no output hold miss) | S2 on R2, S3 on R3 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.171 ns slow, 2.018 typical, 1.363 fast | `make measure`, R2 and R3 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.325 ns slow, 0.224 typical, 0.152 fast | `make measure`, R2 and R3 |
+| hold buffers | under 8 % of cell area | 1.54 % | `make measure`, R2 and R3 |
 | utilisation, keep-out included | 53 % | 55.39 % (sign-off's `utilisation_pct` the same) | S2 and `make measure`, R2 |
 | die, core | square | die 2812 x 2812 um, core 2068.8 x 2071.4 um | R2 |
-| static IR drop | 3 % per rail | 0.82 % (9.9 mV) | S2 on R2 |
-| DC current density | technology LEF limits | worst 0.30 of the limit (Metal1) | `make measure`, R2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R2 |
-| standard cells | about 31,000 (estimate) | 46,192 logic cells at synthesis (59,504 with buffers), 65,052 placed; 1,242,967 um2 | S2 on R2 |
-| scan | eight chains on host pins | eight chains of 1305 cycles, flush passes on the final netlist | `make measure`, R2 |
-| power (typical, workload run) | recorded | 232 mW, 143 mW of it in the pads | S2 on R2 |
-| DRC, LVS | clean | LVS passes; DRC 66,976 markers, all but three minimum-area | S2 on R2 |
+| static IR drop | 3 % per rail | 0.82 % (9.9 mV) | S2 on R2, S3 on R3 |
+| DC current density | technology LEF limits | worst 0.30 of the limit (Metal1) | `make measure`, R2 and R3 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R2 and R3 |
+| standard cells | about 31,000 (estimate) | 46,192 logic cells at synthesis (59,504 with buffers), 65,052 placed; 1,242,967 um2 | S2 on R2, S3 on R3 |
+| scan | eight chains on host pins | eight chains of 1305 cycles, flush passes on the final netlist | `make measure`, R2 and R3 |
+| power (typical, workload run) | recorded | 232 mW, 143 mW of it in the pads | S2 on R2, S3 on R3 |
+| DRC, LVS | clean | DRC 0 markers (density included), LVS passes; routing check 0 markers | S3 on R3 |
 | host rate (bench) | at least 99 % of line rate | 99.79 % (`FIGURE host_rate_pct`) | S2, bench at ac9dc72 |
 | calendar latency (bench) | at most 5 core cycles | 5 (the pipeline's count; not observable at the ports) | S2, bench at ac9dc72 |
 | coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.5 %, branches 95.8 %; 26 of 30, 17 of 20 | S2 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc, slack, clocks, electrical | S2 |
+| sign-off verdict | SIGNOFF PASS | S3: SIGNOFF FAIL on stale pending rows only (routing, drc); open: antenna, slack, clocks, electrical | S3 |
 
-S2 is `signoff run signoff/beaumaris.toml --record` on run R2's layout
-(figures in `runs/signoff.csv`, record `runs/signoff_second.rst`); the
-measurement scripts ran with `make measure` on the same database and S2's
-parasitics. The own scripts were each seen to fail on a bad input
+S2 and S3 are `signoff run signoff/beaumaris.toml --record` on runs R2 and
+R3 (figures in `runs/signoff.csv`, the same for both; records
+`runs/signoff_second.rst`, `runs/signoff_third.rst`); R3 differs from R2 only
+in the router's patches, so slack, clock and area figures are the same. The
+measurement scripts ran with `make measure` on R2 and again on R3, each with
+its run's parasitics. The own scripts were each seen to fail on a bad input
 (`make measure-selftest`).
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -70,18 +75,13 @@ Closed: the bench's eleven runs pass on the RTL and on the synthesised and
 final netlists (gate simulation, three random starts and all ones); coverage
 and both mutant bars are met; the four-state reset check (`make xcheck`)
 finds every output known after reset; equivalence, RTL match, structure,
-crossings, placement, macros, grid, power, IR drop, LVS, corners,
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
 parasitics, sdc, constrained and exceptions pass; the clock tree meets its
 insertion and skew targets at every corner; DR-01 to DR-09 pass (DR-01 with
 the swap armed inside the lead window).
 
 Open, each with a row in `signoff/pending`:
 
-- routing and DRC: 19,227 minimum-area markers (66,973 in the kit deck),
-  because the repair stage on extracted wires wrote its database after
-  extraction, which drops the router's patches; `flow/eco.tcl` now writes
-  first, and a run with the fix had not been judged when this was written;
-  five more markers at two places left by its last antenna round;
 - antenna: six nets into `rbank_ram1` after three repair rounds;
 - setup -1.14 ns at the slow corner (237 endpoints, the ingress queue's popped
   cell fanning out to every queue head), recovery -1.03 ns on the reset trunk,
