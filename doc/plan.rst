@@ -122,6 +122,29 @@ Every unit runs on ``clk_core`` unless the table says otherwise.
      - test clock multiplexers, reset synchronisers, soft resets and the
        combined resets of each queue
 
+Ingress dequeue
+---------------
+
+The queues are linked lists in flops: each queue has a head, a tail and a
+count, and each of the 128 cells has a next pointer. The transmit fetch
+dequeues at most one cell per core cycle, for the link whose turn it is in a
+round robin over the links with a grant waiting. The dequeue in cycle ``t``
+takes the queue's head as the cell number, and the head moves to that cell's
+successor at the end of cycle ``t + 1``, so the 128-way read of the next
+pointer has a cycle of its own.
+
+A second dequeue of the same queue in cycle ``t + 1`` would need the
+successor before the head has moved. The transmit fetch therefore never
+dequeues the queue that it dequeued in the previous cycle: that link waits
+one cycle, and the round robin passes to the next link with a grant waiting.
+The cell number handed to the fetch is then always a register read through
+the queue select, and the next-pointer read drives only the heads. A link
+that waits one core cycle (8.7 ns) for its dequeue still has its cell
+fetched long before its slot, because the engine runs at least LEAD slots
+ahead and a cell takes 128 ``clk_tx`` cycles to send. The calendar latency,
+SRAM read to grant, is unchanged at five cycles. A bench assertion checks
+that no dequeue names the queue of the previous cycle's dequeue.
+
 SRAMs, clock gates, synchronisers, queues across clocks and pads are used
 through wrappers (``tfi_sram_*``, ``tfi_cg``, ``tfi_sync``, ``tfi_rst_sync``,
 ``tfi_clkmux``, ``tfi_afifo``, ``tfi_pad_*``). The core is ``tfi_core``,
@@ -274,6 +297,36 @@ reset from CONTROL. A domain's reset resets both sides of every queue it
 touches, and while any logic behind a port is in reset that port accepts no
 transfer. What each reset does alone, its minimum length and the ready times
 are in the interface specification, section Resets.
+
+Reset distribution
+------------------
+
+``rst_n`` comes in on the north side and reaches only the reset
+synchronisers, the SPI flops and, in test mode, the synchronisers' bypass.
+Each synchroniser sits beside the logic of its clock: the receive-clock
+synchronisers in the I/O band next to their pads, the ``clk_tx``
+synchronisers beside the slot timer, the ``clk_core`` ones at the core's
+north centre. The release of ``rst_n`` is asynchronous to every clock, and
+resolving it is the synchroniser's job: the first stage may go metastable
+and has a cycle to settle, and the second stage takes its data input, which
+is still 0, at the same edge, so it cannot. Recovery and removal from
+``rst_n`` to the two stages are therefore not timed (a false path in the
+functional constraints, with its reason there). A project script proves on
+the final netlist that every pin of that exception is a reset pin of a
+synchroniser stage, and that both stages of each synchroniser are in it.
+Nothing else that ``rst_n`` reaches in the functional mode is excepted.
+
+The core reset leaves its synchroniser at the north centre and must reach
+every ``clk_core`` flop of the core within one period. One synchroniser
+output cannot do that across a 2 mm core without a deep buffer tree, so the
+release is registered once more in each unit: every core unit has its own
+release flop, reset asynchronously by the synchroniser's output and clocked
+by ``clk_core`` at the unit's own tap of the tree. The unit's flops take their
+reset from that flop, which sits among them, so recovery and removal are
+both timed over one unit's area and need no delay cells. Assertion stays
+asynchronous through the whole chain. The extra stage adds one core cycle to
+the release, which the ready times in the interface specification allow
+(soft reset 32 cycles plus four of release, against 40).
 
 Scan. The flops are stitched into eight chains.
 In test mode ``host_rx_data[k]`` is the input and ``host_tx_data[k]`` the

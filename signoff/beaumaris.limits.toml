@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000 standard cells
+cells = 92000                  # ceiling: twice the corrected plan of 46,000 standard cells (N_FQ at its least, 32)
 
 [limits]
 ir_drop_pct = 3.0              # static IR drop, per rail
@@ -210,3 +210,10 @@ min = 99.0
 [[goal]]
 figure = "bench_calendar_latency_cycles"   # FIGURE calendar_latency_cycles: longest SRAM read to slot grant
 max = 5
+
+# Outline at RTL freeze: a square core at 53 % utilisation. Standard cells of the first
+# routed layout (1.243 mm2) with 2 % allowed for closure, and the nine SRAMs (1.131 mm2),
+# give a 2128 um core; with the pad ring (372 um each side) the die is at most 2871 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 8.25e6
