@@ -22,12 +22,13 @@ include model/Makefile
 include scripts/measure.mk
 include tests/xcheck/xcheck.mk
 
-# Full sign-off from a clean checkout: the flow to GDS, the sign-off command,
-# then the measurements that it does not make, on the final database
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
+# its figures recorded in runs/signoff.csv, then the measurements that it does
+# not make, on the final database
 SIGNOFF_OUT := build/signoff/beaumaris
 signoff:
 	$(FLOW) gds
-	signoff run signoff/beaumaris.toml -j $(JOBS) --out $(SIGNOFF_OUT); \
+	signoff run signoff/beaumaris.toml -j $(JOBS) --record --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
 	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \

@@ -135,15 +135,19 @@ pointer has a cycle of its own.
 
 A second dequeue of the same queue in cycle ``t + 1`` would need the
 successor before the head has moved. The transmit fetch therefore never
-dequeues the queue that it dequeued in the previous cycle: that link waits
-one cycle, and the round robin passes to the next link with a grant waiting.
-The cell number handed to the fetch is then always a register read through
-the queue select, and the next-pointer read drives only the heads. A link
-that waits one core cycle (8.7 ns) for its dequeue still has its cell
-fetched long before its slot, because the engine runs at least LEAD slots
-ahead and a cell takes 128 ``clk_tx`` cycles to send. The calendar latency,
-SRAM read to grant, is unchanged at five cycles. A bench assertion checks
-that no dequeue names the queue of the previous cycle's dequeue.
+dequeues the queue that it dequeued in the previous cycle. When the link
+whose turn it is names that queue, no dequeue is made in that cycle and the
+turn stays with the link, so the links are served in the same order as
+without the rule, one cycle later. Cells of one queue therefore leave in
+queue order across the links, exactly as before. The cell number handed to
+the fetch is always a register read through the queue select, and the
+next-pointer read drives only the heads. With all four links on one queue
+the fetch makes one dequeue every two cycles, eight dequeues in 16 cycles
+(139 ns) against a slot of 1280 ns, so a cell that waits is still fetched
+long before its slot. The calendar latency, SRAM read to grant, is
+unchanged at five cycles, since the dequeue comes after the grant. A bench
+assertion checks that no dequeue names the queue of the previous cycle's
+dequeue.
 
 SRAMs, clock gates, synchronisers, queues across clocks and pads are used
 through wrappers (``tfi_sram_*``, ``tfi_cg``, ``tfi_sync``, ``tfi_rst_sync``,
@@ -309,12 +313,16 @@ synchronisers beside the slot timer, the ``clk_core`` ones at the core's
 north centre. The release of ``rst_n`` is asynchronous to every clock, and
 resolving it is the synchroniser's job: the first stage may go metastable
 and has a cycle to settle, and the second stage takes its data input, which
-is still 0, at the same edge, so it cannot. Recovery and removal from
-``rst_n`` to the two stages are therefore not timed (a false path in the
-functional constraints, with its reason there). A project script proves on
-the final netlist that every pin of that exception is a reset pin of a
-synchroniser stage, and that both stages of each synchroniser are in it.
-Nothing else that ``rst_n`` reaches in the functional mode is excepted.
+is still 0, at the same edge, so it cannot. The argument needs both stages to see the release at the same time, so
+their reset pins hang on one net. Recovery and removal from the ``rst_n``
+port to the two stages are therefore not timed (a false path from the port
+only, in the functional constraints, with its reason there). A project
+script proves on the final netlist that every pin of that exception is a
+reset pin of a synchroniser stage, that both stages of each synchroniser are
+in it, and that the two pins of each synchroniser are on one net. Nothing
+else that ``rst_n`` reaches in the functional mode is excepted: the paths
+from the soft-reset flops through the reset combination stay timed, and so
+does every path from a synchroniser's output.
 
 The core reset leaves its synchroniser at the north centre and must reach
 every ``clk_core`` flop of the core within one period. One synchroniser
@@ -324,7 +332,9 @@ release flop, reset asynchronously by the synchroniser's output and clocked
 by ``clk_core`` at the unit's own tap of the tree. The unit's flops take their
 reset from that flop, which sits among them, so recovery and removal are
 both timed over one unit's area and need no delay cells. Assertion stays
-asynchronous through the whole chain. The extra stage adds one core cycle to
+asynchronous through the whole chain. In test mode each release flop is
+bypassed like the synchroniser, so the unit takes ``rst_n`` from its pad, and
+the release flops shifting through a scan chain reset nothing. The extra stage adds one core cycle to
 the release, which the ready times in the interface specification allow
 (soft reset 32 cycles plus four of release, against 40).
 

@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] cell_area.tcl]
 
-# Limit: the plan's utilisation target (plan, section First floorplan); the core
-# is keep-out included, as in the design review's DR-12
-set utilisation_limit 53.0
+# Target: the specification's 53 %, held to half a point either way (plan, section
+# First floorplan); the core is keep-out included, as in the design review's DR-12
+set utilisation_target 53.0
+set utilisation_band 0.5
 set report [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPORT) : ""}]
 
 # Every utilisation_pct figure in a sign-off report.json
@@ -17,7 +18,7 @@ proc signoff_figures {path} {
 }
 
 proc measure {} {
-    global utilisation_limit report
+    global utilisation_target utilisation_band report
     read_db [need_file $::env(MEASURE_DB)]
     set block [ord::get_db_block]
     if {$block eq "NULL"} {
@@ -47,8 +48,10 @@ proc measure {} {
     measure_line utilisation_cell_area_um2 [format %.1f $cell_area] "(no fill or decap)"
     measure_line utilisation_sram_area_um2 [format %.1f $macro_area] macros $macros
     measure_line utilisation_core_area_um2 [format %.1f $core_area] "(keep-out included)"
-    set verdict [expr {$utilisation <= $utilisation_limit ? "PASS" : "FAIL"}]
-    measure_line utilisation_pct [format %.2f $utilisation] limit $utilisation_limit $verdict
+    set low [expr {$utilisation_target - $utilisation_band}]
+    set high [expr {$utilisation_target + $utilisation_band}]
+    set verdict [expr {$utilisation >= $low && $utilisation <= $high ? "PASS" : "FAIL"}]
+    measure_line utilisation_pct [format %.2f $utilisation] band $low to $high $verdict
 
     # Sign-off's figure counts cells, taps and macros over the core; the kit has no taps
     if {$report ne ""} {
