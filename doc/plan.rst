@@ -137,13 +137,18 @@ A second dequeue of the same queue in cycle ``t + 1`` would need the
 successor before the head has moved. The transmit fetch therefore never
 dequeues the queue that it dequeued in the previous cycle: that link waits
 one cycle, and the round robin passes to the next link with a grant waiting.
+The wait is decided a cycle ahead, by comparing the grants at the heads of
+the grant FIFOs with the one being dequeued, so that no compare stands
+before the dequeue select. A grant that reaches the head of an empty FIFO in
+a dequeue cycle is not known then, and it waits one cycle too.
 The cell number handed to the fetch is then always a register read through
 the queue select, and the next-pointer read drives only the heads. A link
 that waits one core cycle (8.7 ns) for its dequeue still has its cell
 fetched long before its slot, because the engine runs at least LEAD slots
 ahead and a cell takes 128 ``clk_tx`` cycles to send. The calendar latency,
-SRAM read to grant, is unchanged at five cycles. A bench assertion checks
-that no dequeue names the queue of the previous cycle's dequeue.
+SRAM read to grant, is unchanged at five cycles. An assertion in the queue
+manager, checked in every bench run, fails on a dequeue that names the queue
+of the previous cycle's dequeue.
 
 SRAMs, clock gates, synchronisers, queues across clocks and pads are used
 through wrappers (``tfi_sram_*``, ``tfi_cg``, ``tfi_sync``, ``tfi_rst_sync``,

@@ -3,7 +3,9 @@
 // tail and count per queue and one next pointer per cell, all in flops.
 // Allocation takes a spare cell found a cycle earlier by a priority encoder,
 // and a dequeue moves the head a cycle later, so neither the encoder nor the
-// next-pointer read sits behind the queue select.
+// next-pointer read sits behind the queue select. The transmit fetch never
+// dequeues one queue in two adjacent cycles, so a dequeue always finds the
+// head in its register.
 module tfi_iqm #(
     parameter int N_FQ = 64
 ) (
@@ -161,11 +163,14 @@ module tfi_iqm #(
     assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
 
     // Dequeue
-    // The head moves to its successor in the cycle after the dequeue; a second
-    // dequeue of the same queue in that cycle takes the successor directly.
-    // A link written in the cycle before the pop is still in its register
+    // The head moves to its successor in the cycle after the dequeue. A link
+    // written in the cycle before the pop is still in its register.
     assign pop_next = (link_pending & (link_pending_from == pop_cell)) ? link_pending_to : next_cell[pop_cell];
-    assign deq_cell = (pop_valid & (pop_queue == deq_queue)) ? pop_next : head[deq_queue];
+    assign deq_cell = head[deq_queue];
+
+    // No dequeue of the queue whose head is still moving
+    dequeue_after_pop: assert property (@(posedge clk) disable iff (!rst_n)
+        !(deq_req && pop_valid && (deq_queue == pop_queue)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

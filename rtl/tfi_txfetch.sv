@@ -3,7 +3,8 @@
 // reads the cell's eight words and frees the cell once the last word has come back. The words
 // pass through a two-word buffer per link, from which one FIFO entry is written per cycle: the
 // slot tag in place of the framing nibble, then nibbles 1 to 127 of the cell. The dequeue, read
-// and free ports are shared by the four links.
+// and free ports are shared by the four links. A queue dequeued in one cycle is not dequeued in
+// the next, because its head moves only at the end of that next cycle.
 module tfi_txfetch #(
     parameter int N_FQ = 64
 ) (
@@ -63,6 +64,9 @@ module tfi_txfetch #(
     logic [3:0][1:0]       buffer_held;
 
     // Arbitration
+    logic [3:0]            same_queue;
+    logic [3:0]            deq_wait_next;
+    logic [3:0]            deq_wait;
     logic [3:0]            deq_want;
     logic [3:0]            deq_select;
     logic [1:0]            deq_pointer;
@@ -87,9 +91,15 @@ module tfi_txfetch #(
     logic [3:0]            word_done;
 
     // Dequeue
+    // A link whose grant names the queue dequeued in the previous cycle waits a cycle,
+    // and the round robin passes to the next link with a grant waiting. The queue
+    // manager then hands out a head register and never the successor being read.
+    // The wait is decided a cycle ahead, from the grants that head their FIFOs now,
+    // so that no compare stands before the dequeue select. A grant that reaches the
+    // head of an empty FIFO in a dequeue cycle is not known yet, so it waits too.
     always_comb begin
         for (int link = 0; link < 4; link++) begin
-            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link];
+            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link] & ~deq_wait[link];
         end
     end
 
@@ -114,6 +124,26 @@ module tfi_txfetch #(
 
     assign deq_req   = |deq_select;
     assign grant_pop = deq_select;
+
+    always_comb begin
+        for (int link = 0; link < 4; link++) begin
+            same_queue[link] = 1'b0;
+            for (int other = 0; other < 4; other++) begin
+                if (other != link && deq_select[other] && grant_queue[QW*link +: QW] == grant_queue[QW*other +: QW]) begin
+                    same_queue[link] = 1'b1;
+                end
+            end
+            deq_wait_next[link] = deq_req & (~grant_valid[link] | same_queue[link]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            deq_wait <= 4'd0;
+        end else begin
+            deq_wait <= deq_wait_next;
+        end
+    end
 
     // Cell buffer reads
     always_comb begin
