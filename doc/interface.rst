@@ -898,7 +898,9 @@ before the release.
 * ``rst_n``: at least 100 ns. Each domain releases through a two-stage
   synchroniser, and two stages at 100 MHz take 20 ns. 100 ns is five times
   that, covering the input pad and a reset that lands in any phase of the
-  slowest running clock. The SPI domain is cleared by ``spi_cs_n`` instead.
+  slowest running clock. The core units leave reset one core cycle after
+  their synchroniser, through a release flop each. The SPI domain is cleared
+  by ``spi_cs_n`` instead.
 * Soft resets: exactly 32 core cycles, 278 ns. That exceeds two cycles of
   every 100 MHz domain (20 ns) plus the two-stage Gray-pointer synchronisers
   on both sides of each queue (20 ns in a 100 MHz domain, 17.4 ns in the

@@ -325,13 +325,32 @@ The core reset leaves its synchroniser at the north centre and must reach
 every ``clk_core`` flop of the core within one period. One synchroniser
 output cannot do that across a 2 mm core without a deep buffer tree, so the
 release is registered once more in each unit: every core unit has its own
-release flop, reset asynchronously by the synchroniser's output and clocked
-by ``clk_core`` at the unit's own tap of the tree. The unit's flops take their
-reset from that flop, which sits among them, so recovery and removal are
-both timed over one unit's area and need no delay cells. Assertion stays
-asynchronous through the whole chain. The extra stage adds one core cycle to
-the release, which the ready times in the interface specification allow
-(soft reset 32 cycles plus four of release, against 40).
+release flop for each ``clk_core`` reset it takes, reset asynchronously by
+the synchroniser's output and clocked by ``clk_core``. The unit's flops take
+their reset from that flop, which sits among them, so the long wire from the
+synchroniser carries one load per unit and recovery and removal into the
+unit are timed over the unit's own area. Assertion stays asynchronous
+through the whole chain, and in test mode the release flops are bypassed as
+the synchronisers are.
+
+The release flops are ``reset_release_*`` in ``tfi_core`` (inside
+``g_link_tx``, ``g_link_rx`` and ``g_clkmon`` for the per-link units and the
+clock monitors), 35 in all. The core, transmit-FIFO and register-file resets
+drive hundreds of flops each. The core sides of the receive paths (15 flops
+per link, 20 for the host) would not need one by fan-out, but take one too,
+so that every unit of every ``clk_core`` group leaves reset on the same edge
+as before, one cycle later.
+
+The extra stage adds one core cycle to the release. After a soft reset
+written over SPI, the units' first active edge comes at most 40 core cycles
+after the last ``spi_sclk`` edge of the write: up to one cycle until the
+request's synchroniser samples it, one to its second stage and one for the
+write, 32 of reset, four of release (group flop, two synchroniser stages and
+the release flop) and one to the first active edge. That meets the 40-cycle
+ready time of the interface specification with no cycle to spare in the core
+itself. The margin is at the ports, since a transfer that starts at the ready
+time still crosses its port's FIFO or waits for its SPI frame before it
+reaches a core unit.
 
 Scan. The flops are stitched into eight chains.
 In test mode ``host_rx_data[k]`` is the input and ``host_tx_data[k]`` the

@@ -63,6 +63,36 @@ module tfi_core #(
     logic        rst_spi_frame_n;
     logic        calendar_in_reset;
 
+    // Unit resets after their release flops
+    logic        reset_release_seg;
+    logic        reset_release_iqm;
+    logic        reset_release_cal;
+    logic        reset_release_txfetch;
+    logic        reset_release_reseq;
+    logic        reset_release_eqm;
+    logic        reset_release_host_tx;
+    logic        reset_release_slot_timer;
+    logic        reset_release_host_tx_fifo;
+    logic        reset_release_spi;
+    logic        reset_release_regs;
+    logic        reset_release_slot_timer_time;
+    logic        reset_release_cal_copy;
+    logic        reset_release_host_rx;
+    logic        rst_seg_n;
+    logic        rst_iqm_n;
+    logic        rst_cal_n;
+    logic        rst_txfetch_n;
+    logic        rst_reseq_n;
+    logic        rst_eqm_n;
+    logic        rst_host_tx_n;
+    logic        rst_slot_timer_n;
+    logic        rst_host_tx_fifo_n;
+    logic        rst_spi_core_n;
+    logic        rst_register_file_n;
+    logic        rst_slot_timer_time_n;
+    logic        rst_cal_copy_n;
+    logic        rst_host_rx_core_n;
+
     // Register file
     logic [7:0]  soft_reset;
     logic [4:0]  clock_lost;
@@ -239,7 +269,7 @@ module tfi_core #(
     // core reset clears the engine and the transmit fetch. A transmit reset
     // restarts them through the flush that the slot timer raises in its own
     // reset, so cells waiting in the ingress queues keep their place.
-    assign calendar_in_reset = ~rst_core_n;
+    assign calendar_in_reset = ~rst_cal_n;
 
     tfi_clkrst u_clkrst (
         .clk_core           (clk_core),
@@ -274,6 +304,89 @@ module tfi_core #(
         .rst_spi_frame_n    (rst_spi_frame_n)
     );
 
+    // Unit reset release
+    // Every clk_core unit takes each of its resets from a release flop of its own,
+    // which is reset by the synchroniser and sits among the unit's flops. The long
+    // wire from the synchroniser then drives one pin per unit, and recovery into the
+    // unit's flops is timed over the unit alone. Every release flop of a group leaves
+    // reset on the same edge, one core cycle after its synchroniser. In test mode the
+    // flops are bypassed as the synchronisers are. The per-link units have theirs in
+    // the link and monitor blocks below.
+    // keep: the release flops of a group are equal, and synthesis would merge them
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            reset_release_seg     <= 1'b0;
+            reset_release_iqm     <= 1'b0;
+            reset_release_cal     <= 1'b0;
+            reset_release_txfetch <= 1'b0;
+            reset_release_reseq   <= 1'b0;
+            reset_release_eqm     <= 1'b0;
+            reset_release_host_tx <= 1'b0;
+        end else begin
+            reset_release_seg     <= 1'b1;
+            reset_release_iqm     <= 1'b1;
+            reset_release_cal     <= 1'b1;
+            reset_release_txfetch <= 1'b1;
+            reset_release_reseq   <= 1'b1;
+            reset_release_eqm     <= 1'b1;
+            reset_release_host_tx <= 1'b1;
+        end
+    end
+
+    // keep: equal flops of a group would be merged
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_tx_n) begin
+        if (!rst_core_tx_n) begin
+            reset_release_slot_timer   <= 1'b0;
+            reset_release_host_tx_fifo <= 1'b0;
+        end else begin
+            reset_release_slot_timer   <= 1'b1;
+            reset_release_host_tx_fifo <= 1'b1;
+        end
+    end
+
+    // keep: equal flops of a group would be merged
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_regs_n) begin
+        if (!rst_regs_n) begin
+            reset_release_spi             <= 1'b0;
+            reset_release_regs            <= 1'b0;
+            reset_release_slot_timer_time <= 1'b0;
+            reset_release_cal_copy        <= 1'b0;
+        end else begin
+            reset_release_spi             <= 1'b1;
+            reset_release_regs            <= 1'b1;
+            reset_release_slot_timer_time <= 1'b1;
+            reset_release_cal_copy        <= 1'b1;
+        end
+    end
+
+    // keep: like the others, so that no release flop is merged or removed
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_host_rx_n) begin
+        if (!rst_core_host_rx_n) begin
+            reset_release_host_rx <= 1'b0;
+        end else begin
+            reset_release_host_rx <= 1'b1;
+        end
+    end
+
+    assign rst_seg_n             = test_mode ? rst_core_n : reset_release_seg;
+    assign rst_iqm_n             = test_mode ? rst_core_n : reset_release_iqm;
+    assign rst_cal_n             = test_mode ? rst_core_n : reset_release_cal;
+    assign rst_txfetch_n         = test_mode ? rst_core_n : reset_release_txfetch;
+    assign rst_reseq_n           = test_mode ? rst_core_n : reset_release_reseq;
+    assign rst_eqm_n             = test_mode ? rst_core_n : reset_release_eqm;
+    assign rst_host_tx_n         = test_mode ? rst_core_n : reset_release_host_tx;
+    assign rst_slot_timer_n      = test_mode ? rst_core_tx_n : reset_release_slot_timer;
+    assign rst_host_tx_fifo_n    = test_mode ? rst_core_tx_n : reset_release_host_tx_fifo;
+    assign rst_spi_core_n        = test_mode ? rst_regs_n : reset_release_spi;
+    assign rst_register_file_n   = test_mode ? rst_regs_n : reset_release_regs;
+    assign rst_slot_timer_time_n = test_mode ? rst_regs_n : reset_release_slot_timer_time;
+    assign rst_cal_copy_n        = test_mode ? rst_regs_n : reset_release_cal_copy;
+    assign rst_host_rx_core_n    = test_mode ? rst_core_host_rx_n : reset_release_host_rx;
+
     // SPI port
     tfi_spi u_spi (
         .spi_sclk        (spi_sclk_muxed),
@@ -282,7 +395,7 @@ module tfi_core #(
         .spi_mosi        (spi_mosi),
         .spi_miso        (spi_miso),
         .clk             (clk_core),
-        .rst_n           (rst_regs_n),
+        .rst_n           (rst_spi_core_n),
         .test_en         (test_mode),
         .drop            (soft_reset[2]),
         .req             (spi_req),
@@ -310,7 +423,7 @@ module tfi_core #(
 
     tfi_regs u_regs (
         .clk               (clk_core),
-        .rst_n             (rst_regs_n),
+        .rst_n             (rst_register_file_n),
         .test_en           (test_mode),
         .spi_req           (spi_req),
         .spi_we            (spi_we),
@@ -365,7 +478,7 @@ module tfi_core #(
         .host_rx_data  (host_rx_data),
         .host_rx_frame (host_rx_frame),
         .clk           (clk_core),
-        .rd_rst_n      (rst_core_host_rx_n),
+        .rd_rst_n      (rst_host_rx_core_n),
         .rx_ready      (host_rx_ready),
         .rx_valid      (host_rx_valid),
         .rx_kind       (host_rx_kind),
@@ -378,7 +491,7 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_seg (
         .clk             (clk_core),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_seg_n),
         .test_en         (test_mode),
         .rx_valid        (host_rx_valid),
         .rx_kind         (host_rx_kind),
@@ -418,7 +531,7 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_iqm (
         .clk           (clk_core),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_iqm_n),
         .alloc_req     (alloc_req),
         .alloc_queue   (alloc_queue),
         .alloc_gnt     (alloc_gnt),
@@ -454,8 +567,8 @@ module tfi_core #(
         .rst_n           (rst_tx_n),
         .time_rst_n      (rst_time_n),
         .clk_core        (clk_core),
-        .core_rst_n      (rst_core_tx_n),
-        .core_time_rst_n (rst_regs_n),
+        .core_rst_n      (rst_slot_timer_n),
+        .core_time_rst_n (rst_slot_timer_time_n),
         .test_en         (test_mode),
         .cycle_start     (cycle_start),
         .load_value      (load_value),
@@ -485,8 +598,8 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_cal (
         .clk            (clk_core),
-        .rst_n          (rst_core_n),
-        .copy_rst_n     (rst_regs_n),
+        .rst_n          (rst_cal_n),
+        .copy_rst_n     (rst_cal_copy_n),
         .test_en        (test_mode),
         .enable         (cal_enable),
         .swap_armed     (cal_swap_armed),
@@ -516,7 +629,7 @@ module tfi_core #(
         .N_FQ (N_FQ)
     ) u_txfetch (
         .clk           (clk_core),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_txfetch_n),
         .test_en       (test_mode),
         .flush         (flush_core),
         .flush_idle    (txfetch_flush_idle),
@@ -543,13 +656,41 @@ module tfi_core #(
     // The link logic follows the tx domain's own reset; its FIFO is cleared by a
     // reset of either side, and a cell cut by that is ended with the broken pattern.
     for (genvar link = 0; link < 4; link++) begin : g_link_tx
+        logic reset_release_core;
+        logic reset_release_fifo;
+        logic core_rst_n;
+        logic fifo_wr_rst_n;
+
+        // keep: equal to the other links' release flops
+        (* keep *)
+        always_ff @(posedge clk_core or negedge rst_core_n) begin
+            if (!rst_core_n) begin
+                reset_release_core <= 1'b0;
+            end else begin
+                reset_release_core <= 1'b1;
+            end
+        end
+
+        // keep: equal to the other links' release flops
+        (* keep *)
+        always_ff @(posedge clk_core or negedge rst_core_tx_n) begin
+            if (!rst_core_tx_n) begin
+                reset_release_fifo <= 1'b0;
+            end else begin
+                reset_release_fifo <= 1'b1;
+            end
+        end
+
+        assign core_rst_n    = test_mode ? rst_core_n : reset_release_core;
+        assign fifo_wr_rst_n = test_mode ? rst_core_tx_n : reset_release_fifo;
+
         tfi_link_tx u_link_tx (
             .clk_tx        (clk_tx_muxed),
             .rst_n         (rst_tx_n),
             .test_en       (test_mode),
             .clk_core      (clk_core),
-            .core_rst_n    (rst_core_n),
-            .fifo_wr_rst_n (rst_core_tx_n),
+            .core_rst_n    (core_rst_n),
+            .fifo_wr_rst_n (fifo_wr_rst_n),
             .fifo_wr_en    (tx_fifo_wr_en[link]),
             .fifo_wr_data  (tx_fifo_wr_data[5*link +: 5]),
             .fifo_wr_full  (tx_fifo_wr_full[link]),
@@ -568,6 +709,20 @@ module tfi_core #(
     // Receive clock monitors, links 0..3 and host
     for (genvar port = 0; port < 5; port++) begin : g_clkmon
         logic monitor_clk;
+        logic reset_release_monitor;
+        logic monitor_core_rst_n;
+
+        // keep: equal to the other monitors' release flops
+        (* keep *)
+        always_ff @(posedge clk_core or negedge rst_regs_n) begin
+            if (!rst_regs_n) begin
+                reset_release_monitor <= 1'b0;
+            end else begin
+                reset_release_monitor <= 1'b1;
+            end
+        end
+
+        assign monitor_core_rst_n = test_mode ? rst_regs_n : reset_release_monitor;
 
         if (port < 4) begin : g_link
             assign monitor_clk = link_rx_clk_muxed[port];
@@ -577,7 +732,7 @@ module tfi_core #(
 
         tfi_clkmon u_clkmon (
             .clk           (clk_core),
-            .rst_n         (rst_regs_n),
+            .rst_n         (monitor_core_rst_n),
             .monitor_clk   (monitor_clk),
             .monitor_rst_n (rst_monitor_n[port]),
             .clock_lost    (clock_lost[port]),
@@ -587,12 +742,40 @@ module tfi_core #(
 
     // Link receive and deframers
     for (genvar link = 0; link < 4; link++) begin : g_link_rx
+        logic reset_release_link_rx;
+        logic reset_release_deframe;
+        logic link_rx_core_rst_n;
+        logic deframe_rst_n;
+
+        // keep: equal to the other links' release flops
+        (* keep *)
+        always_ff @(posedge clk_core or negedge rst_core_rx_n[link]) begin
+            if (!rst_core_rx_n[link]) begin
+                reset_release_link_rx <= 1'b0;
+            end else begin
+                reset_release_link_rx <= 1'b1;
+            end
+        end
+
+        // keep: equal to the other links' release flops
+        (* keep *)
+        always_ff @(posedge clk_core or negedge rst_core_n) begin
+            if (!rst_core_n) begin
+                reset_release_deframe <= 1'b0;
+            end else begin
+                reset_release_deframe <= 1'b1;
+            end
+        end
+
+        assign link_rx_core_rst_n = test_mode ? rst_core_rx_n[link] : reset_release_link_rx;
+        assign deframe_rst_n      = test_mode ? rst_core_n : reset_release_deframe;
+
         tfi_link_rx u_link_rx (
             .rx_clk    (link_rx_clk_muxed[link]),
             .rx_rst_n  (rst_rx_n[link]),
             .rx_data   (link_rx_data[4*link +: 4]),
             .clk       (clk_core),
-            .rst_n     (rst_core_rx_n[link]),
+            .rst_n     (link_rx_core_rst_n),
             .rx_valid  (rx_valid[link]),
             .rx_nibble (rx_nibble[4*link +: 4]),
             .rx_ready  (rx_ready[link])
@@ -602,7 +785,7 @@ module tfi_core #(
         // flushes it, so a cell it holds is given back to the bank.
         tfi_deframe u_deframe (
             .clk          (clk_core),
-            .rst_n        (rst_core_n),
+            .rst_n        (deframe_rst_n),
             .test_en      (test_mode),
             .clock_lost   (clock_lost[link]),
             .soft_reset   (soft_reset[3 + link]),
@@ -628,7 +811,7 @@ module tfi_core #(
     // Resequencer
     tfi_reseq u_reseq (
         .clk            (clk_core),
-        .rst_n          (rst_core_n),
+        .rst_n          (rst_reseq_n),
         .test_en        (test_mode),
         .cell_valid     (cell_valid),
         .cell_drop      (cell_drop),
@@ -659,7 +842,7 @@ module tfi_core #(
     // Egress queue manager and reassembly banks
     tfi_eqm u_eqm (
         .clk               (clk_core),
-        .rst_n             (rst_core_n),
+        .rst_n             (rst_eqm_n),
         .test_en           (test_mode),
         .context_timeout   (context_timeout),
         .core_time         (core_time),
@@ -703,9 +886,9 @@ module tfi_core #(
     // logic follows the core reset.
     tfi_host_tx u_host_tx (
         .clk            (clk_core),
-        .rst_n          (rst_core_n),
+        .rst_n          (rst_host_tx_n),
         .test_en        (test_mode),
-        .fifo_rst_n     (rst_core_tx_n),
+        .fifo_rst_n     (rst_host_tx_fifo_n),
         .clk_tx         (clk_tx_muxed),
         .tx_rst_n       (rst_tx_core_n),
         .frame_valid    (frame_valid),
