@@ -87,6 +87,17 @@ foreach {launch capture} $crossings {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
+# Reset synchronisers
+# The release of rst_n is asynchronous to every clock, and resolving it is the
+# synchronisers' job: the first stage may go metastable and has a cycle to settle,
+# while the second stage takes its D, which is still 0, at the same edge. Recovery
+# and removal from rst_n to the reset pins of both stages are therefore false.
+# Only paths from rst_n are excepted; those from the reset group flops through the
+# gates into the same pins stay timed. scripts/reset_sync_paths.tcl shows on the
+# netlist that these pins are exactly the two stages of every reset synchroniser.
+set reset_sync_pins [get_pins {u_core.u_clkrst.*_sync.meta*/RESET_B u_core.u_clkrst.*_sync.held*/RESET_B}]
+set_false_path -from [get_ports rst_n] -to $reset_sync_pins
+
 # Scan inputs in functional mode
 # host_rx_data also drives each chain's first scan pin, through the delay cells that
 # hold it in shift. With scan_en low no flop takes that pin, so these paths keep a

@@ -17,7 +17,7 @@ MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MEASURE_MODES := func:constraints/beaumaris_func.sdc shift:constraints/beaumaris_shift.sdc
 MEASURE_OPENROAD := openroad -no_init -exit -threads $(MEASURE_THREADS)
 MEASURE_TARGETS := measure-clock-tree measure-hold-share measure-utilisation measure-clock-slew \
-    measure-current measure-tm2 measure-scan measure-shift-paths
+    measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths
 
 .PHONY: measure measure-selftest $(MEASURE_TARGETS)
 
@@ -82,11 +82,18 @@ measure-shift-paths: | $(MEASURE_OUT)
 	    $(MEASURE_OPENROAD) scripts/shift_paths.tcl); \
 	exit $$status
 
+# The functional-mode false path from rst_n to the reset synchronisers, shown on the netlist
+measure-reset-sync-paths: | $(MEASURE_OUT)
+	@status=0; $(call measure_run,reset_sync_paths,MEASURE_DB=$(MEASURE_DB) MEASURE_SDC=constraints/beaumaris_func.sdc \
+	    MEASURE_OUT=$(MEASURE_OUT) $(MEASURE_OPENROAD) scripts/reset_sync_paths.tcl); \
+	exit $$status
+
 # Self-test: each script on a bad input must fail with a limit broken (status 1) and
 # say so in its MEASURE lines, or with an error (status 2) where the input lacks a figure.
 # Bad inputs written by hand are in tests/cases; those that follow the measured
 # design are made here, under $(MEASURE_OUT)/selftest. The shift-path case names
-# test_mode as the scan enable, which drives no SCE pin, so no D pin is proved.
+# test_mode as the scan enable, which drives no SCE pin, so no D pin is proved. The
+# reset synchroniser case adds a reset group flop's pin to the false path from rst_n.
 SELFTEST := $(MEASURE_OUT)/selftest
 # (arguments: case name, expected status, pattern of the failing line, command)
 expect_failure = $(4) > $(SELFTEST)/$(1).log 2>&1; code=$$?; grep '^MEASURE' $(SELFTEST)/$(1).log | sed 's/^/    /'; \
@@ -120,4 +127,6 @@ measure-selftest: | $(SELFTEST)
 	    $(SELFTEST)/scan_chains_long.txt $(SELFTEST)/scan); \
 	$(call expect_failure,shift_paths,1,^MEASURE shift_false_path_unproved [1-9][0-9]* limit 0 FAIL$$,MEASURE_DB=$(MEASURE_DB) \
 	    MEASURE_SDC=constraints/beaumaris_shift.sdc MEASURE_SCAN_ENABLE=test_mode $(MEASURE_OPENROAD) scripts/shift_paths.tcl); \
+	$(call expect_failure,reset_sync_paths,1,^MEASURE reset_sync_false_path_faults [1-9][0-9]* limit 0 FAIL$$,MEASURE_DB=$(MEASURE_DB) \
+	    MEASURE_SDC=tests/cases/reset_sync_extra_pin.sdc MEASURE_OUT=$(SELFTEST) $(MEASURE_OPENROAD) scripts/reset_sync_paths.tcl); \
 	exit $$status
