@@ -68,6 +68,7 @@ module tfi_txfetch #(
     logic [3:0]            deq_wait_next;
     logic [3:0]            deq_wait;
     logic [3:0]            deq_want;
+    logic [3:0]            deq_turn;
     logic [3:0]            deq_select;
     logic [1:0]            deq_pointer;
     logic [3:0]            read_want;
@@ -91,32 +92,35 @@ module tfi_txfetch #(
     logic [3:0]            word_done;
 
     // Dequeue
-    // A link whose grant names the queue dequeued in the previous cycle waits a cycle,
-    // and the round robin passes to the next link with a grant waiting. The queue
-    // manager then hands out a head register and never the successor being read.
+    // When the link whose turn it is names the queue dequeued in the previous cycle,
+    // no dequeue is made and the turn stays with it, so the links are served in the
+    // same order as without the wait and one queue's cells keep their order. The
+    // queue manager then hands out a head register and never the successor being read.
     // The wait is decided a cycle ahead, from the grants that head their FIFOs now,
     // so that no compare stands before the dequeue select. A grant that reaches the
     // head of an empty FIFO in a dequeue cycle is not known yet, so it waits too.
     always_comb begin
         for (int link = 0; link < 4; link++) begin
-            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link] & ~deq_wait[link];
+            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link];
         end
     end
 
     always_comb begin
-        deq_select = 4'd0;
+        deq_turn = 4'd0;
         for (int step = 3; step >= 0; step--) begin
             if (deq_want[2'(step) + deq_pointer]) begin
-                deq_select = 4'd0;
-                deq_select[2'(step) + deq_pointer] = 1'b1;
+                deq_turn = 4'd0;
+                deq_turn[2'(step) + deq_pointer] = 1'b1;
             end
         end
     end
 
+    assign deq_select = deq_turn & ~deq_wait;
+
     always_comb begin
         deq_queue = '0;
         for (int link = 0; link < 4; link++) begin
-            if (deq_select[link]) begin
+            if (deq_turn[link]) begin
                 deq_queue = grant_queue[QW*link +: QW];
             end
         end
