@@ -317,13 +317,15 @@ synchronisers beside the slot timer, the ``clk_core`` ones at the core's
 north centre. The release of ``rst_n`` is asynchronous to every clock, and
 resolving it is the synchroniser's job: the first stage may go metastable
 and has a cycle to settle, and the second stage takes its data input, which
-is still 0, at the same edge, so it cannot. The argument needs both stages to see the release at the same time, so
-their reset pins hang on one net. Recovery and removal from the ``rst_n``
-port to the two stages are therefore not timed (a false path from the port
-only, in the functional constraints, with its reason there). A project
-script proves on the final netlist that every pin of that exception is a
-reset pin of a synchroniser stage, that both stages of each synchroniser are
-in it, and that the two pins of each synchroniser are on one net. Nothing
+is still 0, at the same edge, so it cannot. The argument needs both stages
+to see the release within a small part of a period, so their reset pins are
+fed from one net, with at most buffers between. Recovery and removal from
+the ``rst_n`` port to the two stages are therefore not timed (a false path
+from the port only, in the functional constraints, with its reason there).
+A project script proves on the final netlist that every pin of that
+exception is a reset pin of a synchroniser stage, that both stages of each
+synchroniser are in it, and that the two pins of each synchroniser are fed
+from one net. Nothing
 else that ``rst_n`` reaches in the functional mode is excepted: the paths
 from the soft-reset flops through the reset combination stay timed, and so
 does every path from a synchroniser's output.
