@@ -19,11 +19,19 @@ SCHEDULED = [3, 9, 17, 21]
 BEST_EFFORT = [130, 131, 133, 140]
 
 # Bank fill in dr02: one flow per best-effort class, 21 cells of each per round, so that with
-# flow 148's four cells each bank receives 1 + 3 * 21 = 64 cells
+# flow 148's four cells each bank receives 1 + 3 * 21 = 64 cells. The last cells of the
+# two-cell frames take every length from 1 to 56 bytes, and the one-cell frames include the
+# shortest, so the host port's gap is checked behind every length of last cell.
 FILL_FLOWS = [144, 145, 146, 147]
 FILL_ROUND_CELLS = 21
-FILL_LAST_BYTES = 40
+FILL_SHORT_BYTES = [1, 2, 3, 4, 5, 7, 9, 12, 16, 23, 30, 40]
 FILL_HOLD_TICKS = 35000
+
+# Line-rate burst in dr03: frames of 1 to 9 bytes with one idle cycle between them, fewer
+# cells than the 128 of the ingress buffers
+BURST_FRAMES = 40
+BURST_LOW = 1
+BURST_HIGH = 9
 
 # Sprayer groups in dr04, cells of classes 0..3. Class 3 alone leaves the class pointer at 0;
 # class 2 alone takes rows 0 to 2 and class 0 alone rows 0 and 1, and the groups after each
@@ -226,7 +234,7 @@ def dr02():
     case.frames_of(3, BEST_EFFORT, 6, 100, 900)
     # Every bank filled to its 64 cells: flow 148's four cells take one cell in each bank and
     # hold egress queue 2 until its release, three rounds of 84 cells queue behind it, and then
-    # flow 149's eight cells find every bank full. Each frame's last cell carries 40 bytes.
+    # flow 149's eight cells find every bank full.
     case.notes.append("4: flow 148 holds egress queue 2; 5, 6, 7: 21 cells of each class behind it, sprayed")
     case.notes.append("one per link and entry; 8: flow 149, eight cells into full banks, discarded")
     case.set_flow(148, FILL_HOLD_TICKS, 2)
@@ -234,13 +242,17 @@ def dr02():
     for flow in FILL_FLOWS:
         case.set_flow(flow, 0, 2)
     case.frame(4, 148, 4 * model.CELL_PAYLOAD)
+    last_bytes = 0
+    short = 0
     for group in (5, 6, 7):
         for k in range(FILL_ROUND_CELLS // 2 + 1):
             for flow in FILL_FLOWS:
                 if k < FILL_ROUND_CELLS // 2:
-                    case.frame(group, flow, model.CELL_PAYLOAD + FILL_LAST_BYTES)
+                    case.frame(group, flow, model.CELL_PAYLOAD + 1 + last_bytes % model.CELL_PAYLOAD)
+                    last_bytes += 1
                 else:
-                    case.frame(group, flow, FILL_LAST_BYTES)
+                    case.frame(group, flow, FILL_SHORT_BYTES[short])
+                    short += 1
     case.frame(8, 149, 8 * model.CELL_PAYLOAD)
     return case
 
@@ -256,7 +268,8 @@ def dr03():
     case.set_flow(142, 0, 5)
     case.set_flow(143, 10000000, 5)
     case.notes.append("0: time not valid; 1: release after offsets; 2: across a transmit reset;")
-    case.notes.append("3: release time past the wrap; 4: frames cut while fabric time is not valid, sent on after the load")
+    case.notes.append("3: release time past the wrap; 4: frames cut while fabric time is not valid, sent on after the load;")
+    case.notes.append("5: a line-rate burst of %d frames of %d to %d bytes" % (BURST_FRAMES, BURST_LOW, BURST_HIGH))
     for flow in (140, 130, 131):
         case.frame(0, flow, 300)
     for _ in range(2):
@@ -276,6 +289,7 @@ def dr03():
     case.frame(3, 131, 100)
     case.frame(4, 142, 600)
     case.frame(4, 143, 200)
+    case.frames_of(5, [131, 142], BURST_FRAMES, BURST_LOW, BURST_HIGH)
     return case
 
 

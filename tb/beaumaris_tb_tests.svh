@@ -674,9 +674,10 @@ endtask
 // Every bank filled to exactly its 64 cells. Flow 148's four cells, sprayed in one entry, take
 // one cell of each bank and hold egress queue 2 until their release time. Three rounds of 84
 // cells then queue behind them, each sprayed four to an entry, so every bank gets 21 a round and
-// none may be lost. Flow 149's eight cells that follow find every bank full and are dropped.
-// Once flow 148 is released the queue leaves as one train, in which every frame follows the one
-// before with exactly one idle cycle.
+// none may be lost. Flow 149's eight cells that follow find every bank full and are dropped, its
+// first included, so its frame counts once in 0x1C. Once flow 148 is released the queue leaves
+// as one train, in which every frame follows the one before with exactly one idle cycle; the
+// train's last cells hold every length from 1 to 56 bytes.
 task automatic test_bank_fill();
     int          hold;
     int          extra;
@@ -702,6 +703,8 @@ task automatic test_bank_fill();
     expect_counter(12, discarded_before, "frames discarded at egress while the banks fill to 64 cells");
     send_group_alone(8);
     wait_group_sent(8, 20000.0, "cells into full banks");
+    #(3000.0);
+    expect_counter(12, discarded_before + 1, "frames discarded at egress: flow 149, every cell dropped at full banks");
     if (frames[hold].delivered) begin
         fail("bench: flow 148 left before the banks were full");
     end
@@ -719,7 +722,8 @@ task automatic test_bank_fill();
     $display("bank fill: 64 cells in each bank, %0d frames of the train each one idle cycle after the last", checked);
 endtask
 
-// DR-03: time not valid, time loaded, release times, transmit reset, wrap, case 3
+// DR-03: time not valid, time loaded, release times, a line-rate burst of short frames,
+// transmit reset, wrap, case 3
 task automatic test_dr03();
     realtime     last_edge;
     logic [31:0] t0;
@@ -755,6 +759,10 @@ task automatic test_dr03();
     send_group(1);
     wait_delivered(80000.0, "DR-03 releases");
     check_prompt_release(1);
+
+    // Frames of 1 to 9 bytes at line rate: every one delivered, each stamped at its first byte
+    send_group(5);
+    wait_delivered(80000.0, "DR-03 line-rate burst of short frames");
 
     // Transmit soft reset: fabric time keeps running
     send_group_background(2);
