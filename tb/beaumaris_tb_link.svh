@@ -682,6 +682,12 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
             id = -1;
         end
     end
+    // A cell of fewer than four bytes carries no whole tag. It is a last cell, so one that is
+    // not also first is found by its sequence number, or its length if the frame's number is
+    // not known yet, and a frame's only cell by its flow, length and bytes, in sending order.
+    if (id < 0 && length < 4) begin
+        id = match_short_cell(flow, seq, first, length, words[1], index);
+    end
     if (id < 0) begin
         if (!flow_untagged(flow) && length >= 4) begin
             fail($sformatf("%s: cell of flow %0d (seq %0d, %0d bytes, first word %016h) belongs to no frame sent",
@@ -748,6 +754,9 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
         if (stamp_valid && frames[id].estimate_ok_in) begin
             int lag;
             lag = int'(frames[id].estimate_in - stamp);
+            if ($test$plusargs("trace_stamps")) begin
+                $display("stamp frame %0d flow %0d length %0d lag %0d ticks", id, flow, frames[id].length, lag);
+            end
             if (lag < -TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
                 fail($sformatf("%s: frame %0d stamp 0x%08h, fabric time was about 0x%08h at its first byte", where,
                                id, stamp, frames[id].estimate_in));
@@ -762,6 +771,36 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
         frames[id].slot_mask_links |= 1 << frames[id].first_link;
     end
 endtask
+
+function automatic int match_short_cell(input int flow, input int seq, input bit first, input int length,
+                                        input logic [63:0] word, output int index);
+    bit same;
+    index = 0;
+    for (int j = 0; j < frames.size(); j++) begin
+        if (frames[j].flow == flow && frames[j].sent && !first && frames[j].cells > 1
+            && !frames[j].cell_mask[frames[j].cells - 1]
+            && frames[j].length - CELL_BYTES * (frames[j].cells - 1) == length
+            && (!frames[j].seq_known || ((frames[j].seq_first + frames[j].cells - 1) & 8'hFF) == seq)) begin
+            index = frames[j].cells - 1;
+            return j;
+        end
+    end
+    for (int j = 0; j < frames.size(); j++) begin
+        if (frames[j].flow == flow && frames[j].sent && first && frames[j].cells == 1 && frames[j].cells_seen == 0
+            && frames[j].length == length) begin
+            same = 1'b1;
+            for (int k = 0; k < length; k++) begin
+                if (word[63 - 8 * k -: 8] != frame_byte(j, k)) begin
+                    same = 1'b0;
+                end
+            end
+            if (same) begin
+                return j;
+            end
+        end
+    end
+    return -1;
+endfunction
 
 // Flows whose frames carry repeated bytes rather than tags
 function automatic bit flow_untagged(input int flow);
