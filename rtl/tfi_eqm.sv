@@ -534,10 +534,14 @@ module tfi_eqm (
                         end
                     end
 
+                    // A lost first cell is a frame of its own: it had no context, so it is
+                    // counted here, after any open frame of the flow
                     KIND_LOST: begin
                         if (match_found) begin
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                        end else if (op_first) begin
+                            count_discard = 1'b1;
                         end
                     end
 
@@ -623,6 +627,8 @@ module tfi_eqm (
 
                 OPERATE: begin
                     if (op_kind == KIND_CELL && op_first && match_found) begin
+                        state <= OPERATE;
+                    end else if (op_kind == KIND_LOST && op_first && match_found) begin
                         state <= OPERATE;
                     end else if (op_kind == KIND_CELL && op_first) begin
                         if (op_abort || !vacant_found) begin

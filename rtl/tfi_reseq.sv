@@ -318,9 +318,11 @@ module tfi_reseq (
                 end
             end
 
+            // The open frame is reported, not this cell, so the cell's flags stay off
             LOST: begin
-                emit      = emit_ready;
-                emit_kind = KIND_LOST;
+                emit       = emit_ready;
+                emit_kind  = KIND_LOST;
+                emit_flags = 3'b000;
             end
 
             PURGE: begin
