@@ -180,6 +180,8 @@ module tfi_eqm (
     logic [2:0]         scan_checked_late;
     logic               scan_released_late;
     logic [7:0]         queue_immediate;
+    logic [31:0]        head_difference;
+    logic               head_released;
     logic [7:0][31:0]   queue_release;
     logic [7:0]         queue_eligible;
     logic [7:0]         queue_head_need;
@@ -357,7 +359,7 @@ module tfi_eqm (
     end
 
     // One free port for three sources: the control first, then a cell read out by
-    // tfi_host_tx, then the walker. tfi_host_tx frees at most one cell in eight cycles and
+    // tfi_host_tx, then the walker. tfi_host_tx frees at most one cell in four cycles and
     // the control at most one in two, so a held host free always gets the next cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -839,6 +841,11 @@ module tfi_eqm (
     end
 
     assign scan_difference = core_time - scan_time;
+
+    // A new head is tested once as its header is read, so that a queue of released frames
+    // is not left waiting for the scan; one not yet due is found by the scan later
+    assign head_difference = core_time - control_rdata[31:0];
+    assign head_released   = !control_rdata[38] || !core_time_valid || !head_difference[31];
     assign scan_released   = scan_fresh && (scan_immediate || !core_time_valid || !scan_difference[31]);
 
     // Third stage, for timing: the 32-bit compare gets a cycle of its own. A head loaded
@@ -876,7 +883,7 @@ module tfi_eqm (
             for (int queue = 0; queue < 8; queue++) begin
                 if (queue_head_load[queue]) begin
                     queue_known[queue]    <= 1'b1;
-                    queue_released[queue] <= 1'b0;
+                    queue_released[queue] <= head_released;
                 end
             end
 

@@ -1,10 +1,12 @@
 // Host transmit port.
-// The core side walks a released frame's cells in the banks, reading each cell's eight words
-// ahead of use into a four-word buffer, and writes the host bytes (flow ID, then payload cut to
-// each cell's length) into a byte FIFO to clk_tx. The clk_tx side starts a frame once two of its
+// The core side walks a released frame's cells in the banks, reading each cell's words ahead of
+// use into a four-word buffer, and writes the host bytes (flow ID, then payload cut to each
+// cell's length) into a byte FIFO to clk_tx. The clk_tx side starts a frame once two of its
 // bytes are buffered and leaves one idle cycle after each frame. The core side writes a byte
 // every core cycle except one per cell header, 57 cycles for 56 bytes against the port's 64.4,
-// so a started frame never runs dry.
+// so a started frame never runs dry. A last cell is read only up to its last payload word, and
+// the frame is handed back as soon as that read is granted, so that the next frame's reads
+// follow at once and its first bytes are in the FIFO before the idle cycle.
 module tfi_host_tx (
     input  logic        clk,
     input  logic        rst_n,
@@ -62,6 +64,10 @@ module tfi_host_tx (
     logic                        header_known;
     logic                        header_last;
     logic [7:0]                  header_next;
+    logic [2:0]                  header_end_word;
+    logic [2:0]                  end_word;
+    logic                        cell_end;
+    logic                        cell_over;
     logic                        issue;
     logic [2:0]                  flight_valid;
     logic [2:0][3:0]             flight_tag;
@@ -109,6 +115,17 @@ module tfi_host_tx (
     // Transmit side
     logic                        in_frame;
 
+    // Last payload word of a cell from its length; a length outside 1..56 is read as
+    // far as word 7 and cut by the serializer
+    function automatic logic [2:0] header_end(input logic [5:0] length);
+        logic [6:0] rounded;
+        rounded = {1'b0, length} + 7'd7;
+        if (length == 6'd0 || length > 6'd56) begin
+            return 3'd7;
+        end
+        return rounded[5:3];
+    endfunction
+
     // FIFO write side state, seen on clk
     tfi_sync #(
         .WIDTH (1)
@@ -119,9 +136,14 @@ module tfi_host_tx (
         .q     (fifo_up)
     );
 
-    // Reads run ahead of use up to the buffer size
+    // Reads run ahead of use up to the buffer size. Until the header is back a cell is read
+    // up to word 6; a last cell then ends at its last payload word, and one whose reads ran
+    // past that word ends without another read.
     assign flight_count = {2'd0, flight_valid[0]} + {2'd0, flight_valid[1]} + {2'd0, flight_valid[2]};
-    assign issue        = issue_active && (word_count + flight_count < 3'd4)
+    assign end_word     = header_last ? header_end_word : 3'd7;
+    assign cell_end     = header_known && issue_word == end_word;
+    assign cell_over    = issue_active && header_known && issue_word > end_word;
+    assign issue        = issue_active && !cell_over && (word_count + flight_count < 3'd4)
                           && (issue_word != 3'd7 || header_known);
     assign rd_req       = issue;
     assign rd_addr      = {issue_cell, issue_word};
@@ -133,10 +155,11 @@ module tfi_host_tx (
             issue_cell   <= 8'd0;
             issue_word   <= 3'd0;
             issue_first  <= 1'b0;
-            header_known <= 1'b0;
-            header_last  <= 1'b0;
-            header_next  <= 8'd0;
-            frame_done   <= 1'b0;
+            header_known    <= 1'b0;
+            header_last     <= 1'b0;
+            header_next     <= 8'd0;
+            header_end_word <= 3'd7;
+            frame_done      <= 1'b0;
             frame_next   <= 8'd0;
             free_valid   <= 1'b0;
             free_cell    <= 8'd0;
@@ -150,9 +173,10 @@ module tfi_host_tx (
             flight_tag   <= {flight_tag[1:0], {issue_first, issue_word}};
 
             if (rd_valid && flight_tag[2][2:0] == 3'd0) begin
-                header_known <= 1'b1;
-                header_last  <= rd_data[41];
-                header_next  <= rd_data[59:52];
+                header_known    <= 1'b1;
+                header_last     <= rd_data[41];
+                header_next     <= rd_data[59:52];
+                header_end_word <= header_end(rd_data[37:32]);
             end
 
             if (frame_valid && !issue_active) begin
@@ -161,24 +185,22 @@ module tfi_host_tx (
                 issue_word   <= 3'd0;
                 issue_first  <= 1'b1;
                 header_known <= 1'b0;
-            end else if (issue && rd_gnt) begin
-                if (issue_word == 3'd7) begin
-                    // The cell's last read is granted, so it can be reused
-                    free_valid   <= 1'b1;
-                    free_cell    <= issue_cell;
-                    issue_word   <= 3'd0;
-                    issue_first  <= 1'b0;
-                    header_known <= 1'b0;
-                    if (header_last) begin
-                        issue_active <= 1'b0;
-                        frame_done   <= 1'b1;
-                        frame_next   <= header_next;
-                    end else begin
-                        issue_cell <= header_next;
-                    end
+            end else if ((issue && rd_gnt && cell_end) || cell_over) begin
+                // The cell's last read is granted, so it can be reused
+                free_valid   <= 1'b1;
+                free_cell    <= issue_cell;
+                issue_word   <= 3'd0;
+                issue_first  <= 1'b0;
+                header_known <= 1'b0;
+                if (header_last) begin
+                    issue_active <= 1'b0;
+                    frame_done   <= 1'b1;
+                    frame_next   <= header_next;
                 end else begin
-                    issue_word <= issue_word + 3'd1;
+                    issue_cell <= header_next;
                 end
+            end else if (issue && rd_gnt) begin
+                issue_word <= issue_word + 3'd1;
             end
         end
     end
