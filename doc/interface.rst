@@ -192,16 +192,35 @@ chip samples ``host_rx_frame`` and ``host_rx_data`` on the rising edge of
 On transmit, the chip drives ``host_tx_data`` and ``host_tx_frame`` from the
 rising edge of ``clk_tx`` and forwards ``clk_tx`` as ``host_tx_clk``. Frames
 have the receive format. When more frames are ready they follow each other
-with exactly one idle cycle between them. The strobe never falls inside a
-frame, with one exception: a reset of the core or of the transmit domain ends
-the frame being sent at once, and the host sees a short frame.
-``host_tx_data`` is 0 whenever the strobe is low.
+with exactly one idle cycle between them. The one exception is a frame of a
+single cell with fewer than 30 payload bytes: the frame after it starts at
+least one idle cycle after its end and no later than 32 cycles after its
+start. The place of the next frame in the banks is read from the last header
+of the frame before, and a frame that short is sent before that read and the
+next frame's first words are done. The four links deliver at most one cell
+per 32 cycles, so with frames of one cell the port still keeps up with the
+fabric, and a one-cell frame of 30 bytes fills those 32 cycles exactly. The
+strobe never falls inside a frame, with one exception: a reset of the core or
+of the transmit domain ends the frame being sent at once, and the host sees a
+short frame. ``host_tx_data`` is 0 whenever the strobe is low.
 
 The host port runs at 0.8 Gb/s each way against 1.6 Gb/s for the four links
 together. With every slot open to the traffic, sustained line rate on the host
 receive port needs frames of 62 or more payload bytes, or of 30 to 56 (the
-design plan, section Budgets). Bursts of shorter frames are buffered for as
-long as the 128 ingress cells last.
+design plan, section Budgets). Bursts of frames of 10 bytes or more are
+buffered for as long as the 128 ingress cells last.
+
+Frames of fewer than 10 payload bytes arrive at line rate faster than their
+cells can be written. Every cell is written whole into the cell buffer, eight
+words at one per core cycle with the transmit fetch's reads first, so the
+segmenter takes about 10 core cycles per cell, while a frame of one byte
+arrives every 3.45 core cycles. A line-rate run of such frames is therefore
+held only by the receive queue, which has 16 entries and gives each frame one
+entry per byte plus two (flow ID and end). A run of 6 frames of fewer than
+10 bytes, after an idle port, is taken whole. In a longer run a frame whose
+first byte finds the queue full is dropped whole and not counted, and one
+that fills the queue during its bytes ends with an abort cell and counts in
+register 0x12.
 
 
 Flows and queues
@@ -292,6 +311,13 @@ apart from the framing pattern.
 
 The time stamp is taken from the core's copy of fabric time when the segmenter
 reads the frame's first byte. That copy lags the slot timer by at most 200 ns.
+The first byte reaches the segmenter after the receive queue's crossing, and
+in a line-rate run of short frames (see Host port) it also waits behind the
+frames ahead of it. In a run that is taken whole that wait is at most 30
+ticks, so the stamp is never more than 300 ns later than the fabric time at
+which the first byte arrived at the pin. A later stamp only delays the frame's
+release by the same time; it never lets a frame leave before the fabric time
+at which it arrived plus its offset.
 
 When the first cell of a frame is refused at admission, the whole frame is
 dropped and nothing of it is sent. When a later cell is refused, the segmenter

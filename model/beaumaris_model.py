@@ -292,6 +292,36 @@ def expected_output(frames):
     return per_flow
 
 
+# Host port limits. Frames of fewer than SHORT_RUN_BYTES payload bytes arrive at line rate
+# faster than the segmenter writes their cells (eight buffer words each, after the transmit
+# fetch's reads), so only the 16-entry receive queue absorbs a run of them: a run of
+# SHORT_RUN_FRAMES is taken whole, and the last first byte of it waits at most
+# STAMP_QUEUE_TICKS before it is stamped. On transmit, the next frame's place in the bank is read
+# from the last header of the frame before, so a one-cell frame of fewer than SHORT_FRAME_BYTES
+# does not cover that read; the next frame then starts within CELL_CYCLES of its start, the
+# rate at which the four links deliver cells.
+RECEIVE_QUEUE_ENTRIES = 16
+SHORT_RUN_BYTES = 10
+SHORT_RUN_FRAMES = 6
+STAMP_QUEUE_TICKS = 30
+SHORT_FRAME_BYTES = 30
+CELL_CYCLES = 32
+
+
+def host_start_window(previous_length):
+    """Cycles from the start of one frame at the host transmit port to the start of the next ready one."""
+    shortest = previous_length + 2
+    if previous_length < SHORT_FRAME_BYTES:
+        return shortest, CELL_CYCLES
+    return shortest, shortest
+
+
+def run_taken_whole(lengths):
+    """A line-rate run of frames that the host receive port takes whole."""
+    short = [length for length in lengths if length < SHORT_RUN_BYTES]
+    return len(short) <= SHORT_RUN_FRAMES or len(short) < len(lengths)
+
+
 def line_rate_share(frames):
     """Share of host line rate that back-to-back frames occupy: (ID + payload) / (ID + payload + gap)."""
     busy = sum(1 + len(f.payload) for f in frames)

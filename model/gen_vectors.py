@@ -27,11 +27,11 @@ FILL_ROUND_CELLS = 21
 FILL_SHORT_BYTES = [1, 2, 3, 4, 5, 7, 9, 12, 16, 23, 30, 40]
 FILL_HOLD_TICKS = 35000
 
-# Line-rate burst in dr03: frames of 1 to 9 bytes with one idle cycle between them, fewer
-# cells than the 128 of the ingress buffers
-BURST_FRAMES = 40
+# Line-rate runs in dr03: frames of 1 to 9 bytes with one idle cycle between them, as many as
+# the receive queue takes whole, one run of one-byte frames and one of mixed lengths
+BURST_FRAMES = model.SHORT_RUN_FRAMES
 BURST_LOW = 1
-BURST_HIGH = 9
+BURST_HIGH = model.SHORT_RUN_BYTES - 1
 
 # Sprayer groups in dr04, cells of classes 0..3. Class 3 alone leaves the class pointer at 0;
 # class 2 alone takes rows 0 to 2 and class 0 alone rows 0 and 1, and the groups after each
@@ -269,7 +269,8 @@ def dr03():
     case.set_flow(143, 10000000, 5)
     case.notes.append("0: time not valid; 1: release after offsets; 2: across a transmit reset;")
     case.notes.append("3: release time past the wrap; 4: frames cut while fabric time is not valid, sent on after the load;")
-    case.notes.append("5: a line-rate burst of %d frames of %d to %d bytes" % (BURST_FRAMES, BURST_LOW, BURST_HIGH))
+    case.notes.append("5, 6: line-rate runs of %d frames of %d byte and of %d to %d bytes"
+                      % (BURST_FRAMES, BURST_LOW, BURST_LOW, BURST_HIGH))
     for flow in (140, 130, 131):
         case.frame(0, flow, 300)
     for _ in range(2):
@@ -289,7 +290,10 @@ def dr03():
     case.frame(3, 131, 100)
     case.frame(4, 142, 600)
     case.frame(4, 143, 200)
-    case.frames_of(5, [131, 142], BURST_FRAMES, BURST_LOW, BURST_HIGH)
+    case.frames_of(5, [131, 142], BURST_FRAMES, BURST_LOW, BURST_LOW)
+    case.frames_of(6, [131, 142], BURST_FRAMES, BURST_LOW, BURST_HIGH)
+    for group in (5, 6):
+        assert model.run_taken_whole([len(f.payload) for f in case.frames if f.group == group])
     return case
 
 

@@ -27,6 +27,13 @@ module beaumaris_tb;
     localparam int      HEADER_LATENCY   = 2;
     localparam int      TIME_TOLERANCE   = 8;
 
+    // Host port figures from the interface specification: the receive queue wait that can
+    // delay a stamp, and the start-to-start limit behind a one-cell frame of fewer than
+    // SHORT_FRAME_BYTES bytes
+    localparam int      STAMP_QUEUE_TICKS = 30;
+    localparam int      SHORT_FRAME_BYTES = 30;
+    localparam int      CELL_CYCLES       = 32;
+
     // Registers
     localparam logic [15:0] REG_ID          = 16'h0000;
     localparam logic [15:0] REG_CONTROL     = 16'h0001;

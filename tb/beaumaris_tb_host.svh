@@ -10,6 +10,8 @@ realtime cut_allowed_until;
 int      host_frames_out;
 int      host_frames_cut;
 realtime host_last_end;
+realtime host_last_start;
+int      host_last_length;
 longint  rate_bytes;
 
 initial begin
@@ -20,6 +22,8 @@ initial begin
     host_frames_out = 0;
     host_frames_cut = 0;
     host_last_end = 0.0;
+    host_last_start = 0.0;
+    host_last_length = 0;
     rate_bytes = 0;
     cut_allowed_until = 0.0;
     send_count = 0;
@@ -237,7 +241,11 @@ task automatic host_frame_done(input realtime end_time);
     frames[id].estimate_ok_out = out_estimate_ok;
     frames[id].time_valid_out = out_time_valid;
     frames[id].idle_before_out = out_start - host_last_end;
+    frames[id].start_after_last = out_start - host_last_start;
+    frames[id].last_length = host_last_length;
     host_last_end = end_time;
+    host_last_start = out_start;
+    host_last_length = frames[id].length;
     host_frames_out++;
 endtask
 

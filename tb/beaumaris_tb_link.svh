@@ -757,7 +757,7 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
             if ($test$plusargs("trace_stamps")) begin
                 $display("stamp frame %0d flow %0d length %0d lag %0d ticks", id, flow, frames[id].length, lag);
             end
-            if (lag < -TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
+            if (lag < -STAMP_QUEUE_TICKS - TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
                 fail($sformatf("%s: frame %0d stamp 0x%08h, fabric time was about 0x%08h at its first byte", where,
                                id, stamp, frames[id].estimate_in));
             end

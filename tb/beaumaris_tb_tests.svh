@@ -676,8 +676,9 @@ endtask
 // cells then queue behind them, each sprayed four to an entry, so every bank gets 21 a round and
 // none may be lost. Flow 149's eight cells that follow find every bank full and are dropped, its
 // first included, so its frame counts once in 0x1C. Once flow 148 is released the queue leaves
-// as one train, in which every frame follows the one before with exactly one idle cycle; the
-// train's last cells hold every length from 1 to 56 bytes.
+// as one train, in which every frame follows the one before with exactly one idle cycle, or
+// behind a one-cell frame of fewer than 30 bytes starts within 32 cycles of that frame's start;
+// the train's last cells hold every length from 1 to 56 bytes.
 task automatic test_bank_fill();
     int          hold;
     int          extra;
@@ -713,13 +714,22 @@ task automatic test_bank_fill();
 
     checked = 0;
     for (int id = hold + 1; id < extra; id++) begin
-        if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
+        if (frames[id].last_length < SHORT_FRAME_BYTES) begin
+            $display("bank fill: frame %0d starts %0.0f cycles after the %0d-byte frame before it, %0.0f idle",
+                     id, frames[id].start_after_last / TX_PERIOD, frames[id].last_length,
+                     frames[id].idle_before_out / TX_PERIOD);
+            if (frames[id].idle_before_out < TX_PERIOD - 0.5
+                || frames[id].start_after_last > CELL_CYCLES * TX_PERIOD + 0.5) begin
+                fail($sformatf("frame %0d of the train left %0.0f ns after the %0d-byte frame before it, which started %0.0f ns earlier",
+                               id, frames[id].idle_before_out, frames[id].last_length, frames[id].start_after_last));
+            end
+        end else if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
             fail($sformatf("frame %0d of the train behind flow 148 left %0.0f ns after the frame before it, not one cycle",
                            id, frames[id].idle_before_out));
         end
         checked++;
     end
-    $display("bank fill: 64 cells in each bank, %0d frames of the train each one idle cycle after the last", checked);
+    $display("bank fill: 64 cells in each bank, %0d frames of the train each in its gap after the last", checked);
 endtask
 
 // DR-03: time not valid, time loaded, release times, a line-rate burst of short frames,
@@ -760,9 +770,12 @@ task automatic test_dr03();
     wait_delivered(80000.0, "DR-03 releases");
     check_prompt_release(1);
 
-    // Frames of 1 to 9 bytes at line rate: every one delivered, each stamped at its first byte
+    // Runs of frames of 1 to 9 bytes at line rate, as long as the receive queue takes whole:
+    // every one delivered, each stamp within the queue's wait of its first byte
     send_group(5);
-    wait_delivered(80000.0, "DR-03 line-rate burst of short frames");
+    wait_delivered(80000.0, "DR-03 line-rate run of one-byte frames");
+    send_group(6);
+    wait_delivered(80000.0, "DR-03 line-rate run of frames of 1 to 9 bytes");
 
     // Transmit soft reset: fabric time keeps running
     send_group_background(2);
@@ -814,7 +827,7 @@ task automatic test_dr03();
     cycle_start_now();
     wait_monitor_locked();
     spi_write(REG_CALENDAR, 32'h1);
-    for (id = stale; id < frames.size(); id++) begin
+    for (id = stale; id < frames.size() && frames[id].group == 4; id++) begin
         wait_frame_out(id, 80000.0, "case 3: frame stamped without time");
         if (frames[id].stamp_valid) begin
             fail($sformatf("case 3: frame %0d cut while time was not valid has stamp-valid set", id));

@@ -41,6 +41,8 @@ typedef struct {
     logic [31:0] estimate_out;
     bit      time_valid_out;
     realtime idle_before_out;
+    realtime start_after_last;
+    int      last_length;
     int      offset;
 } frame_record;
 
