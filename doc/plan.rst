@@ -833,17 +833,36 @@ on it. A later RTL change needs a reason from a report, a review or a failing
 test, and goes in as an ECO: the frozen RTL and scripts stay, and the change
 is a patch with its own sign-off configuration.
 
-Three behaviours that the bench found at the ports differ from the interface
-specification and stay open against the frozen RTL:
+Three behaviours at the ports differed from the interface specification on
+the frozen RTL. The bench had carved them out, so it was first made to check
+the rule in full and seen to fail, and each was then closed:
 
-* After a frame whose last cell holds 30 bytes or fewer, the next ready frame
-  follows 5 to 12 idle cycles later (15 to 25 after frames of 1 to 16 bytes),
-  not one; the bench holds the one-cycle rule only behind last cells of 40
-  bytes.
-* A frame whose cells are all dropped at full banks, its first included, is
-  not counted in register 0x1C.
-* In line-rate bursts of frames of 1 to 9 bytes the stamp lags the first byte
-  by more than 8 ticks; the bench's runs avoid such bursts.
+* Host transmit gap. After a frame whose last cell held 30 bytes or fewer
+  the next ready frame followed 5 to 12 idle cycles later, 15 to 25 after
+  frames of 1 to 16 bytes. The host transmit path read all eight words of a
+  last cell before it handed the frame back, and a new queue head waited for
+  the egress queue manager's release scan. It now reads a last cell only up to
+  its last payload word and hands the frame back then, and a new head is
+  tested for release as its header is read. The bench's bank-fill train in
+  ``dr02`` carries last cells of every length from 1 to 56 bytes. Behind a
+  one-cell frame of fewer than 30 bytes one idle cycle cannot be met, because
+  the next frame's place in the banks is read from that frame's last header.
+  The interface specification now allows the next frame to start up to 32
+  cycles after such a frame's start, the rate at which the links deliver
+  cells, and the bench checks that bound.
+* Frames wholly dropped at full banks. A frame whose cells all found a full
+  bank, its first included, never opened a reassembly context and was not
+  counted in register 0x1C. The egress queue manager now counts a lost first
+  cell. ``dr02`` checks the count after flow 149's eight cells are dropped.
+* Short frames at line rate. Frames of fewer than 10 bytes arrive faster than
+  the segmenter can write their cells, eight buffer words each, so a run of
+  them waits in the 16-entry receive queue and is stamped late, and a longer
+  run overflows the queue. The interface specification promised that such
+  bursts were buffered as long as the ingress cells lasted, which the cell
+  buffers' write rate cannot give. It now states that a run of 6 such frames
+  is taken whole, with a stamp at most 30 ticks after the first byte's
+  arrival, and what happens to a longer run. ``dr03`` sends a run of 6
+  one-byte frames and one of 6 frames of 1 to 9 bytes.
 
 Protocol models
 ===============

@@ -93,10 +93,11 @@ Open, each with a row in `signoff/pending`:
   flops that sit away from the macros' pin edges;
 - utilisation 55.4 % against the 53 % planned: the tree, repair and delay
   cells added more than the 15 % the floorplan allowed;
-- behaviours that differ from the interface specification on the frozen RTL
-  (design plan, section RTL freeze): the host transmit gap after short last
-  cells, frames dropped whole at full banks left out of register 0x1C, stamp
-  lag in bursts of tiny frames;
+- changes after the freeze (design plan, section RTL freeze): the host
+  transmit gap after short last cells and the 0x1C count of frames dropped
+  whole are fixed in the RTL, and the specification now states the host
+  port's limits for short frames; the routed database and the sign-off runs
+  predate these RTL changes;
 - weaknesses: mutant 1 (the reorder table's hold window) is caught only by
   the phase of the age tick in `dr05`; the fill's metal squares lie 0.5 um
   from signal wires and are not in the extracted parasitics; the shift mode's
