@@ -151,20 +151,20 @@ module tfi_host_tx (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_active <= 1'b0;
-            issue_cell   <= 8'd0;
-            issue_word   <= 3'd0;
-            issue_first  <= 1'b0;
+            issue_active    <= 1'b0;
+            issue_cell      <= 8'd0;
+            issue_word      <= 3'd0;
+            issue_first     <= 1'b0;
             header_known    <= 1'b0;
             header_last     <= 1'b0;
             header_next     <= 8'd0;
             header_end_word <= 3'd7;
             frame_done      <= 1'b0;
-            frame_next   <= 8'd0;
-            free_valid   <= 1'b0;
-            free_cell    <= 8'd0;
-            flight_valid <= 3'd0;
-            flight_tag   <= '0;
+            frame_next      <= 8'd0;
+            free_valid      <= 1'b0;
+            free_cell       <= 8'd0;
+            flight_valid    <= 3'd0;
+            flight_tag      <= '0;
         end else begin
             frame_done <= 1'b0;
             free_valid <= 1'b0;
