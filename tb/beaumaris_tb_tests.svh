@@ -992,14 +992,17 @@ endtask
 //   entry 5: three more of flow 140 fill the table again, about 294 cycles after entry 4 was held
 // The specification skips the gap as soon as a held cell has waited 256 cycles with the table
 // full, so flow 140's second frame is delivered whole, one skip per flow. The trials fall at
-// different phases of the resequencer's 128-cycle age tick.
+// different phases of the resequencer's 128-cycle age tick. The two frames that lost their
+// first cell are each counted once in 0x1C.
 task automatic test_full_table();
     logic [31:0] timeouts_before;
+    logic [31:0] discarded_before;
     int          trials;
     int          first;
     int          kept;
     trials = 0;
     read_counter(11, timeouts_before);
+    read_counter(12, discarded_before);
     for (int group = 2; group_first(group) >= 0; group++) begin
         first = group_first(group);
         kept = first + 5;
@@ -1015,6 +1018,7 @@ task automatic test_full_table();
     end
     #(3000.0);
     expect_counter(11, timeouts_before + 2 * trials, "resequencer time-outs, one skip per full table");
+    expect_counter(12, discarded_before + 2 * trials, "frames discarded at egress, two that lost their first cell per trial");
 endtask
 
 // DR-06: register port across resets
