@@ -161,6 +161,11 @@ module tfi_eqm (
     logic [15:0]        context_discarding;
     logic               match_found;
     logic [3:0]         match_index;
+    logic [255:0]       flow_dropping;
+    logic               flow_discarded;
+    logic               drop_set;
+    logic [7:0]         drop_set_flow;
+    logic               drop_clear;
     logic               vacant_found;
     logic [3:0]         vacant_index;
     logic               timeout_found;
@@ -498,6 +503,9 @@ module tfi_eqm (
         link_direct        = 1'b0;
         link_written       = 1'b0;
         count_discard      = 1'b0;
+        drop_set           = 1'b0;
+        drop_set_flow      = op_flow;
+        drop_clear         = 1'b0;
 
         case (state)
             IDLE: begin
@@ -507,6 +515,8 @@ module tfi_eqm (
                 end else if (timeout_found) begin
                     context_discard[timeout_index] = 1'b1;
                     count_discard                  = 1'b1;
+                    drop_set                       = 1'b1;
+                    drop_set_flow                  = context_flow[timeout_index];
                 end else if (ordered_valid) begin
                     ordered_ready = 1'b1;
                     op_load       = 1'b1;
@@ -515,36 +525,52 @@ module tfi_eqm (
 
             OPERATE: begin
                 case (op_kind)
+                    // A later cell with no open frame belongs to a frame that lost its
+                    // start, and is counted once: its flow then drops cells until that
+                    // frame's last cell has passed
                     KIND_CELL: begin
                         if (op_first && match_found) begin
                             // The open frame never got its last cell
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                            drop_set                     = 1'b1;
                         end else if (op_first) begin
                             if (op_abort || !vacant_found) begin
                                 control_free  = 1'b1;
                                 count_discard = 1'b1;
+                                drop_set      = !op_last;
+                                drop_clear    = op_last;
                             end else begin
                                 context_allocate[vacant_index] = 1'b1;
+                                drop_clear                     = 1'b1;
                             end
                         end else if (!match_found) begin
-                            control_free = 1'b1;
+                            control_free  = 1'b1;
+                            count_discard = !flow_discarded;
+                            drop_set      = !op_last;
+                            drop_clear    = op_last;
                         end else if (op_abort) begin
                             control_free                 = 1'b1;
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                            drop_clear                   = 1'b1;
                         end
                     end
 
                     // A lost first cell is a frame of its own: it had no context, so it is
-                    // counted here, after any open frame of the flow
+                    // counted here, after any open frame of the flow. A loss with no open
+                    // frame counts as the frame it cut, once.
                     KIND_LOST: begin
                         if (match_found) begin
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
                         end else if (op_first) begin
                             count_discard = 1'b1;
+                        end else begin
+                            count_discard = !flow_discarded;
                         end
+                        drop_set   = !op_last;
+                        drop_clear = op_last;
                     end
 
                     // A late copy or a purged cell
@@ -706,6 +732,19 @@ module tfi_eqm (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Flows whose frame was discarded, dropping cells until the next first cell
+    assign flow_discarded = flow_dropping[op_flow];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flow_dropping <= 256'd0;
+        end else if (drop_set) begin
+            flow_dropping[drop_set_flow] <= 1'b1;
+        end else if (drop_clear) begin
+            flow_dropping[op_flow] <= 1'b0;
         end
     end
 
