@@ -854,6 +854,10 @@ the rule in full and seen to fail, and each was then closed:
   bank, its first included, never opened a reassembly context and was not
   counted in register 0x1C. The egress queue manager now counts a lost first
   cell. ``dr02`` checks the count after flow 149's eight cells are dropped.
+  The same gap left out a frame whose first cell was lost in a resequencer
+  skip, which ``dr05`` now counts in each full-table trial. The egress queue
+  manager keeps one bit per flow so that a frame that lost its start is
+  counted once.
 * Short frames at line rate. Frames of fewer than 10 bytes arrive faster than
   the segmenter can write their cells, eight buffer words each, so a run of
   them waits in the 16-entry receive queue and is stamped late, and a longer

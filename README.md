@@ -94,8 +94,8 @@ Open, each with a row in `signoff/pending`:
 - utilisation 55.4 % against the 53 % planned: the tree, repair and delay
   cells added more than the 15 % the floorplan allowed;
 - changes after the freeze (design plan, section RTL freeze): the host
-  transmit gap after short last cells and the 0x1C count of frames dropped
-  whole are fixed in the RTL, and the specification now states the host
+  transmit gap after short last cells and the 0x1C count of frames that lost
+  their first cell are fixed in the RTL, and the specification now states the host
   port's limits for short frames; the routed database and the sign-off runs
   predate these RTL changes;
 - weaknesses: mutant 1 (the reorder table's hold window) is caught only by
