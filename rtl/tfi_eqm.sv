@@ -161,6 +161,11 @@ module tfi_eqm (
     logic [15:0]        context_discarding;
     logic               match_found;
     logic [3:0]         match_index;
+    logic [255:0]       flow_dropping;
+    logic               flow_discarded;
+    logic               drop_set;
+    logic [7:0]         drop_set_flow;
+    logic               drop_clear;
     logic               vacant_found;
     logic [3:0]         vacant_index;
     logic               timeout_found;
@@ -180,6 +185,8 @@ module tfi_eqm (
     logic [2:0]         scan_checked_late;
     logic               scan_released_late;
     logic [7:0]         queue_immediate;
+    logic [31:0]        head_difference;
+    logic               head_released;
     logic [7:0][31:0]   queue_release;
     logic [7:0]         queue_eligible;
     logic [7:0]         queue_head_need;
@@ -357,7 +364,7 @@ module tfi_eqm (
     end
 
     // One free port for three sources: the control first, then a cell read out by
-    // tfi_host_tx, then the walker. tfi_host_tx frees at most one cell in eight cycles and
+    // tfi_host_tx, then the walker. tfi_host_tx frees at most one cell in four cycles and
     // the control at most one in two, so a held host free always gets the next cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -496,6 +503,9 @@ module tfi_eqm (
         link_direct        = 1'b0;
         link_written       = 1'b0;
         count_discard      = 1'b0;
+        drop_set           = 1'b0;
+        drop_set_flow      = op_flow;
+        drop_clear         = 1'b0;
 
         case (state)
             IDLE: begin
@@ -505,6 +515,8 @@ module tfi_eqm (
                 end else if (timeout_found) begin
                     context_discard[timeout_index] = 1'b1;
                     count_discard                  = 1'b1;
+                    drop_set                       = 1'b1;
+                    drop_set_flow                  = context_flow[timeout_index];
                 end else if (ordered_valid) begin
                     ordered_ready = 1'b1;
                     op_load       = 1'b1;
@@ -513,32 +525,52 @@ module tfi_eqm (
 
             OPERATE: begin
                 case (op_kind)
+                    // A later cell with no open frame belongs to a frame that lost its
+                    // start, and is counted once: its flow then drops cells until that
+                    // frame's last cell has passed
                     KIND_CELL: begin
                         if (op_first && match_found) begin
                             // The open frame never got its last cell
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                            drop_set                     = 1'b1;
                         end else if (op_first) begin
                             if (op_abort || !vacant_found) begin
                                 control_free  = 1'b1;
                                 count_discard = 1'b1;
+                                drop_set      = !op_last;
+                                drop_clear    = op_last;
                             end else begin
                                 context_allocate[vacant_index] = 1'b1;
+                                drop_clear                     = 1'b1;
                             end
                         end else if (!match_found) begin
-                            control_free = 1'b1;
+                            control_free  = 1'b1;
+                            count_discard = !flow_discarded;
+                            drop_set      = !op_last;
+                            drop_clear    = op_last;
                         end else if (op_abort) begin
                             control_free                 = 1'b1;
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                            drop_clear                   = 1'b1;
                         end
                     end
 
+                    // A lost first cell is a frame of its own: it had no context, so it is
+                    // counted here, after any open frame of the flow. A loss with no open
+                    // frame counts as the frame it cut, once.
                     KIND_LOST: begin
                         if (match_found) begin
                             context_discard[match_index] = 1'b1;
                             count_discard                = 1'b1;
+                        end else if (op_first) begin
+                            count_discard = 1'b1;
+                        end else begin
+                            count_discard = !flow_discarded;
                         end
+                        drop_set   = !op_last;
+                        drop_clear = op_last;
                     end
 
                     // A late copy or a purged cell
@@ -624,6 +656,8 @@ module tfi_eqm (
                 OPERATE: begin
                     if (op_kind == KIND_CELL && op_first && match_found) begin
                         state <= OPERATE;
+                    end else if (op_kind == KIND_LOST && op_first && match_found) begin
+                        state <= OPERATE;
                     end else if (op_kind == KIND_CELL && op_first) begin
                         if (op_abort || !vacant_found) begin
                             state <= IDLE;
@@ -698,6 +732,19 @@ module tfi_eqm (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Flows whose frame was discarded, dropping cells until the next first cell
+    assign flow_discarded = flow_dropping[op_flow];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flow_dropping <= 256'd0;
+        end else if (drop_set) begin
+            flow_dropping[drop_set_flow] <= 1'b1;
+        end else if (drop_clear) begin
+            flow_dropping[op_flow] <= 1'b0;
         end
     end
 
@@ -833,6 +880,11 @@ module tfi_eqm (
     end
 
     assign scan_difference = core_time - scan_time;
+
+    // A new head is tested once as its header is read, so that a queue of released frames
+    // is not left waiting for the scan; one not yet due is found by the scan later
+    assign head_difference = core_time - control_rdata[31:0];
+    assign head_released   = !control_rdata[38] || !core_time_valid || !head_difference[31];
     assign scan_released   = scan_fresh && (scan_immediate || !core_time_valid || !scan_difference[31]);
 
     // Third stage, for timing: the 32-bit compare gets a cycle of its own. A head loaded
@@ -870,7 +922,7 @@ module tfi_eqm (
             for (int queue = 0; queue < 8; queue++) begin
                 if (queue_head_load[queue]) begin
                     queue_known[queue]    <= 1'b1;
-                    queue_released[queue] <= 1'b0;
+                    queue_released[queue] <= head_released;
                 end
             end
 

@@ -674,9 +674,11 @@ endtask
 // Every bank filled to exactly its 64 cells. Flow 148's four cells, sprayed in one entry, take
 // one cell of each bank and hold egress queue 2 until their release time. Three rounds of 84
 // cells then queue behind them, each sprayed four to an entry, so every bank gets 21 a round and
-// none may be lost. Flow 149's eight cells that follow find every bank full and are dropped.
-// Once flow 148 is released the queue leaves as one train, in which every frame follows the one
-// before with exactly one idle cycle.
+// none may be lost. Flow 149's eight cells that follow find every bank full and are dropped, its
+// first included, so its frame counts once in 0x1C. Once flow 148 is released the queue leaves
+// as one train, in which every frame follows the one before with exactly one idle cycle, or
+// behind a one-cell frame of fewer than 30 bytes starts within 32 cycles of that frame's start;
+// the train's last cells hold every length from 1 to 56 bytes.
 task automatic test_bank_fill();
     int          hold;
     int          extra;
@@ -702,6 +704,8 @@ task automatic test_bank_fill();
     expect_counter(12, discarded_before, "frames discarded at egress while the banks fill to 64 cells");
     send_group_alone(8);
     wait_group_sent(8, 20000.0, "cells into full banks");
+    #(3000.0);
+    expect_counter(12, discarded_before + 1, "frames discarded at egress: flow 149, every cell dropped at full banks");
     if (frames[hold].delivered) begin
         fail("bench: flow 148 left before the banks were full");
     end
@@ -710,16 +714,26 @@ task automatic test_bank_fill();
 
     checked = 0;
     for (int id = hold + 1; id < extra; id++) begin
-        if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
+        if (frames[id].last_length < SHORT_FRAME_BYTES) begin
+            $display("bank fill: frame %0d starts %0.0f cycles after the %0d-byte frame before it, %0.0f idle",
+                     id, frames[id].start_after_last / TX_PERIOD, frames[id].last_length,
+                     frames[id].idle_before_out / TX_PERIOD);
+            if (frames[id].idle_before_out < TX_PERIOD - 0.5
+                || frames[id].start_after_last > CELL_CYCLES * TX_PERIOD + 0.5) begin
+                fail($sformatf("frame %0d of the train left %0.0f ns after the %0d-byte frame before it, which started %0.0f ns earlier",
+                               id, frames[id].idle_before_out, frames[id].last_length, frames[id].start_after_last));
+            end
+        end else if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
             fail($sformatf("frame %0d of the train behind flow 148 left %0.0f ns after the frame before it, not one cycle",
                            id, frames[id].idle_before_out));
         end
         checked++;
     end
-    $display("bank fill: 64 cells in each bank, %0d frames of the train each one idle cycle after the last", checked);
+    $display("bank fill: 64 cells in each bank, %0d frames of the train each in its gap after the last", checked);
 endtask
 
-// DR-03: time not valid, time loaded, release times, transmit reset, wrap, case 3
+// DR-03: time not valid, time loaded, release times, a line-rate burst of short frames,
+// transmit reset, wrap, case 3
 task automatic test_dr03();
     realtime     last_edge;
     logic [31:0] t0;
@@ -755,6 +769,13 @@ task automatic test_dr03();
     send_group(1);
     wait_delivered(80000.0, "DR-03 releases");
     check_prompt_release(1);
+
+    // Runs of frames of 1 to 9 bytes at line rate, as long as the receive queue takes whole:
+    // every one delivered, each stamp within the queue's wait of its first byte
+    send_group(5);
+    wait_delivered(80000.0, "DR-03 line-rate run of one-byte frames");
+    send_group(6);
+    wait_delivered(80000.0, "DR-03 line-rate run of frames of 1 to 9 bytes");
 
     // Transmit soft reset: fabric time keeps running
     send_group_background(2);
@@ -806,7 +827,7 @@ task automatic test_dr03();
     cycle_start_now();
     wait_monitor_locked();
     spi_write(REG_CALENDAR, 32'h1);
-    for (id = stale; id < frames.size(); id++) begin
+    for (id = stale; id < frames.size() && frames[id].group == 4; id++) begin
         wait_frame_out(id, 80000.0, "case 3: frame stamped without time");
         if (frames[id].stamp_valid) begin
             fail($sformatf("case 3: frame %0d cut while time was not valid has stamp-valid set", id));
@@ -971,14 +992,17 @@ endtask
 //   entry 5: three more of flow 140 fill the table again, about 294 cycles after entry 4 was held
 // The specification skips the gap as soon as a held cell has waited 256 cycles with the table
 // full, so flow 140's second frame is delivered whole, one skip per flow. The trials fall at
-// different phases of the resequencer's 128-cycle age tick.
+// different phases of the resequencer's 128-cycle age tick. The two frames that lost their
+// first cell are each counted once in 0x1C.
 task automatic test_full_table();
     logic [31:0] timeouts_before;
+    logic [31:0] discarded_before;
     int          trials;
     int          first;
     int          kept;
     trials = 0;
     read_counter(11, timeouts_before);
+    read_counter(12, discarded_before);
     for (int group = 2; group_first(group) >= 0; group++) begin
         first = group_first(group);
         kept = first + 5;
@@ -994,6 +1018,7 @@ task automatic test_full_table();
     end
     #(3000.0);
     expect_counter(11, timeouts_before + 2 * trials, "resequencer time-outs, one skip per full table");
+    expect_counter(12, discarded_before + 2 * trials, "frames discarded at egress, two that lost their first cell per trial");
 endtask
 
 // DR-06: register port across resets
