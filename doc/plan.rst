@@ -861,46 +861,71 @@ pin, and ABC's delay mapping adds gates beside them. Both counts come from
 RTL freeze
 ==========
 
-The RTL is frozen at commit b13112f, the last commit that changed ``rtl/``;
-the full pass (clock tree, routing, GDS and sign-off in both modes) was made
-on it. A later RTL change needs a reason from a report, a review or a failing
-test, and goes in as an ECO: the frozen RTL and scripts stay, and the change
-is a patch with its own sign-off configuration.
+The RTL was frozen at commit b13112f, on which the first full pass (clock
+tree, routing, GDS and sign-off in both modes) was made. From the freeze on,
+an RTL change needs a reason from a sign-off report, a review or a failing
+test, and its commit names that reason. Closure fixes go into ``rtl/``
+directly. An ECO, a patch in ``eco/`` with its own sign-off configuration on
+the released design, is only for a change that is asked for as an ECO after
+release, and none has been.
 
 Three behaviours at the ports differed from the interface specification on
-the frozen RTL. The bench had carved them out, so it was first made to check
-the rule in full and seen to fail, and each was then closed:
+the frozen RTL, and the bench had carved them out. The bench was first made
+to check each rule in full and seen to fail, and each was then closed in the
+RTL or, where the rule could not hold for the product, in the specification
+and the model with its reason.
 
-* Host transmit gap. After a frame whose last cell held 30 bytes or fewer
-  the next ready frame followed 5 to 12 idle cycles later, 15 to 25 after
-  frames of 1 to 16 bytes. The host transmit path read all eight words of a
-  last cell before it handed the frame back, and a new queue head waited for
-  the egress queue manager's release scan. It now reads a last cell only up to
-  its last payload word and hands the frame back then, and a new head is
-  tested for release as its header is read. The bench's bank-fill train in
-  ``dr02`` carries last cells of every length from 1 to 56 bytes. Behind a
-  one-cell frame of fewer than 30 bytes one idle cycle cannot be met, because
-  the next frame's place in the banks is read from that frame's last header.
-  The interface specification now allows the next frame to start up to 32
-  cycles after such a frame's start, the rate at which the links deliver
-  cells, and the bench checks that bound.
-* Frames wholly dropped at full banks. A frame whose cells all found a full
-  bank, its first included, never opened a reassembly context and was not
-  counted in register 0x1C. The egress queue manager now counts a lost first
-  cell. ``dr02`` checks the count after flow 149's eight cells are dropped.
-  The same gap left out a frame whose first cell was lost in a resequencer
-  skip, which ``dr05`` now counts in each full-table trial. The egress queue
-  manager keeps one bit per flow so that a frame that lost its start is
-  counted once.
-* Short frames at line rate. Frames of fewer than 10 bytes arrive faster than
-  the segmenter can write their cells, eight buffer words each, so a run of
-  them waits in the 16-entry receive queue and is stamped late, and a longer
-  run overflows the queue. The interface specification promised that such
-  bursts were buffered as long as the ingress cells lasted, which the cell
-  buffers' write rate cannot give. It now states that a run of 6 such frames
-  is taken whole, with a stamp at most 30 ticks after the first byte's
-  arrival, and what happens to a longer run. ``dr03`` sends a run of 6
-  one-byte frames and one of 6 frames of 1 to 9 bytes.
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - change
+     - reason
+     - run or test that showed it
+   * - The transmit fetch makes no dequeue of the queue dequeued in the
+       previous cycle (the turn stays with the waiting link); the queue
+       manager's dequeue bypass is removed (section Ingress dequeue)
+     - setup -1.141 ns at slow, 237 endpoints, from the popped cell number
+       through the next-pointer read to the fetch and back
+     - sign-off run S3 (``runs/signoff_third.rst``); the assertion
+       ``dequeue_after_pop`` in every bench run
+   * - A release flop per core unit after each ``clk_core`` reset
+       synchroniser, bypassed in test mode (section Reset distribution)
+     - recovery -0.47 ns over the core reset trunk, which spanned the core
+       from one synchroniser output
+     - sign-off run S3
+   * - Host transmit reads a last cell only to its last payload word and
+       hands the frame back then; a new egress head is tested for release as
+       its header is read
+     - the next ready frame followed 5 to 12 idle cycles after last cells of
+       30 bytes or fewer, where the specification asks for one
+     - ``dr02`` bank-fill train: frame 23 left 80 ns after the frame before
+       it
+   * - Specification and model: behind a one-cell frame of fewer than 30
+       bytes the next frame starts within 32 cycles of that frame's start
+     - the next frame's place is read from the short frame's last header, so
+       one idle cycle cannot be met; 32 cycles a cell is the links' delivery
+       rate
+     - ``dr02``: frame 69 left 40 ns after a 2-byte frame; now at most 7
+       cycles start to start
+   * - The egress queue manager counts a lost first cell in 0x1C; the
+       resequencer's lost-frame report carries no cell flags
+     - frames wholly dropped at full banks were not counted
+     - ``dr02``: counter 0x1C read 2, expected 3
+   * - The egress queue manager keeps a discard bit per flow, so a frame
+       that lost its start counts once
+     - frames whose first cell was lost in a resequencer skip were not
+       counted
+     - ``dr05``: counter 0x1C read 1, expected 11
+   * - Specification and model: a line-rate run of 6 frames under 10 bytes
+       is taken whole and stamped at most 30 ticks late; longer runs overflow
+       the 16-entry receive queue
+     - the old text promised buffering for as long as the 128 ingress cells
+       lasted, which the cell buffers' write rate (8 words a cell) cannot
+       give
+     - ``dr03``: a 40-frame run lost frame 36; in a run of 10 one-byte
+       frames a stamp came 12 ticks after its first byte, where 8 were
+       allowed
 
 Protocol models
 ===============
