@@ -5,7 +5,7 @@ THREADS ?= 4
 N_FQ ?= 32
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) N_FQ=$(N_FQ)
 
-.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-xcheck test-flow test-early
+.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-xcheck test-iqm test-flow test-early
 
 synth place picture cts finish gds:
 	$(FLOW) $@
@@ -21,6 +21,7 @@ vectors:
 include model/Makefile
 include scripts/measure.mk
 include tests/xcheck/xcheck.mk
+include tests/iqm/iqm.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
 # its figures recorded in runs/signoff.csv, then the measurements that it does
@@ -37,9 +38,9 @@ signoff:
 check:
 	$(FLOW) check CHECKED=repair
 
-# CI: functional sign-off groups, the four-state reset check, the flow through
+# CI: functional sign-off groups, the four-state reset check, the queue manager check, the flow through
 # placement with its targets, and the early sign-off of the placed database
-test: test-function test-xcheck test-flow test-early
+test: test-function test-xcheck test-iqm test-flow test-early
 
 test-function:
 	signoff run signoff/beaumaris.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -47,6 +48,10 @@ test-function:
 test-xcheck:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-selftest
+
+test-iqm:
+	$(MAKE) iqm-check
+	$(MAKE) iqm-check-selftest
 
 test-flow:
 	$(FLOW) detail_place
