@@ -49,6 +49,10 @@ opt
 setundef -zero
 
 # ABC maps for the core clock's period with the delay script
+# The script times and sizes without wire loads. The kit's Liberty picks its wire-load
+# model by area, and once the logic passed about 320,000 um2 ABC took the 100k model and
+# buffered nearly every net (44,000 buf_1 against 11,000 before); placement repair buffers
+# on real wires instead.
 set abc_constraints $out/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
