@@ -616,6 +616,96 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock nets over the fanout limit split behind $split_count buffers"
 
+# Clock pins far from their driver
+# The tree builder leaves a few sinks on a net that runs into another part of the
+# core. In run R3 the fifth clock monitor's reset synchroniser hung 1,400 um from its
+# leaf buffer (366 ps at its clock pin at typical, against 150 ps) with receive flops
+# on the same net, and transmit data flops up to 800 um from theirs. Sinks beyond
+# reach of their driver are grouped by place, and each group gets a buffer at its
+# centre, fed through a buffer every far step along the way. A forwarding gate
+# counts as a sink, so that it stays with the data flops beside it.
+# The tree builder's sink wires average 160 um on this design (its CTS-0101 report), so
+# a sink beyond 250 um is outside its leaf's cluster; a group spans about one cluster.
+set sink_reach 250.0
+set group_span 150.0
+# A buf_16 holds a clock pin's slew under 150 ps at typical over about 700 um of wire
+# (run R3: 166 ps at 780 um, 366 ps at 1,400 um)
+set far_step 600.0
+set far_master [[ord::get_db] findMaster $trunk_cell]
+proc is_clock_sink {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_gate $inst]} {
+        return [expr {$pin eq "CLK" && [string match *u_forward_gate* [$inst getName]]}]
+    }
+    return [expr {$pin in {CLK GATE GATE_N} && [[$inst getMaster] isCore]}]
+}
+set far_groups 0
+set far_sinks 0
+set far_buffers 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_clock_sink $iterm]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $sink_reach * $dbu} {
+            lappend far [list $x $y $iterm $distance]
+        }
+    }
+    while {[llength $far]} {
+        # Seeded by the farthest sink
+        set far [lsort -integer -decreasing -index 3 $far]
+        lassign [lindex $far 0] sx sy
+        set members {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink x y
+            if {[llength $members] < $max_fanout && abs($x - $sx) + abs($y - $sy) <= $group_span * $dbu} {
+                lappend members $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
+        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
+        set steps [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / ($far_step * $dbu))))}]
+        incr far_groups
+        set input $net
+        for {set step 1} {$step <= $steps} {incr step} {
+            set fraction [expr {double($step) / $steps}]
+            set name clk_far_${far_groups}_$step
+            set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
+            $buffer setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            set input $output
+            incr far_buffers
+        }
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $input
+            incr far_sinks
+        }
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock pins beyond $sink_reach um of their driver: $far_sinks in $far_groups groups, $far_buffers buffers"
+
 # Checkpoint with the tree built, for restarts of the balancing below
 write_db $out/cts_tree.odb
 
