@@ -558,6 +558,30 @@ global_connect
 detailed_placement
 puts "SPI output flop's clock [[$miso_driver getInst] getName] fed from [$sclk_root getName]; mux, inverter and flop moved beside their pads"
 
+# SPI tree behind a buffer at the mux
+# With the mux beside the clock pad, its output ran 1,400 um to the root of the SPI
+# tree: 250 fF on a mux2_2, 0.72 ns at the slow corner ahead of the output flop's
+# inverter (run R3). A buffer beside the mux takes the tree's wire, so that the mux
+# drives only that buffer and the inverter.
+set sclk_mux [[driver_of $sclk_root] getInst]
+set sclk_tree_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] spi_sclk_tree_buffer]
+$sclk_tree_buffer setLocation {*}[$sclk_mux getLocation]
+$sclk_tree_buffer setPlacementStatus PLACED
+set sclk_tree_net [odb::dbNet_create $block spi_sclk_tree]
+$sclk_tree_net setSigType CLOCK
+foreach iterm [$sclk_root getITerms] {
+    if {[$iterm isOutputSignal] || $iterm eq $miso_input} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $sclk_tree_net
+}
+[$sclk_tree_buffer findITerm A] connect $sclk_root
+[$sclk_tree_buffer findITerm X] connect $sclk_tree_net
+global_connect
+detailed_placement
+puts "SPI tree behind [$sclk_tree_buffer getName]; [$sclk_mux getName] drives [expr {[llength [$sclk_root getITerms]] - 1}] loads"
+
 # Clock nets over the fanout limit
 # The tree builder leaves a small gated branch behind one buffer with up to 16 sinks,
 # against the kit's fanout limit of 8. Such a net's loads are cut by position into
@@ -815,6 +839,124 @@ foreach sram $srams {
     $pin connect [nearest_tap $pin $wanted $taps $tap_search]
 }
 estimate_parasitics -placement
+
+# Test clock mux inputs on the core tree
+# In test mode the receive clocks and the SPI clock come from clk_core through each
+# mux's second input, which the tree builder had put on core leaves up to 1,000 um
+# away (run R3): in shift the host receive flops then came 1 ns after the core flops,
+# which cost chain 6's first scan pin its hold, and the SPI output flop 1.6 ns after
+# them, over the port skew limit. Each such input is hung on the core tap whose
+# arrival centres its domain's clock pins on the core flops' median. The transmit
+# clock's mux stays on the pad's net (see the trunk above).
+# A test mux sits beside its pad, off the register leaves, so its search reaches
+# further than the SRAMs' (tap_search)
+set mux_tap_search 400.0
+# The specification's shift skew limit: 3% of the 40 ns shift period
+set shift_skew_limit 1.2
+proc early_arrival {iterm} {
+    set pin [sta_pin $iterm]
+    return [expr {min([sta::pin_property $pin arrival_max_rise], [sta::pin_property $pin arrival_max_fall])}]
+}
+# Clock pins below a net through buffers, inverters and clock gates
+proc domain_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [is_gate $inst]} {
+            set next [output_net $inst]
+            if {$next ne "NULL"} {
+                lappend sinks {*}[domain_sinks $next]
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+set core_median [median [concat [arrivals [sinks_below $register_net]] [arrivals [sinks_below $gate_net 1]]]]
+set tx_mux_net [[pad_core_pin clk_tx] getNet]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set first [$inst findITerm A0]
+    set second [$inst findITerm A1]
+    if {[$first getNet] eq "NULL" || [$first getNet] eq $tx_mux_net} {
+        continue
+    }
+    # Test clock muxes only: their first input is a clock pad's net
+    set pad [driver_of [$first getNet]]
+    if {$pad eq "" || ![string match sg13g2_IOPadIn* [[[$pad getInst] getMaster] getName]]} {
+        continue
+    }
+    set base [early_arrival $first]
+    set sinks [domain_sinks [output_net $inst]]
+    set delays [lsort -real [lmap sink $sinks {expr {[early_arrival $sink] - $base}}]]
+    set miso_pin [$miso_flop findITerm CLK]
+    set old [[$second getNet] getName]
+    $second disconnect
+    if {$miso_pin ni $sinks} {
+        # A receive domain: its median clock pin on the core flops' median
+        set wanted [expr {$core_median - [median $delays]}]
+        set tap [nearest_tap $second $wanted [tap_candidates $register_net] $mux_tap_search]
+        if {$tap eq ""} {
+            error "no core tap within $mux_tap_search um of [$inst getName]"
+        }
+        $second connect $tap
+    } else {
+        # The SPI domain's only port register in shift is its output flop, launched at
+        # the falling edge, which the pad and the tree pass 0.7 ns slower than the rising
+        # one (run R3). The core leaves near the mux came too late for the output's
+        # budget (R3: 0.9 ns short), so the input takes a buffered line from the trunk
+        # node that puts the flop half the shift skew limit ahead of the core flops'
+        # median, which leaves the output most of its budget.
+        set miso_delay [expr {[early_arrival $miso_pin] - $base}]
+        set wanted [expr {$core_median - $shift_skew_limit / 2.0 - $miso_delay}]
+        set trunk_stage_delay [expr {[arrival [driver_of [lindex $trunk_nets 1]]] - [arrival [driver_of [lindex $trunk_nets 0]]]}]
+        # The SDC's core clock has the default waveform, falling at half its period
+        set falling_edge [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+        lassign [$second getAvgXY] found mx my
+        set best ""
+        set best_error 1e9
+        foreach net [lrange $trunk_nets 0 end-1] {
+            set driver [driver_of $net]
+            set pin [sta_pin $driver]
+            lassign [$driver getAvgXY] found tx ty
+            set steps [expr {max(1, int(ceil((abs($tx - $mx) + abs($ty - $my)) / ($far_step * $dbu))))}]
+            set fall [expr {[sta::pin_property $pin arrival_max_fall] - $falling_edge + $steps * $trunk_stage_delay}]
+            if {abs($fall - $wanted) < $best_error} {
+                set best_error [expr {abs($fall - $wanted)}]
+                set best [list $net $tx $ty $steps $fall]
+            }
+        }
+        lassign $best tap tx ty steps fall
+        set input $tap
+        for {set step 1} {$step <= $steps} {incr step} {
+            set fraction [expr {double($step) / $steps}]
+            set name spi_test_clock_$step
+            set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
+            $buffer setLocation [expr {round($tx + ($mx - $tx) * $fraction)}] [expr {round($ty + ($my - $ty) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            set input $output
+        }
+        $second connect $input
+        set tap $input
+        puts [format "SPI test clock from %s through %d buffers: falling edge at the mux %.3f ns estimated, wanted %.3f" \
+            [$tap getName] $steps $fall $wanted]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "test clock mux %s: clock pins %.3f to %.3f ns behind it, second input moved from %s to %s (%.3f ns, wanted %.3f)" \
+        [$inst getName] [lindex $delays 0] [lindex $delays end] $old [[$second getNet] getName] [arrival $second] $wanted]
+}
 
 # Transmit data behind the forwarded clock
 # The output pad rises about 0.5 ns slower than it falls into the board load, so a
