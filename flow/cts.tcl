@@ -958,6 +958,101 @@ foreach inst [$block getInsts] {
         [$inst getName] [lindex $delays 0] [lindex $delays end] $old [[$second getNet] getName] [arrival $second] $wanted]
 }
 
+# Transmit port registers toward their clock's mean
+# Port budgets count from the mean arrival over a clock's registers; run R3's transmit
+# data flops came up to 0.53 ns ahead of it (limit 0.5) where the tree builder had hung
+# them on branch nets. The forwarding gates stay where they are, so the data leave
+# later against their forwarded clock: the output hold at the fast corner gains, and
+# the setup at the slow corner, which has the larger margin, loses as much. A port register more than a window ahead of the mean gets delay
+# buffers ahead of its clock pin; one more than a window after it is hung on the
+# transmit tap whose arrival at its pin comes nearest the mean.
+# Half the port skew limit of 0.5 ns
+set port_window 0.25
+set tx_root ""
+foreach iterm [$tx_mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set tx_root [output_net [$iterm getInst]]
+    }
+}
+proc clock_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set sum [expr {$sum + [sta::pin_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+set tx_mean [clock_mean clk_tx]
+set ports_moved 0
+set port_delays 0
+# Port registers of the transmit clock: the flops that launch the transmit data, and
+# those that capture an input timed against clk_tx (cycle_start)
+set port_flops {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[regexp {^(link[0-9]_tx_data|host_tx_data|host_tx_frame)} $name]} {
+        set path [lindex [find_timing_paths -path_delay max -to [get_ports $name]] 0]
+        set flop [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+        if {[$flop findITerm CLK] eq "NULL"} {
+            error "port $name is not launched by a flop"
+        }
+        lappend port_flops $flop
+    } elseif {[$port getIoType] eq "INPUT"} {
+        foreach path [find_timing_paths -path_delay max -from [get_ports $name] -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set launch [get_property $path startpoint_clock]
+            set capture [get_property $path endpoint_clock]
+            if {$launch eq "" || $capture eq "" || [get_name $launch] ne "clk_tx" || [get_name $capture] ne "clk_tx"} {
+                continue
+            }
+            set flop [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+            if {[$flop findITerm CLK] ne "NULL" && $flop ni $port_flops} {
+                lappend port_flops $flop
+            }
+        }
+    }
+}
+foreach flop $port_flops {
+    set pin [$flop findITerm CLK]
+    set before [arrival $pin]
+    if {abs($before - $tx_mean) <= $port_window} {
+        continue
+    }
+    if {$before > $tx_mean} {
+        # Late: an earlier tap within reach
+        set tap [nearest_tap $pin $tx_mean [tap_candidates $tx_root] $tap_search]
+        if {$tap eq "" || $tap eq [$pin getNet]} {
+            continue
+        }
+        $pin disconnect
+        $pin connect $tap
+    } else {
+        # Early: delay buffers ahead of its clock pin, up to the window's middle
+        set count [expr {int(ceil(($tx_mean - $port_window / 2.0 - $before) / $leaf_delay_step))}]
+        set source [$pin getNet]
+        lassign [$flop getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name clk_port_delay_[incr port_delays]
+            set buffer [odb::dbInst_create $block $leaf_delay_master ${name}_buffer]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $output
+            set source $output
+        }
+        $pin disconnect
+        $pin connect $source
+    }
+    puts [format "transmit port register %s: %.3f ns (mean %.3f)" [$flop getName] $before $tx_mean]
+    incr ports_moved
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "transmit port registers moved toward the mean: $ports_moved, $port_delays delay buffers"
+
 # Transmit data behind the forwarded clock
 # The output pad rises about 0.5 ns slower than it falls into the board load, so a
 # falling data bit leaves ahead of the forwarded clock's rising edge: run R1 read hold
