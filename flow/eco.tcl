@@ -148,9 +148,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 
 # Repairs
 # Slew, capacitance and fanout first, then setup with a margin for the slow corner's
-# maximum RC, then hold.
+# maximum RC, then hold. The hold margin covers the new routes after repair and the
+# sign-off's minimum RC at the fast corner: run R3 repaired to 0.05 ns, read 0.017 ns
+# after the routes and -0.007 ns at sign-off (an SRAM data input), so 0.057 ns went.
 set setup_margin 0.15
-set hold_margin 0.05
+set hold_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
