@@ -161,13 +161,26 @@ for name, size, boxes in front_end_tiles:
 # (MFil.a2 5). Squares on a 5 um pitch fill open ground at 49%, or at 71% on Metal2, which
 # carries the least routing (16% drawn against 30% or more on the others); both stay under
 # the local maximum of 75% (MFil.k). Smaller squares then go between the wires.
+# Extraction reads the routed database, which has no fill, so fill beside a wire adds
+# capacitance that timing does not see. By the kit's extraction rules a wire between
+# neighbours 0.525 um away takes 0.028 to 0.030 fF/um more on Metal3 to Metal5 than
+# between neighbours 2.52 um away, and 0.010 to 0.014 fF/um more at 1.05 um on Metal4
+# and Metal5, against 0.18 fF/um on the average wire (run S3's extraction). Metal4 and
+# Metal5 keep their fill 1.05 um from their own shapes: on run R3's layout their
+# emptiest 800 um windows then hold 32.6% and 29.7% (MFil.h: at least 25%), and their
+# global densities 49.8% and 53.9% (Mn.j: at least 35%). Metal3 keeps 0.5 um: at
+# 1.05 um its emptiest window fell from 29.8% to 24.4%. Metal2 keeps 0.5 um: its
+# global density is 37.2% with that clearance (Mn.j). Metal1 carries no routing.
 metal_clearance = 0.5
+signal_clearance = 1.05
 metal_spacing = 0.6
-metals = [("Metal1", 8, 3.5), ("Metal2", 10, 4.2), ("Metal3", 30, 3.5), ("Metal4", 50, 3.5), ("Metal5", 67, 3.5)]
+metals = [("Metal1", 8, 3.5, metal_clearance), ("Metal2", 10, 4.2, metal_clearance),
+          ("Metal3", 30, 3.5, metal_clearance), ("Metal4", 50, 3.5, signal_clearance),
+          ("Metal5", 67, 3.5, signal_clearance)]
 metal_free = fill_area - kept_clear.sized(um(metal_clearance)) - keep_out - trans.sized(um(1.0))
 metal_free -= flat(*NO_METAL_FILL, inside_kept_clear=True)
-for name, number, open_size in metals:
-    free = metal_free - flat(number).sized(um(metal_clearance))
+for name, number, open_size, clearance in metals:
+    free = metal_free - flat(number).sized(um(clearance))
     free.merge()
     counts = []
     for size, pitch in [(open_size, 5.0), (2.0, 2.6), (1.0, 1.6)]:
@@ -193,7 +206,7 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
 # on Metal2 and Metal3, a few in 300,000), so every tile that overlaps another or comes
 # closer than the spacing it was laid out with is taken out again.
 tile_spacing = {ACTIV: 1.6, GATPOLY: 0.9, 126: 3.2, 134: 3.2}
-tile_spacing.update({number: metal_spacing for name, number, open_size in metals})
+tile_spacing.update({number: metal_spacing for name, number, open_size, clearance in metals})
 fill_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("fill_")}
 conflicts = pya.Region()
 for number, sizes in tile_sizes.items():
