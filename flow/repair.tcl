@@ -21,6 +21,42 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Reset trees
+# repair_design builds each release flop's tree from buf_1 and buf_2, which the kit's
+# limits allow up to 0.3 pF and 2.5 ns. On extracted wires at the slow corner those
+# slews cost the recovery checks 1 ns and more (sign-off run S3: -0.47 ns), while the
+# estimate here still reads positive, so repair_timing never sees them. Below each
+# release flop and its test-mode bypass gates (two levels at most), every buffer and
+# inverter of the tree becomes at least a size-4 cell.
+set reset_sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set reset_resized 0
+foreach flop [get_cells -hierarchical *reset_release_*] {
+    set nets [get_nets -of_objects [get_pins -of_objects $flop -filter "direction == output"]]
+    set depth 0
+    while {[llength $nets] > 0 && $depth < 32} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                set is_tree [regexp {^sg13g2_(buf|inv)_} $master]
+                set is_flop [regexp {^sg13g2_(s?df|dl)} $master]
+                if {!$is_tree && !($depth < 2 && !$is_flop)} {
+                    continue
+                }
+                if {[dict exists $reset_sizes $master]} {
+                    replace_cell $cell [dict get $reset_sizes $master]
+                    incr reset_resized
+                }
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets [lsort -unique $next]
+        incr depth
+    }
+}
+puts "reset trees: $reset_resized buffers and inverters raised to size 4"
+
 # Setup in the functional mode
 repair_timing -setup -repair_tns 100
 
