@@ -60,7 +60,10 @@ abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $slow_lib {*}$dont_use_ar
 
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+# A tie for each constant input
+# One tie for the whole chip left long tie nets to the SRAMs' held BIST inputs,
+# which broke the antenna rule into the macros; each tie is placed by its pin.
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 # Reports and netlist
 tee -o $out/synth_check.txt check

@@ -22,22 +22,71 @@ module tfi_sram_512x64 (
     logic [63:0] wmask_q;
     logic [63:0] dout;
 
-    // Pin registers
+    // Pin registers, one always_ff per bit, kept
+    // Synthesis merges equal registers, within a bus and across wrappers that share
+    // an input: in sign-off run S3 one mask flop drove a macro's whole mask bus
+    // across its pin edge (A_BM slew 1.41 ns against 0.60 ns). Each pin has its own
+    // flop, which placement holds at the macro's pin edge.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            en_q    <= 1'b0;
-            we_q    <= 1'b0;
-            re_q    <= 1'b0;
-            addr_q  <= '0;
-            wdata_q <= '0;
-            wmask_q <= '0;
+            en_q <= 1'b0;
         end else begin
-            en_q    <= en;
-            we_q    <= en & we;
-            re_q    <= en & ~we;
-            addr_q  <= addr;
-            wdata_q <= wdata;
-            wmask_q <= wmask;
+            en_q <= en;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            we_q <= 1'b0;
+        end else begin
+            we_q <= en & we;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            re_q <= 1'b0;
+        end else begin
+            re_q <= en & ~we;
+        end
+    end
+
+    for (genvar index = 0; index < 9; index++) begin : g_addr
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                addr_q[index] <= 1'b0;
+            end else begin
+                addr_q[index] <= addr[index];
+            end
+        end
+    end
+
+    for (genvar index = 0; index < 64; index++) begin : g_wdata
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                wdata_q[index] <= 1'b0;
+            end else begin
+                wdata_q[index] <= wdata[index];
+            end
+        end
+    end
+
+    // Masks reset to ones
+    // The macro ignores its mask while A_MEN is low, as it is in reset. A mask input
+    // held at ones then leaves a constant, which a tie at the pin drives.
+    for (genvar index = 0; index < 64; index++) begin : g_wmask
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                wmask_q[index] <= 1'b1;
+            end else begin
+                wmask_q[index] <= wmask[index];
+            end
         end
     end
 
