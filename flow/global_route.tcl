@@ -15,42 +15,51 @@ hold_port_nets
 # Antenna diodes at the SRAMs
 # The SRAM abstracts carry no antenna values, so the router's check cannot see a long
 # wire into an SRAM input, nor one from an SRAM output into a gate. A diode beside
-# each SRAM input and beside each gate input that an SRAM drives protects them.
+# each SRAM input and beside each gate input that an SRAM drives protects them. Each
+# joins the fence along its macro's pin edge (global placement), or its gate's fence,
+# so that legal placement keeps it beside the pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set protected {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         continue
     }
+    set fence [$block findGroup [regsub {\.u_macro$} [$inst getName] {}]_pin_edge]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         if {[$iterm isInputSignal]} {
-            lappend protected $iterm
+            lappend protected [list $iterm $fence]
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} {
-                    lappend protected $load
+                    lappend protected [list $load [[$load getInst] getGroup]]
                 }
             }
         }
     }
 }
 set count 0
-foreach iterm $protected {
+set fenced 0
+foreach entry $protected {
+    lassign $entry iterm fence
     lassign [$iterm getAvgXY] found x y
     set cell [odb::dbInst_create $block $diode antenna_sram_$count]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect [$iterm getNet]
+    if {$fence ne "NULL"} {
+        $fence addInst $cell
+        incr fenced
+    }
     incr count
 }
 global_connect
 detailed_placement
 check_placement -verbose
-puts "antenna diodes at SRAM pins: $count"
+puts "antenna diodes at SRAM pins: $count, $fenced of them in pin-edge fences"
 
 # Layer adjustments
 # Crowding Metal2 slows detailed routing most on this kit, so Metal2 keeps the most

@@ -70,6 +70,77 @@ lassign [size_of cbuf_ram0] wide_width wide_height
 lassign [size_of cal_ram0] cal_width cal_height
 lassign [size_of ftab_ram] ftab_width ftab_height
 
+# Depth of the strip along each macro's pin edge
+# The strip holds the cells on the macro's pins (pin_cells), counted as the scan
+# twins that flops become, with an antenna diode for each pin (global route),
+# filled to 0.45: below the core's placement density of about 0.5, since repair
+# adds no buffer inside the strip. The grid stage cuts rows 2 um short of each
+# macro, and the strip is never shallower than the halo.
+set strip_fill 0.45
+set row_cut 2.0
+proc area_of {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set diode_area [area_of [[ord::get_db] findMaster sg13g2_antennanp]]
+# Cells that belong beside a macro pin (as the global placement stage finds them): on the pin's net, a cell of the wrapper or a
+# tie; or an inverter there with the wrapper's flop behind it, since a flop that
+# resets to ones is a reset-to-zero flop between inverters
+proc pin_cells {macro net wrapper} {
+    set cells {}
+    foreach other [$net getITerms] {
+        set cell [$other getInst]
+        set master [$cell getMaster]
+        if {$cell eq $macro || ![$master isCore]} {
+            continue
+        }
+        if {[string first "$wrapper." [$cell getName]] == 0 || [string match sg13g2_tie* [$master getName]]} {
+            lappend cells $cell
+        } elseif {[string match sg13g2_inv_* [$master getName]]} {
+            foreach input [$cell getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$input getNet] getITerms] {
+                    if {[$driver isOutputSignal] && [string first "$wrapper." [[$driver getInst] getName]] == 0} {
+                        lappend cells $cell [$driver getInst]
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+set strips [dict create]
+dict for {name inst} $macros {
+    set wrapper [regsub {\.u_macro$} [$inst getName] {}]
+    set area 0.0
+    set members [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set area [expr {$area + $diode_area}]
+        # A pin register, read-data flop or tie is alone on its pin's net; the clock pin's
+        # net reaches every flop
+        if {[llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach cell [pin_cells $inst $net $wrapper] {
+            if {[dict exists $members [$cell getName]]} {
+                continue
+            }
+            dict set members [$cell getName] 1
+            set master [$cell getMaster]
+            set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+            set area [expr {$area + [area_of [expr {$twin ne "NULL" ? $twin : $master}]]}]
+        }
+    }
+    set width [lindex [size_of $name] 0]
+    set depth [expr {$row_cut + ceil($area / ($width * $strip_fill) / $row_height) * $row_height}]
+    dict set strips $name [expr {max($halo, $depth)}]
+}
+
 # Columns of the wide rows: outer halos in the bands, the gap on the core's centre line
 set left_x [on_grid [expr {$core_left + $band - $halo}] $site_width $core_left]
 set right_x [on_grid [expr {$core_right - $band + $halo - $wide_width}] $site_width $core_left]
@@ -91,9 +162,9 @@ set upper_y [expr {$middle_y + $wide_height + 2.0 * $halo}]
 set cal0_x [on_grid [expr {$centre - $gap / 2.0 - $cal_width}] $site_width $core_left]
 set cal1_x [on_grid [expr {$centre + $gap / 2.0}] $site_width $core_left]
 
-# Flow table at the east end of the egress channel, under bank 1, pins facing the channel
+# Flow table at the east end of the egress channel, under bank 1's pin strip, pins facing the channel
 set ftab_x [on_grid [expr {$core_right - $band + $halo - $ftab_width}] $site_width $core_left]
-set ftab_y [on_grid [expr {$middle_y - 2.0 * $halo - $ftab_height}] $row_height $core_bottom]
+set ftab_y [on_grid [expr {$middle_y - [dict get $strips rbank_ram1] - $halo - $ftab_height}] $row_height $core_bottom]
 
 set places [dict create \
     rbank_ram2 [list $left_x $south_y MX] \
@@ -114,12 +185,50 @@ dict for {name place} $places {
     $inst setPlacementStatus FIRM
 }
 
-# Halos as hard placement blockages
+# Edge of a macro that carries its signal pins, bottom or top
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set bottom 0
+    set top 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            incr bottom
+        } else {
+            incr top
+        }
+    }
+    return [expr {$bottom > $top ? "bottom" : "top"}]
+}
+
+# Halos as hard placement blockages, on the three sides without pins
+# The strip along the pin edge is a soft blockage: global placement leaves it empty,
+# and a fence there (global placement stage) then holds the macro's pin registers,
+# read-data flops, ties and antenna diodes beside its pins.
 dict for {name inst} $macros {
     set box [$inst getBBox]
-    odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - [dbu $halo], [$core xMin])}] [expr {max([$box yMin] - [dbu $halo], [$core yMin])}] \
-        [expr {min([$box xMax] + [dbu $halo], [$core xMax])}] [expr {min([$box yMax] + [dbu $halo], [$core yMax])}]
+    set depth [dbu [dict get $strips $name]]
+    set x1 [expr {max([$box xMin] - [dbu $halo], [$core xMin])}]
+    set x2 [expr {min([$box xMax] + [dbu $halo], [$core xMax])}]
+    if {[pin_edge $inst] eq "bottom"} {
+        set y1 [expr {max([$box yMin] - $depth, [$core yMin])}]
+        set y2 [expr {min([$box yMax] + [dbu $halo], [$core yMax])}]
+        odb::dbBlockage_create $block $x1 [$box yMin] $x2 $y2
+        odb::dbBlockage_create $block $x1 $y1 [$box xMin] [$box yMin]
+        odb::dbBlockage_create $block [$box xMax] $y1 $x2 [$box yMin]
+        set strip [odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] [$box yMin]]
+    } else {
+        set y1 [expr {max([$box yMin] - [dbu $halo], [$core yMin])}]
+        set y2 [expr {min([$box yMax] + $depth, [$core yMax])}]
+        odb::dbBlockage_create $block $x1 $y1 $x2 [$box yMax]
+        odb::dbBlockage_create $block $x1 [$box yMax] [$box xMin] $y2
+        odb::dbBlockage_create $block [$box xMax] [$box yMax] $x2 $y2
+        set strip [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $y2]
+    }
+    $strip setSoft
 }
 
 # Keep-out in the north-east corner: no cells, and no wires below the top metals
@@ -191,6 +300,9 @@ set report [open $out/macros.rpt w]
 dict for {name box} $boxes {
     puts $report [format "%-10s %-32s %-3s %8.2f %8.2f %8.2f %8.2f" $name [[[dict get $macros $name] getMaster] getName] \
         [[dict get $macros $name] getOrient] {*}$box]
+}
+dict for {name depth} $strips {
+    puts $report [format "pin_strip_um %-10s %.2f" $name $depth]
 }
 puts $report [format "row_gap_um %.2f" $gap]
 puts $report [format "north_gap_um %.2f" $north_gap]
