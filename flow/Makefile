@@ -6,6 +6,8 @@ THREADS ?= 4
 CORE_UTILISATION ?= 0.53
 # Empty: the die follows the core and the pad ring
 DIE_SIDE ?=
+# Largest die area, um2: the die-area goal at RTL freeze
+DIE_AREA_LIMIT ?= 8.25e6
 # Between the pads' inner edge and the core: core ring and pad connections
 CORE_MARGIN ?= 50
 
@@ -18,7 +20,7 @@ export OUT_DIR := $(OUT)
 export FLOW_DIR := flow
 RTL_DIR ?= rtl
 export SDC_FUNC := constraints/beaumaris_func.sdc
-export RTL_DIR N_FQ THREADS CORE_UTILISATION DIE_SIDE CORE_MARGIN PLATFORM_DIR SRAM_DIR SRAM_MACROS CORE_PERIOD_NS
+export RTL_DIR N_FQ THREADS CORE_UTILISATION DIE_SIDE DIE_AREA_LIMIT CORE_MARGIN PLATFORM_DIR SRAM_DIR SRAM_MACROS CORE_PERIOD_NS
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 

@@ -18,9 +18,10 @@ remove_buffers
 
 # Cell and macro area
 # Scan replacement later swaps each flop for its scan twin, so the twin's area is
-# counted now. Clock tree, hold buffers and repair add about 15% more (the kit's
-# designs at this size grew by 15 to 20% from placement to routing).
-set growth 0.15
+# counted now. Clock tree, repair and hold buffers add the rest: in run R2 the cells
+# and scan twins counted here (837,003 + 151,553 um2) grew to 1,242,967 um2 routed,
+# 25.7% more.
+set growth 0.257
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -64,6 +65,29 @@ set pad_pitch [expr {[$pad_master getWidth] / double($dbu)}]
 set corner_size [expr {[[[ord::get_db] findMaster sg13g2_Corner] getWidth] / double($dbu)}]
 set ring_depth [expr {$sealring_offset + $bondpad_depth + $pad_depth}]
 set core_margin $::env(CORE_MARGIN)
+
+# Core within the die-area goal
+# A core for the target utilisation that needs a larger die takes the largest that
+# fits, and then reads above the target by the ratio of their areas.
+set die_most [expr {floor(sqrt($::env(DIE_AREA_LIMIT)))}]
+set core_most [expr {$die_most - 2.0 * ($ring_depth + $core_margin)}]
+if {max($core_width, $core_height) > $core_most} {
+    set core_width [expr {floor($core_most / $site_width) * $site_width}]
+    set core_height [expr {floor($core_most / $row_height) * $row_height}]
+}
+# The last TopMetal2 strap (grid stage: 4 um wide at a 75.6 um pitch from 13.6 um)
+# needs 5 um to the core ring 4.5 um outside the core (TM2.bR): a core edge nearer
+# to it than that ends before the strap
+set strap_pitch 75.6
+set strap_offset 13.6
+set strap_width 4.0
+set strap_clearance [expr {4.5 + 5.0 + $strap_width}]
+set last_strap [expr {$strap_offset + floor(($core_width - $strap_offset) / $strap_pitch) * $strap_pitch}]
+if {$core_width - $last_strap < $strap_clearance} {
+    set core_width [expr {floor(($last_strap - $strap_width) / $site_width) * $site_width}]
+    set core_height [expr {floor(($last_strap - $strap_width) / $row_height) * $row_height}]
+}
+set expected [expr {$placed_area / ($core_width * $core_height)}]
 
 # Pads by side, in placement order (west and east bottom to top, north and south
 # left to right). Each interface is contiguous with its clock in the middle of its data.
@@ -147,6 +171,8 @@ puts $report "cell_area_um2 [format %.0f $cell_area]"
 puts $report "scan_growth_um2 [format %.0f $scan_area] ($flops flops)"
 puts $report "macro_area_um2 [format %.0f $macro_area]"
 puts $report "utilisation_target $utilisation"
+puts $report "growth $growth"
+puts $report "utilisation_expected [format %.4f $expected] (after tree and repair)"
 puts $report "core_um [format %.2f $core_width] x [format %.2f $core_height]"
 puts $report "die_um $die_side x $die_side"
 puts $report "pad_sites_per_side $sites_per_side"
@@ -156,6 +182,9 @@ dict for {side names} $pads {
     if {[llength $names] > $sites_per_side} {
         lappend failures "the $side side holds [llength $names] pads in $sites_per_side sites"
     }
+}
+if {$die_side > $die_most} {
+    lappend failures "the die ($die_side um) exceeds the die-area goal ($die_most um a side)"
 }
 set core_room [expr {$die_side - 2.0 * ($ring_depth + $core_margin)}]
 if {max($core_width, $core_height) > $core_room} {
