@@ -124,7 +124,8 @@ at a time on extracted parasitics (S1's TNS is setup over all endpoints). R2's
 figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``signoff_second.rst``, ``signoff_third.rst`` (with ``signoff.csv``), ``routed_first.rst``,
 ``synthesis_sizing.rst``
-(the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``bench_first_pass.rst``.
+(the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
+``bench_first_pass.rst``.
 The placed picture of P4 is ``placed.png`` and the routed picture of R2
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
