@@ -105,7 +105,7 @@ worked through cycle by cycle. The findings and what became of each:
      - high
      - None needed: the engine grants against available counts (cells
        enqueued and not yet granted), so the second grant is not made.
-     - bench, every run
+     - no directed test
    * - D3
      - With the waiting link passed over, a later slot's grant on another
        link dequeues a queue's earlier cell, so one flow's cells leave out of
@@ -165,7 +165,7 @@ worked through cycle by cycle. The findings and what became of each:
      - medium
      - None needed: its ready time is given in cycles of its own clock (four
        cycles, then lock from the 8th header).
-     - ``+test=reset_hard``
+     - no directed test
    * - R6
      - Release flops in the scan chains would reset their units whenever a 0
        shifts through them.
