@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 hold_port_nets
+hold_delay_nets
 
 # Forwarded-clock pins left out of hold repair
 # With two corners in one session a generated clock's latency mixes them (slow clock

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 hold_port_nets
+hold_delay_nets
 
 # Antenna diodes at the SRAMs
 # The SRAM abstracts carry no antenna values, so the router's check cannot see a long

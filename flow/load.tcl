@@ -62,6 +62,23 @@ proc hold_port_nets {} {
     }
 }
 
+# Nets into the delay cells that the clock tree stage places and holds (scan inputs,
+# transmit pads) are held too: the resizer refuses to put a buffer before a held load
+# and then stops the whole repair (RSZ-3006).
+proc hold_delay_nets {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
+
 proc write_stage {name} {
     write_db $::out/$name.odb
 }
