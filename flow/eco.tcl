@@ -181,6 +181,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair: $added cells added"
+hold_delay_nets 0
 
 # Routes again from the start
 # Routing only the changed nets on top of the old wires left the router hundreds of

@@ -112,6 +112,7 @@ foreach inst [$block getInsts] {
 puts "cells added by repair on the global routes: $added"
 
 # Antennas by the technology LEF's rules
+hold_delay_nets 0
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $out/global_route_antennas.rpt

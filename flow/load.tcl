@@ -63,9 +63,10 @@ proc hold_port_nets {} {
 }
 
 # Nets into the delay cells that the clock tree stage places and holds (scan inputs,
-# transmit pads) are held too: the resizer refuses to put a buffer before a held load
-# and then stops the whole repair (RSZ-3006).
-proc hold_delay_nets {} {
+# transmit pads) are held while the resizer runs: it refuses to put a buffer before a
+# held load and then stops the whole repair (RSZ-3006). They are released again
+# (hold 0) before antenna repair, which cannot add a diode to a held net (ODB-0373).
+proc hold_delay_nets {{hold 1}} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![$inst isDoNotTouch]} {
             continue
@@ -73,7 +74,7 @@ proc hold_delay_nets {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                $net setDoNotTouch 1
+                $net setDoNotTouch $hold
             }
         }
     }
