@@ -91,11 +91,20 @@ foreach {launch capture} $crossings {
 # The release of rst_n is asynchronous to every clock, and resolving it is the
 # synchronisers' job: the first stage may go metastable and has a cycle to settle,
 # while the second stage takes its D, which is still 0, at the same edge. Recovery
-# and removal from rst_n to the reset pins of both stages are therefore false.
-# Only paths from rst_n are excepted; those from the reset group flops through the
-# gates into the same pins stay timed. scripts/reset_sync_paths.tcl shows on the
-# netlist that these pins are exactly the two stages of every reset synchroniser.
-set reset_sync_pins [get_pins {u_core.u_clkrst.*_sync.meta*/RESET_B u_core.u_clkrst.*_sync.held*/RESET_B}]
+# and removal from rst_n to the reset pins of both stages of each clk_core
+# synchroniser are therefore false. The synchronisers of the other clocks keep the
+# crossing bound above, since rst_n is timed against clk_core; with no removal check
+# on rst_n, no delay goes onto its net, and the bound is met. Only paths from rst_n
+# are excepted; those from the reset group flops through the gates into the same pins
+# stay timed. scripts/reset_sync_paths.tcl shows on the netlist that these pins are
+# exactly the two stages of every clk_core reset synchroniser.
+# tfi_clkrst names its clk_core synchronisers u_regs_sync, u_core*_sync and
+# g_link_rx_reset[k].u_core_sync.
+set reset_sync_cells {u_core.u_clkrst.u_regs_sync u_core.u_clkrst.u_core*_sync u_core.u_clkrst.g_link_rx_reset*.u_core_sync}
+set reset_sync_pins {}
+foreach cell $reset_sync_cells {
+    lappend reset_sync_pins {*}[get_pins [list $cell.meta*/RESET_B $cell.held*/RESET_B]]
+}
 set_false_path -from [get_ports rst_n] -to $reset_sync_pins
 
 # Scan inputs in functional mode

@@ -320,12 +320,16 @@ and has a cycle to settle, and the second stage takes its data input, which
 is still 0, at the same edge, so it cannot. The argument needs both stages
 to see the release within a small part of a period, so their reset pins are
 fed from one net, with at most buffers between. Recovery and removal from
-the ``rst_n`` port to the two stages are therefore not timed (a false path
-from the port only, in the functional constraints, with its reason there).
-A project script proves on the final netlist that every pin of that
-exception is a reset pin of a synchroniser stage, that both stages of each
-synchroniser are in it, and that the two pins of each synchroniser are fed
-from one net. Nothing
+the ``rst_n`` port to the two stages of each ``clk_core`` synchroniser are
+therefore not timed (a false path from the port only, in the functional
+constraints, with its reason there). ``rst_n`` is timed against
+``clk_core``, so its paths into the synchronisers of the other clocks are
+crossings and keep the crossing bound of one period; with no removal check
+left on ``rst_n``, no delay cells go onto its net and the bound is met. A
+project script proves on the final netlist that every pin of that exception
+is a reset pin of a synchroniser stage clocked from the ``clk_core`` pad,
+that both stages of each such synchroniser are in it, and that the two pins
+of each synchroniser are fed from one net. Nothing
 else that ``rst_n`` reaches in the functional mode is excepted: the paths
 from the soft-reset flops through the reset combination stay timed, and so
 does every path from a synchroniser's output.

@@ -6,6 +6,7 @@ set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "buil
 set sdc [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/beaumaris_func.sdc"}]
 set out [expr {[info exists ::env(MEASURE_OUT)] ? $::env(MEASURE_OUT) : "build/measure"}]
 set reset_port rst_n
+set reset_clock clk_core
 set listed_pins 10
 
 set register_masters {sg13g2_sdfrbp* sg13g2_dfrbp*}
@@ -107,9 +108,26 @@ proc find_synchronisers {block} {
         if {[[source_net $first_reset] getName] ne [[source_net $reset] getName]} {
             continue
         }
-        lappend pairs [list [plain_name [$first getName]] [plain_name [$second getName]]]
+        set clocks {}
+        foreach stage [list $first $second] {
+            set clock [pin_net $stage CLK]
+            lappend clocks [expr {$clock eq "" ? "" : [[source_net $clock] getName]}]
+        }
+        lappend pairs [list [plain_name [$first getName]] [plain_name [$second getName]] $clocks]
     }
     return $pairs
+}
+
+# The core net of a clock port's input pad
+proc clock_root_net {block port} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        set pad_output [[$iterm getInst] findITerm p2c]
+        if {$pad_output ne "NULL" && [$pad_output getNet] ne "NULL"} {
+            return [[$pad_output getNet] getName]
+        }
+    }
+    error "port $port reaches no input pad"
 }
 
 # False paths as the timer holds them, read back from write_sdc in a safe interpreter
@@ -190,12 +208,19 @@ proc measure {} {
     set written [file join $out reset_sync_paths.sdc]
     write_sdc $written
 
-    # Synchronisers by structure; the names must show tfi_rst_sync's two stages
+    # Synchronisers by structure; the names must show tfi_rst_sync's two stages. Only
+    # those whose stages the clk_core pad clocks through the tree's buffers are
+    # excepted; the others keep their crossing bound.
+    set root [clock_root_net $block $::reset_clock]
     set faults {}
     set stage_pins [dict create]
     set pairs [find_synchronisers $block]
     foreach pair $pairs {
-        lassign $pair first second
+        lassign $pair first second clocks
+        if {[lindex $clocks 0] ne $root || [lindex $clocks 1] ne $root} {
+            puts "synchroniser $first on another clock ([lindex $clocks 0]), not excepted"
+            continue
+        }
         if {![regexp {^(.*)\.meta(\$.*)?$} $first -> first_prefix] ||
             ![regexp {^(.*)\.held(\$.*)?$} $second -> second_prefix] || $first_prefix ne $second_prefix} {
             lappend faults [list $first "two-stage reset synchroniser with $second not named as tfi_rst_sync's meta and held"]
