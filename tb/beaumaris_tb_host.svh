@@ -3,6 +3,7 @@
 bit      host_busy;
 bit      host_abort;
 int      send_count;
+int      sent_order[$];
 int      last_out_index[256];
 int      last_out_id[256];
 bit      cut_allowed;
@@ -49,6 +50,7 @@ task automatic host_send(input int id, input realtime when);
     host_rx_data = flow[7:0];
     frames[id].sent = 1'b1;
     frames[id].send_index = send_count;
+    sent_order.push_back(id);
     send_count++;
     frames[id].offset = flow_offset[flow];
     frames[id].time_valid_in = time_valid_model;

@@ -552,6 +552,21 @@ function automatic int owned_elsewhere(input int flow, input int copy, input int
     return count;
 endfunction
 
+// Ticks a stamp may come after the frame's first byte: the receive queue's wait, only for a
+// frame that follows a frame of fewer than SHORT_RUN_BYTES bytes at line rate
+function automatic int stamp_wait_allowed(input int id);
+    int previous;
+    previous = frames[id].send_index - 1;
+    if (previous < 0 || previous >= sent_order.size()) begin
+        return 0;
+    end
+    if (frames[sent_order[previous]].length < SHORT_RUN_BYTES
+        && frames[id].t_in_first - frames[sent_order[previous]].t_in_last <= LINE_RATE_GAP * TX_PERIOD + 0.5) begin
+        return STAMP_QUEUE_TICKS;
+    end
+    return 0;
+endfunction
+
 task automatic check_cell(input int i, input logic [63:0] words[8], input int slot, input int cycle_index,
                           input realtime when);
     logic [63:0] h;
@@ -757,7 +772,7 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
             if ($test$plusargs("trace_stamps")) begin
                 $display("stamp frame %0d flow %0d length %0d lag %0d ticks", id, flow, frames[id].length, lag);
             end
-            if (lag < -STAMP_QUEUE_TICKS - TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
+            if (lag < -stamp_wait_allowed(id) - TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
                 fail($sformatf("%s: frame %0d stamp 0x%08h, fabric time was about 0x%08h at its first byte", where,
                                id, stamp, frames[id].estimate_in));
             end
