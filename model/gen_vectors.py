@@ -192,6 +192,10 @@ def reset_hard():
         case.frames_of(group, BEST_EFFORT, 10, 40, 900)
         case.frame(group + 1, 131, 300)
     case.frames_of(6, BEST_EFFORT, 6, 40, 900)
+    case.notes.append("7: a frame inside a long rst_n, one from its last cycles past the flow-table clear, one after")
+    case.frame(7, 131, 60)
+    case.frame(7, 130, 700)
+    case.frame(7, 133, 120)
     return case
 
 

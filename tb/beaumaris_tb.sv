@@ -13,6 +13,8 @@ module beaumaris_tb;
     localparam realtime TX_PERIOD       = 10.0;
     localparam realtime SPI_HALF        = 50.0;
     localparam realtime RST_MIN         = 100.0;
+    // rst_n held long enough for a whole 60-byte host frame inside it
+    localparam realtime HOST_RESET_LONG = 2000.0;
     localparam realtime SOFT_READY      = 348.0;
     localparam int      HOST_READY_CORE = 300;
 

@@ -445,10 +445,13 @@ task automatic test_workload();
 endtask
 
 // rst_n in mid-traffic at its minimum length, alone and with the soft resets;
-// first SPI access 100 ns and first host frame 300 core cycles after it rises
+// first SPI access 100 ns and first host frame 300 core cycles after it rises;
+// then a long rst_n with host frames that start inside it
 task automatic test_reset_hard();
     realtime last_edge;
     int      ready_id;
+    int      reset_frame;
+    realtime reset_start;
     watchdog_ns = 700_000.0;
     boot(1'b0, 0);
     for (int round = 0; round < 3; round++) begin
@@ -479,6 +482,23 @@ task automatic test_reset_hard();
         wait_links_locked("after rst_n");
         wait_frame_out(ready_id, 60000.0, "frame at the host port's ready time after rst_n");
     end
+    // Host frames whose first byte arrives while rst_n is low are discarded whole: one that ends
+    // inside the reset, and one that starts in its last host cycles and runs on past the
+    // flow-table clear. The next frame leaves.
+    reset_frame = group_first(7);
+    reset_start = $realtime;
+    fork
+        hard_reset_keep_host(HOST_RESET_LONG);
+        begin
+            send_during_reset(reset_frame, reset_start + 200.0);
+            send_during_reset(reset_frame + 1, reset_start + HOST_RESET_LONG - 2.0 * TX_PERIOD);
+        end
+    join
+    host_send(reset_frame + 2, rst_rise_time + HOST_READY_CORE * core_period);
+    configure_flows();
+    spi_write(REG_CALENDAR, 32'h1);
+    wait_links_locked("after rst_n with host frames inside it");
+    wait_frame_out(reset_frame + 2, 60000.0, "frame after rst_n with host frames inside it");
     send_group(6);
     finish_run(100000.0);
 endtask
