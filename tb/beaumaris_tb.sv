@@ -13,6 +13,8 @@ module beaumaris_tb;
     localparam realtime TX_PERIOD       = 10.0;
     localparam realtime SPI_HALF        = 50.0;
     localparam realtime RST_MIN         = 100.0;
+    // rst_n held long enough for a whole 60-byte host frame inside it
+    localparam realtime HOST_RESET_LONG = 2000.0;
     localparam realtime SOFT_READY      = 348.0;
     localparam int      HOST_READY_CORE = 300;
 
@@ -28,9 +30,13 @@ module beaumaris_tb;
     localparam int      TIME_TOLERANCE   = 8;
 
     // Host port figures from the interface specification: the receive queue wait that can
-    // delay a stamp, and the start-to-start limit behind a one-cell frame of fewer than
-    // SHORT_FRAME_BYTES bytes
+    // delay a stamp inside a line-rate run of frames of fewer than SHORT_RUN_BYTES bytes, and
+    // the start-to-start limit behind a one-cell frame of fewer than SHORT_FRAME_BYTES bytes
     localparam int      STAMP_QUEUE_TICKS = 30;
+    localparam int      SHORT_RUN_BYTES   = 10;
+    // At line rate a frame's first byte is sampled two host cycles after the last byte of
+    // the frame before it, with the one idle cycle between
+    localparam int      LINE_RATE_GAP     = 2;
     localparam int      SHORT_FRAME_BYTES = 30;
     localparam int      CELL_CYCLES       = 32;
 
