@@ -154,7 +154,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 # after the routes and -0.007 ns at sign-off (an SRAM data input), so 0.057 ns went.
 set setup_margin 0.15
 set hold_margin 0.1
+# test_mode and scan_en are freed while the nets are repaired, as in the repair
+# stage: the resizer leaves nets that case analysis holds constant, and on the routed
+# wires test_mode's net reached 3.46 ns of slew at sign-off (the closing run).
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -97,7 +97,14 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.2
 estimate_parasitics -global_routing
+# test_mode and scan_en are freed while the nets are repaired, as in the repair
+# stage: the resizer leaves nets that case analysis holds constant, and on the routed
+# wires test_mode's net reached 3.46 ns of slew at sign-off (the closing run).
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 reroute_changes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
