@@ -191,9 +191,12 @@ The wrapper registers every SRAM input at the pins and the data output with
 no logic before it. A request presented in cycle ``t`` has its data in cycle
 ``t + 3``, and a write is seen by a read presented one cycle later. The
 512-word macros take 6.4 ns from clock to output at the slow corner, against
-a period of 8.695 ns, which is why the output is registered at once. Bit masks
-are tied high except on ``ftab_ram``, where each writer changes only its own
-fields.
+a period of 8.695 ns, which is why the output is registered at once. Each pin
+register bit is a flop of its own, kept apart in synthesis, so that no flop
+drives a pin bus along the macro's 784 um edge. Bit masks are held at ones on
+the calendar copies and the cell buffers, where they become ties at the pins.
+The reassembly banks take the egress queue manager's masked pointer writes,
+and on ``ftab_ram`` each writer changes only its own fields.
 
 
 Clocking
@@ -491,6 +494,14 @@ placement blockages sit at the channel mouths.
 I/O bands about 120 um deep along the west, south and east edges hold each
 interface's pad-side logic and clock monitors. Macro halos may lie in a band
 beside a row, logic only beside a channel.
+
+The halo is hard on the three sides of a macro without pins. Along the pin
+edge a strip at least 40 um deep (47.36 um at the reassembly banks and the
+flow table) is a fence for the cells on the macro's pins: its wrapper's pin
+registers and read-data flops, the ties and the antenna diodes. The strip's
+depth follows from those cells' area at a fill of 0.45. The fences are made
+after global placement, with those cells held beside their pins while the
+rest is placed (record ``runs/pin_edge_placement.rst``).
 
 Keep-out
 --------
