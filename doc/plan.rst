@@ -424,6 +424,16 @@ At the planned 31,000 cells and about 28.5 um2 per cell (884,400 um2), the
 core side is 1950 um and the die 2700 um, with 25 sites a side. Leaving the
 0.09 mm2 keep-out out of the core area would make the same layout read 51.7 %.
 
+The floorplan stage sizes the core from the synthesised cells and their scan
+twins, grown by the 25.7 % that run R2 grew from the floorplan (988,556 um2)
+to the routed layout (1,242,967 um2). With the netlist of the closing run
+(884,364 um2 of cells and 161,525 um2 of scan growth) a 53 % core would need
+a die of 2876 um, over the die-area goal of 8.25 mm2 (2872 um a side, with
+the 372 um pad ring each side). The core is then the largest that fits, and
+it ends before the last TopMetal2 strap so that the strap keeps its 5 um to
+the core ring (TM2.bR): 2125.92 x 2124.36 um in a 2866 um die, for an
+expected 54.2 % after tree and repair.
+
 Rows and channels
 -----------------
 
