@@ -112,6 +112,42 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 55.39 %
+   * - C1
+     - b84a17e
+     - global route, stopped by RSZ-3006
+     - -0.02 (clock tree stage, estimate)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - C2, C3
+     - 8a117fc, a67e7f7
+     - stopped by hand (``closing_attempts.rst``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - R4
+     - 0f2262a
+     - GDS, one ``make signoff`` from a clean clone
+     - -1.268 (S4)
+     - -36.17 (S4)
+     - -0.149 (S4, slow)
+     - 0
+     - 0 router markers
+     - UTIL_R4
+   * - S4
+     - 0f2262a
+     - full sign-off of R4, recorded
+     - -1.268
+     - -36.17
+     - -0.149
+     - 0
+     - DRC_S4
+     - UTIL_R4
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -126,8 +162,9 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``synthesis_sizing.rst``
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
-no sign-off).
-The placed picture of P4 is ``placed.png`` and the routed picture of R2
+no sign-off), ``closing_attempts.rst`` (C1 to C3) and ``closing_run.rst`` (R4 and S4, with
+``signoff.csv`` recorded by S4).
+The placed picture of P4 is ``placed.png`` and the routed picture of R4
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

@@ -1,18 +1,18 @@
 name,figure,value
 beaumaris,bench_calendar_latency_cycles,5
 beaumaris,bench_host_rate_pct,99.79
-beaumaris,bench_workload_from_ns,171876
-beaumaris,bench_workload_to_ns,354136
-beaumaris,cell_area_um2,1.24297e+06
-beaumaris,core_area_um2,4.2854e+06
-beaumaris,die_area_um2,7.90734e+06
-beaumaris,excepted_endpoints,14013
-beaumaris,exceptions,10
-beaumaris,hold_slack_ns,-0.098424
+beaumaris,bench_workload_from_ns,171806
+beaumaris,bench_workload_to_ns,354066
+beaumaris,cell_area_um2,1.35741e+06
+beaumaris,core_area_um2,4.51622e+06
+beaumaris,die_area_um2,8.21396e+06
+beaumaris,excepted_endpoints,14832
+beaumaris,exceptions,11
+beaumaris,hold_slack_ns,-0.149489
 beaumaris,max_delays_ns,26.085
 beaumaris,period_ns,8.695
-beaumaris,power_mw,231.958
-beaumaris,setup_slack_ns,-1.14144
-beaumaris,synth_cells,59504
-beaumaris,timed_endpoints,44219
-beaumaris,wire_length_um,4.4808e+06
+beaumaris,power_mw,244.766
+beaumaris,setup_slack_ns,-1.26761
+beaumaris,synth_cells,52364
+beaumaris,timed_endpoints,46547
+beaumaris,wire_length_um,5.10898e+06
