@@ -70,9 +70,48 @@ skew and the clock-pin slew. Those rows are removed. What failed for real:
      - 26 of 30
      - 24 of 30 (bar 26); control 17 of 20
 
+   * - DRC (the kit's deck)
+     - 0 markers
+     - 6 pSD.k markers (minimum pSD area), at single-site fill cells
+   * - LVS, routing
+     - pass
+     - pass
+
 Passed: lock, design, size, placement, structure, equiv, parasitics, grid,
 corners, bench, coverage, constrained, exceptions, sdc, macros, power,
-gatesim, IR, LVS, RTL match and routing.
+gatesim, IR, LVS, RTL match, routing and goals (die 8.214e6 um2 against at
+most 8.25e6). Figures recorded in ``signoff.csv``: setup -1.268 ns, hold
+-0.149 ns, cell area 1,357,411 um2, 52,364 cells at synthesis, power
+244.8 mW.
+
+The project's measurements (``make measure``, on S4's parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - measurement
+     - R3
+     - R4
+   * - ``clk_core`` insertion, slow / typical / fast
+     - 3.171 / 2.018 / 1.363 ns
+     - 3.461 / 2.165 / 1.461 ns (limit 3.5)
+   * - ``clk_core`` skew, slow / typical / fast
+     - 0.325 / 0.224 / 0.152 ns
+     - 0.672 (fails) / 0.412 / 0.291 ns (limit 0.6)
+   * - hold buffers
+     - 1.54 %
+     - 2.88 % (limit 8)
+   * - utilisation
+     - 55.39 %
+     - 55.10 % (band 52.5 to 53.5, fails; sign-off's figure the same)
+   * - DC current density, worst
+     - 0.30 of the limit
+     - 0.50 of the limit (Metal1)
+   * - TM2.bR, scan flush, shift proof, reset proof
+     - pass (no reset proof then)
+     - pass: 0 faults; eight chains of 1390 and 1391 cycles; 11,128 of
+       11,128 D pins; 16 pins of 8 synchronisers
 
 Causes and what followed
 ------------------------
@@ -102,3 +141,22 @@ Causes and what followed
 * Mutants. The RTL changes moved the draw. Six survivors, their analysis and
   the two bench changes made for them are in ``signoff/pending``; neither
   change catches one of the six (the stamp check catches control mutant 92).
+* Skew. The latest ``clk_core`` pins at slow are the wrapper flops in
+  ``rbank_ram1``'s pin-edge fence (3.461 ns), the earliest the segmenter's
+  (2.789 ns). The fences pull the pin registers and read-data flops of all
+  nine SRAMs onto the macros' edges, and the tree's regions were drawn
+  before them. Not fixed.
+* DRC. Where the finishing stage opens a row of fill cells for Activ fill,
+  it fills the ends again down to single-site cells; two such cells stacked
+  in adjacent rows at x = 1234.08 um leave a pSD shape under 0.25 um2. Not
+  fixed.
+* Utilisation. The core is the largest inside the die-area goal, and the
+  cells grew past the 25.7 % that the floorplan allowed: 1,357,411 um2 routed
+  against 884,364 um2 at synthesis and 161,525 um2 of scan growth (29.8 %).
+  A 53 % core for these cells would need a die of about 2911 um, over the
+  goal, so the cell area itself must come down.
+
+Not run or not judged here: the fill's effect on the worst paths (the fill is
+not in the extraction; ``clock_closing.rst`` gives its coupling per um from
+the extraction rules), and the flow changes committed after 0f2262a (the
+``test_mode`` repair), which no run has used yet.

@@ -138,7 +138,7 @@ ports are left out of the internal worst slack and are judged after the tree.
      - -0.149 (S4, slow)
      - 0
      - 0 router markers
-     - UTIL_R4
+     - 55.10 %
    * - S4
      - 0f2262a
      - full sign-off of R4, recorded
@@ -146,8 +146,8 @@ ports are left out of the internal worst slack and are judged after the tree.
      - -36.17
      - -0.149
      - 0
-     - DRC_S4
-     - UTIL_R4
+     - 6 (pSD.k)
+     - 55.10 %
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
