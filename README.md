@@ -8,17 +8,21 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, run R2">
+<img src="runs/routed_small.png" width="400" alt="routed chip, run R4">
 
-The picture is the routed chip of run R2 (built at commit a534ec3; run R3
-repeats its cells and wires); the full-size picture is `runs/routed.png`.
-**The design is not signed off.** The last full sign-off run, S3 on R3's GDS,
-found routing and DRC clean and LVS passing; it ended SIGNOFF FAIL only on
-pending rows written for S2's markers, which matched nothing and are removed.
-Every other failure (antenna, slack, clocks, electrical) stands on a row in
-`signoff/pending`, so a full run on R3 would now end SIGNOFF OPEN; that run
-was not made, only the routing check again, which passes
-(`runs/signoff_third.rst`).
+The picture is the routed chip of run R4, the closing run: one `make signoff
+THREADS=8 ROUTE_THREADS=12 JOBS=12` on a fresh clone of commit 0f2262a with an
+empty `build/` (record `runs/closing_run.rst`, full-size picture
+`runs/routed.png`). **The design is not signed off.** The sign-off run of R4
+(S4) ended SIGNOFF FAIL. Part of that is rows of the previous run left in its
+pending file (antenna, recovery, spi_miso, the port skews and the clock-pin
+slew all passed, and their rows are removed). What failed for real is setup,
+one hold, slew, capacitance, one crossing, six DRC markers and the mutant
+bar, and the project's own skew and utilisation checks. Each stands on a row
+in `signoff/pending`, except the crossing, whose configuration entry was added
+after the run (`--only crossings` on R4's netlist then passes). Later commits
+change documents, the bench, the pending rows, that entry and one flow
+script (the `test_mode` repair, not yet run).
 
 ## Targets and results
 
@@ -26,38 +30,38 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself.
+sign-off timing itself. All figures are from run R4 and its sign-off S4
+unless the row says otherwise.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | -1.141 ns slow, +1.228 typical, +2.489 fast (237 endpoints miss at slow) | S2 on R2, S3 on R3 |
-| hold, func | not negative | +0.086 ns slow, +0.048 typical, -0.007 fast (one SRAM input) | S2 on R2, S3 on R3 |
-| setup / hold, shift (25 MHz) | not negative | setup -0.905 ns slow (spi_miso, no scan output), hold -0.057 to -0.098 ns (one scan input) | S2 on R2, S3 on R3 |
-| transmit pins against forwarded clocks | 4.5 ns into 10 pF, hold at the pin | met at every corner (no output hold miss) | S2 on R2, S3 on R3 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.171 ns slow, 2.018 typical, 1.363 fast | `make measure`, R2 and R3 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.325 ns slow, 0.224 typical, 0.152 fast | `make measure`, R2 and R3 |
-| hold buffers | under 8 % of cell area | 1.54 % | `make measure`, R2 and R3 |
-| utilisation, keep-out included | 53 % | 55.39 % (sign-off's `utilisation_pct` the same) | S2 and `make measure`, R2 |
-| die, core | square | die 2812 x 2812 um, core 2068.8 x 2071.4 um | R2 |
-| static IR drop | 3 % per rail | 0.82 % (9.9 mV) | S2 on R2, S3 on R3 |
-| DC current density | technology LEF limits | worst 0.30 of the limit (Metal1) | `make measure`, R2 and R3 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R2 and R3 |
-| standard cells | about 31,000 (estimate) | 46,192 logic cells at synthesis (59,504 with buffers), 65,052 placed; 1,242,967 um2 | S2 on R2, S3 on R3 |
-| scan | eight chains on host pins | eight chains of 1305 cycles, flush passes on the final netlist | `make measure`, R2 and R3 |
-| power (typical, workload run) | recorded | 232 mW, 143 mW of it in the pads | S2 on R2, S3 on R3 |
-| DRC, LVS | clean | DRC 0 markers (density included), LVS passes; routing check 0 markers | S3 on R3 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % (`FIGURE host_rate_pct`) | S2, bench at ac9dc72 |
-| calendar latency (bench) | at most 5 core cycles | 5 (the pipeline's count; not observable at the ports) | S2, bench at ac9dc72 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.5 %, branches 95.8 %; 26 of 30, 17 of 20 | S2 |
-| sign-off verdict | SIGNOFF PASS | S3: SIGNOFF FAIL on stale pending rows only (routing, drc); open: antenna, slack, clocks, electrical | S3 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | -1.268 ns slow (156 endpoints, egress queue manager and SPI read path), +1.986 typical, +3.097 fast | S4 |
+| hold, func | not negative | -0.149 ns slow (one receive capture flop), +0.105 typical, +0.069 fast | S4 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.377 ns, hold +0.069 ns | S4 |
+| recovery and removal | not negative | met | S4 |
+| transmit pins, port skew, clock-pin slew | 4.5 ns into 10 pF; 0.5 ns; 150 ps | met | S4 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.461 ns slow, 2.165 typical, 1.461 fast | `make measure`, R4 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.672 ns slow (misses), 0.412 typical, 0.291 fast | `make measure`, R4 |
+| hold buffers | under 8 % of cell area | 2.88 % | `make measure`, R4 |
+| utilisation, keep-out included | 53 % (within half a point) | 55.10 % (sign-off's `utilisation_pct` the same) | `make measure`, S4 |
+| die, core | square, die at most 8.25e6 um2 | die 2866 x 2866 um (8.214e6 um2), core 2125.92 x 2124.36 um | S4 goals |
+| static IR drop | 3 % per rail | passes | S4 |
+| DC current density | technology LEF limits | worst 0.50 of the limit (Metal1) | `make measure`, R4 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R4 |
+| standard cells | ceiling 92,000 | 52,364 at synthesis, 69,836 placed; 1,357,411 um2 | S4 |
+| scan | eight chains on host pins | eight chains of 1390 and 1391 cycles, flush passes on the final netlist | `make measure`, R4 |
+| power (typical, workload run) | recorded | 244.8 mW | S4 |
+| antenna | kit rules | no violation | S4 |
+| DRC, LVS | clean | DRC 6 markers (pSD.k at single-site fill cells), LVS passes, routing check passes | S4 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S4 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S4 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | coverage passes; 24 of 30 (misses), 17 of 20 at S4; 18 of 20 with the bench changes after it | S4, then `--only mutants` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL | S4 |
 
-S2 and S3 are `signoff run signoff/beaumaris.toml --record` on runs R2 and
-R3 (figures in `runs/signoff.csv`, the same for both; records
-`runs/signoff_second.rst`, `runs/signoff_third.rst`); R3 differs from R2 only
-in the router's patches, so slack, clock and area figures are the same. The
-measurement scripts ran with `make measure` on R2 and again on R3, each with
-its run's parasitics. The own scripts were each seen to fail on a bad input
-(`make measure-selftest`).
+S4 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+(figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
+signoff` on S4's parasitics and were each seen to fail on a bad input (`make
+measure-selftest`). Earlier runs (R1 to R3, S1 to S3) are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
 50,123 logic cells at 64 and 44,378 at 32, both above the estimate, and 32 is
@@ -65,44 +69,55 @@ the allowed value nearest it (design plan, section N_FQ sizing).
 
 ## RTL freeze
 
-The RTL is frozen at commit b13112f, the last commit that changed `rtl/`
-(design plan, section RTL freeze). Later RTL changes need a reason from a
-report, a review or a failing test, and go in as an ECO.
+The RTL was frozen at commit b13112f. A later RTL change needs a reason from a
+sign-off report, a review or a failing test, and its commit names it; closure
+fixes go into `rtl/` directly, and ECO patches are only for changes asked for
+after release. The design plan, section RTL freeze, lists every change made
+since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed: the bench's eleven runs pass on the RTL and on the synthesised and
-final netlists (gate simulation, three random starts and all ones); coverage
-and both mutant bars are met; the four-state reset check (`make xcheck`)
-finds every output known after reset; equivalence, RTL match, structure,
-crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-parasitics, sdc, constrained and exceptions pass; the clock tree meets its
-insertion and skew targets at every corner; DR-01 to DR-09 pass (DR-01 with
-the swap armed inside the lead window).
+Closed in R4 against R3: the setup miss of the ingress queue's pop (the
+transmit fetch no longer dequeues one queue in adjacent cycles); the recovery
+misses (a release flop per unit after each `clk_core` synchroniser, a false
+path from `rst_n` to those synchronisers only, proved on the netlist by
+`make measure`, and size-4 buffers in the reset trees); antenna violations
+(diodes at the SRAM pins inside pin-edge fences, a tie per constant); SRAM
+A_BM slew and A_DOUT load (one kept flop per pin register bit, masks held at
+ones as ties, the pin cells fenced at the pin edge); the transmit and shift
+port skew, clock-pin slew, spi_miso in both modes and the scan-input hold (the
+clock tree changes in `runs/clock_closing.rst`); three port behaviours that
+differed from the interface specification (design plan, section RTL freeze).
+The bench, coverage, gate simulation, equivalence, RTL match, structure,
+constraints, placement, macros, grid, routing, power, IR drop, LVS and the
+die-area goal pass; so do `make xcheck` (four-state reset check) and `make
+iqm-check` (the queue manager against reference lists).
 
-Open, each with a row in `signoff/pending`:
+Open, each with a row in `signoff/pending` (the last two under the project's
+own keys):
 
-- antenna: six nets into `rbank_ram1` after three repair rounds;
-- setup -1.14 ns at the slow corner (237 endpoints, the ingress queue's popped
-  cell fanning out to every queue head), recovery -1.03 ns on the reset trunk,
-  spi_miso -0.044 ns, one SRAM input hold -0.007 ns at fast; in shift,
-  spi_miso and one scan input;
-- clocks: transmit port skew 0.53 ns (limit 0.5), the SPI output flop's
-  port skew in shift, ten clock pins over 150 ps at typical;
-- electrical: SRAM mask-input slew and SRAM output capacitance, from wrapper
-  flops that sit away from the macros' pin edges;
-- utilisation 55.4 % against the 53 % planned: the tree, repair and delay
-  cells added more than the 15 % the floorplan allowed;
-- changes after the freeze (design plan, section RTL freeze): the host
-  transmit gap after short last cells and the 0x1C count of frames that lost
-  their first cell are fixed in the RTL, and the specification now states the host
-  port's limits for short frames; the routed database and the sign-off runs
-  predate these RTL changes;
-- weaknesses: mutant 1 (the reorder table's hold window) is caught only by
-  the phase of the age tick in `dr05`; the fill's metal squares lie 0.5 um
-  from signal wires and are not in the extracted parasitics; the shift mode's
-  spi_miso timing is not relevant to test but is constrained like a scan
-  output.
+- setup -1.268 ns at slow: the egress queue manager's `op_flow` compare into
+  its free map, and the SPI register read path;
+- hold -0.149 ns at slow at `host_rx_data[0]`'s capture flop: the host
+  receive clock passes its test multiplexer and two buffers;
+- slew: the `test_mode` net (3.46 ns), which the repair on routed wires left
+  alone under case analysis; the flow now frees it there, not yet run;
+- capacitance: read-data flops at the SRAM pin edge drive long wires into the
+  logic (up to 413.8 fF against 300);
+- DRC: six pSD.k markers where two single-site fill cells stack;
+- mutants: 24 of 30 against 26 since the RTL changes; the six survivors were
+  worked through and the tests written for them catch none;
+- `clk_core` skew 0.672 ns at slow, the fenced SRAM wrapper flops being late;
+- utilisation 55.10 %: the core is the largest inside the die-area goal, so
+  the cell area must come down to reach 53 %.
+
+Weaknesses: mutant 1 (the reorder table's hold window) is caught only by the
+phase of the age tick in `dr05`; the fill is not in the extracted parasitics
+(Metal4 and Metal5 fill now keeps 1.05 um from wires, Metal2 and Metal3
+0.5 um; its coupling per um is estimated in `runs/clock_closing.rst`, its
+effect on the worst paths was not measured); design review cases R3 and R8
+(a one-cycle spread between the `clk_tx` synchronisers, SRAM enables not
+gated by the reset) are open (`doc/design_review.rst`).
 
 ## Documents
 
@@ -126,12 +141,13 @@ Open, each with a row in `signoff/pending`:
 
 ## Use
 
-    make test       # CI: functional sign-off groups, four-state reset check, flow through placement, early sign-off
+    make test       # CI: functional sign-off groups, four-state reset check, queue manager check, flow through placement, early sign-off
     make place      # synthesis to timing repair, databases in build/flow
     make check      # floorplan and scan targets on the placed database
     make gds        # clock tree, routing, repair on extracted wires, finishing, GDS with fill
     make vectors    # bench vectors from the reference model
     make xcheck     # four-state reset check in Icarus (and make xcheck-selftest)
+    make iqm-check  # queue manager against reference lists in Verilator (and make iqm-check-selftest)
     make model      # protocol models, outside CI
     make measure    # own measurements on the final database (and make measure-selftest)
     make signoff    # flow to GDS, the sign-off command and the measurements
