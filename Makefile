@@ -20,12 +20,13 @@ vectors:
 # Protocol models (outside CI) and the project's own measurements
 include model/Makefile
 include scripts/measure.mk
+include scripts/pads.mk
 include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
 # its figures recorded in runs/signoff.csv, then the measurements that it does
-# not make, on the final database
+# not make and the pad list, on the final database
 SIGNOFF_OUT := build/signoff/beaumaris
 signoff:
 	$(FLOW) gds
@@ -33,6 +34,7 @@ signoff:
 	status=$$?; \
 	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
 	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	$(MAKE) pad-list || status=1; \
 	exit $$status
 
 check:
