@@ -19,8 +19,8 @@ Ports
 =====
 
 All signal ports are single-ended CMOS at the I/O supply. Outputs use 30 mA
-pads and are specified into 10 pF. Pad positions are in the design plan,
-section Pad list.
+pads and are specified into 10 pF. Pins and pad positions are in the pad
+list and bonding plan.
 
 .. list-table::
    :header-rows: 1

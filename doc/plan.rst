@@ -444,7 +444,7 @@ core.
 
 ::
 
-   north pads: SPI, clk_tx, VSS, clk_core (centre), rst_n, cycle_start, test
+   north pads: SPI, VSS, clk_core (centre), clk_tx, cycle_start, rst_n, test
   +--------------------------------------------------------------------+
   |          cal_ram0 (pins S) | trunk | cal_ram1 (pins S)   | keep-out|
   |                                                          | 300x300 |
@@ -611,118 +611,16 @@ and IOVSS. Outputs use 30 mA pads because they drive 10 pF.
 
 Each core supply has pads on three sides and every side has a core supply pad.
 Each interface's pads are contiguous with its clock in the middle of its data.
-On the west and south sides the four supply pads sit between the two links,
-next to the transmit pads of both, so the output current returns through the
-nearest pads. On the east side they sit between the host's transmit and
-receive groups. On the north side the clocks sit at the centre with VSS
-between them: the 11 pads take sites 8 to 18 of 25, and VSS is in site 13.
-On the other sides the pads are spread evenly over the 25 sites.
+On the west and south sides VDD and VSS sit between the two links, and IOVDD
+and IOVSS at the two ends of the side. On the east side IOVSS and VDD sit at
+the south end and IOVDD at the north end. The pads of every side are spread
+evenly between its corners, so ``clk_core``, the middle one of the eleven
+north pads, is at the centre of the north side with ``clk_tx`` beside it.
 
-The package is an 84-pin QFN with 21 pins a side. Pin 1 is at the top of the
-west side, and pins are numbered counterclockwise as seen from above, so the
-north side carries pins 64 to 84 from east to west. Pad order on each side
-runs the same way: west from north to south, south from west to east, east
-from south to north, north from east to west. Pads are bonded in ring order,
-so no two wires cross.
-
-The sides carry 24, 24, 23 and 11 pads against 21 pins each, so some pads
-near the corners bond to the first pins of the next side: four at the
-northwest corner, one at the southwest, two at the southeast and four at the
-northeast. The two spare pins, 68 and 80, are left unconnected, one at each
-end of the north group. The north group then sits at the centre of its side,
-with VSS on the centre pin 74 between ``clk_tx`` (73) and ``clk_core`` (75).
-The bond-wire lengths and angles at the corners are still to be checked
-against the assembly rules of the chosen package.
-
-
-.. csv-table:: Pads and bonding, in package pin order
-   :header: "pin", "pin side", "pad side", "pad order", "pad", "cell"
-   :widths: 8, 10, 10, 10, 30, 32
-
-   1, west, west, 5, ``link0_rx_data[0]``, ``sg13g2_IOPadIn``
-   2, west, west, 6, ``link0_tx_data[3]``, ``sg13g2_IOPadOut30mA``
-   3, west, west, 7, ``link0_tx_data[2]``, ``sg13g2_IOPadOut30mA``
-   4, west, west, 8, ``link0_tx_clk``, ``sg13g2_IOPadOut30mA``
-   5, west, west, 9, ``link0_tx_data[1]``, ``sg13g2_IOPadOut30mA``
-   6, west, west, 10, ``link0_tx_data[0]``, ``sg13g2_IOPadOut30mA``
-   7, west, west, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
-   8, west, west, 12, ``VDD``, ``sg13g2_IOPadVdd``
-   9, west, west, 13, ``VSS``, ``sg13g2_IOPadVss``
-   10, west, west, 14, ``IOVSS``, ``sg13g2_IOPadIOVss``
-   11, west, west, 15, ``link1_tx_data[3]``, ``sg13g2_IOPadOut30mA``
-   12, west, west, 16, ``link1_tx_data[2]``, ``sg13g2_IOPadOut30mA``
-   13, west, west, 17, ``link1_tx_clk``, ``sg13g2_IOPadOut30mA``
-   14, west, west, 18, ``link1_tx_data[1]``, ``sg13g2_IOPadOut30mA``
-   15, west, west, 19, ``link1_tx_data[0]``, ``sg13g2_IOPadOut30mA``
-   16, west, west, 20, ``link1_rx_data[3]``, ``sg13g2_IOPadIn``
-   17, west, west, 21, ``link1_rx_data[2]``, ``sg13g2_IOPadIn``
-   18, west, west, 22, ``link1_rx_clk``, ``sg13g2_IOPadIn``
-   19, west, west, 23, ``link1_rx_data[1]``, ``sg13g2_IOPadIn``
-   20, west, west, 24, ``link1_rx_data[0]``, ``sg13g2_IOPadIn``
-   21, west, south, 1, ``link2_rx_data[3]``, ``sg13g2_IOPadIn``
-   22, south, south, 2, ``link2_rx_data[2]``, ``sg13g2_IOPadIn``
-   23, south, south, 3, ``link2_rx_clk``, ``sg13g2_IOPadIn``
-   24, south, south, 4, ``link2_rx_data[1]``, ``sg13g2_IOPadIn``
-   25, south, south, 5, ``link2_rx_data[0]``, ``sg13g2_IOPadIn``
-   26, south, south, 6, ``link2_tx_data[3]``, ``sg13g2_IOPadOut30mA``
-   27, south, south, 7, ``link2_tx_data[2]``, ``sg13g2_IOPadOut30mA``
-   28, south, south, 8, ``link2_tx_clk``, ``sg13g2_IOPadOut30mA``
-   29, south, south, 9, ``link2_tx_data[1]``, ``sg13g2_IOPadOut30mA``
-   30, south, south, 10, ``link2_tx_data[0]``, ``sg13g2_IOPadOut30mA``
-   31, south, south, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
-   32, south, south, 12, ``VDD``, ``sg13g2_IOPadVdd``
-   33, south, south, 13, ``VSS``, ``sg13g2_IOPadVss``
-   34, south, south, 14, ``IOVSS``, ``sg13g2_IOPadIOVss``
-   35, south, south, 15, ``link3_tx_data[3]``, ``sg13g2_IOPadOut30mA``
-   36, south, south, 16, ``link3_tx_data[2]``, ``sg13g2_IOPadOut30mA``
-   37, south, south, 17, ``link3_tx_clk``, ``sg13g2_IOPadOut30mA``
-   38, south, south, 18, ``link3_tx_data[1]``, ``sg13g2_IOPadOut30mA``
-   39, south, south, 19, ``link3_tx_data[0]``, ``sg13g2_IOPadOut30mA``
-   40, south, south, 20, ``link3_rx_data[3]``, ``sg13g2_IOPadIn``
-   41, south, south, 21, ``link3_rx_data[2]``, ``sg13g2_IOPadIn``
-   42, south, south, 22, ``link3_rx_clk``, ``sg13g2_IOPadIn``
-   43, east, south, 23, ``link3_rx_data[1]``, ``sg13g2_IOPadIn``
-   44, east, south, 24, ``link3_rx_data[0]``, ``sg13g2_IOPadIn``
-   45, east, east, 1, ``host_tx_data[0]``, ``sg13g2_IOPadOut30mA``
-   46, east, east, 2, ``host_tx_data[1]``, ``sg13g2_IOPadOut30mA``
-   47, east, east, 3, ``host_tx_data[2]``, ``sg13g2_IOPadOut30mA``
-   48, east, east, 4, ``host_tx_data[3]``, ``sg13g2_IOPadOut30mA``
-   49, east, east, 5, ``host_tx_clk``, ``sg13g2_IOPadOut30mA``
-   50, east, east, 6, ``host_tx_data[4]``, ``sg13g2_IOPadOut30mA``
-   51, east, east, 7, ``host_tx_data[5]``, ``sg13g2_IOPadOut30mA``
-   52, east, east, 8, ``host_tx_data[6]``, ``sg13g2_IOPadOut30mA``
-   53, east, east, 9, ``host_tx_data[7]``, ``sg13g2_IOPadOut30mA``
-   54, east, east, 10, ``host_tx_frame``, ``sg13g2_IOPadOut30mA``
-   55, east, east, 11, ``IOVDD``, ``sg13g2_IOPadIOVdd``
-   56, east, east, 12, ``IOVSS``, ``sg13g2_IOPadIOVss``
-   57, east, east, 13, ``VDD``, ``sg13g2_IOPadVdd``
-   58, east, east, 14, ``host_rx_data[0]``, ``sg13g2_IOPadIn``
-   59, east, east, 15, ``host_rx_data[1]``, ``sg13g2_IOPadIn``
-   60, east, east, 16, ``host_rx_data[2]``, ``sg13g2_IOPadIn``
-   61, east, east, 17, ``host_rx_data[3]``, ``sg13g2_IOPadIn``
-   62, east, east, 18, ``host_rx_clk``, ``sg13g2_IOPadIn``
-   63, east, east, 19, ``host_rx_data[4]``, ``sg13g2_IOPadIn``
-   64, north, east, 20, ``host_rx_data[5]``, ``sg13g2_IOPadIn``
-   65, north, east, 21, ``host_rx_data[6]``, ``sg13g2_IOPadIn``
-   66, north, east, 22, ``host_rx_data[7]``, ``sg13g2_IOPadIn``
-   67, north, east, 23, ``host_rx_frame``, ``sg13g2_IOPadIn``
-   68, north, , , (not connected),
-   69, north, north, 1, ``scan_en``, ``sg13g2_IOPadIn``
-   70, north, north, 2, ``test_mode``, ``sg13g2_IOPadIn``
-   71, north, north, 3, ``cycle_start``, ``sg13g2_IOPadIn``
-   72, north, north, 4, ``rst_n``, ``sg13g2_IOPadIn``
-   73, north, north, 5, ``clk_tx``, ``sg13g2_IOPadIn``
-   74, north, north, 6, ``VSS``, ``sg13g2_IOPadVss``
-   75, north, north, 7, ``clk_core``, ``sg13g2_IOPadIn``
-   76, north, north, 8, ``spi_miso``, ``sg13g2_IOPadOut30mA``
-   77, north, north, 9, ``spi_sclk``, ``sg13g2_IOPadIn``
-   78, north, north, 10, ``spi_mosi``, ``sg13g2_IOPadIn``
-   79, north, north, 11, ``spi_cs_n``, ``sg13g2_IOPadIn``
-   80, north, , , (not connected),
-   81, north, west, 1, ``link0_rx_data[3]``, ``sg13g2_IOPadIn``
-   82, north, west, 2, ``link0_rx_data[2]``, ``sg13g2_IOPadIn``
-   83, north, west, 3, ``link0_rx_clk``, ``sg13g2_IOPadIn``
-   84, north, west, 4, ``link0_rx_data[1]``, ``sg13g2_IOPadIn``
+The package is an 84-pin QFN with 21 pins a side. The pin numbering, the
+pads bonded round the corners and the two pins left unconnected are given
+pin by pin in the pad list and bonding plan, whose table is checked against
+the final layout.
 
 
 Budgets
