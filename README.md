@@ -125,6 +125,11 @@ gated by the reset) are open (`doc/design_review.rst`).
   floorplan, pad list and bonding, budgets, protocol models, RTL freeze.
 - `doc/interface.rst`, the interface specification: ports, formats,
   registers, and the rules where requests meet.
+- `doc/pads.rst`, the pad list and bonding plan: every package pin with its
+  pad, position, cell and supply, checked against the final DEF by
+  `make pad-list`.
+- `doc/exceptions.rst`, the timing exceptions: each with its reason and the
+  proof, assertion or sign-off check behind it.
 - `doc/review.rst` and `doc/design_review.rst`: the review findings with the
   run that closes each.
 - `runs/`: the run table (`index.rst`), the records of the runs that decided
