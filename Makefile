@@ -17,9 +17,10 @@ route:
 vectors:
 	python3 model/gen_vectors.py
 
-# Protocol models (outside CI) and the project's own measurements
+# Protocol models (outside CI), the project's own measurements and the report excerpts
 include model/Makefile
 include scripts/measure.mk
+include scripts/reports.mk
 include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
 

@@ -10,6 +10,11 @@ proc is_counted_cell {master} {
     return [expr {![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]}]
 }
 
+# Hold cells by instance name: repair_timing -hold names each buffer it inserts
+# hold<number>, and the clock-tree stage names its fixed delay chains on the transmit
+# data pads and the scan inputs transmit_delay_<number>_cell and scan_in_delay_<number>_cell
+set hold_cell_prefixes {hold transmit_delay_ scan_in_delay_}
+
 proc master_area_um2 {master} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]

@@ -4,11 +4,9 @@ source [file join [file dirname [info script]] cell_area.tcl]
 
 # Limit: the specification's hold-buffer target, under 8% of standard-cell area
 set share_limit 8.0
-# Hold cells by instance name: repair_timing -hold names each buffer it inserts
-# hold<number>, and the clock-tree stage names its fixed delay chains on the transmit
-# data pads and the scan inputs transmit_delay_<number>_cell and scan_in_delay_<number>_cell.
-# HOLD_PREFIX replaces the list with one prefix (empty: every cell).
-set prefixes [expr {[info exists ::env(HOLD_PREFIX)] ? [list $::env(HOLD_PREFIX)] : {hold transmit_delay_ scan_in_delay_}}]
+# Hold cells by the names in cell_area.tcl; HOLD_PREFIX replaces the list with one
+# prefix (empty: every cell)
+set prefixes [expr {[info exists ::env(HOLD_PREFIX)] ? [list $::env(HOLD_PREFIX)] : $hold_cell_prefixes}]
 
 # Position of the first prefix that starts the name, or -1
 proc hold_prefix {name} {

@@ -150,6 +150,7 @@ gated by the reset) are open (`doc/design_review.rst`).
     make iqm-check  # queue manager against reference lists in Verilator (and make iqm-check-selftest)
     make model      # protocol models, outside CI
     make measure    # own measurements on the final database (and make measure-selftest)
+    make reports RUN="RUN at COMMIT"  # report excerpts of the final run into runs/final (and make reports-selftest)
     make signoff    # flow to GDS, the sign-off command and the measurements
 
 Each flow stage depends on content stamps of its sources, so a checkout laid
