@@ -104,9 +104,14 @@ class Timing:
         self.slacks = {"max": [], "min": []}
         self.worst = {}
         self.sink_clocks = {}
+        self.clock_pin_slews = []
         with open(need_file(self.tsv)) as stream:
             for line in stream:
-                if line.startswith("slack\t"):
+                if line.startswith("register\t"):
+                    # Clock pin, four flags, then its rise and fall slew in ns
+                    fields = line.rstrip("\n").split("\t")
+                    self.clock_pin_slews.append((max(float(fields[6]), float(fields[7])), fields[1]))
+                elif line.startswith("slack\t"):
                     _, side, role, is_port, slack, end, start = line.rstrip("\n").split("\t")
                     self.slacks[side].append((float(slack), role, start, end, is_port == "1"))
                 elif line.startswith("worst\t"):
@@ -119,12 +124,13 @@ class Timing:
             if not self.slacks[side] or side not in self.worst:
                 raise Missing(f"{self.tsv} has no section slack {side} or worst {side}")
             self.slacks[side].sort(key=lambda path: path[0])
-        if not self.sink_clocks:
-            raise Missing(f"{self.tsv} has no section sink")
+        if not self.sink_clocks or not self.clock_pin_slews:
+            raise Missing(f"{self.tsv} has no section sink or register")
+        self.clock_pin_slews.sort(reverse=True)
         self.port_clocks = {}
         sdc = os.path.join(self.folder, "effective.sdc")
         text = read_text(sdc).replace("\\\n", " ")
-        for kind, clock, ports in re.findall(
+        for _direction, clock, ports in re.findall(
                 r"^set_(input|output)_delay\s.*?-clock \[get_clocks \{(\S+)\}\].*?\[get_ports \{([^}]+)\}\]", text, re.M):
             for port in ports.split():
                 self.port_clocks[port] = clock
@@ -313,8 +319,9 @@ def clock_excerpt(args, signoff):
     lines.append("worst hold slack of the clock's input ports (sign-off sta.tsv). The data pad's own delay is not in the arrival.")
     lines.append("")
     rows = []
+    timings = {}
     for corner in CORNERS:
-        timing = Timing(args.signoff, "func", corner)
+        timing = timings[("func", corner)] = Timing(args.signoff, "func", corner)
         for clock in RECEIVE_CLOCKS:
             arrival = signoff.figure(f"clock_arrival_{clock}_func_{corner}_ns")
             ports = [path for path in timing.slacks["min"]
@@ -336,21 +343,42 @@ def clock_excerpt(args, signoff):
     lines += table(rows, ("corner", "skew_ns", "limit", "", "earliest register and mean"))
     lines.append("")
 
-    lines.append("Clock-pin slew (sign-off clocks check, judged at the typical corner) and the project's clock-path slew")
-    lines.append("measurement (scripts/clock_slew.tcl)")
+    lines.append("Clock-pin slew: the sign-off clocks check, judged at the typical corner, and the three worst register")
+    lines.append("and SRAM clock pins of each mode and corner (sign-off sta.tsv, the larger of rise and fall)")
     lines.append("")
     rows = []
+    checked = {}
     for item in signoff.items("clocks", r"slew/[^/]+/[^/]+"):
         figure, unit, limit, place = parse_item_text(item, signoff.path)
         rows.append((item["name"], f"{figure} {unit}", f"{limit} {unit}", item["status"].upper(), place))
+        if unit != "ps":
+            raise Missing(f"{signoff.path}: item clocks {item['name']} is not in ps: {item['text']}")
+        checked[tuple(item["name"].split("/")[1:3])] = float(figure)
     lines += table(rows, ("item", "worst", "limit", "", "pin"))
+    lines.append("")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            timing = timings.get((mode, corner)) or Timing(args.signoff, mode, corner)
+            # The sign-off check judges the register clock pins, which have sink lines; SRAMs have none
+            judged = [slew for slew, pin in timing.clock_pin_slews if instance(pin) in timing.sink_clocks]
+            if (mode, corner) in checked and abs(judged[0] * 1000 - checked[(mode, corner)]) > 0.01:
+                raise Missing(f"{timing.tsv}: worst clock-pin slew {judged[0] * 1000:.2f} ps differs from the "
+                              f"sign-off item's {checked[(mode, corner)]} ps")
+            for slew, pin in timing.clock_pin_slews[:3]:
+                rows.append((mode, corner, f"{slew * 1000:.1f}", pin))
+    lines += table(rows, ("mode", "corner", "slew_ps", "clock pin"))
+    lines.append(f"({len(timing.clock_pin_slews)} clock pins, SRAM clock pins included)")
+    lines.append("")
+    lines.append("Clock-path slew against the SDC's limit (scripts/clock_slew.tcl)")
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(args.measure, f"clock_slew_{mode}_{corner}.log")
             for words in find_lines(tagged_lines(path, "MEASURE"), "clock_slew", path):
                 lines.append(f"  {mode} {corner}: {' '.join(words[1:])}")
-    inputs = [path for _, (path, _) in tree_lines.items()] + [database, signoff.path,
-                                                              os.path.join(args.signoff, "timing/func/CORNER/sta.tsv")]
+    inputs = [path for path, _ in tree_lines.values()] + [
+        os.path.join(args.measure, "clock_slew_MODE_CORNER.log"), f"{args.flow}/final.odb (by {database})",
+        signoff.path, os.path.join(args.signoff, "timing/MODE/CORNER/{sta.tsv,setup.rpt,hold.rpt,effective.sdc}")]
     return lines, inputs
 
 
@@ -521,7 +549,8 @@ def grid_excerpt(args, signoff):
     for key in ("tm2_layer", "tm2_polygons", "tm2_bR_faults"):
         for words in find_lines(measured, key, path):
             lines.append("  " + " ".join(words))
-    inputs = [signoff.path, os.path.join(args.signoff, "ir/{VDD,VSS}.{log,voltage.csv}"), database,
+    inputs = [signoff.path, os.path.join(args.signoff, "ir/{VDD,VSS}.{log,voltage.csv}"),
+              f"{args.flow}/final.odb (by {database})",
               os.path.join(args.measure, "current_density.log"), os.path.join(args.measure, "topmetal2_spacing.log")]
     return lines, inputs
 
@@ -575,7 +604,7 @@ def area_excerpt(args, signoff):
             lines.append("  " + " ".join(words))
     lines.append(f"  sign-off: placed_cells {signoff.figure('placed_cells')}, cell_area_um2 {signoff_area:.1f}, "
                  f"utilisation_pct {signoff.figure('utilisation_pct'):.2f}")
-    inputs = [database, os.path.join(args.measure, "hold_share.log"), os.path.join(args.measure, "utilisation.log"),
+    inputs = [f"{args.flow}/final.odb (by {database})", os.path.join(args.measure, "hold_share.log"), os.path.join(args.measure, "utilisation.log"),
               signoff.path]
     return lines, inputs
 
@@ -586,7 +615,7 @@ EXCERPTS = {"clock": clock_excerpt, "timing": timing_excerpt, "grid": grid_excer
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("excerpt", choices=sorted(EXCERPTS))
-    for option in ("run", "commit", "signoff", "measure", "work", "out"):
+    for option in ("run", "commit", "flow", "signoff", "measure", "work", "out"):
         parser.add_argument("--" + option, required=True)
     args = parser.parse_args()
     target = os.path.join(args.out, f"{args.excerpt}.txt")

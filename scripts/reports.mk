@@ -26,7 +26,7 @@ reports:
 	grep '^REPORT ERROR' $(REPORTS_WORK)/database.log; \
 	grep -q '^REPORT ' $(REPORTS_WORK)/database.log || { echo "REPORT ERROR no figure from the database (see $(REPORTS_WORK)/database.log)"; status=1; }; \
 	for excerpt in $(REPORTS_EXCERPTS); do \
-	    $(REPORTS_PYTHON) scripts/report_excerpts.py $$excerpt --run "$(RUN)" --commit "$(REPORTS_COMMIT)" \
+	    $(REPORTS_PYTHON) scripts/report_excerpts.py $$excerpt --run "$(RUN)" --commit "$(REPORTS_COMMIT)" --flow $(REPORTS_FLOW) \
 	        --signoff $(REPORTS_SIGNOFF) --measure $(REPORTS_MEASURE) --work $(REPORTS_WORK) --out $(REPORTS_OUT) || status=1; \
 	done; exit $$status
 
