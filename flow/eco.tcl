@@ -122,18 +122,7 @@ dict for {name gate} $reset_gates {
 }
 puts "SPI frame reset gates: [dict size $reset_gates]; gate inputs fed from the rst_n pad's net: $rewired"
 
-# Extracted parasitics
-# The kit's extraction rules at nominal, for both corners; the margins below cover
-# the slow corner's maximum RC.
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $::out/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::out/$name.spef
-    }
-}
-extract eco_before
+extract_corners eco_before
 
 proc timing_summary {label} {
     foreach corner {slow fast} {
@@ -152,18 +141,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 # maximum RC, then hold. The hold margin covers the new routes after repair and the
 # sign-off's minimum RC at the fast corner: run R3 repaired to 0.05 ns, read 0.017 ns
 # after the routes and -0.007 ns at sign-off (an SRAM data input), so 0.057 ns went.
-set setup_margin 0.15
+# The routes after repair are new, so the margins also cover the change from the
+# wires that were repaired to the final ones: after margins of 10 % and 0.15 ns the
+# closing run's sign-off read capacitance up to 38 % over its limit.
+set setup_margin 0.3
 set hold_margin 0.1
+set slew_margin 20
+set cap_margin 25
 # test_mode and scan_en are freed while the nets are repaired, as in the repair
 # stage: the resizer leaves nets that case analysis holds constant, and on the routed
 # wires test_mode's net reached 3.46 ns of slew at sign-off (the closing run).
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+hold_clock_muxes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+hold_clock_muxes 0
 
 # Legal places for new and resized cells only
 set locked {}
@@ -224,7 +220,7 @@ if {![design_is_routed]} {
 write_stage eco
 
 # Timing on the new wires
-extract eco_after
+extract_corners eco_after
 timing_summary "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
 

@@ -70,6 +70,15 @@ dict for {y cells} $fill_rows {
             set run_start [lindex $run 0 0]
             set start [expr {$core_left + int(ceil(($run_start - $core_left) / double($opening_grid))) * $opening_grid}]
             set end [expr {$core_left + int(floor(($run_end - $core_left) / double($opening_grid))) * $opening_grid}]
+            # An end one site from the grid would be refilled by a lone fill_1, and two
+            # of those above each other in adjacent rows broke pSD.k (the closing run:
+            # 6 markers), so such an end moves one grid step into the opening
+            if {$start - $run_start == $site_width} {
+                set start [expr {$start + $opening_grid}]
+            }
+            if {$run_end - $end == $site_width} {
+                set end [expr {$end - $opening_grid}]
+            }
             if {($end - $start) / double($dbu) >= $open_gap} {
                 set orient [[lindex $run 0 2] getOrient]
                 set height [[[lindex $run 0 2] getMaster] getHeight]
@@ -155,13 +164,8 @@ set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g
     sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000}
 write_verilog -remove_cells $physical_only $out/final.v
 
-# Timing on extracted parasitics (nominal extraction rules at both corners)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
+# Timing on extracted parasitics
+extract_corners final
 
 # Hold buffers (named hold* by the resizer) against the standard-cell area, fill left out
 set hold_area 0.0

@@ -32,9 +32,71 @@ dict for {corner files} $corner_files {
 }
 
 # Signals on Metal2 to Metal5 (Metal1 carries the cells' pins and rails)
+# The platform's RC script gives every via a tenth of the technology LEF's resistance
+# (2 ohms for 20), while the sign-off extraction keeps the LEF's. Nets with many vias
+# then read faster here than at sign-off (closing run: 0.48 ns on the worst setup path),
+# so the LEF's cut resistances are put back for estimates and extraction alike.
 proc set_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     source $::platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistance $::platform/lef/sg13g2_tech.lef] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
+# Cut layers and their resistance per cut, as the technology LEF states them
+proc lef_cut_resistance {path} {
+    set lef [open $path]
+    set cuts [dict create]
+    set layer ""
+    set type ""
+    foreach line [split [read $lef] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+            set type $kind
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+            set type ""
+        }
+    }
+    close $lef
+    if {![dict size $cuts]} {
+        error "no cut resistance in $path"
+    }
+    return $cuts
+}
+
+# Extracted parasitics at the two corners
+# The kit's rules are nominal. The sign-off scales their capacitance by 1.12 at the
+# slow corner (maximum RC) and by 0.88 at the fast one (minimum RC), as its parasitics
+# files state, and the flow reads the same scaled copies.
+proc extract_corners {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::out/$name.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $::out/$name.spef]
+        set copy [open $::out/${name}_$corner.spef w]
+        set header 1
+        while {[gets $source line] >= 0} {
+            if {$header && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set header 0
+            }
+            puts $copy $line
+        }
+        close $source
+        close $copy
+        if {$header} {
+            error "no C_UNIT line in $::out/$name.spef"
+        }
+        read_spef -corner $corner $::out/${name}_$corner.spef
+    }
 }
 
 # Functional constraints, read again in each timing stage
@@ -82,4 +144,33 @@ proc hold_delay_nets {{hold 1}} {
 
 proc write_stage {name} {
     write_db $::out/$name.odb
+}
+
+# Test clock muxes: their first input is a clock pad's core net
+proc test_clock_muxes {} {
+    set muxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A0] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_IOPadIn* [[[$iterm getInst] getMaster] getName]]} {
+                lappend muxes $inst
+            }
+        }
+    }
+    return $muxes
+}
+
+# Test clock muxes held while the resizer runs
+# repair_timing cloned the host receive clock's mux in the closing run, and the clone
+# sat 1,300 um from its pad, where it cost the receive flops 0.6 ns of clock.
+proc hold_clock_muxes {{hold 1}} {
+    foreach inst [test_clock_muxes] {
+        $inst setDoNotTouch $hold
+    }
 }
