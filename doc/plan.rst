@@ -405,8 +405,10 @@ Die and core
 
 The pad ring takes 320 um from the die edge to the core side of the pads:
 70 um seal-ring offset, 70 um bond pad and 180 um pad. Between the pads and
-the core we leave 55 um for the core power ring. The die side is therefore the
-core side plus 750 um.
+the core we leave 40 um for the core power ring. The ring itself takes 29.5 um
+(4.5 um offset and two 10 um lines 5 um apart), and the 10.5 um left to the
+pads is over the 5 um that TM2.bR asks between wide TopMetal2 lines. The die
+side is therefore the core side plus 720 um.
 
 A pad site is 80 um wide and the corner cells are 180 um square, so a side
 holds ``floor((D - 640) / 80)`` sites for a die side ``D`` in um. The largest
@@ -425,14 +427,16 @@ core side is 1950 um and the die 2700 um, with 25 sites a side. Leaving the
 0.09 mm2 keep-out out of the core area would make the same layout read 51.7 %.
 
 The floorplan stage sizes the core from the synthesised cells and their scan
-twins, grown by the 25.7 % that run R2 grew from the floorplan (988,556 um2)
-to the routed layout (1,242,967 um2). With the netlist of the closing run
-(884,364 um2 of cells and 161,525 um2 of scan growth) a 53 % core would need
-a die of 2876 um, over the die-area goal of 8.25 mm2 (2872 um a side, with
-the 372 um pad ring each side). The core is then the largest that fits, and
-it ends before the last TopMetal2 strap so that the strap keeps its 5 um to
-the core ring (TM2.bR): 2125.92 x 2124.36 um in a 2866 um die, for an
-expected 54.2 % after tree and repair.
+twins, grown by the 29.8 % that the closing run R4 grew from the floorplan
+(884,364 um2 of cells and 161,525 um2 of scan growth) to the routed layout
+(1,357,411 um2). A 53 % core would then need a die of 2887 um, over the
+die-area goal of 8.25 mm2 (2872 um a side, with the 360 um pad ring each
+side). The core is then the largest that fits, and it ends before the last
+TopMetal2 strap so that the strap keeps its 5 um to the core ring (TM2.bR).
+In run R4, with a 50 um margin to the pads, that core was 2125.92 x 2124.36 um
+and read 55.1 %. The 40 um margin gives 2150.88 x 2150.82 um; the clock tree's
+leaf buffers (buf_8 for buf_16, about 29,000 um2 less) take the rest of the
+way to 53 %.
 
 Rows and channels
 -----------------

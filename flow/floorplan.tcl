@@ -18,10 +18,10 @@ remove_buffers
 
 # Cell and macro area
 # Scan replacement later swaps each flop for its scan twin, so the twin's area is
-# counted now. Clock tree, repair and hold buffers add the rest: in run R2 the cells
-# and scan twins counted here (837,003 + 151,553 um2) grew to 1,242,967 um2 routed,
-# 25.7% more.
-set growth 0.257
+# counted now. Clock tree, repair and hold buffers add the rest: in the closing run
+# R4 the cells and scan twins counted here (884,364 + 161,525 um2) grew to
+# 1,357,411 um2 routed, 29.8% more.
+set growth 0.298
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
