@@ -21,6 +21,16 @@ proc pad_core_pin {port} {
     error "port $port reaches no pad"
 }
 
+# A pin of a port's pad
+proc pad_pin_location {port pin} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [lrange [[[$iterm getInst] findITerm $pin] getAvgXY] 1 2]
+        }
+    }
+    error "port $port reaches no pad"
+}
+
 # SRAM clock pins off the tree
 # The tree builder puts the macros on a tree of their own, clocked apart from the
 # flops; they are hung on the register tree at an early tap once it is built.
@@ -39,9 +49,10 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 # at the last one, so that its branches are balanced from the centre.
 set trunk_cell sg13g2_buf_16
 # Buffer spacing on the trunk and in the tree
-# The wire's own delay is small over 300 um, so a shorter spacing only adds buffer
-# delay to an insertion delay budget of 3.5 ns.
-set buffer_step 300.0
+# Over 450 um a Metal4 wire adds about 280 ohms and 75 fF, 11 ps of its own delay and a
+# slew near 60 ps behind a buf_16, so a shorter spacing only adds buffer delay to an
+# insertion delay budget of 3.5 ns (the closing run, at 300 um: 3.46 ns).
+set buffer_step 450.0
 set root_pin [pad_core_pin clk_core]
 set root_net [$root_pin getNet]
 lassign [$root_pin getAvgXY] found root_x root_y
@@ -178,6 +189,81 @@ foreach net [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Clock gates at the centre of their flops
+# Placement leaves a gate beside its enable logic, up to several hundred um from the
+# flops it clocks. The gate (a weak slgcp_1) then drives the wire to its tree's root:
+# 70 fF and 0.46 ns for the segmenter's frame gate, whose flops came 0.3 ns after the
+# core flops. Each gate moves to the centre of its clock pins, so that its own output
+# wire is short and the gate branch's tree reaches it there.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set cx [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+    set cy [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+    $inst setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] $cy
+    incr gates_moved
+}
+detailed_placement
+puts "clock gates moved to the centre of their clock pins: $gates_moved"
+
+# Receive clock muxes beside their pads
+# Placement had put the host receive clock's test mux 1,000 um from its pad (closing
+# run): the pad drove 430 fF of wire (0.50 ns), the mux took 0.59 ns, and the receive
+# flops beside the pad missed hold by 0.15 ns. Each receive clock's mux moves beside
+# its pad's core pin, and a buffer beside it takes the mux's loads, so that the mux
+# drives only that buffer.
+set receive_clock_ports {host_rx_clk link0_rx_clk link1_rx_clk link2_rx_clk link3_rx_clk}
+set muxes_moved 0
+foreach port $receive_clock_ports {
+    set pad_net [[pad_core_pin $port] getNet]
+    foreach mux [test_clock_muxes] {
+        if {[[$mux findITerm A0] getNet] ne $pad_net} {
+            continue
+        }
+        set location [pad_pin_location $port p2c]
+        $mux setLocation {*}$location
+        set mux_net [[$mux findITerm X] getNet]
+        set buffer [odb::dbInst_create $block $trunk_master ${port}_mux_buffer]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set tree_net [odb::dbNet_create $block ${port}_tree]
+        $tree_net setSigType CLOCK
+        foreach iterm [$mux_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $tree_net
+            }
+        }
+        [$buffer findITerm A] connect $mux_net
+        [$buffer findITerm X] connect $tree_net
+        incr muxes_moved
+    }
+}
+if {$muxes_moved != [llength $receive_clock_ports]} {
+    error "receive clock muxes found: $muxes_moved of [llength $receive_clock_ports]"
+}
+global_connect
+detailed_placement
+puts "receive clock muxes moved beside their pads, each behind a buffer: $muxes_moved"
+
 # Clock nets below the trunk and below each pad
 # Followed through buffers, inverters, the test clock muxes and the clock gates, so
 # that every gated branch and every receive clock gets a tree of its own.
@@ -221,9 +307,13 @@ puts "clock nets for the tree builder: [llength $tree_nets]"
 
 # Tree
 # The kit's Liberty allows a fanout of 8, on clocks too, so leaf clusters hold at most 8 sinks.
+# A leaf drives its cluster of at most 8 pins within 50 um, about 40 fF, which a buf_8
+# does with a slew near 50 ps. The tree builder had taken buf_16 for every leaf, 1,344
+# of them and 61,000 um2 in the closing run, against a core already over its utilisation.
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size $max_fanout \
     -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
     -distance_between_buffers $buffer_step -no_insertion_delay -repair_clock_nets -apply_ndr none
@@ -358,6 +448,159 @@ proc nearest_tap {pin wanted taps reach} {
     }
     return $best
 }
+
+# Tree edits ahead of the balancing
+# The split and far-sink buffers below change arrivals, by up to 0.35 ns for far
+# groups of gated flops, so they are made before the gated branches and the regions
+# are evened out, which then see the final tree.
+
+# Clock nets over the fanout limit
+# The tree builder leaves a small gated branch behind one buffer with up to 16 sinks,
+# against the kit's fanout limit of 8. Such a net's loads are cut by position into
+# groups of at most 8, each behind a buffer of its own at the group's centre.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf_* [$driver_inst getName]] && ![is_gate $driver_inst]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
+        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
+        set name clk_split_[incr split_count]
+        set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock nets over the fanout limit split behind $split_count buffers"
+
+# Clock pins far from their driver
+# The tree builder leaves a few sinks on a net that runs into another part of the
+# core. In run R3 the fifth clock monitor's reset synchroniser hung 1,400 um from its
+# leaf buffer (366 ps at its clock pin at typical, against 150 ps) with receive flops
+# on the same net, and transmit data flops up to 800 um from theirs. Sinks beyond
+# reach of their driver are grouped by place, and each group gets a buffer at its
+# centre, fed through a buffer every far step along the way. A forwarding gate
+# counts as a sink, so that it stays with the data flops beside it.
+# The tree builder's sink wires average 160 um on this design (its CTS-0101 report), so
+# a sink beyond 250 um is outside its leaf's cluster; a group spans about one cluster.
+set sink_reach 250.0
+set group_span 150.0
+# A buf_16 holds a clock pin's slew under 150 ps at typical over about 700 um of wire
+# (run R3: 166 ps at 780 um, 366 ps at 1,400 um)
+set far_step 600.0
+set far_master [[ord::get_db] findMaster $trunk_cell]
+proc is_clock_sink {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_gate $inst]} {
+        return [expr {$pin eq "CLK" && [string match *u_forward_gate* [$inst getName]]}]
+    }
+    return [expr {$pin in {CLK GATE GATE_N} && [[$inst getMaster] isCore]}]
+}
+set far_groups 0
+set far_sinks 0
+set far_buffers 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_clock_sink $iterm]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $sink_reach * $dbu} {
+            lappend far [list $x $y $iterm $distance]
+        }
+    }
+    while {[llength $far]} {
+        # Seeded by the farthest sink
+        set far [lsort -integer -decreasing -index 3 $far]
+        lassign [lindex $far 0] sx sy
+        set members {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink x y
+            if {[llength $members] < $max_fanout && abs($x - $sx) + abs($y - $sy) <= $group_span * $dbu} {
+                lappend members $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
+        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
+        set steps [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / ($far_step * $dbu))))}]
+        incr far_groups
+        set input $net
+        for {set step 1} {$step <= $steps} {incr step} {
+            set fraction [expr {double($step) / $steps}]
+            set name clk_far_${far_groups}_$step
+            set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
+            $buffer setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            set input $output
+            incr far_buffers
+        }
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $input
+            incr far_sinks
+        }
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock pins beyond $sink_reach um of their driver: $far_sinks in $far_groups groups, $far_buffers buffers"
 
 # Gated branches evened out
 # Each gate and the tree behind it take 0.3 to 1.1 ns. The target is the upper quartile
@@ -543,14 +786,6 @@ $miso_input connect $sclk_root
 
 # The mux beside the clock pad, the inverter and the flop beside the data pad: placement
 # had put them with the SPI logic, a millimetre from both pads
-proc pad_pin_location {port pin} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-            return [lrange [[[$iterm getInst] findITerm $pin] getAvgXY] 1 2]
-        }
-    }
-    error "port $port reaches no pad"
-}
 [[driver_of $sclk_root] getInst] setLocation {*}[pad_pin_location spi_sclk p2c]
 [$miso_driver getInst] setLocation {*}[pad_pin_location spi_miso c2p]
 $miso_flop setLocation {*}[pad_pin_location spi_miso c2p]
@@ -581,154 +816,6 @@ foreach iterm [$sclk_root getITerms] {
 global_connect
 detailed_placement
 puts "SPI tree behind [$sclk_tree_buffer getName]; [$sclk_mux getName] drives [expr {[llength [$sclk_root getITerms]] - 1}] loads"
-
-# Clock nets over the fanout limit
-# The tree builder leaves a small gated branch behind one buffer with up to 16 sinks,
-# against the kit's fanout limit of 8. Such a net's loads are cut by position into
-# groups of at most 8, each behind a buffer of its own at the group's centre.
-set split_master [[ord::get_db] findMaster sg13g2_buf_8]
-set split_count 0
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-        continue
-    }
-    set driver_inst [$driver getInst]
-    if {![string match clkbuf_* [$driver_inst getName]] && ![is_gate $driver_inst]} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] <= $max_fanout} {
-        continue
-    }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set loads [lsort -integer -index $axis $loads]
-    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        if {![llength $members]} {
-            continue
-        }
-        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
-        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
-        set name clk_split_[incr split_count]
-        set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
-        $buffer setLocation $cx $cy
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        foreach member $members {
-            set iterm [lindex $member 2]
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "clock nets over the fanout limit split behind $split_count buffers"
-
-# Clock pins far from their driver
-# The tree builder leaves a few sinks on a net that runs into another part of the
-# core. In run R3 the fifth clock monitor's reset synchroniser hung 1,400 um from its
-# leaf buffer (366 ps at its clock pin at typical, against 150 ps) with receive flops
-# on the same net, and transmit data flops up to 800 um from theirs. Sinks beyond
-# reach of their driver are grouped by place, and each group gets a buffer at its
-# centre, fed through a buffer every far step along the way. A forwarding gate
-# counts as a sink, so that it stays with the data flops beside it.
-# The tree builder's sink wires average 160 um on this design (its CTS-0101 report), so
-# a sink beyond 250 um is outside its leaf's cluster; a group spans about one cluster.
-set sink_reach 250.0
-set group_span 150.0
-# A buf_16 holds a clock pin's slew under 150 ps at typical over about 700 um of wire
-# (run R3: 166 ps at 780 um, 366 ps at 1,400 um)
-set far_step 600.0
-set far_master [[ord::get_db] findMaster $trunk_cell]
-proc is_clock_sink {iterm} {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[is_gate $inst]} {
-        return [expr {$pin eq "CLK" && [string match *u_forward_gate* [$inst getName]]}]
-    }
-    return [expr {$pin in {CLK GATE GATE_N} && [[$inst getMaster] isCore]}]
-}
-set far_groups 0
-set far_sinks 0
-set far_buffers 0
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore]} {
-        continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![is_clock_sink $iterm]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$distance > $sink_reach * $dbu} {
-            lappend far [list $x $y $iterm $distance]
-        }
-    }
-    while {[llength $far]} {
-        # Seeded by the farthest sink
-        set far [lsort -integer -decreasing -index 3 $far]
-        lassign [lindex $far 0] sx sy
-        set members {}
-        set rest {}
-        foreach sink $far {
-            lassign $sink x y
-            if {[llength $members] < $max_fanout && abs($x - $sx) + abs($y - $sy) <= $group_span * $dbu} {
-                lappend members $sink
-            } else {
-                lappend rest $sink
-            }
-        }
-        set far $rest
-        set cx [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 0}] +]]] / [llength $members])}]
-        set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
-        set steps [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / ($far_step * $dbu))))}]
-        incr far_groups
-        set input $net
-        for {set step 1} {$step <= $steps} {incr step} {
-            set fraction [expr {double($step) / $steps}]
-            set name clk_far_${far_groups}_$step
-            set buffer [odb::dbInst_create $block $far_master ${name}_buffer]
-            $buffer setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
-            $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block $name]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm X] connect $output
-            set input $output
-            incr far_buffers
-        }
-        foreach member $members {
-            set iterm [lindex $member 2]
-            $iterm disconnect
-            $iterm connect $input
-            incr far_sinks
-        }
-    }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "clock pins beyond $sink_reach um of their driver: $far_sinks in $far_groups groups, $far_buffers buffers"
 
 # Checkpoint with the tree built, for restarts of the balancing below
 write_db $out/cts_tree.odb
@@ -820,6 +907,73 @@ for {set pass 0} {$pass < 2} {incr pass} {
     puts [format "leaf pass %d: window %.3f to %.3f ns, flops now %.3f to %.3f ns; %d delay buffers, %d idle buffers removed" \
         $pass $leaf_low $leaf_high [lindex $flops 0] [lindex $flops end] $leaves_delayed $idle]
 }
+
+# Late clock gates on a line from the gate branch's root
+# A gate hangs on a leaf of the gate branch's own tree, and a gate far from the
+# branch's root then clocks its flops late: in the trials on run R5's placement the
+# segmenter's gates put theirs up to 0.5 ns after the window's top, which cost both
+# the skew and the insertion delay limits. Such a gate's clock pin takes a buffered
+# line from the branch's root net, with delay buffers at its end where the line gains
+# more than the gate's flops need.
+set gate_root [driver_of $gate_net]
+set gate_root_arrival [arrival $gate_root]
+lassign [$gate_root getAvgXY] found root_gx root_gy
+set line_stage_delay [expr {[arrival [driver_of [lindex $trunk_nets 1]]] - [arrival [driver_of [lindex $trunk_nets 0]]]}]
+set gate_branch_nets [dict create]
+foreach net [nets_below $gate_net] {
+    dict set gate_branch_nets [$net getName] 1
+}
+set late_gates 0
+set late_gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL" || ![dict exists $gate_branch_nets [$clock_net getName]]} {
+        continue
+    }
+    set times [arrivals [sinks_below [output_net $inst] 1]]
+    if {![llength $times] || [lindex $times end] <= $leaf_high} {
+        continue
+    }
+    set needed [expr {[lindex $times end] - $leaf_high + 0.05}]
+    set now [arrival $clock_pin]
+    lassign [$clock_pin getAvgXY] found gx gy
+    set steps [expr {max(1, int(ceil((abs($gx - $root_gx) + abs($gy - $root_gy)) / ($far_step * $dbu))))}]
+    set gain [expr {$now - $gate_root_arrival - $steps * $line_stage_delay}]
+    # The root net keeps to the kit's fanout limit
+    if {$gain < 0.05 || [llength [$gate_net getITerms]] > $max_fanout} {
+        continue
+    }
+    set delays [expr {$gain > $needed ? int(floor(($gain - $needed) / $leaf_delay_step)) : 0}]
+    set input $gate_net
+    for {set step 1} {$step <= $steps + $delays} {incr step} {
+        set fraction [expr {min(1.0, double($step) / $steps)}]
+        set name clk_core_gate_line_${late_gates}_$step
+        set master [expr {$step <= $steps ? $far_master : $leaf_delay_master}]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        $buffer setLocation [expr {round($root_gx + ($gx - $root_gx) * $fraction)}] [expr {round($root_gy + ($gy - $root_gy) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        set input $output
+        incr late_gate_buffers
+    }
+    $clock_pin disconnect
+    $clock_pin connect $input
+    incr late_gates
+}
+set idle [remove_idle_buffers]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set gated [arrivals [sinks_below $gate_net 1]]
+puts [format "late clock gates on lines from the gate branch's root: %d, %d buffers, %d idle buffers removed; gated flops now %.3f to %.3f ns" \
+    $late_gates $late_gate_buffers $idle [lindex $gated 0] [lindex $gated end]]
 
 # SRAM clock pins on the early side of the flops' window
 # Each is hung on the register branch net whose arrival at the pin comes nearest the
@@ -1174,7 +1328,9 @@ core_clock_report stdout
 
 # Setup repair, then hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics.
+hold_clock_muxes
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+hold_clock_muxes 0
 
 proc cell_area {insts} {
     set area 0.0
@@ -1189,7 +1345,9 @@ foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
 set hold_margin 0.05
+hold_clock_muxes
 repair_timing -hold -hold_margin $hold_margin
+hold_clock_muxes 0
 
 detailed_placement
 check_placement -verbose

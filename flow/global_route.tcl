@@ -107,8 +107,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 reroute_changes
 estimate_parasitics -global_routing
+hold_clock_muxes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
+hold_clock_muxes 0
 reroute_changes
 set added 0
 foreach inst [$block getInsts] {

@@ -58,7 +58,9 @@ foreach flop [get_cells -hierarchical *reset_release_*] {
 puts "reset trees: $reset_resized buffers and inverters raised to size 4"
 
 # Setup in the functional mode
+hold_clock_muxes
 repair_timing -setup -repair_tns 100
+hold_clock_muxes 0
 
 detailed_placement
 check_placement -verbose
