@@ -951,6 +951,17 @@ and the model with its reason.
      - ``dr03``: a 40-frame run lost frame 36; in a run of 10 one-byte
        frames a stamp came 12 ticks after its first byte, where 8 were
        allowed
+   * - The egress queue manager registers the control's free request and
+       cell before the shared free port, so a cell that an operation frees
+       is free one cycle later; the flows of the 16 contexts are compared
+       with the incoming flow in the idle cycle that loads the operation
+     - setup -1.268 ns at slow, 26 endpoints, from the operation's flow
+       through the 16 flow compares, the operation decode and the
+       256-position free decode into the free map; -0.391 ns (32 endpoints)
+       and -0.195 ns from the operation's flow and first flag into the
+       contexts' last cells
+     - sign-off run S4; the assertions ``match_current``,
+       ``control_free_spaced`` and ``host_free_taken`` in every bench run
 
 Protocol models
 ===============

@@ -137,6 +137,8 @@ module tfi_eqm (
     logic [3:0][63:0]   free_map;
     logic               control_free;
     logic [7:0]         control_free_cell;
+    logic               control_free_late;
+    logic [7:0]         control_free_late_cell;
     logic               walk_free;
     logic               walk_free_slot;
     logic               host_free;
@@ -157,6 +159,8 @@ module tfi_eqm (
     logic [15:0]        context_append;
     logic [15:0]        context_walked;
     logic [15:0]        context_match;
+    logic [15:0]        load_match;
+    logic [15:0]        compare_match;
     logic [15:0]        context_timed_out;
     logic [15:0]        context_discarding;
     logic               match_found;
@@ -363,6 +367,18 @@ module tfi_eqm (
         assign slot_gnt[bank] = slot_req[bank] && free_map[bank] != 64'd0;
     end
 
+    // The control's free is registered before the free port, for timing: the
+    // operation's decode and the 256-position decode are then in different cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_free_late      <= 1'b0;
+            control_free_late_cell <= 8'd0;
+        end else begin
+            control_free_late      <= control_free;
+            control_free_late_cell <= control_free_cell;
+        end
+    end
+
     // One free port for three sources: the control first, then a cell read out by
     // tfi_host_tx, then the walker. tfi_host_tx frees at most one cell in four cycles and
     // the control at most one in two, so a held host free always gets the next cycle.
@@ -373,14 +389,22 @@ module tfi_eqm (
         end else if (free_valid) begin
             host_free      <= 1'b1;
             host_free_cell <= free_cell;
-        end else if (!control_free) begin
+        end else if (!control_free_late) begin
             host_free <= 1'b0;
         end
     end
 
-    assign walk_free_slot   = !control_free && !host_free;
-    assign merged_free      = control_free || host_free || walk_free;
-    assign merged_free_cell = control_free ? control_free_cell
+    // A host free is never overwritten before it has had the port
+    host_free_taken: assert property (@(posedge clk) disable iff (!rst_n)
+        !(free_valid && host_free && control_free_late));
+
+    // The control frees at most one cell in two cycles
+    control_free_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+        !(control_free && control_free_late));
+
+    assign walk_free_slot   = !control_free_late && !host_free;
+    assign merged_free      = control_free_late || host_free || walk_free;
+    assign merged_free_cell = control_free_late ? control_free_late_cell
                               : host_free ? host_free_cell
                               : walk_cell;
 
@@ -405,6 +429,39 @@ module tfi_eqm (
         end
     end
 
+    // Flow match, compared against the incoming flow in every idle cycle, so that the
+    // 16 flow compares are not in the operation's cycle. An operation starts only from
+    // idle, and contexts are allocated and released in states that never load one; the
+    // walker frees only discarding contexts. At most one assembling context holds a
+    // flow, so the match is empty when an operation discards it and operates again.
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            load_match[index] = context_state[index] == CONTEXT_ASSEMBLING
+                                && context_flow[index] == ordered_flow;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_match <= 16'd0;
+        end else if (state == IDLE) begin
+            context_match <= load_match;
+        end else begin
+            context_match <= 16'd0;
+        end
+    end
+
+    // The registered match is the compare against the operation's flow
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            compare_match[index] = context_state[index] == CONTEXT_ASSEMBLING
+                                   && context_flow[index] == op_flow;
+        end
+    end
+
+    match_current: assert property (@(posedge clk) disable iff (!rst_n)
+        state == OPERATE |-> context_match == compare_match);
+
     // Context searches
     always_comb begin
         match_found      = 1'b0;
@@ -416,8 +473,6 @@ module tfi_eqm (
         discarding_found = 1'b0;
         discarding_index = 4'd0;
         for (int index = 15; index >= 0; index--) begin
-            context_match[index]      = context_state[index] == CONTEXT_ASSEMBLING
-                                        && context_flow[index] == op_flow;
             context_timed_out[index]  = context_state[index] == CONTEXT_ASSEMBLING
                                         && context_timeout != 8'd0
                                         && context_age[index] >= context_timeout;
