@@ -129,9 +129,13 @@ The queues are linked lists in flops: each queue has a head, a tail and a
 count, and each of the 128 cells has a next pointer. The transmit fetch
 dequeues at most one cell per core cycle, for the link whose turn it is in a
 round robin over the links with a grant waiting. The dequeue in cycle ``t``
-takes the queue's head as the cell number, and the head moves to that cell's
-successor at the end of cycle ``t + 1``, so the 128-way read of the next
-pointer has a cycle of its own.
+takes the queue's head as the cell number. The 128-way read of the next
+pointer has cycle ``t + 1`` of its own and ends in one register, the moving
+head, and the queue's head register takes it at the end of cycle ``t + 2``,
+so the read does not also drive the heads of all queues. A dequeue of the
+same queue in cycle ``t + 2`` takes the moving head in place of the head
+register. A queue that the dequeue in ``t`` emptied and an enqueue refilled
+in ``t + 1`` has its new head already and makes no move.
 
 A second dequeue of the same queue in cycle ``t + 1`` would need the
 successor before the head has moved. The transmit fetch therefore never
@@ -144,7 +148,8 @@ grants at the heads of the grant FIFOs with the one being dequeued, so that
 no compare stands before the dequeue select. A grant that reaches the head
 of an empty FIFO in a dequeue cycle is not known then, and it waits one
 cycle too. The cell number handed to the fetch is always a register read
-through the queue select, and the next-pointer read drives only the heads.
+through the queue select, and the next-pointer read drives only the moving
+head.
 With all four links on one queue the fetch makes one dequeue every two
 cycles, eight dequeues in 16 cycles (139 ns) against a slot of 1280 ns, so a
 cell that waits is still fetched long before its slot. The calendar
@@ -962,6 +967,14 @@ and the model with its reason.
        contexts' last cells
      - sign-off run S4; the assertions ``match_current``,
        ``control_free_spaced`` and ``host_free_taken`` in every bench run
+   * - The ingress queue manager registers the successor of a dequeued
+       cell and moves the head a cycle later; a dequeue of that queue
+       meanwhile takes the registered successor (section Ingress dequeue)
+     - setup -0.476 ns at slow, 56 endpoints, from the popped cell through
+       the 128-way next-pointer read into the heads of all queues
+     - sign-off run S4; ``make iqm-check``, which fails without the
+       forwarding of the successor and without the cancelled move of a
+       refilled queue
 
 Protocol models
 ===============

@@ -2,10 +2,11 @@
 // handed out from a free bitmap and linked into N_FQ + 4 queues, with head,
 // tail and count per queue and one next pointer per cell, all in flops.
 // Allocation takes a spare cell found a cycle earlier by a priority encoder,
-// and a dequeue moves the head a cycle later, so neither the encoder nor the
-// next-pointer read sits behind the queue select. The transmit fetch never
-// dequeues one queue in two adjacent cycles, so a dequeue always finds the
-// head in its register.
+// and a dequeue reads the next pointer a cycle later and moves the head in the
+// cycle after that, so neither the encoder nor the next-pointer read sits
+// behind the queue select, nor the head registers behind the next-pointer read.
+// The transmit fetch never dequeues one queue in two adjacent cycles, so a
+// dequeue finds the head in its register or in the moving head.
 module tfi_iqm #(
     parameter int N_FQ = 64
 ) (
@@ -88,7 +89,12 @@ module tfi_iqm #(
     logic                                  pop_valid;
     logic [QW-1:0]                         pop_queue;
     logic [CELL_WIDTH-1:0]                 pop_cell;
+    logic [CELL_WIDTH-1:0]                 pop_read;
     logic [CELL_WIDTH-1:0]                 pop_next;
+    logic [QUEUES-1:0]                     move_hit;
+    logic                                  move_valid;
+    logic [QW-1:0]                         move_queue;
+    logic [CELL_WIDTH-1:0]                 move_cell;
     logic                                  take;
 
     // Buffer RAMs
@@ -163,10 +169,19 @@ module tfi_iqm #(
     assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
 
     // Dequeue
-    // The head moves to its successor in the cycle after the dequeue. A link
-    // written in the cycle before the pop is still in its register.
-    assign pop_next = (link_pending & (link_pending_from == pop_cell)) ? link_pending_to : next_cell[pop_cell];
-    assign deq_cell = head[deq_queue];
+    // The successor is read in the cycle after the dequeue. A link written in
+    // the cycle before the pop is still in its register.
+    // The next-pointer read as an AND-OR of the decoded cell, which maps smaller than
+    // an indexed read of the flat pointer vector
+    always_comb begin
+        pop_read = '0;
+        for (int c = 0; c < CELLS; c++) begin
+            pop_read = pop_read | (next_cell[c] & {CELL_WIDTH{pop_cell == CELL_WIDTH'(c)}});
+        end
+    end
+
+    assign pop_next = (link_pending & (link_pending_from == pop_cell)) ? link_pending_to : pop_read;
+    assign deq_cell = (move_valid & (move_queue == deq_queue)) ? move_cell : head[deq_queue];
 
     // No dequeue of the queue whose head is still moving
     dequeue_after_pop: assert property (@(posedge clk) disable iff (!rst_n)
@@ -184,6 +199,25 @@ module tfi_iqm #(
         end
     end
 
+    // Moving head, one cycle after the pop
+    // The successor is registered once and written into the head a cycle later,
+    // so the next-pointer read does not fan out to every queue's head. Until then
+    // a dequeue of that queue takes it. A queue that the dequeue emptied and an
+    // enqueue refilled in the pop cycle has its new head already, and no move.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            move_hit   <= '0;
+            move_valid <= 1'b0;
+            move_queue <= '0;
+            move_cell  <= '0;
+        end else begin
+            move_hit   <= pop_hit & ~(enq_hit & ~queue_used);
+            move_valid <= pop_valid & ~(enq_hit[pop_queue] & ~queue_used[pop_queue]);
+            move_queue <= pop_queue;
+            move_cell  <= pop_next;
+        end
+    end
+
     // Per-queue head, tail and count
     // The fields are 6 and 7 bits wide, below the 16-bit banks that get a clock
     // gate, so they take plain enables. A count moves only when exactly one of
@@ -194,7 +228,7 @@ module tfi_iqm #(
         logic [CELL_WIDTH-1:0]  queue_tail;
         logic [COUNT_WIDTH-1:0] queue_count;
 
-        assign head_load = (enq_hit[q] & ~queue_used[q]) | pop_hit[q];
+        assign head_load = (enq_hit[q] & ~queue_used[q]) | move_hit[q];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -202,7 +236,7 @@ module tfi_iqm #(
             end else if (enq_hit[q] & ~queue_used[q]) begin
                 queue_head <= enq_cell;
             end else if (head_load) begin
-                queue_head <= pop_next;
+                queue_head <= move_cell;
             end
         end
 
