@@ -575,7 +575,23 @@ foreach net [$block getNets] {
         set cy [expr {round([tcl::mathfunc::double [expr [join [lmap m $members {lindex $m 1}] +]]] / [llength $members])}]
         set steps [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / ($far_step * $dbu))))}]
         incr far_groups
+        # The line starts as many tree levels above the driver as it has buffers, on a
+        # net that a tree buffer drives with room under the fanout limit, so that the
+        # group keeps about its net's arrival. Fed from the net itself, the far groups
+        # of run R5's trials came up to 0.35 ns after their leaf's other sinks.
         set input $net
+        for {set climbed 0} {$climbed < $steps} {incr climbed} {
+            set above [driver_of $input]
+            if {$above eq "" || ![is_buffer [$above getInst]]} {
+                break
+            }
+            set candidate [[[$above getInst] findITerm A] getNet]
+            set feeder [driver_of $candidate]
+            if {$feeder eq "" || ![is_buffer [$feeder getInst]] || [llength [$candidate getITerms]] > $max_fanout} {
+                break
+            }
+            set input $candidate
+        }
         for {set step 1} {$step <= $steps} {incr step} {
             set fraction [expr {double($step) / $steps}]
             set name clk_far_${far_groups}_$step
@@ -938,13 +954,14 @@ foreach inst [$block getInsts] {
     if {![llength $times] || [lindex $times end] <= $leaf_high} {
         continue
     }
-    set needed [expr {[lindex $times end] - $leaf_high + 0.05}]
+    # The gate's flops are centred on the window, as far as the line gains
+    set needed [expr {([lindex $times 0] + [lindex $times end]) / 2.0 - $leaf_centre}]
     set now [arrival $clock_pin]
     lassign [$clock_pin getAvgXY] found gx gy
     set steps [expr {max(1, int(ceil((abs($gx - $root_gx) + abs($gy - $root_gy)) / ($far_step * $dbu))))}]
     set gain [expr {$now - $gate_root_arrival - $steps * $line_stage_delay}]
     # The root net keeps to the kit's fanout limit
-    if {$gain < 0.05 || [llength [$gate_net getITerms]] > $max_fanout} {
+    if {$gain < 0.05 || $needed < 0.05 || [llength [$gate_net getITerms]] > $max_fanout} {
         continue
     }
     set delays [expr {$gain > $needed ? int(floor(($gain - $needed) / $leaf_delay_step)) : 0}]
