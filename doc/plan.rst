@@ -289,6 +289,17 @@ Crossings:
      - clock activity
      - ``tfi_clkmon`` samples a toggle from each domain through ``tfi_sync``
 
+An SPI read is requested at the 24th rising ``spi_sclk`` edge and the frame
+logic takes the held read data at the 32nd, after its two-stage acknowledge
+synchroniser, so the acknowledge must reach it before the 30th edge: 600 ns at
+10 MHz, 69 core cycles. A register read takes at most four of them: up to one
+until the request synchroniser samples the toggle, one to its second stage, the
+access cycle, at whose end the register file's read multiplexer is registered,
+and one more, at whose end the held data and the acknowledge leave the core on
+the same edge. A flow-table or calendar-shadow read adds its wait for the port
+and its read latency. An assertion checks in every bench run that the held
+data changes only on an edge that sends an acknowledge.
+
 Reset releases go through ``tfi_rst_sync`` in each domain, except the SPI
 domain. Every crossing is checked by sign-off's clock-domain check, and the
 testbench runs resets in each cycle of a transfer between clocks.
@@ -975,6 +986,12 @@ and the model with its reason.
      - sign-off run S4; ``make iqm-check``, which fails without the
        forwarding of the successor and without the cancelled move of a
        refilled queue
+   * - The SPI core side registers the register file's read data in every
+       cycle and loads the held read data and sends the acknowledge one
+       cycle after the access (section Clocking)
+     - setup -0.321 ns at slow from the held SPI address through the
+       register file's decode and read multiplexer into the held read data
+     - sign-off run S4; the assertion ``rdata_with_ack`` in every bench run
 
 Protocol models
 ===============

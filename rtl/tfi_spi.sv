@@ -64,6 +64,10 @@ module tfi_spi (
     logic        ack_toggle;
     logic        pending;
     logic        complete;
+    logic [31:0] read_data;
+    logic        drop_late;
+    logic        complete_late;
+    logic        ack_sent;
     logic        rdata_clk;
     logic [31:0] held_rdata;
 
@@ -177,7 +181,7 @@ module tfi_spi (
     ) u_ack_sync (
         .clk   (spi_sclk),
         .rst_n (rst_spi_frame_n),
-        .d     (ack_toggle),
+        .d     (ack_sent),
         .q     (ack_at_sclk)
     );
 
@@ -210,11 +214,30 @@ module tfi_spi (
         end
     end
 
+    // Read data, registered in every cycle and taken into the held register a cycle
+    // after completion, for timing: the register file's address decode and read
+    // multiplexer end in this register, and the acknowledge and the held data then
+    // leave the core on the same edge. The frame logic samples the held data at
+    // least two spi_sclk edges after the acknowledge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data     <= 32'd0;
+            drop_late     <= 1'b0;
+            complete_late <= 1'b0;
+            ack_sent      <= 1'b0;
+        end else begin
+            read_data     <= req_rdata;
+            drop_late     <= drop;
+            complete_late <= complete;
+            ack_sent      <= ack_toggle;
+        end
+    end
+
     // Held read data
     // A dropped request is answered with all ones, which is what a read returns.
     tfi_cg u_rdata_gate (
         .clk     (clk),
-        .en      (complete),
+        .en      (complete_late),
         .test_en (test_en),
         .gclk    (rdata_clk)
     );
@@ -222,11 +245,16 @@ module tfi_spi (
     always_ff @(posedge rdata_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_rdata <= 32'd0;
-        end else if (drop) begin
+        end else if (drop_late) begin
             held_rdata <= NO_ANSWER;
         end else begin
-            held_rdata <= req_rdata;
+            held_rdata <= read_data;
         end
     end
+
+    // The held data changes only on the edge that sends its acknowledge, so it is
+    // stable whenever the frame logic can see an answer; test mode opens the gate
+    rdata_with_ack: assert property (@(posedge clk) disable iff (!rst_n || test_en)
+        held_rdata != $past(held_rdata) |-> ack_sent != $past(ack_sent));
 
 endmodule

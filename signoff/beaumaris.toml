@@ -87,7 +87,7 @@ from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_f
         "u_core.u_host_tx.u_byte_fifo.wr_bin[4]", "u_core.u_host_tx.u_byte_fifo.wr_gray",
         "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack", "u_core.u_slot_timer.flush_clear",
         "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_applied",
-        "u_core.u_spi.ack_toggle", "u_core.u_spi.request_toggle"]
+        "u_core.u_spi.ack_sent", "u_core.u_spi.request_toggle"]
 reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a pointer's top Gray bit with the equal top binary bit, so a crossing can bear the rd_bin or wr_bin name (one link's read pointer, the host transmit FIFO's read and write pointers)"
 
 [[crossing]]
