@@ -395,11 +395,11 @@ module tfi_eqm (
     end
 
     // A host free is never overwritten before it has had the port
-    host_free_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    host_free_taken: assert property (@(posedge clk) disable iff (!rst_n || test_en)
         !(free_valid && host_free && control_free_late));
 
     // The control frees at most one cell in two cycles
-    control_free_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+    control_free_spaced: assert property (@(posedge clk) disable iff (!rst_n || test_en)
         !(control_free && control_free_late));
 
     assign walk_free_slot   = !control_free_late && !host_free;
@@ -451,7 +451,8 @@ module tfi_eqm (
         end
     end
 
-    // The registered match is the compare against the operation's flow
+    // The registered match is the compare against the operation's flow; test mode
+    // opens the operation registers' clock gate
     always_comb begin
         for (int index = 0; index < 16; index++) begin
             compare_match[index] = context_state[index] == CONTEXT_ASSEMBLING
@@ -459,7 +460,7 @@ module tfi_eqm (
         end
     end
 
-    match_current: assert property (@(posedge clk) disable iff (!rst_n)
+    match_current: assert property (@(posedge clk) disable iff (!rst_n || test_en)
         state == OPERATE |-> context_match == compare_match);
 
     // Context searches
