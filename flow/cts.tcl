@@ -231,6 +231,15 @@ puts "clock gates moved to the centre of their clock pins: $gates_moved"
 # its pad's core pin, and a buffer beside it takes the mux's loads, so that the mux
 # drives only that buffer.
 set receive_clock_ports {host_rx_clk link0_rx_clk link1_rx_clk link2_rx_clk link3_rx_clk}
+proc driver_of_mux_net {port} {
+    set buffer [[ord::get_db_block] findInst ${port}_mux_buffer]
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "no driver ahead of ${port}_mux_buffer"
+}
 set muxes_moved 0
 foreach port $receive_clock_ports {
     set pad_net [[pad_core_pin $port] getNet]
@@ -262,6 +271,12 @@ if {$muxes_moved != [llength $receive_clock_ports]} {
 }
 global_connect
 detailed_placement
+# Held in place from here on: the tree builder had moved the buffer 800 um away to
+# the root of its tree (a trial on run R5), which left the mux 215 fF of wire
+foreach port $receive_clock_ports {
+    [$block findInst ${port}_mux_buffer] setPlacementStatus FIRM
+    [[driver_of_mux_net $port] getInst] setPlacementStatus FIRM
+}
 puts "receive clock muxes moved beside their pads, each behind a buffer: $muxes_moved"
 
 # Clock nets below the trunk and below each pad
