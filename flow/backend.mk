@@ -1,7 +1,7 @@
 # Clock tree, routing, repair on the extracted wires, finishing and GDS, included by
 # flow/Makefile after its placement stages
 
-BACKEND_STAGES := cts global_route detail_route eco finish gds
+BACKEND_STAGES := cts global_route detail_route eco route_repair finish gds
 # Detailed routing may run on more threads than the other stages (ROUTE_THREADS=8)
 ROUTE_THREADS ?= $(THREADS)
 OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
@@ -19,6 +19,7 @@ cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
 detail_route: $(OUT)/detail_route.odb
 eco: $(OUT)/eco.odb
+route_repair: $(OUT)/route_repair.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
@@ -32,8 +33,11 @@ $(OUT)/detail_route.odb: $(OUT)/global_route.odb $(call stamp,flow/detail_route.
 $(OUT)/eco.odb: $(OUT)/detail_route.odb $(call stamp,flow/eco.tcl) $(COMMON)
 	$(OPENROAD_ROUTE) -log $(OUT)/eco.log flow/eco.tcl
 
+$(OUT)/route_repair.odb: $(OUT)/eco.odb $(call stamp,flow/route_repair.tcl) $(COMMON)
+	$(OPENROAD_ROUTE) -log $(OUT)/route_repair.log flow/route_repair.tcl
+
 # final.def and final.v come with final.odb
-$(OUT)/final.odb: $(OUT)/eco.odb $(call stamp,flow/finish.tcl) $(COMMON)
+$(OUT)/final.odb: $(OUT)/route_repair.odb $(call stamp,flow/finish.tcl) $(COMMON)
 	$(OPENROAD) -log $(OUT)/finish.log flow/finish.tcl
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $out/eco.odb
+read_db $out/route_repair.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers

@@ -76,9 +76,9 @@ check_placement -verbose
 global_connect
 hold_delay_nets 0
 
-# Wires of every net on a new, resized or moved cell taken out
+# Changed cells and the nets on them
 set changed 0
-set rerouted [dict create]
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]} {
@@ -87,34 +87,24 @@ foreach inst [$block getInsts] {
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-            dict set rerouted [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-}
-# Nets on pad and macro pins routed again too
-# Read back from the database, their joins at the off-grid pins come out slanted
-# and stop the router (DRT-1010 on the transmit pads' nets in a trial on run R4).
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_IOPad* $master] && ![string match RM_IHPSG13_* $master]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-            dict set rerouted [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
         }
     }
 }
 global_route -end_incremental -congestion_report_file $out/route_repair_congestion.rpt
-puts "cells new or resized: $changed; nets routed again: [dict size $rerouted]"
+puts "cells new or resized: $changed; nets with new global routes: [dict size $touched]"
+
+# Every signal wire taken out, the global routes kept
+# Routing the changed nets among the old wires left the router 710,000 violations at
+# 30 % of its first pass (a trial on run R4), and wires read back from the database
+# stop it on slanted joins at off-grid pins (DRT-1010). Routed again along the same
+# global routes, the unchanged nets come out about as they were.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 set route_options [list -output_drc $out/route_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_options
@@ -142,7 +132,7 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 set report [open $out/route_repair.rpt w]
 puts $report "cells new or resized: $changed"
-puts $report "nets routed again: [dict size $rerouted]"
+puts $report "nets with new global routes: [dict size $touched]"
 puts $report "router markers: $markers"
 foreach corner {slow fast} {
     puts $report [format "%s setup: worst slack %.3f ns" $corner [worst_slack $corner max]]
