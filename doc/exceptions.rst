@@ -234,13 +234,17 @@ Sign-off configuration
 Exceptions used by the flow only
 ================================
 
-Global route and the ECO stage (repair on extracted wires) set
+Global route, the ECO stage (repair on extracted wires) and the repair on
+the final routes set
 ``set_false_path -hold`` to ``link*_tx_data*``, ``host_tx_data*`` and
 ``host_tx_frame`` in their repair sessions. The reason is written in both
 scripts. With two corners in one session, a generated clock's latency mixes
 them, so the flow reads hold misses at these pins that sign-off does not
-see when it times one corner at a time. The false path is not in the
-constraints that are handed off. Sign-off times hold at these outputs at
+see when it times one corner at a time. The ECO stage and the repair on the final routes also set
+``set_false_path -setup`` to the same pins, since their setup is read the
+same mixed way (-2.3 ns in the closing run's flow, met at sign-off) and the
+resizer spent its effort there. Neither false path is in the constraints
+that are handed off. Sign-off times hold at these outputs at
 every corner, and S4 meets it: +1.209 ns at slow, +0.539 ns typical,
 +0.212 ns fast.
 
