@@ -260,6 +260,5 @@ Open points
   up to 0.321 ns, and the pending row for setup does not name it.
 * The bound of two core periods to the ``SCD`` pins has no check of its
   own. For chain 5 it eases a path inside ``host_rx_clk``.
-* The output pad load entry matches the input pads too.
 * Gray coding, the stability of held and qualified words, and the SPI
   ``other`` crossings are covered only by the bench's end-to-end checks.

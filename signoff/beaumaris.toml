@@ -54,7 +54,7 @@ output_ns = [0.0, 10.0]
 
 # Board load on the output pads
 [[timing.macro_pin]]
-name = ["pad_*/pad"]
+name = ["pad_link*_tx_*/pad", "pad_host_tx_*/pad", "pad_spi_miso*/pad"]
 reason = "the 10 pF board load lies above the 30 mA output pad's Liberty limit of 2.6 pF, inside its tables (up to 30 pF)"
 
 # Scan: flops swapped for scan flops after synthesis, chains stitched after placement
