@@ -22,10 +22,11 @@ include model/Makefile
 include scripts/measure.mk
 include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
+include flow/views.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
 # its figures recorded in runs/signoff.csv, then the measurements that it does
-# not make, on the final database
+# not make, on the final database, and the hand-off views
 SIGNOFF_OUT := build/signoff/beaumaris
 signoff:
 	$(FLOW) gds
@@ -33,6 +34,7 @@ signoff:
 	status=$$?; \
 	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
 	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	$(MAKE) views VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 check:

@@ -1,0 +1,200 @@
+==============
+Hand-off views
+==============
+
+Chip integration takes beaumaris as one die: a 2866 x 2866 um outline with 82
+bond pads, seal ring and fill. ``make views`` writes every view of it from the
+flow's final database into ``build/views/`` and reads each one back with a tool
+that uses it. ``make signoff`` runs it after the sign-off command, so the
+parasitics are the sign-off's own. On another database the target takes
+``VIEWS_FLOW_DIR`` (default ``build/flow``) and ``VIEWS_SPEF_DIR`` (default
+the sign-off's parasitics folder). Every tool runs on two threads
+(``VIEWS_THREADS``).
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - File
+     - View
+     - Made from
+   * - ``beaumaris.gds``
+     - layout with seal ring and fill
+     - the sign-off GDS of the flow, copied
+   * - ``beaumaris.lef``
+     - outline, one pin per port, obstructions
+     - the database, by a writer of the project's own (below)
+   * - ``beaumaris.v``
+     - gate netlist without supply pins
+     - the database, ``write_verilog``
+   * - ``beaumaris_power.v``
+     - gate netlist with supply pins
+     - the database, ``write_verilog -include_pwr_gnd``
+   * - ``beaumaris_slow_1p08V_125C.lib``, ``beaumaris_typ_1p20V_25C.lib``,
+       ``beaumaris_fast_1p32V_m40C.lib``
+     - timing model of the chip, func mode, one per corner
+     - OpenSTA ``write_timing_model`` on the routed database with that
+       corner's parasitics, one session per corner
+   * - ``beaumaris_slow_1p08V_125C.spef`` and the same for typical and fast
+     - parasitics by corner
+     - the sign-off's extraction, copied; where it is missing, one extraction
+       with the kit's rules at nominal, as the flow's ECO stage makes it, for
+       every corner
+   * - ``beaumaris_func.sdc``, ``beaumaris_shift.sdc``
+     - constraints by mode, as signed off
+     - each mode's constraint file with the common file it sources put in its
+       place, so that the file stands alone
+
+Both netlists leave out the cells that have no logic view: fill, pad fill,
+corners and bond pads.
+
+LEF
+---
+
+The bond pad's opening is the pin square of the kit's 70 x 70 um bond pad on
+TopMetal2, so each port's pin is the TopMetal2 square of every bond pad on its
+net: one for a signal, three for each of VDD, VSS, IOVDD and IOVSS. OpenROAD's
+``write_abstract_lef`` would give the signal pins on Metal5, where the
+finishing stage moves the database's port pins, and the supply pins as the
+grid's straps. Metal1 to TopMetal1 are obstructed over the whole die, and
+TopMetal2 everywhere except at the openings.
+
+Liberty
+-------
+
+The model is written from the func constraints without their
+``set_driving_cell``, because a driving cell on a clock port would count its
+delay into every arc. Each corner has a session of its own. With several
+corners loaded, the model takes the worst corner's value for each arc, so the
+fast view would carry the slow clock-to-output and hide hold misses. Input
+pins carry setup and hold arcs against the clock pins, and the clock pins their
+insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``). Outputs
+carry clock-to-output tables over load from 2 to 30 pF.
+
+Two changes are made to the tool's output:
+
+- A forwarded clock (``link0_tx_clk`` to ``link3_tx_clk``, ``host_tx_clk``)
+  comes out of the tool with arcs related to its own pin, which no reader
+  accepts. It gets one combinational arc from ``clk_tx`` instead, with the rise
+  tables of the tool's rising-edge arc and the fall tables of its falling-edge
+  arc. The transmit data's output delay is then taken against the forwarded
+  clock, as in the SDC.
+- The tool leaves on-chip variation out of every arc. A timer applies the SDC's
+  derate to the delay arcs when it reads the model, but never to setup and
+  hold arcs. Each setup and hold arc therefore grows by the slack that the 5 %
+  derate takes from the same arc in the flat design (its input port against
+  its clock's edge). The model is meant to be read with the SDC's derate.
+
+Read-backs
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - View
+     - Read by
+     - Check
+   * - GDS
+     - KLayout
+     - reads, one top cell, extent covers the LEF outline
+   * - LEF
+     - OpenROAD
+     - read with the database: the outline is the die, every port has a pin
+       of its direction, each pin's squares are exactly its bond pads, every
+       routing layer is obstructed
+   * - netlist with supply pins
+     - Yosys
+     - every cell's ports exist on its master (port lists taken from the LEF,
+       since the kit's Liberty and Verilog models have no supply pins), and
+       every cell reaches VDD through a power pin and VSS through a ground pin
+   * - netlist without supply pins, SPEF
+     - OpenSTA
+     - read with each SDC below (the slow SPEF) and by the Liberty sessions
+       (each corner's SPEF); a read error fails both, and a warning from the
+       parasitics reader fails the Liberty session
+   * - SDC by mode
+     - OpenSTA
+     - on the netlist with the slow parasitics, the worst setup and hold slack
+       at every port must equal those of the mode's constraint file read the
+       way the sign-off reads it
+   * - Liberty by corner
+     - OpenSTA
+     - the model in a netlist of its own, with the func SDC and its derate,
+       against the flat design's worst setup and hold slack at every port at
+       that corner; a port where the model's slack is over 5 ps above the
+       flat design's fails, because it would hide a miss, while lower slack is
+       reported
+
+Logs, the figures compared and each read-back's report are kept in
+``build/views/check/``. A read-back that cannot run fails. ``make views-selftest`` gives each
+read-back an empty view, a view cut to half its length and, for the LEF, a
+missing file, and passes only when every one of them fails.
+
+Results on the closing run's database
+=====================================
+
+Run R4's database with the parasitics of its sign-off S4. The whole target
+takes about 4 minutes on two threads. Each Liberty session takes 55 to 60 s;
+the physical views, the GDS copy and each non-Liberty read-back take a few
+seconds, and the two SDC read-backs about 40 s each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Read-back
+     - Result
+     - Figures
+   * - GDS
+     - passes
+     - top cell ``beaumaris``, 2866 x 2866 um
+   * - LEF
+     - passes
+     - 74 pins, 82 bond pad squares, 7 layers obstructed
+   * - netlist with supply pins
+     - passes
+     - 69,927 cells
+   * - SDC func, shift
+     - pass
+     - 114 and 128 port figures equal to those of the constraint files
+   * - Liberty slow, typical, fast
+     - fail
+     - three port figures optimistic at each corner (below); every input
+       figure except ``rst_n`` setup and ``host_rx_data`` setup matches the
+       flat design's exactly
+
+The Liberty read-back finds three faults at each corner. We keep them as
+listed misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Port figure
+     - Model above the flat design (slow, typical, fast)
+     - Cause
+   * - ``rst_n`` setup
+     - +1.331, +0.857, +0.571 ns
+     - The worst path is the crossing bound from ``rst_n`` into the SPI frame
+       registers, a ``set_max_delay -ignore_clock_latency``. The model's check
+       arc takes off the capture clock's insertion delay, which that bound
+       leaves out.
+   * - ``host_tx_data[0]`` hold
+     - +0.043, +0.019, +0.007 ns
+     - The tool gives each output one arc per clock edge, from the longest
+       path, and the shortest path to this pin is shorter.
+   * - ``spi_miso`` hold
+     - +0.026, +0.018, +0.016 ns
+     - The same single arc.
+
+The model is also lower than the flat design in places. The transmit outputs
+lose the flat design's clock reconvergence credit (up to 0.16 ns at slow). The
+host receive data loses up to 7 ns of setup slack, because the func SDC
+bounds these pins' paths into the scan inputs with a ``set_max_delay`` to
+those inner pins, which the model does not have. A model read with the func
+SDC therefore reports setup misses on ``host_rx_data[4]`` at slow (-1.416 ns)
+that the chip does not have.
