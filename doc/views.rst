@@ -119,28 +119,49 @@ Read-backs
    * - SDC by mode
      - OpenSTA
      - on the netlist with the slow parasitics, the worst setup and hold slack
-       at every port must equal those of the mode's constraint file read the
-       way the sign-off reads it
+       at every port must equal those of the mode's own constraint file, the
+       one that the sign-off configuration names for the mode
    * - Liberty by corner
      - OpenSTA
      - the model in a netlist of its own, with the func SDC and its derate,
        against the flat design's worst setup and hold slack at every port at
-       that corner; a port where the model's slack is over 5 ps above the
+       that corner with the same SDC; a port where the model's slack is over 5 ps above the
        flat design's fails, because it would hide a miss, while lower slack is
        reported
 
 Logs, the figures compared and each read-back's report are kept in
-``build/views/check/``. A read-back that cannot run fails. ``make views-selftest`` gives each
+``build/views/check/``. A read-back that cannot run fails. Every read-back
+runs even when another one fails, and the target then fails. ``make views-selftest`` gives each
 read-back an empty view, a view cut to half its length and, for the LEF, a
-missing file, and passes only when every one of them fails.
+missing file. It also compares the fast corner's Liberty with the slow
+corner's figures, where the faster model must show as optimistic (72 port
+figures on the closing database). It passes only when every case fails.
 
 Results on the closing run's database
 =====================================
 
 Run R4's database with the parasitics of its sign-off S4. The whole target
-takes about 4 minutes on two threads. Each Liberty session takes 55 to 60 s;
-the physical views, the GDS copy and each non-Liberty read-back take a few
-seconds, and the two SDC read-backs about 40 s each.
+took 250 s on two threads from an empty ``build/views/``, and
+``make views-selftest`` 52 s after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Run time
+   * - GDS copy, SDC views, SPEF copies
+     - about 1 s each
+   * - LEF and both netlists (one OpenROAD session)
+     - 4 s
+   * - Liberty, slow, typical, fast (one OpenROAD session each)
+     - 52 s, 49 s, 49 s
+   * - read-backs of LEF, GDS, netlist with supply pins
+     - 1 s, 4 s, 8 s
+   * - Liberty read-backs
+     - under 1 s each
+   * - SDC read-backs, func and shift (two OpenSTA sessions each)
+     - 44 s, 37 s
 
 .. list-table::
    :header-rows: 1

@@ -23,10 +23,14 @@ VIEWS_READBACKS := $(VIEWS_CHECK)/lef.ok $(VIEWS_CHECK)/gds.ok $(VIEWS_CHECK)/ne
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/liberty_$(corner).ok) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc_$(mode).ok)
 
-.PHONY: views views-selftest
+.PHONY: views views-written views-selftest
 
-# Every view is written and read back; the summary lists each view and read-back
-views: $(VIEWS_FILES) $(VIEWS_READBACKS)
+# Every view is written and read back, each read-back even when another fails
+# (make -k), and the target fails if any did; the summary lists the views and
+# read-backs
+views:
+	@$(MAKE) --no-print-directory -k -f flow/views.mk views-written
+views-written: $(VIEWS_FILES) $(VIEWS_READBACKS)
 	@for view in $(VIEWS_FILES); do \
 	    [ -s $$view ] && echo "VIEWS view $$view $$(du -h $$view | cut -f1)" || echo "VIEWS view $$view missing or empty"; \
 	done

@@ -1,5 +1,5 @@
-# LEF of the chip, gate netlists with and without supply pins, and the netlist that
-# holds the chip's Liberty model for its read-back
+# LEF of the chip, gate netlists with and without supply pins, and the netlists that
+# their read-backs use
 
 source scripts/views.tcl
 set_thread_count $::env(THREADS)
