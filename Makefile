@@ -24,10 +24,11 @@ include scripts/pads.mk
 include scripts/reports.mk
 include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
+include flow/views.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
 # its figures recorded in runs/signoff.csv, then the measurements that it does
-# not make and the pad list, on the final database
+# not make and the pad list, on the final database, and the hand-off views
 SIGNOFF_OUT := build/signoff/beaumaris
 signoff:
 	$(FLOW) gds
@@ -36,6 +37,7 @@ signoff:
 	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
 	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) pad-list || status=1; \
+	$(MAKE) views VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 check:
