@@ -3,7 +3,7 @@ Pad list and bonding plan
 =========================
 
 beaumaris is bonded into an 84-pin QFN with 21 pins a side. The die is
-2866 x 2866 um with 82 pads in one ring: 40 for the four fabric links, 20 for
+2872 x 2872 um with 82 pads in one ring: 40 for the four fabric links, 20 for
 the host port, 4 for SPI, the two clocks, reset, cycle start, the two test
 pins, and three pads each of VDD, VSS, IOVDD and IOVSS. Two pins are not
 connected. The signal pads switch at the I/O supply, IOVDD at 3.3 V, and the
@@ -91,7 +91,8 @@ from IOVDD and IOVSS, and for the IOVDD and IOVSS pads themselves; ``core``
 for the VDD and VSS pads. Every pad also carries all four rails through its
 own cell, since the ring is one piece (see Bonding notes).
 
-The rows were generated once from the closing run's DEF with
+The rows were generated from the floorplan DEF of run R6 (the pad ring is
+placed at the floorplan stage and not moved after) with
 ``python3 scripts/pad_list.py --write DEF``, which applies the numbering rule
 above. ``make pad-list`` reads this table and the final DEF
 (``build/flow/final.def``, or ``PAD_LIST_DEF=...``) and fails on any
@@ -150,41 +151,41 @@ on it.
    42,south,south,``pad_link3_tx_data[2].u_pad.u_pad``,2304,105,``link3_tx_data[2]``,out,``sg13g2_IOPadOut30mA``,I/O
    43,east,south,``pad_link3_tx_data[3].u_pad.u_pad``,2396,105,``link3_tx_data[3]``,out,``sg13g2_IOPadOut30mA``,I/O
    44,east,south,``pad_iovdd_south.g_iovdd.u_pad``,2488,105,``IOVDD``,power,``sg13g2_IOPadIOVdd``,I/O
-   45,east,east,``pad_iovss_east.g_iovss.u_pad``,2761,376,``IOVSS``,ground,``sg13g2_IOPadIOVss``,I/O
-   46,east,east,``pad_vdd_east.g_vdd.u_pad``,2761,472,``VDD``,power,``sg13g2_IOPadVdd``,core
-   47,east,east,``pad_host_rx_frame.u_pad``,2761,568,``host_rx_frame``,in,``sg13g2_IOPadIn``,I/O
-   48,east,east,``pad_host_rx_data[0].u_pad.u_pad``,2761,664,``host_rx_data[0]``,in,``sg13g2_IOPadIn``,I/O
-   49,east,east,``pad_host_rx_data[1].u_pad.u_pad``,2761,760,``host_rx_data[1]``,in,``sg13g2_IOPadIn``,I/O
-   50,east,east,``pad_host_rx_data[2].u_pad.u_pad``,2761,856,``host_rx_data[2]``,in,``sg13g2_IOPadIn``,I/O
-   51,east,east,``pad_host_rx_data[3].u_pad.u_pad``,2761,952,``host_rx_data[3]``,in,``sg13g2_IOPadIn``,I/O
-   52,east,east,``pad_host_rx_clk.u_pad``,2761,1048,``host_rx_clk``,in,``sg13g2_IOPadIn``,I/O
-   53,east,east,``pad_host_rx_data[4].u_pad.u_pad``,2761,1144,``host_rx_data[4]``,in,``sg13g2_IOPadIn``,I/O
-   54,east,east,``pad_host_rx_data[5].u_pad.u_pad``,2761,1240,``host_rx_data[5]``,in,``sg13g2_IOPadIn``,I/O
-   55,east,east,``pad_host_rx_data[6].u_pad.u_pad``,2761,1336,``host_rx_data[6]``,in,``sg13g2_IOPadIn``,I/O
-   56,east,east,``pad_host_rx_data[7].u_pad.u_pad``,2761,1432,``host_rx_data[7]``,in,``sg13g2_IOPadIn``,I/O
-   57,east,east,``pad_host_tx_frame.u_pad``,2761,1528,``host_tx_frame``,out,``sg13g2_IOPadOut30mA``,I/O
-   58,east,east,``pad_host_tx_data[0].u_pad.u_pad``,2761,1624,``host_tx_data[0]``,out,``sg13g2_IOPadOut30mA``,I/O
-   59,east,east,``pad_host_tx_data[1].u_pad.u_pad``,2761,1720,``host_tx_data[1]``,out,``sg13g2_IOPadOut30mA``,I/O
-   60,east,east,``pad_host_tx_data[2].u_pad.u_pad``,2761,1816,``host_tx_data[2]``,out,``sg13g2_IOPadOut30mA``,I/O
-   61,east,east,``pad_host_tx_data[3].u_pad.u_pad``,2761,1912,``host_tx_data[3]``,out,``sg13g2_IOPadOut30mA``,I/O
-   62,east,east,``pad_host_tx_clk.u_pad``,2761,2008,``host_tx_clk``,out,``sg13g2_IOPadOut30mA``,I/O
-   63,east,east,``pad_host_tx_data[4].u_pad.u_pad``,2761,2104,``host_tx_data[4]``,out,``sg13g2_IOPadOut30mA``,I/O
-   64,north,east,``pad_host_tx_data[5].u_pad.u_pad``,2761,2200,``host_tx_data[5]``,out,``sg13g2_IOPadOut30mA``,I/O
-   65,north,east,``pad_host_tx_data[6].u_pad.u_pad``,2761,2296,``host_tx_data[6]``,out,``sg13g2_IOPadOut30mA``,I/O
-   66,north,east,``pad_host_tx_data[7].u_pad.u_pad``,2761,2392,``host_tx_data[7]``,out,``sg13g2_IOPadOut30mA``,I/O
-   67,north,east,``pad_iovdd_east.g_iovdd.u_pad``,2761,2488,``IOVDD``,power,``sg13g2_IOPadIOVdd``,I/O
+   45,east,east,``pad_iovss_east.g_iovss.u_pad``,2767,376,``IOVSS``,ground,``sg13g2_IOPadIOVss``,I/O
+   46,east,east,``pad_vdd_east.g_vdd.u_pad``,2767,472,``VDD``,power,``sg13g2_IOPadVdd``,core
+   47,east,east,``pad_host_rx_frame.u_pad``,2767,568,``host_rx_frame``,in,``sg13g2_IOPadIn``,I/O
+   48,east,east,``pad_host_rx_data[0].u_pad.u_pad``,2767,664,``host_rx_data[0]``,in,``sg13g2_IOPadIn``,I/O
+   49,east,east,``pad_host_rx_data[1].u_pad.u_pad``,2767,760,``host_rx_data[1]``,in,``sg13g2_IOPadIn``,I/O
+   50,east,east,``pad_host_rx_data[2].u_pad.u_pad``,2767,856,``host_rx_data[2]``,in,``sg13g2_IOPadIn``,I/O
+   51,east,east,``pad_host_rx_data[3].u_pad.u_pad``,2767,952,``host_rx_data[3]``,in,``sg13g2_IOPadIn``,I/O
+   52,east,east,``pad_host_rx_clk.u_pad``,2767,1048,``host_rx_clk``,in,``sg13g2_IOPadIn``,I/O
+   53,east,east,``pad_host_rx_data[4].u_pad.u_pad``,2767,1144,``host_rx_data[4]``,in,``sg13g2_IOPadIn``,I/O
+   54,east,east,``pad_host_rx_data[5].u_pad.u_pad``,2767,1240,``host_rx_data[5]``,in,``sg13g2_IOPadIn``,I/O
+   55,east,east,``pad_host_rx_data[6].u_pad.u_pad``,2767,1336,``host_rx_data[6]``,in,``sg13g2_IOPadIn``,I/O
+   56,east,east,``pad_host_rx_data[7].u_pad.u_pad``,2767,1432,``host_rx_data[7]``,in,``sg13g2_IOPadIn``,I/O
+   57,east,east,``pad_host_tx_frame.u_pad``,2767,1528,``host_tx_frame``,out,``sg13g2_IOPadOut30mA``,I/O
+   58,east,east,``pad_host_tx_data[0].u_pad.u_pad``,2767,1624,``host_tx_data[0]``,out,``sg13g2_IOPadOut30mA``,I/O
+   59,east,east,``pad_host_tx_data[1].u_pad.u_pad``,2767,1720,``host_tx_data[1]``,out,``sg13g2_IOPadOut30mA``,I/O
+   60,east,east,``pad_host_tx_data[2].u_pad.u_pad``,2767,1816,``host_tx_data[2]``,out,``sg13g2_IOPadOut30mA``,I/O
+   61,east,east,``pad_host_tx_data[3].u_pad.u_pad``,2767,1912,``host_tx_data[3]``,out,``sg13g2_IOPadOut30mA``,I/O
+   62,east,east,``pad_host_tx_clk.u_pad``,2767,2008,``host_tx_clk``,out,``sg13g2_IOPadOut30mA``,I/O
+   63,east,east,``pad_host_tx_data[4].u_pad.u_pad``,2767,2104,``host_tx_data[4]``,out,``sg13g2_IOPadOut30mA``,I/O
+   64,north,east,``pad_host_tx_data[5].u_pad.u_pad``,2767,2200,``host_tx_data[5]``,out,``sg13g2_IOPadOut30mA``,I/O
+   65,north,east,``pad_host_tx_data[6].u_pad.u_pad``,2767,2296,``host_tx_data[6]``,out,``sg13g2_IOPadOut30mA``,I/O
+   66,north,east,``pad_host_tx_data[7].u_pad.u_pad``,2767,2392,``host_tx_data[7]``,out,``sg13g2_IOPadOut30mA``,I/O
+   67,north,east,``pad_iovdd_east.g_iovdd.u_pad``,2767,2488,``IOVDD``,power,``sg13g2_IOPadIOVdd``,I/O
    68,north,,,,,not connected,,,
-   69,north,north,``pad_scan_en.u_pad``,2392,2761,``scan_en``,in,``sg13g2_IOPadIn``,I/O
-   70,north,north,``pad_test_mode.u_pad``,2200,2761,``test_mode``,in,``sg13g2_IOPadIn``,I/O
-   71,north,north,``pad_rst_n.u_pad``,2008,2761,``rst_n``,in,``sg13g2_IOPadIn``,I/O
-   72,north,north,``pad_cycle_start.u_pad``,1816,2761,``cycle_start``,in,``sg13g2_IOPadIn``,I/O
-   73,north,north,``pad_clk_tx.u_pad``,1624,2761,``clk_tx``,in,``sg13g2_IOPadIn``,I/O
-   74,north,north,``pad_clk_core.u_pad``,1432,2761,``clk_core``,in,``sg13g2_IOPadIn``,I/O
-   75,north,north,``pad_vss_north.g_vss.u_pad``,1240,2761,``VSS``,ground,``sg13g2_IOPadVss``,core
-   76,north,north,``pad_spi_miso.u_pad``,1048,2761,``spi_miso``,out,``sg13g2_IOPadOut30mA``,I/O
-   77,north,north,``pad_spi_sclk.u_pad``,856,2761,``spi_sclk``,in,``sg13g2_IOPadIn``,I/O
-   78,north,north,``pad_spi_mosi.u_pad``,664,2761,``spi_mosi``,in,``sg13g2_IOPadIn``,I/O
-   79,north,north,``pad_spi_cs_n.u_pad``,472,2761,``spi_cs_n``,in,``sg13g2_IOPadIn``,I/O
+   69,north,north,``pad_scan_en.u_pad``,2392,2767,``scan_en``,in,``sg13g2_IOPadIn``,I/O
+   70,north,north,``pad_test_mode.u_pad``,2200,2767,``test_mode``,in,``sg13g2_IOPadIn``,I/O
+   71,north,north,``pad_rst_n.u_pad``,2008,2767,``rst_n``,in,``sg13g2_IOPadIn``,I/O
+   72,north,north,``pad_cycle_start.u_pad``,1816,2767,``cycle_start``,in,``sg13g2_IOPadIn``,I/O
+   73,north,north,``pad_clk_tx.u_pad``,1624,2767,``clk_tx``,in,``sg13g2_IOPadIn``,I/O
+   74,north,north,``pad_clk_core.u_pad``,1432,2767,``clk_core``,in,``sg13g2_IOPadIn``,I/O
+   75,north,north,``pad_vss_north.g_vss.u_pad``,1240,2767,``VSS``,ground,``sg13g2_IOPadVss``,core
+   76,north,north,``pad_spi_miso.u_pad``,1048,2767,``spi_miso``,out,``sg13g2_IOPadOut30mA``,I/O
+   77,north,north,``pad_spi_sclk.u_pad``,856,2767,``spi_sclk``,in,``sg13g2_IOPadIn``,I/O
+   78,north,north,``pad_spi_mosi.u_pad``,664,2767,``spi_mosi``,in,``sg13g2_IOPadIn``,I/O
+   79,north,north,``pad_spi_cs_n.u_pad``,472,2767,``spi_cs_n``,in,``sg13g2_IOPadIn``,I/O
    80,north,,,,,not connected,,,
    81,north,west,``pad_iovdd_west.g_iovdd.u_pad``,105,2488,``IOVDD``,power,``sg13g2_IOPadIOVdd``,I/O
    82,north,west,``pad_link1_tx_data[3].u_pad.u_pad``,105,2396,``link1_tx_data[3]``,out,``sg13g2_IOPadOut30mA``,I/O
@@ -213,10 +214,10 @@ Bonding notes
        between the corners); between bond pads that leaves 22, 26 and 122 um
    * - corner cells
      - ``sg13g2_Corner``, 180 x 180 um, lower left corners at (140, 140) N,
-       (2546, 140) FN, (140, 2546) FS and (2546, 2546) S
+       (2552, 140) FN, (140, 2552) FS and (2552, 2552) S
    * - ring
      - pads and I/O fillers (``sg13g2_Filler200`` to ``sg13g2_Filler10000``)
-       abut from corner to corner on every side, from 320 to 2546 um, so the
+       abut from corner to corner on every side, from 320 to 2552 um, so the
        VDD, VSS, IOVDD and IOVSS rails of the pad cells run unbroken round
        the die
    * - seal ring
