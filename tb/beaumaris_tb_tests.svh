@@ -1508,6 +1508,86 @@ task automatic test_mode_probe();
         fail("test mode: SPI frame clocked by clk_core never reached its data phase");
     end
     $display("test mode: miso high in %0d of 31 data bits", driven);
+    test_mode_time_probe();
+endtask
+
+// One read frame in test mode after an rst_n pulse, which restarts the SPI frame logic: it
+// then counts every clk_core edge from the release. In test mode the clock gates are open, so
+// the held address takes the last 16 bits shifted in at every edge, and the register read is
+// the one named by those bits at the edge where the core takes its answer. The address is
+// therefore placed to end at address_end, the number of that edge; cycle_start rises for the
+// edge numbered restart_edge (none for 0).
+task automatic test_mode_read(input logic [15:0] address, input int address_end, input int restart_edge,
+                              output logic [31:0] value);
+    logic [63:0] bits;
+    bits = {8'h80, 56'd0} | (64'(address) << (64 - address_end));
+    value = '0;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    cycle_start = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[63];
+    repeat (2) @(negedge clk_core);
+    rst_n = 1'b1;
+    for (int b = 0; b < 64; b++) begin
+        if (b + 1 == restart_edge) begin
+            cycle_start = 1'b1;
+        end
+        @(posedge clk_core);
+        #1.0;
+        if (b >= 32) begin
+            value[63 - b] = spi_miso;
+        end
+        @(negedge clk_core);
+        if (b < 63) begin
+            spi_mosi = bits[62 - b];
+        end
+    end
+    cycle_start = 1'b0;
+    spi_cs_n = 1'b1;
+endtask
+
+// In test mode the timer counts clk_core edges, and a cycle_start edge restarts it at tick 0
+// of slot 0 with the cycle count incremented. FABRIC_TIME is the core's copy, updated every 8
+// ticks at most, and every frame here starts at an rst_n release, so each read takes the copy
+// at the same edge. Across cycle_start edges moved one edge at a time, the tick read plus the
+// edge number may then vary by at most 7. The edge that takes the address is found first by
+// reading EGRESS, which holds 128 after rst_n.
+task automatic test_mode_time_probe();
+    logic [31:0] value;
+    int          address_end;
+    int          sum;
+    int          low;
+    int          high;
+    address_end = 0;
+    for (int candidate = 24; candidate <= 32 && address_end == 0; candidate++) begin
+        test_mode_read(REG_EGRESS, candidate, 0, value);
+        if (value == 32'd128) begin
+            address_end = candidate;
+        end
+    end
+    if (address_end == 0) begin
+        fail("test mode: no placement of the EGRESS address reads its reset value 128");
+        return;
+    end
+    low = 1 << 30;
+    high = -1;
+    for (int edge_number = 2; edge_number < 2 + 16; edge_number++) begin
+        test_mode_read(REG_FABRIC_TIME, address_end, edge_number, value);
+        if (value[31:7] !== {16'd1, 9'd0}) begin
+            fail($sformatf("test mode: FABRIC_TIME 0x%08h after a cycle_start edge at edge %0d, not cycle 1 slot 0",
+                           value, edge_number));
+        end
+        sum = int'(value[6:0]) + edge_number;
+        low = (sum < low) ? sum : low;
+        high = (sum > high) ? sum : high;
+    end
+    $display("test mode: address taken at edge %0d; FABRIC_TIME tick plus cycle_start edge from %0d to %0d",
+             address_end, low, high);
+    if (high - low > 7) begin
+        fail($sformatf("test mode: FABRIC_TIME ticks move by %0d against cycle_start edges moved one at a time",
+                       high - low));
+    end
 endtask
 
 task automatic run_test();
