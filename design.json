@@ -103,7 +103,8 @@
       "+test=dr05",
       "+test=dr06",
       "+test=dr07",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=reset_cases"
     ]
   },
   "spec": "doc/interface.rst",

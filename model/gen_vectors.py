@@ -220,6 +220,31 @@ def reset_sweep():
     return case
 
 
+def reset_cases():
+    case = Case("reset_cases", "Shortest lost clocks, every reset together, resets over the link and SPI crossings.", 13)
+    common_flows(case)
+    case.notes.append("groups 0..3: traffic across link k's lost clock; 4: host frame cut by its lost clock, frame at")
+    case.notes.append("the ready time; 5..8: after link k's; 9: across every reset together; 10: at the ready time;")
+    case.notes.append("11: after it; 12 + 2s: traffic before sweep step s; 13 + 2s: frame at the ready time;")
+    case.notes.append("60..62: after each sweep; 63: after the SPI sweeps")
+    for k in range(4):
+        case.frames_of(k, BEST_EFFORT, 4, 200, 700)
+    case.frame(4, 131, 60)
+    case.frame(4, 133, 200)
+    for k in range(4):
+        case.frames_of(5 + k, BEST_EFFORT, 2, 60, 300)
+    case.frames_of(9, BEST_EFFORT, 4, 200, 700)
+    case.frame(10, 131, 300)
+    case.frames_of(11, BEST_EFFORT, 4, 60, 400)
+    for step in range(24):
+        case.frames_of(12 + 2 * step, BEST_EFFORT, 2, 100, 300)
+        case.frame(13 + 2 * step, 131, 200)
+    for sweep in range(3):
+        case.frames_of(60 + sweep, BEST_EFFORT, 3, 60, 400)
+    case.frames_of(63, BEST_EFFORT, 4, 60, 400)
+    return case
+
+
 def dr02():
     case = Case("dr02", "Interleaved 27-cell frames into one egress queue, and bank 0 filled.", 5)
     common_flows(case)
@@ -404,7 +429,8 @@ def contexts():
 def main():
     os.makedirs(CASES, exist_ok=True)
     scrambler_case()
-    for build in (workload, reset_hard, reset_soft, reset_sweep, dr02, dr03, dr04, dr05, dr06, dr07, contexts):
+    for build in (workload, reset_hard, reset_soft, reset_sweep, dr02, dr03, dr04, dr05, dr06, dr07, contexts,
+                  reset_cases):
         build().write()
 
 

@@ -152,6 +152,7 @@ module beaumaris_tb;
     `include "beaumaris_tb_host.svh"
     `include "beaumaris_tb_link.svh"
     `include "beaumaris_tb_tests.svh"
+    `include "beaumaris_tb_resets.svh"
 
     // Watchdog
     initial begin

@@ -1528,6 +1528,7 @@ task automatic run_test();
         "dr06": test_dr06();
         "dr07": test_dr07();
         "contexts": test_contexts();
+        "reset_cases": test_reset_cases();
         default: fail($sformatf("unknown test %s", test_name));
     endcase
 endtask
