@@ -235,15 +235,14 @@ well the chains shift.
    * - chain ``k`` (``k`` = 0 to 7)
      - in at ``host_rx_data[k]``, out at ``host_tx_data[k]``
    * - chain length
-     - 1390 or 1391 shift cycles (run R4; lockup latches between clock
-       domains add no cycle)
+     - 1390 or 1391 shift cycles (run R4, as the flush measured them)
    * - ``rst_n``
      - held high for the whole shift
    * - scan inputs
      - change 0 to 10 ns after the rising edge of ``clk_core`` at its pin
    * - scan outputs
-     - valid 10 ns before the next rising edge, held past it; strobe just
-       before the edge
+     - valid 10 ns before the next rising edge and unchanged until it;
+       strobe just before the edge
    * - other clock inputs
      - ``clk_tx``, the receive clocks and ``spi_sclk`` are not used; hold
        them low
@@ -269,8 +268,9 @@ The nine SRAMs' BIST ports are tied inactive inside the chip in every mode
 (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and
 ``A_BIST_CLK`` at 0, the BIST address, data and mask at 0), and ``A_DLY`` is
 tied to 1. No pin reaches them, so there is no memory BIST from the tester.
-Both calendar copies and the flow table's configuration fields can be
-written and read back over SPI. The cell buffers and the reassembly banks
+Both calendar copies (in turn, since SPI reaches the shadow copy and a swap
+exchanges them) and the flow table's configuration fields can be written and
+read back over SPI. The cell buffers and the reassembly banks
 are reached only through traffic.
 
 
@@ -278,20 +278,20 @@ Keep-out for the monitor
 ========================
 
 A 300 x 300 um area at the core's northeast corner is kept for the process
-and temperature monitor of the next revision. In the final layout it spans x
-= 2196.00 to 2496.00 um and y = 2194.80 to 2494.80 um, in a 2866 um die with
-its origin at the southwest corner. It has a hard placement blockage and a
-routing blockage on Metal1 to Metal5, so it holds no cell and no signal wire.
+and temperature monitor of the next revision. In the layout of run R4 it
+spans x = 2196.00 to 2496.00 um and y = 2194.80 to 2494.80 um, in a 2866 um
+die with its origin at the southwest corner. It has a hard placement
+blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
+no signal wire.
 
 Only the power grid crosses it, as the design plan (section Floorplan,
-Keep-out) requires. Eight TopMetal1 straps run north to south and eight
-TopMetal2 straps east to west, each 4 um wide, alternately ``VDD`` and
+Keep-out) requires. In run R4 eight TopMetal1 straps run north to south and
+eight TopMetal2 straps east to west, each 4 um wide, alternately ``VDD`` and
 ``VSS`` at 37.8 um spacing. Inside it the only vias join TopMetal1 to
-TopMetal2 where straps of one net cross, and nothing reaches below TopMetal1.
-The
-core ring on TopMetal1 and TopMetal2 runs outside its north and east edges.
-The calendar RAM ``cal_ram1`` ends 148 um west of it, and the ingress
-channel's logic lies to its south.
+TopMetal2 where straps of one net cross, and nothing reaches below
+TopMetal1. The core ring on TopMetal1 and TopMetal2 runs outside its north
+and east edges. The calendar RAM ``cal_ram1`` ends 148 um west of it, and the
+ingress channel's logic lies to its south.
 
 A next revision may place the monitor there, as a macro of at most 300 x
 300 um. It can take its supply from the straps above it through new top vias

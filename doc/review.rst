@@ -114,3 +114,180 @@ plusargs. A result stays open until that run has passed on the final design.
      - the definitions agree (55.39 % both, run S2 on R2); the figure itself
        misses the 53 % plan, since the tree, repairs and delay cells grew the
        cells by 26 % where the floorplan allowed 15 %
+
+
+Reset cases
+===========
+
+The statement of work asks for each reset alone in mid-traffic, an access in
+the first cycle after each reset ends, each reset at its minimum length alone
+and together from a random start state, and resets in each cycle of a
+transfer between clocks. The resets are those of the interface
+specification, section Resets: ``rst_n``, the eight soft resets in CONTROL
+and the lost receive clock. The table gives each case with the testbench run
+that covers it (``+test=NAME``, vectors in ``tests/cases/NAME.txt``, rounds
+and steps counted from 0 as in the bench) and what that run checks. Results
+are from the RTL bench on this change. Every run also checks each cell on the links against the
+calendar and the model and each frame at the host port against the frame
+sent, and it lets a frame be lost only inside the window that a reset opens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 44 16
+
+   * - case
+     - run
+     - what it checks
+     - result
+   * - ``rst_n`` alone in mid-traffic
+     - ``reset_hard`` (rounds 0 and 2)
+     - ``rst_n`` for 100 ns, 4 to 9 us into ten best-effort frames; the
+       accesses at the ready times below
+     - passes
+   * - core soft reset alone
+     - ``reset_soft`` (round 7), ``workload`` (mid-cycle), ``dr07``
+       (case 6, while a cell arrives), ``reset_cases``
+     - the engine restarts at the timer's slot plus LEAD, cut cells are
+       never committed, the links lock again, frames after it are whole
+     - passes
+   * - transmit soft reset alone
+     - ``reset_soft`` (round 5), ``workload`` (mid-cell), ``dr03``,
+       ``reset_cases``
+     - fabric time runs on through it (``dr03``: 1200 to 1400 ticks
+       across the write) and stays valid; the slot position after it
+     - passes
+   * - SPI soft reset alone
+     - ``reset_soft`` (round 6), ``dr06``
+     - no link discards a cell; the frame at the ready time is answered
+     - passes
+   * - link receive soft reset alone
+     - ``reset_soft`` (rounds 1 to 4), ``reset_cases`` (link 0)
+     - the link locks again; in ``reset_cases`` the other links discard
+       nothing (``reset_soft`` does not check that for these rounds)
+     - passes
+   * - host receive soft reset alone
+     - ``reset_soft`` (round 0), ``reset_sweep`` (steps 0 to 15)
+     - a frame that starts in the reset is discarded whole, the links
+       discard nothing
+     - passes
+   * - lost receive clock alone
+     - ``dr07`` (each link mid-cell, the host mid-frame, stopped for about
+       6 us), ``reset_cases`` (the shortest stop)
+     - STATUS shows the clock lost, the link locks again, the other links
+       discard nothing, the host frame in progress is discarded whole
+     - passes
+   * - first access after ``rst_n``
+     - ``reset_hard``, ``reset_cases``, ``reset_sweep`` (steps 16
+       to 19)
+     - an SPI frame 100 ns after the release (ID, CALENDAR, a cleared
+       flow-table word, STATUS) and a host frame 300 core cycles after it,
+       delivered; the link monitor finds slot 0 within 3 ``clk_tx`` cycles
+       of where it was after the first reset
+     - passes; the link receive ready time (4 receive clock cycles) has no
+       test, since the loopback shows only the lock at the 8th header, and
+       the broken pattern of the first header after a reset is not checked
+   * - first access after a soft reset
+     - ``reset_soft``, ``reset_sweep``, ``reset_cases``, ``dr06``
+     - a host frame 40 core cycles after the write's last ``spi_sclk``
+       edge, delivered (``reset_soft``) or counted as taken in register
+       0x10 (``reset_cases``, core, every step); an SPI frame at the ready
+       time after the SPI soft reset; the link lock after a link reset
+     - passes; no bound is checked on the time to lock
+   * - first access after a lost clock
+     - ``reset_cases``
+     - a host frame 64 host cycles and 40 core cycles after the clock
+       returns is delivered
+     - passes; the interface specification gives no ready time for this
+       reset, so the figure is the bench's reading
+   * - ``rst_n`` at its minimum alone
+     - ``reset_hard``, ``reset_cases`` (24 times), ``reset_sweep``,
+       ``dr03`` (case 3), ``dr06``
+     - every ``rst_n`` in these runs is 100 ns long
+     - passes
+   * - soft resets at their length, alone and together
+     - ``reset_soft`` (rounds 0 to 7 alone, round 8 all eight bits in one
+       write), ``reset_hard`` (round 1: every soft reset, then ``rst_n``
+       0 to 200 ns after the write)
+     - a soft reset always lasts exactly 32 core cycles; CONTROL clears
+       itself after each
+     - passes
+   * - lost clock at its minimum
+     - ``reset_cases`` (lost clocks)
+     - each receive clock stopped for 15 of its cycles (160 ns between
+       edges, against 16 core cycles of 139 ns), in mid-traffic; STATUS
+       read while the clock counts as lost
+     - passes
+   * - every reset together at its minimum
+     - ``reset_cases`` (lost clocks, last part)
+     - every soft reset, ``rst_n`` and lost link 1 and host clocks, each
+       started at a random time within 250 ns; the ready-time accesses
+       after it
+     - passes
+   * - random start state
+     - every run; sign-off gate simulation
+     - reset times, clock phases and traffic come from the seed, so the
+       state met is whatever the traffic left. The bench runs seed 1, with
+       Verilator's random initial values. Sign-off's gate simulation runs
+       every test from seeds 1, 2 and 3 and from all ones on both netlists.
+     - passes (run S4); ``reset_cases`` has had no gate simulation
+   * - each cycle of the host receive crossing
+     - ``reset_sweep``
+     - host receive soft reset with the frame's first byte from 6 host
+       cycles before the reset to 11 after, 1.087 cycles a step; ``rst_n``
+       in four places 9 ns apart just before the first byte
+     - passes
+   * - each cycle of the SPI crossings
+     - ``reset_cases`` (SPI sweeps)
+     - ``rst_n`` in 12 places 9.5 ns apart, from 19 ns before the read
+       request (24th rising edge) to 85 ns after, and the same around the
+       write request (64th edge); a read returns the register or all ones,
+       a write lands whole or not at all and is kept once 4 core cycles
+       have passed, the entries beside it keep their values
+     - reads miss (below); writes pass: dropped up to 28 ns after the 64th
+       edge, kept from 38 ns on
+   * - each cycle of the link crossings
+     - ``reset_cases`` (link crossings)
+     - core, transmit and link 0 receive soft resets with the write's last
+       edge in 8 places 1.087 ``clk_tx`` cycles apart around a slot
+       boundary, where every header crosses between the core and the link
+       clocks
+     - passes
+   * - other crossings
+     - none
+     - not swept: the fabric time copy (``clk_tx`` to core), TIME_LOAD and
+       the restart handshake (core to ``clk_tx``), the host transmit byte
+       queue against a frame's start, the receive crossings of links 1 to
+       3, and ``rst_n`` over any link crossing
+     - no test
+
+The miss. Every SPI read that ``rst_n`` hits, wherever in the sweep, returns
+0x0000_0000, where the interface specification allows only the register's
+value or all ones. The specification has the SPI frame logic reset by
+``spi_cs_n`` only, but ``tfi_clkrst`` resets it with ``rst_n`` as well, so
+the frame in progress starts counting again, never reaches its data phase
+and leaves ``spi_miso`` at 0. A release of ``rst_n`` inside a frame also
+meets ``spi_sclk`` running, which the crossing entry for ``rst_n`` into
+``tfi_spi`` takes to be impossible. ``reset_cases`` stays in as a failing
+run, with its row in ``signoff/pending``. Its SPI reads come last and are
+judged at the end of the run, so every other part of it has passed when it
+fails on them.
+
+Each new check was seen to fail once. The SPI read check fails on the RTL
+itself. On a copy of the RTL whose clock monitors wait 24 core cycles instead
+of 16, the run stops at ``link 0's clock stopped for 15 cycles is not shown
+lost (STATUS 0x000003fe)``. On a copy whose link 0 receive soft reset also
+resets link 3's receive path, it stops at ``the link 0 receive resets
+discarded cells on link 3``. Neither copy is kept.
+
+Two more points came up while writing these tests. The clock monitors start
+in the lost state after ``rst_n``, where the specification says present,
+which shows at the ports in no run. And the specification gives no ready
+time after a lost clock.
+Weaknesses: these runs allow the loss of any frame inside a reset's window
+(about 20 to 40 us), so most of the traffic sent across a reset is lost and
+only recovery is checked. ``reset_cases`` holds three parts in one run,
+because the bench may have twelve runs at most and now has twelve, so a
+failure in an earlier part fails the same run as the listed miss, and its
+pending row then hides it. The run simulates 2.0 ms in about 10 s, and the
+bench's runs took 47 s together in the run that checked this change, against
+the 40 s at which sign-off warns that gate simulation and mutants slow down.
