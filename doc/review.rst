@@ -289,5 +289,5 @@ only recovery is checked. ``reset_cases`` holds three parts in one run,
 because the bench may have twelve runs at most and now has twelve, so a
 failure in an earlier part fails the same run as the listed miss, and its
 pending row then hides it. The run simulates 2.0 ms in about 10 s, and the
-bench's runs took 47 s together in the run that checked this change, against
+bench's runs took 45 to 47 s together in the runs that checked this change, against
 the 40 s at which sign-off warns that gate simulation and mutants slow down.
