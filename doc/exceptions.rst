@@ -194,12 +194,16 @@ Sign-off configuration
        simulation covers the shift path of every chain.
    * - ``[[crossing]]`` scheme ``other`` from ``rst_n`` to ``u_core.u_spi.*``
      - ``crossings``
-     - ``rst_n`` clears the SPI frame registers together with ``spi_cs_n``
-       high. ``spi_sclk`` does not run while ``spi_cs_n`` is high, so the
-       release meets no clock edge.
+     - ``rst_n`` clears only the SPI registers that outlive a frame (the
+       request toggle and the held address, data and write flag); the frame
+       registers take it in test mode only. A release that meets a running
+       ``spi_sclk`` can disturb only the frame in progress, which the
+       specification does not promise to execute, and a request it leaves is
+       answered like any other.
      - Listed and not verified by sign-off (its note in S4). Bench ``dr06``
-       asserts ``rst_n`` in mid-frame and checks that the cut frame is
-       ignored and that the next frame, 100 ns later, works. ``reset_hard``
+       asserts ``rst_n`` in mid-frame and checks that the next frame, 100 ns
+       later, works; ``reset_cases`` sweeps ``rst_n`` over SPI reads and
+       writes and checks each read against the register or all ones. ``reset_hard``
        makes the first SPI access 100 ns after ``rst_n`` rises. Recovery
        from ``rst_n`` to the SPI flops is still timed (S4 slow: +0.038 ns).
    * - ``[[crossing]]`` scheme ``other`` from ``held_addr``, ``held_wdata``

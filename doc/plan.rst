@@ -894,6 +894,13 @@ and the model with its reason.
      - setup -0.321 ns at slow from the held SPI address through the
        register file's decode and read multiplexer into the held read data
      - sign-off run S4; the assertion ``rdata_with_ack`` in every bench run
+   * - ``rst_n`` no longer resets the SPI frame logic (``spi_cs_n`` only, as
+       the interface specification's Resets section says), and the held read
+       data resets to all ones
+     - a read that ``rst_n`` met returned 0, where the specification allows
+       the register's value or all ones
+     - bench run ``reset_cases`` (its SPI read sweep failed 12 of 12 before
+       the change and passes after it)
 
 Protocol models
 ===============

@@ -243,8 +243,8 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
        write request (64th edge); a read returns the register or all ones,
        a write lands whole or not at all and is kept once 4 core cycles
        have passed, the entries beside it keep their values
-     - reads miss (below); writes pass: dropped up to 28 ns after the 64th
-       edge, kept from 38 ns on
+     - passes since the fix below (reads missed before it); writes pass:
+       dropped up to 28 ns after the 64th edge, kept from 38 ns on
    * - each cycle of the link crossings
      - ``reset_cases`` (link crossings)
      - core, transmit and link 0 receive soft resets with the write's last
@@ -260,20 +260,20 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
        3, and ``rst_n`` over any link crossing
      - no test
 
-The miss. Every SPI read that ``rst_n`` hits, wherever in the sweep, returns
-0x0000_0000, where the interface specification allows only the register's
-value or all ones. The specification has the SPI frame logic reset by
-``spi_cs_n`` only, but ``tfi_clkrst`` resets it with ``rst_n`` as well, so
-the frame in progress starts counting again, never reaches its data phase
-and leaves ``spi_miso`` at 0. A release of ``rst_n`` inside a frame also
-meets ``spi_sclk`` running, which the crossing entry for ``rst_n`` into
-``tfi_spi`` takes to be impossible. ``reset_cases`` stays in as a failing
-run, with its row in ``signoff/pending``. Its SPI reads come last and are
-judged at the end of the run, so every other part of it has passed when it
-fails on them.
+The miss and its fix. Every SPI read that ``rst_n`` hit, wherever in the
+sweep, returned 0x0000_0000, where the interface specification allows only
+the register's value or all ones. The specification has the SPI frame logic
+reset by ``spi_cs_n`` only, but ``tfi_clkrst`` reset it with ``rst_n`` as
+well, so the frame in progress started counting again, never reached its
+data phase and left ``spi_miso`` at 0. The frame logic now takes ``rst_n``
+in test mode only, and the held read data resets to all ones, so that a read
+whose answer ``rst_n`` wiped (its request and acknowledge toggles both
+cleared) reads all ones. ``reset_cases`` passes on the changed RTL, and the
+crossing entry for ``rst_n`` into ``tfi_spi`` now gives the reason that
+holds: a release inside a frame can disturb only that frame.
 
-Each new check was seen to fail once. The SPI read check fails on the RTL
-itself. On a copy of the RTL whose clock monitors wait 24 core cycles instead
+Each new check was seen to fail once. The SPI read check failed on the RTL
+before the fix. On a copy of the RTL whose clock monitors wait 24 core cycles instead
 of 16, the run stops at ``link 0's clock stopped for 15 cycles is not shown
 lost (STATUS 0x000003fe)``. On a copy whose link 0 receive soft reset also
 resets link 3's receive path, it stops at ``the link 0 receive resets

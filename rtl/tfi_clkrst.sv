@@ -223,9 +223,11 @@ module tfi_clkrst (
     // spi_sclk runs only inside a frame, so no synchroniser could release a reset
     // on it. The frame logic is held in reset while spi_cs_n is high and released
     // by its falling edge, half a period before the first rising sclk edge (mode 0).
-    // The flops that outlive a frame take rst_n directly; a release of rst_n during
-    // a frame leaves that frame short of 64 bits, and it is ignored.
+    // rst_n leaves the frame logic alone, as the specification's Resets section
+    // says: a read that rst_n meets then completes, and reads all ones because the
+    // core side did not answer. With rst_n in the frame reset such a read returned 0
+    // (bench run reset_cases). The flops that outlive a frame take rst_n directly.
     assign rst_spi_n       = rst_n;
-    assign rst_spi_frame_n = test_mode ? rst_n : (rst_n & ~spi_cs_n);
+    assign rst_spi_frame_n = test_mode ? rst_n : ~spi_cs_n;
 
 endmodule

@@ -242,9 +242,11 @@ module tfi_spi (
         .gclk    (rdata_clk)
     );
 
+    // rst_n also clears the request and acknowledge toggles, so a read whose answer
+    // it wiped sees them equal; its data then reads all ones, as for a dropped request
     always_ff @(posedge rdata_clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_rdata <= 32'd0;
+            held_rdata <= NO_ANSWER;
         end else if (drop_late) begin
             held_rdata <= NO_ANSWER;
         end else begin

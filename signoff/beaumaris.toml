@@ -69,7 +69,7 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-reason = "rst_n clears the SPI frame registers asynchronously together with spi_cs_n high; spi_sclk does not run while spi_cs_n is high, so the release meets no clock edge"
+reason = "rst_n clears only the SPI registers that outlive a frame (request toggle, held address, data and write flag; the frame registers take it in test mode only, where sclk is clk_core); a release that meets a running spi_sclk can disturb only the frame in progress, which the specification does not promise to execute (a frame is executed when spi_cs_n falls at the ready time or later), and a request it leaves is answered and acknowledged like any other"
 
 [[crossing]]
 scheme = "other"
