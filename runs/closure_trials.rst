@@ -1,0 +1,128 @@
+=====================================================
+Closure trials after the closing run R4: R5, R6, T1
+=====================================================
+
+The closing run R4 and its sign-off S4 left setup at -1.268 ns, a hold miss
+at ``host_rx_data[0]``, capacitance and slew misses, six pSD.k markers,
+55.10 % utilisation and 0.672 ns of ``clk_core`` skew. The runs below judged
+the fixes at placement, the clock tree and global route before the next
+closing run. Each ran from the project's root with ``make -f flow/Makefile``
+or, for a trial of one stage, ``openroad`` on that stage's script with the
+flow's environment, at 8 threads (trials at 3 to 6).
+
+Flow against sign-off
+=====================
+
+The flow's extraction read the worst setup path of R4's final database at
+-0.79 ns, sign-off at -1.27 ns. Two causes were found by reading both
+sessions. The platform's RC script sets every via to 2 ohms, where the
+technology LEF (and sign-off) has 20 ohms, and the flow read its extraction
+at nominal capacitance at both corners, where sign-off scales it by 1.12 at
+the slow corner and 0.88 at the fast one (the ``*C_UNIT`` of its parasitics
+files). With the LEF's cut resistances and the same scaled copies, the flow
+reads that path on R4's final database at -1.267610 ns, sign-off's figure to
+the last digit.
+
+R5: floorplan and the tree (commit d6eef2f and the trials after it)
+=====================================================================
+
+The core was the largest inside the die-area goal, so the margin between the
+pads and the core came down from 50 um to 40 um: the core ring takes 29.5 um
+and 10.5 um are left to the pads, over the 5 um of TM2.bR. The core grew from
+2125.92 x 2124.36 um to 2148.48 x 2150.82 um (2151.84 x 2150.82 um once the
+growth figure was set to R4's measured 29.8 %).
+
+The tree builder had taken ``buf_16`` for all 1,344 leaves in R4. Trials of
+the tree stage on R5's repair database, one change at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 14 14 12
+
+   * - trial
+     - tree stage
+     - skew (ns)
+     - insertion (ns)
+     - cell area (um2)
+   * - R5
+     - buf_8 leaves, 450 um buffer steps
+     - 0.918
+     - 3.735
+     - 1,300,872
+   * - a
+     - buf_8 leaves, 300 um steps
+     - 1.024
+     - 3.991
+     -
+   * - b
+     - buf_16 leaves, 450 um steps
+     - 0.908
+     - 3.734
+     -
+   * - c
+     - as R5, clock gates at the centre of their flops
+     - 0.918
+     - 3.735
+     -
+   * - d
+     - the R4 tree stage unchanged
+     - 0.949
+     - 3.992
+     -
+   * - f
+     - as R5, split and far-sink buffers made before the balancing
+     - 0.872
+     - 3.726
+     -
+   * - g
+     - f, with late clock gates on lines from the gate branch's root
+     - 0.752
+     - 3.540
+     -
+   * - h
+     - g, far-sink lines started up the tree, late gates centred
+     - 0.510
+     - 3.403
+     -
+
+Trial d shows that R5's placement, not the new settings, had moved the
+spread: the late pins in R5 and f were gated flops of the segmenter behind
+far-sink buffers (up to 3.73 ns). Trial c changed nothing and was not kept.
+The state of h is in the flow (commit eead50c).
+
+R6: the RTL changes and the flow to global route (commit 903f11b)
+=================================================================
+
+The RTL changes of this closure (egress free port and flow match, ingress
+head move, SPI read data register) and the flow above, from synthesis. At the
+floorplan: 889,843 um2 of cells, 11,203 flops, core 2151.84 x 2150.82 um in a
+2872 um die. At the tree stage: skew 0.467 ns, insertion 3.373 ns, hold
+buffers 2.33 %. Global route: no overflow, internal worst setup +0.092 ns at
+slow, utilisation 52.90 % (1,317,562 um2 of standard cells).
+
+The host receive clock's mux buffer had been moved 800 um by the tree
+builder, so the mux drove 215 fF and hold at ``host_rx_data[0]`` read
++0.013 ns. Trial i, with the mux and its buffer held in place, gives the
+capture flop's clock 0.29 ns earlier (commit ce98c87).
+
+R6 then ran on through the detailed route, the repair on the extracted
+wires, the repair on the final routes and the finishing stage by hand, with
+the tree stage of R6 (before trial i). Detailed route: 18 minutes. Repair on
+the extracted wires (26 minutes): before it -0.954 ns at slow (the
+resequencer's lane pick into ``op_flow``), after it and the reroute
+-0.625 ns, 101 endpoints from the slot timer's flush synchroniser into the
+ingress queue counts, the pop and the transmit fetch, and hold +0.145 ns slow,
++0.059 ns fast. The synchroniser's own flop drove the whole fan-out tree of
+the flush request, 1.8 ns through ``buf_1`` fan-out buffers before its first
+gate. A register after the synchroniser, to take that tree, failed the bench
+(``dr03``: a frame's stamp 24 ticks after the fabric time at its first byte)
+and is not in; the repair on the final routes resizes those buffers instead.
+
+T1: repair on the final routes (trial on R4's database)
+=======================================================
+
+Routing only the changed nets among the old wires left the router 710,000
+violations at 30 % of its first pass, and read-back wires stopped it on
+slanted joins at off-grid pad pins (``DRT-1010`` on ``transmit_delay_3``).
+The stage now takes every signal wire out and routes again along the kept
+global routes.
