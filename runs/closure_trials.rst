@@ -126,3 +126,22 @@ violations at 30 % of its first pass, and read-back wires stopped it on
 slanted joins at off-grid pad pins (``DRT-1010`` on ``transmit_delay_3``).
 The stage now takes every signal wire out and routes again along the kept
 global routes.
+
+On R6's database (the stage as committed in 46fda91) the repair on the final
+routes took 23 minutes: before it -0.625 ns at slow, 47 cells resized or
+added, 92 nets with new global routes, two antenna rounds, no router marker,
+and after it -0.492 ns at slow (seven endpoints from the egress queue
+manager's ``op_kind`` into ``context_last``), -0.238 ns from a link transmit
+FIFO's write pointer into its storage and -0.072 ns left on the flush family;
+hold +0.107 ns slow, +0.061 ns fast. The resizer read +0.055 ns after its
+changes, so about half a nanosecond of each round is lost to the new routes;
+one round does not converge.
+
+The finishing stage on that database: 1,326,974 um2 of standard cells (hold
+buffers 2.68 %), which is 53.11 % utilisation of the 2151.84 x 2150.82 um
+core; no antenna violation. The ends of the Activ-fill openings leave no
+fill_1 cell without a neighbour, where R4's final DEF had 289 of them, 18
+above each other in adjacent rows (the six pSD.k markers of S4 were at such
+pairs). Read from the two DEFs by a script outside the repository; the DRC
+deck itself is judged in the closing run.
+

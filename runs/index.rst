@@ -148,6 +148,33 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 6 (pSD.k)
      - 55.10 %
+   * - R5
+     - d6eef2f
+     - global route (flow trials)
+     - not read (tree trials a to h on its repair database)
+     - not read
+     - -0.043 (global route, slow)
+     - 0
+     - not routed
+     - not read
+   * - R6
+     - 903f11b
+     - global route, then the later stages by hand
+     - -0.492 (after the repair on the final routes, flow's extraction)
+     - not read
+     - +0.107 slow, +0.061 fast
+     - 0
+     - 0 router markers
+     - 53.11 % (finished database)
+   * - T1
+     - 46fda91
+     - trial of the repair on the final routes on R4's database
+     - not read
+     - not read
+     - not read
+     - not read
+     - stopped (710,000 router violations)
+     - not read
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -162,8 +189,8 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``synthesis_sizing.rst``
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
-no sign-off), ``closing_attempts.rst`` (C1 to C3) and ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4).
+no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
+``signoff.csv`` recorded by S4) and ``closure_trials.rst`` (R5, R6, T1).
 The placed picture of P4 is ``placed.png`` and the routed picture of R4
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
