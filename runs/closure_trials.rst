@@ -145,3 +145,7 @@ above each other in adjacent rows (the six pSD.k markers of S4 were at such
 pairs). Read from the two DEFs by a script outside the repository; the DRC
 deck itself is judged in the closing run.
 
+
+A second round of the same stage on R6's repaired database (a trial, 4
+threads, 24 minutes): 12 cells changed, 31 nets with new global routes, and
+setup at slow from -0.492 to -0.416 ns; hold +0.107 ns slow, +0.052 ns fast.
