@@ -235,7 +235,7 @@ well the chains shift.
    * - chain ``k`` (``k`` = 0 to 7)
      - in at ``host_rx_data[k]``, out at ``host_tx_data[k]``
    * - chain length
-     - 1390 or 1391 shift cycles (run R4, as the flush measured them)
+     - 1404 or 1405 shift cycles (run R7, as the flush measured them)
    * - ``rst_n``
      - held high for the whole shift
    * - scan inputs
@@ -278,14 +278,14 @@ Keep-out for the monitor
 ========================
 
 A 300 x 300 um area at the core's northeast corner is kept for the process
-and temperature monitor of the next revision. In the layout of run R4 it
-spans x = 2196.00 to 2496.00 um and y = 2194.80 to 2494.80 um, in a 2866 um
+and temperature monitor of the next revision. In the layout of run R7 it
+spans x = 2211.84 to 2511.84 um and y = 2209.92 to 2509.92 um, in a 2872 um
 die with its origin at the southwest corner. It has a hard placement
 blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
 no signal wire.
 
 Only the power grid crosses it, as the design plan (section Floorplan,
-Keep-out) requires. In run R4 eight TopMetal1 straps run north to south and
+Keep-out) requires. In run R4 (the grid is the same in R7) eight TopMetal1 straps run north to south and
 eight TopMetal2 straps east to west, each 4 um wide, alternately ``VDD`` and
 ``VSS`` at 37.8 um spacing. Inside it the only vias join TopMetal1 to
 TopMetal2 where straps of one net cross, and nothing reaches below
@@ -304,12 +304,11 @@ changed there.
 Figures of the final run
 ========================
 
-The final run has not been made yet. The table below holds the figures of the
-closing run, layout run R4 and its sign-off run S4, which ended SIGNOFF FAIL.
-The design is not signed off. Each row names its run, and the whole table is
-to be replaced by that of the final run.
+The figures below are those of the closing run R7 at commit d43b031 and its
+sign-off run S7, which ended SIGNOFF FAIL. The design is not signed off; the
+open items are listed in the release notes (Release 1.0).
 
-.. list-table:: Closing run R4 / S4 (to be replaced by the final run)
+.. list-table:: Closing run R7 / S7
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -319,68 +318,53 @@ to be replaced by that of the final run.
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - -1.268 ns slow (misses), +1.986 ns typical, +3.097 ns fast
-     - S4
+     - -0.128 ns slow (misses), +2.626 ns typical, +3.413 ns fast
+     - S7
    * - hold, functional
      - not negative
-     - -0.149 ns slow at ``host_rx_data[0]`` (misses), +0.105 ns typical,
-       +0.069 ns fast
-     - S4
+     - +0.204 ns slow, +0.103 ns typical, +0.038 ns fast
+     - S7
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.377 ns, +0.069 ns
-     - S4
-   * - transmit outputs at the pins
-     - 4.5 ns output delay into 10 pF
-     - met; worst output setup +0.481 ns (``spi_miso``, slow), output hold
-       +0.212 ns (fast)
-     - S4
-   * - port register skew
-     - 0.5 ns
-     - worst 0.296 ns (``clk_tx`` launch flops, slow)
-     - S4
+     - +1.559 ns, +0.038 ns
+     - S7
+   * - transmit outputs at the pins, port skew
+     - 4.5 ns into 10 pF; 0.5 ns
+     - met
+     - S7
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.461 ns slow, 2.165 ns typical, 1.461 ns fast
-     - R4
+     - 3.238 ns slow, 2.042 ns typical, 1.371 ns fast
+     - R7
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.672 ns slow (misses), 0.412 ns typical, 0.291 ns fast
-     - R4
+     - 0.576 ns slow, 0.364 ns typical, 0.239 ns fast
+     - R7
    * - static IR drop
      - 3 % per rail
-     - 0.98 % ``VDD``, 0.93 % ``VSS``
-     - S4
+     - 0.78 % worst
+     - S7
    * - power, typical, workload run
      - recorded
-     - 244.8 mW, of which 142.9 mW in the pads (estimate)
-     - S4
+     - 230.5 mW, of which 142.8 mW in the pads (estimate)
+     - S7
    * - die, core
      - square, die at most 8.25 mm2
-     - die 2866 x 2866 um, core 2125.92 x 2124.36 um
-     - R4
+     - die 2872 x 2872 um, core 2151.84 x 2150.82 um
+     - R7
    * - utilisation, keep-out included
      - 53 %
-     - 55.10 % (misses)
-     - R4
-   * - scan chains
-     - eight on host pins
-     - eight of 1390 or 1391 cycles; flush passes on the final netlist
-     - R4
+     - 53.12 %
+     - R7
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S4
+     - S7
    * - DRC, LVS
      - clean
-     - DRC 6 markers (pSD.k at fill cells, misses); LVS passes
-     - S4
+     - DRC one NW.b marker (misses); LVS passes
+     - S7
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF FAIL
-     - S4
-
-What a board designer should take from the misses: the hold miss means that
-at the slow corner the host receive port needs its data held about 1.15 ns
-after ``host_rx_clk`` at the pins, not the specified 1.0 ns, and the setup
-miss lies inside the core, not at a port.
+     - S7

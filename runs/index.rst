@@ -175,6 +175,24 @@ ports are left out of the internal worst slack and are judged after the tree.
      - not read
      - stopped (710,000 router violations)
      - not read
+   * - R7
+     - d43b031
+     - GDS, one ``make signoff`` from a clean clone
+     - -0.128 (S7)
+     - -6.33 (S7, setup)
+     - +0.038 (S7, fast)
+     - 0
+     - 0 router markers
+     - 53.12 %
+   * - S7
+     - d43b031
+     - full sign-off of R7, recorded
+     - -0.128
+     - -6.33
+     - +0.038
+     - 0
+     - 1 (NW.b)
+     - 53.12 %
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -190,8 +208,9 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4) and ``closure_trials.rst`` (R5, R6, T1).
-The placed picture of P4 is ``placed.png`` and the routed picture of R4
+``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1) and ``final_run.rst`` (R7 and S7,
+with ``signoff.csv`` recorded by S7 and the excerpts in ``final/``).
+The placed picture of P4 is ``placed.png`` and the routed picture of R7
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.
