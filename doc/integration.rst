@@ -285,7 +285,7 @@ blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
 no signal wire.
 
 Only the power grid crosses it, as the design plan (section Floorplan,
-Keep-out) requires. In run R4 (the grid is the same in R7) eight TopMetal1 straps run north to south and
+Keep-out) requires. In run R4 (not counted again in R7) eight TopMetal1 straps run north to south and
 eight TopMetal2 straps east to west, each 4 um wide, alternately ``VDD`` and
 ``VSS`` at 37.8 um spacing. Inside it the only vias join TopMetal1 to
 TopMetal2 where straps of one net cross, and nothing reaches below
