@@ -901,6 +901,15 @@ and the model with its reason.
        the register's value or all ones
      - bench run ``reset_cases`` (its SPI read sweep failed 12 of 12 before
        the change and passes after it)
+   * - The egress queue manager registers each context's time-out compare
+       (age at or over the time-out, time-out not 0) from the next age and
+       the next time-out, which the register file gives while a write to
+       EGRESS is taken, so the flag equals the compare in every cycle
+     - setup -0.128 ns at slow, 101 endpoints, from the context time-out
+       register through the 16 age compares, the time-out search and the
+       256-position flow decode into ``flow_dropping``
+     - sign-off run S7; the assertion ``expired_current`` in every bench
+       run
 
 Protocol models
 ===============

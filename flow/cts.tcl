@@ -338,6 +338,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -523,6 +524,7 @@ foreach net [$block getNets] {
     }
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "clock nets over the fanout limit split behind $split_count buffers"
@@ -629,6 +631,7 @@ foreach net [$block getNets] {
     }
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "clock pins beyond $sink_reach um of their driver: $far_sinks in $far_groups groups, $far_buffers buffers"
@@ -700,6 +703,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         $iterm connect $net
     }
     global_connect
+    join_pin_fences
     detailed_placement
     estimate_parasitics -placement
 
@@ -737,6 +741,7 @@ foreach net $region_nets region_median $region_medians index [lsearch -all $regi
     $head connect $input_net
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "regions: medians [join [lmap m $region_medians {format %.3f $m}] {, }] ns before; delay buffers [join $region_delays {, }]; medians now [join [lmap net $region_nets {format %.3f [median [arrivals [sinks_below $net]]]}] {, }] ns"
@@ -757,6 +762,7 @@ $branch_input disconnect
 $branch_input connect $input_net
 global_connect
 puts "register branch delayed by $delay_stages x $trunk_cell ([format %.3f $stage_delay] ns each)"
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 
@@ -821,6 +827,7 @@ $miso_input connect $sclk_root
 [$miso_driver getInst] setLocation {*}[pad_pin_location spi_miso c2p]
 $miso_flop setLocation {*}[pad_pin_location spi_miso c2p]
 global_connect
+join_pin_fences
 detailed_placement
 puts "SPI output flop's clock [[$miso_driver getInst] getName] fed from [$sclk_root getName]; mux, inverter and flop moved beside their pads"
 
@@ -845,6 +852,7 @@ foreach iterm [$sclk_root getITerms] {
 [$sclk_tree_buffer findITerm A] connect $sclk_root
 [$sclk_tree_buffer findITerm X] connect $sclk_tree_net
 global_connect
+join_pin_fences
 detailed_placement
 puts "SPI tree behind [$sclk_tree_buffer getName]; [$sclk_mux getName] drives [expr {[llength [$sclk_root getITerms]] - 1}] loads"
 
@@ -932,6 +940,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set idle [remove_idle_buffers]
     global_connect
+    join_pin_fences
     detailed_placement
     estimate_parasitics -placement
     set flops [arrivals [sinks_below $register_net]]
@@ -1001,6 +1010,7 @@ foreach inst [$block getInsts] {
 }
 set idle [remove_idle_buffers]
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 set gated [arrivals [sinks_below $gate_net 1]]
@@ -1138,6 +1148,7 @@ foreach inst [$block getInsts] {
             [$tap getName] $steps $fall $wanted]
     }
     global_connect
+    join_pin_fences
     detailed_placement
     estimate_parasitics -placement
     puts [format "test clock mux %s: clock pins %.3f to %.3f ns behind it, second input moved from %s to %s (%.3f ns, wanted %.3f)" \
@@ -1235,6 +1246,7 @@ foreach flop $port_flops {
     incr ports_moved
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "transmit port registers moved toward the mean: $ports_moved, $port_delays delay buffers"
@@ -1287,6 +1299,7 @@ foreach port [$block getBTerms] {
     $pad_input connect $source
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "transmit pins delayed: $transmit_pins, $transmit_delayed delay cells"
@@ -1327,6 +1340,7 @@ foreach port [$block getBTerms] {
     }
 }
 global_connect
+join_pin_fences
 detailed_placement
 estimate_parasitics -placement
 puts "scan inputs delayed: [expr {$scan_delayed / $scan_delay_cells}] x $scan_delay_cells cells"
@@ -1381,6 +1395,7 @@ hold_clock_muxes
 repair_timing -hold -hold_margin $hold_margin
 hold_clock_muxes 0
 
+join_pin_fences
 detailed_placement
 check_placement -verbose
 global_connect

@@ -175,6 +175,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+join_pin_fences
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

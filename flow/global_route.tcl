@@ -58,6 +58,7 @@ foreach entry $protected {
     incr count
 }
 global_connect
+join_pin_fences
 detailed_placement
 check_placement -verbose
 puts "antenna diodes at SRAM pins: $count, $fenced of them in pin-edge fences"
@@ -77,6 +78,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/global_route
 # again, then setup and hold, each followed by legal placement and incremental routes.
 proc reroute_changes {} {
     global_route -start_incremental
+    join_pin_fences
     detailed_placement
     global_route -end_incremental -congestion_report_file $::out/global_route_congestion.rpt
 }

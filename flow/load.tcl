@@ -174,3 +174,81 @@ proc hold_clock_muxes {{hold 1}} {
         $inst setDoNotTouch $hold
     }
 }
+
+# Cells that drive a pin-edge fence join it
+# Clock and repair buffers join no group, and the legaliser keeps them out of the
+# exclusive fences, so that a leaf buffer of fenced SRAM wrapper flops stood 235 um
+# from them (clock-pin slew 171 ps at typical, closing run) and a hold buffer on an
+# SRAM data pin 220 um from the pin (A_DIN slew 0.61 ns against 0.60). A cell on a
+# clock net, or one that drives an SRAM pin, whose every load (antenna diodes aside)
+# lies in one pin-edge fence or on its macro, joins the fence at the centre of its
+# loads, ahead of the next legal placement. Other cells stay out: the hold and
+# fan-out cells ahead of the wrapper flops, about 1,900 in the closing run's tree
+# stage, would crowd the pin edges.
+proc pin_edge_group {cell} {
+    set group [$cell getGroup]
+    if {$group eq "NULL" && [[$cell getMaster] isBlock]} {
+        set group [[ord::get_db_block] findGroup [regsub {\.u_macro$} [$cell getName] {}]_pin_edge]
+    }
+    if {$group ne "NULL" && ![string match *_pin_edge [$group getName]]} {
+        return NULL
+    }
+    return $group
+}
+proc join_pin_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || ![$master isCore] || [$inst isFixed]
+                || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [$master getName]]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            continue
+        }
+        set group ""
+        set wanted [expr {[$output getSigType] eq "CLOCK"}]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach sink [$output getITerms] {
+            set cell [$sink getInst]
+            if {$cell eq $inst || [[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            set sink_group [pin_edge_group $cell]
+            if {$sink_group eq "NULL" || ($group ne "" && $sink_group ne $group)} {
+                set group NULL
+                break
+            }
+            set group $sink_group
+            if {[[$cell getMaster] isBlock]} {
+                set wanted 1
+            }
+            lassign [$sink getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        if {!$wanted || $group eq "" || $group eq "NULL" || $loads == 0} {
+            continue
+        }
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set x [expr {round($sum_x / $loads - [$master getWidth] / 2)}]
+        set y [expr {round($sum_y / $loads - [$master getHeight] / 2)}]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        $group addInst $inst
+        $inst setLocation $x $y
+        incr joined
+    }
+    puts "cells joined to pin-edge fences: $joined"
+    return $joined
+}

@@ -62,6 +62,7 @@ hold_clock_muxes
 repair_timing -setup -repair_tns 100
 hold_clock_muxes 0
 
+join_pin_fences
 detailed_placement
 check_placement -verbose
 global_connect

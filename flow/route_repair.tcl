@@ -48,6 +48,10 @@ foreach inst [$block getInsts] {
 # The margins are small: the wires of unchanged nets stay as they are, and a changed
 # net is routed again along a route of about its former length.
 global_route -start_incremental
+# No buf_1 from here: a buffer sized on a global route drives the net as routed again,
+# with its antenna diodes. In the closing run a buf_1 that this repair put on an SPI
+# write data net read 404 fF at sign-off (limit 300) and 2.55 ns of slew.
+set_dont_use sg13g2_buf_1
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -68,6 +72,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+join_pin_fences
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -420,6 +420,7 @@ module tfi_core #(
     };
 
     logic [7:0]          context_timeout;
+    logic [7:0]          context_timeout_next;
 
     tfi_regs u_regs (
         .clk               (clk_core),
@@ -437,6 +438,7 @@ module tfi_core #(
         .cal_swap_done     (cal_swap_done),
         .cal_operating     (cal_operating),
         .context_timeout   (context_timeout),
+        .context_timeout_next (context_timeout_next),
         .shadow_ready      (~calendar_in_reset),
         .shadow_req        (shadow_req),
         .shadow_we         (shadow_we),
@@ -845,6 +847,7 @@ module tfi_core #(
         .rst_n             (rst_eqm_n),
         .test_en           (test_mode),
         .context_timeout   (context_timeout),
+        .context_timeout_next (context_timeout_next),
         .core_time         (core_time),
         .core_time_valid   (core_time_valid),
         .slot_req          (slot_req),

@@ -10,8 +10,10 @@ module tfi_eqm (
     input  logic              rst_n,
     input  logic              test_en,
 
-    // Context time-out in units of 1024 core cycles, 0 = none
+    // Context time-out in units of 1024 core cycles, 0 = none, and its value in the
+    // next cycle
     input  logic [7:0]        context_timeout,
+    input  logic [7:0]        context_timeout_next,
 
     // Core copy of fabric time
     input  logic [31:0]       core_time,
@@ -162,6 +164,8 @@ module tfi_eqm (
     logic [15:0]        load_match;
     logic [15:0]        compare_match;
     logic [15:0]        context_timed_out;
+    logic [15:0]        context_expired;
+    logic [15:0]        context_expired_next;
     logic [15:0]        context_discarding;
     logic               match_found;
     logic [3:0]         match_index;
@@ -475,8 +479,7 @@ module tfi_eqm (
         discarding_index = 4'd0;
         for (int index = 15; index >= 0; index--) begin
             context_timed_out[index]  = context_state[index] == CONTEXT_ASSEMBLING
-                                        && context_timeout != 8'd0
-                                        && context_age[index] >= context_timeout;
+                                        && context_expired[index];
             context_discarding[index] = context_state[index] == CONTEXT_DISCARDING;
             if (context_match[index]) begin
                 match_found = 1'b1;
@@ -859,6 +862,40 @@ module tfi_eqm (
     end
 
     assign age_tick = (prescaler == 10'h3FF);
+
+    // The age compare, registered from the next age and the next time-out, so that
+    // the time-out register is not in the operation's cycle: context_expired holds
+    // (time-out != 0 and age >= time-out) for the present age and time-out. An
+    // allocate or append clears the age, and an age of 0 never expires.
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            logic [7:0] age_next;
+            if (context_allocate[index] || context_append[index]) begin
+                age_next = 8'd0;
+            end else if (age_tick && context_state[index] == CONTEXT_ASSEMBLING
+                         && context_age[index] != 8'hFF) begin
+                age_next = context_age[index] + 8'd1;
+            end else begin
+                age_next = context_age[index];
+            end
+            context_expired_next[index] = context_timeout_next != 8'd0
+                                          && age_next >= context_timeout_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_expired <= 16'd0;
+        end else begin
+            context_expired <= context_expired_next;
+        end
+    end
+
+    for (genvar index = 0; index < 16; index++) begin : g_expired_check
+        expired_current: assert property (@(posedge clk) disable iff (!rst_n || test_en)
+            context_expired[index] == (context_timeout != 8'd0
+                                       && context_age[index] >= context_timeout));
+    end
 
     for (genvar index = 0; index < 16; index++) begin : g_context
         logic context_clk;

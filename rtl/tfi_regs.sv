@@ -37,8 +37,10 @@ module tfi_regs (
     input  logic        shadow_rvalid,
     input  logic [31:0] shadow_rdata,
 
-    // EGRESS: reassembly context time-out, units of 1024 core cycles
+    // EGRESS: reassembly context time-out, units of 1024 core cycles, and its value
+    // in the next cycle (the write data while a write to EGRESS is taken)
     output logic [7:0]  context_timeout,
+    output logic [7:0]  context_timeout_next,
 
     // TIME_LOAD
     output logic [15:0] load_value,
@@ -255,6 +257,9 @@ module tfi_regs (
     end
 
     // Egress settings
+    assign context_timeout_next = (register_write && spi_addr == ADDR_EGRESS)
+                                  ? spi_wdata[7:0] : context_timeout;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             context_timeout <= CONTEXT_TIMEOUT_RESET;
