@@ -955,6 +955,46 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # the skew and the insertion delay limits. Such a gate's clock pin takes a buffered
 # line from the branch's root net, with delay buffers at its end where the line gains
 # more than the gate's flops need.
+# Late gates behind delay buffers
+# The gated branches are evened out to the upper quartile before the register branch
+# and the leaves are balanced; a gate that then took delay buffers can come late
+# against the window (run R8's tree: the queue managers' operation gates, their flops
+# up to 0.13 ns over it), and the root net has room for two lines only. Such a gate
+# gives back delay buffers, nearest first, as far as its flops are late.
+set undelayed_gates 0
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL" || ![string match clk_core_gate_delay_* [$clock_net getName]]} {
+        continue
+    }
+    set times [arrivals [sinks_below [output_net $inst] 1]]
+    if {![llength $times] || [lindex $times end] <= $leaf_high} {
+        continue
+    }
+    set needed [expr {([lindex $times 0] + [lindex $times end]) / 2.0 - $leaf_centre}]
+    set now [arrival $clock_pin]
+    set net $clock_net
+    while {[string match clk_core_gate_delay_* [$net getName]]} {
+        set upstream [[[driver_of $net] getInst] findITerm A]
+        if {$now - [arrival $upstream] > $needed + $gate_tolerance} {
+            break
+        }
+        set net [$upstream getNet]
+    }
+    if {$net ne $clock_net} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr undelayed_gates
+    }
+}
+set idle [remove_idle_buffers]
+estimate_parasitics -placement
+puts "late gates behind delay buffers: $undelayed_gates, $idle delay buffers taken out"
+
 set gate_root [driver_of $gate_net]
 set gate_root_arrival [arrival $gate_root]
 lassign [$gate_root getAvgXY] found root_gx root_gy
@@ -1020,9 +1060,13 @@ puts [format "late clock gates on lines from the gate branch's root: %d, %d buff
 # SRAM clock pins on the early side of the flops' window
 # Each is hung on the register branch net whose arrival at the pin comes nearest the
 # wanted one. A_CLK loads its net with 4 fF only.
-# The specification's skew limit, less a lead that keeps the SRAMs inside it
+# The specification's skew limit, less a lead that keeps the SRAMs inside it. Once
+# extracted, the SRAM pins come earlier against the flops than estimated here: in run
+# R7 they read 0.15 to 0.26 ns (mean 0.19) below their estimate, the latest flops
+# 0.12, and the earliest SRAM set the skew (0.576 ns). The lead takes in that mean step.
 set skew_limit 0.6
-set sram_lead 0.15
+set sram_extraction_step 0.07
+set sram_lead [expr {0.15 + $sram_extraction_step}]
 set tap_search 300.0
 set flops [arrivals [sinks_below $register_net]]
 set gated [arrivals [sinks_below $gate_net 1]]
