@@ -37,7 +37,8 @@ Views
        ``beaumaris_fast_1p32V_m40C.lib``
      - timing model of the chip, func mode, one per corner
      - OpenSTA ``write_timing_model`` on the routed database with that
-       corner's parasitics, one session per corner
+       corner's parasitics, one session per corner, then widened where it
+       reads above the flat design (below)
    * - ``beaumaris_slow_1p08V_125C.spef`` and the same for typical and fast
      - parasitics by corner
      - the sign-off's extraction, copied; where it is missing, one extraction
@@ -88,6 +89,51 @@ Two changes are made to the tool's output:
   derate takes from the same arc in the flat design (its input port against
   its clock's edge). The model is meant to be read with the SDC's derate.
 
+The model is then widened wherever it reads above the flat design
+(``flow/views_widen.tcl``), because the tool's form leaves two kinds of
+figure optimistic:
+
+- A check arc is the data delay from the port plus the check's own time, less
+  the capture clock's insertion delay, as for an ordinary setup check, also
+  where the flat design times the path under a path delay exception.
+  ``rst_n`` is timed against ``clk_core``, and its paths into the other
+  domains are crossings under ``set_max_delay -ignore_clock_latency``, which
+  leaves that insertion delay out. Read with the same SDC, each of ``rst_n``'s seven setup arcs therefore
+  reads above the flat design by its capture clock's insertion delay into the
+  reset synchronisers and the SPI registers: 0.90 to 1.91 ns at slow.
+- The tool gives each output one arc per clock edge, with the tables of the
+  late arrival, and a Liberty arc has one table per transition for early and
+  late alike. Early and late analysis of the same path differ even at a
+  derate of 1.0: 0.15 ns on the fall of ``host_tx_data[0]`` and 0.03 ns on
+  ``spi_miso`` at slow. A hold check on the model then starts from the late
+  arrival. On most transmit outputs the clock reconvergence credit that the
+  model does not have (0.13 ns at slow) covers the difference; on
+  ``host_tx_data[0]``, ``host_tx_data[1]`` and ``spi_miso``, which is
+  captured by an input clock and has no such credit, it does not.
+
+The widening times the model as its read-back does: in a netlist of its own,
+with the func SDC and its derate. A check arc whose slack is above the flat
+design's on the same arc (the figures that the Liberty session records) grows
+by the difference. An output whose setup or hold slack is above the flat
+design's port figure has the delay table of its worst transition at that
+check moved by the difference, divided by the derate that the reader applies
+to that table (measured from the model's arrivals as signed off and at a
+derate of 1.0). Either gets 1 ps on top, the resolution of the figures the
+read-back compares, so that a widened figure reads below the flat design's.
+Moving an output's table for hold raises its setup slack on that transition,
+so the widening fails when the other check of the port would then read above
+the flat design's; one table cannot hold both. On the closing run's database
+the hold transition is the fall and the setup transition the rise at each of
+the three outputs, and none fails.
+
+The widened figures hold only at the conditions the widening measures: the
+func SDC, its derate and its 10 pF load. At a derate of 1.0 the transmit
+outputs still read above the flat design's at setup and hold (up to 0.13 ns
+at slow, the read-back reports it for the record): the reconvergence credit
+that the model lacks, which covers the single table as signed off, is smaller
+there, and moving the table for one check would move the other the wrong way. The tool's model before the widening is kept as
+``build/views/check/model_CORNER.lib``.
+
 Read-backs
 ==========
 
@@ -134,34 +180,18 @@ Logs, the figures compared and each read-back's report are kept in
 runs even when another one fails, and the target then fails. ``make views-selftest`` gives each
 read-back an empty view, a view cut to half its length and, for the LEF, a
 missing file. It also compares the fast corner's Liberty with the slow
-corner's figures, where the faster model must show as optimistic (72 port
-figures on the closing database). It passes only when every case fails.
+corner's figures, where the faster model must show as optimistic (70 port
+figures on the closing database), and gives the widening the tool's model cut
+to half its length. It passes only when every case fails.
 
 Results on the closing run's database
 =====================================
 
-Run R4's database with the parasitics of its sign-off S4. The whole target
-took 250 s on two threads from an empty ``build/views/``, and
-``make views-selftest`` 52 s after it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Step
-     - Run time
-   * - GDS copy, SDC views, SPEF copies
-     - about 1 s each
-   * - LEF and both netlists (one OpenROAD session)
-     - 4 s
-   * - Liberty, slow, typical, fast (one OpenROAD session each)
-     - 52 s, 49 s, 49 s
-   * - read-backs of LEF, GDS, netlist with supply pins
-     - 1 s, 4 s, 8 s
-   * - Liberty read-backs
-     - under 1 s each
-   * - SDC read-backs, func and shift (two OpenSTA sessions each)
-     - 44 s, 37 s
+Run R7's database with the parasitics of its sign-off S7. The whole target
+took 292 s on two threads from an empty ``build/views/``, and
+``make views-selftest`` 55 s after it; the Liberty sessions took 57 s, 55 s
+and 63 s (slow, typical, fast), and each widening and Liberty read-back under
+a second. The other steps were not timed one by one.
 
 .. list-table::
    :header-rows: 1
@@ -172,50 +202,55 @@ took 250 s on two threads from an empty ``build/views/``, and
      - Figures
    * - GDS
      - passes
-     - top cell ``beaumaris``, 2866 x 2866 um
+     - top cell ``beaumaris``, 2872 x 2872 um
    * - LEF
      - passes
      - 74 pins, 82 bond pad squares, 7 layers obstructed
    * - netlist with supply pins
      - passes
-     - 69,927 cells
+     - 69,929 cells
    * - SDC func, shift
      - pass
      - 114 and 128 port figures equal to those of the constraint files
    * - Liberty slow, typical, fast
-     - fail
-     - three port figures optimistic at each corner (below); every input
-       figure except ``rst_n`` setup and ``host_rx_data`` setup matches the
-       flat design's exactly
+     - pass
+     - 114 port figures, 109 timed, none above the flat design's; at a
+       derate of 1.0 (for the record) at most +0.129, +0.080 and +0.056 ns,
+       at ``host_tx_data[2]`` hold
 
-The Liberty read-back finds three faults at each corner. We keep them as
-listed misses.
+Without the widening the same read-back fails at 4, 3 and 4 port figures
+(slow, typical, fast). The widening moves the same ten tables at every
+corner:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 30 34 36
 
-   * - Port figure
+   * - Arc or output
      - Model above the flat design (slow, typical, fast)
-     - Cause
-   * - ``rst_n`` setup
-     - +1.331, +0.857, +0.571 ns
-     - The worst path is the crossing bound from ``rst_n`` into the SPI frame
-       registers, a ``set_max_delay -ignore_clock_latency``. The model's check
-       arc takes off the capture clock's insertion delay, which that bound
-       leaves out.
-   * - ``host_tx_data[0]`` hold
-     - +0.043, +0.019, +0.007 ns
-     - The tool gives each output one arc per clock edge, from the longest
-       path, and the shortest path to this pin is shorter.
-   * - ``spi_miso`` hold
+     - Port figure it left optimistic
+   * - ``rst_n`` setup, seven arcs (one per capture clock)
+     - ``link0_rx_clk`` arc +0.901, +0.577, +0.382 ns; the others up to
+       +1.911, +1.219, +0.807 ns (``spi_sclk``)
+     - ``rst_n`` setup, at every corner
+   * - ``host_tx_data[0]`` hold, fall table
+     - +0.014, +0.008, +0.008 ns
+     - at every corner
+   * - ``host_tx_data[1]`` hold, fall table
+     - +0.007, +0.005, +0.007 ns
+     - at slow and fast (typical within the read-back's 5 ps)
+   * - ``spi_miso`` hold, fall table
      - +0.026, +0.018, +0.016 ns
-     - The same single arc.
+     - at every corner
+
+The ``clk_tx`` arc of ``rst_n`` grows by 1.632 ns at slow, which is the
+insertion delay of ``clk_tx`` at the reset synchroniser's second stage at a
+derate of 1.0 (1.63 ns).
 
 The model is also lower than the flat design in places. The transmit outputs
-lose the flat design's clock reconvergence credit (up to 0.16 ns at slow). The
-host receive data loses up to 7 ns of setup slack, because the func SDC
+lose the flat design's clock reconvergence credit (up to 0.15 ns at slow). The
+host receive data loses up to 6.6 ns of setup slack, because the func SDC
 bounds these pins' paths into the scan inputs with a ``set_max_delay`` to
 those inner pins, which the model does not have. A model read with the func
-SDC therefore reports setup misses on ``host_rx_data[4]`` at slow (-1.416 ns)
-that the chip does not have.
+SDC therefore reports setup misses on ``host_rx_data`` at slow that the chip
+does not have.

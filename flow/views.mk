@@ -74,22 +74,35 @@ $(VIEWS_OUT)/beaumaris_%.sdc: constraints/beaumaris_%.sdc constraints/beaumaris_
 	awk '/^source / { file = $$2; if ((getline line < file) <= 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
 	    print line; while ((getline line < file) > 0) print line; close(file); next } { print }' $< > $@
 
-# Liberty by corner, func mode, one session each
+# Liberty by corner, func mode, one session each, then widened where it reads above
+# the flat design (flow/views_widen.tcl)
 # The model is written from the func SDC without set_driving_cell: a driving cell on
 # the clock ports would count its delay into every arc.
 $(VIEWS_CHECK)/liberty_func.sdc: $(VIEWS_OUT)/beaumaris_func.sdc | $(VIEWS_CHECK)
 	grep -v '^ *set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "VIEWS $@ still holds set_driving_cell"; exit 1; }
+# The widening reads the model as its read-back does, and a warning from the Liberty
+# reader fails it too (arguments: the model, the widened model, the log, the corner)
+views_widen = VIEWS_MODEL=$(1) VIEWS_LIBERTY=$(2) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_model.v \
+    VIEWS_SDC=$(VIEWS_CHECK)/liberty_func.sdc VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$(4).txt \
+    $(VIEWS_STA) flow/views_widen.tcl > $(3) 2>&1 && ! grep '\.lib line' $(3)
 $(VIEWS_OUT)/beaumaris_%.lib: $(VIEWS_DB) $(VIEWS_CHECK)/liberty_func.sdc $(VIEWS_OUT)/beaumaris_%.spef \
-        flow/views_liberty.tcl flow/views_ports.tcl scripts/views.tcl
+        $(VIEWS_CHECK)/beaumaris_model.v flow/views_liberty.tcl flow/views_widen.tcl flow/views_ports.tcl scripts/views.tcl
 	@start=$$(date +%s); \
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_CHECK)/liberty_func.sdc VIEWS_SPEF=$(VIEWS_OUT)/beaumaris_$*.spef \
-	    VIEWS_LIBERTY=$@ VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$*.txt \
+	    VIEWS_LIBERTY=$(VIEWS_CHECK)/model_$*.lib VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$*.txt \
 	    $(VIEWS_OPENROAD) -log $(VIEWS_CHECK)/liberty_$*.log flow/views_liberty.tcl > /dev/null \
 	    || { echo "VIEWS liberty $* FAIL (see $(VIEWS_CHECK)/liberty_$*.log)"; rm -f $@; exit 1; }; \
 	echo "VIEWS liberty $* written in $$(( $$(date +%s) - start )) s"
 	@! grep -E '^(\[)?(WARNING|ERROR|Warning|Error)' $(VIEWS_CHECK)/liberty_$*.log | grep -i spef \
 	    || { echo "VIEWS parasitics $* read with warnings"; rm -f $@; exit 1; }
+	@$(call views_widen,$(VIEWS_CHECK)/model_$*.lib,$@,$(VIEWS_CHECK)/widen_$*.log,$*); code=$$?; \
+	grep '^VIEWS widen' $(VIEWS_CHECK)/widen_$*.log; \
+	[ $$code -eq 0 ] || { echo "VIEWS widen $* FAIL (status $$code, see $(VIEWS_CHECK)/widen_$*.log)"; rm -f $@; exit 1; }
+
+# The tool's model before the widening, written with the Liberty
+$(VIEWS_CHECK)/model_%.lib: $(VIEWS_OUT)/beaumaris_%.lib
+	$(call views_need,$@)
 
 # Read-backs
 # Each read-back is a command of its own, used here and by the self-test (arguments:
@@ -153,8 +166,9 @@ $(VIEWS_CHECK)/sdc_%.ok: $(VIEWS_OUT)/beaumaris_%.sdc $(VIEWS_CHECK)/sdc_%_signo
 # Self-test: each read-back on a bad view must fail
 # The bad views are made from the good ones under $(VIEWS_SELFTEST): empty, cut to
 # half their length, or missing. The fast corner's Liberty is also compared with the
-# slow corner's figures, where a faster model must read as optimistic, and the SDC
-# cut in half is compared as the views target does.
+# slow corner's figures, where a faster model must read as optimistic, the widening
+# must fail on a model cut in half, and the SDC cut in half is compared as the views
+# target does.
 VIEWS_SELFTEST := $(VIEWS_OUT)/selftest
 # (arguments: case name, check, bad view, further arguments of the check)
 views_expect_failure = $(call views_check_$(2),$(3),$(VIEWS_SELFTEST)/$(1).log,$(4),$(5)); code=$$?; \
@@ -164,7 +178,8 @@ views_expect_failure = $(call views_check_$(2),$(3),$(VIEWS_SELFTEST)/$(1).log,$
 views_half = head -c $$(( $$(wc -c < $(1)) / 2 )) $(1) > $(2)
 
 # It needs the views and the figures they are compared with, not their read-backs' passing.
-views-selftest: $(VIEWS_FILES) $(VIEWS_CHECK)/beaumaris_model.v $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc_$(mode)_signoff.txt)
+views-selftest: $(VIEWS_FILES) $(VIEWS_CHECK)/beaumaris_model.v $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc_$(mode)_signoff.txt) \
+        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/model_$(corner).lib)
 	@mkdir -p $(VIEWS_SELFTEST); status=0; \
 	: > $(VIEWS_SELFTEST)/empty.lef; \
 	$(call views_expect_failure,lef_empty,lef,$(VIEWS_SELFTEST)/empty.lef); \
@@ -184,6 +199,13 @@ views-selftest: $(VIEWS_FILES) $(VIEWS_CHECK)/beaumaris_model.v $(foreach mode,$
 	    $(call views_expect_failure,liberty_half_$$corner,liberty,$(VIEWS_SELFTEST)/half_$$corner.lib,$$corner); \
 	done; \
 	$(call views_expect_failure,liberty_fast_as_slow,liberty,$(VIEWS_OUT)/beaumaris_fast_1p32V_m40C.lib,slow_1p08V_125C); \
+	for corner in $(VIEWS_CORNERS); do \
+	    $(call views_half,$(VIEWS_CHECK)/model_$$corner.lib,$(VIEWS_SELFTEST)/half_model_$$corner.lib); \
+	    $(call views_widen,$(VIEWS_SELFTEST)/half_model_$$corner.lib,$(VIEWS_SELFTEST)/widened_half_$$corner.lib,$(VIEWS_SELFTEST)/widen_half_$$corner.log,$$corner); \
+	    code=$$?; grep -h '^VIEWS\|Error' $(VIEWS_SELFTEST)/widen_half_$$corner.log | head -2 | sed 's/^/    /'; \
+	    if [ $$code -ne 0 ]; then echo "SELFTEST widen_half_$$corner failed as expected (status $$code)"; \
+	    else echo "SELFTEST widen_half_$$corner did not fail"; status=1; fi; \
+	done; \
 	for mode in $(VIEWS_MODES); do \
 	    : > $(VIEWS_SELFTEST)/empty_$$mode.sdc; \
 	    $(call views_expect_failure,sdc_empty_$$mode,sdc,$(VIEWS_SELFTEST)/empty_$$mode.sdc,$(VIEWS_SELFTEST)/sdc_empty_$$mode.txt,$(VIEWS_SDC_SPEF)); \

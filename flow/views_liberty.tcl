@@ -26,55 +26,28 @@ set file [open $liberty.raw]
 set lines [split [read -nonewline $file] "\n"]
 close $file
 
-# Check arcs of the model: input pin, clock pin, timing type
-set check_arcs {}
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set related ""
-    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
-    } elseif {[regexp {timing_type : ((setup|hold)_(rising|falling));} $line -> type]} {
-        lappend check_arcs [list $pin $related $type]
-    }
-}
-set clocks_of_port [dict create]
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        dict lappend clocks_of_port [get_full_name $source] $clock
-    }
-}
-proc arc_slack {arc} {
-    lassign $arc pin related type
-    lassign [split $type _] check edge
-    set delay [dict get {setup max hold min} $check]
-    set to [dict get {rising -rise_to falling -fall_to} $edge]
-    set worst ""
-    if {![dict exists $::clocks_of_port $related]} {
-        return ""
-    }
-    foreach clock [dict get $::clocks_of_port $related] {
-        foreach path [find_timing_paths -from [get_ports $pin] $to $clock -path_delay $delay -group_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    return $worst
-}
+set check_arcs [liberty_check_arcs $liberty.raw]
+set clocks [clocks_by_source_port]
 
 # Port and arc figures as signed off, then at a derate of 1.0
 write_port_figures $figures
 set ocv_slack [dict create]
 foreach arc $check_arcs {
-    dict set ocv_slack $arc [arc_slack $arc]
+    dict set ocv_slack $arc [check_arc_slack $arc $clocks]
 }
+# Arc figures as signed off, for the widening of the model (flow/views_widen.tcl)
+set file [open $figures.arcs w]
+dict for {arc slack} $ocv_slack {
+    puts $file [concat $arc [expr {$slack eq "" ? "none" : $slack}]]
+}
+close $file
 set_timing_derate -early -cell_delay -net_delay 1.0
 set_timing_derate -late -cell_delay -net_delay 1.0
 set count [write_port_figures $figures.nominal]
 puts "port figures: $count"
 set arc_shift [dict create]
 foreach arc $check_arcs {
-    set nominal [arc_slack $arc]
+    set nominal [check_arc_slack $arc $clocks]
     set ocv [dict get $ocv_slack $arc]
     if {$nominal ne "" && $ocv ne ""} {
         dict set arc_shift $arc [expr {$nominal - $ocv}]

@@ -60,3 +60,52 @@ proc read_port_figures {path} {
     close $file
     return $figures
 }
+
+# Check arcs of a Liberty model: input pin, clock pin, timing type
+proc liberty_check_arcs {path} {
+    set file [open $path]
+    set lines [split [read -nonewline $file] "\n"]
+    close $file
+    set arcs {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+        } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {timing_type : ((setup|hold)_(rising|falling));} $line -> type]} {
+            lappend arcs [list $pin $related $type]
+        }
+    }
+    return $arcs
+}
+
+# Clocks by the port that carries their definition
+proc clocks_by_source_port {} {
+    set clocks [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict lappend clocks [get_full_name $source] $clock
+        }
+    }
+    return $clocks
+}
+
+# Worst slack on one check arc: paths from its input port to its clock's edge, or ""
+proc check_arc_slack {arc clocks} {
+    lassign $arc pin related type
+    lassign [split $type _] check edge
+    set delay [dict get {setup max hold min} $check]
+    set to [dict get {rising -rise_to falling -fall_to} $edge]
+    set worst ""
+    if {![dict exists $clocks $related]} {
+        return ""
+    }
+    foreach clock [dict get $clocks $related] {
+        foreach path [find_timing_paths -from [get_ports $pin] $to $clock -path_delay $delay -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
