@@ -59,6 +59,57 @@ foreach inst [$block getInsts] {
         dict lappend fill_rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
     }
 }
+# Where a row's cells stop at a blockage or a macro's halo, its NWell edge is off the
+# opening grid. The kit's cells draw NWell 0.24 um past their left and right sides, so
+# an opening end in the row that shares this NWell, two sites from such an edge, leaves
+# 0.48 um between the two NWells (NW.b asks 0.62 um; the closing run: 1 marker). Such
+# an end moves one grid step into the opening.
+set nwell_overhang [expr {round(0.24 * $dbu)}]
+set nwell_space [expr {round(0.62 * $dbu)}]
+# The NWell lies on the power-rail side of a cell
+set fill_master [lindex $fill_masters end]
+foreach mterm [$fill_master getMTerms] {
+    if {[$mterm getSigType] eq "POWER"} {
+        set nwell_above [expr {[[$mterm getBBox] yMin] > [$fill_master getHeight] / 2}]
+    }
+}
+set row_height [$fill_master getHeight]
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+        lassign [$inst getLocation] x y
+        dict lappend row_spans $y [list $x [expr {$x + [$master getWidth]}]]
+    }
+}
+set nwell_starts [dict create]
+set nwell_ends [dict create]
+dict for {y spans} $row_spans {
+    set covered -1
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {$x1 > $covered} {
+            if {$covered >= 0} {
+                dict lappend nwell_ends $y $covered
+            }
+            dict lappend nwell_starts $y $x1
+        }
+        set covered [expr {max($covered, $x2)}]
+    }
+    dict lappend nwell_ends $y $covered
+}
+# Whether an opening end at position faces one of the edges too closely; direction 1
+# for the opening's start and NWell starting to its right, -1 for its end
+proc faces_nwell_edge {edges position direction} {
+    foreach edge $edges {
+        set space [expr {$direction * ($edge - $position) - 2 * $::nwell_overhang}]
+        if {$space > 0 && $space < $::nwell_space} {
+            return 1
+        }
+    }
+    return 0
+}
+set nwell_moved 0
 set opened 0
 set opened_area 0.0
 dict for {y cells} $fill_rows {
@@ -78,6 +129,18 @@ dict for {y cells} $fill_rows {
             }
             if {$run_end - $end == $site_width} {
                 set end [expr {$end - $opening_grid}]
+            }
+            set above [expr {([[lindex $run 0 2] getOrient] eq "R0") == $nwell_above}]
+            set neighbour [expr {$above ? $y + $row_height : $y - $row_height}]
+            if {($end - $start) / double($dbu) >= $open_gap && [dict exists $nwell_starts $neighbour]} {
+                while {[faces_nwell_edge [dict get $nwell_starts $neighbour] $start 1]} {
+                    set start [expr {$start + $opening_grid}]
+                    incr nwell_moved
+                }
+                while {[faces_nwell_edge [dict get $nwell_ends $neighbour] $end -1]} {
+                    set end [expr {$end - $opening_grid}]
+                    incr nwell_moved
+                }
             }
             if {($end - $start) / double($dbu) >= $open_gap} {
                 set orient [[lindex $run 0 2] getOrient]
@@ -99,6 +162,7 @@ dict for {y cells} $fill_rows {
     }
 }
 puts "gaps opened for Activ fill: $opened, [format %.0f $opened_area] um2"
+puts "opening ends moved off an NWell edge of the neighbouring row: $nwell_moved"
 check_placement -verbose
 
 # Supply pins of the cells kept from the resizer
@@ -187,6 +251,7 @@ puts $report "antenna violations (technology LEF rules): $antennas"
 puts $report [format "hold buffers: %.0f um2 of %.0f um2 standard-cell area (%.2f%%)" $hold_area $cell_area \
     [expr {100.0 * $hold_area / $cell_area}]]
 puts $report "gaps opened for Activ fill: $opened, [format %.0f $opened_area] um2"
+puts $report "opening ends moved off an NWell edge of the neighbouring row: $nwell_moved"
 foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
         set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
