@@ -137,9 +137,11 @@ wrapper flops in the pin-edge fence of ``rbank_ram1``, which the buf_8
 leaves and the far-sink lines feed over longer wires than a leaf cluster;
 only the typical corner is judged. Slew: the 12 pins sit on one net into
 ``cal_ram0``'s write data, 0.05 ns over. The NW.b marker has not been traced
-to its cells. The Liberty read-back of ``make views`` finds the model
-optimistic at four port figures at slow (``rst_n`` setup by 0.38 ns through
-the SPI bound, host transmit and ``spi_miso`` hold by under 0.01 ns).
+to its cells (traced afterwards in trial T2: an Activ-fill opening that ends
+two sites from the edge of ``cal_ram1``'s halo in the row sharing its NWell).
+The Liberty read-back of ``make views`` finds the model optimistic at four
+port figures at slow (``rst_n`` setup by 0.38 ns through the SPI bound, host
+transmit and ``spi_miso`` hold by under 0.01 ns).
 
 Project measurements (``make measure`` in the same run): insertion 3.238,
 2.042 and 1.371 ns, skew 0.576, 0.364 and 0.239 ns, hold buffers 2.709 %,

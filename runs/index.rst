@@ -193,6 +193,15 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 1 (NW.b)
      - 53.12 %
+   * - T2
+     - aa939a8
+     - trial of the finishing stage on R7's routed database
+     - unchanged (flow's report)
+     - not read
+     - unchanged (flow's report)
+     - not routed again
+     - NW.b 0 (kit's NWell tables over the die)
+     - as R7
 
 Hold is the worst over both corners before the tree and before hold repair.
 Runs P2 to P4 used ``flow/repair.tcl`` as committed in a3c0b45 (repair without
@@ -209,7 +218,8 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1) and ``final_run.rst`` (R7 and S7,
-with ``signoff.csv`` recorded by S7 and the excerpts in ``final/``).
+with ``signoff.csv`` recorded by S7 and the excerpts in ``final/``); T2 is
+recorded under "T2: the NW.b marker of S7".
 The placed picture of P4 is ``placed.png`` and the routed picture of R7
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,

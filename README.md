@@ -94,7 +94,10 @@ Open, each with a row in `signoff/pending`:
 - clock-pin slew 171 ps at typical on 17 SRAM wrapper flops of `rbank_ram1`;
 - slew on 12 pins of one net into `cal_ram0` (0.05 ns over) and one fan-out
   buffer at 403.7 fF;
-- DRC: one NW.b marker, not yet traced;
+- DRC: one NW.b marker, at an Activ-fill opening that ends two sites from
+  the edge of `cal_ram1`'s halo in the row sharing its NWell; the finishing
+  stage now keeps opening ends off such edges, shown on R7's routed database
+  (trial T2) but not yet in a sign-off run;
 - mutants: 25 of 30 against 26; of the five survivors two show at no port,
   two are margins no reachable traffic uses, and one is within what the
   specification allows;
