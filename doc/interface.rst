@@ -902,7 +902,10 @@ CONTROL, and each receive path is held in reset while its clock is lost.
      - A receive clock is lost after 16 core cycles (139 ns) without a toggle.
        Its receive path is then reset as by its soft reset and held until the
        clock has run 64 cycles. STATUS[9:5] shows each clock. After ``rst_n``
-       each monitor starts in the present state.
+       each monitor starts in the lost state, so a receive path leaves reset
+       only once its clock has run 64 cycles: a link whose far end is not yet
+       running is never released on a clock that has not been seen. A cell or
+       frame that arrives before that is not taken.
 
 No port accepts a transfer while the logic behind it is in reset:
 
