@@ -910,6 +910,13 @@ and the model with its reason.
        256-position flow decode into ``flow_dropping``
      - sign-off run S7; the assertion ``expired_current`` in every bench
        run
+   * - Specification: the receive clock monitors start in the lost state
+       after ``rst_n`` (the design does; the text said present)
+     - no receive path is released on a clock that has not been seen since
+       reset, and STATUS[9:5] says so
+     - the analysis of surviving mutant 6 (its rst_n term is covered by the
+       monitors' start state); no test: the two readings differ only in the
+       first 16 core cycles after ``rst_n``, before an SPI read can land
 
 Protocol models
 ===============

@@ -1350,11 +1350,13 @@ puts "transmit pins delayed: $transmit_pins, $transmit_delayed delay cells"
 
 # Scan inputs behind the tree
 # In scan shift the tester may change a scan input at the clock edge, and the chain's
-# first flop sees that edge up to 3.1 ns later at the slow corner (run R1). Six delay
-# cells (3.6 ns at the slow corner, 1.6 ns at the fast one, where the tree is about
+# first flop sees that edge up to 3.1 ns later at the slow corner (run R1). Seven delay
+# cells (4.2 ns at the slow corner, 1.9 ns at the fast one, where the tree is about
 # twice as fast) ahead of each chain's first scan pin hold it; the 30 ns setup budget
-# of a shift cycle leaves room for them.
-set scan_delay_cells 6
+# of a shift cycle leaves room for them. Six held with 0.038 ns in run R7 and missed
+# by 0.018 ns in run R8, where the host receive test mux found its core tap 0.46 ns
+# later, so that chain 6's first flop came later in shift.
+set scan_delay_cells 7
 set scan_delayed 0
 foreach port [$block getBTerms] {
     if {![string match {host_rx_data*} [$port getName]]} {

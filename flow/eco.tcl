@@ -152,6 +152,11 @@ set setup_margin 0.3
 set hold_margin 0.1
 set slew_margin 20
 set cap_margin 25
+# Weak drivers on late paths, sized while every net still has its extracted
+# parasitics (see load.tcl); the resizer's own repairs follow
+for {set round 0} {$round < 2} {incr round} {
+    puts "cells sized up on late paths: [size_up_late_paths $setup_margin 0.25]"
+}
 # test_mode and scan_en are freed while the nets are repaired, as in the repair
 # stage: the resizer leaves nets that case analysis holds constant, and on the routed
 # wires test_mode's net reached 3.46 ns of slew at sign-off (the closing run).

@@ -252,3 +252,64 @@ proc join_pin_fences {} {
     puts "cells joined to pin-edge fences: $joined"
     return $joined
 }
+
+# Drivers on late paths sized up
+# The resizer's setup repair resizes few cells on the extracted routes: after the
+# repair on the final routes of run R8, the worst paths still ran through buf_1
+# fan-out chains (five in a row, 0.3 to 0.4 ns each) and a nor4_2 driving 88 fF
+# (1.07 ns). Each cell on a path under the slack limit whose output slew at the slow
+# corner passes the slew limit takes the next larger size of its kind, buffers and
+# inverters at least size 4. Returns the number of cells resized.
+proc larger_master {master} {
+    if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} {
+        return ""
+    }
+    set floor [expr {[regexp {^sg13g2_(buf|inv)$} $base] ? 4 : $size + 1}]
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^${base}_(\[0-9\]+)\$" [$candidate getName] -> candidate_size]
+                    && $candidate_size >= $floor && $candidate_size > $size
+                    && ($best eq "" || $candidate_size < $best_size)} {
+                set best [$candidate getName]
+                set best_size $candidate_size
+            }
+        }
+    }
+    return $best
+}
+proc size_up_late_paths {slack_limit slew_limit} {
+    set block [ord::get_db_block]
+    set resized 0
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $slack_limit] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name $inst]
+            set master [get_property $inst ref_name]
+            # The path's start: its clock path is not sized here
+            if {[regexp {^(sg13g2_s?df|sg13g2_dl|sg13g2_IOPad|RM_IHPSG13)} $master]} {
+                break
+            }
+            if {[dict exists $seen $name] || [get_property $pin slew_max] < $slew_limit} {
+                continue
+            }
+            dict set seen $name 1
+            set cell [$block findInst $name]
+            if {$cell eq "NULL" || [$cell isDoNotTouch] || [$cell isFixed]} {
+                continue
+            }
+            set larger [larger_master $master]
+            if {$larger ne ""} {
+                replace_cell $inst $larger
+                incr resized
+            }
+        }
+    }
+    return $resized
+}

@@ -52,6 +52,11 @@ global_route -start_incremental
 # with its antenna diodes. In the closing run a buf_1 that this repair put on an SPI
 # write data net read 404 fF at sign-off (limit 300) and 2.55 ns of slew.
 set_dont_use sg13g2_buf_1
+# Weak drivers on late paths, sized while every net still has its extracted
+# parasitics (see load.tcl); the resizer's own repairs follow
+for {set round 0} {$round < 2} {incr round} {
+    puts "cells sized up on late paths: [size_up_late_paths 0.05 0.25]"
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
