@@ -915,8 +915,10 @@ and the model with its reason.
      - no receive path is released on a clock that has not been seen since
        reset, and STATUS[9:5] says so
      - the analysis of surviving mutant 6 (its rst_n term is covered by the
-       monitors' start state); no test: the two readings differ only in the
-       first 16 core cycles after ``rst_n``, before an SPI read can land
+       monitors' start state); no test was written: with a running clock the
+       two readings differ for its first 64 cycles after ``rst_n`` (about
+       0.64 us), which only an SPI read in a frame running across ``rst_n``
+       can see
 
 Protocol models
 ===============
