@@ -149,3 +149,54 @@ deck itself is judged in the closing run.
 A second round of the same stage on R6's repaired database (a trial, 4
 threads, 24 minutes): 12 cells changed, 31 nets with new global routes, and
 setup at slow from -0.492 to -0.416 ns; hold +0.107 ns slow, +0.052 ns fast.
+
+R8: the time-out compare and the pin-edge fences (commit e03c8ad)
+==================================================================
+
+One ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh clone, to
+judge three changes against S7: the egress queue manager's registered
+time-out compare (S7's worst family, -0.128 ns into ``flow_dropping``), clock
+cells and SRAM pin drivers joining their pin-edge fence (S7's clock-pin slew
+at ``rbank_ram1`` and the ``A_DIN[47]`` slew, both from cells that the
+legaliser had kept out of the exclusive fences, a leaf buffer 235 um and a
+hold buffer 220 um from their loads), and no ``buf_1`` in the repair on the
+final routes (S7's 404 fF fan-out buffer). The flow took 90 minutes.
+
+Tree stage: 132 clock cells joined the fences after the tree and 829 hold and
+pin cells after the hold repair. Estimated skew 0.546 ns (R7: 0.465),
+insertion 3.442 ns: the gated flops came up to 0.13 ns over the leaf window,
+the queue managers' operation gates among them, each behind delay buffers
+that the evening-out of the gated branches had given it. Repair on the
+extracted wires: -1.952 ns before (the segmenter's ``ftab_addr``), -0.433 ns
+after (the flush synchroniser through the ingress dequeue into the transmit
+fetch's ``cell_id``, with an a22oi_1 driving 486 um of wire to a buf_8).
+Repair on the final routes: 58 cells changed, -0.110 ns after, hold
++0.164 ns slow and +0.061 ns fast; no slew, capacitance or fan-out pin left
+but one fan-out of 9.
+
+S8 (the sign-off run of R8): setup -0.110 ns at slow, 8 endpoints, from the
+egress walker's ``walk_context`` through five ``buf_1`` fan-out buffers in a
+row (0.3 to 0.4 ns each) and a nor4_2 driving 88 fF into ``free_map``; hold
+in shift at fast -0.018 ns at chain 6's first scan pin (``host_rx_data[6]``
+into ``u_host_rx.data_pad[5]``), where the host receive test mux had found
+its core tap 0.46 ns later than in R7. Electrical and clock-pin slew have
+nothing left (their pending rows then fail for matching nothing).
+
+Trials on R8's databases, each a stage run by hand with 2 to 8 threads:
+
+- tree stage with probes: the late gates' delay buffers found as above;
+- tree stage with late gates giving back delay buffers (17 gates, 33 buffers):
+  estimated skew 0.526 ns, gated flops up to 3.376 ns;
+- the same with the SRAM lead raised by the SRAM pins' extraction step seen
+  in R7 (0.07 ns): skew 0.480 ns, SRAM pins 2.922 to 3.000 ns, hold buffers
+  2.61 %;
+- repair on the final routes with drivers on late paths sized up after the
+  resizer's setup repair: none found, since the resizer's changed nets read
+  wire-load parasitics (``EST-0027``), which hide the late paths; stopped;
+- repair on the extracted wires with the sizing ahead of the resizer's
+  repairs, on the extracted parasitics: 339 and 25 cells sized up in two
+  rounds, 444 cells added by the repair after it.
+
+The changes of R9 came from these: late gates give back delay buffers, the
+SRAM lead, drivers on late paths sized up in both repair stages, seven scan
+input delay cells.
