@@ -160,7 +160,7 @@ cells and SRAM pin drivers joining their pin-edge fence (S7's clock-pin slew
 at ``rbank_ram1`` and the ``A_DIN[47]`` slew, both from cells that the
 legaliser had kept out of the exclusive fences, a leaf buffer 235 um and a
 hold buffer 220 um from their loads), and no ``buf_1`` in the repair on the
-final routes (S7's 404 fF fan-out buffer). The flow took 90 minutes.
+final routes (S7's 404 fF fan-out buffer). The flow to GDS took about 77 minutes.
 
 Tree stage: 132 clock cells joined the fences after the tree and 829 hold and
 pin cells after the hold repair. Estimated skew 0.546 ns (R7: 0.465),
