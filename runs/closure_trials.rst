@@ -180,7 +180,18 @@ row (0.3 to 0.4 ns each) and a nor4_2 driving 88 fF into ``free_map``; hold
 in shift at fast -0.018 ns at chain 6's first scan pin (``host_rx_data[6]``
 into ``u_host_rx.data_pad[5]``), where the host receive test mux had found
 its core tap 0.46 ns later than in R7. Electrical and clock-pin slew have
-nothing left (their pending rows then fail for matching nothing).
+nothing left, and DRC has no marker (their pending rows then fail for
+matching nothing). Mutants 25 of 30, the same draw and survivors as S7.
+S8 ended::
+
+    SIGNOFF FAIL beaumaris (not signed off): 24 passed; failed: drc, slack, clocks, electrical; open: mutants
+
+``make measure`` on R8: insertion 3.219, 2.043 and 1.372 ns, skew 0.469,
+0.299 and 0.215 ns (slow, typical, fast; latest pin the egress queue
+manager's ``op_last``, earliest ``cal_ram0``'s clock pin), hold buffers
+3.09 %, utilisation 53.18 %, current density 0.38 of the limit, TM2.bR and
+scan flush pass. ``make views`` at e03c8ad, before the Liberty widening,
+failed its Liberty read-back at two figures a corner.
 
 Trials on R8's databases, each a stage run by hand with 2 to 8 threads:
 
