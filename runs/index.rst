@@ -193,6 +193,24 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 1 (NW.b)
      - 53.12 %
+   * - R8
+     - e03c8ad
+     - GDS, one ``make signoff`` from a clean clone
+     - -0.110 (S8)
+     - -0.48 (S8, setup)
+     - -0.018 (S8, shift fast)
+     - 0
+     - 0 router markers
+     - 53.18 %
+   * - S8
+     - e03c8ad
+     - full sign-off of R8, recorded in its clone only
+     - -0.110
+     - -0.48
+     - -0.018 (shift, fast)
+     - 0
+     - 0
+     - 53.18 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -217,7 +235,7 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1) and ``final_run.rst`` (R7 and S7,
+``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``final_run.rst`` (R7 and S7,
 with ``signoff.csv`` recorded by S7 and the excerpts in ``final/``); T2 is
 recorded under "T2: the NW.b marker of S7".
 The placed picture of P4 is ``placed.png`` and the routed picture of R7
