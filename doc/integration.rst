@@ -235,7 +235,7 @@ well the chains shift.
    * - chain ``k`` (``k`` = 0 to 7)
      - in at ``host_rx_data[k]``, out at ``host_tx_data[k]``
    * - chain length
-     - 1404 or 1405 shift cycles (run R7, as the flush measured them)
+     - 1406 or 1407 shift cycles (run R9, as the flush measured them)
    * - ``rst_n``
      - held high for the whole shift
    * - scan inputs
@@ -278,7 +278,7 @@ Keep-out for the monitor
 ========================
 
 A 300 x 300 um area at the core's northeast corner is kept for the process
-and temperature monitor of the next revision. In the layout of run R7 it
+and temperature monitor of the next revision. In the layout of run R9 it
 spans x = 2211.84 to 2511.84 um and y = 2209.92 to 2509.92 um, in a 2872 um
 die with its origin at the southwest corner. It has a hard placement
 blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
@@ -304,11 +304,12 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R7 at commit d43b031 and its
-sign-off run S7, which ended SIGNOFF FAIL. The design is not signed off; the
-open items are listed in the release notes (Release 1.0).
+The figures below are those of the closing run R9 at commit cd69dba and its
+sign-off run S9, which ended SIGNOFF OPEN: every group passes but the mutant
+bar. The design is not signed off; the open items are listed in the release
+notes (Release 1.1).
 
-.. list-table:: Closing run R7 / S7
+.. list-table:: Closing run R9 / S9
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -318,53 +319,53 @@ open items are listed in the release notes (Release 1.0).
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - -0.128 ns slow (misses), +2.626 ns typical, +3.413 ns fast
-     - S7
+     - +0.069 ns slow, +2.414 ns typical, +3.310 ns fast
+     - S9
    * - hold, functional
      - not negative
-     - +0.204 ns slow, +0.103 ns typical, +0.038 ns fast
-     - S7
+     - +0.166 ns slow, +0.152 ns typical, +0.065 ns fast
+     - S9
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.559 ns, +0.038 ns
-     - S7
+     - +1.575 ns, +0.076 ns
+     - S9
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S7
+     - S9
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.238 ns slow, 2.042 ns typical, 1.371 ns fast
-     - R7
+     - 3.136 ns slow, 2.010 ns typical, 1.357 ns fast
+     - R9
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.576 ns slow, 0.364 ns typical, 0.239 ns fast
-     - R7
+     - 0.408 ns slow, 0.283 ns typical, 0.217 ns fast
+     - R9
    * - static IR drop
      - 3 % per rail
-     - 0.78 % worst
-     - S7
+     - 0.75 % worst (VDD)
+     - S9
    * - power, typical, workload run
      - recorded
-     - 230.5 mW, of which 142.8 mW in the pads (estimate)
-     - S7
+     - 229.0 mW, of which 142.9 mW in the pads (estimate)
+     - S9
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R7
+     - R9
    * - utilisation, keep-out included
      - 53 %
-     - 53.12 %
-     - R7
+     - 53.21 %
+     - R9
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S7
+     - S9
    * - DRC, LVS
      - clean
-     - DRC one NW.b marker (misses); LVS passes
-     - S7
+     - DRC no marker; LVS passes
+     - S9
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL
-     - S7
+     - SIGNOFF OPEN (mutants)
+     - S9

@@ -1,30 +1,38 @@
 ===========
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of beaumaris is commit d43b031. Its layout and figures come from
-run R7, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
-clone of that commit with an empty ``build/``, which took 141 minutes on this
-machine (flow to GDS about 87 minutes, the sign-off command about 54, the
-measurements, pad list and views the rest). The same command rebuilds every
-result from the committed files.
+Release 1.1 of beaumaris is commit cd69dba. Its layout and figures come from
+run R9, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
+clone of that commit with an empty ``build/``, which took 129 minutes on this
+machine (flow to GDS 76 minutes, the sign-off command 46, the measurements,
+pad list and views the rest). The same command rebuilds every result from
+the committed files.
 
-The result is not signed off. The sign-off run S7 ended::
+The result is not signed off. The sign-off run S9 ended::
 
-    SIGNOFF FAIL beaumaris (not signed off): 24 passed; failed: drc, slack, clocks; open: mutants, electrical
+    SIGNOFF OPEN beaumaris (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-and ``make views`` failed its Liberty read-back, so ``make signoff`` ended
-with status 2. ``signoff run signoff/beaumaris.toml --release`` was not run,
-since it is meant for a result where everything passes. What is open, each
-with its row in ``signoff/pending``:
+and ``make views`` failed to widen the chip's Liberty at the typical and fast
+corners, so ``make signoff`` ended with status 2.
+``signoff run signoff/beaumaris.toml --release`` was not run, since it is
+meant for a result where everything passes. What is open, each with its row
+in ``signoff/pending``:
 
-* setup -0.128 ns at the slow corner on 101 endpoints;
-* clock-pin slew 171 ps at typical on 17 pins (limit 150 ps);
-* slew on 12 pins (0.05 ns over) and capacitance on one fan-out buffer;
-* one NW.b DRC marker;
 * mutants 25 of 30 against 26;
-* the chip's Liberty optimistic at four port figures.
+* the chip's Liberty at the typical and fast corners (``spi_miso``, where one
+  delay table cannot serve both setup and hold).
 
-The record is ``runs/final_run.rst``, the report excerpts are in
+Every other group of the sign-off command passes, among them slack at every
+corner in both modes, electrical, clocks, DRC, LVS, antenna and IR drop, and
+each of the project's own measurements passes (``clk_core`` insertion and
+skew, hold-buffer share, utilisation, DC current density, TM2.bR, scan
+flush, the false-path proofs).
+
+The record is ``runs/closing_r9.rst``, the report excerpts are in
 ``runs/final/`` and the figures in ``runs/signoff.csv``. Commits after
-d43b031 change documents, records and pending rows only.
+cd69dba change documents, records and pending rows only.
+
+Release 1.0 was commit d43b031 (run R7, ``runs/final_run.rst``), which
+missed setup by 0.128 ns, the clock-pin slew, a few slew and capacitance
+pins, one NW.b marker and its Liberty read-back besides the mutant bar.

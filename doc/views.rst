@@ -254,3 +254,23 @@ bounds these pins' paths into the scan inputs with a ``set_max_delay`` to
 those inner pins, which the model does not have. A model read with the func
 SDC therefore reports setup misses on ``host_rx_data`` at slow that the chip
 does not have.
+
+Results on run R9
+=================
+
+On the database of the closing run R9 with the parasitics of its sign-off
+S9 (``make views`` inside ``make signoff``), the GDS, LEF, netlist and SDC
+views read back, and the slow Liberty passes after widening (none of its
+figures above the flat design's). At the typical and fast corners the
+widening stops, so those two Liberty files are not written and the target
+fails:
+
+* ``spi_miso``: the model's setup reads at the flat design's (within 1 ps),
+  which asks for a little more delay on its rise table, while its hold on
+  that same table reads 0.018 ns (typical) and 0.016 ns (fast) above the flat
+  design's, which asks for less. One table per transition cannot serve both,
+  and the widening reports this rather than write a model that is
+  optimistic at one of the two.
+
+This is a listed miss (row ``views_liberty`` in ``signoff/pending``). On R7
+the same table had room for both.

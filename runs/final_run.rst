@@ -9,7 +9,9 @@ the flow to GDS, the sign-off command S7 with ``--record``, ``make measure``,
 SIGNOFF FAIL and ``make views`` failed its Liberty read-back. **The design is
 not signed off.** The report excerpts in ``runs/final/`` were written from
 this run by ``make reports RUN="R7/S7 at d43b031"``, and the layout pictures
-``routed.png`` and ``routed_small.png`` are of its final DEF.
+``routed.png`` and ``routed_small.png`` were of its final DEF; the closing run
+R9 (``closing_r9.rst``) has since replaced them, with ``signoff.csv``, and
+R7's stand at commit cf90057 (pictures at 06cd83d).
 
 What changed against R4
 =======================

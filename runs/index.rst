@@ -211,6 +211,24 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.18 %
+   * - R9
+     - cd69dba
+     - GDS, one ``make signoff`` from a clean clone (closing run)
+     - +0.069 (S9)
+     - 0 (S9, setup)
+     - +0.065 (S9, fast)
+     - 0
+     - 0 router markers
+     - 53.21 %
+   * - S9
+     - cd69dba
+     - full sign-off of R9, recorded
+     - +0.069
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 53.21 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -235,10 +253,12 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``final_run.rst`` (R7 and S7,
-with ``signoff.csv`` recorded by S7 and the excerpts in ``final/``); T2 is
+``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``closing_r9.rst`` (R9 and S9, the closing run, with ``signoff.csv`` recorded
+by S9 and the excerpts in ``final/``), ``final_run.rst`` (R7 and S7,
+whose ``signoff.csv`` and excerpts in ``final/`` S9's have replaced; they stand at
+commit cf90057); T2 is
 recorded under "T2: the NW.b marker of S7".
-The placed picture of P4 is ``placed.png`` and the routed picture of R7
+The placed picture of P4 is ``placed.png`` and the routed picture of R9
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.
