@@ -33,9 +33,10 @@ Views
    * - ``beaumaris_power.v``
      - gate netlist with supply pins
      - the database, ``write_verilog -include_pwr_gnd``
-   * - ``beaumaris_slow_1p08V_125C.lib``, ``beaumaris_typ_1p20V_25C.lib``,
-       ``beaumaris_fast_1p32V_m40C.lib``
-     - timing model of the chip, func mode, one per corner
+   * - ``beaumaris_slow_1p08V_125C_max.lib`` and ``_min.lib``, the same
+       for ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - timing model of the chip, func mode, a pair per corner: the max file
+       for setup (late) analysis, the min file for hold (early) analysis
      - OpenSTA ``write_timing_model`` on the routed database with that
        corner's parasitics, one session per corner, then widened where it
        reads above the flat design (below)
@@ -121,17 +122,21 @@ to that table (measured from the model's arrivals as signed off and at a
 derate of 1.0). Either gets 1 ps on top, the resolution of the figures the
 read-back compares, so that a widened figure reads below the flat design's.
 Moving an output's table for hold raises its setup slack on that transition,
-so the widening fails when the other check of the port would then read above
-the flat design's; one table cannot hold both. On the closing run's database
-the hold transition is the fall and the setup transition the rise at each of
-the three outputs, and none fails.
+so one table cannot serve both checks where both bind on the same transition.
+The widening therefore writes each corner as a pair. Both files carry every arc and the
+same widened check arcs; the max file has the output tables moved for setup,
+the min file those moved for hold. A reader takes the max file for late and
+the min file for early analysis (OpenSTA ``read_liberty -max`` and
+``read_liberty -min``; in other timers the library pair for maximum and
+minimum delay). Read alone for both, the max file is optimistic at hold where
+the min file was widened.
 
 The widened figures hold only at the conditions the widening measures: the
 func SDC, its derate and its 10 pF load. At a derate of 1.0 the transmit
 outputs still read above the flat design's at setup and hold (up to 0.13 ns
 at slow, the read-back reports it for the record): the reconvergence credit
-that the model lacks, which covers the single table as signed off, is smaller
-there, and moving the table for one check would move the other the wrong way. The tool's model before the widening is kept as
+that the model lacks, which covers the tables as signed off, is smaller
+there. The tool's model before the widening is kept as
 ``build/views/check/model_CORNER.lib``.
 
 Read-backs
@@ -167,9 +172,10 @@ Read-backs
      - on the netlist with the slow parasitics, the worst setup and hold slack
        at every port must equal those of the mode's own constraint file, the
        one that the sign-off configuration names for the mode
-   * - Liberty by corner
+   * - Liberty pair by corner
      - OpenSTA
-     - the model in a netlist of its own, with the func SDC and its derate,
+     - the model in a netlist of its own, max file for late and min file for
+       early analysis, with the func SDC and its derate,
        against the flat design's worst setup and hold slack at every port at
        that corner with the same SDC; a port where the model's slack is over 5 ps above the
        flat design's fails, because it would hide a miss, while lower slack is
@@ -179,7 +185,9 @@ Logs, the figures compared and each read-back's report are kept in
 ``build/views/check/``. A read-back that cannot run fails. Every read-back
 runs even when another one fails, and the target then fails. ``make views-selftest`` gives each
 read-back an empty view, a view cut to half its length and, for the LEF, a
-missing file. It also compares the fast corner's Liberty with the slow
+missing file; for the Liberty an empty max file and a min file cut to half,
+each with the other file of the pair as written. It also compares the fast
+corner's Liberty pair with the slow
 corner's figures, where the faster model must show as optimistic (70 port
 figures on the closing database), and gives the widening the tool's model cut
 to half its length. It passes only when every case fails.
@@ -259,18 +267,45 @@ Results on run R9
 =================
 
 On the database of the closing run R9 with the parasitics of its sign-off
-S9 (``make views`` inside ``make signoff``), the GDS, LEF, netlist and SDC
-views read back, and the slow Liberty passes after widening (none of its
-figures above the flat design's). At the typical and fast corners the
-widening stops, so those two Liberty files are not written and the target
-fails:
+S9, ``make views`` inside ``make signoff`` (one Liberty file per corner, the
+version before the pair) read back the GDS, LEF, netlist and SDC views and the
+slow Liberty. At the typical and fast corners the widening stopped at
+``spi_miso`` and wrote no Liberty. Its test of the other check ran after the
+setup move of the rise table (+0.0013 ns) and before the hold move of the fall
+table, so it compared with a hold figure not yet widened (53.055 against the
+flat design's 53.037 ns at typical, 51.976 against 51.960 ns at fast). The two
+checks bound on different transitions, so one file per corner could have held
+both; the stop was a fault in the order of that test, not a limit of the model.
+The pair needs no such test, since each file moves its tables for one check.
 
-* ``spi_miso``: the model's setup reads at the flat design's (within 1 ps),
-  which asks for a little more delay on its rise table, while its hold on
-  that same table reads 0.018 ns (typical) and 0.016 ns (fast) above the flat
-  design's, which asks for less. One table per transition cannot serve both,
-  and the widening reports this rather than write a model that is
-  optimistic at one of the two.
+Trial V1: the present target, run by hand on the same database and parasitics
+(``make -f flow/views.mk views`` with ``VIEWS_OUT`` in a folder of its own,
+two threads, 292 s; ``views-selftest`` after it, 54 s, every case failed as
+expected). Every view reads back. The tables moved:
 
-This is a listed miss (row ``views_liberty`` in ``signoff/pending``). On R7
-the same table had room for both.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Output, check, file
+     - slow
+     - typical
+     - fast
+   * - ``host_tx_data[0]`` hold, fall table, min file
+     - -0.0068 ns
+     - -0.0067 ns
+     - -0.0064 ns
+   * - ``spi_miso`` hold, fall table, min file
+     - -0.0281 ns
+     - -0.0205 ns
+     - -0.0176 ns
+   * - ``spi_miso`` setup, rise table, max file
+     - none
+     - +0.0013 ns
+     - +0.0013 ns
+
+Seven ``rst_n`` setup arcs are widened in both files at every corner, as on
+R7. Read as a pair, each corner gives 114 port figures, 109 timed, none above
+the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
++0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
+fast, ``host_tx_data[4]`` hold).

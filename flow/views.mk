@@ -17,7 +17,8 @@ VIEWS_STA := sta -no_init -exit -threads $(VIEWS_THREADS)
 
 VIEWS_FILES := $(VIEWS_OUT)/beaumaris.gds $(VIEWS_OUT)/beaumaris.lef $(VIEWS_OUT)/beaumaris.v \
     $(VIEWS_OUT)/beaumaris_power.v \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/beaumaris_$(corner).lib $(VIEWS_OUT)/beaumaris_$(corner).spef) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/beaumaris_$(corner)_max.lib $(VIEWS_OUT)/beaumaris_$(corner)_min.lib \
+        $(VIEWS_OUT)/beaumaris_$(corner).spef) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/beaumaris_$(mode).sdc)
 VIEWS_READBACKS := $(VIEWS_CHECK)/lef.ok $(VIEWS_CHECK)/gds.ok $(VIEWS_CHECK)/netlist_power.ok \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/liberty_$(corner).ok) \
@@ -75,33 +76,36 @@ $(VIEWS_OUT)/beaumaris_%.sdc: constraints/beaumaris_%.sdc constraints/beaumaris_
 	    print line; while ((getline line < file) > 0) print line; close(file); next } { print }' $< > $@
 
 # Liberty by corner, func mode, one session each, then widened where it reads above
-# the flat design (flow/views_widen.tcl)
+# the flat design (flow/views_widen.tcl) into a pair: the max file for setup, the min
+# file for hold
 # The model is written from the func SDC without set_driving_cell: a driving cell on
 # the clock ports would count its delay into every arc.
 $(VIEWS_CHECK)/liberty_func.sdc: $(VIEWS_OUT)/beaumaris_func.sdc | $(VIEWS_CHECK)
 	grep -v '^ *set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "VIEWS $@ still holds set_driving_cell"; exit 1; }
 # The widening reads the model as its read-back does, and a warning from the Liberty
-# reader fails it too (arguments: the model, the widened model, the log, the corner)
-views_widen = VIEWS_MODEL=$(1) VIEWS_LIBERTY=$(2) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_model.v \
+# reader fails it too (arguments: the model, the widened max file, the log, the
+# corner, the widened min file)
+views_widen = VIEWS_MODEL=$(1) VIEWS_LIBERTY_MAX=$(2) VIEWS_LIBERTY_MIN=$(5) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_model.v \
     VIEWS_SDC=$(VIEWS_CHECK)/liberty_func.sdc VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$(4).txt \
     $(VIEWS_STA) flow/views_widen.tcl > $(3) 2>&1 && ! grep '\.lib line' $(3)
-$(VIEWS_OUT)/beaumaris_%.lib: $(VIEWS_DB) $(VIEWS_CHECK)/liberty_func.sdc $(VIEWS_OUT)/beaumaris_%.spef \
+$(VIEWS_OUT)/beaumaris_%_max.lib $(VIEWS_OUT)/beaumaris_%_min.lib: $(VIEWS_DB) $(VIEWS_CHECK)/liberty_func.sdc $(VIEWS_OUT)/beaumaris_%.spef \
         $(VIEWS_CHECK)/beaumaris_model.v flow/views_liberty.tcl flow/views_widen.tcl flow/views_ports.tcl scripts/views.tcl
 	@start=$$(date +%s); \
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_CHECK)/liberty_func.sdc VIEWS_SPEF=$(VIEWS_OUT)/beaumaris_$*.spef \
 	    VIEWS_LIBERTY=$(VIEWS_CHECK)/model_$*.lib VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$*.txt \
 	    $(VIEWS_OPENROAD) -log $(VIEWS_CHECK)/liberty_$*.log flow/views_liberty.tcl > /dev/null \
-	    || { echo "VIEWS liberty $* FAIL (see $(VIEWS_CHECK)/liberty_$*.log)"; rm -f $@; exit 1; }; \
+	    || { echo "VIEWS liberty $* FAIL (see $(VIEWS_CHECK)/liberty_$*.log)"; rm -f $(VIEWS_OUT)/beaumaris_$*_m??.lib; exit 1; }; \
 	echo "VIEWS liberty $* written in $$(( $$(date +%s) - start )) s"
 	@! grep -E '^(\[)?(WARNING|ERROR|Warning|Error)' $(VIEWS_CHECK)/liberty_$*.log | grep -i spef \
-	    || { echo "VIEWS parasitics $* read with warnings"; rm -f $@; exit 1; }
-	@$(call views_widen,$(VIEWS_CHECK)/model_$*.lib,$@,$(VIEWS_CHECK)/widen_$*.log,$*); code=$$?; \
-	grep '^VIEWS widen' $(VIEWS_CHECK)/widen_$*.log; \
-	[ $$code -eq 0 ] || { echo "VIEWS widen $* FAIL (status $$code, see $(VIEWS_CHECK)/widen_$*.log)"; rm -f $@; exit 1; }
+	    || { echo "VIEWS parasitics $* read with warnings"; rm -f $(VIEWS_OUT)/beaumaris_$*_m??.lib; exit 1; }
+	@$(call views_widen,$(VIEWS_CHECK)/model_$*.lib,$(VIEWS_OUT)/beaumaris_$*_max.lib,$(VIEWS_CHECK)/widen_$*.log,$*,$(VIEWS_OUT)/beaumaris_$*_min.lib); \
+	code=$$?; grep '^VIEWS widen' $(VIEWS_CHECK)/widen_$*.log; \
+	[ $$code -eq 0 ] || { echo "VIEWS widen $* FAIL (status $$code, see $(VIEWS_CHECK)/widen_$*.log)"; \
+	    rm -f $(VIEWS_OUT)/beaumaris_$*_m??.lib; exit 1; }
 
 # The tool's model before the widening, written with the Liberty
-$(VIEWS_CHECK)/model_%.lib: $(VIEWS_OUT)/beaumaris_%.lib
+$(VIEWS_CHECK)/model_%.lib: $(VIEWS_OUT)/beaumaris_%_max.lib
 	$(call views_need,$@)
 
 # Read-backs
@@ -118,8 +122,9 @@ views_check_netlist = power=$$(awk '$$1 == "POWER" { print $$2 }' $(VIEWS_CHECK)
         select -count t:*; select -assert-min 1 t:*; select -assert-none t:* w:VDD %x:+[$$power] t:* %i %d; \
         select -assert-none t:* w:VSS %x:+[$$ground] t:* %i %d" > $(2) 2>&1 \
     && echo "VIEWS netlist $(notdir $(1)) read-back PASS: $$(grep -o '[0-9]* objects' $(2) | head -1 | cut -d' ' -f1) cells, every one on VDD and VSS" >> $(2)
-# A warning from the Liberty reader fails the read-back too (3: the corner)
-views_check_liberty = VIEWS_LIBERTY=$(1) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_model.v \
+# A warning from the Liberty reader fails the read-back too (1: the max file, 3: the
+# corner, 4: the min file)
+views_check_liberty = VIEWS_LIBERTY_MAX=$(1) VIEWS_LIBERTY_MIN=$(4) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_model.v \
     VIEWS_SDC=$(VIEWS_CHECK)/liberty_func.sdc VIEWS_FIGURES=$(VIEWS_CHECK)/figures_$(3).txt \
     VIEWS_REPORT=$(basename $(2)).rpt $(VIEWS_STA) flow/views_check_liberty.tcl > $(2) 2>&1 \
     && ! grep '\.lib line' $(2)
@@ -127,7 +132,7 @@ views_check_liberty = VIEWS_LIBERTY=$(1) VIEWS_WRAPPER=$(VIEWS_CHECK)/beaumaris_
 views_check_sdc = VIEWS_NETLIST=$(VIEWS_OUT)/beaumaris.v VIEWS_SDC=$(1) VIEWS_SPEF=$(4) VIEWS_FIGURES=$(3) \
     $(VIEWS_STA) flow/views_check_sdc.tcl > $(2) 2>&1
 # (arguments: name, check, view, log, and the check's further arguments)
-views_readback = $(call views_check_$(2),$(3),$(4),$(5),$(6)); code=$$?; grep '^VIEWS' $(4); \
+views_readback = $(call views_check_$(2),$(3),$(4),$(5),$(6),$(7)); code=$$?; grep '^VIEWS' $(4); \
     [ $$code -eq 0 ] || { echo "VIEWS $(1) read-back FAIL (status $$code, see $(4))"; exit 1; }
 
 $(VIEWS_CHECK)/lef.ok: $(VIEWS_OUT)/beaumaris.lef $(VIEWS_DB) flow/views_check_lef.tcl
@@ -143,9 +148,9 @@ $(VIEWS_CHECK)/netlist_power.ok: $(VIEWS_OUT)/beaumaris_power.v $(VIEWS_CHECK)/c
 	grep '^VIEWS netlist' $(VIEWS_CHECK)/check_netlist_power.log > $@
 
 # The model in a netlist of its own, with the func SDC, against the flat design's figures
-$(VIEWS_CHECK)/liberty_%.ok: $(VIEWS_OUT)/beaumaris_%.lib $(VIEWS_CHECK)/beaumaris_model.v $(VIEWS_CHECK)/liberty_func.sdc \
+$(VIEWS_CHECK)/liberty_%.ok: $(VIEWS_OUT)/beaumaris_%_max.lib $(VIEWS_OUT)/beaumaris_%_min.lib $(VIEWS_CHECK)/beaumaris_model.v $(VIEWS_CHECK)/liberty_func.sdc \
         flow/views_check_liberty.tcl flow/views_ports.tcl
-	@$(call views_readback,liberty $*,liberty,$<,$(VIEWS_CHECK)/check_liberty_$*.log,$*); \
+	@$(call views_readback,liberty $*,liberty,$<,$(VIEWS_CHECK)/check_liberty_$*.log,$*,$(VIEWS_OUT)/beaumaris_$*_min.lib); \
 	grep '^VIEWS liberty' $(VIEWS_CHECK)/check_liberty_$*.log | tail -1 > $@
 
 # Each SDC view with the netlist and the slow parasitics, port by port against the
@@ -171,7 +176,7 @@ $(VIEWS_CHECK)/sdc_%.ok: $(VIEWS_OUT)/beaumaris_%.sdc $(VIEWS_CHECK)/sdc_%_signo
 # target does.
 VIEWS_SELFTEST := $(VIEWS_OUT)/selftest
 # (arguments: case name, check, bad view, further arguments of the check)
-views_expect_failure = $(call views_check_$(2),$(3),$(VIEWS_SELFTEST)/$(1).log,$(4),$(5)); code=$$?; \
+views_expect_failure = $(call views_check_$(2),$(3),$(VIEWS_SELFTEST)/$(1).log,$(4),$(5),$(6)); code=$$?; \
     grep -h '^VIEWS\|Error\|ERROR' $(VIEWS_SELFTEST)/$(1).log | head -2 | sed 's/^/    /'; \
     if [ $$code -ne 0 ]; then echo "SELFTEST $(1) failed as expected (status $$code)"; \
     else echo "SELFTEST $(1) did not fail"; status=1; fi
@@ -193,15 +198,15 @@ views-selftest: $(VIEWS_FILES) $(VIEWS_CHECK)/beaumaris_model.v $(foreach mode,$
 	$(call views_half,$(VIEWS_OUT)/beaumaris_power.v,$(VIEWS_SELFTEST)/half_power.v); \
 	$(call views_expect_failure,netlist_half,netlist,$(VIEWS_SELFTEST)/half_power.v); \
 	for corner in $(VIEWS_CORNERS); do \
-	    : > $(VIEWS_SELFTEST)/empty_$$corner.lib; \
-	    $(call views_expect_failure,liberty_empty_$$corner,liberty,$(VIEWS_SELFTEST)/empty_$$corner.lib,$$corner); \
-	    $(call views_half,$(VIEWS_OUT)/beaumaris_$$corner.lib,$(VIEWS_SELFTEST)/half_$$corner.lib); \
-	    $(call views_expect_failure,liberty_half_$$corner,liberty,$(VIEWS_SELFTEST)/half_$$corner.lib,$$corner); \
+	    : > $(VIEWS_SELFTEST)/empty_$${corner}_max.lib; \
+	    $(call views_expect_failure,liberty_empty_max_$$corner,liberty,$(VIEWS_SELFTEST)/empty_$${corner}_max.lib,$$corner,$(VIEWS_OUT)/beaumaris_$${corner}_min.lib); \
+	    $(call views_half,$(VIEWS_OUT)/beaumaris_$${corner}_min.lib,$(VIEWS_SELFTEST)/half_$${corner}_min.lib); \
+	    $(call views_expect_failure,liberty_half_min_$$corner,liberty,$(VIEWS_OUT)/beaumaris_$${corner}_max.lib,$$corner,$(VIEWS_SELFTEST)/half_$${corner}_min.lib); \
 	done; \
-	$(call views_expect_failure,liberty_fast_as_slow,liberty,$(VIEWS_OUT)/beaumaris_fast_1p32V_m40C.lib,slow_1p08V_125C); \
+	$(call views_expect_failure,liberty_fast_as_slow,liberty,$(VIEWS_OUT)/beaumaris_fast_1p32V_m40C_max.lib,slow_1p08V_125C,$(VIEWS_OUT)/beaumaris_fast_1p32V_m40C_min.lib); \
 	for corner in $(VIEWS_CORNERS); do \
 	    $(call views_half,$(VIEWS_CHECK)/model_$$corner.lib,$(VIEWS_SELFTEST)/half_model_$$corner.lib); \
-	    $(call views_widen,$(VIEWS_SELFTEST)/half_model_$$corner.lib,$(VIEWS_SELFTEST)/widened_half_$$corner.lib,$(VIEWS_SELFTEST)/widen_half_$$corner.log,$$corner); \
+	    $(call views_widen,$(VIEWS_SELFTEST)/half_model_$$corner.lib,$(VIEWS_SELFTEST)/widened_half_$${corner}_max.lib,$(VIEWS_SELFTEST)/widen_half_$$corner.log,$$corner,$(VIEWS_SELFTEST)/widened_half_$${corner}_min.lib); \
 	    code=$$?; grep -h '^VIEWS\|Error' $(VIEWS_SELFTEST)/widen_half_$$corner.log | head -2 | sed 's/^/    /'; \
 	    if [ $$code -ne 0 ]; then echo "SELFTEST widen_half_$$corner failed as expected (status $$code)"; \
 	    else echo "SELFTEST widen_half_$$corner did not fail"; status=1; fi; \

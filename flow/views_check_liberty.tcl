@@ -1,5 +1,6 @@
-# Read-back of one corner's Liberty: the model in a netlist of its own, timed with
-# the same constraints, against the flat design's figures at each port
+# Read-back of one corner's Liberty pair: the model in a netlist of its own, the max
+# file for setup and the min file for hold, timed with the same constraints, against
+# the flat design's figures at each port
 # The SDC's exceptions on the chip's inner pins find nothing here (warnings 363 and
 # 473); those on ports and clocks apply as in the flat design.
 
@@ -8,7 +9,8 @@ source flow/views_ports.tcl
 # Slack may differ by table interpolation, which the flat design does not do
 set tolerance 0.005
 
-read_liberty $::env(VIEWS_LIBERTY)
+read_liberty -max $::env(VIEWS_LIBERTY_MAX)
+read_liberty -min $::env(VIEWS_LIBERTY_MIN)
 read_verilog $::env(VIEWS_WRAPPER)
 link_design beaumaris_model
 read_sdc $::env(VIEWS_SDC)
@@ -75,7 +77,7 @@ if {$timed == 0} {
     puts $report "no port is timed in the flat design"
 }
 set summary [format "VIEWS liberty %s: %d port figures, %d timed, %d where the model is optimistic by over %.3f ns or unmatched; model slack against the flat design's from %+.3f ns (%s) to %+.3f ns (%s); at a derate of 1.0 at most %+.3f ns (%s)" \
-    [file tail $::env(VIEWS_LIBERTY)] [dict size $reference] $timed $faults $tolerance \
+    "[file tail $::env(VIEWS_LIBERTY_MAX)] with [file tail $::env(VIEWS_LIBERTY_MIN)]" [dict size $reference] $timed $faults $tolerance \
     [lindex $pessimism 0] [lindex $pessimism 1] [lindex $optimism 0] [lindex $optimism 1] \
     [lindex $nominal_optimism 0] [lindex $nominal_optimism 1]]
 puts $report $summary

@@ -1,8 +1,9 @@
-# Widening of one corner's Liberty where it reads above the flat design
+# Widening of one corner's Liberty pair where it reads above the flat design
 # The model is timed as its read-back times it: in a netlist of its own, with the
 # func SDC and its derate. A check arc whose slack is above the flat design's on the
-# same arc grows by the difference. An output whose setup or hold slack is above the
-# flat design's has the delay table of its worst transition moved by the difference,
+# same arc grows by the difference, in both files. An output whose setup slack is
+# above the flat design's has the delay table of its worst transition moved in the
+# max file, one whose hold slack is above it in the min file, by the difference
 # scaled by the derate that the reader applies to that table. Each gets a margin on
 # top, so that the widened figure reads below the flat design's.
 
@@ -50,16 +51,21 @@ proc output_derate {name delay transition measured} {
     return [expr {1.0 + ($signoff - $nominal) / $table}]
 }
 
-# Shifts by table: check arcs by arc, outputs by port and transition
-proc widened_lines {lines constraint_shift output_shift} {
+# Shifts by table: check arcs by arc, outputs by port and transition; the
+# library takes the file's name
+proc widened_lines {lines constraint_shift output_shift library} {
     set result {}
     set applied 0
+    set named 0
     set pin ""
     set related ""
     set type ""
     set table ""
     foreach line $lines {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        if {!$named && [regexp {^library \(\S+\) \{$} $line]} {
+            set line "library ($library) \{"
+            set named 1
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set related ""
             set type ""
             set table ""
@@ -85,6 +91,9 @@ proc widened_lines {lines constraint_shift output_shift} {
             }
         }
         lappend result $line
+    }
+    if {!$named} {
+        error "no library group in the model"
     }
     return [list $result $applied]
 }
@@ -146,10 +155,11 @@ proc widen {} {
             }
         }
     }
-    set output_shift [dict create]
+    # Setup moves the max file's table, hold the min file's
+    set output_shift [dict create max {} min {}]
     foreach port $outputs {
         set name [get_full_name $port]
-        foreach {check delay other sign} {setup max min 1 hold min max -1} {
+        foreach {check delay sign} {setup max 1 hold min -1} {
             set flat [dict get $reference "$name $check"]
             if {![string is double -strict $flat]} {
                 continue
@@ -172,50 +182,34 @@ proc widen {} {
             }
             set derate [output_derate $name $delay $transition $measured]
             set shift [expr {$sign * ($difference + $::margin) / $derate}]
-            if {[dict exists $output_shift $name $transition]} {
-                error "output $name: the $transition table would move both ways"
-            }
-            dict set output_shift $name $transition $shift
-            puts [format "VIEWS widen output %s %s (%s): model %.3f, flat design %.3f, derate %.3f, table %+.4f ns" \
-                $name $check $transition $found $flat $derate $shift]
-
-            # The other check moves the opposite way on that transition; it must stay
-            # at or below the flat design's
-            set other_check [dict get {max setup min hold} $other]
-            set other_flat [dict get $reference "$name $other_check"]
-            set other_path [dict get $measured signoff $name $other $transition]
-            if {[string is double -strict $other_flat] && $other_path ne ""} {
-                set other_derate [output_derate $name $other $transition $measured]
-                set predicted [expr {[lindex $other_path 0] + $other_derate * abs($shift)}]
-                set untouched [expr {$transition eq "rise" ? "fall" : "rise"}]
-                set kept [dict get $measured signoff $name $other $untouched]
-                if {$kept ne "" && [lindex $kept 0] < $predicted} {
-                    set predicted [lindex $kept 0]
-                }
-                if {$predicted - $other_flat > $::threshold} {
-                    error [format "output %s: widening %s leaves %s at %.3f, above the flat design's %.3f; one table cannot hold both" \
-                        $name $check $other_check $predicted $other_flat]
-                }
-            }
+            dict set output_shift $delay $name $transition $shift
+            puts [format "VIEWS widen output %s %s (%s, %s file): model %.3f, flat design %.3f, derate %.3f, table %+.4f ns" \
+                $name $check $transition $delay $found $flat $derate $shift]
         }
     }
 
     set file [open $model]
     set lines [split [read -nonewline $file] "\n"]
     close $file
-    lassign [widened_lines $lines $constraint_shift $output_shift] result applied
-    set planned [dict size $constraint_shift]
-    dict for {name transitions} $output_shift {
-        incr planned [dict size $transitions]
+    set summary {}
+    foreach delay {max min} {
+        set path $::env(VIEWS_LIBERTY_[string toupper $delay])
+        set shifts [dict get $output_shift $delay]
+        lassign [widened_lines $lines $constraint_shift $shifts [file rootname [file tail $path]]] result applied
+        set planned [dict size $constraint_shift]
+        dict for {name transitions} $shifts {
+            incr planned [dict size $transitions]
+        }
+        if {$applied < $planned} {
+            error "$delay file: tables widened: $applied for $planned widenings"
+        }
+        set file [open $path w]
+        puts $file [join $result "\n"]
+        close $file
+        lappend summary "[file tail $path] [dict size $shifts] outputs, $applied tables"
     }
-    if {$applied < $planned} {
-        error "tables widened: $applied for $planned widenings"
-    }
-    set file [open $::env(VIEWS_LIBERTY) w]
-    puts $file [join $result "\n"]
-    close $file
-    puts "VIEWS widen [file tail $::env(VIEWS_LIBERTY)]: [llength $check_arcs] check arcs, [dict size $constraint_shift] widened;\
-        [llength $outputs] outputs, [dict size $output_shift] widened; $applied tables"
+    puts "VIEWS widen [llength $check_arcs] check arcs, [dict size $constraint_shift] widened in both files;\
+        [llength $outputs] outputs; [join $summary {; }]"
 }
 
 if {[catch widen message]} {
