@@ -153,6 +153,7 @@ module beaumaris_tb;
     `include "beaumaris_tb_link.svh"
     `include "beaumaris_tb_tests.svh"
     `include "beaumaris_tb_resets.svh"
+    `include "beaumaris_tb_calendar_pause.svh"
 
     // Watchdog
     initial begin

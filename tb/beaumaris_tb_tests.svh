@@ -1041,14 +1041,14 @@ task automatic test_full_table();
     expect_counter(12, discarded_before + 2 * trials, "frames discarded at egress, two that lost their first cell per trial");
 endtask
 
-// DR-06: register port across resets
+// DR-06: register port across resets, then CALENDAR[0] written 0 and 1 back to back
 task automatic test_dr06();
     logic [31:0] value;
     logic [31:0] unused;
     realtime     last_edge;
     logic [31:0] frames_in;
     logic [31:0] frames_out;
-    watchdog_ns = 500_000.0;
+    watchdog_ns = 800_000.0;
     boot(1'b0, 0);
 
     // Register map
@@ -1121,6 +1121,8 @@ task automatic test_dr06();
     spi_expect(REG_SHADOW + 16'd79, 32'hFFFF_FFFF, 32'h0000_1234, "write cut by rst_n ignored");
     spi_write(REG_CALENDAR, 32'h1);
     wait_links_locked("DR-06 after rst_n");
+    // rst_n has just cleared the late-cell counters, and no cell has been queued since
+    check_calendar_pause();
     finish_run(40000.0);
 endtask
 
