@@ -485,7 +485,11 @@ plan, section Budgets).
 
 CALENDAR[0] enables the engine. While it is 0 the engine reads no entries and
 grants nothing, best-effort cells included, so the links carry idle cells,
-and an armed swap happens at once. The RAM contents are undefined after
+and an armed swap happens at once. Setting it starts the engine at the
+current slot plus LEAD, within 200 ns, however short the pause was: the
+entries of slots that came during the pause or come before that point are
+not read, so no grant is made for a slot already due and no cell misses its
+slot. Queued cells stay queued for later grants. The RAM contents are undefined after
 power-up and are not cleared by any reset.
 
 Swap rule:

@@ -919,6 +919,18 @@ and the model with its reason.
        two readings differ for its first 64 cycles after ``rst_n`` (about
        0.64 us), which only an SPI read in a frame running across ``rst_n``
        can see
+   * - The calendar engine stops when CALENDAR[0] is cleared and starts
+       again at the current slot plus LEAD when it is set, as after a flush;
+       specification: a pause of any length loses no cell
+     - written 0 and 1 back to back, CALENDAR[0] let the engine resume at its
+       old read point, five slots behind, where it read the entry of the slot
+       in progress: its cells were late, the transmit side restarted and a
+       frame was lost. The specification said nothing of a pause, and the
+       bench had kept the engine off for more than LEAD + 1 slots
+     - found by a probe of surviving mutant 4 (a scratch bench, not kept);
+       bench run ``dr06``, calendar pause phase: "frame 4 did not leave the
+       host port within 40000 ns" before the change, every frame delivered
+       and no late cell after it
 
 Protocol models
 ===============

@@ -163,7 +163,7 @@ module tfi_cal #(
 
     assign read_now  = started & enable & ~flush & in_lead & credit_ok;
     assign jump_now  = started & enable & ~flush & ~in_lead & ~at_limit;
-    assign start_now = ~started & ~flush & core_update;
+    assign start_now = ~started & enable & ~flush & core_update;
     assign read_tag  = {core_parity ^ (next_slot < core_slot), next_slot};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -171,7 +171,9 @@ module tfi_cal #(
             started   <= 1'b0;
             next_slot <= 9'd0;
         end else begin
-            if (flush) begin
+            // A disabled engine starts again at the lead, as after a flush: kept at its
+            // old read point, it would read entries already due after a short pause.
+            if (flush || !enable) begin
                 started <= 1'b0;
             end else if (start_now) begin
                 started <= 1'b1;
