@@ -117,6 +117,13 @@ delay table would have to move one way for setup and the other for hold
 (doc/views.rst, Results on run R9). ``make signoff`` therefore ended with
 status 2. This is a listed miss, with its row in ``signoff/pending``.
 
+Correction, from a later reading of the widening's log on this database: the
+two checks bound on different transitions (setup on the rise table, hold on
+the fall table). The widening stopped because its test of the other check ran
+after the setup move and before the hold move, so it compared with a hold
+figure not yet widened. The views now write a max and min pair per corner
+(doc/views.rst), and on this database all three corners read back (trial V1).
+
 Open after R9
 =============
 
