@@ -235,7 +235,7 @@ well the chains shift.
    * - chain ``k`` (``k`` = 0 to 7)
      - in at ``host_rx_data[k]``, out at ``host_tx_data[k]``
    * - chain length
-     - 1406 or 1407 shift cycles (run R9, as the flush measured them)
+     - 1406 or 1407 shift cycles (runs R9 and R10, as the flush measured them)
    * - ``rst_n``
      - held high for the whole shift
    * - scan inputs
@@ -278,7 +278,7 @@ Keep-out for the monitor
 ========================
 
 A 300 x 300 um area at the core's northeast corner is kept for the process
-and temperature monitor of the next revision. In the layout of run R9 it
+and temperature monitor of the next revision. In the layout of run R10 it
 spans x = 2211.84 to 2511.84 um and y = 2209.92 to 2509.92 um, in a 2872 um
 die with its origin at the southwest corner. It has a hard placement
 blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
@@ -304,12 +304,13 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R9 at commit cd69dba and its
-sign-off run S9, which ended SIGNOFF OPEN: every group passes but the mutant
-bar. The design is not signed off; the open items are listed in the release
-notes (Release 1.1).
+The figures below are those of the closing run R10 at commit afaf2de and its
+sign-off run S10, which ended SIGNOFF FAIL: the electrical group fails at
+three slew pins and one capacitance pin at slow, and the mutant bar is open.
+The design is not signed off; the open items are listed in the release notes
+(Release 1.2).
 
-.. list-table:: Closing run R9 / S9
+.. list-table:: Closing run R10 / S10
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -319,53 +320,58 @@ notes (Release 1.1).
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - +0.069 ns slow, +2.414 ns typical, +3.310 ns fast
-     - S9
+     - +0.047 ns slow, +2.531 ns typical, +3.354 ns fast
+     - S10
    * - hold, functional
      - not negative
-     - +0.166 ns slow, +0.152 ns typical, +0.065 ns fast
-     - S9
+     - +0.161 ns slow, +0.142 ns typical, +0.076 ns fast
+     - S10
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.575 ns, +0.076 ns
-     - S9
+     - +1.525 ns, +0.079 ns
+     - S10
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S9
+     - S10
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.136 ns slow, 2.010 ns typical, 1.357 ns fast
-     - R9
+     - 3.242 ns slow, 2.063 ns typical, 1.396 ns fast
+     - R10
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.408 ns slow, 0.283 ns typical, 0.217 ns fast
-     - R9
+     - 0.573 ns slow, 0.389 ns typical, 0.275 ns fast
+     - R10
+   * - slew and capacitance
+     - Liberty limits
+     - three slew pins (the ``host_rx_data[5]`` pad output 1.29 ns against
+       1.2 ns) and one capacitance pin over, at slow
+     - S10
    * - static IR drop
      - 3 % per rail
      - 0.75 % worst (VDD)
-     - S9
+     - S10
    * - power, typical, workload run
      - recorded
-     - 229.0 mW, of which 142.9 mW in the pads (estimate)
-     - S9
+     - 230.8 mW, of which 142.8 mW in the pads (estimate)
+     - S10
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R9
+     - R10
    * - utilisation, keep-out included
      - 53 %
-     - 53.21 %
-     - R9
+     - 53.26 %
+     - R10
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S9
+     - S10
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S9
+     - S10
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF OPEN (mutants)
-     - S9
+     - SIGNOFF FAIL (electrical), mutants open
+     - S10

@@ -309,3 +309,45 @@ R7. Read as a pair, each corner gives 114 port figures, 109 timed, none above
 the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
 +0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
 fast, ``host_tx_data[4]`` hold).
+
+Results on run R10
+==================
+
+On the database of the closing run R10 with the parasitics of its sign-off
+S10 (``make views`` inside ``make signoff``), every view reads back, the
+three Liberty pairs among them. The Liberty sessions took 50, 51 and 52 s
+(slow, typical, fast). The output tables moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Output, check, file
+     - slow
+     - typical
+     - fast
+   * - ``spi_miso`` setup, rise table, max file
+     - +0.0013 ns
+     - +0.0014 ns
+     - none
+   * - ``spi_miso`` hold, fall table, min file
+     - -0.0277 ns
+     - -0.0205 ns
+     - -0.0169 ns
+   * - ``link1_tx_data[1]`` setup, rise table, max file
+     - none
+     - none
+     - +0.0066 ns
+   * - ``link1_tx_data[1]`` hold, fall table, min file
+     - none
+     - none
+     - -0.0036 ns
+   * - ``link1_tx_data[2]`` setup, rise table, max file
+     - none
+     - none
+     - +0.0072 ns
+
+Read as a pair, each corner gives 114 port figures, 109 timed, none above the
+flat design's by over 5 ps. At a derate of 1.0, for the record, the worst
+reads +0.143 ns (slow), +0.089 ns (typical) and +0.059 ns (fast), at the
+host transmit outputs' hold.

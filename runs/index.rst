@@ -229,6 +229,34 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.21 %
+   * - V1
+     - 26b1ad5
+     - trial of ``make views`` (Liberty pairs) on R9's database and S9's
+       parasitics
+     - not timed again
+     - not timed again
+     - not timed again
+     - not routed again
+     - not checked
+     - as R9
+   * - R10
+     - afaf2de
+     - GDS, one ``make signoff`` from a clean clone (closing run)
+     - +0.047 (S10)
+     - 0 (S10, setup)
+     - +0.076 (S10, fast)
+     - 0
+     - 0 router markers
+     - 53.26 %
+   * - S10
+     - afaf2de
+     - full sign-off of R10, recorded
+     - +0.047
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 53.26 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -253,12 +281,15 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``closing_r9.rst`` (R9 and S9, the closing run, with ``signoff.csv`` recorded
-by S9 and the excerpts in ``final/``), ``final_run.rst`` (R7 and S7,
-whose ``signoff.csv`` and excerpts in ``final/`` S9's have replaced; they stand at
+``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``closing_r10.rst`` (R10 and S10, the closing run, with ``signoff.csv`` recorded
+by S10 and the excerpts in ``final/``), ``closing_r9.rst`` (R9 and S9, whose
+``signoff.csv``, excerpts and pictures S10's have replaced; they stand at commit
+35923d5), ``final_run.rst`` (R7 and S7, whose ``signoff.csv`` and excerpts stand at
 commit cf90057); T2 is
-recorded under "T2: the NW.b marker of S7".
-The placed picture of P4 is ``placed.png`` and the routed picture of R9
+recorded under "T2: the NW.b marker of S7", V1 in the hand-off views document
+(Results on run R9), and the scratch probes of the surviving mutants in
+``mutant_probes.rst``.
+The placed picture of P4 is ``placed.png`` and the routed picture of R10
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

@@ -8,18 +8,18 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, run R9">
+<img src="runs/routed_small.png" width="400" alt="routed chip, run R10">
 
-This is release 1.1 (doc/release.rst). Its figures come from run R9, the
+This is release 1.2 (doc/release.rst). Its figures come from run R10, the
 closing run: one `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` on a fresh
-clone of commit cd69dba with an empty `build/`, 129 minutes (record
-`runs/closing_r9.rst`, excerpts `runs/final/`, full-size picture
-`runs/routed.png`). **The design is not signed off.** Its sign-off run S9
-ended SIGNOFF OPEN: every group passes except the mutant bar (25 of 30
-caught, 26 needed), which stays open under its row in `signoff/pending`.
-`make views` then failed to widen the chip's Liberty at the typical and fast
-corners (`spi_miso`), so `make signoff` exited with status 2. Later commits
-change documents, runs/ and the pending rows only.
+clone of commit afaf2de with an empty `build/`, 143 minutes (record
+`runs/closing_r10.rst`, excerpts `runs/final/`, full-size picture
+`runs/routed.png`). **The design is not signed off.** Its sign-off run S10
+ended SIGNOFF FAIL: the electrical group fails at three slew pins and one
+capacitance pin at slow (up to 0.09 ns and 5 fF over), and the mutant bar
+(25 of 30 caught, 26 needed) stays open under its row in `signoff/pending`.
+Every other group passes, and `make views` passes. `make signoff` exited with
+status 2. Later commits change documents and runs/ only.
 
 ## Targets and results
 
@@ -27,41 +27,41 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself. All figures are from run R9 at commit cd69dba and its
-sign-off S9.
+sign-off timing itself. All figures are from run R10 at commit afaf2de and its
+sign-off S10.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.069 ns slow (segmenter flow-table address), +2.414 typical, +3.310 fast | S9 |
-| hold, func | not negative | +0.166 ns slow, +0.152 typical, +0.065 fast | S9 |
-| setup / hold, shift (25 MHz) | not negative | setup +1.575 ns, hold +0.076 ns | S9 |
-| recovery and removal | not negative | met | S9 |
-| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S9 |
-| clock-pin slew at typical | 150 ps | met | S9 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.136 ns slow, 2.010 typical, 1.357 fast | `make measure`, R9 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.408 ns slow, 0.283 typical, 0.217 fast | `make measure`, R9 |
-| hold buffers | under 8 % of cell area | 3.08 % | `make measure`, R9 |
-| utilisation, keep-out included | 53 % (within half a point) | 53.21 % (sign-off's `utilisation_pct` the same) | `make measure`, S9 |
-| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S9 goals |
-| slew, capacitance | Liberty limits | met | S9 |
-| static IR drop | 3 % per rail | 0.75 % VDD, 0.69 % VSS | S9 |
-| DC current density | technology LEF limits | worst 0.38 of the limit (Metal1) | `make measure`, R9 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R9 |
-| standard cells | ceiling 92,000 | 49,247 logic cells, 70,076 placed; 1,331,684 um2 | S9, R9 |
-| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R9 |
-| power (typical, workload run) | recorded | 229.0 mW, of which 142.9 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S9 |
-| antenna | kit rules | no violation | S9 |
-| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S9 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % | S9 |
-| calendar latency (bench) | at most 5 core cycles | 5 | S9 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.6 %, branches 96.4 %; 25 of 30 (misses), control passes | S9 |
-| hand-off views | read back | GDS, LEF, netlists, SDC and the slow Liberty pass; the typical and fast Liberty fail to widen at `spi_miso` (misses) | `make views`, R9 |
-| pad list | as placed | no difference against the final DEF | `make pad-list`, R9 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | S9 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.047 ns slow (slot timer flush synchroniser into the ingress pop), +2.531 typical, +3.354 fast | S10 |
+| hold, func | not negative | +0.161 ns slow, +0.142 typical, +0.076 fast | S10 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.525 ns, hold +0.079 ns | S10 |
+| recovery and removal | not negative | met | S10 |
+| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S10 |
+| clock-pin slew at typical | 150 ps | met | S10 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.063 typical, 1.396 fast | `make measure`, R10 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.573 ns slow, 0.389 typical, 0.275 fast | `make measure`, R10 |
+| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R10 |
+| utilisation, keep-out included | 53 % (within half a point) | 53.26 % (sign-off's `utilisation_pct` the same) | `make measure`, S10 |
+| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S10 goals |
+| slew, capacitance | Liberty limits | 3 slew pins (the `host_rx_data[5]` pad output 1.29 ns against 1.2; the net into `rbank_ram1.wdata_q[31]`, at its driver and at its D pin, 2.58 against 2.51 ns) and 1 capacitance pin (305 fF against 300), at slow in both modes (misses) | S10 |
+| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S10 |
+| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R10 |
+| standard cells | ceiling 92,000 | 49,142 logic cells, 70,094 placed; 1,334,215 um2 | S10, R10 |
+| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R10 |
+| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S10 |
+| antenna | kit rules | no violation | S10 |
+| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S10 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S10 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S10 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 25 of 30 (misses), control passes | S10 |
+| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R10 |
+| pad list | as placed | no difference against the final DEF | `make pad-list`, R10 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (electrical), mutants open | S10 |
 
-S9 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+S10 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
 (figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
-signoff` on S9's parasitics and were each seen to fail on a bad input (`make
+signoff` on S10's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -78,39 +78,57 @@ since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed in R9 against R7: setup (the egress time-out compare registered from
-the next age and time-out; drivers on late paths sized up on the extracted
-wires in both repair stages after routing), the clock-pin slew and the SRAM
-pin slew at the pin-edge fences (clock cells and SRAM pin drivers join their
-fence), the slew and capacitance pins (no `buf_1` in the repair on the final
-routes), the NW.b marker (Activ-fill opening ends kept off the NWell edge of
-the neighbouring row), and the Liberty's `rst_n` setup optimism (the views
-widen the model where it reads above the flat design). The `clk_core` skew
-fell from 0.576 to 0.408 ns. Run R8 at e03c8ad, between them, is recorded in
-`runs/closure_trials.rst`. `make xcheck` and `make iqm-check` pass.
+Closed in R10 against R9:
+
+- A calendar pause lost a frame. With CALENDAR[0] written 0 and 1 back to
+  back, the engine resumed five slots behind and read an entry already due,
+  and the transmit restart that followed lost the frame. A probe of a
+  surviving mutant found it, and a new bench phase failed on it (run `dr06`).
+  The engine now starts again at the current slot plus LEAD, as the
+  interface specification's Calendar section now says.
+- `make views` failed at the typical and fast Liberty. The cause was the
+  order of the widening's own test, not the model. The Liberty is now a max
+  and min pair per corner (`doc/views.rst`).
+
+The setup, clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes of
+R9 (`runs/closing_r9.rst`) hold in R10. `make xcheck` and `make iqm-check`
+pass.
 
 Open:
 
-- mutants: 25 of 30 against 26 (row in `signoff/pending`). Of the five
-  survivors, 7 is never read before it is written and 6 is covered by the
-  clock monitors' reset, so neither can show; 4 makes the same calendar reads
-  a few cycles earlier; 15 shows at the host port but inside the
-  specification's 32-cycle bound; 22 ends a transmit flush one slot earlier,
-  inside the specification's bound. The tests written for them catch none.
-- `make views`: at the typical and fast corners the chip's Liberty cannot be
-  made conservative at `spi_miso` with one delay table for both setup and
-  hold (the model's hold reads about 0.02 ns above the flat design's), so the
-  widening stops and the target fails (row `views_liberty` in
-  `signoff/pending`; doc/views.rst).
+- Electrical: three slew pins and one capacitance pin at slow, new in R10
+  (`runs/closing_r10.rst`). The worst is the `host_rx_data[5]` pad output,
+  which drives both its pad register and chain 5's scan input delay cell
+  about 2,600 um away. The flow's repair on the final routes reads these
+  pins and does not clear them. No other fix has been tried yet.
+- Mutants: 25 of 30 against 26 (row in `signoff/pending`). Four rounds of
+  tests catch none of the five survivors; the fourth round is in
+  `runs/mutant_probes.rst`.
+  - 7 is never read before it is written, and 6 is covered by the clock
+    monitors' reset, so neither can show at a port.
+  - 4 acts only in a burst of calendar reads, which a pause of the engine no
+    longer causes.
+  - 15 shows at the host port, but inside the specification's 32-cycle
+    bound.
+  - 22 makes the first granted cell after a transmit soft reset come one
+    slot earlier, inside the specification's LEAD + 1 slots.
 
-Weaknesses: the fill is not in the extracted parasitics (Metal4 and Metal5
-fill keeps 1.05 um from wires, Metal2 and Metal3 0.5 um; its effect on the
-worst paths was not measured); design review cases R3 and R8 are open
-(`doc/design_review.rst`); the reset cases without a test are listed in
-`doc/review.rst`; no test reads the clock monitors' start state after
-`rst_n` (design plan, section RTL freeze); the repairs after routing size
-changed nets on wire-load estimates (`EST-0027`), so each round loses part of
-its gain to the new routes.
+Weaknesses:
+
+- The fill is not in the extracted parasitics. Metal4 and Metal5 fill keeps
+  1.05 um from wires, Metal2 and Metal3 fill 0.5 um, and its effect on the
+  worst paths was not measured.
+- Design review cases R3 and R8 are open (`doc/design_review.rst`).
+- The reset cases without a test are listed in `doc/review.rst`.
+- No test reads the clock monitors' start state after `rst_n` (design plan,
+  section RTL freeze).
+- The repairs after routing size changed nets on wire-load estimates
+  (`EST-0027`), so each round loses part of its gain to the new routes.
+- After a transmit soft reset, the first granted cell came exactly LEAD + 1
+  slots after the first header in one phase of a scratch sweep
+  (`runs/mutant_probes.rst`, mutant 22). That meets the specification's
+  bound only when the bound is counted from the first slot boundary and
+  includes it.
 
 ## Documents
 
