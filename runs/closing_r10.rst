@@ -119,6 +119,33 @@ layout had none of these pins.
   fence, with a slow D input from its driver outside the fence.
 * ``wire13021``: a wire buffer of the repair with 5 fF over its limit.
 
+Trial T3 on R10's database
+--------------------------
+
+T3 was a scratch copy of the repair stage on the final routes, run by hand on
+R10's ``route_repair.odb`` with 4 threads (08:07 to 08:55). It was not run
+from the repository. It first moved each chain's seven scan input delay cells
+to their pad's core pin (56 cells), and then ran the stage's repair and full
+reroute a second time. The flow's own extraction and electrical report
+afterwards gave these results:
+
+* setup +0.095 ns at slow, hold +0.161 ns slow and +0.074 ns fast, no router
+  marker;
+* ``host_rx_data[5]`` pad output 1.25 ns (limit 1.2), and
+  ``host_rx_data[6]`` at the limit;
+* the net into ``rbank_ram1.wdata_q[31]`` at 2.56 ns, and ``wire13021`` at
+  its limit;
+* worse than before: the last delay cell of a string now drove the long net
+  to its chain's first flop (``scan_in_delay_42_cell``: 500 fF and 3.14 ns
+  of slew, into ``g_clkmon[1].u_clkmon.toggle`` ``SCD``). The repair left
+  that net unbuffered, and one other delay cell and one gate were also over
+  the capacitance limit.
+
+So moving the delay cells alone does not serve. A buffer that the repair may
+size would have to follow the string, or the string would have to be split
+between the pad and the flop. A second round of the repair recovered 48 ps of
+setup but left the pad pin over its limit. Neither change is in the flow.
+
 Measurements, pad list and views (``make signoff``, after S10)
 =============================================================
 
@@ -143,7 +170,9 @@ Open after R10
 ==============
 
 * Electrical: the three slew pins and the capacitance pin above. They are
-  new in R10, and only the flow's own repair has been tried on them.
+  new in R10. The flow's own repair and trial T3 (delay cells at the pads,
+  plus a second round of the repair) have been tried on them, and neither
+  clears them.
 * Mutants: 25 of 30 against 26. There have been four rounds of tests
   (``mutant_probes.rst``), and the row is in ``signoff/pending``.
 * Against R9, setup is 22 ps lower at slow and ``clk_core`` skew is 0.573 ns

@@ -229,6 +229,16 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.21 %
+   * - T3
+     - afaf2de
+     - trial of a second repair on R10's final routes, scan input delay
+       cells at their pads (a scratch copy of the stage, 4 threads)
+     - +0.095 (flow's extraction)
+     - not read
+     - +0.074 (fast)
+     - 0
+     - 0 router markers; electrical worse (a delay cell 3.14 ns)
+     - as R10
    * - V1
      - 26b1ad5
      - trial of ``make views`` (Liberty pairs) on R9's database and S9's

@@ -100,7 +100,10 @@ Open:
   (`runs/closing_r10.rst`). The worst is the `host_rx_data[5]` pad output,
   which drives both its pad register and chain 5's scan input delay cell
   about 2,600 um away. The flow's repair on the final routes reads these
-  pins and does not clear them. No other fix has been tried yet.
+  pins and does not clear them. A trial on R10's database (T3 in the run
+  record) moved the delay cells to the pads and ran the repair a second time.
+  That left the pad pin at 1.25 ns and gave the last delay cell the long net
+  (3.14 ns), so neither change is in the flow.
 - Mutants: 25 of 30 against 26 (row in `signoff/pending`). Four rounds of
   tests catch none of the five survivors; the fourth round is in
   `runs/mutant_probes.rst`.
