@@ -296,7 +296,7 @@ by S10 and the excerpts in ``final/``), ``closing_r9.rst`` (R9 and S9, whose
 ``signoff.csv``, excerpts and pictures S10's have replaced; they stand at commit
 35923d5), ``final_run.rst`` (R7 and S7, whose ``signoff.csv`` and excerpts stand at
 commit cf90057); T2 is
-recorded under "T2: the NW.b marker of S7", V1 in the hand-off views document
+recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the hand-off views document
 (Results on run R9), and the scratch probes of the surviving mutants in
 ``mutant_probes.rst``.
 The placed picture of P4 is ``placed.png`` and the routed picture of R10
