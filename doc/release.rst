@@ -38,7 +38,7 @@ per corner.
 
 The record is ``runs/closing_r10.rst``, the report excerpts are in
 ``runs/final/`` and the figures in ``runs/signoff.csv``. Commits after
-afaf2de change documents and records only.
+afaf2de change documents, records and the pending rows only.
 
 Release 1.1 was commit cd69dba (run R9, ``runs/closing_r9.rst``), which
 ended SIGNOFF OPEN (mutants) with its typical and fast Liberty views not

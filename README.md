@@ -19,7 +19,7 @@ ended SIGNOFF FAIL: the electrical group fails at three slew pins and one
 capacitance pin at slow (up to 0.09 ns and 5 fF over), and the mutant bar
 (25 of 30 caught, 26 needed) stays open under its row in `signoff/pending`.
 Every other group passes, and `make views` passes. `make signoff` exited with
-status 2. Later commits change documents and runs/ only.
+status 2. Later commits change documents, runs/ and the pending rows only.
 
 ## Targets and results
 
