@@ -398,10 +398,12 @@ trees are balanced separately and their skew in test mode is not bounded. No
 chain ends on a synchroniser's first stage. Falling-edge flops lead the chain
 that holds their root's rising-edge flops: at the end of a chain one would
 drive the scan output half a period after the rising edge, too late for the
-tester's strobe. Six delay cells ahead of each chain's first scan pin hold it
-against a scan input that may change at the clock edge, since the first flop
-sees that edge up to 3 ns later. The tester holds ``rst_n`` high through
-shift, and in shift the data inputs' paths to D pins are false (every scan
+tester's strobe. Seven delay cells ahead of each chain's first scan pin hold
+it against a scan input that may change at the clock edge, since the first
+flop sees that edge up to 3 ns later. Where that flop lies 1,000 um or more
+from its scan input pad, a buffer beside the pad drives the delay string, so
+that the pad itself drives only its receive register and that buffer. The
+tester holds ``rst_n`` high through shift, and in shift the data inputs' paths to D pins are false (every scan
 flop takes its scan input); a project script proves on the final netlist that
 each D pin they reach belongs to a scan flop enabled by ``scan_en``.
 

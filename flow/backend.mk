@@ -33,7 +33,7 @@ $(OUT)/detail_route.odb: $(OUT)/global_route.odb $(call stamp,flow/detail_route.
 $(OUT)/eco.odb: $(OUT)/detail_route.odb $(call stamp,flow/eco.tcl) $(COMMON)
 	$(OPENROAD_ROUTE) -log $(OUT)/eco.log flow/eco.tcl
 
-$(OUT)/route_repair.odb: $(OUT)/eco.odb $(call stamp,flow/route_repair.tcl) $(COMMON)
+$(OUT)/route_repair.odb: $(OUT)/eco.odb $(call stamp,flow/route_repair.tcl flow/route_repair_check.tcl) $(COMMON)
 	$(OPENROAD_ROUTE) -log $(OUT)/route_repair.log flow/route_repair.tcl
 
 # final.def and final.v come with final.odb
