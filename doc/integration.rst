@@ -235,7 +235,7 @@ well the chains shift.
    * - chain ``k`` (``k`` = 0 to 7)
      - in at ``host_rx_data[k]``, out at ``host_tx_data[k]``
    * - chain length
-     - 1406 or 1407 shift cycles (runs R9 and R10, as the flush measured them)
+     - 1406 or 1407 shift cycles (runs R9 to R11, as the flush measured them)
    * - ``rst_n``
      - held high for the whole shift
    * - scan inputs
@@ -278,7 +278,7 @@ Keep-out for the monitor
 ========================
 
 A 300 x 300 um area at the core's northeast corner is kept for the process
-and temperature monitor of the next revision. In the layout of run R10 it
+and temperature monitor of the next revision. In the layouts of runs R10 and R11 it
 spans x = 2211.84 to 2511.84 um and y = 2209.92 to 2509.92 um, in a 2872 um
 die with its origin at the southwest corner. It has a hard placement
 blockage and a routing blockage on Metal1 to Metal5, so it holds no cell and
@@ -304,13 +304,12 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R10 at commit afaf2de and its
-sign-off run S10, which ended SIGNOFF FAIL: the electrical group fails at
-three slew pins and one capacitance pin at slow, and the mutant bar is open.
-The design is not signed off; the open items are listed in the release notes
-(Release 1.2).
+The figures below are those of the closing run R11 at commit b8aebaa and its
+sign-off run S11, which ended SIGNOFF OPEN: every group passes except the
+mutant bar. The design is not signed off; the open items are listed in the
+release notes (Release 1.3).
 
-.. list-table:: Closing run R10 / S10
+.. list-table:: Closing run R11 / S11
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -320,58 +319,57 @@ The design is not signed off; the open items are listed in the release notes
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - +0.047 ns slow, +2.531 ns typical, +3.354 ns fast
-     - S10
+     - +0.065 ns slow, +2.516 ns typical, +3.346 ns fast
+     - S11
    * - hold, functional
      - not negative
-     - +0.161 ns slow, +0.142 ns typical, +0.076 ns fast
-     - S10
+     - +0.161 ns slow, +0.131 ns typical, +0.069 ns fast
+     - S11
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.525 ns, +0.079 ns
-     - S10
+     - +1.522 ns, +0.069 ns
+     - S11
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S10
+     - S11
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.242 ns slow, 2.063 ns typical, 1.396 ns fast
-     - R10
+     - 3.268 ns slow, 2.074 ns typical, 1.404 ns fast
+     - R11
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.573 ns slow, 0.389 ns typical, 0.275 ns fast
-     - R10
+     - 0.581 ns slow, 0.389 ns typical, 0.275 ns fast
+     - R11
    * - slew and capacitance
      - Liberty limits
-     - three slew pins (the ``host_rx_data[5]`` pad output 1.29 ns against
-       1.2 ns) and one capacitance pin over, at slow
-     - S10
+     - no pin over, at every corner in both modes
+     - S11
    * - static IR drop
      - 3 % per rail
      - 0.75 % worst (VDD)
-     - S10
+     - S11
    * - power, typical, workload run
      - recorded
      - 230.8 mW, of which 142.8 mW in the pads (estimate)
-     - S10
+     - S11
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R10
+     - R11
    * - utilisation, keep-out included
      - 53 %
-     - 53.26 %
-     - R10
+     - 53.27 %
+     - R11
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S10
+     - S11
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S10
+     - S11
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL (electrical), mutants open
-     - S10
+     - SIGNOFF OPEN (mutants)
+     - S11

@@ -310,6 +310,18 @@ the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
 +0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
 fast, ``host_tx_data[4]`` hold).
 
+Results on run R11
+==================
+
+On the database of the closing run R11 with the parasitics of its sign-off
+S11 (``make views`` inside ``make signoff``), every view reads back, the
+three Liberty pairs among them. Read as a pair, each corner gives 114 port
+figures, 109 timed, none above the flat design's by over 5 ps; at a derate of
+1.0, at most +0.144, +0.089 and +0.060 ns (slow, typical, fast, each
+``host_tx_data[1]`` hold). The widening changed 7 and 8 tables at slow, 8 and
+8 at typical, 9 and 9 at fast (max and min files). The table moves were not
+listed table by table for R11.
+
 Results on run R10
 ==================
 

@@ -267,6 +267,35 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.26 %
+   * - T4 to T7
+     - f9ad527 and the stage's script as it stood at each trial
+     - trials of the repair on the final routes on R10's ``eco.odb``
+       (12 threads): scan input pad buffers and a last round
+     - T4 +0.123, T7 +0.065 (flow's extraction); T5 and T6 crashed in the
+       antenna repair
+     - not read
+     - T4 +0.079, T7 +0.069 (fast)
+     - 0
+     - 0 router markers; T7 no slew or capacitance pin over
+     - as R10
+   * - R11
+     - b8aebaa
+     - GDS, one ``make signoff`` from a clean clone (closing run)
+     - +0.065 (S11)
+     - 0 (S11, setup)
+     - +0.069 (S11, fast)
+     - 0
+     - 0 router markers
+     - 53.27 %
+   * - S11
+     - b8aebaa
+     - full sign-off of R11, recorded
+     - +0.065
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 53.27 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -291,15 +320,18 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 (the ``N_FQ`` choice), ``placement_closing.rst`` (P1 to P4), ``pin_edge_placement.rst`` (P5),
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
-``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases) and ``closing_r10.rst`` (R10 and S10, the closing run, with ``signoff.csv`` recorded
-by S10 and the excerpts in ``final/``), ``closing_r9.rst`` (R9 and S9, whose
+``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
+``closing_r11.rst`` (R11 and S11, the closing run, with trials T4 to T7,
+``signoff.csv`` recorded by S11 and the excerpts in ``final/``),
+``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
+S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
 ``signoff.csv``, excerpts and pictures S10's have replaced; they stand at commit
 35923d5), ``final_run.rst`` (R7 and S7, whose ``signoff.csv`` and excerpts stand at
 commit cf90057); T2 is
 recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the hand-off views document
 (Results on run R9), and the scratch probes of the surviving mutants in
 ``mutant_probes.rst``.
-The placed picture of P4 is ``placed.png`` and the routed picture of R10
+The placed picture of P4 is ``placed.png`` and the routed picture of R11
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

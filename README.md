@@ -8,18 +8,18 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, run R10">
+<img src="runs/routed_small.png" width="400" alt="routed chip, run R11">
 
-This is release 1.2 (doc/release.rst). Its figures come from run R10, the
+This is release 1.3 (doc/release.rst). Its figures come from run R11, the
 closing run: one `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` on a fresh
-clone of commit afaf2de with an empty `build/`, 143 minutes (record
-`runs/closing_r10.rst`, excerpts `runs/final/`, full-size picture
-`runs/routed.png`). **The design is not signed off.** Its sign-off run S10
-ended SIGNOFF FAIL: the electrical group fails at three slew pins and one
-capacitance pin at slow (up to 0.09 ns and 5 fF over), and the mutant bar
-(25 of 30 caught, 26 needed) stays open under its row in `signoff/pending`.
-Every other group passes, and `make views` passes. `make signoff` exited with
-status 2. Later commits change documents, runs/ and the pending rows only.
+clone of commit b8aebaa with an empty `build/`, 152 minutes (record
+`runs/closing_r11.rst`, excerpts `runs/final/`, full-size picture
+`runs/routed.png`). **The design is not signed off.** Its sign-off run S11
+ended SIGNOFF OPEN: every group passes except the mutant bar (25 of 30
+caught, 26 needed), which stays open under its row in `signoff/pending`.
+`make views`, the pad list and every project measurement pass, and `make
+signoff` exited with status 0. Later commits change documents, runs/ and the
+pending rows only.
 
 ## Targets and results
 
@@ -27,41 +27,41 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself. All figures are from run R10 at commit afaf2de and its
-sign-off S10.
+sign-off timing itself. All figures are from run R11 at commit b8aebaa and its
+sign-off S11.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.047 ns slow (slot timer flush synchroniser into the ingress pop), +2.531 typical, +3.354 fast | S10 |
-| hold, func | not negative | +0.161 ns slow, +0.142 typical, +0.076 fast | S10 |
-| setup / hold, shift (25 MHz) | not negative | setup +1.525 ns, hold +0.079 ns | S10 |
-| recovery and removal | not negative | met | S10 |
-| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S10 |
-| clock-pin slew at typical | 150 ps | met | S10 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.063 typical, 1.396 fast | `make measure`, R10 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.573 ns slow, 0.389 typical, 0.275 fast | `make measure`, R10 |
-| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R10 |
-| utilisation, keep-out included | 53 % (within half a point) | 53.26 % (sign-off's `utilisation_pct` the same) | `make measure`, S10 |
-| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S10 goals |
-| slew, capacitance | Liberty limits | 3 slew pins (the `host_rx_data[5]` pad output 1.29 ns against 1.2; the net into `rbank_ram1.wdata_q[31]`, at its driver and at its D pin, 2.58 against 2.51 ns) and 1 capacitance pin (305 fF against 300), at slow in both modes (misses) | S10 |
-| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S10 |
-| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R10 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R10 |
-| standard cells | ceiling 92,000 | 49,142 logic cells, 70,094 placed; 1,334,215 um2 | S10, R10 |
-| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R10 |
-| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S10 |
-| antenna | kit rules | no violation | S10 |
-| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S10 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % | S10 |
-| calendar latency (bench) | at most 5 core cycles | 5 | S10 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 25 of 30 (misses), control passes | S10 |
-| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R10 |
-| pad list | as placed | no difference against the final DEF | `make pad-list`, R10 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (electrical), mutants open | S10 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.065 ns slow (slot timer flush synchroniser into the ingress pop), +2.516 typical, +3.346 fast | S11 |
+| hold, func | not negative | +0.161 ns slow, +0.131 typical, +0.069 fast | S11 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.522 ns, hold +0.069 ns | S11 |
+| recovery and removal | not negative | met | S11 |
+| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S11 |
+| clock-pin slew at typical | 150 ps | met | S11 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.268 ns slow, 2.074 typical, 1.404 fast | `make measure`, R11 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.581 ns slow, 0.389 typical, 0.275 fast | `make measure`, R11 |
+| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R11 |
+| utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S11 |
+| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S11 goals |
+| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S11 |
+| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S11 |
+| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R11 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R11 |
+| standard cells | ceiling 92,000 | 49,142 logic cells, 70,098 placed; 1,334,326 um2 | S11, R11 |
+| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R11 |
+| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S11 |
+| antenna | kit rules | no violation | S11 |
+| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S11 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S11 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S11 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 25 of 30 (misses), control passes | S11 |
+| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R11 |
+| pad list | as placed | no difference against the final DEF | `make pad-list`, R11 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | S11 |
 
-S10 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+S11 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
 (figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
-signoff` on S10's parasitics and were each seen to fail on a bad input (`make
+signoff` on S11's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -78,32 +78,26 @@ since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed in R10 against R9:
+Closed in R11 against R10:
 
-- A calendar pause lost a frame. With CALENDAR[0] written 0 and 1 back to
-  back, the engine resumed five slots behind and read an entry already due,
-  and the transmit restart that followed lost the frame. A probe of a
-  surviving mutant found it, and a new bench phase failed on it (run `dr06`).
-  The engine now starts again at the current slot plus LEAD, as the
-  interface specification's Calendar section now says.
-- `make views` failed at the typical and fast Liberty. The cause was the
-  order of the widening's own test, not the model. The Liberty is now a max
-  and min pair per corner (`doc/views.rst`).
+- Electrical: S10 failed at three slew pins and one capacitance pin at slow.
+  The worst was the `host_rx_data[5]` pad output (1.29 ns against 1.2). The
+  pad drove its receive register and chain 5's scan input delay string
+  1,960 um away on a held net, which no repair could buffer. A held buffer
+  beside each scan input pad whose string lies 1,000 um or more away now
+  drives the string. The other pins had been under their limits before the
+  repair stage's full reroute and over them after it, so the stage now ends
+  with a last round: the pins still over a limit on the final routes are
+  repaired, and only their nets are routed again (`runs/closing_r11.rst`,
+  trials T4 to T7). S11 finds no slew, capacitance or fanout pin over.
 
-The setup, clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes of
-R9 (`runs/closing_r9.rst`) hold in R10. `make xcheck` and `make iqm-check`
+The calendar pause fix and the Liberty pairs of R10 (`runs/closing_r10.rst`)
+and the setup, clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes
+of R9 (`runs/closing_r9.rst`) hold in R11. `make xcheck` and `make iqm-check`
 pass.
 
 Open:
 
-- Electrical: three slew pins and one capacitance pin at slow, new in R10
-  (`runs/closing_r10.rst`). The worst is the `host_rx_data[5]` pad output,
-  which drives both its pad register and chain 5's scan input delay cell
-  about 2,600 um away. The flow's repair on the final routes reads these
-  pins and does not clear them. A trial on R10's database (T3 in the run
-  record) moved the delay cells to the pads and ran the repair a second time.
-  That left the pad pin at 1.25 ns and gave the last delay cell the long net
-  (3.14 ns), so neither change is in the flow.
 - Mutants: 25 of 30 against 26 (row in `signoff/pending`). Four rounds of
   tests catch none of the five survivors; the fourth round is in
   `runs/mutant_probes.rst`.
@@ -127,6 +121,13 @@ Weaknesses:
   section RTL freeze).
 - The repairs after routing size changed nets on wire-load estimates
   (`EST-0027`), so each round loses part of its gain to the new routes.
+- `clk_core` skew at slow is 0.581 ns, 19 ps inside the 0.6 ns target and
+  8 ps more than in R10. The cause of the change was not traced.
+- The last round of the repair on the final routes runs once. In R11 it left
+  no pin over a limit, but a later layout could need a second round.
+- Trial T4 stopped after its last extraction with a Tcl error whose cause
+  was not established (`runs/closing_r11.rst`). R11 and trial T7 did not
+  meet it.
 - After a transmit soft reset, the first granted cell came exactly LEAD + 1
   slots after the first header in one phase of a scratch sweep
   (`runs/mutant_probes.rst`, mutant 22). That meets the specification's
