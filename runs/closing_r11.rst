@@ -18,7 +18,7 @@ new ``flow/route_repair_check.tcl``), decided by trials T4 to T7 below:
 * a held ``buf_8`` beside each scan input pad whose chain's first flop lies
   1,000 um or more away drives that chain's delay string, and the antenna
   diodes of the old long route move with it to the buffer's net (design plan,
-  scan section);
+  section Reset and test);
 * after the reroute and its antenna rounds, a last round: a separate session
   extracts the routes as written and lists every pin over a slew or
   capacitance limit (pads' board-side pins aside); a buffer or inverter there
