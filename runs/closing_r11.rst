@@ -187,11 +187,42 @@ Open after R11
   (``mutant_probes.rst``), and the row is in ``signoff/pending``. It is the
   one group that keeps S11 from SIGNOFF PASS.
 * ``clk_core`` skew at slow is 0.581 ns against the 0.6 ns target, 8 ps more
-  than in R10. The clock nets are routed again with every other net in the
-  repair on the final routes; which change moved the latest pin was not
-  traced.
+  than in R10 (traced below, not changed).
 * The last round runs once. Pins that it leaves over a limit would show in
   the stage's own electrical report and at sign-off; in R11 there were none.
 * The cause of the Tcl error that stopped trial T4 after its last extraction
   was not established (below).
+
+``clk_core`` skew against R10 (read after the run)
+===================================================
+
+R10 and R11 share the clock tree up to the repair on the final routes, and
+the skew at slow moved from 0.573 to 0.581 ns. What was read: the final DEFs
+of both runs, net by net (routes compared as sets of segments, so that their
+order does not count); the sign-off's slow SPEF of both runs, net by net; and
+the capture clock path of ``rbank_ram1``'s ``rdata[46]`` in a setup report at
+slow from each run's final database and SPEF, with the functional SDC. The
+comparison scripts were run from a scratch folder and are not kept.
+
+* Routes: 18,242 of R11's 65,827 nets differ from R10's, 769 of them clock
+  nets (among them ``clk_core_trunk_0`` and ``clk_core_registers``). The
+  repair stage routes the whole design again after its changes, and the new
+  buffers at the scan input pads and the last round's changes moved routes
+  in their neighbourhoods.
+* Capacitance: the 3,620 clock nets together went from 69.87 to 70.03 pF.
+  The largest increases are ``host_rx_clk_tree`` (+20.9 fF), the SPI clock
+  root (+18.3 fF) and ``clk_split_76`` (+15.4 fF, 118.3 to 133.7 fF). The
+  route of ``clk_split_76`` is the same in both runs, so its increase is
+  coupling to neighbours that were routed again.
+* The path to ``rdata[46]``, behind ``clk_split_76``, is 31 ps later: 8 ps at
+  ``clk_core_region_3_delay_0_buffer``, 5 ps at ``clk_split_76_buffer``, 6 ps
+  at ``clkbuf_6_56_0_clk_core_region_3_3``, 2 ps at the pad and the rest under
+  3 ps a stage. The latest pin moved to it from ``rbank_ram1``'s
+  ``wmask_q[27]`` (3.242 ns in R10, 3.268 ns now); the earliest pin,
+  ``rbank_ram0``'s clock pin, moved by 17 ps (2.670 to 2.687 ns).
+
+The skew change is the clock wires' coupling after the repair stage routes
+the design again; the clock tree itself did not change. The repair stage does
+not keep the clock nets' routes fixed while it routes again, which is a
+weakness of the flow: each repair can move the skew by some picoseconds.
 

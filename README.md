@@ -122,7 +122,12 @@ Weaknesses:
 - The repairs after routing size changed nets on wire-load estimates
   (`EST-0027`), so each round loses part of its gain to the new routes.
 - `clk_core` skew at slow is 0.581 ns, 19 ps inside the 0.6 ns target and
-  8 ps more than in R10. The cause of the change was not traced.
+  8 ps more than in R10. The repair on the final routes routes the whole
+  design again, clock nets included, and in R11 it moved 18,242 routes
+  (769 of them clock nets); the clock wires' coupling grew (+0.16 pF over
+  all clock nets) and the latest pin came 26 ps later. The clock routes are
+  not held fixed in that stage (`runs/closing_r11.rst`, section on the
+  skew).
 - The last round of the repair on the final routes runs once. In R11 it left
   no pin over a limit, but a later layout could need a second round.
 - Trial T4 stopped after its last extraction with a Tcl error whose cause
