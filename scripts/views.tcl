@@ -35,7 +35,9 @@ proc read_corner_liberty {corner} {
         error "unknown corner $corner (known: [dict keys $::corner_views])"
     }
     lassign [dict get $::corner_views $corner] cells pads macros
-    read_liberty [need_file $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+    # The standard cells' Liberty is the flow platform's, as synthesis, the flow and sign-off
+    # read it; the kit's own copy is a later release with other pin capacitances
+    read_liberty [need_file $::platform/lib/sg13g2_stdcell_$cells.lib]
     read_liberty [need_file $::kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
     foreach macro $::sram_macros {
         read_liberty [need_file $::kit/sg13g2_sram/lib/${macro}_$macros.lib]
