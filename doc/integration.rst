@@ -335,12 +335,12 @@ release notes (Release 1.3).
      - S11
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.268 ns slow, 2.074 ns typical, 1.404 ns fast
-     - R11
+     - 3.242 ns slow, 2.053 ns typical, 1.385 ns fast
+     - R11 (measurement scripts at a23da49)
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.581 ns slow, 0.389 ns typical, 0.275 ns fast
-     - R11
+     - 0.575 ns slow, 0.383 ns typical, 0.270 ns fast
+     - R11 (measurement scripts at a23da49)
    * - slew and capacitance
      - Liberty limits
      - no pin over, at every corner in both modes

@@ -177,6 +177,16 @@ Measurements, pad list and views (``make signoff``, after S11)
 * Scan flush through all eight chains passes, and the shift and reset
   false-path proofs pass.
 
+Correction after the run: the measurement scripts read the kit's own
+standard-cell Liberty, a later release with other pin capacitances than the
+flow platform's copy that synthesis, the flow and sign-off read. From commit
+a23da49 they read the platform's. ``make measure`` again on R11's database and
+S11's parasitics, with that commit's scripts, gave insertion 3.242, 2.053 and
+1.385 ns and skew 0.575, 0.383 and 0.270 ns; hold buffers 3.00 %, utilisation
+53.27 %, current density 0.44 of the limit, TM2.bR, the scan flush and the
+proofs as before. Those are the figures that the README gives. The excerpt
+``final/clock.txt`` is made again from them.
+
 ``make pad-list`` found no difference against the final DEF. ``make views``:
 every view reads back, the three Liberty pairs among them.
 
@@ -186,7 +196,7 @@ Open after R11
 * Mutants: 25 of 30 against 26. There have been four rounds of tests
   (``mutant_probes.rst``), and the row is in ``signoff/pending``. It is the
   one group that keeps S11 from SIGNOFF PASS.
-* ``clk_core`` skew at slow is 0.581 ns against the 0.6 ns target, 8 ps more
+* ``clk_core`` skew at slow is 0.575 ns against the 0.6 ns target, 9 ps more
   than in R10 (traced below, not changed).
 * The last round runs once. Pins that it leaves over a limit would show in
   the stage's own electrical report and at sign-off; in R11 there were none.
@@ -197,7 +207,8 @@ Open after R11
 ===================================================
 
 R10 and R11 share the clock tree up to the repair on the final routes, and
-the skew at slow moved from 0.573 to 0.581 ns. What was read: the final DEFs
+the skew at slow moved from 0.566 to 0.575 ns (with the platform's Liberty;
+0.573 to 0.581 ns with the kit's). What was read: the final DEFs
 of both runs, net by net (routes compared as sets of segments, so that their
 order does not count); the sign-off's slow SPEF of both runs, net by net; and
 the capture clock path of ``rbank_ram1``'s ``rdata[46]`` in a setup report at
@@ -214,12 +225,12 @@ comparison scripts were run from a scratch folder and are not kept.
   root (+18.3 fF) and ``clk_split_76`` (+15.4 fF, 118.3 to 133.7 fF). The
   route of ``clk_split_76`` is the same in both runs, so its increase is
   coupling to neighbours that were routed again.
-* The path to ``rdata[46]``, behind ``clk_split_76``, is 31 ps later: 8 ps at
-  ``clk_core_region_3_delay_0_buffer``, 5 ps at ``clk_split_76_buffer``, 6 ps
-  at ``clkbuf_6_56_0_clk_core_region_3_3``, 2 ps at the pad and the rest under
-  3 ps a stage. The latest pin moved to it from ``rbank_ram1``'s
-  ``wmask_q[27]`` (3.242 ns in R10, 3.268 ns now); the earliest pin,
-  ``rbank_ram0``'s clock pin, moved by 17 ps (2.670 to 2.687 ns).
+* The path to ``rdata[46]``, behind ``clk_split_76``, is 30 ps later: 9 ps at
+  ``clk_core_region_3_delay_0_buffer``, 6 ps at ``clk_split_76_buffer``, 6 ps
+  at ``clkbuf_6_56_0_clk_core_region_3_3``, 2 ps at the pad and the rest 3 ps
+  or less a stage. The latest pin moved to it from ``rbank_ram1``'s
+  ``wmask_q[27]`` (3.216 ns in R10, 3.242 ns now); the earliest pin,
+  ``rbank_ram0``'s clock pin, moved by 17 ps (2.650 to 2.667 ns).
 
 The skew change is the clock wires' coupling after the repair stage routes
 the design again; the clock tree itself did not change. The repair stage does

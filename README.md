@@ -38,8 +38,8 @@ sign-off S11.
 | recovery and removal | not negative | met | S11 |
 | transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S11 |
 | clock-pin slew at typical | 150 ps | met | S11 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.268 ns slow, 2.074 typical, 1.404 fast | `make measure`, R11 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.581 ns slow, 0.389 typical, 0.275 fast | `make measure`, R11 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.053 typical, 1.385 fast | `make measure` on R11's database, scripts at a23da49 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.575 ns slow, 0.383 typical, 0.270 fast | `make measure` on R11's database, scripts at a23da49 |
 | hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R11 |
 | utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S11 |
 | die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S11 goals |
@@ -121,11 +121,11 @@ Weaknesses:
   section RTL freeze).
 - The repairs after routing size changed nets on wire-load estimates
   (`EST-0027`), so each round loses part of its gain to the new routes.
-- `clk_core` skew at slow is 0.581 ns, 19 ps inside the 0.6 ns target and
-  8 ps more than in R10. The repair on the final routes routes the whole
-  design again, clock nets included, and in R11 it moved 18,242 routes
-  (769 of them clock nets); the clock wires' coupling grew (+0.16 pF over
-  all clock nets) and the latest pin came 26 ps later. The clock routes are
+- `clk_core` skew at slow is 0.575 ns, 25 ps inside the 0.6 ns target and
+  9 ps more than in R10 (0.566 ns). The repair on the final routes routes
+  the whole design again, clock nets included, and in R11 it moved 18,242
+  routes (769 of them clock nets); the clock wires' coupling grew (+0.16 pF
+  over all clock nets) and the latest pin came 26 ps later. The clock routes are
   not held fixed in that stage (`runs/closing_r11.rst`, section on the
   skew).
 - The last round of the repair on the final routes runs once. In R11 it left
