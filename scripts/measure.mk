@@ -12,12 +12,15 @@ MEASURE_REPORT ?=
 MEASURE_CURRENT_DIR ?=
 MEASURE_OUT ?= build/measure
 MEASURE_THREADS ?= 4
+# The run that made the inputs, and this checkout's commit, named in the fill report
+MEASURE_RUN ?=
+MEASURE_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell [ -z "$$(git status --porcelain -- scripts 2>/dev/null)" ] || echo ' with uncommitted script changes')
 
 MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MEASURE_MODES := func:constraints/beaumaris_func.sdc shift:constraints/beaumaris_shift.sdc
 MEASURE_OPENROAD := openroad -no_init -exit -threads $(MEASURE_THREADS)
 MEASURE_TARGETS := measure-clock-tree measure-hold-share measure-utilisation measure-clock-slew \
-    measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths
+    measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths measure-fill
 
 .PHONY: measure measure-selftest $(MEASURE_TARGETS)
 
@@ -88,6 +91,33 @@ measure-reset-sync-paths: | $(MEASURE_OUT)
 	    MEASURE_OUT=$(MEASURE_OUT) $(MEASURE_OPENROAD) scripts/reset_sync_paths.tcl); \
 	exit $$status
 
+# Slack and net capacitance without and with the metal fill in the extraction
+# The GDS's fill squares go into a copy of the database as shapes of the core ground
+# net, both layouts are extracted as the sign-off extracts, and each is timed in both
+# modes at the three corners, one thread per timing session. The recipe ends with
+# status 2 when a step gives no figure and 1 when a slack with fill is under the
+# limit (make itself then reports Error 2 or Error 1).
+FILL_OUT := $(MEASURE_OUT)/fill
+FILL_SESSIONS := $(foreach state,unfilled filled,$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(state):$(mode):$(corner))))
+measure_fill_timing = MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_SDC=$$sdc \
+    MEASURE_PARASITICS=$(1)/$${state}_$$corner.spef MEASURE_SLACKS=$(1)/slacks_$${state}_$${mode}_$$corner.tsv \
+    openroad -no_init -exit -threads 1 scripts/fill_timing.tcl > $(1)/timing_$${state}_$${mode}_$$corner.log 2>&1
+
+measure-fill: | $(MEASURE_OUT)
+	@mkdir -p $(FILL_OUT); started=$$(date +%s); \
+	$(PYTHON_EXE) scripts/fill_parasitics.py $(MEASURE_LAYOUT) $(FILL_OUT)/fill_boxes.txt > $(FILL_OUT)/fill_boxes.log 2>&1; \
+	code=$$?; grep '^MEASURE' $(FILL_OUT)/fill_boxes.log; [ $$code -eq 0 ] || exit 2; \
+	MEASURE_DB=$(MEASURE_DB) MEASURE_FILL_BOXES=$(FILL_OUT)/fill_boxes.txt MEASURE_OUT=$(FILL_OUT) \
+	    $(MEASURE_OPENROAD) scripts/fill_extract.tcl > $(FILL_OUT)/extract.log 2>&1; \
+	code=$$?; grep '^MEASURE' $(FILL_OUT)/extract.log; [ $$code -eq 0 ] || exit 2; \
+	rm -f $(FILL_OUT)/slacks_*.tsv; \
+	echo $(FILL_SESSIONS) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(MEASURE_THREADS) -L 1 sh -c \
+	    'state=$$0 mode=$$1 sdc=$$2 corner=$$3; $(call measure_fill_timing,$(FILL_OUT))'; \
+	grep -h '^MEASURE' $(FILL_OUT)/timing_*.log; \
+	$(PYTHON_EXE) scripts/fill_compare.py $(FILL_OUT) $(FILL_OUT)/fill_effect.rpt --run "$(if $(MEASURE_RUN),$(MEASURE_RUN),not named)" \
+	    --commit "$(MEASURE_COMMIT)" --inputs "$(MEASURE_DB), $(MEASURE_LAYOUT)"; code=$$?; \
+	echo "MEASURE fill_run_s $$(( $$(date +%s) - started )) report $(FILL_OUT)/fill_effect.rpt"; exit $$code
+
 # Self-test: each script on a bad input must fail with a limit broken (status 1) and
 # say so in its MEASURE lines, or with an error (status 2) where the input lacks a figure.
 # Bad inputs written by hand are in tests/cases; those that follow the measured
@@ -129,4 +159,17 @@ measure-selftest: | $(SELFTEST)
 	    MEASURE_SDC=constraints/beaumaris_shift.sdc MEASURE_SCAN_ENABLE=test_mode $(MEASURE_OPENROAD) scripts/shift_paths.tcl); \
 	$(call expect_failure,reset_sync_paths,1,^MEASURE reset_sync_false_path_faults [1-9][0-9]* limit 0 FAIL$$,MEASURE_DB=$(MEASURE_DB) \
 	    MEASURE_SDC=tests/cases/reset_sync_extra_pin.sdc MEASURE_OUT=$(SELFTEST) $(MEASURE_OPENROAD) scripts/reset_sync_paths.tcl); \
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.clear_layer(layout.find_layer(30, 22)); layout.write(sys.argv[2])' $(MEASURE_LAYOUT) $(SELFTEST)/fill_no_metal3.gds; \
+	$(call expect_failure,fill_empty_layer,2,^MEASURE fill_shapes ERROR no fill shapes on Metal3$$,$(PYTHON_EXE) \
+	    scripts/fill_parasitics.py $(SELFTEST)/fill_no_metal3.gds $(SELFTEST)/fill_boxes.txt); \
+	[ -f $(FILL_OUT)/slacks_filled_shift_fast_1p32V_m40C.tsv ] || $(MAKE) --no-print-directory -f scripts/measure.mk \
+	    measure-fill > /dev/null; \
+	$(call expect_failure,fill_slack_limit,1,^MEASURE fill_worst_slack_ns .* limit 20 FAIL$$,MEASURE_FILL_SLACK_LIMIT=20 \
+	    $(PYTHON_EXE) scripts/fill_compare.py $(FILL_OUT) $(SELFTEST)/fill_effect.rpt); \
+	mkdir -p $(SELFTEST)/fill; \
+	for file in $(FILL_OUT)/slacks_*.tsv; do grep -v '^hold' $$file > $(SELFTEST)/fill/$${file##*/}; done; \
+	ln -sf $(abspath $(FILL_OUT))/unfilled.spef $(abspath $(FILL_OUT))/filled.spef $(SELFTEST)/fill/; \
+	$(call expect_failure,fill_no_hold,2,^MEASURE fill_effect ERROR .* has no hold section$$,$(PYTHON_EXE) \
+	    scripts/fill_compare.py $(SELFTEST)/fill $(SELFTEST)/fill/fill_effect.rpt); \
 	exit $$status
