@@ -22,14 +22,15 @@ What was run
 ============
 
 ``make -f scripts/measure.mk measure-fill`` from the project's root at commit
-a23da49 and the scripts that this record adds, on R11's ``final.odb`` and
-``final.gds`` (commit b8aebaa), on 4 threads::
+3ca3e24, on R11's ``final.odb`` and ``final.gds`` (commit b8aebaa), on 4
+threads::
 
     make -f scripts/measure.mk measure-fill MEASURE_RUN="R11 at b8aebaa" \
         MEASURE_DB=<R11 build>/flow/final.odb MEASURE_LAYOUT=<R11 build>/flow/final.gds
 
 Its recipe ended with status 1 (make: Error 1, the FAIL line below) after
-213 s. The full report is ``fill_effect.txt`` beside this record, a copy of
+207 s (213 s in an earlier run of the same scripts before they were
+committed). The full report is ``fill_effect.txt`` beside this record, a copy of
 the generated ``build/measure/fill/fill_effect.rpt``; its first lines name the
 script, the make target, the run and the scripts' commit.
 

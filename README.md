@@ -17,9 +17,11 @@ clone of commit b8aebaa with an empty `build/`, 152 minutes (record
 `runs/routed.png`). **The design is not signed off.** Its sign-off run S11
 ended SIGNOFF OPEN: every group passes except the mutant bar (25 of 30
 caught, 26 needed), which stays open under its row in `signoff/pending`.
-`make views`, the pad list and every project measurement pass, and `make
-signoff` exited with status 0. Later commits change documents, runs/ and the
-pending rows only.
+In that `make signoff`, `make views`, the pad list and every project
+measurement then in place passed, and it exited with status 0. Later commits
+add a measurement of the metal fill's effect, which fails on R11's layout
+(below), make the measurement scripts read the same standard-cell Liberty as
+sign-off, and change documents, runs/ and the pending rows.
 
 ## Targets and results
 
@@ -55,6 +57,7 @@ sign-off S11.
 | host rate (bench) | at least 99 % of line rate | 99.79 % | S11 |
 | calendar latency (bench) | at most 5 core cycles | 5 | S11 |
 | coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 25 of 30 (misses), control passes | S11 |
+| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow -0.289 ns (19 endpoints), every other mode and corner met; `clk_core` skew at slow 0.608 ns | `make measure-fill` on R11's layout, scripts at 3ca3e24 |
 | hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R11 |
 | pad list | as placed | no difference against the final DEF | `make pad-list`, R11 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | S11 |
@@ -110,11 +113,21 @@ Open:
   - 22 makes the first granted cell after a transmit soft reset come one
     slot earlier, inside the specification's LEAD + 1 slots.
 
+- Metal fill (row `fill-effect` in `signoff/pending`): the flow draws the
+  fill on the GDS after its last database, so neither the flow's repair nor
+  sign-off's extraction sees it. With the fill squares put into the
+  extraction as grounded metal, func setup at slow goes from +0.065 to
+  -0.289 ns (19 endpoints, the worst from the slot timer's flush
+  synchroniser into link 1's transmit queue through small cells on long
+  nets), net capacitance grows 9 %, and `clk_core` skew at slow reaches
+  0.608 ns against 0.6. Grounded fill bounds the effect from above; the
+  extraction has no floating conductor, so the real effect is not known,
+  and R11 is shown neither to fail nor to pass with its fill
+  (`runs/fill_effect.rst`). `make measure`, and so `make signoff`, now end
+  with status 1 on R11's layout.
+
 Weaknesses:
 
-- The fill is not in the extracted parasitics. Metal4 and Metal5 fill keeps
-  1.05 um from wires, Metal2 and Metal3 fill 0.5 um, and its effect on the
-  worst paths was not measured.
 - Design review cases R3 and R8 are open (`doc/design_review.rst`).
 - The reset cases without a test are listed in `doc/review.rst`.
 - No test reads the clock monitors' start state after `rst_n` (design plan,
