@@ -329,8 +329,9 @@ S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S
 35923d5), ``final_run.rst`` (R7 and S7, whose ``signoff.csv`` and excerpts stand at
 commit cf90057); T2 is
 recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the hand-off views document
-(Results on run R9), and the scratch probes of the surviving mutants in
-``mutant_probes.rst``.
+(Results on run R9), the scratch probes of the surviving mutants in
+``mutant_probes.rst``, and the metal fill's effect on R11's layout in
+``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
 The placed picture of P4 is ``placed.png`` and the routed picture of R11
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
