@@ -27,6 +27,23 @@ FILL_ROUND_CELLS = 21
 FILL_SHORT_BYTES = [1, 2, 3, 4, 5, 7, 9, 12, 16, 23, 30, 40]
 FILL_HOLD_TICKS = 35000
 
+# Train under link load in dr02: 57-byte frames (two cells, the last of one byte) held in egress
+# queue 7 behind flow 156, and one-cell frames sent once a slot while the train leaves, each to
+# an empty egress queue below 7 with a release offset longer than its way through the chip, so
+# that its header read finds it not yet due
+TRAIN_HOLD_FLOW = 156
+TRAIN_HOLD_TICKS = 8000
+TRAIN_HOLD_GAP = 800
+TRAIN_QUEUE = 7
+TRAIN_FLOWS = [153, 157, 161, 165]
+TRAIN_FRAMES = 80
+TRAIN_BYTES = model.CELL_PAYLOAD + 1
+LOAD_FLOWS = [160, 164, 168, 172, 176, 180, 184]
+LOAD_FRAMES = 60
+LOAD_BYTES = 30
+LOAD_GAP = model.SLOT_TICKS - LOAD_BYTES - 1
+LOAD_OFFSET_TICKS = 1500
+
 # Line-rate runs in dr03: frames of 1 to 9 bytes with one idle cycle between them, as many as
 # the receive queue takes whole, one run of one-byte frames and one of mixed lengths
 BURST_FRAMES = model.SHORT_RUN_FRAMES
@@ -283,6 +300,18 @@ def dr02():
                     case.frame(group, flow, FILL_SHORT_BYTES[short])
                     short += 1
     case.frame(8, 149, 8 * model.CELL_PAYLOAD)
+    case.notes.append("9: flow 156 holds egress queue 7; 10: 57-byte frames behind it; 11: one-cell frames")
+    case.notes.append("once a slot to egress queues 0 to 6, each held by its offset, while the train leaves")
+    case.set_flow(TRAIN_HOLD_FLOW, TRAIN_HOLD_TICKS, TRAIN_QUEUE)
+    for flow in TRAIN_FLOWS:
+        case.set_flow(flow, 0, TRAIN_QUEUE)
+    for queue, flow in enumerate(LOAD_FLOWS):
+        case.set_flow(flow, LOAD_OFFSET_TICKS, queue)
+    case.frame(9, TRAIN_HOLD_FLOW, model.CELL_PAYLOAD, TRAIN_HOLD_GAP)
+    for k in range(TRAIN_FRAMES):
+        case.frame(10, TRAIN_FLOWS[k % len(TRAIN_FLOWS)], TRAIN_BYTES)
+    for k in range(LOAD_FRAMES):
+        case.frame(11, LOAD_FLOWS[k % len(LOAD_FLOWS)], LOAD_BYTES, LOAD_GAP)
     return case
 
 

@@ -663,13 +663,52 @@ task automatic wait_group_sent(input int group, input realtime limit, input stri
     end
 endtask
 
+// A train of 57-byte frames waits in egress queue 7 behind flow 156 until its release. While it
+// leaves, one-cell frames reach egress queues 0 to 6 once a slot, each not yet due when its
+// header is read. Linking such a frame and reading its header can take the queue manager's
+// cycles just before it reads the next train frame's head, so the next frame's first bytes come
+// late. Every frame of the train was ready when the one before it ended, so each must follow it
+// with exactly one idle cycle.
+localparam realtime LOAD_LEAD = 4000.0;
+
+task automatic test_train_under_load();
+    int      hold;
+    int      checked;
+    realtime release_at;
+    hold = group_first(9);
+    send_group(9);
+    send_group(10);
+    wait_group_sent(10, 40000.0, "train under link load");
+    // A cell seen on a link is in its bank within two slots
+    release_at = frames[hold].t_in_first + frames[hold].offset * TX_PERIOD;
+    if ($realtime + 2 * SLOT_TICKS * TX_PERIOD > release_at - LOAD_LEAD) begin
+        fail("bench: the train was not all in the banks before flow 156 was due");
+    end
+    wait_until(release_at - LOAD_LEAD);
+    send_group(11);
+    wait_delivered(200000.0, "train under link load");
+    checked = 0;
+    for (int id = hold + 1; id < frames.size(); id++) begin
+        if (frames[id].group == 10) begin
+            if (frames[id].idle_before_out < TX_PERIOD - 0.5 || frames[id].idle_before_out > TX_PERIOD + 0.5) begin
+                fail($sformatf("frame %0d of the train under link load left %0.0f ns after the frame before it, not one cycle",
+                               id, frames[id].idle_before_out));
+                return;
+            end
+            checked++;
+        end
+    end
+    $display("train under link load: %0d frames, each one idle cycle after the frame before it", checked);
+endtask
+
 // DR-02: interleaved 27-cell frames from two flows into one egress queue. Case 2: frames held
 // by their release offset fill the banks, so that three more 27-cell frames cannot be stored
 // and are discarded whole; later frames pass once the held ones have left.
 task automatic test_dr02();
     logic [31:0] discarded;
-    watchdog_ns = 1_600_000.0;
+    watchdog_ns = 1_800_000.0;
     boot(1'b1, 16'h0200);
+    test_train_under_load();
     send_group(0);
     wait_delivered(80000.0, "DR-02 interleaved frames");
     for (int id = 0; id < frames.size(); id++) begin
