@@ -148,10 +148,15 @@ worked through cycle by cycle. The findings and what became of each:
      - Several synchronisers of one domain may release a cycle apart after
        ``rst_n``.
      - medium
-     - Not changed. Each ``clk_tx`` synchroniser clears a different reset
-       group (transmit, the transmit queues' core sides, fabric time); a
-       one-cycle spread among them was not worked through.
-     - open
+     - None needed: nothing passes between the groups of one domain in those
+       cycles. The engine is disabled and no SPI request can arrive; the
+       flush is raised on both sides in reset, so the engine and the transmit
+       fetch hold whichever group leaves first; the clock monitors hold the
+       receive groups for 64 receive clock cycles; transmitters act only on
+       slot starts, 128 ticks apart, and a queue side in reset reads empty.
+       After a soft reset the ``clk_core`` synchronisers release on one edge.
+     - analysis, run record Review cases R3 and R8, section R3; no directed
+       test
    * - R4
      - A core soft reset that clears only the core side of a queue leaves
        the pointers of its two sides apart.
@@ -185,5 +190,67 @@ worked through cycle by cycle. The findings and what became of each:
        flops at different times, so a clock edge between them could write a
        calendar entry that a reset is meant to keep.
      - medium
-     - Not changed; the wrappers' enables are not gated by the reset.
-     - open
+     - Not changed. The core soft reset holds: its asserting edge clears the
+       enables of every wrapper it reaches inside one period at all three
+       corners (worst setup slack +0.650 ns, hold +1.531 ns), and no calendar
+       write can be in flight when it starts. ``rst_n`` does not: at
+       ``cal_ram0`` its clear can reach an address pin 1.3 ns before the
+       enables, so a write held in the pin registers when ``rst_n`` falls in a
+       window of up to 2.40 ns (27.6 % of the period, slow corner) goes to an
+       entry beside it or lands part cleared. Proposed RTL change: no reset on
+       the calendar wrappers' address, data and mask registers nor on the SPI
+       core side's held address and data.
+     - ``make measure-reset-assert`` on run R11 (b8aebaa) at three corners,
+       run record Review cases R3 and R8; open: the RTL change
+   * - R9
+     - A core soft reset asserts in the cycle in which a resequencer
+       write-back to flow ``f`` is granted. The units' clears reach the flow
+       table's pin registers through the arbiter up to 2.377 ns after the next
+       edge's setup (slow corner), so that edge can write zeros into the
+       release offset and egress queue of a flow whose number has bits of
+       ``f`` cleared, which the core reset must keep.
+     - high
+     - Proposed RTL change (not made): the register file grants neither
+       client from the cycle in which CONTROL[0] is set until both units'
+       release flops are out of reset, so the arbiter's select is constant
+       while their flops clear.
+     - ``make measure-reset-assert`` (core soft reset fails at slow), run
+       record Review cases R3 and R8; open
+   * - R10
+     - A transmit soft reset asserts while a transmit fetch read is presented
+       to ``cbuf_ram0`` and a segmenter write waits. ``core_flush`` rises in
+       mid cycle and reaches the buffer's pin registers up to 2.385 ns late,
+       so the next edge can take the waiting write with address bits partly
+       from the read and put the segmenter's word into a queued cell, which
+       the transmit reset must keep.
+     - high
+     - Proposed RTL change (not made): ``u_flush_sync`` takes ``rst_n`` only,
+       so the transmit reset raises the flush through ``clk_tx`` and the
+       synchroniser and ``core_flush`` changes only at ``clk_core`` edges.
+     - ``make measure-reset-assert`` (transmit soft reset fails at slow), run
+       record Review cases R3 and R8; open
+   * - R11
+     - The host clock stops, or the host receive soft reset is written, while
+       a frame arrives. The receive queue's read side clears in mid cycle and
+       reaches the queue manager's free map and the segmenter up to 3.482 ns
+       late, so at the next edge the two can take different sides of the
+       change and lose or double a cell buffer slot, and a doubled slot lets
+       another flow's cell overwrite a queued one.
+     - high
+     - Proposed RTL change (not made): the queue's read side takes the host
+       receive soft reset and the lost clock as a synchronous clear from the
+       group flop, and keeps its asynchronous reset for ``rst_n`` alone.
+     - ``make measure-reset-assert`` (both events fail at slow), run record
+       Review cases R3 and R8; open
+   * - R12
+     - A receive soft reset of link 3, or its lost clock, clears the receive
+       queue's read side in mid cycle, and the change reaches five deframer
+       registers 0.179 ns and its descrambler clock gate 0.831 ns after the
+       next edge's setup at the slow corner.
+     - medium
+     - None needed: the deframer's flush input is the register that raised
+       the reset an edge before, so at the next edge it takes its flush
+       values whatever the queue shows. With that input held, no path is left
+       to a running register at any corner, for any of the four links.
+     - ``make measure-reset-assert`` (eight receive events pass at three
+       corners), run record Review cases R3 and R8

@@ -20,7 +20,8 @@ MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MEASURE_MODES := func:constraints/beaumaris_func.sdc shift:constraints/beaumaris_shift.sdc
 MEASURE_OPENROAD := openroad -no_init -exit -threads $(MEASURE_THREADS)
 MEASURE_TARGETS := measure-clock-tree measure-hold-share measure-utilisation measure-clock-slew \
-    measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths measure-fill
+    measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths measure-reset-assert \
+    measure-fill
 
 .PHONY: measure measure-selftest $(MEASURE_TARGETS)
 
@@ -118,12 +119,23 @@ measure-fill: | $(MEASURE_OUT)
 	    --commit "$(MEASURE_COMMIT)" --inputs "$(MEASURE_DB), $(MEASURE_LAYOUT)"; code=$$?; \
 	echo "MEASURE fill_run_s $$(( $$(date +%s) - started )) report $(FILL_OUT)/fill_effect.rpt"; exit $$code
 
+# Asserting edge of each soft reset and lost clock against the registers it leaves
+# running, one session per corner
+measure-reset-assert: | $(MEASURE_OUT)
+	@status=0; for corner in $(MEASURE_CORNERS); do \
+	    $(call measure_run,reset_assert_$$corner,MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner \
+	        MEASURE_SPEF=$(if $(MEASURE_SPEF_DIR),$(MEASURE_SPEF_DIR)/$$corner.spef) \
+	        $(MEASURE_OPENROAD) scripts/reset_assert_spread.tcl); \
+	done; exit $$status
+
 # Self-test: each script on a bad input must fail with a limit broken (status 1) and
 # say so in its MEASURE lines, or with an error (status 2) where the input lacks a figure.
 # Bad inputs written by hand are in tests/cases; those that follow the measured
 # design are made here, under $(MEASURE_OUT)/selftest. The shift-path case names
 # test_mode as the scan enable, which drives no SCE pin, so no D pin is proved. The
-# reset synchroniser case adds a reset group flop's pin to the false path from rst_n.
+# reset synchroniser case adds a reset group flop's pin to the false path from rst_n. The
+# reset assertion case triples every late delay, so the core soft reset's edge reaches the
+# SRAM enables after the next clock edge.
 SELFTEST := $(MEASURE_OUT)/selftest
 # (arguments: case name, expected status, pattern of the failing line, command)
 expect_failure = $(4) > $(SELFTEST)/$(1).log 2>&1; code=$$?; grep '^MEASURE' $(SELFTEST)/$(1).log | sed 's/^/    /'; \
@@ -172,4 +184,8 @@ measure-selftest: | $(SELFTEST)
 	ln -sf $(abspath $(FILL_OUT))/unfilled.spef $(abspath $(FILL_OUT))/filled.spef $(SELFTEST)/fill/; \
 	$(call expect_failure,fill_no_hold,2,^MEASURE fill_effect ERROR .* has no hold section$$,$(PYTHON_EXE) \
 	    scripts/fill_compare.py $(SELFTEST)/fill $(SELFTEST)/fill/fill_effect.rpt); \
+	$(call expect_failure,reset_assert,1,^MEASURE reset_assert_one_period typ_1p20V_25C u_core.u_regs.soft_reset.0. .* FAIL$$,MEASURE_DB=$(MEASURE_DB) \
+	    MEASURE_CORNER=typ_1p20V_25C MEASURE_SDC=tests/cases/reset_assert_late.sdc \
+	    MEASURE_SPEF=$(if $(MEASURE_SPEF_DIR),$(MEASURE_SPEF_DIR)/typ_1p20V_25C.spef) \
+	    $(MEASURE_OPENROAD) scripts/reset_assert_spread.tcl); \
 	exit $$status
