@@ -254,3 +254,20 @@ worked through cycle by cycle. The findings and what became of each:
        to a running register at any corner, for any of the four links.
      - ``make measure-reset-assert`` (eight receive events pass at three
        corners), run record Review cases R3 and R8
+   * - R13
+     - ``rst_n`` that rises two or three core cycles before the 24th
+       ``spi_sclk`` edge of a read frame: the frame logic leaves reset with
+       ``rst_n`` and flips the request toggle at that edge, while the SPI core
+       side's request synchroniser and acknowledge toggle are still in reset.
+       After their release the core side sees the request pending and answers
+       it with the register's value, where the specification (section Resets)
+       gives all ones for a read requested while the core side is in reset.
+       A write in the same window at its 64th edge is executed likewise, but
+       before the change of R8 was reviewed it went to address 0 (ID, read
+       only) and was ignored; the SPI port's held address keeps its reset.
+     - low
+     - Not changed. Proposed: the core side takes a request toggle that has
+       flipped before its release as already acknowledged.
+     - found by reading the RTL in the review of the R8 change; the
+       ``reset_cases`` sweep places ``rst_n`` around the request edges but
+       not 17 to 26 ns before them; open, no test
