@@ -262,9 +262,10 @@ worked through cycle by cycle. The findings and what became of each:
        After their release the core side sees the request pending and answers
        it with the register's value, where the specification (section Resets)
        gives all ones for a read requested while the core side is in reset.
-       A write in the same window at its 64th edge is executed likewise, but
-       before the change of R8 was reviewed it went to address 0 (ID, read
-       only) and was ignored; the SPI port's held address keeps its reset.
+       A write whose 64th edge falls in the same window is executed too, but
+       at address 0 (ID, read only), since ``rst_n`` held the SPI port's held
+       address at 0 through the address edges, so it is ignored, as the
+       specification asks.
      - low
      - Not changed. Proposed: the core side takes a request toggle that has
        flipped before its release as already acknowledged.
