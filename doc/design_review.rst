@@ -198,10 +198,16 @@ worked through cycle by cycle. The findings and what became of each:
        enables, so a write held in the pin registers when ``rst_n`` falls in a
        window of up to 2.40 ns (27.6 % of the period, slow corner) goes to an
        entry beside it or lands part cleared. Proposed RTL change: no reset on
-       the calendar wrappers' address, data and mask registers nor on the SPI
-       core side's held address and data.
+       the calendar wrappers' address and data pin registers (the mask pins
+       are tied), which leaves an enable that clears inside the macro's own
+       setup and hold window, about 0.7 ns of the cycle at slow. A review of
+       the proposal found that the SPI port's held address and data must keep
+       their reset: the wrappers' enables already cancel any write their
+       clear could move, and without it a write whose last edge comes just
+       after ``rst_n`` rises would be executed.
      - ``make measure-reset-assert`` on run R11 (b8aebaa) at three corners,
-       run record Review cases R3 and R8; open: the RTL change
+       run record Review cases R3 and R8; open: the RTL change (tried in
+       closing run R12, see the run records)
    * - R9
      - A core soft reset asserts in the cycle in which a resequencer
        write-back to flow ``f`` is granted. The units' clears reach the flow
@@ -269,6 +275,6 @@ worked through cycle by cycle. The findings and what became of each:
      - low
      - Not changed. Proposed: the core side takes a request toggle that has
        flipped before its release as already acknowledged.
-     - found by reading the RTL in the review of the R8 change; the
+     - found by reading the RTL in the review of the change proposed for R8; the
        ``reset_cases`` sweep places ``rst_n`` around the request edges but
        not 17 to 26 ns before them; open, no test
