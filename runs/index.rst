@@ -296,6 +296,15 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.27 %
+   * - R12
+     - 39460ed (off the main line)
+     - the repair on the final routes; stopped before GDS
+     - -0.231 (flow's extraction)
+     - not read
+     - +0.072 (fast)
+     - 0
+     - 0 router markers
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -330,7 +339,7 @@ S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S
 commit cf90057); T2 is
 recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the hand-off views document
 (Results on run R9), the scratch probes of the surviving mutants in
-``mutant_probes.rst``, and the metal fill's effect on R11's layout in
+``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
 The placed picture of P4 is ``placed.png`` and the routed picture of R11
 ``routed.png``; report excerpts are in ``placed_timing.txt``,
