@@ -206,8 +206,9 @@ worked through cycle by cycle. The findings and what became of each:
        clear could move, and without it a write whose last edge comes just
        after ``rst_n`` rises would be executed.
      - ``make measure-reset-assert`` on run R11 (b8aebaa) at three corners,
-       run record Review cases R3 and R8; open: the RTL change (tried in
-       closing run R12, see the run records)
+       run record Review cases R3 and R8; open: the RTL change, which run
+       R12 tried and which missed setup at slow by 0.231 ns there (run
+       record of R12)
    * - R9
      - A core soft reset asserts in the cycle in which a resequencer
        write-back to flow ``f`` is granted. The units' clears reach the flow
