@@ -304,12 +304,13 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R11 at commit b8aebaa and its
-sign-off run S11, which ended SIGNOFF OPEN: every group passes except the
-mutant bar. The design is not signed off; the open items are listed in the
-release notes (Release 1.3).
+The figures below are those of the closing run R13 at commit 0fde479 and its
+sign-off run S13, which ended SIGNOFF PASS. Its layout is that of R11 at
+b8aebaa. Two of the project's own measurements miss (the metal fill's effect
+with the fill grounded, and the soft resets' asserting edges at slow); the
+open items are listed in the release notes (Release 1.4).
 
-.. list-table:: Closing run R11 / S11
+.. list-table:: Closing run R13 / S13
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -320,56 +321,56 @@ release notes (Release 1.3).
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
      - +0.065 ns slow, +2.516 ns typical, +3.346 ns fast
-     - S11
+     - S13
    * - hold, functional
      - not negative
      - +0.161 ns slow, +0.131 ns typical, +0.069 ns fast
-     - S11
+     - S13
    * - setup and hold, scan shift
      - not negative at 25 MHz
      - +1.522 ns, +0.069 ns
-     - S11
+     - S13
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S11
+     - S13
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
      - 3.242 ns slow, 2.053 ns typical, 1.385 ns fast
-     - R11 (measurement scripts at a23da49)
+     - R13
    * - ``clk_core`` skew
      - at most 0.6 ns
      - 0.575 ns slow, 0.383 ns typical, 0.270 ns fast
-     - R11 (measurement scripts at a23da49)
+     - R13
    * - slew and capacitance
      - Liberty limits
      - no pin over, at every corner in both modes
-     - S11
+     - S13
    * - static IR drop
      - 3 % per rail
      - 0.75 % worst (VDD)
-     - S11
+     - S13
    * - power, typical, workload run
      - recorded
      - 230.8 mW, of which 142.8 mW in the pads (estimate)
-     - S11
+     - S13
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R11
+     - R13
    * - utilisation, keep-out included
      - 53 %
      - 53.27 %
-     - R11
+     - R13
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S11
+     - S13
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S11
+     - S13
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF OPEN (mutants)
-     - S11
+     - SIGNOFF PASS
+     - S13

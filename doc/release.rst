@@ -1,41 +1,40 @@
 ===========
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 of beaumaris is commit b8aebaa. Its layout and figures come from
-run R11, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
-clone of that commit with an empty ``build/``, which took 152 minutes on this
-machine (flow to GDS 94 minutes, the sign-off command about 55, the
-measurements, pad list and views the rest). The same command rebuilds every
-result from the committed files.
+Release 1.4 of beaumaris is commit 0fde479. Its layout and figures come from
+run R13, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
+clone of that commit with an empty ``build/``, which took 154
+minutes on this machine. The same command rebuilds every result from the
+committed files.
 
-The result is not signed off. The sign-off run S11 ended::
+The sign-off run S13 ended::
 
-    SIGNOFF OPEN beaumaris (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS beaumaris: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and ``make signoff`` ended with status 0. ``make views`` passed: every view
-reads back, the chip's Liberty as a max and min pair per corner.
-``signoff run signoff/beaumaris.toml --release`` was not run, since it is
-meant for a result where everything passes. What is open:
+and ``make signoff`` ended with status 2 (its recipe ended with 1), because two of the
+project's own measurements miss, each with a project row in
+``signoff/pending``: the metal fill's effect with the fill grounded in the
+extraction (func setup at slow -0.289 ns, ``clk_core`` skew at slow
+0.608 ns, an upper bound), and the asserting edges of the core, transmit and
+host receive soft resets at slow (design review, cases R9 to R11). Every
+other measurement passes (``clk_core`` insertion and skew, hold-buffer share,
+utilisation, DC current density, TM2.bR, scan flush, the false-path proofs).
+``make views`` and the pad list pass. ``signoff run signoff/beaumaris.toml
+--release`` was not run.
 
-* mutants 25 of 30 against 26, with its row in ``signoff/pending``.
+Against release 1.3 the RTL, constraints and flow are unchanged, and the
+flow gave the same layout. The bench has a new first phase in run ``dr02``,
+which catches mutant 15, the measurement scripts read the flow's
+standard-cell Liberty, and two measurements are new (metal fill, reset
+assertion).
 
-Every other group of the sign-off command passes, among them slack at every
-corner in both modes, electrical, clocks, DRC, LVS, antenna and IR drop, and
-each of the project's own measurements passes (``clk_core`` insertion and
-skew, hold-buffer share, utilisation, DC current density, TM2.bR, scan flush,
-the false-path proofs).
-
-Against release 1.2 only the repair stage on the final routes changed: a
-buffer beside each scan input pad whose delay string lies 1,000 um or more
-away drives the string, and a last round repairs the pins still over a slew
-or capacitance limit on the final routes and routes only their nets again.
-Release 1.2 failed the electrical group at three slew pins and one
-capacitance pin; release 1.3 has none.
-
-The record is ``runs/closing_r11.rst``, the report excerpts are in
+The record is ``runs/closing_r13.rst``, the report excerpts are in
 ``runs/final/`` and the figures in ``runs/signoff.csv``. Commits after
-b8aebaa change documents, records and the pending rows only.
+0fde479 change documents and records only.
+
+Release 1.3 was commit b8aebaa (run R11, ``runs/closing_r11.rst``), which
+ended SIGNOFF OPEN (mutants, 25 of 30).
 
 Release 1.2 was commit afaf2de (run R10, ``runs/closing_r10.rst``), which
 ended SIGNOFF FAIL (electrical) with mutants open.

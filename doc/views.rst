@@ -310,6 +310,18 @@ the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
 +0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
 fast, ``host_tx_data[4]`` hold).
 
+Results on run R13
+==================
+
+On the database of the closing run R13 with the parasitics of its sign-off
+S13 (``make views`` inside ``make signoff``), every view reads back, the
+three Liberty pairs among them. The layout is R11's; from R13 on the views
+read the flow platform's standard-cell Liberty, as sign-off does. Read as a
+pair, each corner gives 114 port figures, 109 timed, none where the model is
+optimistic by over 5 ps; at a derate of 1.0, at most +0.117, +0.068 and
++0.041 ns (slow, typical, fast, each ``host_tx_data[1]`` hold). The widening
+changed 8 and 8 tables at each corner (max and min files).
+
 Results on run R11
 ==================
 

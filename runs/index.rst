@@ -305,6 +305,25 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0 router markers
      - not read
+   * - R13
+     - 0fde479
+     - GDS, one ``make signoff`` from a clean clone (closing run); the layout
+       is R11's
+     - +0.065 (S13)
+     - 0 (S13, setup)
+     - +0.069 (S13, fast)
+     - 0
+     - 0 router markers
+     - 53.27 %
+   * - S13
+     - 0fde479
+     - full sign-off of R13, recorded: SIGNOFF PASS
+     - +0.065
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 53.27 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -330,8 +349,9 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
-``closing_r11.rst`` (R11 and S11, the closing run, with trials T4 to T7,
-``signoff.csv`` recorded by S11 and the excerpts in ``final/``),
+``closing_r13.rst`` (R13 and S13, the closing run, with ``signoff.csv``
+recorded by S13 and the excerpts in ``final/``), ``closing_r11.rst`` (R11 and
+S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
 ``signoff.csv``, excerpts and pictures S10's have replaced; they stand at commit
@@ -341,7 +361,7 @@ recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the
 (Results on run R9), the scratch probes of the surviving mutants in
 ``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
-The placed picture of P4 is ``placed.png`` and the routed picture of R11
-``routed.png``; report excerpts are in ``placed_timing.txt``,
+The placed picture of P4 is ``placed.png`` and the routed picture of R11,
+whose final DEF R13 repeats byte for byte, ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

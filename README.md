@@ -8,20 +8,23 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, run R11">
+<img src="runs/routed_small.png" width="400" alt="routed chip, runs R11 and R13 (the same layout)">
 
-This is release 1.3 (doc/release.rst). Its figures come from run R11, the
+This is release 1.4 (doc/release.rst). Its figures come from run R13, the
 closing run: one `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` on a fresh
-clone of commit b8aebaa with an empty `build/`, 152 minutes (record
-`runs/closing_r11.rst`, excerpts `runs/final/`, full-size picture
-`runs/routed.png`). **The design is not signed off.** Its sign-off run S11
-ended SIGNOFF OPEN: every group passes except the mutant bar (25 of 30
-caught, 26 needed), which stays open under its row in `signoff/pending`.
-In that `make signoff`, `make views`, the pad list and every project
-measurement then in place passed, and it exited with status 0. Later commits
-add a measurement of the metal fill's effect, which fails on R11's layout
-(below), make the measurement scripts read the same standard-cell Liberty as
-sign-off, and change documents, runs/ and the pending rows.
+clone of commit 0fde479 with an empty `build/`, 154 minutes (record
+`runs/closing_r13.rst`, excerpts `runs/final/`, full-size picture
+`runs/routed.png`). Its sign-off run S13 ended **SIGNOFF PASS**: every
+group of the sign-off command passes, the mutant bar among them (26 of 30
+caught, 26 needed), and none of its checks is on the pending list.
+
+The project's own measurements in the same `make signoff` do not all pass,
+and it exited with status 2 (its recipe with 1). Two misses stand as project rows in
+`signoff/pending`: with the metal fill put into the extraction as grounded
+metal, an upper bound, func setup at slow fails by 0.289 ns; and at slow the
+asserting edges of the core, transmit and host receive soft resets reach
+registers that they leave running after the next clock edge (design review,
+cases R9 to R11). Later commits change documents and runs/ only.
 
 ## Targets and results
 
@@ -29,42 +32,44 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself. All figures are from run R11 at commit b8aebaa and its
-sign-off S11.
+sign-off timing itself. All figures are from run R13 at commit 0fde479 and its
+sign-off S13. R13's RTL, constraints and flow are those of R11 (b8aebaa), and
+its flow gave the same layout (`runs/closing_r13.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.065 ns slow (slot timer flush synchroniser into the ingress pop), +2.516 typical, +3.346 fast | S11 |
-| hold, func | not negative | +0.161 ns slow, +0.131 typical, +0.069 fast | S11 |
-| setup / hold, shift (25 MHz) | not negative | setup +1.522 ns, hold +0.069 ns | S11 |
-| recovery and removal | not negative | met | S11 |
-| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S11 |
-| clock-pin slew at typical | 150 ps | met | S11 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.053 typical, 1.385 fast | `make measure` on R11's database, scripts at a23da49 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.575 ns slow, 0.383 typical, 0.270 fast | `make measure` on R11's database, scripts at a23da49 |
-| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R11 |
-| utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S11 |
-| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S11 goals |
-| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S11 |
-| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S11 |
-| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R11 |
-| standard cells | ceiling 92,000 | 49,142 logic cells, 70,098 placed; 1,334,326 um2 | S11, R11 |
-| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R11 |
-| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S11 |
-| antenna | kit rules | no violation | S11 |
-| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S11 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % | S11 |
-| calendar latency (bench) | at most 5 core cycles | 5 | S11 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 25 of 30 (misses), control passes | S11 |
-| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow -0.289 ns (19 endpoints), every other mode and corner met; `clk_core` skew at slow 0.608 ns | `make measure-fill` on R11's layout, scripts at 3ca3e24 |
-| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R11 |
-| pad list | as placed | no difference against the final DEF | `make pad-list`, R11 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (mutants) | S11 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.065 ns slow (slot timer flush synchroniser into the ingress pop), +2.516 typical, +3.346 fast | S13 |
+| hold, func | not negative | +0.161 ns slow, +0.131 typical, +0.069 fast | S13 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.522 ns, hold +0.069 ns | S13 |
+| recovery and removal | not negative | met | S13 |
+| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S13 |
+| clock-pin slew at typical | 150 ps | met | S13 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.053 typical, 1.385 fast | `make measure`, R13 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.575 ns slow, 0.383 typical, 0.270 fast | `make measure`, R13 |
+| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R13 |
+| utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S13 |
+| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S13 goals |
+| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S13 |
+| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S13 |
+| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R13 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R13 |
+| standard cells | ceiling 92,000 | 49,142 logic cells, 70,098 placed; 1,334,326 um2 | S13, R13 |
+| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R13 |
+| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S13 |
+| antenna | kit rules | no violation | S13 |
+| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S13 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S13 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S13 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 26 of 30 caught, control 18 of 20 | S13 |
+| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow -0.289 ns (19 endpoints), every other mode and corner met; `clk_core` skew at slow 0.608 ns (misses) | `make measure`, R13 |
+| soft reset assertion | each soft reset's asserting edge inside one period at registers it leaves running | slow: core -3.188 ns, transmit -3.107 ns, host receive and lost host clock -3.482 ns (misses); typical and fast met | `make measure`, R13 |
+| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R13 |
+| pad list | as placed | no difference against the final DEF | `make pad-list`, R13 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S13 |
 
-S11 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+S13 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
 (figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
-signoff` on S11's parasitics and were each seen to fail on a bad input (`make
+signoff` on S13's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -81,37 +86,29 @@ since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed in R11 against R10:
+Closed in R13 against R11:
 
-- Electrical: S10 failed at three slew pins and one capacitance pin at slow.
-  The worst was the `host_rx_data[5]` pad output (1.29 ns against 1.2). The
-  pad drove its receive register and chain 5's scan input delay string
-  1,960 um away on a held net, which no repair could buffer. A held buffer
-  beside each scan input pad whose string lies 1,000 um or more away now
-  drives the string. The other pins had been under their limits before the
-  repair stage's full reroute and over them after it, so the stage now ends
-  with a last round: the pins still over a limit on the final routes are
-  repaired, and only their nets are routed again (`runs/closing_r11.rst`,
-  trials T4 to T7). S11 finds no slew, capacitance or fanout pin over.
+- Mutants: 26 of 30 caught against 26. A fifth round of probes worked out from
+  the RTL the longest legal wait at a host frame boundary: linking a
+  one-cell frame into an empty egress queue below the one being sent, and
+  reading that queue's head while its frame is not yet due, hold the next
+  head read up to 20 core cycles. A new first phase of bench run `dr02`
+  sends a train of 57-byte frames while such frames arrive once a slot, and
+  requires each train frame to follow the one before with exactly one idle
+  cycle, as the interface specification asks. It catches mutant 15 (host
+  transmit reads three words ahead instead of four) and passes on the design
+  with 91.6 ns to spare (`runs/mutant_probes.rst`, fifth round).
+- The measurement scripts now read the standard-cell Liberty that the flow
+  and sign-off read; the kit's later release had given `clk_core` insertion
+  and skew some 20 ps higher.
 
-The calendar pause fix and the Liberty pairs of R10 (`runs/closing_r10.rst`)
-and the setup, clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes
-of R9 (`runs/closing_r9.rst`) hold in R11. `make xcheck` and `make iqm-check`
+The electrical fixes of R11 (`runs/closing_r11.rst`), the calendar pause fix
+and the Liberty pairs of R10 (`runs/closing_r10.rst`) and the setup,
+clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes of R9
+(`runs/closing_r9.rst`) hold in R13. `make xcheck` and `make iqm-check`
 pass.
 
 Open:
-
-- Mutants: 25 of 30 against 26 (row in `signoff/pending`). Four rounds of
-  tests catch none of the five survivors; the fourth round is in
-  `runs/mutant_probes.rst`.
-  - 7 is never read before it is written, and 6 is covered by the clock
-    monitors' reset, so neither can show at a port.
-  - 4 acts only in a burst of calendar reads, which a pause of the engine no
-    longer causes.
-  - 15 shows at the host port, but inside the specification's 32-cycle
-    bound.
-  - 22 makes the first granted cell after a transmit soft reset come one
-    slot earlier, inside the specification's LEAD + 1 slots.
 
 - Metal fill (row `fill-effect` in `signoff/pending`): the flow draws the
   fill on the GDS after its last database, so neither the flow's repair nor
@@ -122,13 +119,33 @@ Open:
   nets), net capacitance grows 9 %, and `clk_core` skew at slow reaches
   0.608 ns against 0.6. Grounded fill bounds the effect from above; the
   extraction has no floating conductor, so the real effect is not known,
-  and R11 is shown neither to fail nor to pass with its fill
-  (`runs/fill_effect.rst`). `make measure`, and so `make signoff`, now end
-  with status 1 on R11's layout.
+  and the layout is shown neither to fail nor to pass with its fill
+  (`runs/fill_effect.rst`, measured on R11's layout, which R13's equals).
+- Soft reset assertion (row `reset_assert_one_period`, design review cases
+  R9 to R11): neither the flow nor sign-off times a reset's asserting edge
+  through the flops' clear pins. At slow the edge of the core soft reset
+  reaches the flow table's pin registers, that of the transmit soft reset
+  the cell buffers (through the slot timer's flush synchroniser), and that
+  of the host receive soft reset or a lost host clock the ingress queue
+  manager, up to 3.5 ns after the next clock edge, while those units keep
+  running. Each can break a promise of the interface specification
+  (section Resets); RTL changes are proposed and not made
+  (`runs/review_r3_r8.rst`).
+- Review case R8: `rst_n` can send a calendar write in flight to another
+  entry. The proposed change (no reset on the calendar wrappers' address
+  and data pin registers) was tried in run R12, which missed setup at slow
+  by 0.231 ns on the ingress queue manager's move path and was stopped
+  (`runs/trial_r12.rst`); the change is not in this release.
+- Review case R13: a read whose request edge comes two or three core cycles
+  after `rst_n` rises is answered with the register's value, not all ones.
+- Mutants 4, 6, 7 and 22 survive, inside the bar: 7 is never read before it
+  is written, 6 is covered by the clock monitors' reset, 4 acts only in a
+  burst of calendar reads that a pause no longer causes, and 22 makes the
+  first cell after a transmit soft reset come one slot earlier, inside the
+  specification's bound.
 
 Weaknesses:
 
-- Design review cases R3 and R8 are open (`doc/design_review.rst`).
 - The reset cases without a test are listed in `doc/review.rst`.
 - No test reads the clock monitors' start state after `rst_n` (design plan,
   section RTL freeze).
@@ -141,8 +158,15 @@ Weaknesses:
   over all clock nets) and the latest pin came 26 ps later. The clock routes are
   not held fixed in that stage (`runs/closing_r11.rst`, section on the
   skew).
-- The last round of the repair on the final routes runs once. In R11 it left
-  no pin over a limit, but a later layout could need a second round.
+- The last round of the repair on the final routes runs once. In R11 and
+  R13 it left no pin over a limit, but a later layout could need a second
+  round.
+- The ingress queue manager's move and pop path is the tightest in every
+  closing run (+0.065 ns at slow). In R12 an RTL change elsewhere moved
+  synthesis enough to leave it 0.231 ns short (`runs/trial_r12.rst`), so
+  the margin depends on how synthesis happens to fall.
+- The bench's twelve runs take 49 to 63 s together, against the 40 s that
+  sign-off asks for (a note in S13, not a failure).
 - Trial T4 stopped after its last extraction with a Tcl error whose cause
   was not established (`runs/closing_r11.rst`). R11 and trial T7 did not
   meet it.
