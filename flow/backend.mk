@@ -41,12 +41,17 @@ $(OUT)/final.odb: $(OUT)/route_repair.odb $(call stamp,flow/finish.tcl) $(COMMON
 	$(OPENROAD) -log $(OUT)/finish.log flow/finish.tcl
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 
+# Wires of clock nets and late nets, which the metal fill keeps clear of
+$(OUT)/fill_keepout.txt: $(OUT)/final.odb $(call stamp,flow/fill_keepout.tcl) $(COMMON)
+	$(OPENROAD) -log $(OUT)/fill_keepout.log flow/fill_keepout.tcl
+
 # GDS: cells, pads and SRAMs from their own layouts, the kit's seal ring, then the
-# project's fill (Activ, GatPoly, Metal1 to TopMetal2) to the kit's density rules
-$(OUT)/final.gds: $(OUT)/final.def $(call stamp,flow/gds.py flow/fill.py)
+# project's fill (Activ, GatPoly, Metal1 to TopMetal2) to the kit's density rules,
+# kept clear of the clock nets and late nets
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/fill_keepout.txt $(call stamp,flow/gds.py flow/fill.py)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd definition=$(OUT)/final.def -rd output=$(OUT)/final_unfilled.gds \
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(OUT)/gds.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r flow/fill.py \
-	    -rd input=$(OUT)/final_unfilled.gds -rd output=$@ >> $(OUT)/gds.log 2>&1
+	    -rd input=$(OUT)/final_unfilled.gds -rd keepout=$(OUT)/fill_keepout.txt -rd output=$@ >> $(OUT)/gds.log 2>&1

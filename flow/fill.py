@@ -8,6 +8,7 @@ import pya
 
 source = globals()["input"]
 output = globals()["output"]
+keepout_file = globals()["keepout"]
 
 started = time.time()
 layout = pya.Layout(True)
@@ -119,14 +120,17 @@ tile_sizes = {}
 def fill(region, name, boxes, size, pitch, margin):
     """Tiles of one fill cell, repeated with new origins until none fits.
 
-    Returns the number of tiles and what is left of the region at the margin from them."""
+    Size and pitch are a number for squares or an (x, y) pair. Returns the number of tiles
+    and what is left of the region at the margin from them."""
+    size_x, size_y = size if isinstance(size, tuple) else (size, size)
+    pitch_x, pitch_y = pitch if isinstance(pitch, tuple) else (pitch, pitch)
     cell = fill_cell(name, boxes)
     for (number, datatype), box in boxes:
         shape = pya.DBox(*box).to_itype(dbu)
         tile_sizes.setdefault(number, set()).add((shape.width(), shape.height()))
     left = pya.Region()
-    top.fill_region_multi(region, cell.cell_index(), pya.DBox(0, 0, size, size).to_itype(dbu),
-                          pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
+    top.fill_region_multi(region, cell.cell_index(), pya.DBox(0, 0, size_x, size_y).to_itype(dbu),
+                          pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
                           pya.Vector(um(margin), um(margin)), left, pya.Box())
     count = sum(parent.inst().size() for parent in cell.each_parent_inst())
     return count, left
@@ -156,36 +160,90 @@ for name, size, boxes in front_end_tiles:
     log(f"{name}: {count} tiles")
 
 # Metal1 to Metal5
-# Tiles keep 0.5 um from the layer's own shapes (MFil.c 0.42), 0.6 um from one another
-# (MFil.b 0.42) and 1.0 um from TRANS (MFil.d), and are 1.0 um (MFil.a1) to 4.2 um wide
-# (MFil.a2 5). Squares on a 5 um pitch fill open ground at 49%, or at 71% on Metal2, which
-# carries the least routing (16% drawn against 30% or more on the others); both stay under
-# the local maximum of 75% (MFil.k). Smaller squares then go between the wires.
+# Tiles keep 0.45 um from the layer's own shapes and from one another (MFil.c and MFil.b
+# 0.42) and 1.0 um from TRANS (MFil.d), and are 1.0 um (MFil.a1) to 4.2 um wide (MFil.a2
+# 5). Squares of 4.2 um on a 5 um pitch fill open ground at 71% (3.5 um on Metal1, which
+# carries no routing: 49%), under the local maximum of 75% (MFil.k). Smaller squares, and
+# bars of 1.0 by 4.2 um along the layer's routing direction, then go between the wires.
+# With the kept wires below, the tighter packing is what holds Metal2 over its global
+# minimum (Mn.j 35%) and Metal3's emptiest 800 um window over 25% (MFil.h).
 # Extraction reads the routed database, which has no fill, so fill beside a wire adds
-# capacitance that timing does not see. By the kit's extraction rules a wire between
+# capacitance that timing does not see: by the kit's extraction rules a wire between
 # neighbours 0.525 um away takes 0.028 to 0.030 fF/um more on Metal3 to Metal5 than
-# between neighbours 2.52 um away, and 0.010 to 0.014 fF/um more at 1.05 um on Metal4
-# and Metal5, against 0.18 fF/um on the average wire (run S3's extraction). Metal4 and
-# Metal5 keep their fill 1.05 um from their own shapes: on run R3's layout their
-# emptiest 800 um windows then hold 32.6% and 29.7% (MFil.h: at least 25%), and their
-# global densities 49.8% and 53.9% (Mn.j: at least 35%). Metal3 keeps 0.5 um: at
-# 1.05 um its emptiest window fell from 29.8% to 24.4%. Metal2 keeps 0.5 um: its
-# global density is 37.2% with that clearance (Mn.j). Metal1 carries no routing.
-metal_clearance = 0.5
-signal_clearance = 1.05
-metal_spacing = 0.6
-metals = [("Metal1", 8, 3.5, metal_clearance), ("Metal2", 10, 4.2, metal_clearance),
-          ("Metal3", 30, 3.5, metal_clearance), ("Metal4", 50, 3.5, signal_clearance),
-          ("Metal5", 67, 3.5, signal_clearance)]
-metal_free = fill_area - kept_clear.sized(um(metal_clearance)) - keep_out - trans.sized(um(1.0))
+# between neighbours 2.52 um away (run S3's extraction). The clock nets and the nets on
+# late paths are kept clear of it (below); the other nets have slack for it.
+metal_spacing = 0.45
+metals = [("Metal1", 8, 3.5, "x"), ("Metal2", 10, 4.2, "y"), ("Metal3", 30, 4.2, "x"),
+          ("Metal4", 50, 4.2, "y"), ("Metal5", 67, 4.2, "x")]
+
+# Clock nets and late nets (flow/fill_keepout.tcl) keep the fill further away
+# With every fill square in the extraction as grounded metal, run R11 lost up to 0.354 ns
+# of setup slack and 33 ps of clock skew (design record Metal fill in the extraction,
+# run R11). Fill beside a kept wire stays 2.52 um from it, where the extraction rules'
+# fringe tables stop changing, so the wire takes no more capacitance from it than from
+# empty space. Fill on the next layer up or down stays 0.3 um clear of the wire's edges,
+# and fill two layers away does not overlap it: in the extraction a 3.5 um square on the
+# next layer adds 0.155 fF to a Metal3 wire that it crosses and nothing at a gap of 0 to
+# 1.5 um, and one two layers up adds 0.025 fF crossing and nothing beside (same record).
+KEPT_BESIDE_DEFAULT = 2.52
+# Metal2 carries the least routing (16% drawn) and needs the most fill for its global
+# minimum (Mn.j 35%): its kept wires keep 1.05 um, where a square adds a third of what it
+# adds at 0.5 um (0.0413 against 0.1225 fF for 3.5 um, design record of the fill).
+KEPT_BESIDE = {10: 1.05}
+KEPT_ADJACENT = 0.3
+KEPT_TWO_LAYERS = 0.0
+# Only runs this long are kept clear: a via landing or a short stub beside a square takes
+# under 0.2 fF (0.035 fF/um at 0.5 um), against 12 fF on the average net, while keeping
+# the fill 2.52 um from every pin of a kept net would empty Metal2 over the cells.
+KEPT_RUN = 5.0
+stack = [8, 10, 30, 50, 67, 126, 134]
+layer_numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+kept_wires = {number: pya.Region() for number in stack}
+kept_count = 0
+with open(keepout_file) as lines:
+    for line in lines:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 5 or fields[0] not in layer_numbers:
+            print(f"unreadable line in {keepout_file}: {line.strip()}")
+            sys.exit(1)
+        kept_wires[layer_numbers[fields[0]]].insert(pya.DBox(*[float(value) for value in fields[1:]]).to_itype(dbu))
+        kept_count += 1
+if not kept_count:
+    print(f"no kept wire in {keepout_file}")
+    sys.exit(1)
+for number in stack:
+    kept_wires[number].merge()
+    kept_wires[number] = kept_wires[number].with_bbox_max(um(KEPT_RUN), None, False)
+log(f"read {kept_count} kept wire shapes from {keepout_file}")
+
+
+def kept_clear_of(number):
+    """The region that fill on one layer leaves to the kept wires of it and its neighbours."""
+    index = stack.index(number)
+    region = kept_wires[number].sized(um(KEPT_BESIDE.get(number, KEPT_BESIDE_DEFAULT)))
+    for distance, clearance in [(1, KEPT_ADJACENT), (2, KEPT_TWO_LAYERS)]:
+        for other in (index - distance, index + distance):
+            if 0 <= other < len(stack):
+                region += kept_wires[stack[other]].sized(um(clearance))
+    region.merge()
+    return region
+
+
+metal_free = fill_area - kept_clear.sized(um(0.5)) - keep_out - trans.sized(um(1.0))
 metal_free -= flat(*NO_METAL_FILL, inside_kept_clear=True)
-for name, number, open_size, clearance in metals:
-    free = metal_free - flat(number).sized(um(clearance))
+for name, number, open_size, direction in metals:
+    spacing = metal_spacing
+    free = metal_free - flat(number).sized(um(metal_spacing)) - kept_clear_of(number)
     free.merge()
+    bar = (1.0, 4.2) if direction == "y" else (4.2, 1.0)
     counts = []
-    for size, pitch in [(open_size, 5.0), (2.0, 2.6), (1.0, 1.6)]:
-        boxes = [((number, FILLER), (0, 0, size, size))]
-        count, free = fill(free, f"fill_{name.lower()}_{size:g}u", boxes, size, pitch, metal_spacing)
+    for size, pitch in [(open_size, 5.0), (2.0, 2.0 + spacing), (bar, (bar[0] + spacing, bar[1] + spacing)),
+                        (1.0, 1.0 + spacing)]:
+        size_x, size_y = size if isinstance(size, tuple) else (size, size)
+        boxes = [((number, FILLER), (0, 0, size_x, size_y))]
+        count, free = fill(free, f"fill_{name.lower()}_{size_x:g}x{size_y:g}u", boxes, size, pitch, spacing)
         counts.append(count)
     log(f"{name}: {' + '.join(str(count) for count in counts)} tiles")
 
@@ -195,7 +253,7 @@ for name, number, open_size, clearance in metals:
 top_clearance = 3.2
 top_metal_free = fill_area - kept_clear.sized(um(top_clearance)) - keep_out - trans.sized(um(4.9))
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    free = top_metal_free - flat(number).sized(um(top_clearance))
+    free = top_metal_free - flat(number).sized(um(top_clearance)) - kept_clear_of(number)
     free.merge()
     boxes = [((number, FILLER), (0, 0, 7.0, 7.0))]
     count, free = fill(free, f"fill_{name.lower()}_7u", boxes, 7.0, 10.2, top_clearance)
@@ -206,7 +264,7 @@ for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
 # on Metal2 and Metal3, a few in 300,000), so every tile that overlaps another or comes
 # closer than the spacing it was laid out with is taken out again.
 tile_spacing = {ACTIV: 1.6, GATPOLY: 0.9, 126: 3.2, 134: 3.2}
-tile_spacing.update({number: metal_spacing for name, number, open_size, clearance in metals})
+tile_spacing.update({number: metal_spacing for name, number, open_size, direction in metals})
 fill_cells = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("fill_")}
 conflicts = pya.Region()
 for number, sizes in tile_sizes.items():
