@@ -562,8 +562,9 @@ module tfi_core #(
     );
 
     // Slot timer and fabric time
-    // Fabric time and its core copy are cleared by rst_n only. The flush request
-    // follows the tx reset and its core end follows a reset of either domain.
+    // Fabric time, its core copy and the flush request's synchroniser are cleared by
+    // rst_n only. The flush request follows the tx reset, and the core's acknowledge
+    // follows a reset of either domain.
     tfi_slot_timer u_slot_timer (
         .clk_tx          (clk_tx_muxed),
         .rst_n           (rst_tx_n),
@@ -587,6 +588,7 @@ module tfi_core #(
         .core_slot       (core_slot),
         .core_parity     (core_parity),
         .core_update     (core_update),
+        .tx_reset        (soft_reset[1]),
         .late_head       (late_head),
         .link_empty      (tx_fifo_empty),
         .tx_flush        (flush_tx),

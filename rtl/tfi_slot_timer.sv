@@ -35,7 +35,8 @@ module tfi_slot_timer (
     output logic        core_parity,
     output logic        core_update,
 
-    // Transmit flush
+    // Transmit flush, and CONTROL[1] from the register file
+    input  logic        tx_reset,
     input  logic [3:0]  late_head,
     input  logic [3:0]  link_empty,
     output logic        tx_flush,
@@ -78,6 +79,7 @@ module tfi_slot_timer (
 
     // Flush
     logic        flush_clear;
+    logic        flush_clear_gated;
     logic        flush_clear_core;
     logic        flush_event;
     logic        flush_wanted;
@@ -302,10 +304,16 @@ module tfi_slot_timer (
     );
 
     // Flush request, clk_core
+    // rst_n alone resets the synchroniser, so core_flush changes only at clk_core edges: a
+    // clear here would reach the engine, the transmit fetch and the cell buffer port in mid
+    // cycle. A transmit reset raises the flush from the edge that sets CONTROL[1], ahead of
+    // flush_clear, whose asynchronous clear then does not reach the synchroniser.
+    assign flush_clear_gated = flush_clear & ~tx_reset;
+
     tfi_sync u_flush_sync (
         .clk   (clk_core),
-        .rst_n (core_rst_n),
-        .d     (flush_clear),
+        .rst_n (core_time_rst_n),
+        .d     (flush_clear_gated),
         .q     (flush_clear_core)
     );
 

@@ -91,6 +91,12 @@ from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_f
 reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a pointer's top Gray bit with the equal top binary bit, so a crossing can bear the rd_bin or wr_bin name (one link's read pointer, the host transmit FIFO's read and write pointers)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_slot_timer.flush_clear"]
+gated_by = ["u_core.u_regs.soft_reset[1]"]
+reason = "the transmit soft reset (CONTROL[1], a clk_core register) holds the flush request's synchroniser input at raised from the edge that sets it, because the same reset clears flush_clear asynchronously and that clear must not reach a running clk_core flop in mid cycle; flush_clear stays raised until after CONTROL[1] falls, so the input does not pulse"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_clkrst.hold_core_host_rx", "u_core.u_clkrst.hold_core_rx",
         "u_core.u_clkrst.hold_core_tx", "u_core.u_clkrst.hold_tx"]
