@@ -16,6 +16,8 @@ module tfi_host_tx (
     /* verilator lint_off SYNCASYNCNET */
     input  logic        fifo_rst_n,
     /* verilator lint_on SYNCASYNCNET */
+    // CONTROL[1] from the register file
+    input  logic        tx_reset,
 
     input  logic        clk_tx,
     // Transmit side reset: core or transmit domain in reset
@@ -98,6 +100,8 @@ module tfi_host_tx (
     logic                        frame_start;
     logic                        dropping;
     logic                        drop_now;
+    logic                        fifo_released;
+    logic                        fifo_released_seen;
     logic                        fifo_up;
     logic                        byte_stall;
     logic                        byte_take;
@@ -127,14 +131,20 @@ module tfi_host_tx (
     endfunction
 
     // FIFO write side state, seen on clk
+    // A transmit reset takes the FIFO down from the edge that sets CONTROL[1]. The write side's
+    // clear follows in mid cycle, and its full flag and reset must not reach the serializer then.
+    assign fifo_released = fifo_rst_n & ~tx_reset;
+
     tfi_sync #(
         .WIDTH (1)
     ) u_fifo_up_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (fifo_rst_n),
-        .q     (fifo_up)
+        .d     (fifo_released),
+        .q     (fifo_released_seen)
     );
+
+    assign fifo_up = fifo_released_seen & ~tx_reset;
 
     // Reads run ahead of use up to the buffer size. Until the header is back a cell is read
     // up to word 6; a last cell then ends at its last payload word, and one whose reads ran

@@ -12,9 +12,10 @@ module tfi_txfetch #(
     input  logic                          rst_n,
     input  logic                          test_en,
 
-    // Transmit flush
+    // Transmit flush, and CONTROL[1] from the register file
     input  logic                          flush,
     output logic                          flush_idle,
+    input  logic                          tx_reset,
 
     // Grant FIFO heads, link i in slice i
     input  logic [3:0]                    grant_valid,
@@ -277,8 +278,11 @@ module tfi_txfetch #(
             assign buffer_entry[link][entry] = value;
         end
 
+        // A transmit reset clears the FIFO's write side in mid cycle, so its full flag is not
+        // used from the edge that sets CONTROL[1]. The flush covers the cycles until the FIFO
+        // is out of reset.
         assign buffer_head[link] = buffer_entry[link][buffer_read_pointer[link]];
-        assign write_now[link]   = ~flush & buffer_valid[link][buffer_read_pointer[link]] & ~fifo_wr_full[link];
+        assign write_now[link]   = ~flush & ~tx_reset & buffer_valid[link][buffer_read_pointer[link]] & ~fifo_wr_full[link];
         assign word_done[link]   = write_now[link] & (nibble_index[link] == 4'd15);
 
         always_ff @(posedge clk or negedge rst_n) begin
