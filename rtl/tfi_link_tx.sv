@@ -6,6 +6,7 @@
 module tfi_link_tx (
     input  logic       clk_tx,
     input  logic       rst_n,
+    input  logic       time_rst_n,
     input  logic       test_en,
 
     // Transmit FIFO, write side on clk_core
@@ -227,9 +228,11 @@ module tfi_link_tx (
 
     // Late head event
     // The event is held for three clk_tx cycles, longer than a clk_core period, and counted on
-    // the rising edge of its synchronised level.
-    always_ff @(posedge clk_tx or negedge rst_n) begin
-        if (!rst_n) begin
+    // the rising edge of its synchronised level. The stretch takes rst_n alone: a transmit reset
+    // that cleared it would reach the running core side's synchroniser in mid core cycle, and
+    // with the FIFO's read side in reset no new event starts, so the level falls by itself.
+    always_ff @(posedge clk_tx or negedge time_rst_n) begin
+        if (!time_rst_n) begin
             late_stretch <= 2'd0;
             late_level   <= 1'b0;
         end else if (late) begin
