@@ -231,11 +231,24 @@ worked through cycle by cycle. The findings and what became of each:
        from the read and put the segmenter's word into a queued cell, which
        the transmit reset must keep.
      - high
-     - Proposed RTL change (not made): ``u_flush_sync`` takes ``rst_n`` only,
-       so the transmit reset raises the flush through ``clk_tx`` and the
-       synchroniser and ``core_flush`` changes only at ``clk_core`` edges.
-     - ``make measure-reset-assert`` (transmit soft reset fails at slow), run
-       record Review cases R3 and R8; open
+     - Fixed in the RTL by isolation from the source register, CONTROL[1].
+       ``u_flush_sync`` takes ``rst_n`` only, and while CONTROL[1] is set its
+       input is held at the raised flush, so ``core_flush`` rises two core
+       edges after CONTROL[1] and changes only at ``clk_core`` edges. While
+       CONTROL[1] is set the transmit fetch does not look at the transmit
+       queues' full flags, and the host transmit core side takes its byte
+       queue as down. From then until the queues' write sides leave reset
+       the flush holds the fetch. Each link's late-head stretcher on
+       ``clk_tx`` takes ``rst_n`` only, since a clear of it reached the
+       running late-event synchroniser. The transmit reset's ready times and
+       what it keeps are unchanged.
+     - ``make measure-reset-assert`` on the placed database of the change
+       (wire estimates, no clock tree): the transmit soft reset reaches no
+       running register at three corners. Early only: not yet run on a
+       routed database with parasitics. The RTL bench cannot show the case,
+       since every flop clears at once there. Its runs ``reset_soft`` and
+       ``reset_cases`` (with the transmit soft reset swept around a slot
+       boundary) pass with the change
    * - R11
      - The host clock stops, or the host receive soft reset is written, while
        a frame arrives. The receive queue's read side clears in mid cycle and

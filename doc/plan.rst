@@ -933,6 +933,18 @@ and the model with its reason.
        bench run ``dr06``, calendar pause phase: "frame 4 did not leave the
        host port within 40000 ns" before the change, every frame delivered
        and no late cell after it
+   * - The flush request's ``clk_core`` synchroniser takes ``rst_n`` only,
+       and its input is held raised while CONTROL[1] is set. The transmit
+       fetch ignores the transmit queues' full flags and the host transmit
+       core side its byte queue while CONTROL[1] is set. The links'
+       late-head stretchers take ``rst_n`` only
+     - design review, case R10: the transmit soft reset's clear reached
+       ``core_flush``, the cell buffer port and 911 running registers in mid
+       cycle, 774 of them after the next edge's setup at slow (R11, worst
+       -3.107 ns)
+     - ``make measure-reset-assert`` on the placed database (wire estimates
+       only): no running register reached at three corners, where 911 were
+       before; bench runs ``reset_soft`` and ``reset_cases``
 
 Protocol models
 ===============
