@@ -562,8 +562,9 @@ module tfi_core #(
     );
 
     // Slot timer and fabric time
-    // Fabric time and its core copy are cleared by rst_n only. The flush request
-    // follows the tx reset and its core end follows a reset of either domain.
+    // Fabric time, its core copy and the flush request's synchroniser are cleared by
+    // rst_n only. The flush request follows the tx reset, and the core's acknowledge
+    // follows a reset of either domain.
     tfi_slot_timer u_slot_timer (
         .clk_tx          (clk_tx_muxed),
         .rst_n           (rst_tx_n),
@@ -587,6 +588,7 @@ module tfi_core #(
         .core_slot       (core_slot),
         .core_parity     (core_parity),
         .core_update     (core_update),
+        .tx_reset        (soft_reset[1]),
         .late_head       (late_head),
         .link_empty      (tx_fifo_empty),
         .tx_flush        (flush_tx),
@@ -635,6 +637,7 @@ module tfi_core #(
         .test_en       (test_mode),
         .flush         (flush_core),
         .flush_idle    (txfetch_flush_idle),
+        .tx_reset      (soft_reset[1]),
         .grant_valid   (grant_valid),
         .grant_queue   (grant_queue),
         .grant_tag     (grant_tag),
@@ -689,6 +692,7 @@ module tfi_core #(
         tfi_link_tx u_link_tx (
             .clk_tx        (clk_tx_muxed),
             .rst_n         (rst_tx_n),
+            .time_rst_n    (rst_time_n),
             .test_en       (test_mode),
             .clk_core      (clk_core),
             .core_rst_n    (core_rst_n),
@@ -892,6 +896,7 @@ module tfi_core #(
         .rst_n          (rst_host_tx_n),
         .test_en        (test_mode),
         .fifo_rst_n     (rst_host_tx_fifo_n),
+        .tx_reset       (soft_reset[1]),
         .clk_tx         (clk_tx_muxed),
         .tx_rst_n       (rst_tx_core_n),
         .frame_valid    (frame_valid),
