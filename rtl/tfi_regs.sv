@@ -118,6 +118,11 @@ module tfi_regs (
 
     // Soft resets
     logic [4:0]  soft_count [8];
+    logic        core_isolated;
+    logic        shadow_open;
+    logic        shadow_answer;
+    logic [3:0]  core_locked;
+    logic [13:0] core_event;
 
     // Time load
     logic        load_enable;
@@ -138,6 +143,17 @@ module tfi_regs (
     logic [2:0]  read_tag [3];
     logic [2:0]  read_issue;
 
+    // Core soft reset isolation
+    // The core units clear in mid cycle, one edge after CONTROL[0] is set, so their
+    // outputs are ignored from the edge that sets it: each input below reads as it
+    // does in reset. The units leave reset only after the bit has cleared, and until
+    // then they hold their reset values.
+    assign core_isolated = soft_reset[0];
+    assign shadow_open   = shadow_ready & ~core_isolated;
+    assign shadow_answer = shadow_rvalid & ~core_isolated;
+    assign core_locked   = link_locked & {4{~core_isolated}};
+    assign core_event    = count_event & {14{~core_isolated}};
+
     // Address decode
     assign sel_counter       = (spi_addr[15:4] == 12'h001) & (spi_addr[3:0] < 4'(COUNTERS));
     assign sel_shadow        = (spi_addr[15:9] == 7'h08);
@@ -155,7 +171,7 @@ module tfi_regs (
             ADDR_CONTROL:     register_rdata = {24'd0, soft_reset};
             ADDR_CALENDAR:    register_rdata = {29'd0, cal_operating, cal_swap_armed, cal_enable};
             ADDR_TIME_LOAD:   register_rdata = {15'd0, load_pending, load_value};
-            ADDR_STATUS:      register_rdata = {22'd0, clock_present, link_locked, core_time_valid};
+            ADDR_STATUS:      register_rdata = {22'd0, clock_present, core_locked, core_time_valid};
             ADDR_FABRIC_TIME: register_rdata = core_time;
             ADDR_EGRESS:      register_rdata = {24'd0, context_timeout};
             default: begin
@@ -168,8 +184,8 @@ module tfi_regs (
 
     // Shadow access
     // The calendar engine's reset drops the access; a read then returns all ones.
-    assign shadow_issue = spi_req & sel_shadow & ~spi_wait & shadow_ready;
-    assign shadow_drop  = spi_req & sel_shadow & ~spi_wait & ~shadow_ready;
+    assign shadow_issue = spi_req & sel_shadow & ~spi_wait & shadow_open;
+    assign shadow_drop  = spi_req & sel_shadow & ~spi_wait & ~shadow_open;
     assign shadow_req   = shadow_issue;
     assign shadow_we    = spi_we;
     assign shadow_addr  = spi_addr[8:0];
@@ -185,7 +201,7 @@ module tfi_regs (
         spi_done  = 1'b0;
         spi_rdata = register_rdata;
         if (spi_wait) begin
-            if (shadow_rvalid) begin
+            if (shadow_answer) begin
                 spi_done  = 1'b1;
                 spi_rdata = shadow_rdata;
             end else if (ftab_spi_rvalid) begin
@@ -210,7 +226,7 @@ module tfi_regs (
         if (!rst_n) begin
             spi_wait <= 1'b0;
         end else if (spi_wait) begin
-            if (shadow_rvalid || ftab_spi_rvalid) begin
+            if (shadow_answer || ftab_spi_rvalid) begin
                 spi_wait <= 1'b0;
             end
         end else if ((shadow_issue || ftab_spi_gnt) && !spi_we) begin
@@ -303,7 +319,7 @@ module tfi_regs (
         logic        counter_clk;
         logic [31:0] count;
 
-        assign counter_enable = (count_event[index] & ~(&count)) | ~rst_n;
+        assign counter_enable = (core_event[index] & ~(&count)) | ~rst_n;
 
         tfi_cg u_gate (
             .clk     (clk),
@@ -339,9 +355,12 @@ module tfi_regs (
     assign ftab_ready = ~clearing;
 
     // Flow-table arbitration
-    assign ftab_reseq_gnt = ~clearing & ftab_reseq_req;
-    assign ftab_seg_gnt   = ~clearing & ftab_seg_req & ~ftab_reseq_req;
-    assign ftab_spi_gnt   = ~clearing & ftab_spi_req & ~ftab_reseq_req & ~ftab_seg_req;
+    // Neither core client is granted while the core soft reset isolates them, so
+    // the select stays on SPI or idle while their requests clear. A
+    // read-modify-write that the reset cuts is lost with the cells in flight.
+    assign ftab_reseq_gnt = ~clearing & ~core_isolated & ftab_reseq_req;
+    assign ftab_seg_gnt   = ~clearing & ~core_isolated & ftab_seg_req & ~ftab_reseq_req;
+    assign ftab_spi_gnt   = ~clearing & ftab_spi_req & (core_isolated | (~ftab_reseq_req & ~ftab_seg_req));
 
     always_comb begin
         ram_en    = 1'b1;
