@@ -11,6 +11,8 @@ module tfi_cal #(
     input  logic                          rst_n,
     input  logic                          copy_rst_n,
     input  logic                          test_en,
+    // CONTROL[0], set one edge before rst_n asserts in a core soft reset
+    input  logic                          core_soft_reset,
 
     // CALENDAR register
     input  logic                          enable,
@@ -196,10 +198,14 @@ module tfi_cal #(
     // A shadow access in the cycle of the swap still goes to the old shadow copy, which becomes
     // the operating copy before any of its entries is read.
     assign jump_target    = core_slot + 9'(LEAD);
+    // The engine terms are ignored from the edge that sets CONTROL[0], since the
+    // engine clears in mid cycle an edge later and the copy select is kept. An
+    // armed swap then waits for the restart.
     assign swap_now       = swap_armed & (~enable
-                                          | (read_now & (next_slot == 9'd511))
-                                          | (start_now & (jump_target == 9'd0))
-                                          | (jump_now & (jump_target < next_slot)));
+                                          | (~core_soft_reset
+                                             & ((read_now & (next_slot == 9'd511))
+                                                | (start_now & (jump_target == 9'd0))
+                                                | (jump_now & (jump_target < next_slot)))));
     assign operating_now  = operating_copy;
     assign swap_done      = swap_now;
 

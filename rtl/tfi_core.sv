@@ -603,6 +603,7 @@ module tfi_core #(
         .rst_n          (rst_cal_n),
         .copy_rst_n     (rst_cal_copy_n),
         .test_en        (test_mode),
+        .core_soft_reset (soft_reset[0]),
         .enable         (cal_enable),
         .swap_armed     (cal_swap_armed),
         .swap_done      (cal_swap_done),
