@@ -217,12 +217,20 @@ worked through cycle by cycle. The findings and what became of each:
        release offset and egress queue of a flow whose number has bits of
        ``f`` cleared, which the core reset must keep.
      - high
-     - Proposed RTL change (not made): the register file grants neither
-       client from the cycle in which CONTROL[0] is set until both units'
-       release flops are out of reset, so the arbiter's select is constant
-       while their flops clear.
-     - ``make measure-reset-assert`` (core soft reset fails at slow), run
-       record Review cases R3 and R8; open
+     - Changed in the RTL: while CONTROL[0] is set the register file grants
+       neither the segmenter nor the resequencer and grants SPI whatever
+       they request, so the arbiter's select is constant while their flops
+       clear. They are in reset from the next edge until after the bit
+       clears, and hold their reset values, with no request, until their
+       release. A read-modify-write that the reset cuts is lost with the
+       cells in flight, as before, one cycle earlier.
+     - ``make measure-reset-assert`` on the database after the repair stage
+       of the change, which has wire estimates and no clock tree, so only the
+       structure is final: the core soft reset reaches no running
+       ``clk_core`` register or clock gate at any of the three corners, where
+       it reached 156 on the main line's database of the same stage. The
+       RTL bench cannot show the case, since every flop clears at once there.
+       Open: the same measurement on a routed database
    * - R10
      - A transmit soft reset asserts while a transmit fetch read is presented
        to ``cbuf_ram0`` and a segmenter write waits. ``core_flush`` rises in
@@ -279,3 +287,36 @@ worked through cycle by cycle. The findings and what became of each:
      - found by reading the RTL in the review of the change proposed for R8; the
        ``reset_cases`` sweep places ``rst_n`` around the request edges but
        not 17 to 26 ns before them; open, no test
+   * - R14
+     - A core soft reset asserts. The register file takes values from units
+       in reset: the calendar's shadow port ready and read return, the link
+       lock bits of STATUS and the counter events. Their clears reach the SPI
+       core side's read data and acknowledge, the register file's wait flag
+       and the counter clock gates' enables up to 3.188 ns after the next
+       edge's setup (slow corner, run R11). A counter's gated clock can then
+       be cut short, and the counters are kept by the core reset. The SPI
+       side has no request in flight then, since the write of CONTROL has
+       just completed and the next request needs another frame.
+     - medium
+     - Changed in the RTL: while CONTROL[0] is set the register file reads
+       the shadow port as not ready with no read return, the link lock bits
+       as 0 and the counter events as none, which are the values those units
+       give in reset. An event in the cycle after the write of CONTROL is not
+       counted, since the core reset starts with that write.
+     - ``make measure-reset-assert`` on the repair-stage database, as for R9;
+       open: a routed database
+   * - R15
+     - A core soft reset asserts while a calendar swap is armed. The engine's
+       terms of the swap decision clear in mid cycle and reach the copy
+       select, which the core reset keeps, and the register file's swap flag
+       2.087 ns after the next edge's setup (slow corner, run R11). The
+       select can then toggle while the flag stays armed, or the other way
+       round.
+     - medium
+     - Changed in the RTL: the engine's terms are ignored while CONTROL[0] is
+       set. A swap while the engine is disabled still happens at once. An
+       armed swap then waits for the restart, which takes it when it lands on
+       entry 0, or for the next wrap, as after a core reset that cuts the
+       engine anywhere else.
+     - ``make measure-reset-assert`` on the repair-stage database, as for R9;
+       open: a routed database

@@ -933,6 +933,18 @@ and the model with its reason.
        bench run ``dr06``, calendar pause phase: "frame 4 did not leave the
        host port within 40000 ns" before the change, every frame delivered
        and no late cell after it
+   * - While CONTROL[0] is set the register file grants neither the
+       segmenter nor the resequencer a flow-table access, reads the shadow
+       port, the link lock bits and the counter events as in reset, and the
+       calendar engine's swap terms are ignored (design review, cases R9,
+       R14 and R15)
+     - the core units clear in mid cycle an edge after the bit rises, and
+       their clears reached registers that the core reset keeps running
+       after the next edge's setup: 156 ends, 124 late at slow on R11, worst
+       -3.188 ns (flow-table pin registers, SPI read data, copy select)
+     - ``make measure-reset-assert`` on the repair-stage database (wire
+       estimates only): no running end for the core soft reset at three
+       corners; the bench runs of the function groups
 
 Protocol models
 ===============
