@@ -945,6 +945,18 @@ and the model with its reason.
      - ``make measure-reset-assert`` on the placed database (wire estimates
        only): no running register reached at three corners, where 911 were
        before; bench runs ``reset_soft`` and ``reset_cases``
+   * - While CONTROL[0] is set the register file grants neither the
+       segmenter nor the resequencer a flow-table access, reads the shadow
+       port, the link lock bits and the counter events as in reset, and the
+       calendar engine's swap terms are ignored (design review, cases R9,
+       R14 and R15)
+     - the core units clear in mid cycle an edge after the bit rises, and
+       their clears reached registers that the core reset keeps running
+       after the next edge's setup: 156 ends, 124 late at slow on R11, worst
+       -3.188 ns (flow-table pin registers, SPI read data, copy select)
+     - ``make measure-reset-assert`` on the repair-stage database (wire
+       estimates only): no running end for the core soft reset at three
+       corners; the bench runs of the function groups
 
 Protocol models
 ===============
