@@ -38,6 +38,8 @@ module tfi_clkrst (
     output logic       rst_core_tx_n,
     output logic [3:0] rst_core_rx_n,
     output logic       rst_core_host_rx_n,
+    // The host group's condition, an edge ahead of its reset
+    output logic       isolate_core_host_rx,
 
     // clk_tx resets
     output logic       rst_tx_n,
@@ -65,6 +67,8 @@ module tfi_clkrst (
     logic       source_core_tx_n;
     logic [3:0] source_core_rx_n;
     logic       source_core_host_rx_n;
+
+    logic       raise_core_host_rx;
 
     logic [4:0] monitor_clk;
 
@@ -109,6 +113,8 @@ module tfi_clkrst (
         .rst_n_out (rst_regs_n)
     );
 
+    assign raise_core_host_rx = soft_core | soft_host_rx | clock_lost[4];
+
     // Reset groups
     // One flop per group drives the asynchronous reset pins, so a group whose
     // inputs change on one edge (a soft reset ending as another starts) cannot
@@ -125,7 +131,7 @@ module tfi_clkrst (
             hold_tx           <= soft_tx;
             hold_core_tx      <= soft_core | soft_tx;
             hold_core_rx      <= {4{soft_core}} | soft_rx | clock_lost[3:0];
-            hold_core_host_rx <= soft_core | soft_host_rx | clock_lost[4];
+            hold_core_host_rx <= raise_core_host_rx;
         end
     end
 
@@ -135,6 +141,13 @@ module tfi_clkrst (
     assign source_core_tx_n      = rst_n & (test_mode | ~hold_core_tx);
     assign source_core_rx_n      = {4{rst_n}} & ({4{test_mode}} | ~hold_core_rx);
     assign source_core_host_rx_n = rst_n & (test_mode | ~hold_core_host_rx);
+
+    // Host receive isolation
+    // The segmenter and the queue manager keep running through a host receive reset
+    // or a lost host clock, while the queue's read side that feeds them clears in mid
+    // cycle. They ignore the read side from the edge at which the condition rises,
+    // one edge before the group flop (design review, case R11).
+    assign isolate_core_host_rx = raise_core_host_rx & ~test_mode;
 
     // clk_core releases
     tfi_rst_sync u_core_sync (

@@ -53,6 +53,7 @@ module tfi_core #(
     logic        rst_core_tx_n;
     logic [3:0]  rst_core_rx_n;
     logic        rst_core_host_rx_n;
+    logic        isolate_core_host_rx;
     logic        rst_tx_n;
     logic        rst_tx_core_n;
     logic        rst_time_n;
@@ -294,6 +295,7 @@ module tfi_core #(
         .rst_core_tx_n      (rst_core_tx_n),
         .rst_core_rx_n      (rst_core_rx_n),
         .rst_core_host_rx_n (rst_core_host_rx_n),
+        .isolate_core_host_rx (isolate_core_host_rx),
         .rst_tx_n           (rst_tx_n),
         .rst_tx_core_n      (rst_tx_core_n),
         .rst_time_n         (rst_time_n),
@@ -481,6 +483,7 @@ module tfi_core #(
         .host_rx_frame (host_rx_frame),
         .clk           (clk_core),
         .rd_rst_n      (rst_host_rx_core_n),
+        .isolate       (isolate_core_host_rx),
         .rx_ready      (host_rx_ready),
         .rx_valid      (host_rx_valid),
         .rx_kind       (host_rx_kind),

@@ -11,6 +11,7 @@ module tfi_host_rx (
 
     input  logic       clk,
     input  logic       rd_rst_n,
+    input  logic       isolate,
     input  logic       rx_ready,
     output logic       rx_valid,
     output logic [1:0] rx_kind,
@@ -41,6 +42,14 @@ module tfi_host_rx (
     logic             wr_full;
     logic             rd_empty;
     logic [WIDTH-1:0] rd_data;
+    logic             rd_en;
+    logic             read_reset;
+
+    // keep: each isolation gate drives a net of its own
+    (* keep *) logic       rx_valid_isolated;
+    (* keep *) logic [1:0] rx_kind_isolated;
+    (* keep *) logic [7:0] rx_byte_isolated;
+    (* keep *) logic       rx_flush_isolated;
 
     // Pad registers
     // The strobe registers reset to 1 so that a frame running when reset ends
@@ -119,26 +128,40 @@ module tfi_host_rx (
         .wr_level (),
         .rd_clk   (clk),
         .rd_rst_n (rd_rst_n),
-        .rd_en    (rx_ready),
+        .rd_en    (rd_en),
         .rd_data  (rd_data),
         .rd_empty (rd_empty),
         .rd_level ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign rx_valid = ~rd_empty;
-    assign rx_kind  = rd_data[9:8];
-    assign rx_byte  = rd_data[7:0];
-
     // Read side reset seen
     // Set while the read side is in reset and cleared by the first clock after
     // it, so the segmenter can end a frame whose tail was cleared from the FIFO.
     always_ff @(posedge clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rx_flush <= 1'b1;
+            read_reset <= 1'b1;
         end else begin
-            rx_flush <= 1'b0;
+            read_reset <= 1'b0;
         end
     end
+
+    // Isolation from the read side
+    // isolate is the condition that raises this read side's reset group, taken an
+    // edge before the group flop. The reset clears the read side in mid cycle while
+    // the segmenter and the queue manager keep running, so from that edge the
+    // segmenter sees a queue in reset (empty, flush) and pops nothing, whatever the
+    // clearing flops show. Each gate keeps its own net, so that a constant isolate
+    // stops every path from the read side there.
+    assign rx_valid_isolated = ~rd_empty & ~isolate;
+    assign rx_kind_isolated  = rd_data[9:8] & {2{~isolate}};
+    assign rx_byte_isolated  = rd_data[7:0] & {8{~isolate}};
+    assign rx_flush_isolated = read_reset | isolate;
+    assign rd_en             = rx_ready & ~isolate;
+
+    assign rx_valid = rx_valid_isolated;
+    assign rx_kind  = rx_kind_isolated;
+    assign rx_byte  = rx_byte_isolated;
+    assign rx_flush = rx_flush_isolated;
 
 endmodule
