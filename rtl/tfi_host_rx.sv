@@ -151,8 +151,8 @@ module tfi_host_rx (
     // edge before the group flop. The reset clears the read side in mid cycle while
     // the segmenter and the queue manager keep running, so from that edge the
     // segmenter sees a queue in reset (empty, flush) and pops nothing, whatever the
-    // clearing flops show. Each gate keeps its own net, so that a constant isolate
-    // stops every path from the read side there.
+    // clearing flops show. Each gate drives a kept net, so that timing with the
+    // condition held at 1 finds no path from the clearing flops past it.
     assign rx_valid_isolated = ~rd_empty & ~isolate;
     assign rx_kind_isolated  = rd_data[9:8] & {2{~isolate}};
     assign rx_byte_isolated  = rd_data[7:0] & {8{~isolate}};
