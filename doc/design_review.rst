@@ -244,11 +244,21 @@ worked through cycle by cycle. The findings and what became of each:
        change and lose or double a cell buffer slot, and a doubled slot lets
        another flow's cell overwrite a queued one.
      - high
-     - Proposed RTL change (not made): the queue's read side takes the host
-       receive soft reset and the lost clock as a synchronous clear from the
-       group flop, and keeps its asynchronous reset for ``rst_n`` alone.
-     - ``make measure-reset-assert`` (both events fail at slow), run record
-       Review cases R3 and R8; open
+     - Changed in the RTL: the segmenter takes the queue's outputs through
+       gates that the condition raising the host group (CONTROL[7], the lost
+       host clock or CONTROL[0]) closes from the edge at which it rises, one
+       edge before the group flop. While they are closed the queue reads as in
+       reset (empty, flush) and is not popped, and the read side keeps its
+       asynchronous reset. The synchronous clear first proposed was not
+       taken, since the queue's storage and write pointer, cleared from the
+       host clock's synchroniser, would still reach the segmenter and the read
+       side's synchroniser in mid cycle.
+     - ``make measure-reset-assert`` on the placed database before the clock
+       tree (wire estimates, no parasitics): both events pass at three
+       corners with no running register reached, where 329 were reached
+       before. Early only: the routed run with extracted parasitics is still
+       to be made. Function: bench runs ``reset_soft``, ``reset_sweep`` and
+       ``reset_cases``; the RTL bench cannot show the mid-cycle spread itself
    * - R12
      - A receive soft reset of link 3, or its lost clock, clears the receive
        queue's read side in mid cycle, and the change reaches five deframer

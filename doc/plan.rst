@@ -933,6 +933,17 @@ and the model with its reason.
        bench run ``dr06``, calendar pause phase: "frame 4 did not leave the
        host port within 40000 ns" before the change, every frame delivered
        and no late cell after it
+   * - The segmenter ignores the host receive queue (empty, flush, no pop)
+       from the edge at which CONTROL[7], the lost host clock or CONTROL[0]
+       rises, one edge before the host group flop clears the queue's read
+       side, which keeps its asynchronous reset
+     - the asserting edge of the host receive reset and the lost host clock
+       reached 329 running registers of the segmenter and the queue manager
+       after the next edge's setup, -3.482 ns at slow on R11 (design review,
+       case R11)
+     - ``make measure-reset-assert`` on the placed database (wire estimates):
+       no running register reached by either event at three corners; bench
+       runs ``reset_soft``, ``reset_sweep`` and ``reset_cases``
 
 Protocol models
 ===============
