@@ -246,10 +246,19 @@ worked through cycle by cycle. The findings and what became of each:
        CONTROL[1] is set the transmit fetch does not look at the transmit
        queues' full flags, and the host transmit core side takes its byte
        queue as down. From then until the queues' write sides leave reset
-       the flush holds the fetch. Each link's late-head stretcher on
-       ``clk_tx`` takes ``rst_n`` only, since a clear of it reached the
-       running late-event synchroniser. The transmit reset's ready times and
-       what it keeps are unchanged.
+       the flush holds the fetch. Each link's late-head level is not passed
+       to the core side's synchroniser while CONTROL[1] is set, since the
+       transmit reset clears it in mid cycle; the stretcher itself stays on
+       the transmit reset (taking it off ``rst_n``'s group, as first made,
+       left it running on inputs that clear asynchronously to ``clk_tx``,
+       which a review of the change found could count a late head of a
+       cleared cell). A late head in the three ``clk_tx`` cycles before
+       the write of CONTROL[1] may go uncounted. Cells dequeued by the
+       transmit fetch in the two cycles between the write and ``core_flush``
+       are lost, not returned (one cycle more than before); the
+       specification does not fix that instant, and the review left it not
+       decided. The transmit reset's ready times and what it keeps are
+       unchanged.
      - ``make measure-reset-assert`` on the placed database of the change
        (wire estimates, no clock tree): the transmit soft reset reaches no
        running register at three corners. Early only: not yet run on a
@@ -337,9 +346,37 @@ worked through cycle by cycle. The findings and what became of each:
        round.
      - medium
      - Changed in the RTL: the engine's terms are ignored while CONTROL[0] is
-       set. A swap while the engine is disabled still happens at once. An
-       armed swap then waits for the restart, which takes it when it lands on
-       entry 0, or for the next wrap, as after a core reset that cuts the
-       engine anywhere else.
+       set and until the engine leaves reset (masking only while the bit is
+       set, as first made, let a start seen in the four cycles between the
+       bit falling and the release take the swap on a restart that does not
+       happen; found by a review of the change). A swap while the engine is
+       disabled still happens at once. An armed swap then waits for the
+       restart, which takes it when it lands on entry 0, or for the next
+       wrap, as after a core reset that cuts the engine anywhere else.
      - ``make measure-reset-assert`` on the repair-stage database, as for R9;
        open: a routed database
+   * - R16
+     - A core soft reset asserts while a link sends or a flush runs. The core
+       group clears the transmit queues' read sides, on ``clk_tx``, while
+       the link transmitters and the slot timer's flush request, reset only
+       by the transmit reset, keep running and read the queues' empty flags
+       and data without a gate, asynchronously to ``clk_tx``. A gate from
+       the source register cannot serve, since CONTROL[0] is a ``clk_core``
+       register. ``make measure-reset-assert`` times ``clk_core`` registers
+       only and does not show these paths.
+     - medium
+     - Not changed; the case was there before the isolation changes. At
+       worst a spurious flush or an early flush end while the core is in
+       reset; whether that can be seen at the ports was not decided.
+     - found by a review of the isolation changes (RTL read, no run); open,
+       no test
+   * - R17
+     - In test mode the host receive isolation is masked by ``test_mode``
+       while the core and transmit isolations are not, so a CONTROL write in
+       test mode gates counters, STATUS and the flush request without
+       resetting anything.
+     - low
+     - Not changed: every clock is ``clk_core`` in test mode, the gating is
+       synchronous there, and the specification promises only scan in test
+       mode.
+     - found by the same review; no test

@@ -936,8 +936,8 @@ and the model with its reason.
    * - The flush request's ``clk_core`` synchroniser takes ``rst_n`` only,
        and its input is held raised while CONTROL[1] is set. The transmit
        fetch ignores the transmit queues' full flags and the host transmit
-       core side its byte queue while CONTROL[1] is set. The links'
-       late-head stretchers take ``rst_n`` only
+       core side its byte queue, and each link's late-head level is not
+       passed to the core side, while CONTROL[1] is set
      - design review, case R10: the transmit soft reset's clear reached
        ``core_flush``, the cell buffer port and 911 running registers in mid
        cycle, 774 of them after the next edge's setup at slow (R11, worst
@@ -948,8 +948,8 @@ and the model with its reason.
    * - While CONTROL[0] is set the register file grants neither the
        segmenter nor the resequencer a flow-table access, reads the shadow
        port, the link lock bits and the counter events as in reset, and the
-       calendar engine's swap terms are ignored (design review, cases R9,
-       R14 and R15)
+       calendar engine's swap terms are ignored until the engine leaves
+       reset (design review, cases R9, R14 and R15)
      - the core units clear in mid cycle an edge after the bit rises, and
        their clears reached registers that the core reset keeps running
        after the next edge's setup: 156 ends, 124 late at slow on R11, worst

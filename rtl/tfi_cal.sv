@@ -8,7 +8,10 @@ module tfi_cal #(
     parameter int N_FQ = 64
 ) (
     input  logic                          clk,
+    // Also read as data: the swap below waits while the engine is in reset
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                          rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                          copy_rst_n,
     input  logic                          test_en,
     // CONTROL[0], set one edge before rst_n asserts in a core soft reset
@@ -68,6 +71,7 @@ module tfi_cal #(
     logic                  jump_now;
     logic                  start_now;
     logic                  swap_now;
+    logic                  engine_held;
     logic                  operating_now;
     logic [8:0]            jump_target;
     logic [9:0]            read_tag;
@@ -199,10 +203,12 @@ module tfi_cal #(
     // the operating copy before any of its entries is read.
     assign jump_target    = core_slot + 9'(LEAD);
     // The engine terms are ignored from the edge that sets CONTROL[0], since the
-    // engine clears in mid cycle an edge later and the copy select is kept. An
-    // armed swap then waits for the restart.
+    // engine clears in mid cycle an edge later and the copy select is kept, and
+    // until the engine leaves reset, since a start seen while it is held does not
+    // start it. An armed swap then waits for the restart.
+    assign engine_held    = core_soft_reset | ~rst_n;
     assign swap_now       = swap_armed & (~enable
-                                          | (~core_soft_reset
+                                          | (~engine_held
                                              & ((read_now & (next_slot == 9'd511))
                                                 | (start_now & (jump_target == 9'd0))
                                                 | (jump_now & (jump_target < next_slot)))));

@@ -696,8 +696,8 @@ module tfi_core #(
         tfi_link_tx u_link_tx (
             .clk_tx        (clk_tx_muxed),
             .rst_n         (rst_tx_n),
-            .time_rst_n    (rst_time_n),
             .test_en       (test_mode),
+            .tx_reset      (soft_reset[1]),
             .clk_core      (clk_core),
             .core_rst_n    (core_rst_n),
             .fifo_wr_rst_n (fifo_wr_rst_n),

@@ -6,8 +6,9 @@
 module tfi_link_tx (
     input  logic       clk_tx,
     input  logic       rst_n,
-    input  logic       time_rst_n,
     input  logic       test_en,
+    // CONTROL[1] from the register file
+    input  logic       tx_reset,
 
     // Transmit FIFO, write side on clk_core
     input  logic       clk_core,
@@ -73,6 +74,7 @@ module tfi_link_tx (
     // Late head event to clk_core
     logic [1:0]  late_stretch;
     logic        late_level;
+    logic        late_level_passed;
     logic        late_level_core;
     logic        late_level_seen;
 
@@ -228,11 +230,11 @@ module tfi_link_tx (
 
     // Late head event
     // The event is held for three clk_tx cycles, longer than a clk_core period, and counted on
-    // the rising edge of its synchronised level. The stretch takes rst_n alone: a transmit reset
-    // that cleared it would reach the running core side's synchroniser in mid core cycle, and
-    // with the FIFO's read side in reset no new event starts, so the level falls by itself.
-    always_ff @(posedge clk_tx or negedge time_rst_n) begin
-        if (!time_rst_n) begin
+    // the rising edge of its synchronised level. A transmit reset clears the stretch in mid core
+    // cycle while the core side's synchroniser runs, so the level is not passed on from the edge
+    // that sets CONTROL[1]; the stretch is out of reset only after that bit has fallen.
+    always_ff @(posedge clk_tx or negedge rst_n) begin
+        if (!rst_n) begin
             late_stretch <= 2'd0;
             late_level   <= 1'b0;
         end else if (late) begin
@@ -245,10 +247,12 @@ module tfi_link_tx (
         end
     end
 
+    assign late_level_passed = late_level & ~tx_reset;
+
     tfi_sync u_late_sync (
         .clk   (clk_core),
         .rst_n (core_rst_n),
-        .d     (late_level),
+        .d     (late_level_passed),
         .q     (late_level_core)
     );
 

@@ -80,21 +80,21 @@ reason = "an SPI request's address, data and direction are held from before its 
 scheme = "synchroniser"
 from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_fifo.rd_gray",
         "u_core.g_link_rx[*].u_link_rx.u_fifo.rd_bin[3]",
-        "u_core.g_link_rx[*].u_link_rx.u_fifo.wr_gray", "u_core.g_link_tx[*].u_link_tx.late_level",
+        "u_core.g_link_rx[*].u_link_rx.u_fifo.wr_gray",
         "u_core.g_link_tx[*].u_link_tx.u_fifo.rd_gray", "u_core.g_link_tx[*].u_link_tx.u_fifo.wr_gray",
         "u_core.u_host_rx.u_fifo.rd_gray", "u_core.u_host_rx.u_fifo.wr_gray",
         "u_core.u_host_tx.u_byte_fifo.rd_gray", "u_core.u_host_tx.u_byte_fifo.rd_bin[4]",
         "u_core.u_host_tx.u_byte_fifo.wr_bin[4]", "u_core.u_host_tx.u_byte_fifo.wr_gray",
-        "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack", "u_core.u_slot_timer.flush_clear",
+        "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack",
         "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_applied",
         "u_core.u_spi.ack_sent", "u_core.u_spi.request_toggle"]
 reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a pointer's top Gray bit with the equal top binary bit, so a crossing can bear the rd_bin or wr_bin name (one link's read pointer, the host transmit FIFO's read and write pointers)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_slot_timer.flush_clear"]
+from = ["u_core.u_slot_timer.flush_clear", "u_core.g_link_tx[*].u_link_tx.late_level"]
 gated_by = ["u_core.u_regs.soft_reset[1]"]
-reason = "the transmit soft reset (CONTROL[1], a clk_core register) holds the flush request's synchroniser input at raised from the edge that sets it, because the same reset clears flush_clear asynchronously and that clear must not reach a running clk_core flop in mid cycle; flush_clear stays raised until after CONTROL[1] falls, so the input does not pulse"
+reason = "the transmit soft reset (CONTROL[1], a clk_core register) clears flush_clear and each link's late-head level asynchronously, and those clears must not reach a running clk_core flop in mid cycle, so from the edge that sets CONTROL[1] the flush request's synchroniser input is held at the raised flush and the late level's at none; both sources are held in reset until after CONTROL[1] falls (flush_clear low, the level low), so the inputs do not change when the gate opens; a flush_clear that rises within a gate delay of the edge that sets CONTROL[1] can give the flush synchroniser a short pulse, which it resolves, and core_flush then drops for at most one core cycle, in which no grant is waiting"
 
 [[crossing]]
 scheme = "reset"
