@@ -38,7 +38,8 @@ foreach flop [get_cells -hierarchical *reset_release_*] {
         foreach net $nets {
             foreach load [get_pins -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $load]
-                set master [get_property [get_lib_cells -of_objects $cell] name]
+                # The master's name from the instance: a pad's bond pad has no Liberty cell
+                set master [get_property $cell ref_name]
                 set is_tree [regexp {^sg13g2_(buf|inv)_} $master]
                 set is_flop [regexp {^sg13g2_(s?df|dl)} $master]
                 if {!$is_tree && !($depth < 2 && !$is_flop)} {
