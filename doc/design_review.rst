@@ -221,6 +221,10 @@ worked through cycle by cycle. The findings and what became of each:
        client from the cycle in which CONTROL[0] is set until both units'
        release flops are out of reset, so the arbiter's select is constant
        while their flops clear.
+       Not in this release: an RTL change that isolates the running side
+       from the reset's source register is made and reviewed on branch
+       wt-rst and was taken to layout in run R16 (run record Soft reset
+       isolation in the RTL).
      - ``make measure-reset-assert`` (core soft reset fails at slow), run
        record Review cases R3 and R8; open
    * - R10
@@ -234,6 +238,10 @@ worked through cycle by cycle. The findings and what became of each:
      - Proposed RTL change (not made): ``u_flush_sync`` takes ``rst_n`` only,
        so the transmit reset raises the flush through ``clk_tx`` and the
        synchroniser and ``core_flush`` changes only at ``clk_core`` edges.
+       Not in this release: an RTL change that isolates the running side
+       from the reset's source register is made and reviewed on branch
+       wt-rst and was taken to layout in run R16 (run record Soft reset
+       isolation in the RTL).
      - ``make measure-reset-assert`` (transmit soft reset fails at slow), run
        record Review cases R3 and R8; open
    * - R11
@@ -247,6 +255,10 @@ worked through cycle by cycle. The findings and what became of each:
      - Proposed RTL change (not made): the queue's read side takes the host
        receive soft reset and the lost clock as a synchronous clear from the
        group flop, and keeps its asynchronous reset for ``rst_n`` alone.
+       Not in this release: an RTL change that isolates the running side
+       from the reset's source register is made and reviewed on branch
+       wt-rst and was taken to layout in run R16 (run record Soft reset
+       isolation in the RTL).
      - ``make measure-reset-assert`` (both events fail at slow), run record
        Review cases R3 and R8; open
    * - R12
@@ -279,3 +291,17 @@ worked through cycle by cycle. The findings and what became of each:
      - found by reading the RTL in the review of the change proposed for R8; the
        ``reset_cases`` sweep places ``rst_n`` around the request edges but
        not 17 to 26 ns before them; open, no test
+   * - R16
+     - A core soft reset asserts while a link sends or a flush runs. The core
+       group clears the transmit queues' read sides, on ``clk_tx``, while
+       the link transmitters and the slot timer's flush request, reset only
+       by the transmit reset, keep running and read the queues' empty flags
+       and data without a gate, asynchronously to ``clk_tx``.
+       ``make measure-reset-assert`` times ``clk_core`` registers only and
+       does not show these paths.
+     - medium
+     - Not changed. At worst a spurious flush or an early flush end while
+       the core is in reset; whether that can be seen at the ports was not
+       decided.
+     - found by a review of the isolation change on branch wt-rst (RTL read,
+       no run); open, no test

@@ -304,13 +304,14 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R13 at commit 0fde479 and its
-sign-off run S13, which ended SIGNOFF PASS. Its layout is that of R11 at
-b8aebaa. Two of the project's own measurements miss (the metal fill's effect
-with the fill grounded, and the soft resets' asserting edges at slow); the
-open items are listed in the release notes (Release 1.4).
+The figures below are those of the closing run R14 at commit 9bb25cb and its
+sign-off run S14, which ended SIGNOFF PASS. Its layout is that of R11 at
+b8aebaa; its GDS has the fill that keeps clear of the clock nets and the
+late nets. One of the project's own measurements misses (the soft resets'
+asserting edges at slow); the open items are listed in the release notes
+(Release 1.5).
 
-.. list-table:: Closing run R13 / S13
+.. list-table:: Closing run R14 / S14
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -321,56 +322,56 @@ open items are listed in the release notes (Release 1.4).
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
      - +0.065 ns slow, +2.516 ns typical, +3.346 ns fast
-     - S13
+     - S14
    * - hold, functional
      - not negative
      - +0.161 ns slow, +0.131 ns typical, +0.069 ns fast
-     - S13
+     - S14
    * - setup and hold, scan shift
      - not negative at 25 MHz
      - +1.522 ns, +0.069 ns
-     - S13
+     - S14
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S13
+     - S14
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
      - 3.242 ns slow, 2.053 ns typical, 1.385 ns fast
-     - R13
+     - R14
    * - ``clk_core`` skew
      - at most 0.6 ns
      - 0.575 ns slow, 0.383 ns typical, 0.270 ns fast
-     - R13
+     - R14
    * - slew and capacitance
      - Liberty limits
      - no pin over, at every corner in both modes
-     - S13
+     - S14
    * - static IR drop
      - 3 % per rail
      - 0.75 % worst (VDD)
-     - S13
+     - S14
    * - power, typical, workload run
      - recorded
      - 230.8 mW, of which 142.8 mW in the pads (estimate)
-     - S13
+     - S14
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R13
+     - R14
    * - utilisation, keep-out included
      - 53 %
      - 53.27 %
-     - R13
+     - R14
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S13
+     - S14
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S13
+     - S14
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - S13
+     - S14

@@ -1,37 +1,37 @@
 ===========
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 of beaumaris is commit 0fde479. Its layout and figures come from
-run R13, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
-clone of that commit with an empty ``build/``, which took 154
-minutes on this machine. The same command rebuilds every result from the
-committed files.
+Release 1.5 of beaumaris is commit 9bb25cb. Its layout and figures come from
+run R14, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
+clone of that commit with an empty ``build/``, which took 191 minutes on
+this machine while other runs shared it. The same command rebuilds every
+result from the committed files.
 
-The sign-off run S13 ended::
+The sign-off run S14 ended::
 
     SIGNOFF PASS beaumaris: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and ``make signoff`` ended with status 2 (its recipe ended with 1), because two of the
-project's own measurements miss, each with a project row in
-``signoff/pending``: the metal fill's effect with the fill grounded in the
-extraction (func setup at slow -0.289 ns, ``clk_core`` skew at slow
-0.608 ns, an upper bound), and the asserting edges of the core, transmit and
-host receive soft resets at slow (design review, cases R9 to R11). Every
-other measurement passes (``clk_core`` insertion and skew, hold-buffer share,
-utilisation, DC current density, TM2.bR, scan flush, the false-path proofs).
-``make views`` and the pad list pass. ``signoff run signoff/beaumaris.toml
---release`` was not run.
+and ``make signoff`` ended with status 2 (its recipe ended with 1), because
+one of the project's own measurements misses, with a project row in
+``signoff/pending``: the asserting edges of the core, transmit and host
+receive soft resets at slow (design review, cases R9 to R11). Every other
+measurement passes, the metal fill's effect with the fill grounded in the
+extraction among them (func setup at slow +0.009 ns). ``make views`` and the
+pad list pass. ``signoff run signoff/beaumaris.toml --release`` was not run.
 
-Against release 1.3 the RTL, constraints and flow are unchanged, and the
-flow gave the same layout. The bench has a new first phase in run ``dr02``,
-which catches mutant 15, the measurement scripts read the flow's
-standard-cell Liberty, and two measurements are new (metal fill, reset
-assertion).
+Against release 1.4 the RTL, constraints and flow up to the final database
+are unchanged, and the flow gave the same layout. The metal fill in the GDS
+keeps clear of the clock nets and the nets under 1.0 ns of setup slack and
+packs closer (``runs/fill_kept_clear.rst``).
 
-The record is ``runs/closing_r13.rst``, the report excerpts are in
+The record is ``runs/closing_r14.rst``, the report excerpts are in
 ``runs/final/`` and the figures in ``runs/signoff.csv``. Commits after
-0fde479 change documents and records only.
+9bb25cb change documents and records only.
+
+Release 1.4 was commit 0fde479 (run R13, ``runs/closing_r13.rst``), which
+ended SIGNOFF PASS with two project measurements missing (metal fill, reset
+assertion).
 
 Release 1.3 was commit b8aebaa (run R11, ``runs/closing_r11.rst``), which
 ended SIGNOFF OPEN (mutants, 25 of 30).

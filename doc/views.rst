@@ -310,6 +310,16 @@ the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
 +0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
 fast, ``host_tx_data[4]`` hold).
 
+Results on run R14
+==================
+
+On the database of the closing run R14 with the parasitics of its sign-off
+S14 (``make views`` inside ``make signoff``), every view reads back (16
+read-backs), the three Liberty pairs among them, and the widening changed 8
+and 8 tables at each corner, as on R13. R14's final database is R13's, so
+the timing views are the same; its GDS view carries the fill that keeps
+clear of the clock nets and the late nets (``runs/fill_kept_clear.rst``).
+
 Results on run R13
 ==================
 

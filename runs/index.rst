@@ -324,6 +324,47 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.27 %
+   * - R14
+     - 9bb25cb
+     - GDS, one ``make signoff`` from a clean clone (closing run); the layout
+       is R13's, the fill new
+     - +0.065 (S14)
+     - 0 (S14, setup)
+     - +0.069 (S14, fast)
+     - 0
+     - 0 router markers; S14 drc no marker
+     - 53.27 %
+   * - S14
+     - 9bb25cb
+     - full sign-off of R14, recorded: SIGNOFF PASS
+     - +0.065
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 53.27 %
+   * - R15
+     - 457750a, 9bf4a1d (branch wt-rst)
+     - two starts of a closing run with the reset isolation change: the first
+       stopped by hand in global routing, the second stopped in the repair
+       stage (STA-2201)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - R16
+     - 0ab0cda (branch wt-rst)
+     - closing run with the reset isolation change: GDS; its sign-off S16
+       was still running when the release was cut (slack passes, electrical
+       fails on one clock buffer's fanout)
+     - +0.102 (flow, route repair)
+     - not read
+     - +0.081 (flow, fast)
+     - 0
+     - 0 router markers
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -349,8 +390,10 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
-``closing_r13.rst`` (R13 and S13, the closing run, with ``signoff.csv``
-recorded by S13 and the excerpts in ``final/``), ``closing_r11.rst`` (R11 and
+``closing_r14.rst`` (R14 and S14, the closing run, with ``signoff.csv``
+recorded by S14 and the excerpts in ``final/``), ``closing_r13.rst`` (R13 and S13,
+whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
@@ -362,6 +405,6 @@ recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the
 ``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
 The placed picture of P4 is ``placed.png`` and the routed picture of R11,
-whose final DEF R13 repeats byte for byte, ``routed.png``; report excerpts are in ``placed_timing.txt``,
+whose final DEF R13 and R14 repeat byte for byte, ``routed.png``; report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

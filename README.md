@@ -8,23 +8,25 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, runs R11 and R13 (the same layout)">
+<img src="runs/routed_small.png" width="400" alt="routed chip, runs R11, R13 and R14 (the same layout)">
 
-This is release 1.4 (doc/release.rst). Its figures come from run R13, the
+This is release 1.5 (doc/release.rst). Its figures come from run R14, the
 closing run: one `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` on a fresh
-clone of commit 0fde479 with an empty `build/`, 154 minutes (record
-`runs/closing_r13.rst`, excerpts `runs/final/`, full-size picture
-`runs/routed.png`). Its sign-off run S13 ended **SIGNOFF PASS**: every
-group of the sign-off command passes, the mutant bar among them (26 of 30
-caught, 26 needed), and none of its checks is on the pending list.
+clone of commit 9bb25cb with an empty `build/`, 191 minutes with other runs
+on the machine (record `runs/closing_r14.rst`, excerpts `runs/final/`,
+full-size picture `runs/routed.png`). Its sign-off run S14 ended **SIGNOFF
+PASS**: every group of the sign-off command passes, and none of its checks is
+on the pending list.
 
 The project's own measurements in the same `make signoff` do not all pass,
-and it exited with status 2 (its recipe with 1). Two misses stand as project rows in
-`signoff/pending`: with the metal fill put into the extraction as grounded
-metal, an upper bound, func setup at slow fails by 0.289 ns; and at slow the
-asserting edges of the core, transmit and host receive soft resets reach
-registers that they leave running after the next clock edge (design review,
-cases R9 to R11). Later commits change documents and runs/ only.
+and it exited with status 2 (its recipe with 1). One miss stands as a project
+row in `signoff/pending`: at slow the asserting edges of the core, transmit
+and host receive soft resets reach registers that they leave running after
+the next clock edge (design review, cases R9 to R11). The RTL change for it
+is made and reviewed on branch `wt-rst` and was being taken to layout in run
+R16 when this release was cut (`runs/reset_isolation.rst`); it is not in
+this release. The metal fill measurement, which missed in R13, passes.
+Later commits change documents and runs/ only.
 
 ## Targets and results
 
@@ -32,44 +34,45 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself. All figures are from run R13 at commit 0fde479 and its
-sign-off S13. R13's RTL, constraints and flow are those of R11 (b8aebaa), and
-its flow gave the same layout (`runs/closing_r13.rst`).
+sign-off timing itself. All figures are from run R14 at commit 9bb25cb and its
+sign-off S14. R14's RTL and constraints are those of R11 (b8aebaa), and its
+flow gave R11's layout up to the final DEF; only the fill in the GDS is new
+(`runs/closing_r14.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.065 ns slow (slot timer flush synchroniser into the ingress pop), +2.516 typical, +3.346 fast | S13 |
-| hold, func | not negative | +0.161 ns slow, +0.131 typical, +0.069 fast | S13 |
-| setup / hold, shift (25 MHz) | not negative | setup +1.522 ns, hold +0.069 ns | S13 |
-| recovery and removal | not negative | met | S13 |
-| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S13 |
-| clock-pin slew at typical | 150 ps | met | S13 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.053 typical, 1.385 fast | `make measure`, R13 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.575 ns slow, 0.383 typical, 0.270 fast | `make measure`, R13 |
-| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R13 |
-| utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S13 |
-| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S13 goals |
-| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S13 |
-| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S13 |
-| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R13 |
-| standard cells | ceiling 92,000 | 49,142 logic cells, 70,098 placed; 1,334,326 um2 | S13, R13 |
-| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R13 |
-| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S13 |
-| antenna | kit rules | no violation | S13 |
-| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S13 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % | S13 |
-| calendar latency (bench) | at most 5 core cycles | 5 | S13 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 26 of 30 caught, control 18 of 20 | S13 |
-| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow -0.289 ns (19 endpoints), every other mode and corner met; `clk_core` skew at slow 0.608 ns (misses) | `make measure`, R13 |
-| soft reset assertion | each soft reset's asserting edge inside one period at registers it leaves running | slow: core -3.188 ns, transmit -3.107 ns, host receive and lost host clock -3.482 ns (misses); typical and fast met | `make measure`, R13 |
-| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R13 |
-| pad list | as placed | no difference against the final DEF | `make pad-list`, R13 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S13 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.065 ns slow (slot timer flush synchroniser into the ingress pop), +2.516 typical, +3.346 fast | S14 |
+| hold, func | not negative | +0.161 ns slow, +0.131 typical, +0.069 fast | S14 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.522 ns, hold +0.069 ns | S14 |
+| recovery and removal | not negative | met | S14 |
+| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S14 |
+| clock-pin slew at typical | 150 ps | met | S14 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.242 ns slow, 2.053 typical, 1.385 fast | `make measure`, R14 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.575 ns slow, 0.383 typical, 0.270 fast | `make measure`, R14 |
+| hold buffers | under 8 % of cell area | 3.00 % | `make measure`, R14 |
+| utilisation, keep-out included | 53 % (within half a point) | 53.27 % (sign-off's `utilisation_pct` the same) | `make measure`, S14 |
+| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S14 goals |
+| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S14 |
+| static IR drop | 3 % per rail | 0.75 % VDD, 0.72 % VSS | S14 |
+| DC current density | technology LEF limits | worst 0.44 of the limit (Metal1) | `make measure`, R14 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R14 |
+| standard cells | ceiling 92,000 | 49,142 logic cells, 70,098 placed; 1,334,326 um2 | S14, R14 |
+| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R14 |
+| power (typical, workload run) | recorded | 230.8 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S14 |
+| antenna | kit rules | no violation | S14 |
+| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S14 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S14 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S14 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 26 of 30 caught, control 18 of 20 | S14 |
+| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow +0.009 ns (+0.065 without fill), every mode and corner met; `clk_core` skew at slow 0.592 ns with the fill; two pins over a slew and four over a capacitance limit at slow with the fill grounded | `make measure`, R14 |
+| soft reset assertion | each soft reset's asserting edge inside one period at registers it leaves running | slow: core -3.188 ns, transmit -3.107 ns, host receive and lost host clock -3.482 ns (misses); typical and fast met | `make measure`, R14 |
+| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R14 |
+| pad list | as placed | no difference against the final DEF | `make pad-list`, R14 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S14 |
 
-S13 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+S14 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
 (figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
-signoff` on S13's parasitics and were each seen to fail on a bad input (`make
+signoff` on S14's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -86,41 +89,28 @@ since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed in R13 against R11:
+Closed in R14 against R13:
 
-- Mutants: 26 of 30 caught against 26. A fifth round of probes worked out from
-  the RTL the longest legal wait at a host frame boundary: linking a
-  one-cell frame into an empty egress queue below the one being sent, and
-  reading that queue's head while its frame is not yet due, hold the next
-  head read up to 20 core cycles. A new first phase of bench run `dr02`
-  sends a train of 57-byte frames while such frames arrive once a slot, and
-  requires each train frame to follow the one before with exactly one idle
-  cycle, as the interface specification asks. It catches mutant 15 (host
-  transmit reads three words ahead instead of four) and passes on the design
-  with 91.6 ns to spare (`runs/mutant_probes.rst`, fifth round).
-- The measurement scripts now read the standard-cell Liberty that the flow
-  and sign-off read; the kit's later release had given `clk_core` insertion
-  and skew some 20 ps higher.
+- Metal fill: a new flow stage lists the wires of the clock nets and of the
+  nets under 1.0 ns of setup slack from the final database, and the fill
+  keeps 2.52 um beside their runs (1.05 um on Metal2), 0.3 um clear of them
+  on the next layer and off them two layers away; it packs closer elsewhere
+  to hold the density rules. With the fill grounded in the extraction, func
+  setup at slow is +0.009 ns (R13's fill: -0.289 ns) and `clk_core` skew at
+  slow 0.592 ns (0.608 ns); the sign-off's DRC passes on the new GDS
+  (`runs/fill_kept_clear.rst`).
 
-The electrical fixes of R11 (`runs/closing_r11.rst`), the calendar pause fix
-and the Liberty pairs of R10 (`runs/closing_r10.rst`) and the setup,
-clock-pin slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes of R9
-(`runs/closing_r9.rst`) hold in R13. `make xcheck` and `make iqm-check`
+Closed in R13 against R11 and held in R14: mutant 15, caught by a first
+phase of bench run `dr02` (`runs/mutant_probes.rst`, fifth round); the
+measurement scripts read the flow's standard-cell Liberty. The electrical
+fixes of R11 (`runs/closing_r11.rst`), the calendar pause fix and the
+Liberty pairs of R10 (`runs/closing_r10.rst`) and the setup, clock-pin
+slew, SRAM pin slew, NW.b and Liberty `rst_n` fixes of R9
+(`runs/closing_r9.rst`) hold in R14. `make xcheck` and `make iqm-check`
 pass.
 
 Open:
 
-- Metal fill (row `fill-effect` in `signoff/pending`): the flow draws the
-  fill on the GDS after its last database, so neither the flow's repair nor
-  sign-off's extraction sees it. With the fill squares put into the
-  extraction as grounded metal, func setup at slow goes from +0.065 to
-  -0.289 ns (19 endpoints, the worst from the slot timer's flush
-  synchroniser into link 1's transmit queue through small cells on long
-  nets), net capacitance grows 9 %, and `clk_core` skew at slow reaches
-  0.608 ns against 0.6. Grounded fill bounds the effect from above; the
-  extraction has no floating conductor, so the real effect is not known,
-  and the layout is shown neither to fail nor to pass with its fill
-  (`runs/fill_effect.rst`, measured on R11's layout, which R13's equals).
 - Soft reset assertion (row `reset_assert_one_period`, design review cases
   R9 to R11): neither the flow nor sign-off times a reset's asserting edge
   through the flops' clear pins. At slow the edge of the core soft reset
@@ -129,8 +119,17 @@ Open:
   of the host receive soft reset or a lost host clock the ingress queue
   manager, up to 3.5 ns after the next clock edge, while those units keep
   running. Each can break a promise of the interface specification
-  (section Resets); RTL changes are proposed and not made
-  (`runs/review_r3_r8.rst`).
+  (section Resets). The RTL change is made on branch `wt-rst`: the running
+  side ignores the resetting side from the edge at which the reset's source
+  register rises, gated by that register. A review of it found two cases
+  that it then fixed and two that stay open (R16, R17). On the placed
+  database every event reaches no running register at three corners; the
+  bench passes. Run R16 took it to layout; its results as far as they went
+  are in `runs/reset_isolation.rst`. It is not in this release.
+- Review case R16: a core soft reset clears the transmit queues' read sides
+  while the link transmitters and the flush request on `clk_tx` keep running
+  and read them without a gate; the measurement times `clk_core` registers
+  only. Found by the review of the isolation change; open, no test.
 - Review case R8: `rst_n` can send a calendar write in flight to another
   entry. The proposed change (no reset on the calendar wrappers' address
   and data pin registers) was tried in run R12, which missed setup at slow
@@ -159,14 +158,22 @@ Weaknesses:
   not held fixed in that stage (`runs/closing_r11.rst`, section on the
   skew).
 - The last round of the repair on the final routes runs once. In R11 and
-  R13 it left no pin over a limit, but a later layout could need a second
+  R13 (R14) it left no pin over a limit, but a later layout could need a second
   round.
 - The ingress queue manager's move and pop path is the tightest in every
   closing run (+0.065 ns at slow). In R12 an RTL change elsewhere moved
   synthesis enough to leave it 0.231 ns short (`runs/trial_r12.rst`), so
   the margin depends on how synthesis happens to fall.
-- The bench's twelve runs take 49 to 63 s together, against the 40 s that
-  sign-off asks for (a note in S13, not a failure).
+- The bench's runs take about 60 s together, against the 40 s that
+  sign-off asks for (a note in S14, not a failure).
+- With the fill grounded in the extraction (an upper bound), two pins go
+  over their slew limit (2.58 against 2.51 ns) and four over their
+  capacitance limit (up to 0.32 against 0.30 pF) at slow; `measure-fill`
+  judges slack only, and the keep-out selects nets by setup slack, not by
+  their margin to those limits (`runs/fill_kept_clear.rst`).
+- The fill's slack limit of 1.0 ns was set on R13's layout, where endpoints
+  above it lost up to 0.574 ns with the fill grounded; a new layout can
+  differ, and `measure-fill` in each full run shows it.
 - Trial T4 stopped after its last extraction with a Tcl error whose cause
   was not established (`runs/closing_r11.rst`). R11 and trial T7 did not
   meet it.
