@@ -124,8 +124,13 @@ Open:
   register rises, gated by that register. A review of it found two cases
   that it then fixed and two that stay open (R16, R17). On the placed
   database every event reaches no running register at three corners; the
-  bench passes. Run R16 took it to layout; its results as far as they went
-  are in `runs/reset_isolation.rst`. It is not in this release.
+  bench passes. Run R16 took it to layout: on its routed database, with the
+  flow's extraction, all twelve reset events pass at three corners and
+  setup at slow is +0.102 ns, but that layout's `clk_core` skew at slow is
+  0.698 ns (target 0.6) and one clock buffer drives 9 loads (its sign-off's
+  electrical group fails), and one control-logic mutant, the new arbiter
+  gate, survives. Its sign-off was still running when this release was cut
+  (`runs/reset_isolation.rst`). It is not in this release.
 - Review case R16: a core soft reset clears the transmit queues' read sides
   while the link transmitters and the flush request on `clk_tx` keep running
   and read them without a gate; the measurement times `clk_core` registers
