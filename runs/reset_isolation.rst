@@ -99,10 +99,13 @@ so its later groups and its ``make measure`` are not on record. What it gave:
 * Repair on the final routes (flow's extraction): setup at slow +0.102 ns,
   hold +0.210 ns at slow and +0.081 ns at fast (R14: +0.065, +0.161,
   +0.069 ns). Cells from synthesis 52,864 (main line 52,574).
-* S16, the groups that had finished: ``slack`` 36 of 36 pass, ``corners``,
-  ``parasitics``, ``crossings`` (8 of 8, with the two gated entries),
-  ``equiv``, ``structure``, ``placement``, ``grid``, ``antenna``, ``size``,
-  ``design`` and ``lock`` pass; ``electrical`` fails 13 of 19: one clock
+* S16, the groups that had finished at 02:29: ``slack`` 36 of 36 pass,
+  ``corners``, ``parasitics``, ``crossings`` (8 of 8, with the two gated
+  entries), ``equiv``, ``structure``, ``placement``, ``grid``, ``antenna``,
+  ``size``, ``routing``, ``coverage``, ``power``, ``constrained``, ``sdc``,
+  ``clocks``, ``exceptions``, ``lvs``, ``bench`` (22 of 22), ``macros``,
+  ``ir``, ``gatesim``, ``design`` and ``lock`` pass; ``drc``, ``mutants``,
+  ``rtl`` and ``goals`` had not finished; ``electrical`` fails 13 of 19: one clock
   buffer of the tree, ``clkbuf_4_8__f_clk_core_gates``, drives 9 loads
   against the kit's fanout limit of 8, in both modes at every corner.
 * ``scripts/reset_assert_spread.tcl`` on R16's final database with the
