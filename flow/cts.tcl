@@ -5,6 +5,15 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $out/repair.odb
 read_constraints
 set_layers
+# Clock wires estimated at Metal4's resistance and capacitance
+# The platform's clock wire figure (2.49 ohm/um) is near Metal2's, while the router takes
+# long clock wires to the upper layers. With it the register branch's 450 um feeders read
+# 0.11 ns slower against the gate branch than their extraction on run R16's routed
+# layout (register flops 0.253 ns earlier once extracted, gated flops 0.140 ns), so the
+# branches were balanced on the wrong figures and the skew came to 0.698 ns. With
+# Metal4's figures the step from estimate to extraction is within 0.04 ns between the
+# two branches and the SRAMs on the layouts of runs R14 and R16.
+set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -455,6 +464,10 @@ proc nearest_tap {pin wanted taps reach} {
             if {$distance > $reach} {
                 continue
             }
+            # Loads taken by earlier calls count: a tap fills up to the fanout limit
+            if {[llength [$net getITerms]] - 1 >= $::max_fanout} {
+                continue
+            }
             set error [expr {abs($at + $::stub_delay * $distance - $wanted)}]
             if {$error < $best_error} {
                 set best_error $error
@@ -864,9 +877,12 @@ write_db $out/cts_tree.odb
 # of its driver. The window is centred on the median flop and narrower than the skew
 # limit, leaving room for the SRAMs' lead and for the step from estimated to
 # extracted wires. Late leaves are left alone: in a trial on this design no tap within
-# reach of them came earlier than their own feed.
+# reach of them came earlier than their own feed. At 0.45 ns wide the window was wider
+# than the SRAMs' place below its top (the skew limit less their lead, 0.38 ns), so the
+# early leaves set the skew; at 0.4 ns they come inside it (trials on run R16's
+# placement: early flops 2.664 ns, 2.689 ns at 0.4, top 3.085 ns).
 set window_above 0.2
-set window_below 0.25
+set window_below 0.2
 set leaf_delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set leaf_delay_step 0.1
 proc flop_leaves {root} {
@@ -1023,14 +1039,17 @@ foreach inst [$block getInsts] {
     set now [arrival $clock_pin]
     lassign [$clock_pin getAvgXY] found gx gy
     set steps [expr {max(1, int(ceil((abs($gx - $root_gx) + abs($gy - $root_gy)) / ($far_step * $dbu))))}]
-    set gain [expr {$now - $gate_root_arrival - $steps * $line_stage_delay}]
+    # The line starts with a buffer beside the root, so that the root drives pins only:
+    # on run R16's tree seven lines that started a step away loaded it with their first
+    # wires, and the earliest gated flop came 0.04 ns later (2.990 to 3.030 ns)
+    set gain [expr {$now - $gate_root_arrival - ($steps + 1) * $line_stage_delay}]
     # The root net keeps to the kit's fanout limit
     if {$gain < 0.05 || $needed < 0.05 || [llength [$gate_net getITerms]] > $max_fanout} {
         continue
     }
     set delays [expr {$gain > $needed ? int(floor(($gain - $needed) / $leaf_delay_step)) : 0}]
     set input $gate_net
-    for {set step 1} {$step <= $steps + $delays} {incr step} {
+    for {set step 0} {$step <= $steps + $delays} {incr step} {
         set fraction [expr {min(1.0, double($step) / $steps)}]
         set name clk_core_gate_line_${late_gates}_$step
         set master [expr {$step <= $steps ? $far_master : $leaf_delay_master}]
@@ -1061,9 +1080,10 @@ puts [format "late clock gates on lines from the gate branch's root: %d, %d buff
 # Each is hung on the register branch net whose arrival at the pin comes nearest the
 # wanted one. A_CLK loads its net with 4 fF only.
 # The specification's skew limit, less a lead that keeps the SRAMs inside it. Once
-# extracted, the SRAM pins come earlier against the flops than estimated here: in run
-# R7 they read 0.15 to 0.26 ns (mean 0.19) below their estimate, the latest flops
-# 0.12, and the earliest SRAM set the skew (0.576 ns). The lead takes in that mean step.
+# extracted, the SRAM pins come earlier against the register flops than estimated
+# here, on Metal4's clock wire figures by 0.012 ns on average (run R14) and 0.006 ns
+# (run R16), with a spread of 0.028 ns a pin. The lead takes in the mean step and
+# twice the spread.
 set skew_limit 0.6
 set sram_extraction_step 0.07
 set sram_lead [expr {0.15 + $sram_extraction_step}]
