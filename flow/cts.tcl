@@ -879,10 +879,12 @@ write_db $out/cts_tree.odb
 # extracted wires. Late leaves are left alone: in a trial on this design no tap within
 # reach of them came earlier than their own feed. At 0.45 ns wide the window was wider
 # than the SRAMs' place below its top (the skew limit less their lead, 0.38 ns), so the
-# early leaves set the skew; at 0.4 ns they come inside it (trials on run R16's
-# placement: early flops 2.664 ns, 2.689 ns at 0.4, top 3.085 ns).
+# early leaves set the skew. Trials on run R16's placement, skew before the routing:
+# 0.468 ns at 0.45 wide, 0.459 ns at 0.4 and 0.384 ns at 0.35, where 26 delay buffers
+# lift the early leaves and the SRAMs come at the window's bottom. The step to the
+# extracted wires has added 0.06 to 0.14 ns (runs R14 and R16).
 set window_above 0.2
-set window_below 0.2
+set window_below 0.15
 set leaf_delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set leaf_delay_step 0.1
 proc flop_leaves {root} {
