@@ -365,6 +365,17 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0 router markers
      - not read
+   * - T8
+     - a943e7c, f592af3 (branch wt-cts)
+     - trials of the clock tree stage on R16's repair-stage database (base,
+       a1 to a3), run with ``openroad`` and the flow's settings, not by
+       ``make``; a2 routed (global and detailed) and extracted
+     - not read
+     - not read
+     - not read
+     - 0 (a2)
+     - 0 router markers (a2)
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -393,7 +404,7 @@ no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S
 ``closing_r14.rst`` (R14 and S14, the closing run, with ``signoff.csv``
 recorded by S14 and the excerpts in ``final/``), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
