@@ -5,7 +5,7 @@ THREADS ?= 4
 N_FQ ?= 32
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) N_FQ=$(N_FQ)
 
-.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-xcheck test-iqm test-flow test-early
+.PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-xcheck test-iqm test-isolation test-flow test-early
 
 synth place picture cts finish gds:
 	$(FLOW) $@
@@ -24,6 +24,7 @@ include scripts/pads.mk
 include scripts/reports.mk
 include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
+include tests/isolation/isolation.mk
 include flow/views.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
@@ -43,9 +44,9 @@ signoff:
 check:
 	$(FLOW) check CHECKED=repair
 
-# CI: functional sign-off groups, the four-state reset check, the queue manager check, the flow through
-# placement with its targets, and the early sign-off of the placed database
-test: test-function test-xcheck test-iqm test-flow test-early
+# CI: functional sign-off groups, the four-state reset check, the queue manager check, the core reset
+# isolation check, the flow through placement with its targets, and the early sign-off of the placed database
+test: test-function test-xcheck test-iqm test-isolation test-flow test-early
 
 test-function:
 	signoff run signoff/beaumaris.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -57,6 +58,10 @@ test-xcheck:
 test-iqm:
 	$(MAKE) iqm-check
 	$(MAKE) iqm-check-selftest
+
+test-isolation:
+	$(MAKE) isolation-check
+	$(MAKE) isolation-check-selftest
 
 test-flow:
 	$(FLOW) detail_place

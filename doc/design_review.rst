@@ -229,7 +229,13 @@ worked through cycle by cycle. The findings and what became of each:
        structure is final: the core soft reset reaches no running
        ``clk_core`` register or clock gate at any of the three corners, where
        it reached 156 on the main line's database of the same stage. The
-       RTL bench cannot show the case, since every flop clears at once there.
+       RTL bench cannot show the spread, since every flop clears at once
+       there, but it can show the rule: bench run ``reset_soft`` starts the
+       core reset in successive core cycles of a train of short host frames,
+       and ``make isolation-check`` runs it with a checker bound into the
+       register file, which fails the run when either unit is granted while
+       CONTROL[0] is set (RTL only; the sign-off bench may not reach inside
+       the design, so its runs do not check this).
        Open: the same measurement on a routed database
    * - R10
      - A transmit soft reset asserts while a transmit fetch read is presented
@@ -336,7 +342,9 @@ worked through cycle by cycle. The findings and what became of each:
        give in reset. An event in the cycle after the write of CONTROL is not
        counted, since the core reset starts with that write.
      - ``make measure-reset-assert`` on the repair-stage database, as for R9;
-       open: a routed database
+       open: a routed database. ``make isolation-check`` (see R9) also fails
+       when any of these values is not read as in reset while CONTROL[0] is
+       set
    * - R15
      - A core soft reset asserts while a calendar swap is armed. The engine's
        terms of the swap decision clear in mid cycle and reach the copy

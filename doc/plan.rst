@@ -956,7 +956,9 @@ and the model with its reason.
        -3.188 ns (flow-table pin registers, SPI read data, copy select)
      - ``make measure-reset-assert`` on the repair-stage database (wire
        estimates only): no running end for the core soft reset at three
-       corners; the bench runs of the function groups
+       corners; the bench runs of the function groups; ``make
+       isolation-check`` (the grants and the values read while CONTROL[0] is
+       set, RTL only)
    * - The segmenter ignores the host receive queue (empty, flush, no pop)
        from the edge at which CONTROL[7], the lost host clock or CONTROL[0]
        rises, one edge before the host group flop clears the queue's read

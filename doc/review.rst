@@ -150,6 +150,17 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
      - the engine restarts at the timer's slot plus LEAD, cut cells are
        never committed, the links lock again, frames after it are whole
      - passes
+   * - core soft reset while the flow table is in use
+     - ``reset_soft`` (12 steps after round 8), ``make isolation-check``
+     - the write of CONTROL ends a core cycle later in each step, inside a
+       train of 8-byte host frames behind two long ones, and a frame after
+       the last step is delivered. With the checker that ``make
+       isolation-check`` binds into the register file, the run also fails
+       when the segmenter or the resequencer is granted the flow table while
+       CONTROL[0] is set, when the shadow port, link lock bits or counter
+       events are not read as in reset then, and when no step starts the
+       reset while the segmenter requests
+     - passes; in the sign-off's runs the checker is not bound
    * - transmit soft reset alone
      - ``reset_soft`` (round 5), ``workload`` (mid-cell), ``dr03``,
        ``reset_cases``
@@ -278,6 +289,18 @@ of 16, the run stops at ``link 0's clock stopped for 15 cycles is not shown
 lost (STATUS 0x000003fe)``. On a copy whose link 0 receive soft reset also
 resets link 3's receive path, it stops at ``the link 0 receive resets
 discarded cells on link 3``. Neither copy is kept.
+
+The isolation check was seen to fail on a copy of the register file whose
+segmenter grant lacks the isolation term (``make isolation-check-selftest``
+builds it): the run stops at ``flow table granted to the segmenter while
+CONTROL[0] is set``. The sign-off's mutant check runs the bench without the
+checker, on the design as Yosys flattens it, so there the change can be seen
+only at the ports. The one access it adds, a sequence number written back in
+the cycle in which the core reset starts, moves the flow's next transmit
+number on by one for a cell that the reset cuts before it is enqueued. The
+ports cannot show whether that cell was enqueued, since the interface
+specification does not fix the time from a host byte to the enqueue, so no
+check at the ports can tell the two numbers apart.
 
 Two more points came up while writing these tests. The clock monitors start
 in the lost state after ``rst_n``, where the specification says present,

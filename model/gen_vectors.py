@@ -56,6 +56,9 @@ BURST_HIGH = model.SHORT_RUN_BYTES - 1
 SPRAY_FLOWS = [136, 137, 138, 139]
 FULL_TABLE_TRIALS = 5
 
+# Core soft reset steps of reset_soft, each a core cycle later in a train of 8-byte frames
+CORE_RESET_STEPS = 12
+
 SPRAY_GROUPS = [(0, 0, 0, 1), (0, 0, 3, 0), (2, 2, 0, 2), (2, 0, 0, 0), (2, 2, 2, 0)]
 
 
@@ -224,6 +227,12 @@ def reset_soft():
         case.frames_of(2 * k, BEST_EFFORT, 4, 40, 900)
         case.frame(2 * k + 1, 140, 200)
         case.frame(2 * k + 1, 133, 120)
+    case.notes.append("18 + 2s: long frames, 19 + 2s: short frames, across core soft reset step s;")
+    case.notes.append("%d: a frame after the last step" % (18 + 2 * CORE_RESET_STEPS))
+    for step in range(CORE_RESET_STEPS):
+        case.frames_of(18 + 2 * step, BEST_EFFORT, 2, 250, 350)
+        case.frames_of(19 + 2 * step, BEST_EFFORT, 24, 8, 8)
+    case.frame(18 + 2 * CORE_RESET_STEPS, 133, 120)
     return case
 
 

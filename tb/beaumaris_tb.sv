@@ -116,6 +116,11 @@ module beaumaris_tb;
         .scan_en       (scan_en)
     );
 
+    // Set by the isolation checker that make isolation-check binds into the register file
+    bit isolation_bound;
+    int isolation_segmenter_cycles;
+    int isolation_resequencer_cycles;
+
     // Run control
     string   test_name;
     int      seed;

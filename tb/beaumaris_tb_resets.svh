@@ -371,3 +371,50 @@ task automatic test_reset_cases();
     end
     finish_run(20000.0);
 endtask
+
+// Core soft reset while the segmenter and the resequencer reach the flow table. The long frames
+// put cells on the links, so that they come back to the resequencer around the reset. The short
+// frames after them come at line rate, one every 100 ns, and the segmenter reads a sequence
+// number at each frame's start and writes it back at its end. Each step starts at a host clock
+// edge, the short frames at a fixed time after it, and the write of CONTROL ends 1.087 core
+// cycles later in each step, so that over the steps the reset starts in every core cycle of a
+// short frame. Groups from base: 2s long frames, 2s + 1 short frames, and after the last step
+// one frame, sent once the links have locked again.
+localparam int      CORE_RESET_STEPS = 12;
+localparam realtime CORE_RESET_AHEAD = 10000.0;
+localparam realtime CORE_TRAIN_AHEAD = 1000.0;
+
+task automatic reset_core_flow_table(input int base);
+    realtime step_start;
+    realtime last_edge;
+    int      probe;
+    for (int k = 0; k < CORE_RESET_STEPS; k++) begin
+        while (spi_busy || host_busy) begin
+            #(SPI_HALF);
+        end
+        @(posedge host_rx_clk);
+        step_start = $realtime;
+        last_edge = step_start + CORE_RESET_AHEAD + k * 1.087 * core_period;
+        fork
+            soft_reset_ending_at(SOFT_CORE, last_edge);
+            send_group(base + 2 * k);
+            begin
+                wait_until(step_start + CORE_RESET_AHEAD - CORE_TRAIN_AHEAD);
+                send_group(base + 2 * k + 1);
+            end
+        join
+    end
+    wait_links_locked("core_flow_table: after the last step");
+    probe = group_first(base + 2 * CORE_RESET_STEPS);
+    host_send(probe, $realtime);
+    wait_frame_out(probe, 80000.0, "core_flow_table: frame after the last step");
+    if (isolation_bound) begin
+        $display("core_flow_table: CONTROL[0] set with a flow-table request from the segmenter in %0d cycles, the resequencer in %0d",
+                 isolation_segmenter_cycles, isolation_resequencer_cycles);
+        if (isolation_segmenter_cycles == 0) begin
+            fail("core_flow_table: no core soft reset started while the segmenter requested the flow table");
+        end
+    end else begin
+        $display("core_flow_table: isolation checker not bound, so the isolation rule was not checked in this run (make isolation-check binds it)");
+    end
+endtask

@@ -514,7 +514,7 @@ task automatic test_reset_soft();
     logic [31:0] discards[4];
     int          ids[$];
     realtime     start;
-    watchdog_ns = 1_200_000.0;
+    watchdog_ns = 1_500_000.0;
     bits = '{SOFT_HRX, 8'h08, 8'h10, 8'h20, 8'h40, SOFT_TX, SOFT_SPI, SOFT_CORE, 8'hFF};
     names = '{"host rx", "rx link 0", "rx link 1", "rx link 2", "rx link 3", "tx", "spi", "core", "all"};
     boot(1'b1, 16'h0042);
@@ -582,6 +582,7 @@ task automatic test_reset_soft();
             end
         end
     end
+    reset_core_flow_table(18);
     finish_run(100000.0);
 endtask
 
