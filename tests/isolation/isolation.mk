@@ -21,7 +21,7 @@ ISOLATION_RUN := +test=reset_soft +period_ns=8.695
 define isolation_build
 	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
-	    --top-module beaumaris_tb -Itb --build-jobs 1 --Mdir $(1) -o bench $(ISOLATION_MODELS) $(2) $(ISOLATION_BENCH) \
+	    --top-module beaumaris_tb -Itb --build-jobs $(JOBS) --Mdir $(1) -o bench $(ISOLATION_MODELS) $(2) $(ISOLATION_BENCH) \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
