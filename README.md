@@ -218,13 +218,14 @@ Weaknesses:
 
 ## Use
 
-    make test       # CI: functional sign-off groups, four-state reset check, queue manager check, flow through placement, early sign-off
+    make test       # CI: functional sign-off groups, four-state reset check, queue manager check, core reset isolation check, flow through placement, early sign-off
     make place      # synthesis to timing repair, databases in build/flow
     make check      # floorplan and scan targets on the placed database
     make gds        # clock tree, routing, repair on extracted wires, finishing, GDS with fill
     make vectors    # bench vectors from the reference model
     make xcheck     # four-state reset check in Icarus (and make xcheck-selftest)
     make iqm-check  # queue manager against reference lists in Verilator (and make iqm-check-selftest)
+    make isolation-check  # register file's core reset isolation, checker bound in the bench, in Verilator (and make isolation-check-selftest)
     make model      # protocol models, outside CI
     make measure    # own measurements on the final database (and make measure-selftest)
     make reports RUN="RUN at COMMIT"  # report excerpts of the final run into runs/final (and make reports-selftest)
