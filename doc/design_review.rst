@@ -236,7 +236,13 @@ worked through cycle by cycle. The findings and what became of each:
        register file, which fails the run when either unit is granted while
        CONTROL[0] is set (RTL only; the sign-off bench may not reach inside
        the design, so its runs do not check this).
-       Open: the same measurement on a routed database
+       On the routed layout of the closing run R17, with the sign-off's
+       parasitics, the core soft reset reaches no running register at any of
+       the three corners; the same event's check at ``rbank_ram1``'s enable
+       pins misses at slow: the enable register's output passes two hold
+       delay cells (2.8 ns) on the way to ``A_MEN``, and the cleared enable
+       arrives 1.478 ns after the next edge's setup (run record Closing run
+       R17), so the item stays open in ``signoff/pending``
    * - R10
      - A transmit soft reset asserts while a transmit fetch read is presented
        to ``cbuf_ram0`` and a segmenter write waits. ``core_flush`` rises in
@@ -267,8 +273,9 @@ worked through cycle by cycle. The findings and what became of each:
        unchanged.
      - ``make measure-reset-assert`` on the placed database of the change
        (wire estimates, no clock tree): the transmit soft reset reaches no
-       running register at three corners. Early only: not yet run on a
-       routed database with parasitics. The RTL bench cannot show the case,
+       running register at three corners, and on the routed layout of the
+       closing run R17 with the sign-off's parasitics the transmit soft reset
+       passes at three corners. The RTL bench cannot show the case,
        since every flop clears at once there. Its runs ``reset_soft`` and
        ``reset_cases`` (with the transmit soft reset swept around a slot
        boundary) pass with the change
@@ -292,8 +299,8 @@ worked through cycle by cycle. The findings and what became of each:
      - ``make measure-reset-assert`` on the placed database before the clock
        tree (wire estimates, no parasitics): both events pass at three
        corners with no running register reached, where 329 were reached
-       before. Early only: the routed run with extracted parasitics is still
-       to be made. Function: bench runs ``reset_soft``, ``reset_sweep`` and
+       before. On the routed layout of the closing run R17 with the sign-off's
+       parasitics both events pass at three corners. Function: bench runs ``reset_soft``, ``reset_sweep`` and
        ``reset_cases``; the RTL bench cannot show the mid-cycle spread itself
    * - R12
      - A receive soft reset of link 3, or its lost clock, clears the receive
@@ -341,8 +348,9 @@ worked through cycle by cycle. The findings and what became of each:
        as 0 and the counter events as none, which are the values those units
        give in reset. An event in the cycle after the write of CONTROL is not
        counted, since the core reset starts with that write.
-     - ``make measure-reset-assert`` on the repair-stage database, as for R9;
-       open: a routed database. ``make isolation-check`` (see R9) also fails
+     - ``make measure-reset-assert`` on the repair-stage database, as for R9,
+       and on the routed layout of R17: no running register reached at three
+       corners. ``make isolation-check`` (see R9) also fails
        when any of these values is not read as in reset while CONTROL[0] is
        set
    * - R15
@@ -361,8 +369,9 @@ worked through cycle by cycle. The findings and what became of each:
        disabled still happens at once. An armed swap then waits for the
        restart, which takes it when it lands on entry 0, or for the next
        wrap, as after a core reset that cuts the engine anywhere else.
-     - ``make measure-reset-assert`` on the repair-stage database, as for R9;
-       open: a routed database
+     - ``make measure-reset-assert`` on the repair-stage database, as for R9,
+       and on the routed layout of R17: no running register reached at three
+       corners
    * - R16
      - A core soft reset asserts while a link sends or a flush runs. The core
        group clears the transmit queues' read sides, on ``clk_tx``, while

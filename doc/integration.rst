@@ -304,14 +304,13 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R14 at commit 9bb25cb and its
-sign-off run S14, which ended SIGNOFF PASS. Its layout is that of R11 at
-b8aebaa; its GDS has the fill that keeps clear of the clock nets and the
-late nets. One of the project's own measurements misses (the soft resets'
-asserting edges at slow); the open items are listed in the release notes
-(Release 1.5).
+The figures below are those of the closing run R17 at commit 2b23721 and its
+sign-off run S17, which ended SIGNOFF PASS. One check of the project's own
+measurements misses: at slow the core soft reset's clear reaches the enable
+pins of one SRAM it resets (``rbank_ram1``) after the next edge's setup; the
+open items are listed in the release notes (Release 1.6).
 
-.. list-table:: Closing run R14 / S14
+.. list-table:: Closing run R17 / S17
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -321,57 +320,57 @@ asserting edges at slow); the open items are listed in the release notes
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - +0.065 ns slow, +2.516 ns typical, +3.346 ns fast
-     - S14
+     - +0.102 ns slow, +2.382 ns typical, +3.263 ns fast
+     - S17
    * - hold, functional
      - not negative
-     - +0.161 ns slow, +0.131 ns typical, +0.069 ns fast
-     - S14
+     - +0.225 ns slow, +0.112 ns typical, +0.044 ns fast
+     - S17
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.522 ns, +0.069 ns
-     - S14
+     - +1.628 ns, +0.044 ns
+     - S17
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S14
+     - S17
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.242 ns slow, 2.053 ns typical, 1.385 ns fast
-     - R14
+     - 3.085 ns slow, 1.965 ns typical, 1.323 ns fast
+     - R17
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.575 ns slow, 0.383 ns typical, 0.270 ns fast
-     - R14
+     - 0.460 ns slow, 0.312 ns typical, 0.213 ns fast
+     - R17
    * - slew and capacitance
      - Liberty limits
      - no pin over, at every corner in both modes
-     - S14
+     - S17
    * - static IR drop
      - 3 % per rail
-     - 0.75 % worst (VDD)
-     - S14
+     - 0.74 % worst (VDD)
+     - S17
    * - power, typical, workload run
      - recorded
-     - 230.8 mW, of which 142.8 mW in the pads (estimate)
-     - S14
+     - 229.4 mW, of which 142.8 mW in the pads (estimate)
+     - S17
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R14
+     - R17
    * - utilisation, keep-out included
      - 53 %
-     - 53.27 %
-     - R14
+     - 53.22 %
+     - R17
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S14
+     - S17
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S14
+     - S17
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - S14
+     - S17

@@ -944,7 +944,9 @@ and the model with its reason.
        -3.107 ns)
      - ``make measure-reset-assert`` on the placed database (wire estimates
        only): no running register reached at three corners, where 911 were
-       before; bench runs ``reset_soft`` and ``reset_cases``
+       before; on the routed layout of the closing run R17 with the
+       sign-off's parasitics the transmit soft reset passes at three corners;
+       bench runs ``reset_soft`` and ``reset_cases``
    * - While CONTROL[0] is set the register file grants neither the
        segmenter nor the resequencer a flow-table access, reads the shadow
        port, the link lock bits and the counter events as in reset, and the
@@ -956,7 +958,9 @@ and the model with its reason.
        -3.188 ns (flow-table pin registers, SPI read data, copy select)
      - ``make measure-reset-assert`` on the repair-stage database (wire
        estimates only): no running end for the core soft reset at three
-       corners; the bench runs of the function groups; ``make
+       corners, and none on the routed layout of the closing run R17 (its
+       check at ``rbank_ram1``'s enable pins misses at slow, -1.478 ns, behind
+       hold delay cells); the bench runs of the function groups; ``make
        isolation-check`` (the grants and the values read while CONTROL[0] is
        set, RTL only)
    * - The segmenter ignores the host receive queue (empty, flush, no pop)
@@ -968,8 +972,10 @@ and the model with its reason.
        after the next edge's setup, -3.482 ns at slow on R11 (design review,
        case R11)
      - ``make measure-reset-assert`` on the placed database (wire estimates):
-       no running register reached by either event at three corners; bench
-       runs ``reset_soft``, ``reset_sweep`` and ``reset_cases``
+       no running register reached by either event at three corners, and on
+       the routed layout of the closing run R17 both events pass at three
+       corners; bench runs ``reset_soft``, ``reset_sweep`` and
+       ``reset_cases``
 
 Protocol models
 ===============

@@ -121,5 +121,9 @@ on the tree stage's estimate. The earliest pin is ``cal_ram1``'s clock
 of link 3's deframer (3.139 ns). The step to the extraction is 0.09 ns,
 where R16's tree stage had read 0.554 ns for 0.698 ns.
 
-The flow takes a3's settings, whose tree stage reads 0.384 ns; the closing
-run gives its routed figure.
+The flow takes a3's settings, whose tree stage reads 0.384 ns. The closing
+run R17 (``closing_r17.rst``) built the same tree on the same placement:
+0.466 ns after detailed routing on the flow's extraction, and 0.460 ns
+(insertion 3.085 ns) at slow on its sign-off's parasitics after the repair
+stages, with no clock net over 8 loads and its sign-off's electrical group
+passing.

@@ -357,13 +357,43 @@ ports are left out of the internal worst slack and are judged after the tree.
    * - R16
      - 0ab0cda (branch wt-rst)
      - closing run with the reset isolation change: GDS; its sign-off S16
-       was still running when the release was cut (slack passes, electrical
-       fails on one clock buffer's fanout)
+       was stopped unfinished (slack passes, electrical fails on one clock
+       buffer's fanout); ``clk_core`` skew 0.698 ns on the flow's extraction
      - +0.102 (flow, route repair)
      - not read
      - +0.081 (flow, fast)
      - 0
      - 0 router markers
+     - not read
+   * - R17
+     - 2b23721
+     - GDS, one ``make signoff`` from a clean clone (closing run); the reset
+       isolation change and the clock tree on Metal4's wire figures
+     - +0.102 (S17)
+     - 0 (S17, setup)
+     - +0.044 (S17, fast)
+     - 0
+     - 0 router markers; S17 drc no marker
+     - 53.22 %
+   * - S17
+     - 2b23721
+     - full sign-off of R17, recorded: SIGNOFF PASS
+     - +0.102
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 53.22 %
+   * - F17
+     - 71baa7a
+     - sign-off groups lock, design, bench, coverage, mutants on the new
+       bench case (``--only``, 2 jobs): all pass, mutants 26 of 30, control
+       17 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
      - not read
    * - T8
      - a943e7c, f592af3 (branch wt-cts)
@@ -401,10 +431,9 @@ figures are S2's. Records: ``signoff_first.rst``, ``routed_second.rst``,
 ``bench_first_pass.rst``, ``clock_closing.rst`` (clock tree and global route stages after S3,
 no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S4, with
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
-``closing_r14.rst`` (R14 and S14, the closing run, with ``signoff.csv``
-recorded by S14 and the excerpts in ``final/``), ``closing_r13.rst`` (R13 and S13,
+``closing_r14.rst`` (R14 and S14, whose ``signoff.csv`` and excerpts S17's have replaced; they stand at commit ca55a54), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r17.rst`` (R17, S17 and F17, the closing run, with ``signoff.csv`` recorded by S17 and the excerpts in ``final/``), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
@@ -415,7 +444,8 @@ recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the
 (Results on run R9), the scratch probes of the surviving mutants in
 ``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
-The placed picture of P4 is ``placed.png`` and the routed picture of R11,
-whose final DEF R13 and R14 repeat byte for byte, ``routed.png``; report excerpts are in ``placed_timing.txt``,
+The placed picture of P4 is ``placed.png`` and the routed picture of R17
+``routed.png`` (R11's, whose final DEF R13 and R14 repeat byte for byte,
+stands at commit ca55a54); report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

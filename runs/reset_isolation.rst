@@ -134,3 +134,9 @@ the flow's extraction shows, and costs nothing in setup; it is held back by
 the clock tree of this layout (skew, one fanout), which the change did not
 touch directly. Open: the clock tree on this layout, the control-logic
 survivor, and cases R16 and R17 of the review.
+
+The change reached layout again in the closing run R17 with the clock tree
+stage on Metal4's wire figures (``clock_tree_estimates.rst``,
+``closing_r17.rst``): no event reaches a running register at any corner on
+its sign-off's parasitics; one check at an SRAM's enable pins misses at
+slow.
