@@ -18,9 +18,9 @@ excerpts `runs/final/`, full-size picture `runs/routed.png`). Its sign-off
 run S17 ended **SIGNOFF PASS**: every group of the sign-off command passes,
 and none of its checks is on the pending list.
 
-The design is not signed off on every project measurement: `make signoff`
-exited with status 2 (its recipe with 1), since one check of the soft reset
-assertion measurement misses at slow, with a project row in
+The design is not signed off: every project measurement must pass as well,
+and `make signoff` exited with status 2 (its recipe with 1), since one check
+of the soft reset assertion measurement misses at slow, with a project row in
 `signoff/pending`. R17 carries the RTL change that isolates the running
 side of each soft reset from the edge at which the reset's source register
 rises (design review, cases R9 to R11, R14, R15): no reset event now reaches
