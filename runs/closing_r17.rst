@@ -54,8 +54,8 @@ Sign-off S17
     SIGNOFF PASS beaumaris: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup at slow +0.102 ns (the host receive queue's read pointer into the
-segmenter's ``close_word``, through the isolation gates of case R11); hold
-+0.225 ns slow, +0.111 ns typical, +0.044 ns fast, at
+segmenter's ``close_word``); hold
++0.225 ns slow, +0.112 ns typical, +0.044 ns fast, at
 ``u_reseq.flow_config[4]``'s scan input; shift setup +1.628 ns (``spi_miso``)
 and hold +0.044 ns fast. Electrical 19 of 19 (no pin over a limit at any
 corner in either mode). Bench 22 of 22 (the runs took 78 s in all, a note),

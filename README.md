@@ -181,7 +181,7 @@ Weaknesses:
   R13, R14 and R17 it left no pin over a limit, but a later layout could need a second
   round.
 - Setup at slow has 0.102 ns of margin in R17 (the host receive queue's
-  read pointer into the segmenter, through the isolation gates) and 0.065 ns
+  read pointer into the segmenter) and 0.065 ns
   in R13 and R14 (the ingress queue manager's pop). In R12 an RTL change
   elsewhere moved synthesis enough to leave the pop path 0.231 ns short
   (`runs/trial_r12.rst`), so the margin depends on how synthesis happens to
