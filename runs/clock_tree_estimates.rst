@@ -43,8 +43,9 @@ register flops came 0.113 ns further forward than the gated flops. Walking
 one path of each branch, stage by stage, shows where: the trunk from the pad
 gains 0.128 ns once extracted, shared by both branches; behind it each
 450 um buffer step of the register branch's feeders gains another 0.02 to
-0.04 ns, where the gate branch's shorter tree wires gain about 0.01 ns a
-stage. The platform's clock wire figure is 2.49 ohm/um, near Metal2's
+0.04 ns (0.256 ns in all at the flop), where the gate branch's stages gain
+nothing on the whole (0.129 ns at its first buffer, 0.090 ns at the gate of
+``u_reseq.g_buffer[2].g_entry[1]``). The platform's clock wire figure is 2.49 ohm/um, near Metal2's
 (2.54), while the router takes long clock wires to the upper layers (Metal4
 0.63 ohm/um). R16's tree had one more buffer stage ahead of the register
 branch than R14's (delay ``clk_core_register_delay_0``, set by the estimate)
