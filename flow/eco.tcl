@@ -157,6 +157,10 @@ set cap_margin 25
 for {set round 0} {$round < 2} {incr round} {
     puts "cells sized up on late paths: [size_up_late_paths $setup_margin 0.25]"
 }
+# The reset's asserting path to the SRAM enables, which no repair times (see load.tcl)
+for {set round 0} {$round < 2} {incr round} {
+    size_up_reset_assertion $setup_margin 0.25
+}
 # test_mode and scan_en are freed while the nets are repaired, as in the repair
 # stage: the resizer leaves nets that case analysis holds constant, and on the routed
 # wires test_mode's net reached 3.46 ns of slew at sign-off (the closing run).

@@ -109,6 +109,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 reroute_changes
 estimate_parasitics -global_routing
+# The reset's asserting path to the SRAM enables, which no repair times (see load.tcl).
+# The limit is wide, about a quarter of the period: the path is timed nowhere else in
+# the flow, and its weak drivers are few (trial T9 on R17's tree stage: a limit of
+# 0.5 ns found no path on these estimates, while R17's final extraction read -1.478 ns
+# at rbank_ram1, and six cells sized on these paths gained 1.77 ns on the estimate).
+for {set round 0} {$round < 2} {incr round} {
+    size_up_reset_assertion 2.0 0.25
+}
 hold_clock_muxes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05

@@ -185,6 +185,12 @@ proc hold_clock_muxes {{hold 1}} {
 # loads, ahead of the next legal placement. Other cells stay out: the hold and
 # fan-out cells ahead of the wrapper flops, about 1,900 in the closing run's tree
 # stage, would crowd the pin edges.
+# A cell that drives an SRAM pin through a string of buffers or delay cells joins
+# too, once the next cell of the string has joined: the fence left the first of two
+# hold cells on rbank_ram1's A_MEN 240 um from the pin in run R17 (its second joined,
+# as it drives the pin), and the wire there made the soft reset's asserting edge reach
+# the enable 1.5 ns late at slow (reset assertion check). Passes repeat until no cell
+# joins; clock cells join in the first pass only, as before.
 proc pin_edge_group {cell} {
     set group [$cell getGroup]
     if {$group eq "NULL" && [[$cell getMaster] isBlock]} {
@@ -195,8 +201,35 @@ proc pin_edge_group {cell} {
     }
     return $group
 }
+proc pin_string_cell {master} {
+    return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+proc pin_string_member {cell} {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            return [expr {$net ne "NULL" && [$net getSigType] ne "CLOCK"}]
+        }
+    }
+    return 0
+}
 proc join_pin_fences {} {
     set block [ord::get_db_block]
+    set joined 0
+    set pass 0
+    while 1 {
+        set pass_joined [join_pin_fences_pass $block [expr {$pass > 0}]]
+        incr joined $pass_joined
+        incr pass
+        if {$pass_joined == 0} {
+            break
+        }
+    }
+    puts "cells joined to pin-edge fences: $joined in [expr {$pass - 1}] passes"
+    return $joined
+}
+# One pass; a later pass leaves clock cells alone
+proc join_pin_fences_pass {block later} {
     set joined 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -213,8 +246,12 @@ proc join_pin_fences {} {
         if {$output eq "" || $output eq "NULL"} {
             continue
         }
+        set clock [expr {[$output getSigType] eq "CLOCK"}]
+        if {$later && $clock} {
+            continue
+        }
         set group ""
-        set wanted [expr {[$output getSigType] eq "CLOCK"}]
+        set wanted $clock
         set sum_x 0.0
         set sum_y 0.0
         set loads 0
@@ -230,6 +267,10 @@ proc join_pin_fences {} {
             }
             set group $sink_group
             if {[[$cell getMaster] isBlock]} {
+                set wanted 1
+            } elseif {!$clock && [pin_string_cell [$cell getMaster]] && [pin_string_member $cell]} {
+                # A member of the fence's string towards a pin: it joined as the
+                # driver of a pin or of the next such member
                 set wanted 1
             }
             lassign [$sink getAvgXY] found x y
@@ -249,7 +290,6 @@ proc join_pin_fences {} {
         $inst setLocation $x $y
         incr joined
     }
-    puts "cells joined to pin-edge fences: $joined"
     return $joined
 }
 
@@ -311,5 +351,71 @@ proc size_up_late_paths {slack_limit slew_limit} {
             }
         }
     }
+    return $resized
+}
+
+# Cells on the asserting path of a reset to the SRAM enables sized up
+# A reset's asserting edge runs from the reset group flops through flops' clear arcs
+# and the reset fan-out to the SRAM wrappers' pin registers, and on to the enables,
+# which must see it before the next clock edge (the project's reset assertion check).
+# The timer leaves clear arcs out, so no repair sees that path: in run R17 it held a
+# buf_1 driving 0.10 pF (0.68 ns at slow) and buf_4 fan-out stages at up to 0.38 ns
+# of slew. With the clear arcs timed for the moment, each cell on such a path under
+# the slack limit whose output slew at the slow corner passes the slew limit takes
+# the next larger size, as on late paths; registers keep their size (a faster pin
+# register only makes hold repair add the same delay back). Returns the number of
+# cells resized.
+proc size_up_reset_assertion {slack_limit slew_limit} {
+    set block [ord::get_db_block]
+    set starts [get_pins -of_objects [get_cells u_core.u_clkrst.hold_*] -filter "lib_pin_name == CLK"]
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set enables [get_pins -of_objects $macros -filter "lib_pin_name =~ A_?EN"]
+    if {![llength $starts] || ![llength $enables]} {
+        error "no reset group flop or no SRAM enable pin to time the asserting edge at"
+    }
+    sta::set_preset_clr_arcs_enabled 1
+    set resized 0
+    set changes {}
+    set paths 0
+    set worst ""
+    set seen [dict create]
+    foreach path_end [find_timing_paths -from $starts -to $enables -path_delay max -corner slow \
+            -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit] {
+        incr paths
+        # The timer gives path slack in seconds
+        set slack [expr {[$path_end slack] * 1e9}]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        # The pins run from the end back to the start, then along its clock path,
+        # which is not sized here
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && [get_property $pin lib_pin_name] eq "CLK"} {
+                break
+            }
+            if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name $inst]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(sg13g2_s?df|sg13g2_dl|sg13g2_IOPad|RM_IHPSG13)} $master]
+                    || [dict exists $seen $name] || [get_property $pin slew_max] < $slew_limit} {
+                continue
+            }
+            dict set seen $name 1
+            set cell [$block findInst $name]
+            if {$cell eq "NULL" || [$cell isDoNotTouch] || [$cell isFixed]} {
+                continue
+            }
+            set larger [larger_master $master]
+            if {$larger ne ""} {
+                replace_cell $inst $larger
+                lappend changes "$name $master>$larger"
+                incr resized
+            }
+        }
+    }
+    sta::set_preset_clr_arcs_enabled 0
+    puts [format "reset assertion paths to SRAM enables under %.2f ns: %d, worst %s ns; cells sized up: %d %s" \
+        $slack_limit $paths [expr {$worst eq "" ? "none" : [format %.3f $worst]}] $resized [join $changes ", "]]
     return $resized
 }

@@ -145,6 +145,9 @@ puts "scan input pad buffers: $pad_buffers, far antenna diodes moved to their ne
 for {set round 0} {$round < 2} {incr round} {
     puts "cells sized up on late paths: [size_up_late_paths 0.05 0.25]"
 }
+for {set round 0} {$round < 2} {incr round} {
+    size_up_reset_assertion 0.05 0.25
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
