@@ -13,19 +13,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 hold_port_nets
 hold_delay_nets
 
-# The reset's asserting path to the SRAM enables, which no repair times (see load.tcl),
-# sized on placement estimates before global routing: sized after it, on the global
-# routes' estimates, the resizer stopped with EST-0104 (inconsistent parasitics) in
-# the setup repair below (first start of run R18). The limit is wide, about a quarter
-# of the period: the path is timed nowhere else in the flow, and its weak drivers are
-# few (trial T9 on R17's tree stage: a limit of 0.5 ns found no path on the global
-# routes' estimates, while R17's final extraction read -1.478 ns at rbank_ram1; six
-# cells sized on these paths gained 1.77 ns on the placement estimate).
-estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-    size_up_reset_assertion 2.0 0.25
-}
-
 # Antenna diodes at the SRAMs
 # The SRAM abstracts carry no antenna values, so the router's check cannot see a long
 # wire into an SRAM input, nor one from an SRAM output into a gate. A diode beside

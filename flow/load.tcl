@@ -364,7 +364,10 @@ proc size_up_late_paths {slack_limit slew_limit} {
 # the slack limit whose output slew at the slow corner passes the slew limit takes
 # the next larger size, as on late paths; registers keep their size (a faster pin
 # register only makes hold repair add the same delay back). Returns the number of
-# cells resized.
+# cells resized. It runs in the repair stages on extracted wires (eco, route
+# repair), not in the global route stage: sized there, before or after global
+# routing, the resizer stopped with EST-0104 (inconsistent parasitics) on the global
+# routes' estimates (first start of run R18, trials T10 and T11).
 proc size_up_reset_assertion {slack_limit slew_limit} {
     set block [ord::get_db_block]
     set starts [get_pins -of_objects [get_cells u_core.u_clkrst.hold_*] -filter "lib_pin_name == CLK"]
