@@ -239,10 +239,13 @@ worked through cycle by cycle. The findings and what became of each:
        On the routed layout of the closing run R17, with the sign-off's
        parasitics, the core soft reset reaches no running register at any of
        the three corners; the same event's check at ``rbank_ram1``'s enable
-       pins misses at slow: the enable register's output passes two hold
-       delay cells (2.8 ns) on the way to ``A_MEN``, and the cleared enable
-       arrives 1.478 ns after the next edge's setup (run record Closing run
-       R17), so the item stays open in ``signoff/pending``
+       pins missed at slow: the enable register's output passed two hold
+       delay cells (2.8 ns) on the way to ``A_MEN``, one of them placed
+       240 um from the pin, and the cleared enable arrived 1.478 ns after the
+       next edge's setup (run record Closing run R17). With the flow's fix
+       (those strings join the pin-edge fence; run record Closing run R18)
+       the closing run R18 passes every event at every corner, the enables
+       1.264 ns before the next edge's setup at slow at worst
    * - R10
      - A transmit soft reset asserts while a transmit fetch read is presented
        to ``cbuf_ram0`` and a segmenter write waits. ``core_flush`` rises in

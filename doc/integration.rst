@@ -304,13 +304,11 @@ changed there.
 Figures of the final run
 ========================
 
-The figures below are those of the closing run R17 at commit 2b23721 and its
-sign-off run S17, which ended SIGNOFF PASS. One check of the project's own
-measurements misses: at slow the core soft reset's clear reaches the enable
-pins of one SRAM it resets (``rbank_ram1``) after the next edge's setup; the
-open items are listed in the release notes (Release 1.6).
+The figures below are those of the closing run R18 at commit f28323e and its
+sign-off run S18, which ended SIGNOFF PASS; every project measurement passes
+as well. The open items are listed in the README, section Closed and open.
 
-.. list-table:: Closing run R17 / S17
+.. list-table:: Closing run R18 / S18
    :header-rows: 1
    :widths: 30 22 32 16
 
@@ -320,57 +318,57 @@ open items are listed in the release notes (Release 1.6).
      - run
    * - ``clk_core`` setup, functional
      - not negative at 8.695 ns
-     - +0.102 ns slow, +2.382 ns typical, +3.263 ns fast
-     - S17
+     - +0.117 ns slow, +2.459 ns typical, +3.305 ns fast
+     - S18
    * - hold, functional
      - not negative
-     - +0.225 ns slow, +0.112 ns typical, +0.044 ns fast
-     - S17
+     - +0.139 ns slow, +0.089 ns typical, +0.032 ns fast
+     - S18
    * - setup and hold, scan shift
      - not negative at 25 MHz
-     - +1.628 ns, +0.044 ns
-     - S17
+     - +1.563 ns, +0.032 ns
+     - S18
    * - transmit outputs at the pins, port skew
      - 4.5 ns into 10 pF; 0.5 ns
      - met
-     - S17
+     - S18
    * - ``clk_core`` insertion delay
      - at most 3.5 ns
-     - 3.085 ns slow, 1.965 ns typical, 1.323 ns fast
-     - R17
+     - 3.130 ns slow, 1.989 ns typical, 1.335 ns fast
+     - R18
    * - ``clk_core`` skew
      - at most 0.6 ns
-     - 0.460 ns slow, 0.312 ns typical, 0.213 ns fast
-     - R17
+     - 0.483 ns slow, 0.327 ns typical, 0.222 ns fast
+     - R18
    * - slew and capacitance
      - Liberty limits
      - no pin over, at every corner in both modes
-     - S17
+     - S18
    * - static IR drop
      - 3 % per rail
      - 0.74 % worst (VDD)
-     - S17
+     - S18
    * - power, typical, workload run
      - recorded
      - 229.4 mW, of which 142.8 mW in the pads (estimate)
-     - S17
+     - S18
    * - die, core
      - square, die at most 8.25 mm2
      - die 2872 x 2872 um, core 2151.84 x 2150.82 um
-     - R17
+     - R18
    * - utilisation, keep-out included
      - 53 %
      - 53.22 %
-     - R17
+     - R18
    * - host rate, sustained workload
      - at least 99 % of line rate
      - 99.79 %
-     - S17
+     - S18
    * - DRC, LVS
      - clean
      - DRC no marker; LVS passes
-     - S17
+     - S18
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - S17
+     - S18

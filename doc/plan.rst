@@ -533,7 +533,12 @@ flow table) is a fence for the cells on the macro's pins: its wrapper's pin
 registers and read-data flops, the ties and the antenna diodes. The strip's
 depth follows from those cells' area at a fill of 0.45. The fences are made
 after global placement, with those cells held beside their pins while the
-rest is placed (record ``runs/pin_edge_placement.rst``).
+rest is placed (record ``runs/pin_edge_placement.rst``). Clock buffers of the
+fenced cells, and buffers and delay cells that the later stages put on the way
+to a macro pin, join the fence too, a whole string of them: a cell of such a
+string left out is placed beyond the fence, and at ``rbank_ram1``, whose fence
+lies above the flow table's, that was 240 um from its pin (run R17; record
+``runs/closing_r18.rst``).
 
 Keep-out
 --------
@@ -958,9 +963,10 @@ and the model with its reason.
        -3.188 ns (flow-table pin registers, SPI read data, copy select)
      - ``make measure-reset-assert`` on the repair-stage database (wire
        estimates only): no running end for the core soft reset at three
-       corners, and none on the routed layout of the closing run R17 (its
-       check at ``rbank_ram1``'s enable pins misses at slow, -1.478 ns, behind
-       hold delay cells); the bench runs of the function groups; ``make
+       corners, and none on the routed layouts of the closing runs R17 and
+       R18 (the check at ``rbank_ram1``'s enable pins missed at slow in R17,
+       -1.478 ns, behind a hold delay cell placed beyond the pin-edge fence,
+       and passes in R18, +1.264 ns, after the flow's fix); the bench runs of the function groups; ``make
        isolation-check`` (the grants and the values read while CONTROL[0] is
        set, RTL only)
    * - The segmenter ignores the host receive queue (empty, flush, no pop)

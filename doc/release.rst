@@ -1,41 +1,36 @@
 ===========
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 of beaumaris is commit 2b23721 for its layout and sign-off, with
-the bench and CI additions of 71baa7a and 6eb3cd3. Its layout and figures
-come from run R17, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12``
-on a fresh clone of 2b23721 with an empty ``build/``, which took 213 minutes
-on this machine while other runs shared it. The same command rebuilds every
-result from the committed files.
+Release 1.7 of beaumaris is commit f28323e. Its layout and figures come from
+run R18, one ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh
+clone of f28323e with an empty ``build/``, which took 220 minutes on this
+machine while a CI dry run shared it for part of the time. The same command
+rebuilds every result from the committed files.
 
-The sign-off run S17 ended::
+The sign-off run S18 ended::
 
     SIGNOFF PASS beaumaris: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and ``make signoff`` ended with status 2 (its recipe ended with 1), because
-one check of the project's soft reset assertion measurement misses, with a
-project row in ``signoff/pending``: at slow the core soft reset's clear
-reaches the enable pins of ``rbank_ram1`` 1.478 ns after the next edge's
-setup. No reset event reaches a register that it leaves running, at any
-corner. Every other measurement passes, the metal fill's effect with the
-fill grounded among them (func setup at slow +0.020 ns). ``make views`` and
-the pad list pass. ``signoff run signoff/beaumaris.toml --release`` was not
-run.
+and ``make signoff`` ended with status 0: every project measurement, the
+pad list and the hand-off views pass, and ``signoff/pending`` has no row.
+``signoff run signoff/beaumaris.toml --release`` was not run.
 
-Against release 1.5 the RTL isolates the running side of each soft reset
-from the edge at which its source register rises (design review, cases R9
-to R11, R14 and R15; ``runs/reset_isolation.rst``), the crossing entry of
-the flush request names its new gates, the repair stage's reset tree walk
-reads masters from the instances, and the clock tree stage estimates clock
-wires at Metal4's figures (``runs/clock_tree_estimates.rst``). After R17,
-71baa7a adds a bench case to ``reset_soft`` and ``make isolation-check``,
-and 6eb3cd3 puts that check into CI; the sign-off's function groups on that
-bench (run F17) pass with the same figures.
+Against release 1.6 the flow changes: buffers and delay cells on the way to
+an SRAM pin join the pin-edge fence as whole strings, and the eco and route
+repair stages size the weak drivers of the reset's asserting path to the
+SRAM enables. With them the soft reset assertion check at ``rbank_ram1``'s
+enables, which missed at slow in R17 (-1.478 ns), passes (+1.264 ns). The
+RTL and constraints are those of 1.6; the bench is that of 71baa7a.
 
-The record is ``runs/closing_r17.rst``, the report excerpts are in
+The record is ``runs/closing_r18.rst``, the report excerpts are in
 ``runs/final/`` and the figures in ``runs/signoff.csv``. Other commits after
-2b23721 change documents, README and records only.
+f28323e change documents, README and records only, and take the one row out
+of ``signoff/pending``.
+
+Release 1.6 was commit 2b23721 (run R17, ``runs/closing_r17.rst``), which
+ended SIGNOFF PASS with one check of the soft reset assertion missing at
+slow.
 
 Release 1.5 was commit 9bb25cb (run R14, ``runs/closing_r14.rst``), which
 ended SIGNOFF PASS with the soft reset assertion missing at three events.

@@ -310,6 +310,17 @@ the flat design's by over 5 ps; at a derate of 1.0, for the record, at most
 +0.110 ns (slow, ``host_tx_data[0]`` hold), +0.071 and +0.052 ns (typical and
 fast, ``host_tx_data[4]`` hold).
 
+Results on run R18
+==================
+
+On the database of the closing run R18 with the parasitics of its sign-off
+S18 (``make views`` inside ``make signoff``), every view reads back (16
+read-backs), the three Liberty pairs among them. Read as a pair, each corner
+gives 114 port figures, 109 timed, none where the model is optimistic by
+over 5 ps. The widening changed 8 and 8 tables at slow, 7 and 8 at typical,
+7 and 8 at fast (max and min files). R18's layout differs from R17's in the
+placement of the cells on the way to the SRAM pins and everything after.
+
 Results on run R17
 ==================
 

@@ -2,6 +2,9 @@
 Closing run R17 and its sign-off S17 (commit 2b23721)
 =====================================================
 
+The closing run R18 (``closing_r18.rst``) has replaced this run's
+``signoff.csv``, excerpts and pictures; they stand at commit b58965d.
+
 One ``make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12`` on a fresh clone of
 commit 2b23721 with an empty ``build/`` (03:42 to 07:15, 213 minutes, with a function-group sign-off run,
 the isolation check's builds and, at the end, a CI dry run on the machine). The report excerpts in

@@ -395,6 +395,57 @@ ports are left out of the internal worst slack and are judged after the tree.
      - not routed
      - not routed
      - not read
+   * - R18
+     - f28323e
+     - GDS, one ``make signoff`` from a clean clone (closing run); hold and
+       buffer strings into SRAM pins join the pin-edge fence, the reset's
+       asserting path to the SRAM enables sized on extracted wires
+     - +0.117 (S18)
+     - 0 (S18, setup)
+     - +0.032 (S18, fast)
+     - 0
+     - 0 router markers; S18 drc no marker
+     - 53.22 %
+   * - S18
+     - f28323e
+     - full sign-off of R18, recorded: SIGNOFF PASS; ``make signoff`` status 0
+     - +0.117
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 53.22 %
+   * - R18 first start
+     - 25f9b73
+     - stopped in the global route stage: EST-0104 in the setup repair after
+       the reset assertion sizing on the global routes' estimates
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - T9
+     - 25f9b73 before its commit (global route sizing limit 0.5 ns)
+     - trial of the clock tree and global route stages on R17's repair-stage
+       database, run with ``openroad`` and the flow's settings, not by
+       ``make``; the reset assertion measurement on placement estimates
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - T10, T11
+     - a567976 (branch wt-ra; T11 with the estimates made again)
+     - trials of the global route stage on the clock tree database of R18's
+       first start: both stopped with EST-0104 after global routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
    * - T8
      - a943e7c, f592af3 (branch wt-cts)
      - trials of the clock tree stage on R16's repair-stage database (base,
@@ -433,7 +484,7 @@ no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
 ``closing_r14.rst`` (R14 and S14, whose ``signoff.csv`` and excerpts S17's have replaced; they stand at commit ca55a54), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r17.rst`` (R17, S17 and F17, the closing run, with ``signoff.csv`` recorded by S17 and the excerpts in ``final/``), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with ``signoff.csv`` recorded by S18 and the excerpts in ``final/``), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
@@ -444,8 +495,8 @@ recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the
 (Results on run R9), the scratch probes of the surviving mutants in
 ``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
-The placed picture of P4 is ``placed.png`` and the routed picture of R17
-``routed.png`` (R11's, whose final DEF R13 and R14 repeat byte for byte,
-stands at commit ca55a54); report excerpts are in ``placed_timing.txt``,
+The placed picture of P4 is ``placed.png`` and the routed picture of R18
+``routed.png`` (R17's stands at commit b58965d, and R11's, whose final DEF R13 and R14 repeat byte for byte,
+at commit ca55a54); report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

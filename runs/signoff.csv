@@ -3,16 +3,16 @@ beaumaris,bench_calendar_latency_cycles,5
 beaumaris,bench_host_rate_pct,99.79
 beaumaris,bench_workload_from_ns,171806
 beaumaris,bench_workload_to_ns,354066
-beaumaris,cell_area_um2,1.33244e+06
+beaumaris,cell_area_um2,1.33212e+06
 beaumaris,core_area_um2,4.62822e+06
 beaumaris,die_area_um2,8.24838e+06
 beaumaris,excepted_endpoints,14782
 beaumaris,exceptions,11
-beaumaris,hold_slack_ns,0.044296
+beaumaris,hold_slack_ns,0.031666
 beaumaris,max_delays_ns,26.085
 beaumaris,period_ns,8.695
-beaumaris,power_mw,229.441
-beaumaris,setup_slack_ns,0.102379
+beaumaris,power_mw,229.407
+beaumaris,setup_slack_ns,0.1172
 beaumaris,synth_cells,52797
 beaumaris,timed_endpoints,47051
-beaumaris,wire_length_um,5.01895e+06
+beaumaris,wire_length_um,4.88998e+06

@@ -8,35 +8,31 @@ it receives back into frames that leave for the host once fabric time has
 passed their stamp. The chip is laid out flat with its pad ring (82 pads, an
 84-pin QFN), nine SRAMs and a 115 MHz core clock.
 
-<img src="runs/routed_small.png" width="400" alt="routed chip, run R17">
+<img src="runs/routed_small.png" width="400" alt="routed chip, run R18">
 
-This is release 1.6 (doc/release.rst). Its layout and sign-off figures come
-from run R17, the closing run: one `make signoff THREADS=8 ROUTE_THREADS=12
-JOBS=12` on a fresh clone of commit 2b23721 with an empty `build/`, 213
-minutes with other runs on the machine (record `runs/closing_r17.rst`,
-excerpts `runs/final/`, full-size picture `runs/routed.png`). Its sign-off
-run S17 ended **SIGNOFF PASS**: every group of the sign-off command passes,
-and none of its checks is on the pending list.
+This is release 1.7 (doc/release.rst). Its layout and sign-off figures come
+from run R18, the closing run: one `make signoff THREADS=8 ROUTE_THREADS=12
+JOBS=12` on a fresh clone of commit f28323e with an empty `build/`, 220
+minutes with a CI dry run on the machine for part of it (record
+`runs/closing_r18.rst`, excerpts `runs/final/`, full-size picture
+`runs/routed.png`). Its sign-off run S18 ended **SIGNOFF PASS**: every group
+of the sign-off command passes, and none of its checks is on the pending
+list. `make signoff` exited with status 0: every project measurement, the
+pad list and the hand-off views pass as well, the soft reset assertion
+check among them, which R17 missed at one SRAM. `signoff/pending` has no
+row.
 
-The design is not signed off: every project measurement must pass as well,
-and `make signoff` exited with status 2 (its recipe with 1), since one check
-of the soft reset assertion measurement misses at slow, with a project row in
-`signoff/pending`. R17 carries the RTL change that isolates the running
-side of each soft reset from the edge at which the reset's source register
-rises (design review, cases R9 to R11, R14, R15): no reset event now reaches
-a register that it leaves running, at any corner, where R14's core,
-transmit and host receive events reached them up to 3.5 ns late. What is
-left is the core soft reset's check at one SRAM that it resets: its clear
-reaches `rbank_ram1`'s enable pins 1.478 ns after the next edge's setup,
-behind two hold delay cells on the enable register's output. Every other
-measurement passes.
-
-Commits 71baa7a and 6eb3cd3, after R17's, add a bench case to run
-`reset_soft`, `make isolation-check` (the core reset isolation seen inside
-the register file) and its CI target; the sign-off's function groups were
-run again on that bench (run F17 in `runs/closing_r17.rst`). The RTL,
-constraints and flow are R17's. The other later commits change documents,
-README and runs/ only.
+R18 changes the flow only, against R17: buffers and delay cells on the way
+to an SRAM pin now join the pin-edge fence as whole strings, where R17's
+legal placement had put the first of two hold cells on `rbank_ram1`'s
+enable 240 um from the pin; and a step of the repair stages on extracted
+wires sizes the weak drivers of the reset's asserting path to the SRAM
+enables, which the flow's timer does not otherwise see. The core soft
+reset's clear now reaches `rbank_ram1`'s enable pins 1.264 ns before the
+next edge's setup at slow (R17: 1.478 ns after it). The RTL and constraints
+are R17's; the bench is that of 71baa7a (run F17), now run by the whole
+sign-off. The commits after f28323e change documents, README, runs/ and
+`signoff/pending` (its one row removed) only.
 
 ## Targets and results
 
@@ -44,43 +40,43 @@ Targets are the specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
 (minimum RC). The design is one flat level, so its flat timing is the
-sign-off timing itself. All figures are from run R17 at commit 2b23721 and its
-sign-off S17 (`runs/closing_r17.rst`).
+sign-off timing itself. All figures are from run R18 at commit f28323e and its
+sign-off S18 (`runs/closing_r18.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.102 ns slow (host receive queue's read pointer into the segmenter), +2.382 typical, +3.263 fast (worst of setup and recovery) | S17 |
-| hold, func | not negative | +0.225 ns slow, +0.112 typical, +0.044 fast | S17 |
-| setup / hold, shift (25 MHz) | not negative | setup +1.628 ns, hold +0.044 ns | S17 |
-| recovery and removal | not negative | met | S17 |
-| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S17 |
-| clock-pin slew at typical | 150 ps | met | S17 |
-| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.085 ns slow, 1.965 typical, 1.323 fast | `make measure`, R17 |
-| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.460 ns slow, 0.312 typical, 0.213 fast | `make measure`, R17 |
-| hold buffers | under 8 % of cell area | 2.97 % | `make measure`, R17 |
-| utilisation, keep-out included | 53 % (within half a point) | 53.22 % (sign-off's `utilisation_pct` the same) | `make measure`, S17 |
-| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S17 goals |
-| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S17 |
-| static IR drop | 3 % per rail | 0.74 % VDD, 0.71 % VSS | S17 |
-| DC current density | technology LEF limits | worst 0.42 of the limit (Metal1) | `make measure`, R17 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R17 |
-| standard cells | ceiling 92,000 | 49,386 logic cells, 70,326 placed; 1,332,441 um2 | S17, R17 |
-| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R17 |
-| power (typical, workload run) | recorded | 229.4 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S17 |
-| antenna | kit rules | no violation | S17 |
-| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S17 |
-| host rate (bench) | at least 99 % of line rate | 99.79 % | S17 |
-| calendar latency (bench) | at most 5 core cycles | 5 | S17 |
-| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.5 %; 26 of 30 caught, control 17 of 20 (S17; F17 on the new bench the same) | S17, F17 |
-| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow +0.020 ns (+0.102 without fill), every mode and corner met; three pins over a capacitance limit at slow with the fill grounded | `make measure`, R17 |
-| soft reset assertion | each soft reset's asserting edge inside one period at registers it leaves running | no running register reached by any event at any corner; the measurement's check at the SRAMs that an event resets misses at slow: core soft reset at `rbank_ram1`'s enable pins -1.478 ns; typical and fast met | `make measure`, R17 |
-| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R17 |
-| pad list | as placed | no difference against the final DEF | `make pad-list`, R17 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S17 |
+| `clk_core` setup, func | 8.695 ns (115 MHz) | +0.117 ns slow (core soft reset register into the segmenter's `close_word`), +2.459 typical, +3.305 fast (worst of setup and recovery) | S18 |
+| hold, func | not negative | +0.139 ns slow, +0.089 typical, +0.032 fast | S18 |
+| setup / hold, shift (25 MHz) | not negative | setup +1.563 ns, hold +0.032 ns | S18 |
+| recovery and removal | not negative | met | S18 |
+| transmit pins, port skew | 4.5 ns into 10 pF; 0.5 ns | met | S18 |
+| clock-pin slew at typical | 150 ps | met | S18 |
+| `clk_core` insertion delay | at most 3.5 ns from the pad | 3.130 ns slow, 1.989 typical, 1.335 fast | `make measure`, R18 |
+| `clk_core` skew, flops and SRAM clock pins | at most 0.6 ns | 0.483 ns slow, 0.327 typical, 0.222 fast | `make measure`, R18 |
+| hold buffers | under 8 % of cell area | 2.96 % | `make measure`, R18 |
+| utilisation, keep-out included | 53 % (within half a point) | 53.22 % (sign-off's `utilisation_pct` the same) | `make measure`, S18 |
+| die, core | square, die at most 8.25e6 um2 | die 2872 x 2872 um (8.248e6 um2), core 2151.84 x 2150.82 um | S18 goals |
+| slew, capacitance, fanout | Liberty limits | no pin over, at every corner in both modes | S18 |
+| static IR drop | 3 % per rail | 0.74 % VDD, 0.71 % VSS | S18 |
+| DC current density | technology LEF limits | worst 0.42 of the limit | `make measure`, R18 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 faults | `make measure`, R18 |
+| standard cells | ceiling 92,000 | 49,386 logic cells, 70,248 placed; 1,332,120 um2 | S18 |
+| scan | eight chains on host pins | eight chains, flush passes on the final netlist | `make measure`, R18 |
+| power (typical, workload run) | recorded | 229.4 mW, of which 142.8 mW in the pads; an estimate from zero-delay activity over the whole 1.56 ms workload run | S18 |
+| antenna | kit rules | no violation | S18 |
+| DRC, LVS | clean | DRC no marker, LVS passes, routing check passes | S18 |
+| host rate (bench) | at least 99 % of line rate | 99.79 % | S18 |
+| calendar latency (bench) | at most 5 core cycles | 5 | S18 |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | lines 97.7 %, branches 96.6 %; 26 of 30 caught, control 17 of 20 | S18 |
+| metal fill in the extraction | slack not negative with the fill grounded (an upper bound) | func setup at slow +0.006 ns (+0.117 without fill), every mode and corner met; nine pins over a slew limit at slow in each mode with the fill grounded | `make measure`, R18 |
+| soft reset assertion | each soft reset's asserting edge inside one period at registers it leaves running, and at the enables of the SRAMs it resets | 36 of 36 event and corner checks pass; no running register reached; core soft reset at the SRAM enables +1.264 ns slow (`rbank_ram1`), +4.227 typical, +5.724 fast | `make measure`, R18 |
+| hand-off views | read back | every view, the Liberty as a max and min pair per corner | `make views`, R18 |
+| pad list | as placed | no difference against the final DEF | `make pad-list`, R18 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S18 |
 
-S17 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
+S18 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
 (figures in `runs/signoff.csv`). The measurement scripts ran in the same `make
-signoff` on S17's parasitics and were each seen to fail on a bad input (`make
+signoff` on S18's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
 `N_FQ`, the number of scheduled flow queues, is 32: the first synthesis gave
@@ -97,48 +93,36 @@ since, with its reason and the run or test that showed it.
 
 ## Closed and open
 
-Closed in R17 against R14:
+Closed in R18 against R17:
 
-- Soft reset isolation (design review, cases R9 to R11, R14 and R15): at
-  slow the asserting edges of the core, transmit and host receive soft
-  resets and of a lost host clock reached registers that they leave
-  running, up to 3.5 ns after the next clock edge. The running side now
-  ignores the resetting side from the edge at which the reset's source
-  register rises, gated by that register (`runs/reset_isolation.rst`; the
-  design plan's RTL freeze table). On R17's routed layout no event reaches
-  a running register at any corner. A review of the change found two cases
-  that it then fixed and two that stay open (R16, R17).
-- Clock tree: run R16, the first layout of that change, missed the
-  `clk_core` skew target (0.698 ns) and the fanout limit at one clock buffer.
-  The tree stage had balanced its branches on the platform's clock wire
-  figures, near Metal2's, which put the register branch's long feeders
-  0.11 ns slow against the gate branch; it now estimates clock wires at
-  Metal4's figures, fills a tap only to the fanout limit, and keeps a
-  narrower leaf window. R17: skew 0.460 ns and insertion 3.085 ns at slow
-  (`runs/clock_tree_estimates.rst`).
+- Soft reset assertion at the SRAMs (the pending row
+  `reset_assert_one_period`, now removed): at slow in R17 the core soft
+  reset's clear reached `rbank_ram1`'s enable pins 1.478 ns after the next
+  edge's setup. Cause: the enable register's output passed two hold delay
+  cells; the second drove `A_MEN` and joined the pin-edge fence, the first
+  drove only the second, joined no fence, and was placed 240 um away beyond
+  the fence, so the enable register and that cell each drove a long
+  wire. Fix in the flow (`runs/closing_r18.rst`): a cell whose loads lie in
+  one fence and include a member of a string towards an SRAM pin joins the
+  fence, in passes until none joins, and a step of the eco and route repair
+  stages sizes the weak drivers of the asserting path to the SRAM enables
+  (timed with the clear arcs on). R18: +1.264 ns at `rbank_ram1` and at
+  worst, every event and corner passes. Attempts on this check: the
+  isolation change on R16's layout, the same change with the new clock tree
+  in R17 (missed), and this change in R18 (met).
+- F17 ran apart from S17: S18 ran the bench of 71baa7a in the whole
+  sign-off, `gatesim` included.
 
-Held in R17: the metal fill kept clear of clock and late nets (R14,
-`runs/fill_kept_clear.rst`), mutant 15 (R13), the electrical fixes of R11
-(`runs/closing_r11.rst`), the calendar pause fix and the Liberty pairs of
+Held in R18: the soft reset isolation and the clock tree of R17
+(`runs/closing_r17.rst`), the metal fill kept clear of clock and late nets
+(R14, `runs/fill_kept_clear.rst`), mutant 15 (R13), the electrical fixes of
+R11 (`runs/closing_r11.rst`), the calendar pause fix and the Liberty pairs of
 R10 (`runs/closing_r10.rst`) and the setup, clock-pin slew, SRAM pin slew,
 NW.b and Liberty `rst_n` fixes of R9 (`runs/closing_r9.rst`). `make
 xcheck`, `make iqm-check` and `make isolation-check` pass.
 
 Open:
 
-- Soft reset assertion (row `reset_assert_one_period`): the measurement also
-  checks that an event's clear settles at the enable pins of the SRAMs that
-  it resets within one period. At slow the core soft reset's clear reaches
-  `rbank_ram1`'s enable pins 1.478 ns after the next edge's setup: the
-  enable register's output passes two hold delay cells (2.8 ns) on the way
-  to `A_MEN`, behind a reset fan-out of 3.0 ns from `reset_release_eqm`.
-  The same check read +0.650 ns in R14 and +1.185 ns in R16 (whether their
-  layouts had delay cells on that path was not read). Not tried: hold repair kept
-  off the SRAM enable paths, or a shorter reset fan-out to the pin
-  registers. Attempts on the reset assertion so far: the isolation change
-  on R16's layout (every event passed on the flow's extraction; its clock
-  tree missed), and the same change with the new clock tree in R17 (this
-  check misses).
 - Control mutant 90 (the isolation term of the flow-table arbiter's
   segmenter grant) survives the sign-off's mutant runs, inside the bar
   (control 17 of 20): they see only the ports, where its one extra access
@@ -149,6 +133,11 @@ Open:
   while the link transmitters and the flush request on `clk_tx` keep running
   and read them without a gate; the measurement times `clk_core` registers
   only. Found by the review of the isolation change; open, no test.
+- Review case R17: in test mode the host receive isolation is masked by
+  `test_mode` while the core and transmit isolations are not, so a CONTROL
+  write in test mode gates counters, STATUS and the flush request without
+  resetting anything. Not changed (every clock is `clk_core` in test mode,
+  and the specification promises only scan there); no test.
 - Review case R8: `rst_n` can send a calendar write in flight to another
   entry. The proposed change (no reset on the calendar wrappers' address
   and data pin registers) was tried in run R12, which missed setup at slow
@@ -173,24 +162,25 @@ Weaknesses:
   fitted on two layouts (R14 and R16); its leaf window and SRAM lead come
   from trials on R16's placement (`runs/clock_tree_estimates.rst`). On R17
   the step from the stage's estimate to the sign-off's extraction was
-  +0.076 ns of skew (0.384 to 0.460 ns). The repair on the final routes
+  +0.076 ns of skew (0.384 to 0.460 ns); R18 reads 0.483 ns at slow. The repair on the final routes
   routes the whole design again, clock nets included, and the clock routes
   are not held fixed in that stage (`runs/closing_r11.rst`, section on the
   skew).
-- The last round of the repair on the final routes runs once. In R11 and
-  R13, R14 and R17 it left no pin over a limit, but a later layout could need a second
+- The last round of the repair on the final routes runs once. In R11,
+  R13, R14, R17 and R18 it left no pin over a limit, but a later layout could need a second
   round.
-- Setup at slow has 0.102 ns of margin in R17 (the host receive queue's
+- Setup at slow has 0.117 ns of margin in R18 (the core soft reset
+  register into the segmenter), 0.102 ns in R17 (the host receive queue's
   read pointer into the segmenter) and 0.065 ns
   in R13 and R14 (the ingress queue manager's pop). In R12 an RTL change
   elsewhere moved synthesis enough to leave the pop path 0.231 ns short
   (`runs/trial_r12.rst`), so the margin depends on how synthesis happens to
   fall.
-- The bench's runs take 78 s together in S17, against the 40 s that
+- The bench's runs take 79 s together in S18, against the 40 s that
   sign-off asks for (a note, not a failure).
-- With the fill grounded in the extraction (an upper bound), three pins go
-  over their capacitance limit at slow in R17 (R14: two over a slew and four
-  over a capacitance limit); `measure-fill` judges slack only, and the
+- With the fill grounded in the extraction (an upper bound), nine pins go
+  over a slew limit at slow in each mode in R18 (R17: three over a
+  capacitance limit; R14: two over a slew and four over a capacitance limit); `measure-fill` judges slack only, and the
   keep-out selects nets by setup slack, not by their margin to those limits
   (`runs/fill_kept_clear.rst`).
 - The fill's slack limit of 1.0 ns was set on R13's layout, where endpoints
@@ -206,9 +196,15 @@ Weaknesses:
   required), never the segmenter's frame-start read. Its Verilator build
   waives ASSIGNIN for the kit's pad models, and its two builds add about
   30 minutes to `make test` at one job.
-- F17, the function groups (lock, design, bench, coverage, mutants) on the
-  bench of 71baa7a, ran apart from S17; `gatesim` has not run that bench,
-  and no single `make signoff` has run it with R17's layout.
+- The sizing step of the asserting path sized no cell in R18 (no path
+  under its margins after the fence change); it was seen to size cells only
+  in trial T9 and in a test of the eco stage's steps on R17's database. In
+  the global route stage the resizer stopped with EST-0104 after it
+  (R18's first start, trials T10 and T11), so it runs only on extracted
+  wires; why the resizer stops there was not established.
+- The pin-edge fences now fill to about 0.6 of their area in the global
+  route stage's database (R17: about 0.53); their depth was set for a fill
+  of 0.45.
 - After a transmit soft reset, the first granted cell came exactly LEAD + 1
   slots after the first header in one phase of a scratch sweep
   (`runs/mutant_probes.rst`, mutant 22). That meets the specification's
