@@ -20,7 +20,7 @@ of the sign-off command passes, and none of its checks is on the pending
 list. `make signoff` exited with status 0: every project measurement, the
 pad list and the hand-off views pass as well, the soft reset assertion
 check among them, which R17 missed at one SRAM. `signoff/pending` has no
-row.
+row, and the design is signed off.
 
 R18 changes the flow only, against R17: buffers and delay cells on the way
 to an SRAM pin now join the pin-edge fence as whole strings, where R17's
