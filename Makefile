@@ -26,6 +26,7 @@ include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
 include tests/isolation/isolation.mk
 include flow/views.mk
+include eco/eco.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command with
 # its figures recorded in runs/signoff.csv, then the measurements that it does

@@ -415,6 +415,92 @@ The SRAM BIST ports are held inactive in every mode and ``A_DLY`` is tied to
 1.
 
 
+Changes after release 1.7 (ECO 1)
+---------------------------------
+
+Four review cases change what the chip does (design review, cases R8, R13,
+R16 and R17). Release 1.7 is signed off, so they are made as an ECO on its
+final database: release 1.7's RTL, bench, constraints and flow scripts stay
+as they are, the RTL and bench changes are patches in ``eco/``, and the
+placement and clock tree are kept. The outcomes at the ports are in the
+interface specification, sections Resets and Test mode; this section gives
+the structure.
+
+Calendar pin registers (R8). The address and write-data pin registers of
+``cal_ram0`` and ``cal_ram1`` take no reset. ``rst_n`` then reaches only the
+enable, write and read-enable registers and the masks, so a calendar write
+held in the pin registers when ``rst_n`` falls either completes at its own
+entry with its own data or does not happen, and no clear can move it to
+another entry or land it part cleared. The one window left is the
+macro's own: an enable that clears inside ``A_MEN``'s setup and hold window
+of the edge, about 0.7 ns of the cycle at slow, leaves that one entry
+undefined. In the layout this is a reconnection of those registers' reset
+pins to a tie, with no new logic.
+
+SPI request toggle (R13). The request toggle on ``spi_sclk`` takes the SPI
+core side's reset (``rst_n`` through the ``clk_core`` synchroniser and the
+SPI release flop) in place of ``rst_n`` itself. It therefore stays at 0
+until the core side has left reset, and a read or write whose request edge
+comes earlier raises no request: the read returns all ones, as the core
+side's held read data are all ones after ``rst_n``, and the write is not
+made. The held address, data and direction keep ``rst_n``: they are loaded
+whatever the toggle does. The toggle's release is asynchronous to
+``spi_sclk``; at a request edge inside its recovery window the toggle flips
+or does not, and either value is a complete request or none, since the
+fields it announces were loaded long before. In the layout this is one
+reset pin moved to another existing net.
+
+Transmit queues in a core soft reset (R16). The read side of each link's
+transmit queue and the link transmitter are on ``clk_tx``; the core soft
+reset comes from CONTROL[0], a ``clk_core`` register. In release 1.7 the core
+group flop cleared the queues' read sides asynchronously in mid ``clk_tx``
+cycle while the link transmitters and the slot timer's flush request, reset
+only by the transmit reset, kept reading them. The change brings the reset
+into ``clk_tx`` first and clears the read sides from there:
+
+* ``tfi_clkrst`` passes the condition that raises the core and transmit
+  group, CONTROL[0] or CONTROL[1] (masked in test mode), through a two-stage
+  synchroniser on ``clk_tx``, reset by ``rst_n`` only. Its output,
+  ``isolate_tx``, is a ``clk_tx`` level that rises two or three ``clk_tx``
+  edges after the write of CONTROL and falls as many after the bit clears.
+* Each link transmitter takes its queue as empty while ``isolate_tx`` is
+  high: no tag and no data at the head, no read, and the empty flag it gives
+  the slot timer is raised. A cell being sent then stops (the rest of its
+  slot carries scrambled zeros), and the next slot begins with the broken
+  framing pattern, as for any cut cell.
+* A ``clk_tx`` flop takes ``isolate_tx`` one edge later, and the read sides'
+  reset is asserted from it and released through a reset synchroniser on
+  ``clk_tx``, so the read sides clear only at ``clk_tx`` edges and only
+  while the transmitters already ignore them. ``rst_n`` still asserts it
+  asynchronously, as it does every reset.
+* The transmit queues' storage takes no reset. The write side's clear (on
+  ``clk_core``, one core cycle after CONTROL) then changes only the write
+  pointer, which reaches the read side through its Gray synchroniser, and
+  not the entries, which the read side reads without a synchroniser. The
+  pointer cannot be seen on the read side before ``isolate_tx``: the
+  synchroniser's input changes a whole core cycle before the pointer's, so
+  any ``clk_tx`` edge that takes the pointer's change also takes the
+  isolation, and both are seen after the same edge at the latest.
+* The host transmit output side keeps its reset as before: the whole of its
+  ``clk_tx`` side clears together and nothing running reads it.
+
+A transmit reset alone resets the transmitters and the slot timer's flush
+request directly, as before; their queues' read sides clear two or three
+``clk_tx`` cycles later through the new path, while the transmitters are
+still in reset. After either reset the read side leaves reset about one
+``clk_tx`` cycle after the isolation ends and finds its queue empty; cells
+written meanwhile are read in order once it is out. The new crossing is the
+synchroniser from CONTROL into ``clk_tx``. In the layout the new flops (two
+synchroniser stages and the reset flop) join existing ``clk_tx`` leaves
+beside the slot timer, and each link gets the gate on its empty flag.
+
+Test mode (R17). CONTROL's soft-reset bits do not set while ``test_mode`` is
+1: a write of CONTROL in test mode changes nothing. Soft resets reset
+nothing in test mode already, so the isolations that follow CONTROL (core,
+transmit and host receive) now stay off there too, and no gate is left that
+a CONTROL write could close without a reset.
+
+
 Floorplan
 =========
 
