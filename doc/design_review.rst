@@ -190,10 +190,17 @@ worked through cycle by cycle. The findings and what became of each:
        flops at different times, so a clock edge between them could write a
        calendar entry that a reset is meant to keep.
      - medium
-     - Not changed. The core soft reset holds: its asserting edge clears the
+     - Changed in release 1.8, the first ECO on release 1.7 (design plan,
+       section Changes after release 1.7): the address and write-data pin
+       registers of ``cal_ram0`` and ``cal_ram1`` take no reset, so a write
+       held there when ``rst_n`` falls is made whole at its own entry or
+       cancelled by the enables; the RAM's own setup and hold window on
+       ``A_MEN`` is left. In the layout the 82 reset pins are moved to tie
+       cells, without resynthesis. Before (release 1.7): the core soft reset
+       held: its asserting edge cleared the
        enables of every wrapper it reaches inside one period at all three
        corners (worst setup slack +0.650 ns, hold +1.531 ns), and no calendar
-       write can be in flight when it starts. ``rst_n`` does not: at
+       write can be in flight when it starts. ``rst_n`` did not: at
        ``cal_ram0`` its clear can reach an address pin 1.3 ns before the
        enables, so a write held in the pin registers when ``rst_n`` falls in a
        window of up to 2.40 ns (27.6 % of the period, slow corner) goes to an
@@ -205,10 +212,16 @@ worked through cycle by cycle. The findings and what became of each:
        their reset: the wrappers' enables already cancel any write their
        clear could move, and without it a write whose last edge comes just
        after ``rst_n`` rises would be executed.
-     - ``make measure-reset-assert`` on run R11 (b8aebaa) at three corners,
-       run record Review cases R3 and R8; open: the RTL change, which run
-       R12 tried and which missed setup at slow by 0.231 ns there (run
-       record of R12)
+     - ``make measure-reset-calendar``, failing first: on release 1.7's
+       database (run R18) with the sign-off's parasitics it fails at three
+       corners, 36 address and 128 data pins reached by a clear, windows
+       1.654 ns (address) and 1.936 ns (data, 22.3 % of the period) at slow,
+       1.028 and 1.176 ns typical, 0.675 and 0.753 ns fast; on the ECO's
+       database it must find no address or data pin reached (run record
+       ECO 1). Before: ``make measure-reset-assert`` on run R11 (b8aebaa) at
+       three corners, run record Review cases R3 and R8; the RTL change with
+       resynthesis, tried in run R12, missed setup at slow by 0.231 ns there
+       (run record of R12)
    * - R9
      - A core soft reset asserts in the cycle in which a resequencer
        write-back to flow ``f`` is granted. The units' clears reach the flow
@@ -330,11 +343,19 @@ worked through cycle by cycle. The findings and what became of each:
        address at 0 through the address edges, so it is ignored, as the
        specification asks.
      - low
-     - Not changed. Proposed: the core side takes a request toggle that has
-       flipped before its release as already acknowledged.
-     - found by reading the RTL in the review of the change proposed for R8; the
-       ``reset_cases`` sweep places ``rst_n`` around the request edges but
-       not 17 to 26 ns before them; open, no test
+     - Changed in release 1.8 (ECO 1): the request toggle takes the SPI core
+       side's reset in place of ``rst_n``, so it stays at 0 until the core
+       side has left reset, and a request edge before that raises no
+       request: the read returns all ones and the write is not made. A
+       request edge that meets the release is taken whole or not at all,
+       since the held address, data and direction keep ``rst_n``. In the
+       layout one reset pin moves to an existing net. (The proposal first
+       made, to take a toggle that had flipped before the release as
+       acknowledged, needed new logic in the core side.)
+     - bench case ``r13`` of the ECO's bench (``make eco-fail-first`` runs
+       it on release 1.7's RTL, where it fails, and ``make eco-bench-cases``
+       on the ECO's, where it passes); found by reading the RTL in the review
+       of the change proposed for R8
    * - R14
      - A core soft reset asserts. The register file takes values from units
        in reset: the calendar's shadow port ready and read return, the link
@@ -385,18 +406,118 @@ worked through cycle by cycle. The findings and what became of each:
        register. ``make measure-reset-assert`` times ``clk_core`` registers
        only and does not show these paths.
      - medium
-     - Not changed; the case was there before the isolation changes. At
-       worst a spurious flush or an early flush end while the core is in
-       reset; whether that can be seen at the ports was not decided.
-     - found by a review of the isolation changes (RTL read, no run); open,
-       no test
+     - Changed in release 1.8 (ECO 1), design plan, section Changes after
+       release 1.7: the condition of the core and transmit group passes a
+       two-stage synchroniser into ``clk_tx`` (``isolate_tx``); from it each
+       link takes its queue as empty, and the queues' read sides are cleared
+       from a ``clk_tx`` flop one edge later; the queues' entries take no
+       reset. What the links send is in the interface specification,
+       section Resets. In the layout five new ``clk_tx`` flops join existing
+       leaves, each link gets the gate on its empty flag, and 640 reset pins
+       of the entries move to tie cells. Reviewed before the change landed
+       (cases R18 to R22 below).
+     - ``make measure-reset-tx``, failing first: on release 1.7's database
+       (run R18) the core soft reset's clear reaches 62 inputs of running
+       ``clk_tx`` registers at every corner (15 in each link transmitter,
+       ``flush_clear`` and ``flush_wanted`` in the slot timer), the earliest
+       6.400 ns after the ``clk_core`` edge at slow, through the queues'
+       entries and read sides; on the ECO's database only the new
+       synchroniser's first stage may be reached (run record ECO 1). Bench
+       case ``r16`` of the ECO's bench at the link pins (RTL: it passes on
+       both releases, since the race needs delays); the gate-level
+       simulation with SDF delays of ``tests/gate_sdf`` (run record ECO 1).
+       Found by a review of the isolation changes
    * - R17
      - In test mode the host receive isolation is masked by ``test_mode``
        while the core and transmit isolations are not, so a CONTROL write in
        test mode gates counters, STATUS and the flush request without
        resetting anything.
      - low
-     - Not changed: every clock is ``clk_core`` in test mode, the gating is
-       synchronous there, and the specification promises only scan in test
-       mode.
-     - found by the same review; no test
+     - Changed in release 1.8 (ECO 1): CONTROL's soft-reset bits do not set
+       while ``test_mode`` is 1, so a CONTROL write in test mode changes
+       nothing, and no isolation is left that it could close (interface
+       specification, section Test mode).
+     - bench case ``r17`` of the ECO's bench, in test mode (fails on release
+       1.7's RTL in ``make eco-fail-first``, passes on the ECO's); found by
+       the same review
+
+Review of the transmit queue change (ECO 1)
+===========================================
+
+The structure for case R16 (design plan, section Changes after release 1.7)
+was given, with the requirements and release 1.7's RTL, to a review that had
+not seen it, before the RTL patch was applied. It worked timed sequences of
+``clk_core`` and ``clk_tx`` edges through the core soft reset in each phase
+of a slot (framing nibble, an on-time cell, its last nibbles, a later tag at
+the head, a late head, skipping a cut cell, an empty queue) and of a flush
+(about to begin, raised, acknowledged, draining, at its end, a new event
+during the reset), the transmit reset with it in the same write and each
+during the other, the first slot after release, ``rst_n`` and test mode, and
+ran a zero-delay model of one link with 3,000 resets at random phases (no
+garbage cell, no cell in a wrong slot, no duplicate, no stuck link). Every
+slot and flush phase passed; a flush may end during the core reset, on an
+acknowledge given before it and with the queues empty. These cases were
+found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - In test mode the read sides' reset synchroniser is bypassed, so a
+       source of ``rst_n`` and the new reset flop alone would let scan shift
+       data reset the four queues' read sides and break the chains through
+       them.
+     - medium
+     - The source is ``rst_n & (test_mode | ~isolate_tx_late)``, as for
+       every other reset group, so only ``rst_n`` reaches the read sides in
+       test mode (as the RTL patch has it).
+     - scan flush on the ECO's final netlist (``make measure``, run record
+       ECO 1)
+   * - R19
+     - ``clk_tx`` stops during a core soft reset: the read sides now clear
+       only at ``clk_tx`` edges while the write sides clear on ``clk_core``,
+       so when the clock returns up to two edges pass before the isolation,
+       and stale entries can be read and sent.
+     - low
+     - The interface specification (Resets, Minimum lengths) states it: the
+       forwarded link clocks stop with ``clk_tx``, and the far end hunts again
+       before it takes a cell. No structural change.
+     - reasoning only; no test
+   * - R20
+     - A transmit reset alone: the transmitters are cleared directly, in mid
+       ``clk_tx`` cycle, while their queues' read sides run two or three more
+       edges before their own clear, so a read pointer can step on a read
+       enable that changed in mid cycle.
+     - none
+     - Not needed: nothing reads the read side in those cycles (the
+       transmitters are in reset), and its clear follows before release.
+     - reasoning; ``make measure-reset-tx`` counts those registers as
+       cleared by the event
+   * - R21
+     - The queues' entries now run through the core reset. If the write
+       side's clear reached their write enables after the next ``clk_core``
+       edge's setup, a spurious write could land in an entry that the
+       transmitter still reads before the isolation.
+     - medium
+     - None beyond the timing rule: the write side's clear must reach the
+       entries' enables inside one period.
+     - ``make measure-reset-assert`` on the ECO's database, where the entries
+       are running registers of the core soft reset (run record ECO 1)
+   * - R22
+     - The isolation must be seen on the read side no later than the write
+       pointer's clear. This holds when the path from CONTROL into the new
+       synchroniser meets the crossing bound and the pointer's clear, a core
+       cycle later by construction, is slower than the clock skew between
+       them plus setup.
+     - low
+     - None: the clear leaves from the group flop a whole ``clk_core`` cycle
+       after CONTROL.
+     - crossings check of the ECO's sign-off (the synchroniser is a listed
+       crossing with its bound); ``make measure-reset-tx`` gives the
+       arrivals

@@ -921,11 +921,44 @@ No port accepts a transfer while the logic behind it is in reset:
   is out of reset. A read requested while it is in reset returns all ones,
   and a write is dropped. A frame whose ``spi_cs_n`` falls at the ready time
   or later is executed.
+* An SPI frame that ``rst_n`` meets goes on, since only ``spi_cs_n`` resets
+  the frame logic. After ``rst_n`` rises, the SPI core side leaves reset at
+  the third or fourth rising edge of ``clk_core`` (17 to 35 ns later). A
+  read whose request edge (the 24th rising edge of ``spi_sclk``) comes
+  before that returns all ones, and a write whose 64th rising edge comes
+  before that is not made. A request edge that meets the release is taken
+  or not, so the read returns the register's value or all ones, and the
+  write is made whole or not at all.
 * While the transmit domain is in reset, links send 0 and the host transmit
   port is idle.
 
+A calendar write held in a calendar RAM's pin registers when ``rst_n`` falls
+is made whole, at its own entry and with its own data, or is not made at
+all, and no other entry changes. The one exception is a fall of ``rst_n``
+whose clear reaches the RAM's write enable inside the RAM's own setup and
+hold window of the clock edge that would make the write: that one entry is
+then undefined.
+
+The link transmitters are in the transmit domain and keep running through a
+core soft reset, while the transmit queues behind them are cleared. A cell
+being sent when CONTROL[0] is written carries on for at most three more
+``clk_tx`` cycles after the core clock edge that writes the bit. From the
+fourth rising edge of ``clk_tx`` after that edge at the latest, the rest of
+its slot carries scrambled zeros; a cell whose slot starts in those cycles is
+started and cut the same way. The next slot starts with the broken
+framing pattern, and the links then send idle cells until granted cells
+follow the release, as after ``rst_n``. A link that is sending an idle cell
+goes on with idle cells. A transmit restart (see Calendar) that is under way
+when the core reset starts may end while the core is in reset. The engine
+then restarts after the core reset as after any core reset.
+
 Minimum lengths. Every flop takes its domain's reset at an asynchronous reset
-pin, so assertion needs no clock. The length is set by what must be cleared
+pin, so assertion needs no clock. The one exception is the read side of the
+transmit queues in a core or transmit soft reset: it is cleared at ``clk_tx``
+edges, two to four of them after the write of CONTROL, so that the running
+link transmitters never see it change in mid cycle. With ``clk_tx`` stopped it
+is cleared once the clock runs again; the forwarded link clocks are stopped
+with it, and the far end hunts again before it takes a cell. The length is set by what must be cleared
 before the release.
 
 * ``rst_n``: at least 100 ns. Each domain releases through a two-stage
@@ -967,7 +1000,9 @@ Ready times, the earliest start of a transfer that is accepted:
    * - link transmit
      - the first slot boundary after release; the first header carries the
        broken pattern, and granted cells follow within LEAD + 1 slots
-     - as after ``rst_n``
+     - granted cells follow within LEAD + 1 slots of the first slot boundary
+       after release; after a transmit reset the first header carries the
+       broken pattern, after a core reset only when a cell was cut
 
 A transfer that starts in the first cycle after the ready time is accepted.
 
@@ -981,3 +1016,9 @@ test clock multiplexer and the reset synchronisers are bypassed. With
 ``host_rx_data[k]`` is the input and ``host_tx_data[k]`` the output of chain
 ``k``. The SRAM BIST ports are held inactive in every mode. In operation both
 pins are 0.
+
+A write of CONTROL while ``test_mode`` is 1 changes nothing. No soft-reset
+bit sets, so nothing that follows these bits in operation takes effect,
+neither a soft reset nor the isolation of a unit that comes with one (such as
+the SPI core side's drop of requests). In test mode only ``rst_n`` resets
+the chip.

@@ -480,19 +480,38 @@ into ``clk_tx`` first and clears the read sides from there:
   pointer cannot be seen on the read side before ``isolate_tx``: the
   synchroniser's input changes a whole core cycle before the pointer's, so
   any ``clk_tx`` edge that takes the pointer's change also takes the
-  isolation, and both are seen after the same edge at the latest.
+  isolation, and both are seen after the same edge at the latest. In the
+  RTL the entries' reset is tied off by a parameter of the queue rather than
+  left out: synthesis takes an array written without an asynchronous reset
+  as a memory and names its flops by entry and bit, while the layout is
+  matched by register name. In the layout the entries' reset pins, 160 per
+  link, are reconnected to ties, as the calendar pin registers' are.
 * The host transmit output side keeps its reset as before: the whole of its
   ``clk_tx`` side clears together and nothing running reads it.
 
 A transmit reset alone resets the transmitters and the slot timer's flush
 request directly, as before; their queues' read sides clear two or three
 ``clk_tx`` cycles later through the new path, while the transmitters are
-still in reset. After either reset the read side leaves reset about one
-``clk_tx`` cycle after the isolation ends and finds its queue empty; cells
-written meanwhile are read in order once it is out. The new crossing is the
-synchroniser from CONTROL into ``clk_tx``. In the layout the new flops (two
-synchroniser stages and the reset flop) join existing ``clk_tx`` leaves
-beside the slot timer, and each link gets the gate on its empty flag.
+still in reset. In those cycles a transmitter in reset still raises its
+queue's read enable, from the flush request that the transmit reset sets, so
+the read side may step while its write side is already in reset. That is
+not seen: the link sends 0 in reset, the write side's copy of the read
+pointer is held in reset, and the read side's clear removes the steps before
+either side leaves reset.
+
+After either reset the read side leaves reset three ``clk_tx`` edges after
+the isolation ends (the reset flop and the two stages of its synchroniser)
+and finds its queue empty; cells written meanwhile are read in order once it
+is out. The core and transmit bits are combined ahead of the synchroniser.
+Where one bit falls on the core edge at which the other rises, the
+synchroniser may take one low sample, and the isolation then falls for one
+``clk_tx`` cycle; the read sides stay in reset through it (the reset flop's
+release reaches only the first stage of their synchroniser before the
+isolation returns) and read as empty. The new crossing is the synchroniser
+from CONTROL into ``clk_tx``. In the layout the new flops (two synchroniser
+stages, the reset flop and the two stages of the read sides' reset
+synchroniser, five in all) join existing ``clk_tx`` leaves beside the slot
+timer, and each link gets the gate on its empty flag.
 
 Test mode (R17). CONTROL's soft-reset bits do not set while ``test_mode`` is
 1: a write of CONTROL in test mode changes nothing. Soft resets reset

@@ -3,7 +3,9 @@
 
 IQM_OUT := build/iqm
 IQM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-IQM_SOURCES := tests/iqm/iqm_check_tb.sv rtl/tfi_iqm.sv rtl/tfi_sram_512x64.sv \
+# The RTL folder, for a patched copy: make iqm-check IQM_RTL_DIR=COPY/rtl IQM_OUT=FOLDER
+IQM_RTL_DIR ?= rtl
+IQM_SOURCES := tests/iqm/iqm_check_tb.sv $(IQM_RTL_DIR)/tfi_iqm.sv $(IQM_RTL_DIR)/tfi_sram_512x64.sv \
     $(IQM_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(IQM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: iqm-check iqm-check-selftest

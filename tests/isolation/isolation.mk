@@ -3,7 +3,9 @@
 
 ISOLATION_OUT := build/isolation
 ISOLATION_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ISOLATION_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL folder, for a patched copy: make isolation-check ISOLATION_RTL_DIR=COPY/rtl ISOLATION_OUT=FOLDER
+ISOLATION_RTL_DIR ?= rtl
+ISOLATION_RTL = $(patsubst rtl/%,$(ISOLATION_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ISOLATION_MODELS := $(ISOLATION_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(ISOLATION_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(ISOLATION_KIT)/sg13g2_io/verilog/sg13g2_io.v \
@@ -31,13 +33,13 @@ $(ISOLATION_OUT)/design/bench: $(ISOLATION_DEPENDS)
 	$(call isolation_build,$(ISOLATION_OUT)/design,$(ISOLATION_RTL))
 
 # The segmenter's grant without its isolation term, in a copy of the register file
-$(ISOLATION_OUT)/mutant/tfi_regs.sv: rtl/tfi_regs.sv
+$(ISOLATION_OUT)/mutant/tfi_regs.sv: $(ISOLATION_RTL_DIR)/tfi_regs.sv
 	mkdir -p $(@D)
 	sed 's/~clearing & ~core_isolated & ftab_seg_req/~clearing \& ftab_seg_req/' $< > $@
 	@if cmp -s $< $@; then echo "ISOLATION ERROR the segmenter's grant was not found in $<"; rm -f $@; exit 1; fi
 
 $(ISOLATION_OUT)/mutant/bench: $(ISOLATION_DEPENDS) $(ISOLATION_OUT)/mutant/tfi_regs.sv
-	$(call isolation_build,$(ISOLATION_OUT)/mutant,$(filter-out rtl/tfi_regs.sv,$(ISOLATION_RTL)) $(ISOLATION_OUT)/mutant/tfi_regs.sv)
+	$(call isolation_build,$(ISOLATION_OUT)/mutant,$(filter-out $(ISOLATION_RTL_DIR)/tfi_regs.sv,$(ISOLATION_RTL)) $(ISOLATION_OUT)/mutant/tfi_regs.sv)
 
 isolation-check: $(ISOLATION_OUT)/design/bench
 	@$< $(ISOLATION_RUN) > $(ISOLATION_OUT)/check.log 2>&1; code=$$?; \

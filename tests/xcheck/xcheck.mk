@@ -3,7 +3,9 @@
 N_FQ ?= 32
 XCHECK_OUT := build/xcheck
 XCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL folder, for a patched copy: make xcheck XCHECK_RTL_DIR=COPY/rtl XCHECK_OUT=FOLDER
+XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(XCHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \

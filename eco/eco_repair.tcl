@@ -1,0 +1,200 @@
+# Timing and electrical repair of the ECO's new logic, on placement estimates, before
+# its routes: only new cells are sized and only the nets that the edits changed are
+# buffered, and every cell of release 1.7 keeps its master and its place.
+#
+# The edit list's cells come from synthesis at the smallest drive that its wire-free
+# timing allows, and they stand where their pins are, which for the transmit queues'
+# empty flags and the slot timer's flush request spans the four links. In the first ECO
+# run, routed without this stage, new and2_1 and nor3_1 cells drove 0.14 pF with a
+# 2.6 ns slew and setup at slow missed by 4.181 ns at the flush request, with one
+# existing register's output at fanout 9 against Liberty's 8.
+
+source $::env(ECO_DIR)/eco_load.tcl
+package require json
+
+read_db $out/eco_placed.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_propagated_clock [all_clocks]
+release_forwarded_clock_pins
+set block [ord::get_db_block]
+
+set edits_file [open $::env(ECO_EDITS)]
+set edits [json::json2dict [read $edits_file]]
+close $edits_file
+set new_insts [dict create]
+foreach cell [dict get $edits insts] {
+    dict set new_insts [dict get $cell name] 1
+}
+set touched [read_eco_nets]
+
+# Nets that the edits did not change are not to be buffered, nor clock nets, which stay
+# as the tree built them. Cells of release 1.7 are not to be sized: those with no pin on
+# a changed net are held; those with one must stay free, since the resizer cannot put a
+# buffer before a held load (RSZ-3006), and any of them that it sizes gets its own master
+# back after the repair, so that no cell of the release grows into its neighbours.
+set start_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_insts [$inst getName]]} {
+        continue
+    }
+    set on_changed_net 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+            set on_changed_net 1
+            break
+        }
+    }
+    if {!$on_changed_net} {
+        $inst setDoNotTouch 1
+        lappend start_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $touched [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "held: [llength $start_insts] cells, [llength $held_nets] nets"
+
+estimate_parasitics -placement
+lassign [worst_path slow max] setup_before setup_before_end
+puts [format "setup at slow before repair: %.3f ns at %s" $setup_before $setup_before_end]
+
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The margins are the flow's repair margins on extracted wires (flow/route_repair.tcl)
+repair_design -slew_margin 10 -cap_margin 10
+# Buffer removal, pin swaps and gate cloning would rewire the held nets (ODB-0372). The
+# setup margin covers the difference between placement estimates and extracted routes
+# on the new logic (0.3 ns in the second ECO run)
+set setup_margin_ns 0.35
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning
+
+# New cells on slow edges take larger sizes: on placement estimates the resizer reads
+# the long nets of the new logic as fast enough, and once routed they were not (the
+# second ECO run: new nand2_1 and nor2_2 cells driving 0.2 pF with 1.3 to 2.0 ns
+# slews, setup at slow -0.256 ns at a link's tx_data). Each new cell whose output slew
+# at slow passes new_cell_slew_ns takes the next larger size, in up to two rounds.
+set new_cell_slew_ns 0.5
+set sized_for_slew 0
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![dict exists $new_insts $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(sg13g2_s?df|sg13g2_tie)} $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            # New cells and the resizer's buffers have plain names
+            set cell [get_cells -quiet $name]
+            set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+            if {[llength $cell] == 1 && [llength $pin] == 1 && [get_property $pin slew_max] > $new_cell_slew_ns} {
+                set larger [larger_master $master]
+                if {$larger ne ""} {
+                    replace_cell $cell $larger
+                    incr sized_for_slew
+                }
+            }
+        }
+    }
+}
+puts "new cells sized for slew: $sized_for_slew"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning
+
+# What the repair changed: new buffers, and new cells of the edits that it sized
+set buffers {}
+set resized {}
+set restored {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend buffers $name
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        if {[dict exists $new_insts $name]} {
+            lappend resized $name
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
+            lappend restored $name
+        }
+    }
+}
+foreach name $buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+foreach inst $start_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Legal places for the repair's cells and the resized new cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $buffers $name] < 0 && [lsearch -exact $resized $name] < 0
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+join_pin_fences
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $out/eco_repair_congestion.rpt
+
+estimate_parasitics -placement
+lassign [worst_path slow max] setup_after setup_after_end
+
+set nets_file [open $out/eco_repair_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} {
+        puts $nets_file $name
+    }
+}
+close $nets_file
+
+write_db $out/eco_repaired.odb
+set report [open $out/eco_repair.rpt w]
+puts $report [format "setup at slow on placement estimates: before %.3f ns at %s, after %.3f ns at %s" \
+    $setup_before $setup_before_end $setup_after $setup_after_end]
+puts $report "buffers added: [llength $buffers] [join $buffers { }]"
+puts $report "new cells resized: [llength $resized] [join $resized { }]"
+puts $report "cells of release 1.7 that the resizer sized, given their own masters back: [llength $restored] [join $restored { }]"
+puts $report "nets to route: [dict size $touched]"
+close $report

@@ -1,0 +1,68 @@
+# ECO 1's reset checks (design review, cases R8 and R16), run from the project's root:
+# make measure-eco, make measure-eco-selftest. Included by the Makefile beside
+# scripts/measure.mk, or run alone with make -f scripts/measure_eco.mk.
+
+# Inputs: a routed database and, when given, the sign-off's parasitics/ (one CORNER.spef each)
+MEASURE_DB ?= build/flow/final.odb
+MEASURE_SPEF_DIR ?=
+MEASURE_OUT ?= build/measure
+MEASURE_THREADS ?= 4
+
+MEASURE_ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MEASURE_ECO_OPENROAD = openroad -no_init -exit -threads $(MEASURE_THREADS)
+MEASURE_ECO_TARGETS := measure-reset-calendar measure-reset-tx
+
+.PHONY: measure-eco measure-eco-selftest $(MEASURE_ECO_TARGETS)
+
+# Both checks run, and the target fails if either failed
+measure-eco:
+	@status=0; for target in $(MEASURE_ECO_TARGETS); do \
+	    $(MAKE) --no-print-directory -f scripts/measure_eco.mk $$target || status=1; \
+	done; exit $$status
+
+# A tool's log goes to a file and its MEASURE lines to the console; the status is the tool's
+# (arguments: log name, environment and command)
+measure_eco_run = $(2) > $(MEASURE_OUT)/$(1).log 2>&1; code=$$?; grep '^MEASURE' $(MEASURE_OUT)/$(1).log; \
+    grep -q '^MEASURE' $(MEASURE_OUT)/$(1).log || echo "MEASURE $(1) ERROR no figure (see $(MEASURE_OUT)/$(1).log)"; \
+    [ $$code -eq 0 ] || status=1
+
+# One session per corner, one after another
+measure_eco_corners = mkdir -p $(MEASURE_OUT); status=0; for corner in $(MEASURE_ECO_CORNERS); do \
+    $(call measure_eco_run,$(1)_$$corner,MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner \
+        MEASURE_SPEF=$(if $(MEASURE_SPEF_DIR),$(MEASURE_SPEF_DIR)/$$corner.spef) \
+        $(MEASURE_ECO_OPENROAD) scripts/$(2)); \
+    done; exit $$status
+
+# No reset clears an address or data pin register of the calendar RAMs
+measure-reset-calendar:
+	@$(call measure_eco_corners,reset_calendar,reset_assert_calendar.tcl)
+
+# No reset clear launched on clk_core reaches a clk_tx register that the same event
+# leaves running, outside the listed crossings; clears launched on clk_tx meet setup
+# and hold at the registers they leave running
+measure-reset-tx:
+	@$(call measure_eco_corners,reset_tx,reset_assert_tx.tcl)
+
+# Self-test: each check on release 1.7's database, where both rules are broken, must
+# fail with a limit broken (status 1) and say so in its verdict line. Its parasitics
+# are release 1.7's sign-off SPEF when given, the placement estimate otherwise; both
+# failures are structural and show with either.
+MEASURE_ECO_SELFTEST_DB ?= build/flow/final.odb
+MEASURE_ECO_SELFTEST_SPEF_DIR ?=
+MEASURE_ECO_SELFTEST_CORNER := slow_1p08V_125C
+MEASURE_ECO_SELFTEST := $(MEASURE_OUT)/selftest
+# (arguments: case name, expected status, pattern of the failing line, command)
+measure_eco_expect_failure = $(4) > $(MEASURE_ECO_SELFTEST)/$(1).log 2>&1; code=$$?; \
+    grep '^MEASURE' $(MEASURE_ECO_SELFTEST)/$(1).log | sed 's/^/    /'; \
+    if [ $$code -eq $(2) ] && grep -q '$(3)' $(MEASURE_ECO_SELFTEST)/$(1).log; then echo "SELFTEST $(1) failed as expected"; \
+    else echo "SELFTEST $(1) did not fail as expected (status $$code)"; status=1; fi
+measure_eco_selftest_inputs = MEASURE_DB=$(MEASURE_ECO_SELFTEST_DB) MEASURE_CORNER=$(MEASURE_ECO_SELFTEST_CORNER) \
+    MEASURE_SPEF=$(if $(MEASURE_ECO_SELFTEST_SPEF_DIR),$(MEASURE_ECO_SELFTEST_SPEF_DIR)/$(MEASURE_ECO_SELFTEST_CORNER).spef)
+
+measure-eco-selftest:
+	@mkdir -p $(MEASURE_ECO_SELFTEST); status=0; \
+	$(call measure_eco_expect_failure,reset_calendar,1,^MEASURE reset_calendar $(MEASURE_ECO_SELFTEST_CORNER) address pins_reached [1-9][0-9]* .* FAIL$$,$(measure_eco_selftest_inputs) \
+	    $(MEASURE_ECO_OPENROAD) scripts/reset_assert_calendar.tcl); \
+	$(call measure_eco_expect_failure,reset_tx,1,^MEASURE reset_tx_races $(MEASURE_ECO_SELFTEST_CORNER) ends [1-9][0-9]* .* FAIL$$,$(measure_eco_selftest_inputs) \
+	    $(MEASURE_ECO_OPENROAD) scripts/reset_assert_tx.tcl); \
+	exit $$status
