@@ -407,15 +407,17 @@ worked through cycle by cycle. The findings and what became of each:
        only and does not show these paths.
      - medium
      - Changed in release 1.8 (ECO 1), design plan, section Changes after
-       release 1.7: the condition of the core and transmit group passes a
-       two-stage synchroniser into ``clk_tx`` (``isolate_tx``); from it each
-       link takes its queue as empty, and the queues' read sides are cleared
-       from a ``clk_tx`` flop one edge later; the queues' entries take no
-       reset. What the links send is in the interface specification,
+       release 1.7: CONTROL[0] passes a two-stage synchroniser into
+       ``clk_tx`` (``isolate_tx``); from it each link takes its queue as
+       empty, and the queues' read sides are cleared from a ``clk_tx`` flop one
+       edge later (in a transmit reset, with the transmitters, from its group
+       flop); the queues' entries take no reset. What the links send is in the interface specification,
        section Resets. In the layout five new ``clk_tx`` flops join existing
        leaves, each link gets the gate on its empty flag, and 640 reset pins
        of the entries move to tie cells. Reviewed before the change landed
-       (cases R18 to R22 below).
+       (cases R18 to R22 below), and again in its revised form, after the
+       sign-off's crossing check of run E1 rejected the first form's joined
+       synchroniser input (case R23).
      - ``make measure-reset-tx``, failing first: on release 1.7's database
        (run R18) the core soft reset's clear reaches 62 inputs of running
        ``clk_tx`` registers at every corner (15 in each link transmitter,
@@ -480,7 +482,7 @@ found:
      - scan flush on the ECO's final netlist (``make measure``, run record
        ECO 1)
    * - R19
-     - ``clk_tx`` stops during a core soft reset: the read sides now clear
+     - ``clk_tx`` stops during a core soft reset alone: the read sides now clear
        only at ``clk_tx`` edges while the write sides clear on ``clk_core``,
        so when the clock returns up to two edges pass before the isolation,
        and stale entries can be read and sent.
@@ -495,8 +497,10 @@ found:
        edges before their own clear, so a read pointer can step on a read
        enable that changed in mid cycle.
      - none
-     - Not needed: nothing reads the read side in those cycles (the
-       transmitters are in reset), and its clear follows before release.
+     - Not needed in the first form: nothing reads the read side in those
+       cycles (the transmitters are in reset), and its clear follows before
+       release. Gone in the revised form (R23), where the transmit reset
+       clears the read sides with the transmitters.
      - reasoning; ``make measure-reset-tx`` counts those registers as
        cleared by the event
    * - R21
@@ -521,3 +525,22 @@ found:
      - crossings check of the ECO's sign-off (the synchroniser is a listed
        crossing with its bound); ``make measure-reset-tx`` gives the
        arrivals
+   * - R23
+     - Sign-off SE1 (run E1): the synchroniser into ``clk_tx`` took
+       ``(CONTROL[0] | CONTROL[1]) & ~test_mode``, logic that joins two
+       registers ahead of its first stage and can glitch, which the crossing
+       check rejects.
+     - medium
+     - Revised: the synchroniser takes CONTROL[0] alone, straight from its
+       register; the transmit reset needs no isolation, since it resets the
+       transmitters and the flush request themselves, and it now clears the
+       read sides with them from its group flop. A second review, which had
+       not seen the design, worked the core reset in each slot and flush
+       phase, the transmit reset alone, both in one write and overlapping in
+       either order, each release order, ``rst_n`` and test mode through the
+       revised structure, with a zero-delay model of ``tfi_clkrst``: no
+       failing case; the isolation is seen no later than the write
+       pointer's clear with about one core period to spare, which depends
+       on the real delay from CONTROL[0] to the synchroniser.
+     - the ECO's sign-off crossing check on the revised layout (not yet
+       run: trial E3 of the run record ECO 1 has the layout only)

@@ -954,9 +954,9 @@ then restarts after the core reset as after any core reset.
 
 Minimum lengths. Every flop takes its domain's reset at an asynchronous reset
 pin, so assertion needs no clock. The one exception is the read side of the
-transmit queues in a core or transmit soft reset: it is cleared at ``clk_tx``
-edges, two to four of them after the write of CONTROL, so that the running
-link transmitters never see it change in mid cycle. With ``clk_tx`` stopped it
+transmit queues in a core soft reset without the transmit reset: it is
+cleared at a ``clk_tx`` edge, the third or fourth after the write of CONTROL,
+so that the running link transmitters never see it change in mid cycle. With ``clk_tx`` stopped it
 is cleared once the clock runs again; the forwarded link clocks are stopped
 with it, and the far end hunts again before it takes a cell. The length is set by what must be cleared
 before the release.

@@ -458,21 +458,28 @@ cycle while the link transmitters and the slot timer's flush request, reset
 only by the transmit reset, kept reading them. The change brings the reset
 into ``clk_tx`` first and clears the read sides from there:
 
-* ``tfi_clkrst`` passes the condition that raises the core and transmit
-  group, CONTROL[0] or CONTROL[1] (masked in test mode), through a two-stage
-  synchroniser on ``clk_tx``, reset by ``rst_n`` only. Its output,
+* ``tfi_clkrst`` passes CONTROL[0], straight from its register, through a
+  two-stage synchroniser on ``clk_tx``, reset by ``rst_n`` only. Its output,
   ``isolate_tx``, is a ``clk_tx`` level that rises two or three ``clk_tx``
   edges after the write of CONTROL and falls as many after the bit clears.
+  Only the core soft reset needs it: the transmit reset resets the
+  transmitters and the flush request themselves. No logic stands ahead of
+  the first stage (a first form that joined CONTROL[1] there, masked by
+  ``test_mode``, could glitch and was rejected by the sign-off's crossing
+  check, run record ECO 1, sign-off SE1); in test mode CONTROL's bits do not
+  set (R17 below), and the read sides take ``rst_n`` alone.
 * Each link transmitter takes its queue as empty while ``isolate_tx`` is
   high: no tag and no data at the head, no read, and the empty flag it gives
   the slot timer is raised. A cell being sent then stops (the rest of its
   slot carries scrambled zeros), and the next slot begins with the broken
   framing pattern, as for any cut cell.
 * A ``clk_tx`` flop takes ``isolate_tx`` one edge later, and the read sides'
-  reset is asserted from it and released through a reset synchroniser on
-  ``clk_tx``, so the read sides clear only at ``clk_tx`` edges and only
-  while the transmitters already ignore them. ``rst_n`` still asserts it
-  asynchronously, as it does every reset.
+  reset is asserted from it, or from the transmit group flop, and released
+  through a reset synchroniser on ``clk_tx``. In a core soft reset the read
+  sides therefore clear only at ``clk_tx`` edges and only while the
+  transmitters already ignore them; in a transmit reset they clear with the
+  transmitters themselves, from the same group flop, as in release 1.7.
+  ``rst_n`` still asserts it asynchronously, as it does every reset.
 * The transmit queues' storage takes no reset. The write side's clear (on
   ``clk_core``, one core cycle after CONTROL) then changes only the write
   pointer, which reaches the read side through its Gray synchroniser, and
@@ -489,26 +496,19 @@ into ``clk_tx`` first and clears the read sides from there:
 * The host transmit output side keeps its reset as before: the whole of its
   ``clk_tx`` side clears together and nothing running reads it.
 
-A transmit reset alone resets the transmitters and the slot timer's flush
-request directly, as before; their queues' read sides clear two or three
-``clk_tx`` cycles later through the new path, while the transmitters are
-still in reset. In those cycles a transmitter in reset still raises its
-queue's read enable, from the flush request that the transmit reset sets, so
-the read side may step while its write side is already in reset. That is
-not seen: the link sends 0 in reset, the write side's copy of the read
-pointer is held in reset, and the read side's clear removes the steps before
-either side leaves reset.
+A transmit reset alone resets the transmitters, the slot timer's flush
+request and the queues' read sides from its group flop at once, as in
+release 1.7; everything that reads a read side is cleared by the same flop,
+within the skew between the two reset nets.
 
-After either reset the read side leaves reset three ``clk_tx`` edges after
-the isolation ends (the reset flop and the two stages of its synchroniser)
-and finds its queue empty; cells written meanwhile are read in order once it
-is out. The core and transmit bits are combined ahead of the synchroniser.
-Where one bit falls on the core edge at which the other rises, the
-synchroniser may take one low sample, and the isolation then falls for one
-``clk_tx`` cycle; the read sides stay in reset through it (the reset flop's
-release reaches only the first stage of their synchroniser before the
-isolation returns) and read as empty. The new crossing is the synchroniser
-from CONTROL into ``clk_tx``. In the layout the new flops (two synchroniser
+After a core soft reset the read side leaves reset three ``clk_tx`` edges
+after the isolation ends (the reset flop and the two stages of its
+synchroniser), after a transmit reset two edges after the group flop falls,
+and with both after the later of the two; it finds its queue empty, and
+cells written meanwhile are read in order once it is out. The new crossing
+is the synchroniser from CONTROL[0] into ``clk_tx``; the read sides' reset
+synchroniser takes the transmit group flop as the other reset
+synchronisers do. In the layout the new flops (two synchroniser
 stages, the reset flop and the two stages of the read sides' reset
 synchroniser, five in all) join existing ``clk_tx`` leaves beside the slot
 timer, and each link gets the gate on its empty flag.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tfi_afifo.sv b/rtl/tfi_afifo.sv
---- a/rtl/tfi_afifo.sv	2026-12-27 21:25:11.582802258 +0000
-+++ b/rtl/tfi_afifo.sv	2026-12-27 21:46:16.500217550 +0000
+--- a/rtl/tfi_afifo.sv	2026-12-28 00:43:38.371583066 +0000
++++ b/rtl/tfi_afifo.sv	2026-12-28 00:43:38.376925331 +0000
 @@ -5,8 +5,10 @@
  // read through a mux on the read clock once the synchronised pointer says the
  // entry is there.
@@ -41,8 +41,8 @@ diff -ruN a/rtl/tfi_afifo.sv b/rtl/tfi_afifo.sv
              end else if (write && wr_bin[DEPTH_LOG2-1:0] == entry[DEPTH_LOG2-1:0]) begin
                  storage[entry] <= wr_data;
 diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
---- a/rtl/tfi_clkrst.sv	2026-12-27 21:25:11.582996381 +0000
-+++ b/rtl/tfi_clkrst.sv	2026-12-27 21:38:45.015733441 +0000
+--- a/rtl/tfi_clkrst.sv	2026-12-28 00:43:38.371755049 +0000
++++ b/rtl/tfi_clkrst.sv	2026-12-28 00:43:57.178460645 +0000
 @@ -44,7 +44,10 @@
      // clk_tx resets
      output logic       rst_tx_n,
@@ -54,36 +54,38 @@ diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
  
      // Receive clock resets
      output logic [3:0] rst_rx_n,
-@@ -70,6 +73,10 @@
+@@ -70,6 +73,9 @@
  
      logic       raise_core_host_rx;
  
-+    logic       raise_tx_link;
 +    logic       isolate_tx_late;
 +    logic       source_tx_link_n;
 +
      logic [4:0] monitor_clk;
  
      // Test clock muxes
-@@ -194,6 +201,41 @@
+@@ -194,6 +200,44 @@
          .rst_n_out (rst_time_n)
      );
  
 +    // Transmit queue isolation
 +    // The link transmitters keep running through a core soft reset, and the slot
 +    // timer's flush request too, while the core group would clear their queues'
-+    // read sides in mid clk_tx cycle. The condition is brought into clk_tx first:
-+    // the links take their queues as empty from isolate_tx on, and the read sides
-+    // are cleared from a clk_tx flop one edge later, so only while nothing reads
-+    // them (design review, case R16). rst_n still asserts the reset at once.
-+    assign raise_tx_link = (soft_core | soft_tx) & ~test_mode;
-+
++    // read sides in mid clk_tx cycle. The core soft reset is brought into clk_tx
++    // first: the links take their queues as empty from isolate_tx on, and the read
++    // sides are cleared from a clk_tx flop one edge later, so only while nothing
++    // reads them (design review, case R16). The synchroniser takes CONTROL[0] straight
++    // from its register: logic ahead of it that joined CONTROL[1] could glitch. A
++    // transmit reset needs no isolation, since it resets the transmitters and the
++    // flush request themselves; it clears the read sides with them, from its group
++    // flop, as before. In test mode CONTROL's bits do not set, and the read sides
++    // take rst_n alone. rst_n still asserts the reset at once.
 +    tfi_sync #(
 +        .WIDTH (1)
 +    ) u_isolate_tx_sync (
 +        .clk   (clk_tx),
 +        .rst_n (rst_time_n),
-+        .d     (raise_tx_link),
++        .d     (soft_core),
 +        .q     (isolate_tx)
 +    );
 +
@@ -95,7 +97,7 @@ diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
 +        end
 +    end
 +
-+    assign source_tx_link_n = rst_n & (test_mode | ~isolate_tx_late);
++    assign source_tx_link_n = rst_n & (test_mode | ~(isolate_tx_late | hold_tx));
 +
 +    tfi_rst_sync u_tx_link_sync (
 +        .clk       (clk_tx),
@@ -107,7 +109,7 @@ diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
      // Receive path releases, core side and receive clock side
      for (genvar link = 0; link < 4; link++) begin : g_link_rx_reset
          tfi_rst_sync u_core_sync (
-@@ -239,7 +281,9 @@
+@@ -239,7 +283,9 @@
      // rst_n leaves the frame logic alone, as the specification's Resets section
      // says: a read that rst_n meets then completes, and reads all ones because the
      // core side did not answer. With rst_n in the frame reset such a read returned 0
@@ -119,8 +121,8 @@ diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
      assign rst_spi_frame_n = test_mode ? rst_n : ~spi_cs_n;
  
 diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
---- a/rtl/tfi_core.sv	2026-12-27 21:25:11.583051244 +0000
-+++ b/rtl/tfi_core.sv	2026-12-27 21:26:39.429623678 +0000
+--- a/rtl/tfi_core.sv	2026-12-28 00:43:38.371799291 +0000
++++ b/rtl/tfi_core.sv	2026-12-28 00:43:38.377313127 +0000
 @@ -56,7 +56,9 @@
      logic        isolate_core_host_rx;
      logic        rst_tx_n;
@@ -161,8 +163,8 @@ diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
              .now_slot      (now_slot[3:0]),
              .flush         (flush_tx),
 diff -ruN a/rtl/tfi_link_tx.sv b/rtl/tfi_link_tx.sv
---- a/rtl/tfi_link_tx.sv	2026-12-27 21:25:11.583439331 +0000
-+++ b/rtl/tfi_link_tx.sv	2026-12-27 21:26:01.350072363 +0000
+--- a/rtl/tfi_link_tx.sv	2026-12-28 00:43:38.372088423 +0000
++++ b/rtl/tfi_link_tx.sv	2026-12-28 00:43:38.377563546 +0000
 @@ -18,6 +18,8 @@
      input  logic [4:0] fifo_wr_data,
      output logic       fifo_wr_full,
@@ -241,8 +243,8 @@ diff -ruN a/rtl/tfi_link_tx.sv b/rtl/tfi_link_tx.sv
              end
  
 diff -ruN a/rtl/tfi_regs.sv b/rtl/tfi_regs.sv
---- a/rtl/tfi_regs.sv	2026-12-27 21:25:11.583647741 +0000
-+++ b/rtl/tfi_regs.sv	2026-12-27 21:25:37.839588444 +0000
+--- a/rtl/tfi_regs.sv	2026-12-28 00:43:38.372220781 +0000
++++ b/rtl/tfi_regs.sv	2026-12-28 00:43:38.377716011 +0000
 @@ -236,7 +236,9 @@
  
      // Soft resets
@@ -264,8 +266,8 @@ diff -ruN a/rtl/tfi_regs.sv b/rtl/tfi_regs.sv
                  soft_count[domain] <= 5'd0;
              end
 diff -ruN a/rtl/tfi_spi.sv b/rtl/tfi_spi.sv
---- a/rtl/tfi_spi.sv	2026-12-27 21:25:11.583949867 +0000
-+++ b/rtl/tfi_spi.sv	2026-12-27 21:25:32.857682604 +0000
+--- a/rtl/tfi_spi.sv	2026-12-28 00:43:38.372440682 +0000
++++ b/rtl/tfi_spi.sv	2026-12-28 00:43:38.377899755 +0000
 @@ -128,13 +128,24 @@
      assign issue_read  = end_address & frame_read;
      assign issue_write = end_data & frame_write;
@@ -296,8 +298,8 @@ diff -ruN a/rtl/tfi_spi.sv b/rtl/tfi_spi.sv
      end
  
 diff -ruN a/rtl/tfi_sram_512x32.sv b/rtl/tfi_sram_512x32.sv
---- a/rtl/tfi_sram_512x32.sv	2026-12-27 21:25:11.584094708 +0000
-+++ b/rtl/tfi_sram_512x32.sv	2026-12-27 21:25:19.475057480 +0000
+--- a/rtl/tfi_sram_512x32.sv	2026-12-28 00:43:38.372549546 +0000
++++ b/rtl/tfi_sram_512x32.sv	2026-12-28 00:43:38.378054545 +0000
 @@ -54,25 +54,22 @@
          end
      end

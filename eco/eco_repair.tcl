@@ -120,10 +120,44 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -skip_last_gasp -skip_buffer_removal \
     -skip_pin_swap -skip_gate_cloning
 
-# What the repair changed: new buffers, and new cells of the edits that it sized
+# What the repair changed: new buffers, and new cells of the edits that it sized. A cell
+# of release 1.7 that it sized keeps the larger master only where that fits in place,
+# beside no other cell of the release in its row (the fill is out, so most cells have
+# free sites beside them); otherwise it gets its own master back. In the second ECO run,
+# which restored every such cell, an old nand3_1 whose net the new logic had lengthened
+# drove 0.135 pF with a 1.83 ns slew and setup at slow missed by 0.003 ns.
+proc row_key {box} {
+    return [$box yMin]
+}
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_insts [$inst getName]] || ![dict exists $before [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_spans [row_key $box] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+proc fits_in_place {inst} {
+    set box [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    if {[$box xMax] > [$core xMax] || [$box xMin] < [$core xMin]} {
+        return 0
+    }
+    if {![dict exists $::row_spans [row_key $box]]} {
+        return 0
+    }
+    foreach span [dict get $::row_spans [row_key $box]] {
+        lassign $span x_min x_max name
+        if {$name ne [$inst getName] && $x_min < [$box xMax] && [$box xMin] < $x_max} {
+            return 0
+        }
+    }
+    return 1
+}
 set buffers {}
 set resized {}
 set restored {}
+set kept_larger {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -131,6 +165,8 @@ foreach inst [$block getInsts] {
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
         if {[dict exists $new_insts $name]} {
             lappend resized $name
+        } elseif {[$inst getGroup] eq "NULL" && [fits_in_place $inst]} {
+            lappend kept_larger $name
         } else {
             $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
             lappend restored $name
@@ -195,6 +231,7 @@ puts $report [format "setup at slow on placement estimates: before %.3f ns at %s
     $setup_before $setup_before_end $setup_after $setup_after_end]
 puts $report "buffers added: [llength $buffers] [join $buffers { }]"
 puts $report "new cells resized: [llength $resized] [join $resized { }]"
+puts $report "cells of release 1.7 that the resizer sized, kept in place at the larger size: [llength $kept_larger] [join $kept_larger { }]"
 puts $report "cells of release 1.7 that the resizer sized, given their own masters back: [llength $restored] [join $restored { }]"
 puts $report "nets to route: [dict size $touched]"
 close $report

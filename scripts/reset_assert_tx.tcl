@@ -27,7 +27,7 @@ set listed_crossings {
     u_core.u_slot_timer.u_load_sync {u_core.u_regs.load_toggle}
     u_core.g_link_tx*.u_link_tx.u_fifo.u_wr_gray_sync {u_core.g_link_tx*.u_link_tx.u_fifo.wr_gray*}
     u_core.u_host_tx.u_byte_fifo.u_wr_gray_sync {u_core.u_host_tx.u_byte_fifo.wr_gray* u_core.u_host_tx.u_byte_fifo.wr_bin?4?}
-    u_core.u_clkrst.u_isolate_tx_sync {u_core.u_regs.soft_reset?0? u_core.u_regs.soft_reset?1?}
+    u_core.u_clkrst.u_isolate_tx_sync {u_core.u_regs.soft_reset?0?}
 }
 # A clocked clear is raised by an event through at most a two-stage synchroniser and
 # the flop that takes its output; one stage more is searched
