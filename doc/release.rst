@@ -1,4 +1,41 @@
-===========
+=============
+Release notes
+=============
+
+Release 1.8 (in preparation): ECO 1
+===================================
+
+Release 1.8 is to be release 1.7 with its first functional ECO, for the review
+cases R8, R13, R16 and R17 (design review; design plan, section Changes after
+release 1.7). It is not released: its release run, one ``make signoff`` from a
+clean checkout that builds release 1.7 and signs it off beside the ECO, and
+``signoff run --release`` on both configurations, were not made. What the ECO
+changes at the ports, against release 1.7:
+
+* R8: ``rst_n`` falling while a calendar write is held in ``cal_ram0`` or
+  ``cal_ram1``'s pin registers no longer moves the write to another entry or
+  lands it part cleared (release 1.7: a window of up to 1.936 ns at slow on
+  run R18's layout); the write is made whole or not at all, apart from the
+  RAM's own setup and hold window on its enable.
+* R13: a read whose 24th ``spi_sclk`` edge comes before the SPI core side
+  has left reset after ``rst_n`` returns all ones, and such a write is not
+  made (release 1.7: the register's value; the write went to address 0,
+  the read-only ID, and had no effect).
+* R16: in a core soft reset the link transmitters stop the cell in progress
+  at a ``clk_tx`` edge, within three cycles of the write of CONTROL, and no
+  clear reaches them in mid cycle (release 1.7: the transmit queues' read
+  sides and entries were cleared asynchronously about one core cycle after
+  the write while the transmitters and the flush request read them, so a
+  cell could be cut at any point with partly cleared nibbles, and a spurious
+  late head or an early flush end could follow).
+* R17: in test mode a write of CONTROL changes nothing (release 1.7: the bits
+  set for 32 core cycles and gated the SPI core side, the register file's
+  reads and grants, the calendar swap terms, the transmit fetch and flush
+  and the host receive inputs, without resetting anything).
+
+The ECO's runs so far are development runs on release 1.7's database as run
+R18 built it, recorded in ``runs/eco1.rst``.
+
 Release 1.7
 ===========
 
@@ -14,7 +51,13 @@ The sign-off run S18 ended::
 
 and ``make signoff`` ended with status 0: every project measurement, the
 pad list and the hand-off views pass, and ``signoff/pending`` has no row.
-``signoff run signoff/beaumaris.toml --release`` was not run.
+``signoff run signoff/beaumaris.toml --release`` was not run with the release;
+it was run afterwards, with four jobs, on run R18's own build (the same
+database and GDS, not a fresh clone), and ended::
+
+    SIGNOFF PASS beaumaris: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+(the record check passes as well, against ``runs/signoff.csv``; 5,451 s).
 
 Against release 1.6 the flow changes: buffers and delay cells on the way to
 an SRAM pin join the pin-edge fence as whole strings, and the eco and route

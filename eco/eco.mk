@@ -50,7 +50,7 @@ build/flow/final.v build/flow/final.def: build/flow/final.odb
 
 # Layout stages, the ECO's own measurements and the bench's failing-first target
 include eco/eco_flow.mk
--include eco/bench.mk
+include eco/bench.mk
 include scripts/measure_eco.mk
 
 .PHONY: eco-gds

@@ -71,8 +71,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The margins are the flow's repair margins on extracted wires (flow/route_repair.tcl)
-repair_design -slew_margin 10 -cap_margin 10
+# The margins are the flow's repair margins on extracted wires (flow/route_repair.tcl).
+# Long nets of the new logic are buffered whatever their estimated slew: in run E1 a new
+# o21ai_1 (the kit has no larger o21ai) that the legaliser had put 266 um from its pins
+# drove a link's sending register through a route whose slew came out at 3.232 ns at
+# slow against the sign-off's 2.507 ns, where the placement estimate read it as within
+# the limit. 400 um of Metal2 and Metal3 load a size-1 cell to about 1.5 ns at slow.
+set max_wire_um 400
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 # Buffer removal, pin swaps and gate cloning would rewire the held nets (ODB-0372). The
 # setup margin covers the difference between placement estimates and extracted routes
 # on the new logic (0.3 ns in the second ECO run)

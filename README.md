@@ -34,6 +34,47 @@ are R17's; the bench is that of 71baa7a (run F17), now run by the whole
 sign-off. The commits after f28323e change documents, README, runs/ and
 `signoff/pending` (its one row removed) only.
 
+## ECO 1 (release 1.8, in preparation)
+
+Four review cases change what the chip does, and are being made as the first
+functional ECO on release 1.7's final database (design review, cases R8,
+R13, R16 and R17; design plan, section Changes after release 1.7; the
+outcomes at the ports are in the interface specification, sections Resets
+and Test mode). Release 1.7's `rtl/`, `tb/`, constraints and flow scripts
+are unchanged and `make` still rebuilds R18's database from them; the RTL
+and bench changes are patches in `eco/` that `make eco-src` applies to a
+copy under `build/eco1`, from which the ECO's configuration
+`signoff/beaumaris_eco1.toml` takes its design and bench. The ECO is a
+scripted set of stages on release 1.7's final database (`eco/eco_flow.mk`):
+synthesis of the patched RTL with release 1.7's script, an edit list that
+copies the changed registers' input cones into the database and sweeps the
+dead cells (`eco/eco_diff.py`, every match proved, the result checked by
+ABC against the new synthesis), placement of the new cells with every
+release cell locked, sizing and buffering of the new logic only, routing of
+the changed nets with hold and antenna repair, and release 1.7's own finish,
+fill and GDS recipes. No cell of release 1.7 moves and the clock tree gains
+only the five new `clk_tx` flops, which join existing leaves.
+
+Status: the ECO is not yet signed off, and release 1.8 is not released.
+Its development run E1 on R18's database (`runs/eco1.rst`) and sign-off
+SE1 gave SIGNOFF FAIL on three groups, each with its cause found:
+`crossings` (the new `clk_tx` synchroniser's input joined two registers,
+and the SPI request toggle's new reset had no entry: both changed since,
+the first by a revised and re-reviewed structure, case R23), `electrical`
+(three pins over the slew limit at slow behind a new cell placed far from
+its pins: the repair stage now buffers long new nets) and `slack` (setup
+at slow -0.003 ns behind a release cell whose size the repair had given
+back: such a cell now keeps its size where it fits in place; trial E2
++0.152 ns, trial E3 on the revised patch +0.124 ns, both by the flow's own
+extraction, which equalled the sign-off's on R18). The failing-first cases
+fail on release 1.7 as they should: `make measure-reset-calendar` (R8:
+windows up to 1.936 ns at slow on R18), `make measure-reset-tx` (R16: 62
+running `clk_tx` inputs reached), and the ECO bench's cases in `make
+eco-fail-first` (R13 and R17; R16's race needs delays, see the run record).
+Next: one `make signoff` from a clean checkout (release 1.7 and the ECO,
+signed off side by side), then `signoff run --release` on both
+configurations.
+
 ## Targets and results
 
 Targets are the specification's. Timing is the sign-off command's, on the
