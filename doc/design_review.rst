@@ -217,8 +217,13 @@ worked through cycle by cycle. The findings and what became of each:
        corners, 36 address and 128 data pins reached by a clear, windows
        1.654 ns (address) and 1.936 ns (data, 22.3 % of the period) at slow,
        1.028 and 1.176 ns typical, 0.675 and 0.753 ns fast; on the ECO's
-       database it must find no address or data pin reached (run record
-       ECO 1). Before: ``make measure-reset-assert`` on run R11 (b8aebaa) at
+       database of run E1 it passes at three corners (no address or data
+       pin reached, no such register with a reset). The same run shows that
+       the core soft reset's clear now reaches those registers, which run
+       through it, after the next edge's setup (-0.599 ns at slow, ``make
+       measure-reset-assert``), while it clears the enables in time
+       (+1.256 ns): harmless, but outside that check's rule, so they are to
+       take a reset from the core soft reset alone (open; run record ECO 1). Before: ``make measure-reset-assert`` on run R11 (b8aebaa) at
        three corners, run record Review cases R3 and R8; the RTL change with
        resynthesis, tried in run R12, missed setup at slow by 0.231 ns there
        (run record of R12)
@@ -509,10 +514,14 @@ found:
        edge's setup, a spurious write could land in an entry that the
        transmitter still reads before the isolation.
      - medium
-     - None beyond the timing rule: the write side's clear must reach the
-       entries' enables inside one period.
-     - ``make measure-reset-assert`` on the ECO's database, where the entries
-       are running registers of the core soft reset (run record ECO 1)
+     - Open. First taken as a timing rule only (the write side's clear must
+       reach the entries' enables inside one period); run E1 shows that it
+       does not hold, so the write side needs an isolation of its own from
+       CONTROL, one edge ahead of its clear, as the core units have (cases
+       R9 to R11). Not made yet.
+     - ``make measure-reset-assert`` on run E1's database with sign-off SE1's
+       parasitics: the core soft reset's clear reaches the 640 entries after
+       the next edge's setup, -4.020 ns at slow (run record ECO 1)
    * - R22
      - The isolation must be seen on the read side no later than the write
        pointer's clear. This holds when the path from CONTROL into the new

@@ -69,11 +69,99 @@ Runs
        release cells must keep their places), hold +0.139 / +0.092 / +0.033
        ns; sign-off SE1 below
    * - E2
-     - a release cell that the resizer sizes keeps the larger size where it
-       fits beside its neighbours in its row
-     - see below (trial, not signed off)
+     - on E1's edits: a release cell that the resizer sizes keeps the larger
+       size where it fits beside its neighbours in its row (7 kept, 3 given
+       back)
+     - routed, the flow's extraction: setup at slow +0.152 ns, hold as E1, no
+       marker, no antenna; the slew at ``g_link_tx[3].sending``'s D pin
+       (below) is still 3.309 ns. Trial only, not signed off
    * - E3
-     - the synchroniser into ``clk_tx`` takes CONTROL[0] alone (sign-off SE1's
-       crossing check rejected the logic ahead of it), and the read sides take
-       the transmit reset's group flop beside the isolation
-     - see below (trial, not signed off)
+     - the revised RTL patch (commit 389f873): the synchroniser into
+       ``clk_tx`` takes CONTROL[0] alone, the read sides take the transmit
+       reset's group flop beside the isolation; E2's repair. Edit list: 586
+       cells added (370 logic, 5 registers, 211 ties), 457 removed, 880 pins,
+       formal check "equivalent"
+     - routed to GDS: 1,035 nets routed again, setup at slow +0.124 ns (at
+       ``g_link_tx[3].sending``), hold +0.139 / +0.090 / +0.032 ns, no marker,
+       no antenna. Trial only, not signed off
+   * - E4
+     - E3's edits; the repair stage also buffers new nets longer than 400 um
+     - see below (trial, routed only)
+
+Sign-off SE1 on run E1
+======================
+
+``signoff run signoff/beaumaris_eco1.toml -j 10 --record`` on E1's database, with
+the configuration and patches of commit 5c3fa5a and an earlier draft of the
+bench patch (the committed ``eco/2_bench.patch`` of 8644bca differs from it
+only in the R16 case's checker, which now judges each slot boundary together
+with the slot before it, and in one message; the sign-off's bench ran that
+draft).
+Results as far as they go:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - group
+     - result
+     - detail
+   * - frozen
+     - pass
+     - 7 of 7: ports, pins, pin order, outline, placement (the 447 removed
+       cells listed), clock tree (the five added flops listed), and the goals'
+       figures
+   * - crossings
+     - FAIL
+     - the new synchroniser's input joined CONTROL[0] and CONTROL[1] and can
+       glitch; the SPI request toggle's reset from ``reset_release_spi`` had
+       no entry. Both are changed since (commit 389f873: design review, case
+       R23, and a listed crossing)
+   * - electrical
+     - FAIL
+     - three pins over the slew limit at slow in each mode, the worst
+       ``g_link_tx[3].sending``'s D pin at 3.232 ns against 2.507 ns, driven
+       by a new o21ai_1 that the legaliser had placed 266 um from its pins
+       (the flow's own electrical report did not show it)
+   * - slack
+     - FAIL
+     - setup at slow -0.003 ns (``g_link_tx[1].u_fifo.rd_gray[5]``), every
+       other mode and corner met
+   * - lock, design, size, structure, antenna, placement, parasitics,
+       corners, grid, lvs, bench, coverage, exceptions, constrained, clocks,
+       sdc
+     - pass
+     - the bench passes all 12 runs on the patched copy
+
+Measurements on E1 (``make measure`` and ``make measure-eco`` on SE1's
+parasitics)
+====================================================================
+
+Pass: ``clk_core`` insertion 3.124 / 1.984 / 1.330 ns and skew 0.482 / 0.327 /
+0.222 ns (slow, typical, fast); hold buffers 2.96 %; utilisation 53.26 %;
+current density 0.27 of the limit; TM2.bR 0 faults; scan flush, eight chains;
+reset synchroniser false paths; R8's ``measure-reset-calendar`` at three
+corners (no address or data pin of a calendar RAM reached by a clear, no such
+register with a reset; release 1.7 failed it). R16's ``measure-reset-tx``:
+every register of the link transmitters and the slot timer passes at three
+corners (release 1.7: 62 reached); the one end it still fails is the first
+form's CONTROL[1] into the new synchroniser, which the revision removes.
+
+Fail, each a finding for the next run:
+
+* ``measure-reset-assert``, core soft reset at slow: the clear reaches the
+  transmit queues' entries, which now take no reset and run through the core
+  reset, after the next edge's setup (-4.020 ns, 640 registers in the four
+  links; design review, case R21, which this shows to be a real failure: a
+  partly cleared write pointer can write an entry that a transmitter may
+  still read before the isolation), and the calendar's address pin
+  registers, which now take no reset, at -0.599 ns (harmless while the
+  enable clears in time, as it does, +1.256 ns, but outside the check's
+  rule). The write side needs its own isolation from CONTROL, and the
+  calendar pin registers a reset from the core soft reset alone; neither is
+  made yet.
+* ``measure-shift-paths``: 5 unproved shift false paths, the five new
+  ``clk_tx`` flops, which the edit list adds as plain flops, not scan flops
+  enabled by ``scan_en``.
+* ``measure-fill``: with the fill grounded setup at slow goes from -0.003 to
+  -0.152 ns.

@@ -170,22 +170,20 @@ Open:
   changes a sequence number of a cell that the reset cuts. `make
   isolation-check`, with a checker bound into the register file, fails on
   its change (`doc/review.rst`).
-- Review case R16: a core soft reset clears the transmit queues' read sides
-  while the link transmitters and the flush request on `clk_tx` keep running
-  and read them without a gate; the measurement times `clk_core` registers
-  only. Found by the review of the isolation change; open, no test.
-- Review case R17: in test mode the host receive isolation is masked by
-  `test_mode` while the core and transmit isolations are not, so a CONTROL
-  write in test mode gates counters, STATUS and the flush request without
-  resetting anything. Not changed (every clock is `clk_core` in test mode,
-  and the specification promises only scan there); no test.
-- Review case R8: `rst_n` can send a calendar write in flight to another
-  entry. The proposed change (no reset on the calendar wrappers' address
-  and data pin registers) was tried in run R12, which missed setup at slow
-  by 0.231 ns on the ingress queue manager's move path and was stopped
-  (`runs/trial_r12.rst`); the change is not in this release.
-- Review case R13: a read whose request edge comes two or three core cycles
-  after `rst_n` rises is answered with the register's value, not all ones.
+- Review cases R8, R13, R16 and R17 are not fixed in release 1.7; their
+  fix is ECO 1, above, which is not yet signed off. Its failing-first tests
+  fail on release 1.7 (R8: `make measure-reset-calendar`, windows up to
+  1.936 ns at slow on R18; R16: `make measure-reset-tx`, 62 running `clk_tx`
+  inputs reached; R13 and R17: the ECO bench's cases in `make
+  eco-fail-first`). R16 at the link pins: the RTL case passes on both
+  releases, since the race needs delays (`runs/eco1.rst`).
+- ECO 1's development run E1 showed three more findings, not yet changed
+  (`runs/eco1.rst`): the transmit queues' entries, which the ECO leaves
+  without reset, are reached by the core soft reset's clear after the next
+  edge's setup (-4.020 ns at slow; design review, case R21), the calendar's
+  address pin registers likewise (-0.599 ns, with the enables cleared in
+  time), and the five new flops are plain flops, so the shift-mode false
+  path proof leaves them unproved.
 - Mutants 4, 6, 7 and 22 survive, inside the bar: 7 is never read before it
   is written, 6 is covered by the clock monitors' reset, 4 acts only in a
   burst of calendar reads that a pause no longer causes, and 22 makes the
