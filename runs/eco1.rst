@@ -165,3 +165,54 @@ Fail, each a finding for the next run:
   enabled by ``scan_en``.
 * ``measure-fill``: with the fill grounded setup at slow goes from -0.003 to
   -0.152 ns.
+
+Bench cases and failing first
+=============================
+
+``eco/2_bench.patch`` adds three cases inside existing runs, so the bench keeps
+twelve runs; each also runs alone with ``+case=r13``, ``+case=r16`` or
+``+case=r17``.
+
+* R13 (in ``reset_cases``): nine reads of EGRESS (128 after reset, neither all
+  ones nor the ID) with ``rst_n`` rising 0.1 to 7.7 core cycles before the
+  24th ``spi_sclk`` edge: all ones before the third core edge after ``rst_n``,
+  128 after the fourth plus 2 ns, either between; three calendar shadow
+  writes around the 64th edge.
+* R16 (in ``reset_soft``): 15 CONTROL writes placed against the slot
+  boundaries seen at the pins (last nibbles, before, at and after the
+  framing nibble, mid-cell, a later tag at the head, a cut and the skip that
+  follows, a flush raised by ``cycle_start`` and the write while it is raised,
+  acknowledged, draining, drained and at its end, and CONTROL = 0x03 twice).
+  At every link nibble: each slot boundary 1011 or 0100 (0 under the transmit
+  reset), at most one 0100 per link and only after a cut, a cell before 1011
+  whole, a cut cell equal to its frame up to its last nonzero nibble, only
+  zeros from 74.8 ns after the write until cells of frames sent after the
+  release, and those arrive whole and in order, each frame's first cell
+  within LEAD + 2 slots of the frame's end (an allowance derived from the
+  interface specification, section Calendar, not a stated figure).
+* R17 (at the end of ``contexts``): in test mode an EGRESS write read back as
+  the positive control, then CONTROL written 0x01 and read back 28 core
+  cycles later, inside the 32 cycles a soft-reset bit would read 1.
+
+``make eco-fail-first`` (22 minutes at three jobs, two Verilator builds) ended
+"FAIL-FIRST PASS": on release 1.7's RTL with the bench patch R13 failed ("read
+requested 23.1 ns before the SPI core side can leave reset ... returns
+0x00000080, not all ones") and R17 failed ("CONTROL written 0x01 in test mode
+reads 0x00000001 28 core cycles later"); R16 passed there, as a race inside a
+cycle cannot show in RTL simulation, and failed on a copy of that RTL whose
+transmit queues are kept through the core reset ("valid cell ... of no frame
+sent after the release"). ``make eco-bench-cases`` on the ECO's copy: all three
+pass. R16 passed seeds 2 to 11 on both RTLs; R13 and R17 seeds 2 to 5 on the
+ECO. The twelve runs took 46.9 s together against 45.3 s without the patch
+(back to back on this machine; the goal is 40 s).
+
+Left open by these cases: R13's writes cannot fail on release 1.7 either
+(``rst_n`` clears the held address mid-frame, so that write lands at the
+read-only ID); R17 writes CONTROL[0] only, since in test mode the write data's
+low 16 bits equal the address, so bits 1 to 7 cannot be written from the
+pins (a check bound into the register file would cover them; not written);
+R17's read lands three core cycles inside the window, exact at RTL and at
+zero delay, not checked with delays, and its frame restart drops
+``test_mode`` for 0.5 ns, a pin sequence the specification does not
+describe; R16's frames after the release are judged at the link pins only,
+not at the host port.

@@ -457,6 +457,54 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0 (a2)
      - 0 router markers (a2)
      - not read
+   * - S18r
+     - af9b0b4 (configuration as f28323e)
+     - ``signoff run --release`` on R18's own build, four jobs: SIGNOFF PASS
+       (30 passed, the record check among them)
+     - +0.117
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 53.22 %
+   * - E0
+     - 5c3fa5a before its commit
+     - ECO 1 on R18's final database: first routes of the edit list (a:
+       antenna repair crash; b: routed without the repair stage; c: with it)
+     - b: -4.181, c: -0.256 (flow's extraction)
+     - not read
+     - +0.139 (b, slow)
+     - 0
+     - 0 router markers
+     - not read
+   * - E1, SE1
+     - 5c3fa5a
+     - ECO 1 to GDS on R18's final database, signed off: SIGNOFF FAIL
+       (crossings, electrical, slack; frozen passes)
+     - -0.003 (SE1)
+     - not read
+     - +0.032 (flow, fast)
+     - 0
+     - 0 router markers; SE1 drc below
+     - 53.26 %
+   * - E2
+     - 5c3fa5a with the repair change of 389f873
+     - ECO 1 trial on E1's edits: release cells sized in place where they fit
+     - +0.152 (flow's extraction)
+     - not read
+     - +0.033 (flow, fast)
+     - 0
+     - 0 router markers
+     - not read
+   * - E3
+     - 389f873 before its commit
+     - ECO 1 trial to GDS with the revised synchroniser input
+     - +0.124 (flow's extraction)
+     - not read
+     - +0.032 (flow, fast)
+     - 0
+     - 0 router markers
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -484,7 +532,7 @@ no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
 ``closing_r14.rst`` (R14 and S14, whose ``signoff.csv`` and excerpts S17's have replaced; they stand at commit ca55a54), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with ``signoff.csv`` recorded by S18 and the excerpts in ``final/``), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with ``signoff.csv`` recorded by S18 and the excerpts in ``final/``; S18r is recorded in ``doc/release.rst``), ``eco1.rst`` (ECO 1: E0 to E4 and SE1, whose figures ``signoff.csv`` holds under the name beaumaris_eco1), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose
