@@ -16,3 +16,20 @@ beaumaris,setup_slack_ns,0.1172
 beaumaris,synth_cells,52797
 beaumaris,timed_endpoints,47051
 beaumaris,wire_length_um,4.88998e+06
+beaumaris_eco1,bench_calendar_latency_cycles,5
+beaumaris_eco1,bench_host_rate_pct,99.79
+beaumaris_eco1,bench_workload_from_ns,171806
+beaumaris_eco1,bench_workload_to_ns,354066
+beaumaris_eco1,cell_area_um2,1.33409e+06
+beaumaris_eco1,core_area_um2,4.62822e+06
+beaumaris_eco1,die_area_um2,8.24838e+06
+beaumaris_eco1,excepted_endpoints,14794
+beaumaris_eco1,exceptions,11
+beaumaris_eco1,hold_slack_ns,0.033459
+beaumaris_eco1,max_delays_ns,26.085
+beaumaris_eco1,period_ns,8.695
+beaumaris_eco1,power_mw,229.493
+beaumaris_eco1,setup_slack_ns,-0.003227
+beaumaris_eco1,synth_cells,53623
+beaumaris_eco1,timed_endpoints,46338
+beaumaris_eco1,wire_length_um,4.93538e+06
