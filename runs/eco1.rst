@@ -96,8 +96,10 @@ the configuration and patches of commit 5c3fa5a and an earlier draft of the
 bench patch (the committed ``eco/2_bench.patch`` of 8644bca differs from it
 only in the R16 case's checker, which now judges each slot boundary together
 with the slot before it, and in one message; the sign-off's bench ran that
-draft).
-Results as far as they go:
+draft). It ended, after 3,439 s::
+
+    SIGNOFF FAIL beaumaris_eco1 (not signed off): 27 passed; failed: crossings, slack, electrical; not applicable: rebuilt, levels, faults, record
+
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +129,33 @@ Results as far as they go:
      - FAIL
      - setup at slow -0.003 ns (``g_link_tx[1].u_fifo.rd_gray[5]``), every
        other mode and corner met
-   * - lock, design, size, structure, antenna, placement, parasitics,
-       corners, grid, lvs, bench, coverage, exceptions, constrained, clocks,
-       sdc
+   * - equiv, rtl
      - pass
-     - the bench passes all 12 runs on the patched copy
+     - the final netlist equals the patched RTL's synthesis (6 of 6) and the
+       patched RTL (6 of 6)
+   * - gatesim
+     - pass
+     - 24 of 24: the patched bench on the synthesis and on the final netlist
+   * - mutants, coverage
+     - pass
+     - 26 of 30 caught (86.7 %), control 17 of 20 (85 %): the survivors are
+       release 1.7's (numbered 5, 8, 9, 23; 90, 107, 111 here); lines 97.7 %,
+       branches 96.6 %
+   * - goals
+     - pass
+     - 8 of 8: cells_added 645 (at most 740), cells_removed 447 (at most
+       458 in SE1's configuration, 457 in the committed one), cells_resized 0
+       (at most 0 then, 20 now), cells_moved 0 (0), nets_rerouted 1,829
+       (2,000), and the chip's three goals
+   * - drc, lvs, routing, antenna, macros, grid, power, ir
+     - pass
+     - DRC no marker; LVS 26 of 26; power 229.5 mW; IR drop 0.74 %
+   * - lock, design, size, structure, placement, parasitics, corners, bench,
+       exceptions, constrained, clocks, sdc
+     - pass
+     - the bench passes all 12 runs on the patched copy; hold +0.139 /
+       +0.092 / +0.033 ns (func, slow / typical / fast), shift setup +1.563
+       ns and hold +0.033 ns
 
 Measurements on E1 (``make measure`` and ``make measure-eco`` on SE1's
 parasitics)

@@ -57,23 +57,34 @@ only the five new `clk_tx` flops, which join existing leaves.
 
 Status: the ECO is not yet signed off, and release 1.8 is not released.
 Its development run E1 on R18's database (`runs/eco1.rst`) and sign-off
-SE1 gave SIGNOFF FAIL on three groups, each with its cause found:
-`crossings` (the new `clk_tx` synchroniser's input joined two registers,
-and the SPI request toggle's new reset had no entry: both changed since,
-the first by a revised and re-reviewed structure, case R23), `electrical`
-(three pins over the slew limit at slow behind a new cell placed far from
-its pins: the repair stage now buffers long new nets) and `slack` (setup
-at slow -0.003 ns behind a release cell whose size the repair had given
-back: such a cell now keeps its size where it fits in place; trial E2
-+0.152 ns, trial E3 on the revised patch +0.124 ns, both by the flow's own
-extraction, which equalled the sign-off's on R18). The failing-first cases
-fail on release 1.7 as they should: `make measure-reset-calendar` (R8:
-windows up to 1.936 ns at slow on R18), `make measure-reset-tx` (R16: 62
-running `clk_tx` inputs reached), and the ECO bench's cases in `make
-eco-fail-first` (R13 and R17; R16's race needs delays, see the run record).
-Next: one `make signoff` from a clean checkout (release 1.7 and the ECO,
-signed off side by side), then `signoff run --release` on both
-configurations.
+SE1 ended SIGNOFF FAIL: 27 groups pass (frozen, equiv, rtl, gatesim, bench,
+coverage, mutants 26 of 30 and control 17 of 20, DRC, LVS, goals among
+them) and three fail, each with its cause found: `crossings` (the new
+`clk_tx` synchroniser's input joined two registers, and the SPI request
+toggle's new reset had no entry: both changed since, the first by a revised
+and re-reviewed structure, case R23), `electrical` (three pins over the slew
+limit at slow behind a new cell placed far from its pins: the repair stage
+now buffers long new nets, trial E4) and `slack` (setup at slow -0.003 ns
+behind a release cell whose size the repair had given back: such a cell now
+keeps its size where it fits in place; trial E2 +0.152 ns, trial E3 on the
+revised patch +0.124 ns, both by the flow's own extraction, which equalled
+the sign-off's on R18 and on E1). The project measurements on E1 pass but
+three: the core soft reset's clear reaches the transmit queues' entries,
+which the ECO leaves without reset, after the next edge's setup (-4.020 ns
+at slow; design review, case R21, open), and the calendar's address pin
+registers (-0.599 ns, harmless but outside the rule), the five new flops are
+not scan flops (shift false path proof), and with the fill grounded setup
+at slow reads -0.152 ns. The failing-first cases fail on release 1.7 as they
+should and pass on E1: `make measure-reset-calendar` (R8: windows up to
+1.936 ns at slow on R18, none on E1), `make measure-reset-tx` (R16: 62
+running `clk_tx` inputs reached on R18, none in the transmitters on E1), and
+the ECO bench's cases in `make eco-fail-first` (R13 and R17; R16's race
+needs delays, see the run record). Next: the write side's isolation for the
+entries, a core-reset-only reset for the calendar pin registers, scan flops
+for the new registers, then one `make signoff` from a clean checkout
+(release 1.7 and the ECO side by side) and `signoff run --release` on both.
+`signoff run --release` on release 1.7, run on R18's own build, passed
+(`doc/release.rst`).
 
 ## Targets and results
 
