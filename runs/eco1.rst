@@ -86,7 +86,12 @@ Runs
        no antenna. Trial only, not signed off
    * - E4
      - E3's edits; the repair stage also buffers new nets longer than 400 um
-     - see below (trial, routed only)
+       (203 buffers, 49 new cells sized, 2 release cells kept larger in place)
+     - routed (not finished to GDS, not signed off): 1,191 nets routed again,
+       277 other nets' wires moved (34 clock nets), no marker, no antenna;
+       the flow's extraction: setup at slow +0.156 ns, hold +0.140 / +0.088 /
+       +0.031 ns, and the slew at ``g_link_tx[3].sending``'s D pin 0.125 ns
+       (E1: 3.232 ns)
 
 Sign-off SE1 on run E1
 ======================
