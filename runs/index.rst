@@ -505,6 +505,15 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0 router markers
      - not read
+   * - E4
+     - 389f873 with the repair change of its next commit
+     - ECO 1 trial on E3's edits, routed: new nets over 400 um buffered
+     - +0.156 (flow's extraction)
+     - not read
+     - +0.031 (flow, fast)
+     - 0
+     - 0 router markers
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
