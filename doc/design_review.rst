@@ -432,8 +432,16 @@ worked through cycle by cycle. The findings and what became of each:
        synchroniser's first stage may be reached (run record ECO 1). Bench
        case ``r16`` of the ECO's bench at the link pins (RTL: it passes on
        both releases, since the race needs delays); the gate-level
-       simulation with SDF delays of ``tests/gate_sdf`` (run record ECO 1).
-       Found by a review of the isolation changes
+       simulation with SDF delays of ``tests/gate_sdf`` decides the open
+       question for release 1.7: on R18's final netlist with the slow
+       corner's delays, 24 core soft resets at random ``clk_tx`` phases while
+       cells were sent gave 14 setup or hold windows violated in transmitter
+       registers (``sending``, ``cut``, ``skipping``, ``tx_data``,
+       ``scrambler``), 6.6 to 9.0 ns after the reset's assertion, and 3 faults
+       at the link pins: cells followed by a framing header, so taken by the
+       far end, that were neither idle nor whole (header 0x4004000000000000)
+       (run record ECO 1; not yet run on the ECO's netlist). Found by a review
+       of the isolation changes
    * - R17
      - In test mode the host receive isolation is masked by ``test_mode``
        while the core and transmit isolations are not, so a CONTROL write in

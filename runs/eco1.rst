@@ -245,3 +245,25 @@ zero delay, not checked with delays, and its frame restart drops
 ``test_mode`` for 0.5 ns, a pin sequence the specification does not
 describe; R16's frames after the release are judged at the link pins only,
 not at the host port.
+
+R16 at gate level with SDF delays
+=================================
+
+``tests/gate_sdf`` simulates the final netlist in Icarus with SDF delays (the
+slow corner, written by OpenROAD from the database and the sign-off's SPEF and
+converted for Icarus; the kit's cell, pad and SRAM models), with a bench of its
+own that drives the pins: clocks, ``rst_n``, an SPI master, a calendar load,
+host frames and a receiver on each link. Each trial writes CONTROL[0] while
+cells are sent, at a random ``clk_tx`` phase, and the link receiver judges
+every cell; registers of the transmitters are watched for changes inside
+their setup and hold windows.
+
+On release 1.7 (R18's ``final.v`` with the slow SDF from S18's parasitics),
+seed 5, 24 trials (21 of them at the last nibbles of a cell, one on an on-time
+cell, one with a later tag at the head, one other): 14 windows violated in transmitter
+registers, 6.6 to 9.0 ns after the reset's assertion (``sending``, ``cut``,
+``skipping``, ``tx_data``, ``scrambler``), and 3 faults at the link pins,
+cells followed by a framing header (so taken by the far end) that were
+neither idle nor whole, such as header 0x4004000000000000 on links 0 and 1
+at 420,171 ns. So case R16 shows at the link pins on release 1.7. The same
+run on the ECO's netlist was not made in this session.

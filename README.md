@@ -78,8 +78,10 @@ at slow reads -0.152 ns. The failing-first cases fail on release 1.7 as they
 should and pass on E1: `make measure-reset-calendar` (R8: windows up to
 1.936 ns at slow on R18, none on E1), `make measure-reset-tx` (R16: 62
 running `clk_tx` inputs reached on R18, none in the transmitters on E1), and
-the ECO bench's cases in `make eco-fail-first` (R13 and R17; R16's race
-needs delays, see the run record). Next: the write side's isolation for the
+the ECO bench's cases in `make eco-fail-first` (R13 and R17), and for R16
+at the link pins the gate-level simulation with SDF delays of
+`tests/gate_sdf`, which on release 1.7's netlist gave 3 faulty cells taken by
+the far end in 24 core soft resets (not yet run on the ECO's netlist). Next: the write side's isolation for the
 entries, a core-reset-only reset for the calendar pin registers, scan flops
 for the new registers, then one `make signoff` from a clean checkout
 (release 1.7 and the ECO side by side) and `signoff run --release` on both.
@@ -187,7 +189,8 @@ Open:
   1.936 ns at slow on R18; R16: `make measure-reset-tx`, 62 running `clk_tx`
   inputs reached; R13 and R17: the ECO bench's cases in `make
   eco-fail-first`). R16 at the link pins: the RTL case passes on both
-  releases, since the race needs delays (`runs/eco1.rst`).
+  releases, since the race needs delays; at gate level with SDF delays
+  release 1.7 sent 3 faulty cells in 24 core soft resets (`runs/eco1.rst`).
 - ECO 1's development run E1 showed three more findings, not yet changed
   (`runs/eco1.rst`): the transmit queues' entries, which the ECO leaves
   without reset, are reached by the core soft reset's clear after the next
