@@ -434,12 +434,12 @@ worked through cycle by cycle. The findings and what became of each:
        both releases, since the race needs delays); the gate-level
        simulation with SDF delays of ``tests/gate_sdf`` decides the open
        question for release 1.7: on R18's final netlist with the slow
-       corner's delays, 24 core soft resets at random ``clk_tx`` phases while
-       cells were sent gave 14 setup or hold windows violated in transmitter
-       registers (``sending``, ``cut``, ``skipping``, ``tx_data``,
-       ``scrambler``), 6.6 to 9.0 ns after the reset's assertion, and 3 faults
-       at the link pins: cells followed by a framing header, so taken by the
-       far end, that were neither idle nor whole (header 0x4004000000000000)
+       corner's delays, 90 core soft resets at chosen nibbles and random
+       ``clk_tx`` phases gave 11 faults at the link pins, all from a reset in
+       the last 15 nibbles of a cell being sent: nine idle cells with stray
+       header bits, one with the valid bit set (header 0x4000080000000000),
+       and one lost cut, a data cell with a wrong payload followed by a
+       framing header, so taken by the far end
        (run record ECO 1; not yet run on the ECO's netlist). Found by a review
        of the isolation changes
    * - R17

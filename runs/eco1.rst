@@ -258,12 +258,55 @@ cells are sent, at a random ``clk_tx`` phase, and the link receiver judges
 every cell; registers of the transmitters are watched for changes inside
 their setup and hold windows.
 
-On release 1.7 (R18's ``final.v`` with the slow SDF from S18's parasitics),
-seed 5, 24 trials (21 of them at the last nibbles of a cell, one on an on-time
-cell, one with a later tag at the head, one other): 14 windows violated in transmitter
-registers, 6.6 to 9.0 ns after the reset's assertion (``sending``, ``cut``,
-``skipping``, ``tx_data``, ``scrambler``), and 3 faults at the link pins,
-cells followed by a framing header (so taken by the far end) that were
-neither idle nor whole, such as header 0x4004000000000000 on links 0 and 1
-at 420,171 ns. So case R16 shows at the link pins on release 1.7. The same
-run on the ECO's netlist was not made in this session.
+On release 1.7 (R18's ``final.v`` with the slow SDF from S18's parasitics;
+OpenSTA writes the clear arcs only with ``sta::set_preset_clr_arcs_enabled 1``,
+and Icarus applies no timing check, so the bench watches the setup and
+recovery windows of the 1,149 transmitter registers itself), 90 trials over
+five seeds (seeds 1 and 11 on earlier versions of the same bench, with the
+same pin checks), each about 21 us of simulated time at 0.25 us per second,
+after 26 to 29 minutes of SDF annotation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - where the reset landed
+     - trials
+     - with a fault
+   * - cell being sent, nibbles 113 to 127
+     - 49
+     - 11
+   * - cell being sent, nibbles 1 to 112
+     - 19
+     - 0
+   * - idle slot, the next slot's tag at the head
+     - 11
+     - 0
+   * - during a transmit flush
+     - 6
+     - 0
+   * - elsewhere
+     - 5
+     - 0
+
+All eleven came 4.1 to 6.9 ns after a ``clk_tx`` edge. Nine were idle cells
+after a correctly cut cell with one or two stray header bits (valid 0) and a
+framing header after them, so a receiver commits them, against the
+specification's all-zero idle cell; one had the valid bit set (seed 1, trial
+29, descrambled header 0x4000080000000000), which a receiver takes as a
+valid cell; one lost its cut (seed 6, trial 23: link 0's ``cut`` register's
+setup window violated 7.65 ns after the reset), so a data cell ending in
+zeros was followed by the framing pattern and committed with a wrong
+payload. Mechanism: the read side's clear reaches the transmitters' inputs
+4.4 to 9.0 ns after the reset through the 7.0 ns queue read path, so
+registers take it on different edges (33 window violations in 48 trials);
+where ``tx_data`` and the scrambler disagree in one bit, the far end's
+descrambler makes wrong bits 39 and 58 positions later, in the next cell's
+header. With ``+x_on_window`` (a violated register made unknown, as the kit's
+notifier would) the first end-of-cell trial put X on two links' data. So case
+R16 shows at the link pins on release 1.7. Not covered: the fast and typical
+corners and OCV, the SRAMs' and clock gates' own timing checks, the host
+transmit output, a transmit reset alone; Icarus resolves each race one way,
+so phases that passed are not shown safe. The same run on the ECO's netlist
+was not made in this session (``make -f tests/gate_sdf/gate_sdf.mk gate-sdf``
+with the ECO's netlist, database and parasitics).

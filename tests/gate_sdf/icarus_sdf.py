@@ -13,6 +13,8 @@ Icarus cannot read a bit of a bus in an IOPATH (the SRAMs' A_CLK to A_DOUT[n]) a
 reading the file there, so the paths of one bus become one path of the bus, with the
 largest delay of its bits (they differ by about 10 ps).
 
+The operating conditions get a typical field, which Icarus reads and OpenSTA leaves empty.
+
 In the SDF, three kinds of entry are left out. COND entries: Icarus does not apply them,
 and it stops reading the file at a condition written with a single '&'. TIMINGCHECK blocks:
 Icarus does not simulate timing checks and warns once for each. Wires of no delay, which

@@ -80,8 +80,9 @@ should and pass on E1: `make measure-reset-calendar` (R8: windows up to
 running `clk_tx` inputs reached on R18, none in the transmitters on E1), and
 the ECO bench's cases in `make eco-fail-first` (R13 and R17), and for R16
 at the link pins the gate-level simulation with SDF delays of
-`tests/gate_sdf`, which on release 1.7's netlist gave 3 faulty cells taken by
-the far end in 24 core soft resets (not yet run on the ECO's netlist). Next: the write side's isolation for the
+`tests/gate_sdf`, which on release 1.7's netlist gave 11 faulty cells taken
+by the far end in 90 core soft resets, two of them valid-looking (not yet run
+on the ECO's netlist). Next: the write side's isolation for the
 entries, a core-reset-only reset for the calendar pin registers, scan flops
 for the new registers, then one `make signoff` from a clean checkout
 (release 1.7 and the ECO side by side) and `signoff run --release` on both.
@@ -190,7 +191,7 @@ Open:
   inputs reached; R13 and R17: the ECO bench's cases in `make
   eco-fail-first`). R16 at the link pins: the RTL case passes on both
   releases, since the race needs delays; at gate level with SDF delays
-  release 1.7 sent 3 faulty cells in 24 core soft resets (`runs/eco1.rst`).
+  release 1.7 sent 11 faulty cells in 90 core soft resets (`runs/eco1.rst`).
 - ECO 1's development run E1 showed three more findings, not yet changed
   (`runs/eco1.rst`): the transmit queues' entries, which the ECO leaves
   without reset, are reached by the core soft reset's clear after the next
