@@ -922,7 +922,8 @@ an RTL change needs a reason from a sign-off report, a review or a failing
 test, and its commit names that reason. Closure fixes go into ``rtl/``
 directly. An ECO, a patch in ``eco/`` with its own sign-off configuration on
 the released design, is only for a change that is asked for as an ECO after
-release, and none has been.
+release: ECO 1 on release 1.7 (section Changes after release 1.7) is the
+first, and it is not yet signed off.
 
 Three behaviours at the ports differed from the interface specification on
 the frozen RTL, and the bench had carved them out. The bench was first made
