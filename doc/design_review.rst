@@ -522,14 +522,16 @@ found:
        edge's setup, a spurious write could land in an entry that the
        transmitter still reads before the isolation.
      - medium
-     - Open. First taken as a timing rule only (the write side's clear must
-       reach the entries' enables inside one period); run E1 shows that it
-       does not hold, so the write side needs an isolation of its own from
-       CONTROL, one edge ahead of its clear, as the core units have (cases
-       R9 to R11). Not made yet.
-     - ``make measure-reset-assert`` on run E1's database with sign-off SE1's
-       parasitics: the core soft reset's clear reaches the 640 entries after
-       the next edge's setup, -4.020 ns at slow (run record ECO 1)
+     - First taken as a timing rule only (the write side's clear must reach
+       the entries' enables inside one period); run E1 shows that it does
+       not hold. Changed in the ECO's RTL patch since: the transmit fetch's
+       write enable takes CONTROL[0], as it takes CONTROL[1], so no entry is
+       written from the edge that sets CONTROL[0], one edge ahead of the
+       write side's clear (design plan, section Changes after release 1.7).
+     - ``make measure-reset-assert``, failing first on run E1's database with
+       sign-off SE1's parasitics: the core soft reset's clear reaches the 640
+       entries after the next edge's setup, -4.020 ns at slow; on the
+       revised patch's trial (run record ECO 1) it must reach none
    * - R22
      - The isolation must be seen on the read side no later than the write
        pointer's clear. This holds when the path from CONTROL into the new

@@ -435,7 +435,13 @@ another entry or land it part cleared. The one window left is the
 macro's own: an enable that clears inside ``A_MEN``'s setup and hold window
 of the edge, about 0.7 ns of the cycle at slow, leaves that one entry
 undefined. In the layout this is a reconnection of those registers' reset
-pins to a tie, with no new logic.
+pins to a tie, with no new logic. A core soft reset clears the calendar's
+address sources, so its clear still reaches those registers' inputs, and on
+the ECO's layout after the next edge's setup (run E1 at slow); that is
+harmless, since the same clear takes ``A_MEN`` low and the macro takes its
+address and data only while ``A_MEN`` is high, as for a pin register that a
+reset clears. The soft reset assertion measurement judges such running pin
+registers by that rule: their inputs settle before the edge after next.
 
 SPI request toggle (R13). The request toggle on ``spi_sclk`` takes the SPI
 core side's reset (``rst_n`` through the ``clk_core`` synchroniser and the
@@ -493,6 +499,14 @@ into ``clk_tx`` first and clears the read sides from there:
   as a memory and names its flops by entry and bit, while the layout is
   matched by register name. In the layout the entries' reset pins, 160 per
   link, are reconnected to ties, as the calendar pin registers' are.
+* Since the entries run through the core reset, the write side stops
+  writing them from the edge that sets CONTROL[0], one edge ahead of its
+  clear: the transmit fetch's write enable takes CONTROL[0] as it already
+  takes CONTROL[1] for a transmit reset. The clear of the write pointer and
+  of the fetch an edge later then reaches no entry's enable or data: late
+  in a cycle (run E1: 4.020 ns after the next edge's setup at slow), it
+  could have written an entry that the transmitter still reads before the
+  isolation (design review, case R21).
 * The host transmit output side keeps its reset as before: the whole of its
   ``clk_tx`` side clears together and nothing running reads it.
 
@@ -511,7 +525,10 @@ synchroniser takes the transmit group flop as the other reset
 synchronisers do. In the layout the new flops (two synchroniser
 stages, the reset flop and the two stages of the read sides' reset
 synchroniser, five in all) join existing ``clk_tx`` leaves beside the slot
-timer, and each link gets the gate on its empty flag.
+timer, and each link gets the gate on its empty flag. They are the flow's
+scan flop, off the scan chains: scan enable on SCE, their own output on SCD,
+so they hold in shift; the scan chains and their lengths are release 1.7's,
+and these five flops are neither loaded nor observed by a scan test.
 
 Test mode (R17). CONTROL's soft-reset bits do not set while ``test_mode`` is
 1: a write of CONTROL in test mode changes nothing. Soft resets reset

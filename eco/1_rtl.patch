@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tfi_afifo.sv b/rtl/tfi_afifo.sv
---- a/rtl/tfi_afifo.sv	2026-12-28 00:43:38.371583066 +0000
-+++ b/rtl/tfi_afifo.sv	2026-12-28 00:43:38.376925331 +0000
+--- a/rtl/tfi_afifo.sv	2026-12-28 03:47:09.849350254 +0000
++++ b/rtl/tfi_afifo.sv	2026-12-28 03:47:09.856152112 +0000
 @@ -5,8 +5,10 @@
  // read through a mux on the read clock once the synchronised pointer says the
  // entry is there.
@@ -41,8 +41,8 @@ diff -ruN a/rtl/tfi_afifo.sv b/rtl/tfi_afifo.sv
              end else if (write && wr_bin[DEPTH_LOG2-1:0] == entry[DEPTH_LOG2-1:0]) begin
                  storage[entry] <= wr_data;
 diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
---- a/rtl/tfi_clkrst.sv	2026-12-28 00:43:38.371755049 +0000
-+++ b/rtl/tfi_clkrst.sv	2026-12-28 00:43:57.178460645 +0000
+--- a/rtl/tfi_clkrst.sv	2026-12-28 03:47:09.849525112 +0000
++++ b/rtl/tfi_clkrst.sv	2026-12-28 03:47:09.856543595 +0000
 @@ -44,7 +44,10 @@
      // clk_tx resets
      output logic       rst_tx_n,
@@ -121,8 +121,8 @@ diff -ruN a/rtl/tfi_clkrst.sv b/rtl/tfi_clkrst.sv
      assign rst_spi_frame_n = test_mode ? rst_n : ~spi_cs_n;
  
 diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
---- a/rtl/tfi_core.sv	2026-12-28 00:43:38.371799291 +0000
-+++ b/rtl/tfi_core.sv	2026-12-28 00:43:38.377313127 +0000
+--- a/rtl/tfi_core.sv	2026-12-28 03:47:09.849564436 +0000
++++ b/rtl/tfi_core.sv	2026-12-28 03:47:22.498058932 +0000
 @@ -56,7 +56,9 @@
      logic        isolate_core_host_rx;
      logic        rst_tx_n;
@@ -143,7 +143,15 @@ diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
          .rst_rx_n           (rst_rx_n),
          .rst_host_rx_n      (rst_host_rx_n),
          .rst_monitor_n      (rst_monitor_n),
-@@ -664,6 +668,8 @@
+@@ -642,6 +646,7 @@
+         .flush         (flush_core),
+         .flush_idle    (txfetch_flush_idle),
+         .tx_reset      (soft_reset[1]),
++        .core_reset    (soft_reset[0]),
+         .grant_valid   (grant_valid),
+         .grant_queue   (grant_queue),
+         .grant_tag     (grant_tag),
+@@ -664,6 +669,8 @@
      // Link transmitters
      // The link logic follows the tx domain's own reset; its FIFO is cleared by a
      // reset of either side, and a cell cut by that is ended with the broken pattern.
@@ -152,7 +160,7 @@ diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
      for (genvar link = 0; link < 4; link++) begin : g_link_tx
          logic reset_release_core;
          logic reset_release_fifo;
-@@ -704,7 +710,8 @@
+@@ -704,7 +711,8 @@
              .fifo_wr_en    (tx_fifo_wr_en[link]),
              .fifo_wr_data  (tx_fifo_wr_data[5*link +: 5]),
              .fifo_wr_full  (tx_fifo_wr_full[link]),
@@ -163,8 +171,8 @@ diff -ruN a/rtl/tfi_core.sv b/rtl/tfi_core.sv
              .now_slot      (now_slot[3:0]),
              .flush         (flush_tx),
 diff -ruN a/rtl/tfi_link_tx.sv b/rtl/tfi_link_tx.sv
---- a/rtl/tfi_link_tx.sv	2026-12-28 00:43:38.372088423 +0000
-+++ b/rtl/tfi_link_tx.sv	2026-12-28 00:43:38.377563546 +0000
+--- a/rtl/tfi_link_tx.sv	2026-12-28 03:47:09.849891067 +0000
++++ b/rtl/tfi_link_tx.sv	2026-12-28 03:47:09.857159869 +0000
 @@ -18,6 +18,8 @@
      input  logic [4:0] fifo_wr_data,
      output logic       fifo_wr_full,
@@ -243,8 +251,8 @@ diff -ruN a/rtl/tfi_link_tx.sv b/rtl/tfi_link_tx.sv
              end
  
 diff -ruN a/rtl/tfi_regs.sv b/rtl/tfi_regs.sv
---- a/rtl/tfi_regs.sv	2026-12-28 00:43:38.372220781 +0000
-+++ b/rtl/tfi_regs.sv	2026-12-28 00:43:38.377716011 +0000
+--- a/rtl/tfi_regs.sv	2026-12-28 03:47:09.850063821 +0000
++++ b/rtl/tfi_regs.sv	2026-12-28 03:47:09.857378689 +0000
 @@ -236,7 +236,9 @@
  
      // Soft resets
@@ -266,8 +274,8 @@ diff -ruN a/rtl/tfi_regs.sv b/rtl/tfi_regs.sv
                  soft_count[domain] <= 5'd0;
              end
 diff -ruN a/rtl/tfi_spi.sv b/rtl/tfi_spi.sv
---- a/rtl/tfi_spi.sv	2026-12-28 00:43:38.372440682 +0000
-+++ b/rtl/tfi_spi.sv	2026-12-28 00:43:38.377899755 +0000
+--- a/rtl/tfi_spi.sv	2026-12-28 03:47:09.850266941 +0000
++++ b/rtl/tfi_spi.sv	2026-12-28 03:47:09.857609702 +0000
 @@ -128,13 +128,24 @@
      assign issue_read  = end_address & frame_read;
      assign issue_write = end_data & frame_write;
@@ -298,8 +306,8 @@ diff -ruN a/rtl/tfi_spi.sv b/rtl/tfi_spi.sv
      end
  
 diff -ruN a/rtl/tfi_sram_512x32.sv b/rtl/tfi_sram_512x32.sv
---- a/rtl/tfi_sram_512x32.sv	2026-12-28 00:43:38.372549546 +0000
-+++ b/rtl/tfi_sram_512x32.sv	2026-12-28 00:43:38.378054545 +0000
+--- a/rtl/tfi_sram_512x32.sv	2026-12-28 03:47:09.850375264 +0000
++++ b/rtl/tfi_sram_512x32.sv	2026-12-28 03:47:09.857846024 +0000
 @@ -54,25 +54,22 @@
          end
      end
@@ -335,3 +343,31 @@ diff -ruN a/rtl/tfi_sram_512x32.sv b/rtl/tfi_sram_512x32.sv
          end
      end
  
+diff -ruN a/rtl/tfi_txfetch.sv b/rtl/tfi_txfetch.sv
+--- a/rtl/tfi_txfetch.sv	2026-12-28 03:47:09.850469461 +0000
++++ b/rtl/tfi_txfetch.sv	2026-12-28 03:47:22.497492111 +0000
+@@ -16,6 +16,9 @@
+     input  logic                          flush,
+     output logic                          flush_idle,
+     input  logic                          tx_reset,
++    // CONTROL[0], set one edge before the core group clears this unit and the
++    // FIFOs' write sides
++    input  logic                          core_reset,
+ 
+     // Grant FIFO heads, link i in slice i
+     input  logic [3:0]                    grant_valid,
+@@ -280,9 +283,12 @@
+ 
+         // A transmit reset clears the FIFO's write side in mid cycle, so its full flag is not
+         // used from the edge that sets CONTROL[1]. The flush covers the cycles until the FIFO
+-        // is out of reset.
++        // is out of reset. A core soft reset clears the write sides an edge after CONTROL[0]
++        // sets, while the FIFOs' entries take no reset and a link may still read them, so
++        // no entry is written from that edge on either (design review, case R21).
+         assign buffer_head[link] = buffer_entry[link][buffer_read_pointer[link]];
+-        assign write_now[link]   = ~flush & ~tx_reset & buffer_valid[link][buffer_read_pointer[link]] & ~fifo_wr_full[link];
++        assign write_now[link]   = ~flush & ~tx_reset & ~core_reset & buffer_valid[link][buffer_read_pointer[link]]
++                                   & ~fifo_wr_full[link];
+         assign word_done[link]   = write_now[link] & (nibble_index[link] == 4'd15);
+ 
+         always_ff @(posedge clk or negedge rst_n) begin

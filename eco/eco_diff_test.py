@@ -91,6 +91,9 @@ def test_patch(work):
     for entry in edits["insts"]:
         if entry["kind"] == "register":
             assert entry["pins"]["CLK"] == "clknet_0_clk", entry
+            # The flow's scan flop, off the chains: scan enable as its clock peer, SCD on Q
+            assert entry["master"] == "sg13g2_sdfrbpq_1", entry
+            assert entry["pins"]["SCE"] == "scan_en" and entry["pins"]["SCD"] == entry["pins"]["Q"], entry
     assert os.path.exists(os.path.join(work, "patched.v"))
 
 
@@ -163,8 +166,74 @@ def test_apply_check(work):
     assert bad.returncode != 0 and "not a" in bad.stdout, bad.stdout + bad.stderr
 
 
+RECTIFY = os.path.join(HERE, "..", "tests", "cases", "eco_diff_rectify")
+
+
+def run_rectify(work, extra=()):
+    out = os.path.join(work, "edits.json")
+    argv = ["--start", os.path.join(RECTIFY, "start.v"), "--def", os.path.join(RECTIFY, "start.def"),
+            "--new", os.path.join(RECTIFY, "new.v"), "--out", out, "--work", os.path.join(work, "formal"),
+            "--patched", os.path.join(work, "patched.v")] + list(extra)
+    stderr = io.StringIO()
+    stdout = io.StringIO()
+    with contextlib.redirect_stderr(stderr), contextlib.redirect_stdout(stdout):
+        status = eco_diff.main(argv)
+    edits = None
+    if os.path.exists(out):
+        with open(out) as handle:
+            edits = json.load(handle)
+    return status, edits, stdout.getvalue() + stderr.getvalue()
+
+
+def test_rectify(work):
+    """An enable of 18 registers gains a term: one gate at its root, no copied cones."""
+    status, edits, output = run_rectify(work)
+    assert status == 0, output
+    summary = edits["summary"]
+    substitutions = summary["substitutions"]
+    assert len(substitutions) == 1, substitutions
+    entry = substitutions[0]
+    assert entry["inputs_put_right"] == 18 and entry["replaces"] in ("en", "en_b"), entry
+    assert summary["cells_added"] == {"logic": 1}, summary["cells_added"]
+    assert not edits["remove"], edits["remove"]
+    gate = edits["insts"][0]
+    inputs = {net for pin, net in gate["pins"].items() if net != entry["net"]}
+    assert gate["name"] == "eco1_s1" and inputs == {entry["replaces"], "rc"}, gate
+    moved = [item for item in edits["connect"] if item["to"] == entry["net"]]
+    assert moved and all(item["from"] == entry["replaces"] for item in moved), edits["connect"]
+    assert summary["formal"]["result"] == "equivalent", summary["formal"]
+
+
+def test_rectify_not_taken_when_it_breaks(work):
+    """A substitution that would put a compared input wrong is not made: with one of the 18
+    registers left on the old enable in the new netlist, the root cannot move, and the
+    change falls back to cones (or a substitution on the buffer below it only)."""
+    spoilt = os.path.join(work, "case")
+    shutil.copytree(RECTIFY, spoilt)
+    path = os.path.join(spoilt, "new.v")
+    with open(path) as handle:
+        text = handle.read()
+    text = text.replace("sg13g2_and2_1 _317_ (.A(_3_),", "sg13g2_and2_1 _317_ (.A(_1_),")
+    with open(path, "w") as handle:
+        handle.write(text)
+    out = os.path.join(work, "edits.json")
+    argv = ["--start", os.path.join(spoilt, "start.v"), "--def", os.path.join(spoilt, "start.def"),
+            "--new", path, "--out", out, "--work", os.path.join(work, "formal")]
+    stdout = io.StringIO()
+    with contextlib.redirect_stderr(stdout), contextlib.redirect_stdout(stdout):
+        status = eco_diff.main(argv)
+    assert status == 0, stdout.getvalue()
+    with open(out) as handle:
+        edits = json.load(handle)
+    for entry in edits["summary"]["substitutions"]:
+        assert entry["inputs_put_right"] >= 16, entry
+    # q17 keeps the old enable: its D pin is not moved
+    assert not [item for item in edits["connect"] if item["inst"] == "q17$_DFF_PN0_"], edits["connect"]
+    assert edits["summary"]["formal"]["result"] == "equivalent", edits["summary"]["formal"]
+
+
 TESTS = [test_patch, test_unknown_cell, test_clock_moved, test_self_check_fails_on_a_wrong_edit,
-         test_formal_fails_on_a_wrong_patch, test_apply_check]
+         test_formal_fails_on_a_wrong_patch, test_apply_check, test_rectify, test_rectify_not_taken_when_it_breaks]
 
 
 def main():

@@ -222,6 +222,7 @@ proc measure {} {
     }
     set wrapper_of [dict create]
     set class_of [dict create]
+    set register_class [dict create]
     set macro_pins {}
     set reset_pins {}
     foreach macro $macros {
@@ -241,6 +242,7 @@ proc measure {} {
             incr driven
             dict set wrapper_of [get_full_name $pin] $wrapper
             dict set class_of [get_full_name $pin] $class
+            dict set register_class [get_full_name $source] $class
             lappend macro_pins $pin
             set reset [get_pins -of_objects $source -filter "lib_pin_name == RESET_B"]
             if {$reset eq ""} {
@@ -445,6 +447,9 @@ proc measure {} {
         unset_case_analysis $source_pin
 
         set running 0
+        set running_pin_registers 0
+        set pin_setup_worst ""
+        set pin_hold_worst ""
         set other_clock 0
         set late 0
         set setup_worst ""
@@ -475,12 +480,27 @@ proc measure {} {
             incr running
             set setup [lindex [dict get $reached $key] 2]
             set hold [expr {[dict exists $reached [list $pin min]] ? [lindex [dict get $reached [list $pin min]] 2] : ""}]
-            set setup_worst [worst $setup_worst $setup]
-            if {$hold ne ""} {
-                set hold_worst [worst $hold_worst $hold]
+            # A running pin register behind a macro's address, data or mask pins is
+            # judged as those pins are when a reset clears their register: the macro
+            # takes them only while A_MEN is high, which the event clears, so they may
+            # change until the edge after next (a setup slack plus one period)
+            set pin_register [expr {[dict exists $register_class $cell]
+                                    && [dict get $register_class $cell] ne "enable"}]
+            if {$pin_register} {
+                incr running_pin_registers
+                set pin_setup_worst [worst $pin_setup_worst $setup]
+                if {$hold ne ""} {
+                    set pin_hold_worst [worst $pin_hold_worst $hold]
+                }
+                set outside [expr {$setup + $period_seconds < 0.0 || ($hold ne "" && $hold < 0.0)}]
+            } else {
+                set setup_worst [worst $setup_worst $setup]
+                if {$hold ne ""} {
+                    set hold_worst [worst $hold_worst $hold]
+                }
+                set outside [expr {$setup < 0.0 || ($hold ne "" && $hold < 0.0)}]
             }
             set unit [expr {[regexp {^(u_core\.[^.]+)} $cell - unit] ? $unit : "top"}]
-            set outside [expr {$setup < 0.0 || ($hold ne "" && $hold < 0.0)}]
             if {$outside} {
                 incr late
                 dict incr late_units $unit
@@ -521,8 +541,15 @@ proc measure {} {
         measure_line reset_assert_running_registers $corner $event_name cleared [dict size $cleared] \
             running_reached $running other_clock $other_clock setup_slack [figure $setup_worst] \
             hold_slack [figure $hold_worst] outside_one_period $late units [lsort [dict keys $late_units]]
+        measure_line reset_assert_running_pin_registers $corner $event_name registers $running_pin_registers \
+            setup_slack [figure $pin_setup_worst] hold_slack [figure $pin_hold_worst] \
+            limit_setup_slack [ns [expr {-$period_seconds}]]
 
         set pass [expr {($setup_worst eq "" || $setup_worst >= 0.0) && ($hold_worst eq "" || $hold_worst >= 0.0)}]
+        if {$pin_setup_worst ne ""} {
+            set pass [expr {$pass && $pin_setup_worst + $period_seconds >= 0.0
+                            && ($pin_hold_worst eq "" || $pin_hold_worst >= 0.0)}]
+        }
         if {$enable_setup ne ""} {
             set pass [expr {$pass && $enable_setup >= 0.0 && $enable_hold >= 0.0}]
         }
