@@ -59,8 +59,23 @@ measure_eco_expect_failure = $(4) > $(MEASURE_ECO_SELFTEST)/$(1).log 2>&1; code=
 measure_eco_selftest_inputs = MEASURE_DB=$(MEASURE_ECO_SELFTEST_DB) MEASURE_CORNER=$(MEASURE_ECO_SELFTEST_CORNER) \
     MEASURE_SPEF=$(if $(MEASURE_ECO_SELFTEST_SPEF_DIR),$(MEASURE_ECO_SELFTEST_SPEF_DIR)/$(MEASURE_ECO_SELFTEST_CORNER).spef)
 
+# The running pin register rule of the soft reset assertion measurement (the calendar's
+# address and data pin registers take no reset on the ECO's layout) on the ECO's database,
+# with the paths into those registers held too short
+MEASURE_ECO_PIN_DB ?= build/eco1/final.odb
+MEASURE_ECO_PIN_SPEF_DIR ?=
+MEASURE_ECO_PIN_CORNER := typ_1p20V_25C
+
 measure-eco-selftest:
 	@mkdir -p $(MEASURE_ECO_SELFTEST); status=0; \
+	$(call measure_eco_expect_failure,reset_assert_pin_registers,1,^MEASURE reset_assert_running_pin_registers $(MEASURE_ECO_PIN_CORNER) u_core.u_regs.soft_reset.0. registers [1-9][0-9]* setup_slack -[0-9.]* .*,MEASURE_DB=$(MEASURE_ECO_PIN_DB) \
+	    MEASURE_CORNER=$(MEASURE_ECO_PIN_CORNER) MEASURE_SDC=tests/cases/reset_assert_pin_late.sdc \
+	    MEASURE_SPEF=$(if $(MEASURE_ECO_PIN_SPEF_DIR),$(MEASURE_ECO_PIN_SPEF_DIR)/$(MEASURE_ECO_PIN_CORNER).spef) \
+	    $(MEASURE_ECO_OPENROAD) scripts/reset_assert_spread.tcl); \
+	grep -q '^MEASURE reset_assert_one_period $(MEASURE_ECO_PIN_CORNER) u_core.u_regs.soft_reset.0. enable_setup_slack [0-9][0-9.]* enable_hold_slack [0-9][0-9.]* other_setup_slack [0-9][0-9.]* other_hold_slack [0-9][0-9.]* running_setup_slack \(none\|[0-9][0-9.]*\) running_hold_slack \(none\|[0-9][0-9.]*\) limit 0 FAIL$$' \
+	    $(MEASURE_ECO_SELFTEST)/reset_assert_pin_registers.log \
+	    && echo "SELFTEST reset_assert_pin_registers: the verdict fails on the pin registers alone" \
+	    || { echo "SELFTEST reset_assert_pin_registers: the verdict does not fail on the pin registers alone"; status=1; }; \
 	$(call measure_eco_expect_failure,reset_calendar,1,^MEASURE reset_calendar $(MEASURE_ECO_SELFTEST_CORNER) address pins_reached [1-9][0-9]* .* FAIL$$,$(measure_eco_selftest_inputs) \
 	    $(MEASURE_ECO_OPENROAD) scripts/reset_assert_calendar.tcl); \
 	$(call measure_eco_expect_failure,reset_tx,1,^MEASURE reset_tx_races $(MEASURE_ECO_SELFTEST_CORNER) ends [1-9][0-9]* .* FAIL$$,$(measure_eco_selftest_inputs) \
