@@ -222,8 +222,14 @@ worked through cycle by cycle. The findings and what became of each:
        the core soft reset's clear now reaches those registers, which run
        through it, after the next edge's setup (-0.599 ns at slow, ``make
        measure-reset-assert``), while it clears the enables in time
-       (+1.256 ns): harmless, but outside that check's rule, so they are to
-       take a reset from the core soft reset alone (open; run record ECO 1). Before: ``make measure-reset-assert`` on run R11 (b8aebaa) at
+       (+1.256 ns): harmless, since the macro takes address and data only
+       while ``A_MEN`` is high, which that clear takes low; that check now
+       judges such running pin registers by the rule it applies to pin
+       registers that a reset clears (settled before the edge after next):
+       trial E5, -0.641 ns at slow against that bound of -8.695 ns (run
+       record ECO 1). A reset from the core soft reset alone, first
+       considered, would have broken the plan's rule that no reset reaches
+       those registers. Before: ``make measure-reset-assert`` on run R11 (b8aebaa) at
        three corners, run record Review cases R3 and R8; the RTL change with
        resynthesis, tried in run R12, missed setup at slow by 0.231 ns there
        (run record of R12)

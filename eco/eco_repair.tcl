@@ -211,6 +211,75 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Drivers of long new nets, on the legal places: the legaliser can put a new cell or a
+# repair buffer far from where the repair saw it, across a macro from its loads (run E5:
+# an o21ai_1 and a nand4_1 of a link's sending logic, 552 um from the buffers that
+# repair_design had put at the far ends, 3.6 ns slews at slow). Where a new cell or a
+# repair buffer lies more than max_wire_um from one of its loads, a buffer beside it
+# takes the net, in place of the weak cell driving the long wire.
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set driver_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set driver_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $new_insts $name] && [lsearch -exact $buffers $name] < 0} {
+        continue
+    }
+    if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        lassign [iterm_point $iterm] x y
+        set farthest 0
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && [$load isInputSignal]} {
+                lassign [iterm_point $load] lx ly
+                set farthest [expr {max($farthest, abs($lx - $x) + abs($ly - $y))}]
+            }
+        }
+        if {$farthest <= $max_wire_um * $dbu} {
+            continue
+        }
+        set serial [expr {[llength $driver_buffers] + 1}]
+        set buffer [odb::dbInst_create $block $driver_buffer_master "eco1_drive$serial"]
+        set inner [odb::dbNet_create $block "eco1_drive_net$serial"]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+        $buffer setPlacementStatus PLACED
+        lappend driver_buffers [$buffer getName]
+        lappend buffers [$buffer getName]
+        dict set touched [$net getName] 1
+        dict set touched [$inner getName] 1
+        puts [format "driver buffer %s: %s/%s drove %s to a load %.0f um away" [$buffer getName] $name \
+            [[$iterm getMTerm] getName] [$net getName] [expr {double($farthest) / $dbu}]]
+    }
+}
+if {[llength $driver_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $driver_buffers [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
 global_connect
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -237,6 +306,7 @@ puts $report [format "setup at slow on placement estimates: before %.3f ns at %s
     $setup_before $setup_before_end $setup_after $setup_after_end]
 puts $report "buffers added: [llength $buffers] [join $buffers { }]"
 puts $report "new cells resized: [llength $resized] [join $resized { }]"
+puts $report "driver buffers beside new cells far from a load: [llength $driver_buffers] [join $driver_buffers { }]"
 puts $report "cells of release 1.7 that the resizer sized, kept in place at the larger size: [llength $kept_larger] [join $kept_larger { }]"
 puts $report "cells of release 1.7 that the resizer sized, given their own masters back: [llength $restored] [join $restored { }]"
 puts $report "nets to route: [dict size $touched]"

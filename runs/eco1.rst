@@ -1,5 +1,5 @@
 ================================
-ECO 1 on release 1.7: runs E0-E3
+ECO 1 on release 1.7: runs E0-E6
 ================================
 
 The first functional ECO on release 1.7 (design review, cases R8, R13, R16 and
@@ -25,6 +25,21 @@ used was proved (exhaustively or by yices), its self-check passed on 5,816
 random patterns, and ABC's check of the patched netlist against the new
 synthesis, registers cut, gave "equivalent" at 36,414 outputs (the register
 correspondence and the scan pins are not part of that proof). 95 s.
+
+The revised patch of commit 09ae779 adds the write side's stop (design review,
+case R21): the transmit fetch's write enable also takes CONTROL[0]. That one
+term changes the function of every entry of the four queues, and the cone
+copies alone gave 866 changed D pins after the counterexample rounds (trial
+E5's first edit list, stopped). ``eco_diff.py`` now first looks for a change
+that many inputs share and makes it once where it enters (its method, step
+4): one or2 of the old write enable's root ``_11243_`` and CONTROL[0] takes
+that net's four loads and puts 553 changed inputs right, and the rest is made
+by cones as before. Edit list of trial E5: 969 changed inputs (154 D, 815
+RESET_B, as in E1), 590 cells added (374 logic with the or2, 5 registers, 211
+ties), 453 removed, 884 pins, formal check "equivalent" after its
+counterexample rounds, 115 s. The five new registers are the flow's scan flop
+``sg13g2_sdfrbpq_1`` off the chains (SCE on the scan enable net of the
+register whose clock leaf they join, SCD on their own output).
 
 Runs
 ====
@@ -92,6 +107,31 @@ Runs
        the flow's extraction: setup at slow +0.156 ns, hold +0.140 / +0.088 /
        +0.031 ns, and the slew at ``g_link_tx[3].sending``'s D pin 0.125 ns
        (E1: 3.232 ns)
+   * - E5
+     - the patch of 09ae779 (R21's write side stop), the edit list above with
+       the rectification and scan flops; E4's repair (189 buffers, 51 new cells
+       sized, 3 release cells kept larger in place)
+     - routed to GDS, trial only: no router marker, no antenna; the flow's
+       electrical report shows two new cells of ``g_link_tx[3]``'s sending
+       logic (an o21ai_1 and a nand4_1) that the legaliser had put across a
+       macro 552 um from the buffers that the repair had placed at the far
+       ends, with slews of 3.6 ns at slow (limit 2.51 ns). On its database
+       with the flow's slow extraction: the shift false path proof passes
+       (11,259 of 11,259 D pins, the scan flops included; E1: 5 unproved), and
+       the soft reset assertion check passes at slow: the core soft reset's
+       clear reaches no queue entry (E1: 640 at -4.020 ns) and only the 18
+       calendar address pin registers, at -0.641 ns, inside their rule
+   * - E6
+     - E5's edits and placement; the repair stage then gives each new cell or
+       repair buffer that lies over 400 um from a load, on the legal places,
+       a buf_4 beside it (30: the o21ai_1 and nand4_1 above, seven other new
+       cells, 21 repair buffers); 219 buffers in all
+     - routed to GDS: 1,220 nets routed again (1,217 changed, 3 clock trunk
+       nets whole), 299 other nets' wires moved (42 clock nets), no router
+       marker, no antenna, no hold cell, no pin over a limit in the flow's
+       electrical report (but the pads' own, as on release 1.7); the flow's
+       extraction: setup at slow +0.150 ns (at ``u_iqm.move_cell[6]``, a
+       release path), hold +0.140 / +0.082 / +0.026 ns. Sign-off SE2 below
 
 Sign-off SE1 on run E1
 ======================
