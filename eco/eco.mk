@@ -24,7 +24,7 @@ $(ECO_SRC)/design.json: design.json eco/eco_design_json.py $(ECO_PATCHES) $(wild
 
 # Synthesis of the patched RTL with release 1.7's own script and settings: the
 # sign-off's files.synth for the ECO, and the source of the functional patch
-ECO_THREADS ?= $(THREADS)
+ECO_THREADS ?= 8
 .PHONY: eco-synth eco-edits
 eco-synth: $(ECO_OUT)/synth.v
 $(ECO_OUT)/synth.v: $(ECO_SRC)/design.json

@@ -6,16 +6,18 @@ ECO_OUT ?= build/eco1
 # Release 1.7's final database; the edit list is made from its netlist
 ECO_START ?= build/flow/final.odb
 ECO_EDITS := $(ECO_OUT)/edits.json
-THREADS ?= 4
-# Detailed routing may run on more threads than the other stages, as in the flow
-ROUTE_THREADS ?= $(THREADS)
+# Thread counts are pinned, so that the ECO repeats exactly whatever the chip's flow
+# runs on (trials E5 and E6 ran these counts); they are not taken from THREADS or
+# ROUTE_THREADS, which a release run sets for release 1.7's flow
+ECO_STAGE_THREADS ?= 8
+ECO_ROUTE_THREADS ?= 8
 
 # The environment that flow/load.tcl reads, as flow/Makefile sets it
 ECO_ENV := OUT_DIR=$(ECO_OUT) FLOW_DIR=flow ECO_DIR=eco SDC_FUNC=constraints/beaumaris_func.sdc \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
     SRAM_MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist"
-ECO_OPENROAD := $(ECO_ENV) THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
-ECO_OPENROAD_ROUTE := $(ECO_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
+ECO_OPENROAD := $(ECO_ENV) THREADS=$(ECO_STAGE_THREADS) openroad -no_init -exit -threads $(ECO_STAGE_THREADS)
+ECO_OPENROAD_ROUTE := $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -exit -threads $(ECO_ROUTE_THREADS)
 ECO_COMMON := flow/load.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: eco-apply eco-repair eco-route eco-finish
@@ -53,5 +55,6 @@ $(ECO_OUT)/route_repair.odb: $(ECO_OUT)/eco_repaired.odb $(ECO_OUT)/eco_repair_n
 # inputs have changed.
 $(ECO_OUT)/final.gds: $(ECO_OUT)/route_repair.odb flow/finish.tcl flow/fill_keepout.tcl flow/gds.py flow/fill.py \
         flow/backend.mk flow/Makefile $(ECO_COMMON)
-	$(MAKE) -f flow/Makefile OUT=$(ECO_OUT) THREADS=$(THREADS) -B -o $(ECO_OUT)/route_repair.odb $@
+	$(MAKE) -f flow/Makefile OUT=$(ECO_OUT) THREADS=$(ECO_STAGE_THREADS) ROUTE_THREADS=$(ECO_ROUTE_THREADS) -B \
+	    -o $(ECO_OUT)/route_repair.odb $@
 $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v: $(ECO_OUT)/final.gds
