@@ -23,7 +23,7 @@ beaumaris_eco1,bench_workload_to_ns,354066
 beaumaris_eco1,cell_area_um2,1.33409e+06
 beaumaris_eco1,core_area_um2,4.62822e+06
 beaumaris_eco1,die_area_um2,8.24838e+06
-beaumaris_eco1,excepted_endpoints,14794
+beaumaris_eco1,excepted_endpoints,14795
 beaumaris_eco1,exceptions,11
 beaumaris_eco1,hold_slack_ns,0.033459
 beaumaris_eco1,max_delays_ns,26.085
