@@ -87,8 +87,10 @@ test: test-function test-eco-function test-xcheck test-iqm test-isolation test-f
 test-function:
 	signoff run signoff/beaumaris.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# The ECO's functional groups on its patched copy (release 1.7's RTL and bench with eco/*.patch)
+# The ECO's functional groups on its patched copy (release 1.7's RTL and bench with eco/*.patch),
+# after the edit list generator's unit tests
 test-eco-function: eco-src
+	python3 eco/eco_diff_test.py
 	signoff run signoff/beaumaris_eco1.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 
 test-xcheck:

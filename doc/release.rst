@@ -34,7 +34,13 @@ changes at the ports, against release 1.7:
   and the host receive inputs, without resetting anything).
 
 The ECO's runs so far are development runs on release 1.7's database as run
-R18 built it, recorded in ``runs/eco1.rst``.
+R18 built it, recorded in ``runs/eco1.rst``. The latest, trial E6 with the
+patch and stages of commit 6d431d7, was signed off as sign-off SE2 with every
+group passing but ``record``, whose one moved figure (excepted endpoints,
+14,795 against the 14,794 recorded from the first sign-off SE1) is renewed;
+every project measurement passes on it. That is not the release: release 1.8
+needs its release run, one ``make signoff`` from a clean checkout and
+``signoff run --release`` on both configurations.
 
 Release 1.7
 ===========

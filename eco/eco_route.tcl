@@ -294,10 +294,23 @@ write_stage route_repair
 
 extract_eco_corners eco_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_route_electrical.rpt
+# Counted from the report itself: report_check_types prints and returns nothing, so a
+# count of its return value was always 0 (it read 0 in trial E5 beside two 3.6 ns slews).
+# The pads' own board-facing pins, over their limits on release 1.7 as well, are counted
+# apart; the sign-off holds their load to their tables' range.
 set electrical 0
-foreach kind {-max_slew -max_capacitance -max_fanout} {
-    incr electrical [llength [regexp -all -inline {VIOLATED} [report_check_types $kind -violators]]]
+set electrical_pads 0
+set stream [open $out/eco_route_electrical.rpt]
+foreach line [split [read $stream] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+        if {[string match "*.u_pad/pad *" $line] || [string match "*u_pad/pad *" $line]} {
+            incr electrical_pads
+        } else {
+            incr electrical
+        }
+    }
 }
+close $stream
 set markers 0
 set drc [open $out/eco_route_drc.rpt]
 foreach line [split [read $drc] "\n"] {
@@ -315,7 +328,7 @@ puts $report "nets routed again: [dict size $rerouted] ([join [lmap {cause count
 puts $report "hold cells: [llength $hold_cells]"
 puts $report "antenna rounds: $antenna_rounds; antenna violations left: $antennas"
 puts $report "router markers: $markers"
-puts $report "pins over a slew, capacitance or fanout limit: $electrical (eco_route_electrical.rpt)"
+puts $report "pins over a slew, capacitance or fanout limit: $electrical, and $electrical_pads entries at pads' board-facing pins (eco_route_electrical.rpt)"
 puts $report "unchanged nets whose wires the router changed: [llength $moved_wires], clock nets among them: [llength $moved_clocks] [join $moved_clocks { }]"
 foreach corner $eco_corners {
     foreach {check delay} {setup max hold min} {

@@ -235,6 +235,92 @@ Fail, each a finding for the next run:
 * ``measure-fill``: with the fill grounded setup at slow goes from -0.003 to
   -0.152 ns.
 
+Sign-off SE2 on run E6
+======================
+
+``signoff run signoff/beaumaris_eco1.toml -D eco=<E6's folder> -j 9`` with the
+configuration, patches and stages of commit 6d431d7 (the goals' note and the
+except list of 89f554c), not recorded. It ended, after 3,684 s, with every
+group passing but ``record``::
+
+    SIGNOFF FAIL beaumaris_eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``record`` compared the run's figures with SE1's in ``runs/signoff.csv``:
+excepted endpoints 14,795 against 14,794 (the write side's stop adds one
+path end that the reset exceptions cover). The figure was renewed on E6 with
+``--only exceptions --record`` (commit ce5d13b), as the sign-off's
+help asks after a change that moves a figure; the release run records all
+its figures again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - group
+     - result
+     - detail
+   * - frozen
+     - pass
+     - 7 of 7: ports, pins, pin order, outline, placement (442 removed cells
+       listed), clock tree (the five added flops listed)
+   * - crossings
+     - pass
+     - 10 of 10: the new synchroniser from CONTROL[0] into ``clk_tx`` and the
+       SPI request toggle's reset as listed crossings
+   * - electrical
+     - pass
+     - 19 of 19: no pin over a slew, capacitance or fanout limit (the 31
+       board-facing pad pins held to their tables' range, as for the chip)
+   * - slack
+     - pass
+     - 36 of 36: func setup +0.150 ns slow (``u_iqm.move_cell[6]``, a release
+       path), +2.436 typical, +3.294 fast; hold +0.140 / +0.082 / +0.026 ns;
+       shift setup +1.563 ns, hold +0.026 ns
+   * - goals
+     - pass
+     - 8 of 8: cells_added 809 (at most 900), cells_removed 442 (457),
+       cells_resized 3 (20), cells_moved 0 (0), nets_rerouted 1,957 (2,200),
+       and the chip's three goals
+   * - equiv, rtl, gatesim
+     - pass
+     - the final netlist equals the patched RTL's synthesis and the patched
+       RTL with ``scan_en`` and ``test_mode`` at 0; the bench on the
+       synthesis and the final netlist, 24 of 24
+   * - bench, coverage, mutants
+     - pass
+     - 22 of 22, the twelve runs 47 s together (note: over the 40 s goal);
+       lines 97.7 %, branches 96.6 %; mutants 26 of 30 (86.7 %), control 17
+       of 20 (85 %), the survivors release 1.7's (5, 8, 9, 23; 90, 107, 111)
+   * - drc, lvs, antenna, routing, macros, grid, power, ir
+     - pass
+     - DRC no marker; LVS 26 of 26; power 229.5 mW; IR drop 0.74 %
+   * - lock, design, size, structure, placement, parasitics, corners,
+       exceptions, constrained, clocks, sdc
+     - pass
+     - utilisation 53.31 %; 49,660 logic cells, 70,609 placed
+
+Measurements on E6 (``make measure`` and ``make measure-eco`` on SE2's parasitics)
+===================================================================================
+
+Run target by target with the ECO's inputs (``ECO_MEASURE_VARS`` of the
+Makefile, E6's folder and SE2's parasitics, report and IR maps), not as one
+``make signoff``. Every one passes: ``clk_core`` insertion 3.135 / 1.991 /
+1.334 ns and skew 0.497 / 0.336 / 0.228 ns (slow, typical, fast; limits 3.5
+and 0.6 ns); hold buffers 2.955 %; utilisation 53.31 %; current density 0.425
+of the limit (Metal1); TM2.bR 0 faults; clock-pin slew not judged, since the
+SDC sets no clock-path limit (as on release 1.7); scan flush, eight
+chains of release 1.7's lengths; shift false path proof, 0 unproved; reset
+synchroniser false paths; soft reset assertion, every event at three corners
+(the core soft reset reaches the SRAM enables +1.235 ns before the next
+edge's setup at slow, no ordinary running register, and the 18 calendar
+address pin registers inside their rule); fill grounded: func setup at slow
++0.150 to +0.080 ns, worst of all +0.034 ns (shift hold, fast); R8's
+``measure-reset-calendar`` (no address or data pin reached, no such register
+with a reset) and R16's ``measure-reset-tx`` (no race end, the two listed
+crossings) at three corners. The pad list against E6's DEF: no difference.
+The hand-off views from E6's database with SE2's parasitics (``make views``,
+written to a scratch folder): every view written and read back.
+
 Bench cases and failing first
 =============================
 
