@@ -536,8 +536,9 @@ found:
        write side's clear (design plan, section Changes after release 1.7).
      - ``make measure-reset-assert``, failing first on run E1's database with
        sign-off SE1's parasitics: the core soft reset's clear reaches the 640
-       entries after the next edge's setup, -4.020 ns at slow; on the
-       revised patch's trial (run record ECO 1) it must reach none
+       entries after the next edge's setup, -4.020 ns at slow; on trial E6
+       with sign-off SE2's parasitics it reaches none at three corners (run
+       record ECO 1)
    * - R22
      - The isolation must be seen on the read side no later than the write
        pointer's clear. This holds when the path from CONTROL into the new
@@ -567,5 +568,5 @@ found:
        failing case; the isolation is seen no later than the write
        pointer's clear with about one core period to spare, which depends
        on the real delay from CONTROL[0] to the synchroniser.
-     - the ECO's sign-off crossing check on the revised layout (not yet
-       run: trial E3 of the run record ECO 1 has the layout only)
+     - the ECO's sign-off crossing check on the revised layout: sign-off SE2
+       on trial E6, 10 of 10 (run record ECO 1)
