@@ -131,7 +131,16 @@ Runs
        marker, no antenna, no hold cell, no pin over a limit in the flow's
        electrical report (but the pads' own, as on release 1.7); the flow's
        extraction: setup at slow +0.150 ns (at ``u_iqm.move_cell[6]``, a
-       release path), hold +0.140 / +0.082 / +0.026 ns. Sign-off SE2 below
+       release path), hold +0.140 / +0.082 / +0.026 ns. Sign-off SE2 below;
+       layout picture ``runs/eco1_routed_e6.png``
+   * - E7
+     - ``make eco-gds`` from scratch in an empty folder at commit fcaa062's
+       stages (thread counts pinned at 8), on R18's database
+     - 22.5 minutes; final DEF, netlist and routed database equal to E6's
+       byte for byte, the GDS equal but for its date records. Its edit list
+       equals E6's; a hash seed of 0 moved two place hints in their last
+       digit (a sum in set order), which commit 66a04a0 removes: hash seeds 0
+       and 7 then give E6's edit list exactly
 
 Sign-off SE1 on run E1
 ======================
@@ -433,6 +442,46 @@ notifier would) the first end-of-cell trial put X on two links' data. So case
 R16 shows at the link pins on release 1.7. Not covered: the fast and typical
 corners and OCV, the SRAMs' and clock gates' own timing checks, the host
 transmit output, a transmit reset alone; Icarus resolves each race one way,
-so phases that passed are not shown safe. The same run on the ECO's netlist
-was not made in this session (``make -f tests/gate_sdf/gate_sdf.mk gate-sdf``
-with the ECO's netlist, database and parasitics).
+so phases that passed are not shown safe.
+
+On the ECO (trial E6's ``final.v``, the slow SDF written from E6's database
+and the flow's slow extraction, which equalled SE2's figures; ``make -f
+tests/gate_sdf/gate_sdf.mk gate-sdf GATE_SDF_SEEDS="1 2 3"`` with E6's
+netlist, database and SPEF, 95 minutes with three seeds side by side), 90
+trials of the same bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - where the reset landed
+     - trials
+     - with a fault
+   * - on-time cell being sent
+     - 34
+     - 0
+   * - cell being sent, its last nibbles
+     - 18
+     - 0
+   * - idle slot, the next slot's tag at the head
+     - 18
+     - 0
+   * - during a transmit flush
+     - 18
+     - 0
+   * - elsewhere
+     - 2
+     - 0
+
+Every seed ended "GATE_SDF PASS 30 trials, no fault at the link pins and no
+timing window violated": no setup or recovery window of the 1,149
+transmitter registers was violated (release 1.7: 33 in 48 trials), and only
+the synchronisers' first stages saw their inputs change inside a window
+(about 6,300 each run, as a synchroniser's first stage does). This bench's
+draw put 18 trials in a cell's last nibbles, where release 1.7 showed all
+its faults (11 of 49 there); at release 1.7's rate, 18 such trials without a
+fault would come by chance about once in a hundred, and the mechanism, a
+clear reaching the transmitters in mid cycle, no longer shows in their
+windows. Not covered, as on release 1.7: the fast and typical corners and
+OCV, the SRAMs' and clock gates' own timing checks, the host transmit
+output, a transmit reset alone; Icarus resolves each race one way.

@@ -536,6 +536,16 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0 (SE2)
      - 53.31 %
+   * - E7
+     - fcaa062
+     - ECO 1 from scratch to GDS: E6's final DEF, netlist and routed
+       database byte for byte
+     - as E6
+     - as E6
+     - as E6
+     - 0
+     - as E6
+     - as E6
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database

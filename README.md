@@ -84,8 +84,9 @@ queue entries that the ECO leaves without reset (design review, case R21:
 one edge ahead of its clear), and the ECO bench's cases in `make
 eco-fail-first` (R13 and R17). For R16 at the link pins the gate-level
 simulation with SDF delays of `tests/gate_sdf` gave 11 faulty cells taken by
-the far end in 90 core soft resets on release 1.7's netlist; on E6's netlist
-see `runs/eco1.rst`. Next: the release run. `signoff run --release` on
+the far end in 90 core soft resets on release 1.7's netlist, and none in 90
+on E6's, where no transmitter register's setup or recovery window was
+violated (release 1.7: 33). Next: the release run. `signoff run --release` on
 release 1.7, run on R18's own build, passed (`doc/release.rst`).
 
 ## Targets and results
