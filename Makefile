@@ -1,9 +1,13 @@
 # beaumaris: flow and checks from the project's root
 
-JOBS ?= 4
-THREADS ?= 4
+# Release 1.7's settings (run R18) by default, so that a plain make signoff on a 15-core
+# machine repeats it: the flow's results depend on the thread counts, and the sign-off's
+# jobs are split between the chip's and the ECO's runs. CI sets its own.
+JOBS ?= 12
+THREADS ?= 8
+ROUTE_THREADS ?= 12
 N_FQ ?= 32
-FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) N_FQ=$(N_FQ)
+FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) N_FQ=$(N_FQ)
 
 .PHONY: synth place check picture cts route finish gds vectors signoff test test-function test-eco-function test-xcheck test-iqm test-isolation test-flow test-early
 

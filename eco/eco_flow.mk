@@ -11,6 +11,9 @@ ECO_EDITS := $(ECO_OUT)/edits.json
 # ROUTE_THREADS, which a release run sets for release 1.7's flow
 ECO_STAGE_THREADS ?= 8
 ECO_ROUTE_THREADS ?= 8
+# Release 1.7's own counts (run R18), for its database where it is missing
+THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 # The environment that flow/load.tcl reads, as flow/Makefile sets it
 ECO_ENV := OUT_DIR=$(ECO_OUT) FLOW_DIR=flow ECO_DIR=eco SDC_FUNC=constraints/beaumaris_func.sdc \
@@ -27,9 +30,9 @@ eco-repair: $(ECO_OUT)/eco_repaired.odb
 eco-route: $(ECO_OUT)/route_repair.odb
 eco-finish: $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.gds
 
-# Release 1.7's database, built by its own flow where it is missing
+# Release 1.7's database, built by its own flow where it is missing, with its own thread counts
 build/flow/final.odb:
-	$(MAKE) -f flow/Makefile THREADS=$(THREADS) $@
+	$(MAKE) -f flow/Makefile THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) $@
 
 # Edits, placement of the new cells and their global routes; the nets that the edits
 # changed go to eco_nets.txt for the routing stage

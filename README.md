@@ -86,7 +86,11 @@ eco-fail-first` (R13 and R17). For R16 at the link pins the gate-level
 simulation with SDF delays of `tests/gate_sdf` gave 11 faulty cells taken by
 the far end in 90 core soft resets on release 1.7's netlist, and none in 90
 on E6's, where no transmitter register's setup or recovery window was
-violated (release 1.7: 33). Next: the release run. `signoff run --release` on
+violated (release 1.7: 33). Next: the release run. `make signoff` with no
+arguments now takes release 1.7's settings (THREADS=8, ROUTE_THREADS=12,
+JOBS=12, the sign-off jobs split between the two configurations); the ECO's
+stages run on their own pinned counts (8), on which trial E7 repeated E6
+byte for byte. `signoff run --release` on
 release 1.7, run on R18's own build, passed (`doc/release.rst`).
 
 ## Targets and results
