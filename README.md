@@ -47,8 +47,9 @@ copy under `build/eco1`, from which the ECO's configuration
 `signoff/beaumaris_eco1.toml` takes its design and bench. The ECO is a
 scripted set of stages on release 1.7's final database (`eco/eco_flow.mk`):
 synthesis of the patched RTL with release 1.7's script, an edit list that
-copies the changed registers' input cones into the database and sweeps the
-dead cells (`eco/eco_diff.py`, every match proved, the result checked by
+makes a change shared by many inputs once at its root, copies the other
+changed registers' input cones into the database and sweeps the dead cells
+(`eco/eco_diff.py`, every match proved, the result checked by
 ABC against the new synthesis), placement of the new cells with every
 release cell locked, sizing and buffering of the new logic only, routing of
 the changed nets with hold and antenna repair, and release 1.7's own finish,
