@@ -1,5 +1,5 @@
 ================================
-ECO 1 on release 1.7: runs E0-E6
+ECO 1 on release 1.7: runs E0-E7
 ================================
 
 The first functional ECO on release 1.7 (design review, cases R8, R13, R16 and
