@@ -114,7 +114,9 @@ list and bonding plan.
      - 0 in operation; 1 shifts the scan chains (with ``test_mode`` = 1)
 
 Every clock is asynchronous to every other. The forwarded clocks run whenever
-``clk_tx`` runs, also while the chip is in reset.
+``clk_tx`` runs, also while the chip is in reset. ``clk_tx`` may stop: the
+slot timer, fabric time and the link and host transmit sides pause with it
+and go on where they stopped when it runs again, with nothing in them lost.
 
 
 Timing at the pins
@@ -192,17 +194,21 @@ chip samples ``host_rx_frame`` and ``host_rx_data`` on the rising edge of
 On transmit, the chip drives ``host_tx_data`` and ``host_tx_frame`` from the
 rising edge of ``clk_tx`` and forwards ``clk_tx`` as ``host_tx_clk``. Frames
 have the receive format. When more frames are ready they follow each other
-with exactly one idle cycle between them. The one exception is a frame of a
-single cell with fewer than 30 payload bytes: the frame after it starts at
-least one idle cycle after its end and no later than 32 cycles after its
-start. The place of the next frame in the banks is read from the last header
-of the frame before, and a frame that short is sent before that read and the
-next frame's first words are done. The four links deliver at most one cell
-per 32 cycles, so with frames of one cell the port still keeps up with the
-fabric, and a one-cell frame of 30 bytes fills those 32 cycles exactly. The
-strobe never falls inside a frame, with one exception: a reset of the core or
-of the transmit domain ends the frame being sent at once, and the host sees a
-short frame. ``host_tx_data`` is 0 whenever the strobe is low.
+with exactly one idle cycle between them. A frame counts as ready for this
+rule when it is complete and past its release time 1 us before the frame
+ahead of it ends; a frame released later may follow after a longer gap. The
+one exception is a frame of a single cell with fewer than 30 payload bytes:
+the frame after it starts at least one idle cycle after its end and no later
+than 32 cycles after its start. The place of the next frame in the banks is
+read from the last header of the frame before, and a frame that short is sent
+before that read and the next frame's first words are done. The four links
+deliver at most one cell per 32 cycles, so with frames of one cell the port
+still keeps up with the fabric, and a one-cell frame of 30 bytes fills those
+32 cycles exactly. The strobe never falls inside a frame, with one exception:
+a reset of the core or of the transmit domain ends the frame being sent at
+once, and the host sees a short frame. A reset of the transmit domain also
+loses a frame that the core side has begun to read into the byte queue, and
+sends later frames whole. ``host_tx_data`` is 0 whenever the strobe is low.
 
 The host port runs at 0.8 Gb/s each way against 1.6 Gb/s for the four links
 together. With every slot open to the traffic, sustained line rate on the host
@@ -320,13 +326,10 @@ release by the same time; it never lets a frame leave before the fabric time
 at which it arrived plus its offset.
 
 When the first cell of a frame is refused at admission, the whole frame is
-dropped and nothing of it is sent. When a later cell is refused, the segmenter
-drops the rest of the frame and sends one cell with ``last`` and ``abort`` set
-in its place.
-It tries at each later 56-byte boundary of the frame and at its end. If even
-that cell is refused, the far end ends the frame on the flow's next ``first``
-cell or on the context time-out (see Reassembly). The payload of an abort cell
-is not used.
+dropped and nothing of it is sent. When a later cell is refused, the frame's
+last accepted cell, which the segmenter holds until the next cell is
+admitted, goes out with ``last`` and ``abort`` set, and the rest of the frame
+is dropped. The payload of an abort cell is not used.
 
 
 Link framing
@@ -376,7 +379,8 @@ Receive rules (per link):
   deframer to hunt.
 * Commit: a cell is handed on only when the next header arrives with
   ``1011``. When the next header is ``0100`` or missing, the cell is discarded
-  and counted (registers 0x17 to 0x1A).
+  and counted (registers 0x17 to 0x1A). A cell whose own header position was
+  missing is dropped and not counted, whatever header follows it.
 * A lost receive clock (see Resets), or a reset of the receive path or the
   core, discards the cell in progress, counts it and returns to hunt.
 * Nothing is handed on until the descrambler has seen 58 scrambled bits.
@@ -497,15 +501,21 @@ Swap rule:
 * SPI writes and reads of 0x1000 + ``s`` reach the shadow copy.
 * Writing 1 to CALENDAR[1] arms a swap. The swap happens when the engine's
   read address wraps from 511 to 0: it is taken in the core cycle in which
-  the engine reads entry 511 (or restarts or jumps to or past entry 0), and
-  happens at once while the engine is disabled. From entry 0 on, the engine
-  reads the other copy, CALENDAR[1] clears and CALENDAR[2] toggles. The first
-  slot governed by the new copy is therefore slot 0 of a transmit cycle.
+  the engine reads entry 511, jumps from its read point to or past entry 0,
+  or restarts exactly at entry 0, and happens at once while the engine is
+  disabled. A restart at any other entry (after a reset of the core or the
+  transmit domain, a flush, or a ``cycle_start`` edge that moves the timer,
+  after which the engine restarts at entry 4) leaves the swap armed until the
+  next wrap, so after a timer move the old copy governs the new cycle. From
+  entry 0 on, the engine reads the other copy, CALENDAR[1] clears and
+  CALENDAR[2] toggles. The first slot governed by the new copy is therefore
+  slot 0 of a transmit cycle.
 * While its grant queues have room the engine reads entry ``s`` early in
   timer slot ``s`` - LEAD, so it reads entry 511 within 200 ns after timer
   slot 507 begins. A swap armed in slot 506 or earlier governs the next
-  transmit cycle; one armed later in the cycle, inside the lead, is taken at
-  the next wrap and first governs slot 0 of the cycle after next.
+  transmit cycle, unless a restart comes between; one armed later in the
+  cycle, inside the lead, is taken at the next wrap and first governs slot 0
+  of the cycle after next.
 * An SPI access in the cycle of the swap still reaches the old shadow, which
   becomes the operating copy before any of its entries is read; a later
   access reaches the new shadow, which holds the old operating contents. SPI
@@ -524,7 +534,10 @@ Restarts: after a reset of the core or the transmit domain, and whenever
 ``cycle_start`` moves the timer or a link finds a late cell, the transmit side
 clears its grant queues and transmit queues at a slot boundary, releases the
 reservations and restarts the engine at the current slot plus LEAD. The
-first cell after a restart goes out within LEAD + 1 slots.
+first granted cell goes out at the latest in slot LEAD + 1 counted from the
+slot boundary at which the transmit side restarts (the boundary after the
+end of a reset, or the boundary that a timer move makes), so its slot starts
+at most 6.4 us after that boundary.
 
 
 Resequencer
@@ -597,7 +610,9 @@ counted once in register 0x1C, when:
   open frame is discarded and the new one opened).
 
 After a discard, cells of the flow without ``first`` are dropped until the
-next ``first`` cell.
+next ``first`` cell. A cell without ``first`` that finds no open frame of its
+flow and follows no discard starts a fragment, which is dropped up to its
+``last`` cell and counted once in 0x1C.
 
 Release rule. The frame at the head of an egress queue may leave when
 
@@ -609,7 +624,9 @@ when the receiver's fabric time is not valid or the frame's ``stamp valid``
 bit is 0. Only the head of a queue is tested, so a frame waits for the one
 ahead of it. Queues whose head may leave are served round-robin, and a frame
 once started goes out back to back. A frame starts no earlier than its release
-time and, with the host port free, within 1 us after it.
+time and, with the host port free, within 1 us after it. After a soft reset of
+the core or the transmit domain, that 1 us counts from the ready time (see
+Resets) for a frame released before it.
 
 
 SPI port
@@ -738,9 +755,11 @@ CONTROL:
      - host receive path
 
 Writing 1 to a bit starts that soft reset, which lasts exactly 32 core cycles
-from the core cycle that performs the write. The bit reads 1 while the reset
-is active and clears itself. Writing 0, or writing 1 to a bit that is already
-active, has no effect. Several bits may be set by one write.
+from the core cycle that performs the write. The bit reads 1 for exactly those
+32 core cycles, whatever the clocks do, and clears itself. A receive path whose
+clock is lost stays in reset after that through its lost-clock reset. Writing
+0, or writing 1 to a bit that is already active, has no effect. Several bits
+may be set by one write.
 
 
 Counters
@@ -765,12 +784,16 @@ Counters are 32 bits, read-only, cleared only by ``rst_n`` and saturating at
    * - 0x13 .. 0x16
      - link 0 to 3: cells dropped at the transmit side for missing their slot
    * - 0x17 .. 0x1A
-     - link 0 to 3: cells discarded by the deframer (broken or missing
-       pattern, lost clock, reset in mid-cell)
+     - link 0 to 3: cells with ``valid`` set discarded by the deframer
+       (broken or missing pattern, lost clock, reset in mid-cell); idle cells
+       are not counted
    * - 0x1B
      - resequencer time-out skips
    * - 0x1C
-     - frames discarded at egress
+     - frames discarded at egress. Each resequencer skip or
+       resynchronisation counts one, whatever number of frames it loses,
+       except while the flow is still dropping the rest of a frame that was
+       counted already
    * - 0x1D
      - frames sent to the host
 
@@ -922,13 +945,18 @@ No port accepts a transfer while the logic behind it is in reset:
   and a write is dropped. A frame whose ``spi_cs_n`` falls at the ready time
   or later is executed.
 * An SPI frame that ``rst_n`` meets goes on, since only ``spi_cs_n`` resets
-  the frame logic. After ``rst_n`` rises, the SPI core side leaves reset at
-  the third or fourth rising edge of ``clk_core`` (17 to 35 ns later). A
-  read whose request edge (the 24th rising edge of ``spi_sclk``) comes
-  before that returns all ones, and a write whose 64th rising edge comes
-  before that is not made. A request edge that meets the release is taken
-  or not, so the read returns the register's value or all ones, and the
-  write is made whole or not at all.
+  the frame logic, but ``rst_n`` clears the SPI port's held address and
+  data. After ``rst_n`` rises, the SPI core side leaves reset at the third or
+  fourth rising edge of ``clk_core`` (17 to 35 ns later). A write is made
+  only if ``rst_n`` is high from its 24th to its 64th rising edge of
+  ``spi_sclk`` and the SPI core side has left reset by the 64th. Otherwise
+  it is dropped, or taken as a write to address 0 (ID, read only), which
+  changes nothing. A read whose request edge (the 24th rising edge of
+  ``spi_sclk``) comes while ``rst_n`` is low or before the core side has
+  left reset returns all ones. A request edge that meets the release is
+  taken or not, so the read returns the register's value or all ones, and
+  the write is made whole or not at all. Such frames start before the SPI
+  ready time.
 * While the transmit domain is in reset, links send 0 and the host transmit
   port is idle.
 
@@ -956,10 +984,15 @@ Minimum lengths. Every flop takes its domain's reset at an asynchronous reset
 pin, so assertion needs no clock. The one exception is the read side of the
 transmit queues in a core soft reset without the transmit reset: it is
 cleared at a ``clk_tx`` edge, the third or fourth after the write of CONTROL,
-so that the running link transmitters never see it change in mid cycle. With ``clk_tx`` stopped it
-is cleared once the clock runs again; the forwarded link clocks are stopped
-with it, and the far end hunts again before it takes a cell. The length is set by what must be cleared
-before the release.
+so that the running link transmitters never see it change in mid cycle. It is
+cleared only if ``clk_tx`` runs while CONTROL[0] is set, so ``clk_tx`` must
+run during a core soft reset. A core soft reset that falls wholly inside a
+stop of ``clk_tx`` leaves the read sides as they were while the write sides
+clear, and when the clock returns the links send stale queue contents, cells
+with good framing patterns among them, until the pointers agree again. The
+forwarded link clocks stop with ``clk_tx``, so a far end that takes a stop of
+more than 139 ns as a lost clock hunts again before it takes a cell. The
+length is set by what must be cleared before the release.
 
 * ``rst_n``: at least 100 ns. Each domain releases through a two-stage
   synchroniser, and two stages at 100 MHz take 20 ns. 100 ns is five times
@@ -994,17 +1027,24 @@ Ready times, the earliest start of a transfer that is accepted:
      - a frame whose ``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises
      - the same 40 core cycles
    * - link receive
-     - 4 cycles of the link's receive clock; cells are then handed on from
+     - 64 cycles of the link's receive clock; cells are then handed on from
        lock, at the earliest the 8th header
      - 40 core cycles, then lock as after ``rst_n``
    * - link transmit
      - the first slot boundary after release; the first header carries the
-       broken pattern, and granted cells follow within LEAD + 1 slots
-     - granted cells follow within LEAD + 1 slots of the first slot boundary
-       after release; after a transmit reset the first header carries the
-       broken pattern, after a core reset only when a cell was cut
+       broken pattern, and the first granted cell goes out at the latest in
+       slot LEAD + 1 counted from that boundary
+     - the first slot boundary after release, and the first granted cell
+       goes out at the latest in slot LEAD + 1 counted from it; after a
+       transmit reset the first header carries the broken pattern, after a
+       core reset only when a cell was cut
 
 A transfer that starts in the first cycle after the ready time is accepted.
+After a lost receive clock returns, its port is ready once the clock has run
+64 cycles and 40 core cycles more. After a soft reset of the core or the
+transmit domain, the host transmit port's 1 us release bound (see
+Reassembly and release) counts from the ready time, 40 core cycles after the
+write's last ``spi_sclk`` edge, for frames released before it.
 
 
 Test mode
@@ -1017,8 +1057,8 @@ test clock multiplexer and the reset synchronisers are bypassed. With
 ``k``. The SRAM BIST ports are held inactive in every mode. In operation both
 pins are 0.
 
-A write of CONTROL while ``test_mode`` is 1 changes nothing. No soft-reset
-bit sets, so nothing that follows these bits in operation takes effect,
-neither a soft reset nor the isolation of a unit that comes with one (such as
-the SPI core side's drop of requests). In test mode only ``rst_n`` resets
-the chip.
+SPI frames in test mode have no specified outcome, except that a write of
+CONTROL changes nothing. No soft-reset bit sets, so nothing that follows these
+bits in operation takes effect, neither a soft reset nor the isolation of a
+unit that comes with one (such as the SPI core side's drop of requests). In
+test mode only ``rst_n`` resets the chip.
