@@ -168,7 +168,7 @@ worked through cycle by cycle. The findings and what became of each:
      - After ``rst_n`` with a receive clock stopped, the receive side's ready
        time has no bound in ns.
      - medium
-     - None needed: its ready time is given in cycles of its own clock (four
+     - None needed: its ready time is given in cycles of its own clock (64
        cycles, then lock from the 8th header).
      - no directed test
    * - R6
@@ -504,13 +504,18 @@ found:
        ECO 1)
    * - R19
      - ``clk_tx`` stops during a core soft reset alone: the read sides now clear
-       only at ``clk_tx`` edges while the write sides clear on ``clk_core``,
-       so when the clock returns up to two edges pass before the isolation,
-       and stale entries can be read and sent.
+       only at ``clk_tx`` edges, once the synchroniser on ``clk_tx`` has
+       taken CONTROL[0], while the write sides clear on ``clk_core``. A core
+       soft reset that falls wholly inside the stop never reaches the read
+       sides, and when the clock returns the links send stale queue contents,
+       cells with good framing patterns among them, until the pointers agree
+       again.
      - low
-     - The interface specification (Resets, Minimum lengths) states it: the
-       forwarded link clocks stop with ``clk_tx``, and the far end hunts again
-       before it takes a cell. No structural change.
+     - The interface specification (Resets, Minimum lengths) states it as a
+       limit: ``clk_tx`` must run during a core soft reset for the read sides
+       to be cleared; the forwarded link clocks stop with ``clk_tx``, so a
+       far end that takes a stop of more than 139 ns as a lost clock hunts
+       again before it takes a cell. No structural change.
      - reasoning only; no test
    * - R20
      - A transmit reset alone: the transmitters are cleared directly, in mid

@@ -115,19 +115,21 @@ A transfer that starts in the first cycle after them is accepted.
      - note
    * - SPI
      - a frame whose ``spi_cs_n`` falls 100 ns after ``rst_n`` rises
-     - a read earlier than that returns all ones
+     - a read whose 24th ``spi_sclk`` edge comes before the SPI core side
+       leaves reset (17 to 35 ns after ``rst_n`` rises) returns all ones
    * - host receive
      - 300 core cycles (2.61 us)
      - set by the clear of the 256-word flow table; a frame that starts
        earlier is discarded whole
    * - link receive
-     - 4 cycles of the link's receive clock
+     - 64 cycles of the link's receive clock
      - cells are then handed on from lock, at the earliest with the 8th
        header (about 10 us)
    * - link transmit
      - the first slot boundary after the release
-     - the first header carries the broken pattern; granted cells follow
-       within five slots (6.4 us)
+     - the first header carries the broken pattern; the first granted cell
+       goes out at the latest in the slot that starts five slots (6.4 us)
+       after that boundary
 
 The calendar RAMs power up undefined and no reset clears them. Software
 brings the chip up in this order: it writes the flow configuration, writes

@@ -64,7 +64,9 @@ Every unit runs on ``clk_core`` unless the table says otherwise.
      - core
      - frame parse, cells of one header word and seven payload words, time
        stamp, per-flow transmit number (read and written back in the flow
-       table, taken only by an enqueued cell), abort cell after a refused cell
+       table, taken only by an enqueued cell); each complete cell is held
+       until the next is admitted, and when a later cell is refused the held
+       cell goes out with ``last`` and ``abort`` set
    * - ``tfi_iqm``
      - core
      - 128 cell slots in ``cbuf_ram0`` and ``cbuf_ram1``, free list,
@@ -849,8 +851,11 @@ uncertainty. The engine reads one entry per cycle, so a whole calendar takes
 limit almost all the time. LEAD = 4 slots: a grant must reach the transmit
 fetch about one slot before its cell goes out (eight buffer reads, the
 queue crossing and the 200 ns lag of the core's slot copy take under 60 core
-cycles), and the rest is margin. After a restart the first cell goes out
-within LEAD + 1 slots, 6.4 us.
+cycles), and the rest is margin. After a restart the first granted cell goes
+out at the latest in slot LEAD + 1 counted from the slot boundary at which the
+transmit side restarts (the boundary after the end of a reset, or the boundary
+that a timer move makes), so its slot starts at most 6.4 us after that
+boundary.
 
 Flow table and time-outs
 ------------------------

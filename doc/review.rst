@@ -53,8 +53,10 @@ plusargs. A result stays open until that run has passed on the final design.
    * - DR-05
      - Sequence numbers kept per queue but checked per flow, and numbers taken
        by cells dropped at admission, leave gaps that hold every cell until
-       the time-out. Fixed by per-flow numbers, taken only by enqueued cells,
-       and an abort cell after a refused cell.
+       the time-out. Fixed by per-flow numbers, taken only by enqueued cells;
+       when a later cell of a frame is refused, the frame's last accepted
+       cell, held until the next is admitted, goes out with ``last`` and
+       ``abort`` set.
      - ``+test=dr05``
      - passes (commit b13112f)
    * - DR-06
@@ -194,7 +196,7 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
        flow-table word, STATUS) and a host frame 300 core cycles after it,
        delivered; the link monitor finds slot 0 within 3 ``clk_tx`` cycles
        of where it was after the first reset
-     - passes; the link receive ready time (4 receive clock cycles) has no
+     - passes; the link receive ready time (64 receive clock cycles) has no
        test, since the loopback shows only the lock at the 8th header, and
        the broken pattern of the first header after a reset is not checked
    * - first access after a soft reset
@@ -208,8 +210,8 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
      - ``reset_cases``
      - a host frame 64 host cycles and 40 core cycles after the clock
        returns is delivered
-     - passes; the interface specification gives no ready time for this
-       reset, so the figure is the bench's reading
+     - passes; 64 clock cycles and 40 core cycles is the interface
+       specification's ready time after a lost clock
    * - ``rst_n`` at its minimum alone
      - ``reset_hard``, ``reset_cases`` (24 times), ``reset_sweep``,
        ``dr03`` (case 3), ``dr06``
@@ -302,10 +304,10 @@ ports cannot show whether that cell was enqueued, since the interface
 specification does not fix the time from a host byte to the enqueue, so no
 check at the ports can tell the two numbers apart.
 
-Two more points came up while writing these tests. The clock monitors start
-in the lost state after ``rst_n``, where the specification says present,
-which shows at the ports in no run. And the specification gives no ready
-time after a lost clock.
+Two more points came up while writing these tests: the clock monitors start
+in the lost state after ``rst_n``, which shows at the ports in no run, and
+the ready time after a lost clock. The interface specification, section
+Resets, gives both.
 Weaknesses: these runs allow the loss of any frame inside a reset's window
 (about 20 to 40 us), so most of the traffic sent across a reset is lost and
 only recovery is checked. ``reset_cases`` holds three parts in one run,

@@ -275,10 +275,10 @@ Weaknesses:
   route stage's database (R17: about 0.53); their depth was set for a fill
   of 0.45.
 - After a transmit soft reset, the first granted cell came exactly LEAD + 1
-  slots after the first header in one phase of a scratch sweep
-  (`runs/mutant_probes.rst`, mutant 22). That meets the specification's
-  bound only when the bound is counted from the first slot boundary and
-  includes it.
+  slots (6.4 us) after the first header in one phase of a scratch sweep
+  (`runs/mutant_probes.rst`, mutant 22). That is the specification's bound,
+  which counts from that slot boundary (interface specification, section
+  Calendar), with no margin.
 
 ## Documents
 
