@@ -59,7 +59,7 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-reason = "rst_n clears only the SPI registers that outlive a frame (request toggle, held address, data and write flag; the frame registers take it in test mode only, where sclk is clk_core); a release that meets a running spi_sclk can disturb only the frame in progress, which the specification does not promise to execute (a frame is executed when spi_cs_n falls at the ready time or later), and a request it leaves is answered and acknowledged like any other"
+reason = "rst_n clears only the SPI registers that outlive a frame (held address, data and write flag, and in release 1.7 the request toggle, which ECO 1 puts on the SPI core side's reset; the frame registers take rst_n in test mode only, where sclk is clk_core); a release that meets a running spi_sclk can disturb only the frame in progress, which the specification does not promise to execute (a frame is executed when spi_cs_n falls at the ready time or later), and a request it leaves is answered and acknowledged like any other"
 
 [[crossing]]
 scheme = "other"
