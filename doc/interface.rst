@@ -609,10 +609,11 @@ counted once in register 0x1C, when:
 * a cell with ``first`` set arrives for the flow while its frame is open (the
   open frame is discarded and the new one opened).
 
-After a discard, cells of the flow without ``first`` are dropped until the
-next ``first`` cell. A cell without ``first`` that finds no open frame of its
-flow and follows no discard starts a fragment, which is dropped up to its
-``last`` cell and counted once in 0x1C.
+After a discard, cells of the flow without ``first`` are dropped up to and
+including the next ``last`` cell, or until a ``first`` cell opens a frame. A
+cell without ``first`` that finds no open frame of its flow and follows no
+discard starts a fragment, which is dropped up to its ``last`` cell and
+counted once in 0x1C.
 
 Release rule. The frame at the head of an egress queue may leave when
 
