@@ -78,7 +78,8 @@ signoff-eco:
 	    MEASURE_REPORT=$(ECO_SIGNOFF_OUT)/report.json MEASURE_CURRENT_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) measure-eco $(ECO_MEASURE_VARS) MEASURE_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) pad-list PAD_LIST_DEF=$(ECO_OUT)/final.def || status=1; \
-	$(MAKE) views VIEWS_FLOW_DIR=$(ECO_OUT) VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) views VIEWS_FLOW_DIR=$(ECO_OUT) VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    VIEWS_SDC_DIR=$(ECO_SRC)/constraints || status=1; \
 	exit $$status
 
 check:

@@ -16,12 +16,14 @@ THREADS ?= 8
 ROUTE_THREADS ?= 12
 
 # The environment that flow/load.tcl reads, as flow/Makefile sets it
-ECO_ENV := OUT_DIR=$(ECO_OUT) FLOW_DIR=flow ECO_DIR=eco SDC_FUNC=constraints/beaumaris_func.sdc \
+# The ECO's own func constraints, from the patched copy (make eco-src)
+ECO_SDC_FUNC := $(ECO_SRC)/constraints/beaumaris_func.sdc
+ECO_ENV := OUT_DIR=$(ECO_OUT) FLOW_DIR=flow ECO_DIR=eco SDC_FUNC=$(ECO_SDC_FUNC) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
     SRAM_MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist"
 ECO_OPENROAD := $(ECO_ENV) THREADS=$(ECO_STAGE_THREADS) openroad -no_init -exit -threads $(ECO_STAGE_THREADS)
 ECO_OPENROAD_ROUTE := $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -exit -threads $(ECO_ROUTE_THREADS)
-ECO_COMMON := flow/load.tcl $(wildcard constraints/*.sdc)
+ECO_COMMON := flow/load.tcl $(ECO_SDC_FUNC) $(wildcard constraints/*.sdc)
 
 .PHONY: eco-apply eco-repair eco-route eco-finish
 

@@ -6,6 +6,8 @@ VIEWS_FLOW_DIR ?= build/flow
 # get the flow's own extraction
 VIEWS_SPEF_DIR ?= build/signoff/beaumaris/parasitics
 VIEWS_OUT ?= build/views
+# The mode files as signed off: release 1.7's, or an ECO's patched copy
+VIEWS_SDC_DIR ?= constraints
 VIEWS_THREADS ?= 2
 
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -71,7 +73,7 @@ $(VIEWS_OUT)/beaumaris_%.spef: $(VIEWS_DB) $(wildcard $(VIEWS_SPEF_DIR)/*.spef) 
 
 # SDC by mode as signed off: each mode's file with the common file it sources put in
 # its place, so that the view stands alone
-$(VIEWS_OUT)/beaumaris_%.sdc: constraints/beaumaris_%.sdc constraints/beaumaris_common.sdc | $(VIEWS_OUT)
+$(VIEWS_OUT)/beaumaris_%.sdc: $(VIEWS_SDC_DIR)/beaumaris_%.sdc constraints/beaumaris_common.sdc | $(VIEWS_OUT)
 	awk '/^source / { file = $$2; if ((getline line < file) <= 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
 	    print line; while ((getline line < file) > 0) print line; close(file); next } { print }' $< > $@
 
@@ -154,9 +156,9 @@ $(VIEWS_CHECK)/liberty_%.ok: $(VIEWS_OUT)/beaumaris_%_max.lib $(VIEWS_OUT)/beaum
 	grep '^VIEWS liberty' $(VIEWS_CHECK)/check_liberty_$*.log | tail -1 > $@
 
 # Each SDC view with the netlist and the slow parasitics, port by port against the
-# constraints as the sign-off reads them (the mode's file in constraints/)
+# constraints as the sign-off reads them (the mode's file in VIEWS_SDC_DIR)
 VIEWS_SDC_SPEF := $(VIEWS_OUT)/beaumaris_slow_1p08V_125C.spef
-$(VIEWS_CHECK)/sdc_%_signoff.txt: constraints/beaumaris_%.sdc constraints/beaumaris_common.sdc $(VIEWS_OUT)/beaumaris.v \
+$(VIEWS_CHECK)/sdc_%_signoff.txt: $(VIEWS_SDC_DIR)/beaumaris_%.sdc constraints/beaumaris_common.sdc $(VIEWS_OUT)/beaumaris.v \
         $(VIEWS_SDC_SPEF) flow/views_check_sdc.tcl flow/views_ports.tcl
 	@$(call views_readback,sdc $* (sign-off constraints),sdc,$<,$(VIEWS_CHECK)/check_sdc_$*_signoff.log,$@,$(VIEWS_SDC_SPEF))
 $(VIEWS_CHECK)/sdc_%.ok: $(VIEWS_OUT)/beaumaris_%.sdc $(VIEWS_CHECK)/sdc_%_signoff.txt

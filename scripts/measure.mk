@@ -17,7 +17,9 @@ MEASURE_RUN ?=
 MEASURE_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell [ -z "$$(git status --porcelain -- scripts 2>/dev/null)" ] || echo ' with uncommitted script changes')
 
 MEASURE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-MEASURE_MODES := func:constraints/beaumaris_func.sdc shift:constraints/beaumaris_shift.sdc
+# The func constraints: release 1.7's by default; an ECO passes its own
+MEASURE_FUNC_SDC ?= constraints/beaumaris_func.sdc
+MEASURE_MODES := func:$(MEASURE_FUNC_SDC) shift:constraints/beaumaris_shift.sdc
 MEASURE_OPENROAD := openroad -no_init -exit -threads $(MEASURE_THREADS)
 MEASURE_TARGETS := measure-clock-tree measure-hold-share measure-utilisation measure-clock-slew \
     measure-current measure-tm2 measure-scan measure-shift-paths measure-reset-sync-paths measure-reset-assert \
@@ -88,7 +90,7 @@ measure-shift-paths: | $(MEASURE_OUT)
 
 # The functional-mode false path from rst_n to the reset synchronisers, shown on the netlist
 measure-reset-sync-paths: | $(MEASURE_OUT)
-	@status=0; $(call measure_run,reset_sync_paths,MEASURE_DB=$(MEASURE_DB) MEASURE_SDC=constraints/beaumaris_func.sdc \
+	@status=0; $(call measure_run,reset_sync_paths,MEASURE_DB=$(MEASURE_DB) MEASURE_SDC=$(MEASURE_FUNC_SDC) \
 	    MEASURE_OUT=$(MEASURE_OUT) $(MEASURE_OPENROAD) scripts/reset_sync_paths.tcl); \
 	exit $$status
 

@@ -11,3 +11,11 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/beaumaris_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beaumaris_shift.sdc"]
+

@@ -1,13 +1,6 @@
-# beaumaris: modes, corners, macros, ports, crossings and allowances, the same for the
-# chip (signoff/beaumaris.toml) and its ECOs (signoff/beaumaris_eco1.toml)
-
-[[mode]]
-name = "func"
-sdc = ["constraints/beaumaris_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/beaumaris_shift.sdc"]
+# beaumaris: corners, macros, ports, crossings and allowances, the same for the chip
+# (signoff/beaumaris.toml) and its ECOs (signoff/beaumaris_eco1.toml); each names its
+# own modes' constraint files
 
 # Pad Liberty by corner
 [[corner]]
