@@ -193,10 +193,16 @@ forwarding gate of each link takes its clock from the leaf that clocks that
 link's data flops, and delay cells ahead of each data pad keep the hold at
 the pins. That holds the 0 ns end of the transmit window.
 
-Note that the constraints time ``spi_mosi`` and ``spi_cs_n`` with an input
-delay of 40 ns from the rising edge of ``spi_sclk``. The interface
-specification lets the master change them up to 40 ns after the falling
-edge, which leaves 10 ns to the sampling edge, and that case is not timed.
+The interface specification lets the master change ``spi_mosi`` and
+``spi_cs_n`` up to 40 ns after the falling edge of ``spi_sclk``, which leaves
+10 ns to the sampling edge. Release 1.7's constraints time them with an input
+delay of 40 ns from the rising edge, so that case is not timed on release
+1.7. ECO 1's constraints (``eco/3_constraints.patch``, the func mode file in
+the hand-off views made from the ECO) take the 40 ns from the falling edge
+and keep the 0 ns minimum on the rising edge; on release 1.7's database with
+them and the flow's extraction (run record ECO 1, run E8; not a sign-off
+run) the setup slack of those inputs is +2.95 ns at slow and +5.50 ns at
+fast.
 
 
 SPI register access

@@ -538,6 +538,14 @@ nothing in test mode already, so the isolations that follow CONTROL (core,
 transmit and host receive) now stay off there too, and no gate is left that
 a CONTROL write could close without a reset.
 
+SPI input constraints. The ECO's func constraints time ``spi_mosi`` and
+``spi_cs_n`` from the falling edge of ``spi_sclk`` (40 ns after it, 10 ns
+before the sampling edge), with the 0 ns minimum on the rising edge, as the
+interface specification gives in section Timing at the pins; they are a
+patch to a copy of release 1.7's constraints, which the ECO's layout stages,
+sign-off and hand-off views read. Release 1.7's own constraints stay as they
+were signed off.
+
 
 Floorplan
 =========

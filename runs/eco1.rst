@@ -1,5 +1,5 @@
 ================================
-ECO 1 on release 1.7: runs E0-E7
+ECO 1 on release 1.7: runs E0-E9
 ================================
 
 The first functional ECO on release 1.7 (design review, cases R8, R13, R16 and
@@ -141,6 +141,37 @@ Runs
        equals E6's; a hash seed of 0 moved two place hints in their last
        digit (a sum in set order), which commit 66a04a0 removes: hash seeds 0
        and 7 then give E6's edit list exactly
+   * - E8
+     - ``make eco-gds`` at commit 8dbf91c (the ECO's func constraints from
+       ``eco/3_constraints.patch``, the SPI inputs timed from the falling edge
+       of ``spi_sclk``), on release 1.7's database rebuilt on a new machine by
+       ``make gds`` at commit 5832f97 (run R19, 8 and 12 threads, 95 minutes)
+     - final DEF equal to E6's byte for byte (MD5 d10b2abf...): R19 gives
+       R18's database, and the constraint patch changes no stage of the ECO.
+       STA on R19's final database with the flow's slow and fast extraction
+       and the ECO's func constraints (not a sign-off run): the SPI input
+       paths have setup slack +2.95 ns at slow (``spi_mosi`` to
+       ``u_spi.held_addr``), +5.50 ns at fast, recovery from ``spi_cs_n``
+       +3.44 ns at slow; hold +1.19 ns at slow, +0.35 ns at fast (the minimum
+       delay, on the rising edge, is release 1.7's). Sign-off groups sdc, constrained, crossings and
+       exceptions on E8 with the ECO's configuration pass (excepted endpoints
+       14,795)
+   * - E9
+     - the patches of ``eco/next`` on the resequencer's copy rule and the
+       context time-out (commits of ``eco/next/4_rtl.patch`` before its timer
+       parts), four tries on R19's database: a ninth age bit in the same
+       array (renumbered every age flop by name), the ninth bit apart, the
+       tick from a register a cycle ahead, and last the overdue flag
+     - the first three stopped at the repair stage: setup at slow -0.57,
+       -0.25 and -0.97 ns at ``u_eqm.context_expired`` on placement
+       estimates, and an overlap of an upsized release buffer with a new cell
+       in the legaliser's check (DPL-0033). The fourth routed to GDS: edit
+       list 1,742 logic cells added and 1,787 removed, 4,089 nets routed
+       again, no router marker or antenna left, hold +0.140 / +0.090 /
+       +0.032 ns, but setup at slow -0.931 ns at
+       ``u_eqm.flow_dropping[193]``: the flag changes the time-out's
+       consumers, whose cones the edit list copies whole. Not signed off; the
+       patches stay outside the ECO (``eco/next/README.rst``)
 
 Sign-off SE1 on run E1
 ======================

@@ -76,6 +76,25 @@ target (not as one `make signoff`): `clk_core` insertion 3.135 ns and skew
 the soft reset assertion check, the fill grounded (worst +0.034 ns), the pad
 list, and the hand-off views from the ECO's database.
 
+Since SE2 the ECO's func constraints are a patch of their own
+(`eco/3_constraints.patch`): `spi_mosi` and `spi_cs_n` are timed from the
+falling edge of `spi_sclk`, as the interface specification gives (section
+Timing at the pins); release 1.7's constraints, which time them from the
+rising edge, stay as signed off. Run E8 (`runs/eco1.rst`) reproduced E6's
+layout with it on release 1.7's database rebuilt on a new machine (run R19);
+on that database the SPI inputs have +2.95 ns setup slack at slow with the
+flow's extraction. No sign-off has been run with this constraint yet.
+
+Four more mends of behaviours that differ from the interface specification
+(a copy of a held cell in the resequencer, the context time-out one unit
+early, TIME_LOAD[16] after a second write, a late count at a timer move) are
+patches in `eco/next/`, each with a bench case that fails without it and
+passes with it; they are not applied by `make eco-src` and not in CI, since
+layout trial E9 of the first two missed setup by 0.931 ns at slow. Three
+more (cells of one flow out of slot order, a 33rd cell in a queue, a run of
+six short frames lost while the links are busy) are unfinished there.
+`eco/next/README.rst` gives what was run and what is open.
+
 The failing-first cases fail on release 1.7 and pass on the ECO:
 `make measure-reset-calendar` (R8: windows up to 1.936 ns at slow on R18,
 no pin reached on E6), `make measure-reset-tx` (R16: 62 running `clk_tx`
