@@ -5,8 +5,10 @@
 // read through a mux on the read clock once the synchronised pointer says the
 // entry is there.
 module tfi_afifo #(
-    parameter int WIDTH      = 4,
-    parameter int DEPTH_LOG2 = 3
+    parameter int WIDTH         = 4,
+    parameter int DEPTH_LOG2    = 3,
+    // 0: the storage entries take no reset, and only the pointers say which are valid
+    parameter bit STORAGE_RESET = 1'b1
 ) (
     input  logic                  wr_clk,
     input  logic                  wr_rst_n,
@@ -38,6 +40,7 @@ module tfi_afifo #(
     logic [DEPTH_LOG2:0] wr_bin_at_rd;
     logic                write;
     logic                read;
+    logic                storage_rst_n;
 
     // Write side
     assign write       = wr_en & ~wr_full;
@@ -53,9 +56,15 @@ module tfi_afifo #(
         end
     end
 
+    // Storage reset, tied off where the entries take none
+    // Tied off rather than left out: synthesis takes an array written without an
+    // asynchronous reset as a memory, and would name its flops unlike those of the
+    // instances whose entries take the reset.
+    assign storage_rst_n = STORAGE_RESET ? wr_rst_n : 1'b1;
+
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
-        always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-            if (!wr_rst_n) begin
+        always_ff @(posedge wr_clk or negedge storage_rst_n) begin
+            if (!storage_rst_n) begin
                 storage[entry] <= '0;
             end else if (write && wr_bin[DEPTH_LOG2-1:0] == entry[DEPTH_LOG2-1:0]) begin
                 storage[entry] <= wr_data;

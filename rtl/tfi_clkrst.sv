@@ -44,7 +44,10 @@ module tfi_clkrst (
     // clk_tx resets
     output logic       rst_tx_n,
     output logic       rst_tx_core_n,
+    output logic       rst_tx_link_n,
     output logic       rst_time_n,
+    // The core and transmit group's condition on clk_tx, ahead of rst_tx_link_n
+    output logic       isolate_tx,
 
     // Receive clock resets
     output logic [3:0] rst_rx_n,
@@ -69,6 +72,9 @@ module tfi_clkrst (
     logic       source_core_host_rx_n;
 
     logic       raise_core_host_rx;
+
+    logic       isolate_tx_late;
+    logic       source_tx_link_n;
 
     logic [4:0] monitor_clk;
 
@@ -194,6 +200,44 @@ module tfi_clkrst (
         .rst_n_out (rst_time_n)
     );
 
+    // Transmit queue isolation
+    // The link transmitters keep running through a core soft reset, and the slot
+    // timer's flush request too, while the core group would clear their queues'
+    // read sides in mid clk_tx cycle. The core soft reset is brought into clk_tx
+    // first: the links take their queues as empty from isolate_tx on, and the read
+    // sides are cleared from a clk_tx flop one edge later, so only while nothing
+    // reads them (design review, case R16). The synchroniser takes CONTROL[0] straight
+    // from its register: logic ahead of it that joined CONTROL[1] could glitch. A
+    // transmit reset needs no isolation, since it resets the transmitters and the
+    // flush request themselves; it clears the read sides with them, from its group
+    // flop, as before. In test mode CONTROL's bits do not set, and the read sides
+    // take rst_n alone. rst_n still asserts the reset at once.
+    tfi_sync #(
+        .WIDTH (1)
+    ) u_isolate_tx_sync (
+        .clk   (clk_tx),
+        .rst_n (rst_time_n),
+        .d     (soft_core),
+        .q     (isolate_tx)
+    );
+
+    always_ff @(posedge clk_tx or negedge rst_time_n) begin
+        if (!rst_time_n) begin
+            isolate_tx_late <= 1'b0;
+        end else begin
+            isolate_tx_late <= isolate_tx;
+        end
+    end
+
+    assign source_tx_link_n = rst_n & (test_mode | ~(isolate_tx_late | hold_tx));
+
+    tfi_rst_sync u_tx_link_sync (
+        .clk       (clk_tx),
+        .rst_n_in  (source_tx_link_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_tx_link_n)
+    );
+
     // Receive path releases, core side and receive clock side
     for (genvar link = 0; link < 4; link++) begin : g_link_rx_reset
         tfi_rst_sync u_core_sync (
@@ -239,7 +283,9 @@ module tfi_clkrst (
     // rst_n leaves the frame logic alone, as the specification's Resets section
     // says: a read that rst_n meets then completes, and reads all ones because the
     // core side did not answer. With rst_n in the frame reset such a read returned 0
-    // (bench run reset_cases). The flops that outlive a frame take rst_n directly.
+    // (bench run reset_cases). The held fields that outlive a frame take rst_n
+    // directly; the request toggle takes the SPI core side's reset (design review,
+    // case R13).
     assign rst_spi_n       = rst_n;
     assign rst_spi_frame_n = test_mode ? rst_n : ~spi_cs_n;
 

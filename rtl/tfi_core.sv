@@ -56,7 +56,9 @@ module tfi_core #(
     logic        isolate_core_host_rx;
     logic        rst_tx_n;
     logic        rst_tx_core_n;
+    logic        rst_tx_link_n;
     logic        rst_time_n;
+    logic        isolate_tx;
     logic [3:0]  rst_rx_n;
     logic        rst_host_rx_n;
     logic [4:0]  rst_monitor_n;
@@ -216,6 +218,7 @@ module tfi_core #(
 
     // Slot timer, clk_tx side and core copy
     logic        slot_start;
+    logic        slot_moved;
     // The link transmitters compare the low four bits of the slot
     /* verilator lint_off UNUSEDSIGNAL */
     logic [8:0]  now_slot;
@@ -298,7 +301,9 @@ module tfi_core #(
         .isolate_core_host_rx (isolate_core_host_rx),
         .rst_tx_n           (rst_tx_n),
         .rst_tx_core_n      (rst_tx_core_n),
+        .rst_tx_link_n      (rst_tx_link_n),
         .rst_time_n         (rst_time_n),
+        .isolate_tx         (isolate_tx),
         .rst_rx_n           (rst_rx_n),
         .rst_host_rx_n      (rst_host_rx_n),
         .rst_monitor_n      (rst_monitor_n),
@@ -586,6 +591,7 @@ module tfi_core #(
         .fabric_time     (),
         .time_valid      (),
         .cycle_jump      (),
+        .slot_moved      (slot_moved),
         .core_time       (core_time),
         .core_time_valid (core_time_valid),
         .core_slot       (core_slot),
@@ -642,6 +648,7 @@ module tfi_core #(
         .flush         (flush_core),
         .flush_idle    (txfetch_flush_idle),
         .tx_reset      (soft_reset[1]),
+        .core_reset    (soft_reset[0]),
         .grant_valid   (grant_valid),
         .grant_queue   (grant_queue),
         .grant_tag     (grant_tag),
@@ -664,6 +671,8 @@ module tfi_core #(
     // Link transmitters
     // The link logic follows the tx domain's own reset; its FIFO is cleared by a
     // reset of either side, and a cell cut by that is ended with the broken pattern.
+    // The FIFO's read side is cleared from clk_tx, after the link has taken the
+    // FIFO as empty (design review, case R16).
     for (genvar link = 0; link < 4; link++) begin : g_link_tx
         logic reset_release_core;
         logic reset_release_fifo;
@@ -704,10 +713,12 @@ module tfi_core #(
             .fifo_wr_en    (tx_fifo_wr_en[link]),
             .fifo_wr_data  (tx_fifo_wr_data[5*link +: 5]),
             .fifo_wr_full  (tx_fifo_wr_full[link]),
-            .fifo_rd_rst_n (rst_tx_core_n),
+            .fifo_rd_rst_n (rst_tx_link_n),
+            .isolate       (isolate_tx),
             .slot_start    (slot_start),
             .now_slot      (now_slot[3:0]),
             .flush         (flush_tx),
+            .slot_moved    (slot_moved),
             .late_head     (late_head[link]),
             .fifo_empty    (tx_fifo_empty[link]),
             .cnt_late_drop (cnt_late_drop[link]),

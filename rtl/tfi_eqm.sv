@@ -70,8 +70,11 @@ module tfi_eqm (
     localparam logic [1:0] CONTEXT_ASSEMBLING = 2'd1;
     localparam logic [1:0] CONTEXT_DISCARDING = 2'd2;
 
-    // Context time-out in ticks of 1024 cycles. A context is discarded between N and N + 1
-    // ticks after its last cell, where N is the programmed count; the age saturates at 255.
+    // Context time-out in ticks of 1024 cycles, N the programmed count. The age counts ticks
+    // of a free-running prescaler from 0 at the last cell and saturates at 255, so its first
+    // tick comes 1 to 1024 cycles after that cell and it reaches N between N - 1 and N units
+    // after it. A context times out at the tick after that, when it is overdue: between N
+    // and N + 1 units after its last cell, for N = 255 too.
 
     // Header word fields written here
     localparam logic [63:0] NEXT_MASK    = {4'h0, 8'hFF, 52'd0};
@@ -165,6 +168,7 @@ module tfi_eqm (
     logic [15:0]        compare_match;
     logic [15:0]        context_timed_out;
     logic [15:0]        context_expired;
+    logic [15:0]        context_overdue;
     logic [15:0]        context_expired_next;
     logic [15:0]        context_discarding;
     logic               match_found;
@@ -479,7 +483,7 @@ module tfi_eqm (
         discarding_index = 4'd0;
         for (int index = 15; index >= 0; index--) begin
             context_timed_out[index]  = context_state[index] == CONTEXT_ASSEMBLING
-                                        && context_expired[index];
+                                        && context_overdue[index];
             context_discarding[index] = context_state[index] == CONTEXT_DISCARDING;
             if (context_match[index]) begin
                 match_found = 1'b1;
@@ -888,6 +892,24 @@ module tfi_eqm (
             context_expired <= 16'd0;
         end else begin
             context_expired <= context_expired_next;
+        end
+    end
+
+    // Overdue: the age had reached the time-out at a tick of an assembling context, so the
+    // age is now one above it (or, at 255, has passed it). Set from the registered compare
+    // alone, so no new logic stands behind the compare. An allocate or append clears it with
+    // the age, and it falls with context_expired when a larger time-out is written.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_overdue <= 16'd0;
+        end else begin
+            for (int index = 0; index < 16; index++) begin
+                if (context_allocate[index] || context_append[index] || !context_expired[index]) begin
+                    context_overdue[index] <= 1'b0;
+                end else if (age_tick && context_state[index] == CONTEXT_ASSEMBLING) begin
+                    context_overdue[index] <= 1'b1;
+                end
+            end
         end
     end
 

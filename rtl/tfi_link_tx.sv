@@ -18,11 +18,14 @@ module tfi_link_tx (
     input  logic [4:0] fifo_wr_data,
     output logic       fifo_wr_full,
     input  logic       fifo_rd_rst_n,
+    // Core or transmit soft reset, synchronised to clk_tx
+    input  logic       isolate,
 
     // Slot timer
     input  logic       slot_start,
     input  logic [3:0] now_slot,
     input  logic       flush,
+    input  logic       slot_moved,
     output logic       late_head,
     output logic       fifo_empty,
 
@@ -41,6 +44,7 @@ module tfi_link_tx (
     logic        fifo_rd_en;
     logic [4:0]  fifo_rd_data;
     logic        fifo_rd_empty;
+    logic        queue_empty;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0]  fifo_wr_level;
     logic [5:0]  fifo_rd_level;
@@ -78,9 +82,12 @@ module tfi_link_tx (
     logic        late_level_core;
     logic        late_level_seen;
 
+    // The write side's clear would reach the read side's data in mid clk_tx cycle, so
+    // the entries take no reset; the pointers tell which entries are valid.
     tfi_afifo #(
-        .WIDTH      (5),
-        .DEPTH_LOG2 (5)
+        .WIDTH         (5),
+        .DEPTH_LOG2    (5),
+        .STORAGE_RESET (1'b0)
     ) u_fifo (
         .wr_clk   (clk_core),
         .wr_rst_n (fifo_wr_rst_n),
@@ -96,16 +103,23 @@ module tfi_link_tx (
         .rd_level (fifo_rd_level)
     );
 
-    assign fifo_empty = fifo_rd_empty;
+    // Queue isolation
+    // A core or transmit soft reset clears the queue while this side runs. From the
+    // isolation on, the queue reads as empty: nothing is read, the cell being sent is
+    // cut, and the read side is cleared only after that (design review, case R16).
+    assign queue_empty = fifo_rd_empty | isolate;
+    assign fifo_empty  = queue_empty;
 
     // Head of the FIFO
     // The tag holds the low four bits of the slot number. Grants are made at most LEAD + 1
     // slots ahead, so a distance of 1 to 7 is a later slot and 8 to 15 a past one.
-    assign tag_at_head  = ~fifo_rd_empty & fifo_rd_data[4];
-    assign data_at_head = ~fifo_rd_empty & ~fifo_rd_data[4];
+    assign tag_at_head  = ~queue_empty & fifo_rd_data[4];
+    assign data_at_head = ~queue_empty & ~fifo_rd_data[4];
     assign tag_distance = fifo_rd_data[3:0] - now_slot;
-    assign on_time      = slot_start & ~flush & ~late_wait & tag_at_head & (tag_distance == 4'd0);
-    assign late         = slot_start & ~flush & ~late_wait & tag_at_head & tag_distance[3];
+    // At a slot start that a timer move makes, the tags still name the old slots and the flush
+    // that clears them has not begun, so the head is neither sent nor counted as late.
+    assign on_time      = slot_start & ~flush & ~slot_moved & ~late_wait & tag_at_head & (tag_distance == 4'd0);
+    assign late         = slot_start & ~flush & ~slot_moved & ~late_wait & tag_at_head & tag_distance[3];
     assign late_head    = late;
 
     // Slot position
@@ -116,11 +130,11 @@ module tfi_link_tx (
 
     always_comb begin
         if (slot_start) begin
-            fifo_rd_en = on_time | (flush & ~fifo_rd_empty) | (skipping & data_at_head);
+            fifo_rd_en = on_time | (flush & ~queue_empty) | (skipping & data_at_head);
         end else if (sending) begin
             fifo_rd_en = data_at_head;
         end else begin
-            fifo_rd_en = (flush | skipping) & ~fifo_rd_empty & (flush | data_at_head);
+            fifo_rd_en = (flush | skipping) & ~queue_empty & (flush | data_at_head);
         end
     end
 
@@ -157,7 +171,7 @@ module tfi_link_tx (
             // Entries of a cut cell that arrive later are dropped up to the next tag.
             if (flush || tag_at_head) begin
                 skipping <= 1'b0;
-            end else if ((underrun && fifo_rd_empty) || (slot_start && data_at_head)) begin
+            end else if ((underrun && queue_empty) || (slot_start && data_at_head)) begin
                 skipping <= 1'b1;
             end
 

@@ -236,7 +236,9 @@ module tfi_regs (
 
     // Soft resets
     // Each lasts exactly 32 cycles from the write; a second write of 1 while it
-    // runs does not extend it.
+    // runs does not extend it. In test mode no bit sets: the soft resets reset
+    // nothing there, and the isolations that follow these bits would otherwise
+    // gate units without a reset (design review, case R17).
     for (genvar domain = 0; domain < 8; domain++) begin : g_soft_reset
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -247,7 +249,7 @@ module tfi_regs (
                 if (soft_count[domain] == 5'd31) begin
                     soft_reset[domain] <= 1'b0;
                 end
-            end else if (register_write && spi_addr == ADDR_CONTROL && spi_wdata[domain]) begin
+            end else if (register_write && spi_addr == ADDR_CONTROL && spi_wdata[domain] && !test_en) begin
                 soft_reset[domain] <= 1'b1;
                 soft_count[domain] <= 5'd0;
             end

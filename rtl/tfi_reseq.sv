@@ -2,10 +2,10 @@
 // Cells committed or dropped by the four deframers wait in a two-entry buffer per link and are
 // taken one at a time: the flow's expected sequence number, release offset and egress queue are
 // read from the flow table, and the cell is passed on, held in the eight-entry reorder table,
-// freed as a late copy, or resynchronises its flow. Held cells that come into order follow at
-// once, and only the expected-number field is written back, through the mask. A cell held for
-// 2048 cycles, or for 256 while the table is full, makes its flow skip to the lowest held number
-// and report its open frame lost.
+// freed as a copy (late, or of a number already held), or resynchronises its flow. Held cells
+// that come into order follow at once, and only the expected-number field is written back,
+// through the mask. A cell held for 2048 cycles, or for 256 while the table is full, makes its
+// flow skip to the lowest held number and report its open frame lost.
 module tfi_reseq (
     input  logic              clk,
     input  logic              rst_n,
@@ -108,6 +108,8 @@ module tfi_reseq (
     logic [7:0]                        table_clear;
     logic [7:0]                        table_match;
     logic [7:0]                        table_flow_match;
+    logic [7:0]                        table_copy;
+    logic                              copy_held;
     logic [7:0]                        table_timed_out;
     logic                              table_full;
     logic                              match_found;
@@ -134,6 +136,7 @@ module tfi_reseq (
     logic [26:0]                       flow_config;
     logic [3:0]                        skip_steps;
     logic [7:0]                        distance;
+    logic                              copy;
     logic                              op_load;
     logic                              op_skip_load;
     logic                              config_load;
@@ -235,6 +238,8 @@ module tfi_reseq (
                                       && table_entry[entry][FLOW_TOP -: 8] == op_flow;
             table_match[entry]      = table_flow_match[entry]
                                       && table_entry[entry][SEQ_TOP -: 8] == expected;
+            table_copy[entry]       = table_flow_match[entry]
+                                      && table_entry[entry][SEQ_TOP -: 8] == op_seq;
             table_timed_out[entry]  = table_valid[entry]
                                       && (table_age[entry] == HOLD_TICKS
                                           || (table_full && table_age[entry] >= FULL_HOLD_TICKS));
@@ -275,6 +280,22 @@ module tfi_reseq (
     assign op_slot  = op_entry[SLOT_TOP -: 6];
     assign distance = op_seq - expected;
 
+    // A number already held is a copy, like a late one. Every held number of a flow is then
+    // 1 to 15 ahead of its expected number and held once, so CHAIN leaves none behind it and
+    // SKIP always finds the lowest within fifteen steps.
+    assign copy = distance >= LATE_START || copy_held;
+
+    // The held-number search is registered to keep it off the insert enables in DECIDE. It is
+    // exact there: from the op load in IDLE to DECIDE only READ and WAIT pass, which neither
+    // insert nor clear a table entry, op_entry holds, and WAIT lasts at least one cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy_held <= 1'b0;
+        end else begin
+            copy_held <= |table_copy;
+        end
+    end
+
     // Output register handshake
     assign emit_ready = !ordered_valid || ordered_ready;
 
@@ -313,7 +334,7 @@ module tfi_reseq (
             end
 
             DECIDE: begin
-                if (!op_skip && distance >= 8'd1 && distance <= HOLD_LIMIT && free_found) begin
+                if (!op_skip && !copy_held && distance >= 8'd1 && distance <= HOLD_LIMIT && free_found) begin
                     table_insert[free_index] = 1'b1;
                 end
             end
@@ -408,17 +429,16 @@ module tfi_reseq (
 
                 DECIDE: begin
                     if (op_skip) begin
-                        state       <= SKIP;
-                        skip_steps  <= 4'd0;
-                        cnt_timeout <= 1'b1;
+                        state      <= SKIP;
+                        skip_steps <= 4'd0;
                     end else if (distance == 8'd0) begin
                         state <= DELIVER;
+                    end else if (copy && op_drop) begin
+                        state <= IDLE;
+                    end else if (copy) begin
+                        state <= FREE;
                     end else if (distance <= HOLD_LIMIT && free_found) begin
                         state <= IDLE;
-                    end else if (distance >= LATE_START && op_drop) begin
-                        state <= IDLE;
-                    end else if (distance >= LATE_START) begin
-                        state <= FREE;
                     end else begin
                         // Out of the window, or no room to hold it
                         state     <= LOST;
@@ -426,14 +446,16 @@ module tfi_reseq (
                     end
                 end
 
-                // Lowest held number: every held cell of a flow lies 1..15 ahead of its
-                // expected number, so at most fifteen steps find it
+                // Lowest held number, at most fifteen steps ahead. Should none be found, the
+                // flow's held numbers are copies behind its expected number: they are freed
+                // and the number is kept, since a skip must never pass numbers not lost.
                 SKIP: begin
                     if (match_found) begin
-                        state <= LOST;
+                        state       <= LOST;
+                        cnt_timeout <= 1'b1;
                     end else if (skip_steps == 4'd15) begin
-                        state     <= LOST;
-                        op_resync <= 1'b1;
+                        state    <= PURGE;
+                        expected <= expected - HOLD_LIMIT;
                     end else begin
                         expected   <= expected + 8'd1;
                         skip_steps <= skip_steps + 4'd1;

@@ -27,6 +27,7 @@ module tfi_slot_timer (
     output logic [31:0] fabric_time,
     output logic        time_valid,
     output logic        cycle_jump,
+    output logic        slot_moved,
 
     // Core copy, clk_core
     output logic [31:0] core_time,
@@ -62,8 +63,7 @@ module tfi_slot_timer (
     logic        load_seen;
     logic        load_request;
     logic        load_armed;
-    logic        load_applied;
-    logic        load_applied_core;
+    logic        load_armed_core;
     logic [15:0] load_hold;
     logic        load_clk;
 
@@ -131,9 +131,8 @@ module tfi_slot_timer (
 
     always_ff @(posedge clk_tx or negedge time_rst_n) begin
         if (!time_rst_n) begin
-            load_seen    <= 1'b0;
-            load_armed   <= 1'b0;
-            load_applied <= 1'b0;
+            load_seen  <= 1'b0;
+            load_armed <= 1'b0;
         end else begin
             load_seen <= load_toggle_tx;
             if (load_request) begin
@@ -141,20 +140,23 @@ module tfi_slot_timer (
             end else if (cycle_start_rise) begin
                 load_armed <= 1'b0;
             end
-            if (cycle_start_rise && load_armed) begin
-                load_applied <= load_seen;
-            end
         end
     end
 
-    tfi_sync u_applied_sync (
+    // Load pending, clk_core
+    // The bit is the armed flag itself, so that every write sets it until the load, however
+    // many writes come first. The flag reaches the core within four clk_tx and three clk_core
+    // cycles of the write (about 70 ns), including the pulse low when a load is taken just
+    // before a second request is seen. An SPI read samples the register after the 24th sclk
+    // edge of a later frame, 2.3 us or more after the write, so no read falls in that time.
+    tfi_sync u_armed_sync (
         .clk   (clk_core),
         .rst_n (core_time_rst_n),
-        .d     (load_applied),
-        .q     (load_applied_core)
+        .d     (load_armed),
+        .q     (load_armed_core)
     );
 
-    assign load_pending = load_toggle ^ load_applied_core;
+    assign load_pending = load_armed_core;
 
     // Timer
     assign at_wrap = (slot == 9'd511) & (tick == 7'd127);
@@ -276,6 +278,14 @@ module tfi_slot_timer (
     assign flush_begin = flush_clear & slot_start & (flush_wanted | flush_event) & ~ack_seen;
     assign flush_end   = ~flush_clear & slot_start & ack_seen & (&link_empty) & ~flush_event;
 
+    // Slot starts whose queue heads are numbered for the slots before a timer move: the move's
+    // own, and the next one when the move came while the core's acknowledge of the last flush
+    // was still high and its flush waits in flush_wanted. The links neither send nor count a
+    // late head there. A late head is judged only at a slot start without a move, and the
+    // acknowledge outlasts a flush end by a few cycles only, so nothing but a move sets
+    // flush_wanted.
+    assign slot_moved = cycle_jump | flush_wanted;
+
     always_ff @(posedge clk_tx or negedge rst_n) begin
         if (!rst_n) begin
             flush_clear  <= 1'b0;
@@ -295,6 +305,9 @@ module tfi_slot_timer (
             ack_seen <= ack_tx;
         end
     end
+
+    wanted_after_move: assert property (@(posedge clk_tx) disable iff (!rst_n || test_en)
+        $rose(flush_wanted) |-> $past(cycle_jump));
 
     tfi_sync u_ack_sync (
         .clk   (clk_tx),

@@ -128,13 +128,24 @@ module tfi_spi (
     assign issue_read  = end_address & frame_read;
     assign issue_write = end_data & frame_write;
 
-    always_ff @(posedge spi_sclk or negedge rst_spi_n) begin
-        if (!rst_spi_n) begin
+    // The toggle takes the core side's reset, so it stays at 0 until the core side
+    // has left reset and a request edge before that raises no request. On rst_spi_n
+    // it could flip while the core side was still in reset, which then answered the
+    // request after its release (design review, case R13). The held direction,
+    // address and data keep rst_spi_n.
+    always_ff @(posedge spi_sclk or negedge rst_n) begin
+        if (!rst_n) begin
             request_toggle <= 1'b0;
-            held_we        <= 1'b0;
         end else if (issue_read || issue_write) begin
             request_toggle <= ~request_toggle;
-            held_we        <= issue_write;
+        end
+    end
+
+    always_ff @(posedge spi_sclk or negedge rst_spi_n) begin
+        if (!rst_spi_n) begin
+            held_we <= 1'b0;
+        end else if (issue_read || issue_write) begin
+            held_we <= issue_write;
         end
     end
 

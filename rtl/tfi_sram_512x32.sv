@@ -54,25 +54,22 @@ module tfi_sram_512x32 (
         end
     end
 
+    // Address and write data take no reset
+    // A reset reaches the enable and the address pins at different times, so a clear
+    // of the address or data registers could move a write in flight to another entry
+    // or land it part cleared. Without it a write held here when the reset falls is
+    // made whole at its own entry, or cancelled by the enables (design review, case R8).
     for (genvar index = 0; index < 9; index++) begin : g_addr
         (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                addr_q[index] <= 1'b0;
-            end else begin
-                addr_q[index] <= addr[index];
-            end
+        always_ff @(posedge clk) begin
+            addr_q[index] <= addr[index];
         end
     end
 
     for (genvar index = 0; index < 32; index++) begin : g_wdata
         (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                wdata_q[index] <= 1'b0;
-            end else begin
-                wdata_q[index] <= wdata[index];
-            end
+        always_ff @(posedge clk) begin
+            wdata_q[index] <= wdata[index];
         end
     end
 

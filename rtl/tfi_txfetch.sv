@@ -16,6 +16,9 @@ module tfi_txfetch #(
     input  logic                          flush,
     output logic                          flush_idle,
     input  logic                          tx_reset,
+    // CONTROL[0], set one edge before the core group clears this unit and the
+    // FIFOs' write sides
+    input  logic                          core_reset,
 
     // Grant FIFO heads, link i in slice i
     input  logic [3:0]                    grant_valid,
@@ -280,9 +283,12 @@ module tfi_txfetch #(
 
         // A transmit reset clears the FIFO's write side in mid cycle, so its full flag is not
         // used from the edge that sets CONTROL[1]. The flush covers the cycles until the FIFO
-        // is out of reset.
+        // is out of reset. A core soft reset clears the write sides an edge after CONTROL[0]
+        // sets, while the FIFOs' entries take no reset and a link may still read them, so
+        // no entry is written from that edge on either (design review, case R21).
         assign buffer_head[link] = buffer_entry[link][buffer_read_pointer[link]];
-        assign write_now[link]   = ~flush & ~tx_reset & buffer_valid[link][buffer_read_pointer[link]] & ~fifo_wr_full[link];
+        assign write_now[link]   = ~flush & ~tx_reset & ~core_reset & buffer_valid[link][buffer_read_pointer[link]]
+                                   & ~fifo_wr_full[link];
         assign word_done[link]   = write_now[link] & (nibble_index[link] == 4'd15);
 
         always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,5 @@
-# beaumaris: corners, macros, ports, crossings and allowances, the same for the chip
-# (signoff/beaumaris.toml) and its ECOs (signoff/beaumaris_eco1.toml); each names its
-# own modes' constraint files
+# beaumaris: corners, macros, ports, crossings and allowances of the chip
+# (signoff/beaumaris.toml, which names its modes' constraint files)
 
 # Pad Liberty by corner
 [[corner]]
@@ -52,7 +51,7 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-reason = "rst_n clears only the SPI registers that outlive a frame (held address, data and write flag, and in release 1.7 the request toggle, which ECO 1 puts on the SPI core side's reset; the frame registers take rst_n in test mode only, where sclk is clk_core); a release that meets a running spi_sclk can disturb only the frame in progress, which the specification does not promise to execute (a frame is executed when spi_cs_n falls at the ready time or later), and a request it leaves is answered and acknowledged like any other"
+reason = "rst_n clears only the SPI registers that outlive a frame (held address, data and write flag; the request toggle takes the SPI core side's reset; the frame registers take rst_n in test mode only, where sclk is clk_core); a release that meets a running spi_sclk can disturb only the frame in progress, which the specification does not promise to execute (a frame is executed when spi_cs_n falls at the ready time or later), and a request it leaves is answered and acknowledged like any other"
 
 [[crossing]]
 scheme = "other"
@@ -69,7 +68,7 @@ from = ["u_core.g_clkmon[*].u_clkmon.toggle", "u_core.g_link_rx[*].u_link_rx.u_f
         "u_core.u_host_tx.u_byte_fifo.rd_gray", "u_core.u_host_tx.u_byte_fifo.rd_bin[4]",
         "u_core.u_host_tx.u_byte_fifo.wr_bin[4]", "u_core.u_host_tx.u_byte_fifo.wr_gray",
         "u_core.u_regs.load_toggle", "u_core.u_slot_timer.core_ack",
-        "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_applied",
+        "u_core.u_slot_timer.held_toggle", "u_core.u_slot_timer.load_armed",
         "u_core.u_spi.ack_sent", "u_core.u_spi.request_toggle"]
 reason = "Gray-coded FIFO pointers, handshake toggles and level flags, each into a two-stage synchroniser; synthesis merges a pointer's top Gray bit with the equal top binary bit, so a crossing can bear the rd_bin or wr_bin name (one link's read pointer, the host transmit FIFO's read and write pointers)"
 

@@ -159,6 +159,9 @@ module beaumaris_tb;
     `include "beaumaris_tb_tests.svh"
     `include "beaumaris_tb_resets.svh"
     `include "beaumaris_tb_calendar_pause.svh"
+    `include "beaumaris_tb_cases.svh"
+    `include "beaumaris_tb_egress.svh"
+    `include "beaumaris_tb_slot_timer.svh"
 
     // Watchdog
     initial begin

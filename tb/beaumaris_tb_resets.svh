@@ -360,6 +360,7 @@ task automatic test_reset_cases();
     reset_cross_cases(CASES_CROSS_BASE);
     reset_spi_writes();
     reset_spi_reads(misses);
+    run_case(CASE_R13);
     configure_flows();
     spi_write(REG_CALENDAR, 32'h1);
     wait_links_locked("after the SPI sweeps");

@@ -514,7 +514,7 @@ task automatic test_reset_soft();
     logic [31:0] discards[4];
     int          ids[$];
     realtime     start;
-    watchdog_ns = 1_500_000.0;
+    watchdog_ns = 2_000_000.0;
     bits = '{SOFT_HRX, 8'h08, 8'h10, 8'h20, 8'h40, SOFT_TX, SOFT_SPI, SOFT_CORE, 8'hFF};
     names = '{"host rx", "rx link 0", "rx link 1", "rx link 2", "rx link 3", "tx", "spi", "core", "all"};
     boot(1'b1, 16'h0042);
@@ -583,6 +583,7 @@ task automatic test_reset_soft();
         end
     end
     reset_core_flow_table(18);
+    run_case(CASE_R16);
     finish_run(100000.0);
 endtask
 
@@ -1551,6 +1552,7 @@ task automatic test_mode_probe();
     end
     $display("test mode: miso high in %0d of 31 data bits", driven);
     test_mode_time_probe();
+    run_case(CASE_R17);
 endtask
 
 // One read frame in test mode after an rst_n pulse, which restarts the SPI frame logic: it
@@ -1612,6 +1614,7 @@ task automatic test_mode_time_probe();
         fail("test mode: no placement of the EGRESS address reads its reset value 128");
         return;
     end
+    test_mode_address_end = address_end;
     low = 1 << 30;
     high = -1;
     for (int edge_number = 2; edge_number < 2 + 16; edge_number++) begin
@@ -1633,10 +1636,20 @@ task automatic test_mode_time_probe();
 endtask
 
 task automatic run_test();
+    string case_name;
     read_vectors("scrambler");
     scrambler_self_check();
     frames.delete();
     payload_pool.delete();
+    if ($value$plusargs("case=%s", case_name)) begin
+        run_case_alone(case_name);
+        return;
+    end
+    // +test=case_NAME: the same as +case=NAME, as one of the sign-off bench's runs
+    if (test_name.len() > 5 && test_name.substr(0, 4) == "case_") begin
+        run_case_alone(test_name.substr(5, test_name.len() - 1));
+        return;
+    end
     read_vectors(test_name);
     case (test_name)
         "workload": test_workload();
