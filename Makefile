@@ -29,7 +29,7 @@ include tests/xcheck/xcheck.mk
 include tests/iqm/iqm.mk
 include tests/isolation/isolation.mk
 include flow/views.mk
-include scripts/measure_eco.mk
+include scripts/measure_reset_cases.mk
 
 # Full sign-off from a clean checkout: the flow to GDS, then the chip's sign-off with its
 # figures recorded in runs/signoff.csv, the project's measurements (the soft reset checks
@@ -45,7 +45,7 @@ signoff:
 	status=$$?; \
 	$(MAKE) measure MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics MEASURE_REPORT=$(SIGNOFF_OUT)/report.json \
 	    MEASURE_CURRENT_DIR=$(SIGNOFF_OUT)/ir || status=1; \
-	$(MAKE) measure-eco MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) measure-reset-cases MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) pad-list || status=1; \
 	$(MAKE) views || status=1; \
 	echo "make signoff: status $$status"; \

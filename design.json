@@ -104,11 +104,7 @@
       "+test=dr06",
       "+test=dr07",
       "+test=contexts",
-      "+test=reset_cases",
-      "+test=case_reseq_copy",
-      "+test=case_context_timeout",
-      "+test=case_load_pending",
-      "+test=case_move_late"
+      "+test=reset_cases"
     ]
   },
   "spec": "doc/interface.rst",

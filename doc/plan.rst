@@ -417,16 +417,16 @@ The SRAM BIST ports are held inactive in every mode and ``A_DLY`` is tied to
 1.
 
 
-Changes after release 1.7 (ECO 1)
----------------------------------
+Changes after release 1.7
+-------------------------
 
 Four review cases change what the chip does (design review, cases R8, R13,
-R16 and R17). Release 1.7 is signed off, so they are made as an ECO on its
-final database: release 1.7's RTL, bench, constraints and flow scripts stay
-as they are, the RTL and bench changes are patches in ``eco/``, and the
-placement and clock tree are kept. The outcomes at the ports are in the
-interface specification, sections Resets and Test mode; this section gives
-the structure.
+R16 and R17), and seven behaviours that differed from the interface
+specification are mended (section RTL freeze lists them). They were first
+made as an ECO on release 1.7's final database (run record ECO 1); the chip
+is now laid out from the changed RTL by the project's flow in one run. The
+outcomes at the ports are in the interface specification, sections Resets
+and Test mode; this section gives the structure.
 
 Calendar pin registers (R8). The address and write-data pin registers of
 ``cal_ram0`` and ``cal_ram1`` take no reset. ``rst_n`` then reaches only the
@@ -436,11 +436,10 @@ entry with its own data or does not happen, and no clear can move it to
 another entry or land it part cleared. The one window left is the
 macro's own: an enable that clears inside ``A_MEN``'s setup and hold window
 of the edge, about 0.7 ns of the cycle at slow, leaves that one entry
-undefined. In the layout this is a reconnection of those registers' reset
-pins to a tie, with no new logic. A core soft reset clears the calendar's
-address sources, so its clear still reaches those registers' inputs, and on
-the ECO's layout after the next edge's setup (run E1 at slow); that is
-harmless, since the same clear takes ``A_MEN`` low and the macro takes its
+undefined. A core soft reset clears the calendar's
+address sources, so its clear still reaches those registers' inputs, and it
+may arrive after the next edge's setup (it did on the ECO's layout, run E1
+at slow); that is harmless, since the same clear takes ``A_MEN`` low and the macro takes its
 address and data only while ``A_MEN`` is high, as for a pin register that a
 reset clears. The soft reset assertion measurement judges such running pin
 registers by that rule: their inputs settle before the edge after next.
@@ -455,8 +454,7 @@ made. The held address, data and direction keep ``rst_n``: they are loaded
 whatever the toggle does. The toggle's release is asynchronous to
 ``spi_sclk``; at a request edge inside its recovery window the toggle flips
 or does not, and either value is a complete request or none, since the
-fields it announces were loaded long before. In the layout this is one
-reset pin moved to another existing net.
+fields it announces were loaded long before.
 
 Transmit queues in a core soft reset (R16). The read side of each link's
 transmit queue and the link transmitter are on ``clk_tx``; the core soft
@@ -498,17 +496,16 @@ into ``clk_tx`` first and clears the read sides from there:
   isolation, and both are seen after the same edge at the latest. In the
   RTL the entries' reset is tied off by a parameter of the queue rather than
   left out: synthesis takes an array written without an asynchronous reset
-  as a memory and names its flops by entry and bit, while the layout is
-  matched by register name. In the layout the entries' reset pins, 160 per
-  link, are reconnected to ties, as the calendar pin registers' are.
+  as a memory and names its flops by entry and bit, unlike the entries of
+  the queues that keep their reset.
 * Since the entries run through the core reset, the write side stops
   writing them from the edge that sets CONTROL[0], one edge ahead of its
   clear: the transmit fetch's write enable takes CONTROL[0] as it already
   takes CONTROL[1] for a transmit reset. The clear of the write pointer and
   of the fetch an edge later then reaches no entry's enable or data: late
-  in a cycle (run E1: 4.020 ns after the next edge's setup at slow), it
-  could have written an entry that the transmitter still reads before the
-  isolation (design review, case R21).
+  in a cycle (on the ECO's layout, run E1, 4.020 ns after the next edge's
+  setup at slow), it could have written an entry that the transmitter still
+  reads before the isolation (design review, case R21).
 * The host transmit output side keeps its reset as before: the whole of its
   ``clk_tx`` side clears together and nothing running reads it.
 
@@ -524,13 +521,9 @@ and with both after the later of the two; it finds its queue empty, and
 cells written meanwhile are read in order once it is out. The new crossing
 is the synchroniser from CONTROL[0] into ``clk_tx``; the read sides' reset
 synchroniser takes the transmit group flop as the other reset
-synchronisers do. In the layout the new flops (two synchroniser
-stages, the reset flop and the two stages of the read sides' reset
-synchroniser, five in all) join existing ``clk_tx`` leaves beside the slot
-timer, and each link gets the gate on its empty flag. They are the flow's
-scan flop, off the scan chains: scan enable on SCE, their own output on SCD,
-so they hold in shift; the scan chains and their lengths are release 1.7's,
-and these five flops are neither loaded nor observed by a scan test.
+synchronisers do. The new flops (two synchroniser stages, the reset flop
+and the two stages of the read sides' reset synchroniser, five in all) are
+on ``clk_tx`` and are stitched into the scan chains like every other flop.
 
 Test mode (R17). CONTROL's soft-reset bits do not set while ``test_mode`` is
 1: a write of CONTROL in test mode changes nothing. Soft resets reset
@@ -538,13 +531,12 @@ nothing in test mode already, so the isolations that follow CONTROL (core,
 transmit and host receive) now stay off there too, and no gate is left that
 a CONTROL write could close without a reset.
 
-SPI input constraints. The ECO's func constraints time ``spi_mosi`` and
+SPI input constraints. The func constraints time ``spi_mosi`` and
 ``spi_cs_n`` from the falling edge of ``spi_sclk`` (40 ns after it, 10 ns
 before the sampling edge), with the 0 ns minimum on the rising edge, as the
-interface specification gives in section Timing at the pins; they are a
-patch to a copy of release 1.7's constraints, which the ECO's layout stages,
-sign-off and hand-off views read. Release 1.7's own constraints stay as they
-were signed off.
+interface specification gives in section Timing at the pins; the flow, the
+sign-off and the hand-off views read them. Release 1.7's constraints timed
+the maximum from the rising edge, a 60 ns budget.
 
 
 Floorplan
@@ -950,10 +942,11 @@ The RTL was frozen at commit b13112f, on which the first full pass (clock
 tree, routing, GDS and sign-off in both modes) was made. From the freeze on,
 an RTL change needs a reason from a sign-off report, a review or a failing
 test, and its commit names that reason. Closure fixes go into ``rtl/``
-directly. An ECO, a patch in ``eco/`` with its own sign-off configuration on
-the released design, is only for a change that is asked for as an ECO after
-release: ECO 1 on release 1.7 (section Changes after release 1.7) is the
-first, and it is not yet signed off.
+directly. The changes after release 1.7 (section Changes after release 1.7,
+and the last rows below) were first made as ECO 1 on release 1.7's final
+database, patches in ``eco/`` with a sign-off configuration of their own
+(run record ECO 1); they are now in ``rtl/``, and the chip is laid out
+again from it.
 
 Three behaviours at the ports differed from the interface specification on
 the frozen RTL, and the bench had carved them out. The bench was first made
@@ -1118,6 +1111,42 @@ and the model with its reason.
        the routed layout of the closing run R17 both events pass at three
        corners; bench runs ``reset_soft``, ``reset_sweep`` and
        ``reset_cases``
+   * - Calendar pin registers without reset; the SPI request toggle on the
+       SPI core side's reset; the transmit queues' read sides cleared from
+       ``clk_tx`` behind an isolation, their entries without reset and the
+       write side stopped by CONTROL[0]; CONTROL's soft-reset bits held in
+       test mode (section Changes after release 1.7)
+     - design review, cases R8, R13, R16, R17 and R21
+     - ``make measure-reset-cases`` (R8 and R16), the soft reset assertion
+       check (R21), bench case ``r13`` in ``reset_cases``, ``r16`` in
+       ``reset_soft`` and ``r17`` in ``contexts``, each failing on release
+       1.7 (run record ECO 1)
+   * - The resequencer frees a cell whose flow and number are already held
+       as a copy; a skip never moves the expected number past a number that
+       is held
+     - a second copy of a held cell was held too; after the first was
+       delivered, the second's time-out made a skip that moved the flow's
+       expected number 15 ahead and discarded its next cells
+     - bench case ``reseq_copy`` (run ``reset_hard``): frame 2 of flow 200
+       not delivered, 0x1B counted one skip, expected number 17, before the
+       change; passes after it
+   * - The egress queue manager times a context out at the age tick after
+       its age has reached the time-out (an overdue flag per context)
+     - the context expired N - 1 to N units after its last cell, where the
+       interface specification gives N to N + 1
+     - bench case ``context_timeout`` (run ``reset_hard``): a frame with
+       cells 0.43 units apart discarded at EGRESS = 1 before the change
+   * - TIME_LOAD[16] is the ``clk_tx`` armed flag through its synchroniser
+     - the pending bit was the parity of the request toggle against the
+       applied copy, so a second write before the load read 0
+     - bench case ``load_pending`` (run ``reset_hard``): TIME_LOAD read
+       0x0000ee96 after a second write before the change
+   * - The slot start that a timer move makes, and the one after it while
+       the move's flush waits, neither send nor count the head of a
+       transmit queue
+     - cells fetched for the old slots were counted as late at the move
+     - bench case ``move_late`` (run ``reset_hard``): registers 0x13 to
+       0x16 read 4, 7, 8 and 6 after the timer moves, before the change
 
 Protocol models
 ===============

@@ -929,23 +929,39 @@ initial begin
     end
 end
 
-// A case alone, selected by +case=NAME
+// The cases that find the chip as after power-up. The sign-off bench has at most twelve
+// runs, so these run in series at the end of the run reset_hard (CASE_SERIES), each after
+// an rst_n pulse; each also runs alone as +case=NAME or +test=case_NAME. The run's watchdog
+// allows CASE_WATCHDOG for each.
+localparam int CASE_SERIES_COUNT = 4;
+localparam string CASE_SERIES[CASE_SERIES_COUNT] = '{"reseq_copy", "context_timeout", "load_pending", "move_late"};
+// Frames sent up to 30 us after an rst_n rise may be lost (hard_reset's loss window); a case
+// in series starts after that window, so that none of its own frames is excused
+localparam realtime CASE_AFTER_RESET = 31000.0;
+localparam realtime CASE_WATCHDOG = 400_000.0;
 
-task automatic run_case_alone(input string name);
-    if (name != "r13" && name != "r16" && name != "r17"
-        && name != "reseq_copy"
-        && name != "context_timeout"
-        && name != "load_pending"
-        && name != "move_late") begin
-        fail($sformatf("unknown case %s", name));
+function automatic bit case_known(input string name);
+    if (name == "r13" || name == "r16" || name == "r17") begin
+        return 1'b1;
     end
+    foreach (CASE_SERIES[k]) begin
+        if (name == CASE_SERIES[k]) begin
+            return 1'b1;
+        end
+    end
+    return 1'b0;
+endfunction
+
+// Every flow best-effort at offset 0 on class 0, as the cases expect
+task automatic case_flows();
     for (int f = 0; f < 256; f++) begin
         flow_offset[f] = 0;
         flow_queue[f] = 0;
     end
-    test_name = {"case ", name};
-    watchdog_ns = (name == "r16") ? 800_000.0 : 400_000.0;
-    boot(1'b0, 0);
+endtask
+
+// The case's traffic and its steps, on a chip that has left reset with its flows configured
+task automatic case_body(input string name);
     if (name != "r16") begin
         case_traffic(60000.0, {name, ": frames through the chip"});
     end
@@ -964,5 +980,37 @@ task automatic run_case_alone(input string name);
     if (name == "context_timeout") egress_context_timeout();
     if (name == "load_pending") slot_timer_load_pending();
     if (name == "move_late") slot_timer_move_late();
+endtask
+
+// The series, after the run's own frames have left: rst_n, then what boot does after
+// the reset's rise, then the case
+task automatic run_case_series();
+    foreach (CASE_SERIES[k]) begin
+        wait_delivered(60000.0, {"before the case ", CASE_SERIES[k]});
+        $display("case %s: in series after rst_n", CASE_SERIES[k]);
+        case_flows();
+        hard_reset(RST_MIN);
+        wait_until(rst_rise_time + RST_MIN);
+        spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {CASE_SERIES[k], ": first access after rst_n"});
+        configure_flows();
+        spi_write(REG_CALENDAR, 32'h1);
+        wait_links_locked({CASE_SERIES[k], ": after rst_n"});
+        wait_monitor_locked();
+        wait_until(rst_rise_time + CASE_AFTER_RESET);
+        case_body(CASE_SERIES[k]);
+    end
+endtask
+
+// A case alone, selected by +case=NAME or +test=case_NAME
+
+task automatic run_case_alone(input string name);
+    if (!case_known(name)) begin
+        fail($sformatf("unknown case %s", name));
+    end
+    case_flows();
+    test_name = {"case ", name};
+    watchdog_ns = (name == "r16") ? 2.0 * CASE_WATCHDOG : CASE_WATCHDOG;
+    boot(1'b0, 0);
+    case_body(name);
     finish_run(60000.0);
 endtask

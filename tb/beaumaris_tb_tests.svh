@@ -452,7 +452,7 @@ task automatic test_reset_hard();
     int      ready_id;
     int      reset_frame;
     realtime reset_start;
-    watchdog_ns = 700_000.0;
+    watchdog_ns = 700_000.0 + CASE_SERIES_COUNT * CASE_WATCHDOG;
     boot(1'b0, 0);
     for (int round = 0; round < 3; round++) begin
         send_group_background(2 * round);
@@ -500,6 +500,7 @@ task automatic test_reset_hard();
     wait_links_locked("after rst_n with host frames inside it");
     wait_frame_out(reset_frame + 2, 60000.0, "frame after rst_n with host frames inside it");
     send_group(6);
+    run_case_series();
     finish_run(100000.0);
 endtask
 

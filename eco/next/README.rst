@@ -1,6 +1,9 @@
 Patches in preparation for ECO 1
 ================================
 
+This page and the patches stand as they were at commit 1cdb7d7; their changes are now in
+``rtl/`` and ``tb/`` (``eco/README.rst``).
+
 These patches are not applied by ``make eco-src`` (it takes ``eco/*.patch`` only), so the
 ECO's copy, its layout stages, its sign-off and CI do not see them yet. Each applies with
 ``patch -p1`` to the ECO's copy as ``make eco-src`` writes it (release 1.7's ``rtl/`` and
