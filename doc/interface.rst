@@ -218,15 +218,22 @@ buffered for as long as the 128 ingress cells last.
 
 Frames of fewer than 10 payload bytes arrive at line rate faster than their
 cells can be written. Every cell is written whole into the cell buffer, eight
-words at one per core cycle with the transmit fetch's reads first, so the
-segmenter takes about 10 core cycles per cell, while a frame of one byte
-arrives every 3.45 core cycles. A line-rate run of such frames is therefore
-held only by the receive queue, which has 16 entries and gives each frame one
-entry per byte plus two (flow ID and end). A run of 6 frames of fewer than
-10 bytes, after an idle port, is taken whole. In a longer run a frame whose
-first byte finds the queue full is dropped whole and not counted, and one
-that fills the queue during its bytes ends with an abort cell and counts in
-register 0x12.
+words at one per core cycle, so the segmenter takes 8 core cycles per cell,
+while a frame of one byte arrives every 3.45 core cycles. The transmit
+fetch's reads of the same buffer RAM come first, and each one delays the
+segmenter's next word by a cycle. At its full rate the fetch reads at most
+two words for a link that starts a cell and then one per link in 16 cycles,
+so in any W core cycles it takes at most 8 + W/4 of them, and a cell takes
+up to about 11 core cycles. A line-rate run of such frames is therefore held
+by the receive queue, which has 32 entries and gives each frame one entry
+per byte plus two (flow ID and end). With every read on the segmenter's RAM
+from the run's first byte, the worst run of 6 such frames (1, 1, 1, 2, 9 and
+9 bytes) fills 27 entries, and the write side sees at most 3 more while the
+read pointer crosses. A run of 6 frames of fewer than 10 bytes, after an
+idle port, is therefore taken whole, with the links busy or idle. In a
+longer run a frame whose first byte finds the queue full is dropped whole
+and not counted, and one that fills the queue during its bytes ends with an
+abort cell and counts in register 0x12.
 
 
 Flows and queues
@@ -249,7 +256,9 @@ The flow ID ``f`` selects the ingress queue and the handling:
      - idle slots, sprayed over the links
 
 Each ingress queue holds at most 32 cells, and the two cell buffers hold 128
-cells in all. A cell that finds its queue full or no free buffer is refused
+cells in all. A cell counts against its queue from the moment it is taken
+for a frame, while it is still being written, until the transmit fetch takes
+it. A cell that finds its queue full or no free buffer is refused
 (register 0x11); see Cell format for what happens to the rest of its frame.
 
 Sequence numbers are kept per flow ID, not per queue, in the flow table: an
@@ -319,9 +328,10 @@ The time stamp is taken from the core's copy of fabric time when the segmenter
 reads the frame's first byte. That copy lags the slot timer by at most 200 ns.
 The first byte reaches the segmenter after the receive queue's crossing, and
 in a line-rate run of short frames (see Host port) it also waits behind the
-frames ahead of it. In a run that is taken whole that wait is at most 30
-ticks, so the stamp is never more than 300 ns later than the fabric time at
-which the first byte arrived at the pin. A later stamp only delays the frame's
+frames ahead of it. In a run that is taken whole that wait, with the
+transmit fetch at its full rate, is at most 45 ticks, so the stamp is never
+more than 450 ns later than the fabric time at which the first byte arrived
+at the pin. A later stamp only delays the frame's
 release by the same time; it never lets a frame leave before the fabric time
 at which it arrived plus its offset.
 

@@ -372,7 +372,7 @@ The release flops are ``reset_release_*`` in ``tfi_core`` (inside
 ``g_link_tx``, ``g_link_rx`` and ``g_clkmon`` for the per-link units and the
 clock monitors), 35 in all. The core, transmit-FIFO and register-file resets
 drive hundreds of flops each. The core sides of the receive paths (15 flops
-per link, 20 for the host) would not need one by fan-out, but take one too,
+per link, 24 for the host) would not need one by fan-out, but take one too,
 so that every unit of every ``clk_core`` group leaves reset on the same edge
 as before, one cycle later.
 

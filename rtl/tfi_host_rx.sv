@@ -24,8 +24,10 @@ module tfi_host_rx (
     localparam logic [1:0] KIND_END     = 2'd2;
     localparam logic [1:0] KIND_CUT     = 2'd3;
 
-    // 16 entries cover the pointer round trip of both synchronisers at 100 MHz writes
-    localparam int DEPTH_LOG2 = 4;
+    // 32 entries hold a run of six frames of fewer than 10 bytes while the
+    // segmenter's cell writes wait behind the transmit fetch's reads at their full
+    // rate; the worst case is derived in the interface specification, section Host port
+    localparam int DEPTH_LOG2 = 5;
     localparam int WIDTH      = 10;
 
     logic [7:0]       data_pad;

@@ -6,7 +6,9 @@
 // cycle after that, so neither the encoder nor the next-pointer read sits
 // behind the queue select, nor the head registers behind the next-pointer read.
 // The transmit fetch never dequeues one queue in two adjacent cycles, so a
-// dequeue finds the head in its register or in the moving head.
+// dequeue finds the head in its register or in the moving head. A queue's
+// count takes a cell when it is allocated, so the limit of 32 also covers the
+// cells that the segmenter is still writing.
 module tfi_iqm #(
     parameter int N_FQ = 64
 ) (
@@ -53,10 +55,16 @@ module tfi_iqm #(
     localparam int CELL_WIDTH  = $clog2(CELLS);
     localparam int COUNT_WIDTH = 6;
 
-    // The limit of 32 is reached when count bit 5 is set. Cells admitted
-    // while earlier ones still wait to be enqueued can take a queue a few cells
-    // past 32, which the 6-bit count holds.
+    // The count holds the cells allocated to a queue and not yet dequeued,
+    // linked or still being written, and the limit of 32 is reached when its
+    // bit 5 is set
     localparam int LIMIT_BIT = 5;
+
+    // Cells allocated and not yet enqueued. The segmenter holds at most three
+    // (the open cell, one in its close sequencer or write register, and one in
+    // its enqueue register), and enqueues every cell it was given, in order.
+    localparam int PENDING      = 4;
+    localparam int PENDING_LOG2 = 2;
 
     // Free list
     logic [CELLS-1:0]                      free_map;
@@ -75,7 +83,7 @@ module tfi_iqm #(
     logic [QUEUES-1:0][CELL_WIDTH-1:0]     tail;
     logic [QUEUES-1:0][COUNT_WIDTH-1:0]    count;
     logic [QUEUES-1:0]                     queue_full;
-    logic [QUEUES-1:0]                     queue_used;
+    logic [QUEUES-1:0]                     take_hit;
     logic [QUEUES-1:0]                     enq_hit;
     logic [QUEUES-1:0]                     deq_hit;
     logic [QUEUES-1:0]                     pop_hit;
@@ -97,6 +105,14 @@ module tfi_iqm #(
     logic [CELL_WIDTH-1:0]                 move_cell;
     logic                                  take;
 
+    // Allocated cells not yet enqueued
+    logic [PENDING-1:0]                    pending_valid;
+    logic [PENDING-1:0][QW-1:0]            pending_queue;
+    logic [PENDING_LOG2-1:0]               pending_write;
+    logic [PENDING_LOG2-1:0]               pending_read;
+    logic [PENDING_LOG2:0]                 pending_same;
+    logic                                  enq_used;
+
     // Buffer RAMs
     logic                                  read0;
     logic                                  read1;
@@ -110,7 +126,6 @@ module tfi_iqm #(
     // Allocation
     for (genvar q = 0; q < QUEUES; q++) begin : g_flags
         assign queue_full[q] = count[q][LIMIT_BIT];
-        assign queue_used[q] = count[q] != '0;
     end
 
     assign alloc_gnt  = alloc_req & spare_valid & ~queue_full[alloc_queue];
@@ -163,7 +178,50 @@ module tfi_iqm #(
         end
     end
 
+    // Allocated cells in order, until their enqueue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_valid <= '0;
+            pending_queue <= '0;
+            pending_write <= '0;
+            pending_read  <= '0;
+        end else begin
+            for (int e = 0; e < PENDING; e++) begin
+                if (take && pending_write == PENDING_LOG2'(e)) begin
+                    pending_valid[e] <= 1'b1;
+                    pending_queue[e] <= alloc_queue;
+                end else if (enq_req && pending_read == PENDING_LOG2'(e)) begin
+                    pending_valid[e] <= 1'b0;
+                end
+            end
+            if (take) begin
+                pending_write <= pending_write + PENDING_LOG2'(1);
+            end
+            if (enq_req) begin
+                pending_read <= pending_read + PENDING_LOG2'(1);
+            end
+        end
+    end
+
+    pending_room: assert property (@(posedge clk) disable iff (!rst_n)
+        !(take && pending_valid[pending_write] && !(enq_req && pending_read == pending_write)));
+
+    enqueue_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+        !enq_req || (pending_valid[pending_read] && pending_queue[pending_read] == enq_queue));
+
+    // The enqueued queue holds linked cells when its count exceeds its pending
+    // cells, this one included
+    always_comb begin
+        pending_same = '0;
+        for (int e = 0; e < PENDING; e++) begin
+            pending_same = pending_same + (PENDING_LOG2 + 1)'(pending_valid[e] && pending_queue[e] == enq_queue);
+        end
+    end
+
+    assign enq_used = count[enq_queue] != COUNT_WIDTH'(pending_same);
+
     // Queue select decode
+    assign take_hit = {QUEUES{take}} & (QUEUES'(1) << alloc_queue);
     assign enq_hit = {QUEUES{enq_req}} & (QUEUES'(1) << enq_queue);
     assign deq_hit = {QUEUES{deq_req}} & (QUEUES'(1) << deq_queue);
     assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
@@ -211,8 +269,8 @@ module tfi_iqm #(
             move_queue <= '0;
             move_cell  <= '0;
         end else begin
-            move_hit   <= pop_hit & ~(enq_hit & ~queue_used);
-            move_valid <= pop_valid & ~(enq_hit[pop_queue] & ~queue_used[pop_queue]);
+            move_hit   <= pop_hit & ~(enq_hit & {QUEUES{~enq_used}});
+            move_valid <= pop_valid & ~(enq_hit[pop_queue] & ~enq_used);
             move_queue <= pop_queue;
             move_cell  <= pop_next;
         end
@@ -221,19 +279,19 @@ module tfi_iqm #(
     // Per-queue head, tail and count
     // The fields are 6 and 7 bits wide, below the 16-bit banks that get a clock
     // gate, so they take plain enables. A count moves only when exactly one of
-    // enqueue and dequeue hits.
+    // allocation and dequeue hits.
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
         logic                   head_load;
         logic [CELL_WIDTH-1:0]  queue_head;
         logic [CELL_WIDTH-1:0]  queue_tail;
         logic [COUNT_WIDTH-1:0] queue_count;
 
-        assign head_load = (enq_hit[q] & ~queue_used[q]) | move_hit[q];
+        assign head_load = (enq_hit[q] & ~enq_used) | move_hit[q];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_head <= '0;
-            end else if (enq_hit[q] & ~queue_used[q]) begin
+            end else if (enq_hit[q] & ~enq_used) begin
                 queue_head <= enq_cell;
             end else if (head_load) begin
                 queue_head <= move_cell;
@@ -251,7 +309,7 @@ module tfi_iqm #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_count <= '0;
-            end else if (enq_hit[q] ^ deq_hit[q]) begin
+            end else if (take_hit[q] ^ deq_hit[q]) begin
                 queue_count <= queue_count + {{(COUNT_WIDTH - 1){deq_hit[q]}}, 1'b1};
             end
         end
@@ -267,7 +325,7 @@ module tfi_iqm #(
     // The link is registered first and written a cycle later, so the tail select
     // and the 128-way decode are in different cycles; pop_next forwards it.
     assign enq_tail   = tail[enq_queue];
-    assign link_write = enq_req & queue_used[enq_queue];
+    assign link_write = enq_req & enq_used;
     assign link_hit   = {CELLS{link_pending}} & (CELLS'(1) << link_pending_from);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,10 +1,11 @@
 // Transmit fetch: moves granted cells from the cell buffer into the links' transmit FIFOs.
-// Each link takes the grant at the head of its grant FIFO, dequeues the cell from its queue,
-// reads the cell's eight words and frees the cell once the last word has come back. The words
-// pass through a two-word buffer per link, from which one FIFO entry is written per cycle: the
-// slot tag in place of the framing nibble, then nibbles 1 to 127 of the cell. The dequeue, read
-// and free ports are shared by the four links. A queue dequeued in one cycle is not dequeued in
-// the next, because its head moves only at the end of that next cycle.
+// Each link takes the grant at the head of its grant FIFO, dequeues the cell from its queue
+// once no other link holds a grant for an earlier slot, reads the cell's eight words and frees
+// the cell once the last word has come back. The words pass through a two-word buffer per
+// link, from which one FIFO entry is written per cycle: the slot tag in place of the framing
+// nibble, then nibbles 1 to 127 of the cell. The dequeue, read and free ports are shared by
+// the four links. A queue dequeued in one cycle is not dequeued in the next, because its head
+// moves only at the end of that next cycle.
 module tfi_txfetch #(
     parameter int N_FQ = 64
 ) (
@@ -71,6 +72,8 @@ module tfi_txfetch #(
     logic [3:0]            same_queue;
     logic [3:0]            deq_wait_next;
     logic [3:0]            deq_wait;
+    logic [3:0]            earlier_head;
+    logic [3:0]            blocked;
     logic [3:0]            deq_want;
     logic [3:0]            deq_turn;
     logic [3:0]            deq_select;
@@ -105,7 +108,7 @@ module tfi_txfetch #(
     // head of an empty FIFO in a dequeue cycle is not known yet, so it waits too.
     always_comb begin
         for (int link = 0; link < 4; link++) begin
-            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link];
+            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link] & ~blocked[link];
         end
     end
 
@@ -152,6 +155,49 @@ module tfi_txfetch #(
             deq_wait <= deq_wait_next;
         end
     end
+
+    // Slot order
+    // A cell is bound to its grant when the grant is dequeued, so the dequeues must follow the
+    // slots: a link dequeues only when no other link's head grant is for an earlier slot, and
+    // grants of one slot go in any order. The engine pushes all grants of an entry in one cycle,
+    // entry after entry, so the earliest grant queued is always at a FIFO head. Valid heads lie
+    // within LEAD + 1 slots, so the low four slot bits order them, as in tfi_link_tx; after a
+    // timer move or a late head they may not, until the flush that follows.
+    //
+    // The wait is decided a cycle ahead, from the heads of the cycle before, to keep the
+    // compares off the dequeue select. That is safe because no earlier head can appear in one
+    // cycle: a popped head is followed by a grant for the same slot or later, and a grant
+    // pushed into an empty FIFO is for the newest entry. A stale wait only delays by a cycle,
+    // as for a grant that has just reached the head of an empty FIFO.
+    //
+    // The wait makes no link late. The link holding the earliest head is never held. A link
+    // fetching the cell for slot s - 1 has received its last word, and so dequeues its grant
+    // for slot s, by the middle of slot s - 1 (the word buffer and the transmit FIFO hold 64
+    // of the cell's nibbles). A link held by it holds a grant for slot s + 1 or later and so
+    // still dequeues more than a slot before that slot begins.
+    always_comb begin
+        for (int link = 0; link < 4; link++) begin
+            earlier_head[link] = 1'b0;
+            for (int other = 0; other < 4; other++) begin
+                if (other != link && grant_valid[other]) begin
+                    if (4'(grant_tag[10*other +: 4] - grant_tag[10*link +: 4]) >= 4'd8) begin
+                        earlier_head[link] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            blocked <= 4'hF;
+        end else begin
+            blocked <= ~grant_valid | earlier_head;
+        end
+    end
+
+    dequeue_in_slot_order: assert property (@(posedge clk) disable iff (!rst_n || test_en)
+        (deq_select & earlier_head) == 4'd0);
 
     // Cell buffer reads
     always_comb begin

@@ -162,6 +162,8 @@ module beaumaris_tb;
     `include "beaumaris_tb_cases.svh"
     `include "beaumaris_tb_egress.svh"
     `include "beaumaris_tb_slot_timer.svh"
+    `include "beaumaris_tb_ingress.svh"
+    `include "beaumaris_tb_slot_order.svh"
 
     // Watchdog
     initial begin

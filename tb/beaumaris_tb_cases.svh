@@ -930,22 +930,56 @@ initial begin
 end
 
 // The cases that find the chip as after power-up. The sign-off bench has at most twelve
-// runs, so these run in series at the end of the run reset_hard (CASE_SERIES), each after
-// an rst_n pulse; each also runs alone as +case=NAME or +test=case_NAME. The run's watchdog
-// allows CASE_WATCHDOG for each.
-localparam int CASE_SERIES_COUNT = 4;
-localparam string CASE_SERIES[CASE_SERIES_COUNT] = '{"reseq_copy", "context_timeout", "load_pending", "move_late"};
+// runs, so these run in two series, each case after an rst_n pulse: CASE_SERIES_HARD at the
+// end of the run reset_hard and CASE_SERIES_SWEEP at the end of the run reset_sweep. Each
+// also runs alone as +case=NAME or +test=case_NAME. A run's watchdog allows each case of its
+// series the time that case_watchdog gives.
+localparam int CASE_SERIES_HARD_COUNT = 4;
+localparam string CASE_SERIES_HARD[CASE_SERIES_HARD_COUNT] = '{"reseq_copy", "context_timeout", "load_pending", "move_late"};
+localparam int CASE_SERIES_SWEEP_COUNT = 3;
+localparam string CASE_SERIES_SWEEP[CASE_SERIES_SWEEP_COUNT] = '{"queue_limit", "short_run_busy", "slot_order"};
 // Frames sent up to 30 us after an rst_n rise may be lost (hard_reset's loss window); a case
 // in series starts after that window, so that none of its own frames is excused
 localparam realtime CASE_AFTER_RESET = 31000.0;
-localparam realtime CASE_WATCHDOG = 400_000.0;
+
+// Simulated time a case may take: the slot order case writes two windows of calendar
+// entries, about 420 us of SPI writes
+function automatic realtime case_watchdog(input string name);
+    if (name == "r16") begin
+        return 800_000.0;
+    end
+    if (name == "slot_order") begin
+        return 1_500_000.0;
+    end
+    return 400_000.0;
+endfunction
+
+function automatic realtime case_series_watchdog(input bit sweep);
+    realtime total;
+    total = 0.0;
+    if (sweep) begin
+        foreach (CASE_SERIES_SWEEP[k]) begin
+            total += case_watchdog(CASE_SERIES_SWEEP[k]);
+        end
+    end else begin
+        foreach (CASE_SERIES_HARD[k]) begin
+            total += case_watchdog(CASE_SERIES_HARD[k]);
+        end
+    end
+    return total;
+endfunction
 
 function automatic bit case_known(input string name);
     if (name == "r13" || name == "r16" || name == "r17") begin
         return 1'b1;
     end
-    foreach (CASE_SERIES[k]) begin
-        if (name == CASE_SERIES[k]) begin
+    foreach (CASE_SERIES_HARD[k]) begin
+        if (name == CASE_SERIES_HARD[k]) begin
+            return 1'b1;
+        end
+    end
+    foreach (CASE_SERIES_SWEEP[k]) begin
+        if (name == CASE_SERIES_SWEEP[k]) begin
             return 1'b1;
         end
     end
@@ -980,24 +1014,38 @@ task automatic case_body(input string name);
     if (name == "context_timeout") egress_context_timeout();
     if (name == "load_pending") slot_timer_load_pending();
     if (name == "move_late") slot_timer_move_late();
+    if (name == "queue_limit") ingress_queue_limit();
+    if (name == "short_run_busy") ingress_short_run_busy();
+    if (name == "slot_order") case_slot_order();
 endtask
 
-// The series, after the run's own frames have left: rst_n, then what boot does after
-// the reset's rise, then the case
-task automatic run_case_series();
-    foreach (CASE_SERIES[k]) begin
-        wait_delivered(60000.0, {"before the case ", CASE_SERIES[k]});
-        $display("case %s: in series after rst_n", CASE_SERIES[k]);
-        case_flows();
-        hard_reset(RST_MIN);
-        wait_until(rst_rise_time + RST_MIN);
-        spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {CASE_SERIES[k], ": first access after rst_n"});
-        configure_flows();
-        spi_write(REG_CALENDAR, 32'h1);
-        wait_links_locked({CASE_SERIES[k], ": after rst_n"});
-        wait_monitor_locked();
-        wait_until(rst_rise_time + CASE_AFTER_RESET);
-        case_body(CASE_SERIES[k]);
+// One case in series, after the run's own frames have left: rst_n, then what boot does
+// after the reset's rise, then the case
+task automatic run_case_in_series(input string name);
+    wait_delivered(60000.0, {"before the case ", name});
+    $display("case %s: in series after rst_n", name);
+    case_flows();
+    hard_reset(RST_MIN);
+    wait_until(rst_rise_time + RST_MIN);
+    spi_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {name, ": first access after rst_n"});
+    configure_flows();
+    spi_write(REG_CALENDAR, 32'h1);
+    wait_links_locked({name, ": after rst_n"});
+    wait_monitor_locked();
+    wait_until(rst_rise_time + CASE_AFTER_RESET);
+    case_body(name);
+endtask
+
+// sweep = 0: CASE_SERIES_HARD, 1: CASE_SERIES_SWEEP
+task automatic run_case_series(input bit sweep);
+    if (sweep) begin
+        foreach (CASE_SERIES_SWEEP[k]) begin
+            run_case_in_series(CASE_SERIES_SWEEP[k]);
+        end
+    end else begin
+        foreach (CASE_SERIES_HARD[k]) begin
+            run_case_in_series(CASE_SERIES_HARD[k]);
+        end
     end
 endtask
 
@@ -1009,7 +1057,7 @@ task automatic run_case_alone(input string name);
     end
     case_flows();
     test_name = {"case ", name};
-    watchdog_ns = (name == "r16") ? 2.0 * CASE_WATCHDOG : CASE_WATCHDOG;
+    watchdog_ns = case_watchdog(name);
     boot(1'b0, 0);
     case_body(name);
     finish_run(60000.0);

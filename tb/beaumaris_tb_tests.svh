@@ -452,7 +452,7 @@ task automatic test_reset_hard();
     int      ready_id;
     int      reset_frame;
     realtime reset_start;
-    watchdog_ns = 700_000.0 + CASE_SERIES_COUNT * CASE_WATCHDOG;
+    watchdog_ns = 700_000.0 + case_series_watchdog(1'b0);
     boot(1'b0, 0);
     for (int round = 0; round < 3; round++) begin
         send_group_background(2 * round);
@@ -500,7 +500,7 @@ task automatic test_reset_hard();
     wait_links_locked("after rst_n with host frames inside it");
     wait_frame_out(reset_frame + 2, 60000.0, "frame after rst_n with host frames inside it");
     send_group(6);
-    run_case_series();
+    run_case_series(1'b0);
     finish_run(100000.0);
 endtask
 
@@ -595,7 +595,7 @@ task automatic test_reset_sweep();
     realtime edge_time;
     int      hit;
     int      count_after;
-    watchdog_ns = 1_200_000.0;
+    watchdog_ns = 1_200_000.0 + case_series_watchdog(1'b1);
     boot(1'b0, 0);
     for (int k = 0; k < 16; k++) begin
         hit = group_first(k);
@@ -628,6 +628,7 @@ task automatic test_reset_sweep();
         wait_links_locked("rst_n sweep");
         wait_frame_out(count_after, 60000.0, $sformatf("rst_n sweep step %0d", k - 16));
     end
+    run_case_series(1'b1);
     finish_run(60000.0);
 endtask
 

@@ -63,7 +63,9 @@ module iqm_check_tb;
             int granted_cell;
             // Drive on the falling edge, sample at the rising edge
             @(negedge clk);
-            alloc_req = ($urandom_range(0, 3) != 0);
+            // The segmenter holds at most three allocated cells that are not enqueued
+            // yet, and the queue manager's list of them has four entries
+            alloc_req = (allocated.size() < 4) && ($urandom_range(0, 3) != 0);
             alloc_queue = QW'($urandom_range(0, queue_span - 1));
             enq_req = 0;
             if (allocated.size() > 0 && $urandom_range(0, 3) != 0) begin
