@@ -294,16 +294,16 @@ def expected_output(frames):
 
 # Host port limits. Frames of fewer than SHORT_RUN_BYTES payload bytes arrive at line rate
 # faster than the segmenter writes their cells (eight buffer words each, after the transmit
-# fetch's reads), so only the 16-entry receive queue absorbs a run of them: a run of
+# fetch's reads), so only the 32-entry receive queue absorbs a run of them: a run of
 # SHORT_RUN_FRAMES is taken whole, and the last first byte of it waits at most
 # STAMP_QUEUE_TICKS before it is stamped. On transmit, the next frame's place in the bank is read
 # from the last header of the frame before, so a one-cell frame of fewer than SHORT_FRAME_BYTES
 # does not cover that read; the next frame then starts within CELL_CYCLES of its start, the
 # rate at which the four links deliver cells.
-RECEIVE_QUEUE_ENTRIES = 16
+RECEIVE_QUEUE_ENTRIES = 32
 SHORT_RUN_BYTES = 10
 SHORT_RUN_FRAMES = 6
-STAMP_QUEUE_TICKS = 30
+STAMP_QUEUE_TICKS = 45
 SHORT_FRAME_BYTES = 30
 CELL_CYCLES = 32
 

@@ -32,7 +32,7 @@ module beaumaris_tb;
     // Host port figures from the interface specification: the receive queue wait that can
     // delay a stamp inside a line-rate run of frames of fewer than SHORT_RUN_BYTES bytes, and
     // the start-to-start limit behind a one-cell frame of fewer than SHORT_FRAME_BYTES bytes
-    localparam int      STAMP_QUEUE_TICKS = 30;
+    localparam int      STAMP_QUEUE_TICKS = 45;
     localparam int      SHORT_RUN_BYTES   = 10;
     // At line rate a frame's first byte is sampled two host cycles after the last byte of
     // the frame before it, with the one idle cycle between

@@ -906,6 +906,13 @@ endtask
 localparam int CASE_R13 = 13;
 localparam int CASE_R16 = 16;
 localparam int CASE_R17 = 17;
+localparam int CASE_RESEQ_COPY = 101;
+localparam int CASE_CONTEXT_TIMEOUT = 102;
+localparam int CASE_LOAD_PENDING = 103;
+localparam int CASE_MOVE_LATE = 104;
+localparam int CASE_QUEUE_LIMIT = 105;
+localparam int CASE_SHORT_RUN_BUSY = 106;
+localparam int CASE_SLOT_ORDER = 107;
 
 int case_request = 0;
 
@@ -921,6 +928,13 @@ initial begin
             CASE_R13: case_r13();
             CASE_R16: case_r16();
             CASE_R17: case_r17();
+            CASE_RESEQ_COPY: egress_reseq_copy();
+            CASE_CONTEXT_TIMEOUT: egress_context_timeout();
+            CASE_LOAD_PENDING: slot_timer_load_pending();
+            CASE_MOVE_LATE: slot_timer_move_late();
+            CASE_QUEUE_LIMIT: ingress_queue_limit();
+            CASE_SHORT_RUN_BUSY: ingress_short_run_busy();
+            CASE_SLOT_ORDER: case_slot_order();
             default: fail($sformatf("bench: no case %0d", case_request));
         endcase
         if (!finishing) begin
@@ -1010,13 +1024,13 @@ task automatic case_body(input string name);
     if (name == "r17") begin
         probe_test_mode = 1'b1;
     end
-    if (name == "reseq_copy") egress_reseq_copy();
-    if (name == "context_timeout") egress_context_timeout();
-    if (name == "load_pending") slot_timer_load_pending();
-    if (name == "move_late") slot_timer_move_late();
-    if (name == "queue_limit") ingress_queue_limit();
-    if (name == "short_run_busy") ingress_short_run_busy();
-    if (name == "slot_order") case_slot_order();
+    if (name == "reseq_copy") run_case(CASE_RESEQ_COPY);
+    if (name == "context_timeout") run_case(CASE_CONTEXT_TIMEOUT);
+    if (name == "load_pending") run_case(CASE_LOAD_PENDING);
+    if (name == "move_late") run_case(CASE_MOVE_LATE);
+    if (name == "queue_limit") run_case(CASE_QUEUE_LIMIT);
+    if (name == "short_run_busy") run_case(CASE_SHORT_RUN_BUSY);
+    if (name == "slot_order") run_case(CASE_SLOT_ORDER);
 endtask
 
 // One case in series, after the run's own frames have left: rst_n, then what boot does
@@ -1036,16 +1050,21 @@ task automatic run_case_in_series(input string name);
     case_body(name);
 endtask
 
-// sweep = 0: CASE_SERIES_HARD, 1: CASE_SERIES_SWEEP
+// sweep = 0: CASE_SERIES_HARD, 1: CASE_SERIES_SWEEP (one call of the step, which is inlined
+// where it is called)
 task automatic run_case_series(input bit sweep);
+    string names[$];
     if (sweep) begin
         foreach (CASE_SERIES_SWEEP[k]) begin
-            run_case_in_series(CASE_SERIES_SWEEP[k]);
+            names.push_back(CASE_SERIES_SWEEP[k]);
         end
     end else begin
         foreach (CASE_SERIES_HARD[k]) begin
-            run_case_in_series(CASE_SERIES_HARD[k]);
+            names.push_back(CASE_SERIES_HARD[k]);
         end
+    end
+    foreach (names[k]) begin
+        run_case_in_series(names[k]);
     end
 endtask
 
