@@ -9,15 +9,18 @@ files source the common file, which sets the board drive and load, the 5 %
 OCV derates and the uncertainty. None of those is an exception, and none is
 listed below.
 
-The tables list every exception in the constraints and in the two sign-off
-configurations, with the reason written beside it and the proof, bench test
-or sign-off check behind it. The chip's configuration and that of ECO 1 take
-the same constraints and share one common file; the entries that only ECO
-1's configuration adds are marked. Figures are those of the latest sign-off
-of each: S18 on the closing run R18 (release 1.7), and SE2 on ECO 1's trial
-run E6, with the project's measurements on the same databases. Bench tests
-are named by their ``+test=`` argument. No SVA assertion in the RTL covers
-an exception.
+The tables list every exception in the constraints and in the chip's
+sign-off configuration, with the reason written beside it and the proof,
+bench test or sign-off check behind it. The entries marked "ECO 1" came with
+the changes after release 1.7 and are now in the chip's configuration; the
+``[frozen]`` entry belongs to ECO 1's own configuration, which runs at commit
+1cdb7d7 (``eco/README.rst``). Figures are those of sign-off S18 on the
+closing run R18 (release 1.7) and SE2 on ECO 1's trial run E6, with the
+project's measurements on the same databases. On run R20, which lays out the
+changes after release 1.7, sign-off S20 passes ``crossings`` (10 of 10),
+``constrained``, ``exceptions``, ``clocks`` and ``sdc``; its other figures are
+in ``runs/closing_r20.rst``. Bench tests are named by their ``+test=``
+argument. No SVA assertion in the RTL covers an exception.
 
 
 Constraints
@@ -199,8 +202,8 @@ Sign-off configuration
    * - ``[[crossing]]`` scheme ``other`` from ``rst_n`` to ``u_core.u_spi.*``
      - ``crossings``
      - ``rst_n`` clears only the SPI registers that outlive a frame (the
-       held address, data and write flag, and in release 1.7 the request
-       toggle, which ECO 1 puts on the SPI core side's reset); the frame
+       held address, data and write flag; in release 1.7 the request
+       toggle too, which now takes the SPI core side's reset); the frame
        registers take it in test mode only. A release that meets a running
        ``spi_sclk`` can disturb only the frame in progress, which the
        specification does not promise to execute, and a request it leaves
@@ -249,7 +252,7 @@ Sign-off configuration
        pulse.
    * - ``[[crossing]]`` scheme ``synchroniser`` from
        ``u_core.u_regs.soft_reset[0]`` to
-       ``u_core.u_clkrst.u_isolate_tx_sync.*`` (ECO 1 only)
+       ``u_core.u_clkrst.u_isolate_tx_sync.*`` (ECO 1)
      - ``crossings``
      - CONTROL[0] raises the transmit queue isolation through a two-stage
        synchroniser on ``clk_tx``, straight from its register. In a core
@@ -266,7 +269,7 @@ Sign-off configuration
        transmitter register's setup or recovery window violated (design
        review, cases R16, R22 and R23).
    * - ``[[crossing]]`` scheme ``other`` from ``u_core.reset_release_spi``
-       to ``u_core.u_spi.request_toggle`` (ECO 1 only)
+       to ``u_core.u_spi.request_toggle`` (ECO 1)
      - ``crossings``
      - The request toggle takes the SPI core side's reset, so it stays at 0
        until the core side has left reset. The release is asynchronous to
@@ -280,8 +283,9 @@ Sign-off configuration
        with ``rst_n`` rising 0.1 to 7.7 core cycles before the 24th
        ``spi_sclk`` edge (all ones before the SPI core side's release, the
        value after it, either between) and makes three calendar shadow
-       writes around the 64th edge. It fails on release 1.7's RTL (``make
-       eco-fail-first``) and passes on the ECO's (design review, case R13).
+       writes around the 64th edge. It failed on release 1.7's RTL (``make
+       eco-fail-first`` at commit 1cdb7d7) and passes on the changed RTL
+       (design review, case R13).
    * - the other ``[[crossing]]`` entries, schemes ``synchroniser``,
        ``reset`` and ``qualified`` (pointers, toggles, level flags, reset
        groups, FIFO entries and held words)
@@ -297,7 +301,7 @@ Sign-off configuration
        next.
      - The scan flush simulation shifts through every listed latch, on R18
        and on E6.
-   * - ``[frozen]`` with its ``except`` list (ECO 1 only)
+   * - ``[frozen]`` with its ``except`` list (ECO 1's configuration only)
      - ``frozen``
      - The placement keeps every cell of release 1.7 where it stands but
        those that the functional patch leaves without a load, and the clock

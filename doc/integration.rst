@@ -195,14 +195,12 @@ the pins. That holds the 0 ns end of the transmit window.
 
 The interface specification lets the master change ``spi_mosi`` and
 ``spi_cs_n`` up to 40 ns after the falling edge of ``spi_sclk``, which leaves
-10 ns to the sampling edge. Release 1.7's constraints time them with an input
-delay of 40 ns from the rising edge, so that case is not timed on release
-1.7. ECO 1's constraints (``eco/3_constraints.patch``, the func mode file in
-the hand-off views made from the ECO) take the 40 ns from the falling edge
-and keep the 0 ns minimum on the rising edge; on release 1.7's database with
-them and the flow's extraction (run record ECO 1, run E8; not a sign-off
-run) the setup slack of those inputs is +2.95 ns at slow and +5.50 ns at
-fast.
+10 ns to the sampling edge. The func constraints time them that way: the
+maximum input delay of 40 ns from the falling edge, the 0 ns minimum on the
+rising edge; the hand-off SDC carries the same. In sign-off S20 on run R20
+the worst setup slack of the SPI inputs (at ``spi_cs_n``) is +2.779 ns at
+slow, +4.531 ns at typical and +5.524 ns at fast. Release 1.7's constraints
+timed the maximum from the rising edge, so that case was not timed there.
 
 
 SPI register access

@@ -1147,6 +1147,32 @@ and the model with its reason.
      - cells fetched for the old slots were counted as late at the move
      - bench case ``move_late`` (run ``reset_hard``): registers 0x13 to
        0x16 read 4, 7, 8 and 6 after the timer moves, before the change
+   * - The transmit fetch dequeues a link's grant only when no other
+       link's head grant is for an earlier slot, decided a cycle ahead in a
+       register (four flops)
+     - a link idle in the slot before took its grant for a later slot
+       ahead of a link still fetching, so one flow's older cell left in the
+       later slot (interface specification, sections Calendar and
+       Resequencer)
+     - bench case ``slot_order`` (run ``reset_sweep``): 10, 6 and 1 pairs of
+       one flow's cells out of slot order in its three loads before the
+       change, none after; the assertion ``dequeue_in_slot_order``
+   * - The ingress queue manager counts a cell against its queue from its
+       allocation; the enqueue finds linked cells from the count less the
+       allocated cells not yet enqueued (a four-entry list)
+     - a cell allocated and still being written was not counted, so a queue
+       took 33 cells
+     - bench case ``queue_limit`` (run ``reset_sweep``): 7 of 40 one-cell
+       frames refused, expected 8, before the change; ``make iqm-check``;
+       the assertions ``pending_room`` and ``enqueue_in_order``
+   * - Host receive queue of 32 entries
+     - with the transmit fetch reading the cell buffer at its full rate a
+       cell takes up to about 11 core cycles, and a run of six short frames
+       overflowed the 16-entry queue
+     - bench case ``short_run_busy`` (run ``reset_sweep``): the fifth frame
+       of a run never reached the host before the change; the change costs
+       setup at slow in run R20 (the read multiplexer into the segmenter,
+       ``runs/closing_r20.rst``)
 
 Protocol models
 ===============

@@ -2,15 +2,14 @@
 Release notes
 =============
 
-Release 1.8 (in preparation): ECO 1
-===================================
+Release 1.8 (in preparation)
+============================
 
-Release 1.8 is to be release 1.7 with its first functional ECO, for the review
-cases R8, R13, R16 and R17 (design review; design plan, section Changes after
-release 1.7). It is not released: its release run, one ``make signoff`` from a
-clean checkout that builds release 1.7 and signs it off beside the ECO, and
-``signoff run --release`` on both configurations, were not made. What the ECO
-changes at the ports, against release 1.7:
+Release 1.8 is to be laid out from the RTL that holds the changes after
+release 1.7 (design plan, sections Changes after release 1.7 and RTL freeze).
+It is not released: its latest layout, development run R20
+(``runs/closing_r20.rst``), misses setup at slow and is not signed off, and
+no release run was made. What changes at the ports, against release 1.7:
 
 * R8: ``rst_n`` falling while a calendar write is held in ``cal_ram0`` or
   ``cal_ram1``'s pin registers no longer moves the write to another entry or
@@ -32,15 +31,35 @@ changes at the ports, against release 1.7:
   set for 32 core cycles and gated the SPI core side, the register file's
   reads and grants, the calendar swap terms, the transmit fetch and flush
   and the host receive inputs, without resetting anything).
+* A second copy of a cell whose number the resequencer already holds is
+  discarded as a copy (release 1.7: both were held, and the second's
+  time-out moved the flow's expected number 15 ahead, so its next cells were
+  discarded as late).
+* A reassembly context times out N to N + 1 units of 1024 core cycles after
+  its last cell (release 1.7: N - 1 to N).
+* TIME_LOAD[16] reads 1 from the first write until the load (release 1.7: a
+  second write before the load made it read 0).
+* A timer move counts no cell as late in registers 0x13 to 0x16 (release
+  1.7: cells fetched for the old slots were counted).
+* One flow's cells leave the links in slot order (release 1.7: a link that
+  was idle could take a later slot's grant ahead of a link still fetching,
+  and an older cell left in the later slot).
+* An ingress queue takes at most 32 cells (release 1.7: 33).
+* The host receive queue has 32 entries, and a run of six frames of fewer
+  than 10 bytes after an idle port is taken whole with the links busy
+  (release 1.7: 16 entries, and such a run could end in an abort cell while
+  the transmit fetch read the cell buffer at its full rate). A stamp in such
+  a run comes at most 45 ticks after the first byte (release 1.7's
+  specification: 30).
+* Timing at the pins: the hand-off constraints time ``spi_mosi`` and
+  ``spi_cs_n`` from the falling edge of ``spi_sclk``, as the interface
+  specification gives (release 1.7: from the rising edge, a 60 ns budget).
 
-The ECO's runs so far are development runs on release 1.7's database as run
-R18 built it, recorded in ``runs/eco1.rst``. The latest, trial E6 with the
-patch and stages of commit 6d431d7, was signed off as sign-off SE2 with every
-group passing but ``record``, whose one moved figure (excepted endpoints,
-14,795 against the 14,794 recorded from the first sign-off SE1) is renewed;
-every project measurement passes on it. That is not the release: release 1.8
-needs its release run, one ``make signoff`` from a clean checkout and
-``signoff run --release`` on both configurations.
+These changes were first made as ECO 1 on release 1.7's final database
+(``runs/eco1.rst``, runs E0 to E9, sign-offs SE1 and SE2); that ECO is kept in
+``eco/`` and runs at commit 1cdb7d7. R20's sign-off S20 ended
+SIGNOFF FAIL (slack, bench, gatesim, coverage, mutants); ``runs/closing_r20.rst`` gives its figures and
+``signoff/pending`` its misses.
 
 Release 1.7
 ===========

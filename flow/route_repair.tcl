@@ -90,10 +90,83 @@ foreach port [$block getBTerms] {
     }
 }
 
+# Strings of repair buffers on late paths taken out
+# repair_timing can leave long strings of single-load buffers in series on a path it
+# then fails to close: in run R20 the worst setup path at slow (-0.374 ns, from the
+# host receive queue's read pointer into the segmenter) passed 44 such rebuffer
+# cells, about 5.3 ns, each driving 3 to 20 fF. On every path under the slack limit,
+# each run of at least min_run rebuffer cells in series, each driving only the next,
+# is removed, so that the run's first driver drives its far end and the repairs below
+# size that net again. Removed inside the incremental global route, the buffers
+# stopped it (GRT-0703, no segment at a pin position), so they go before it, and the
+# pin at each string's far end is connected again inside it, which makes the global
+# route route that net anew. Returns the far-end pins.
+proc remove_repair_strings {slack_limit min_run} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $slack_limit] {
+        set run {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            set cell [$block findInst $name]
+            set single 0
+            if {$cell ne "NULL" && [string match rebuffer* $name] && ![$cell isDoNotTouch]
+                    && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                set net [[$cell findITerm X] getNet]
+                set single [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+            }
+            if {$single} {
+                lappend run $name
+                continue
+            }
+            if {[llength $run] >= $min_run && ![dict exists $names [lindex $run 0]]} {
+                foreach member $run {
+                    dict set names $member 1
+                }
+                # The load of the string's last buffer
+                set last [$block findInst [lindex $run end]]
+                foreach iterm [[[$last findITerm X] getNet] getITerms] {
+                    if {[$iterm getInst] ne $last} {
+                        lappend ends [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                    }
+                }
+            }
+            set run {}
+        }
+    }
+    set removed [dict keys $names]
+    # remove_buffers with no argument would take out every buffer, the clock tree's too
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    puts "repair string buffers removed: [llength $removed], strings: [llength $ends]"
+    return $ends
+}
+set string_ends [remove_repair_strings 0.0 8]
+
 # Repairs on the extracted final wires
 # The margins are small: the wires of unchanged nets stay as they are, and a changed
 # net is routed again along a route of about its former length.
 global_route -start_incremental
+# The far ends of the removed strings, connected again so that their nets are routed anew
+# (a far end that was itself a removed buffer is gone, and its string's far end serves)
+foreach end $string_ends {
+    lassign $end inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+}
 # No buf_1 from here: a buffer sized on a global route drives the net as routed again,
 # with its antenna diodes. In the closing run a buf_1 that this repair put on an SPI
 # write data net read 404 fF at sign-off (limit 300) and 2.55 ns of slew.

@@ -546,6 +546,37 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - as E6
      - as E6
+   * - T20
+     - 38399fe
+     - trial to the route repair stage of the changes after release 1.7
+       without the host receive queue, queue limit and slot order mends
+       (``THREADS=6 ROUTE_THREADS=6``); not signed off
+     - -0.676 (flow's extraction)
+     - not read
+     - +0.057 (flow, fast)
+     - 0
+     - 0 router markers
+     - not read
+   * - R20
+     - 86d0569 (sign-off at 3d0ae45, bench and model only changed)
+     - GDS of the changes after release 1.7 (``make gds``, then ``make
+       signoff``, in a fresh clone)
+     - -0.374 (S20)
+     - -0.527 (S20, 3 endpoints)
+     - +0.030 (S20, fast)
+     - 0
+     - 0 router markers; S20 drc no marker
+     - 53.85 %
+   * - S20
+     - 3d0ae45
+     - full sign-off of R20, recorded: SIGNOFF FAIL (slack, bench, gatesim;
+       coverage and mutants not judged, since the run ``dr03`` fails)
+     - -0.374
+     - -0.527
+     - +0.030
+     - 0
+     - 0
+     - 53.85 %
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database
@@ -573,7 +604,7 @@ no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
 ``closing_r14.rst`` (R14 and S14, whose ``signoff.csv`` and excerpts S17's have replaced; they stand at commit ca55a54), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with ``signoff.csv`` recorded by S18 and the excerpts in ``final/``; S18r is recorded in ``doc/release.rst``), ``eco1.rst`` (ECO 1: E0 to E9, SE1 and SE2, and R19, release 1.7's flow rebuilt; ``signoff.csv`` holds SE1's figures under the name beaumaris_eco1, with the excepted endpoints renewed on E6), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with the excerpts in ``final/``, and the ``signoff.csv`` that S18 recorded at commit 1cdb7d7; S18r is recorded in ``doc/release.rst``), ``closing_r20.rst`` (R20 and S20, the changes after release 1.7 laid out, with trial T20; ``signoff.csv`` is the one that S20 recorded), ``eco1.rst`` (ECO 1: E0 to E9, SE1 and SE2, and R19, release 1.7's flow rebuilt; ``signoff.csv`` holds SE1's figures under the name beaumaris_eco1, with the excepted endpoints renewed on E6), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose

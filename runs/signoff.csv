@@ -1,21 +1,21 @@
 name,figure,value
 beaumaris,bench_calendar_latency_cycles,5
-beaumaris,bench_host_rate_pct,99.79
-beaumaris,bench_workload_from_ns,171806
-beaumaris,bench_workload_to_ns,354066
-beaumaris,cell_area_um2,1.33212e+06
+beaumaris,bench_host_rate_pct,99.61
+beaumaris,bench_workload_from_ns,171506
+beaumaris,bench_workload_to_ns,354096
+beaumaris,cell_area_um2,1.36121e+06
 beaumaris,core_area_um2,4.62822e+06
 beaumaris,die_area_um2,8.24838e+06
-beaumaris,excepted_endpoints,14782
+beaumaris,excepted_endpoints,15929
 beaumaris,exceptions,11
-beaumaris,hold_slack_ns,0.031666
+beaumaris,hold_slack_ns,0.029829
 beaumaris,max_delays_ns,26.085
 beaumaris,period_ns,8.695
-beaumaris,power_mw,229.407
-beaumaris,setup_slack_ns,0.1172
-beaumaris,synth_cells,52797
-beaumaris,timed_endpoints,47051
-beaumaris,wire_length_um,4.88998e+06
+beaumaris,power_mw,229.882
+beaumaris,setup_slack_ns,-0.373539
+beaumaris,synth_cells,54782
+beaumaris,timed_endpoints,47228
+beaumaris,wire_length_um,4.82149e+06
 beaumaris_eco1,bench_calendar_latency_cycles,5
 beaumaris_eco1,bench_host_rate_pct,99.79
 beaumaris_eco1,bench_workload_from_ns,171806
