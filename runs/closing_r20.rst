@@ -115,6 +115,24 @@ signoff``, 17:56 to 19:22, before ``signoff/pending`` had its rows::
   1,361,210 um2, utilisation 53.85 % (the specification asks for 53 % within
   half a point), host rate 99.61 %, calendar latency 5 cycles.
 
+Measurements
+============
+
+``make signoff`` ran the project's measurements on S20's parasitics after
+it (from 19:22): ``clk_core`` insertion 3.201 / 2.037 / 1.377 ns and skew
+0.455 / 0.322 / 0.240 ns (slow, typical, fast), hold buffers 2.932 %,
+current density 0.4043 of the limit (Metal1), TM2.bR 0 faults, scan flush
+on eight chains (1,434 to 1,435 flops each), the shift false path proof (0
+unproved) and the reset synchroniser false path (0 faults), the soft reset
+assertion check (36 of 36; core soft reset at the SRAM enables +1.404 ns at
+slow) and ``make measure-reset-cases`` (R8: no calendar pin register
+reached at three corners; R16: no race end) pass. Utilisation fails: 53.85 %
+against the band of 52.5 to 53.5 %. The fill grounded in the extraction
+fails at func setup at slow, -0.405 ns (-0.374 ns unfilled, the same path);
+every other mode and corner passes with it. The pad list passes (no
+difference against the final DEF). The hand-off views ran last and had not
+ended when this record was written.
+
 Trial R21: repair strings taken out
 ===================================
 
@@ -145,3 +163,6 @@ route repair stage: setup at slow -0.403 ns after the eco stage (at the
 calendar's read enable register ``u_cal.cal_ram0.re_q``, from the slot timer's
 ``core_time`` through a ``buf_1`` driving 0.19 pF) and -0.676 ns after the
 route repair, which made it worse. T20 was not signed off.
+
+The layout picture ``routed_r20.png`` is of R20's final DEF (``make -f
+flow/Makefile routed-picture`` in the run's clone).

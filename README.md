@@ -76,7 +76,18 @@ each with its row in `signoff/pending`:
   to pass (rows for `coverage` and `mutants`): see Closed and open below.
 - Utilisation 53.85 % against 53 % within half a point.
 
-S20_MEASUREMENTS
+The project's measurements ran in the same `make signoff` on S20's
+parasitics: `clk_core` insertion 3.201 / 2.037 / 1.377 ns and skew 0.455 /
+0.322 / 0.240 ns (slow, typical, fast), hold buffers 2.93 % of cell area,
+current density 0.40 of the limit, TM2.bR 0 faults, scan flush on eight
+chains, the shift and reset-synchroniser false path proofs, the soft reset
+assertion check (36 of 36 event and corner checks; the core soft reset at
+the SRAM enables +1.404 ns at slow) and the reset checks of cases R8 and R16
+(no calendar pin register reached, no `clk_tx` race end) pass. Two fail:
+utilisation 53.85 % against 52.5 to 53.5 %, and the fill grounded in the
+extraction (func setup at slow -0.405 ns, the same path as unfilled
+-0.374 ns). The pad list passes (no difference against R20's final DEF); the
+hand-off views had not ended when this was written.
 
 ## Targets and results
 
