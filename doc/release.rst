@@ -7,9 +7,11 @@ Release 1.8 (in preparation)
 
 Release 1.8 is to be laid out from the RTL that holds the changes after
 release 1.7 (design plan, sections Changes after release 1.7 and RTL freeze).
-It is not released: its latest layout, development run R20
-(``runs/closing_r20.rst``), misses setup at slow and is not signed off, and
-no release run was made. What changes at the ports, against release 1.7:
+It is not released: its development run R20 (``runs/closing_r20.rst``)
+missed setup at slow and is not signed off; trial R21, R20 with the route
+repair stage of the current flow, passes the sign-off's slack and electrical
+groups in a partial run but had no full sign-off; and no release run was
+made. What changes at the ports, against release 1.7:
 
 * R8: ``rst_n`` falling while a calendar write is held in ``cal_ram0`` or
   ``cal_ram1``'s pin registers no longer moves the write to another entry or

@@ -136,8 +136,8 @@ ended when this record was written.
 Trial R21: repair strings taken out
 ===================================
 
-R21 is R20's eco stage database with the route repair stage of the next
-commit: on every path under 0 ns at slow, each run of eight or more
+R21 is R20's eco stage database with the route repair stage of commit
+51bea2a: on every path under 0 ns at slow, each run of eight or more
 ``rebuffer`` cells in series, each driving only the next, is removed before
 the repairs on the extracted wires, and the far end of each string is
 connected again inside the incremental global route so that its net is
@@ -148,8 +148,12 @@ buffers stopped it (GRT-0703); and a string's far end that was itself a
 removed buffer was not skipped. Result: 79 buffers removed in 3 strings, 51
 cells new or resized, 101 nets with new global routes, 0 router markers;
 setup at slow +0.039 ns, hold +0.119 ns, fast setup +3.346 ns and hold
-+0.039 ns, by the flow's extraction (R20: -0.374 ns at slow). R21 was not
-signed off and its measurements were not run.
++0.039 ns, by the flow's extraction (R20: -0.374 ns at slow). A partial
+sign-off S21p (``signoff run signoff/beaumaris.toml -j 8 --only
+slack,electrical`` on R21's build at 3d0ae45, 19:57 to 20:01) passed both:
+setup at slow +0.039 ns, typical +2.459, fast +3.346; hold +0.119 / +0.157 /
++0.039 ns; shift setup +1.555 ns and hold +0.071 ns; electrical 19 of 19.
+R21 had no full sign-off, and its measurements were not run.
 
 Trial T20
 =========

@@ -577,6 +577,17 @@ ports are left out of the internal worst slack and are judged after the tree.
      - 0
      - 0
      - 53.85 %
+   * - R21, S21p
+     - 51bea2a (its route repair stage, on R20's eco stage database)
+     - trial: the route repair stage takes out strings of single-load repair
+       buffers on failing paths (79 buffers in 3 strings), then finish and
+       GDS; partial sign-off ``--only slack,electrical``: both pass
+     - +0.039 (S21p)
+     - 0
+     - +0.039 (S21p, fast)
+     - 0
+     - 0 router markers
+     - not read
    * - T2
      - aa939a8
      - trial of the finishing stage on R7's routed database

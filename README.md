@@ -60,17 +60,20 @@ those groups read open. Figures of S20: setup at slow -0.374 ns, typical
 shift setup +1.563 ns and hold +0.079 ns; SPI inputs from the falling edge
 +2.779 ns at slow; 50,510 logic cells, 72,381 placed, utilisation 53.85 %
 (the sign-off's figure; the specification asks for 53 % within half a
-point); host rate 99.61 % (release 1.7: 99.79 %); power 229.9 mW. Misses,
-each with its row in `signoff/pending`:
+point); host rate 99.61 % (release 1.7: 99.79 %); power 229.9 mW. Misses
+(the last two with rows in `signoff/pending`):
 
 - Setup at slow, func: -0.374 ns at three endpoints, from the host receive
   queue's read pointer through its 32-entry read multiplexer and a string of
   44 single-load repair buffers (about 5.3 ns) into the segmenter. The
   route repair stage now takes such strings out before its repairs: trial
-  R21, that stage and the rest of the flow on R20's eco stage database, reads
-  +0.039 ns at slow by the flow's extraction, but was not signed off. The
-  flow at this commit therefore makes R21's layout, not R20's (R20's flow is
-  that of commit 86d0569).
+  R21, that stage and the rest of the flow on R20's eco stage database,
+  passes the sign-off's slack and electrical groups in a partial run (S21p,
+  `--only slack,electrical`): setup at slow +0.039 ns, typical +2.459, fast
+  +3.346; hold +0.119 / +0.157 / +0.039 ns; shift setup +1.555 ns, hold
+  +0.071 ns. R21 had no full sign-off and no measurements. The flow at this
+  commit makes R21's layout, not R20's (R20's flow is that of commit
+  86d0569), so `signoff/pending` has no row for the slack.
 - The bench run `dr03`, on RTL and in the gate-level runs (rows for
   `bench` and `gatesim`), and so coverage and mutants, which need every run
   to pass (rows for `coverage` and `mutants`): see Closed and open below.
