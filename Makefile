@@ -54,11 +54,9 @@ signoff:
 check:
 	$(FLOW) check CHECKED=repair
 
-# CI: functional sign-off groups of the chip, the four-state reset check, the queue manager check, the flow
-# through placement with its targets, and the early sign-off of the placed database. The core reset isolation
-# check (make test-isolation) is out of CI while it fails: on the current RTL none of the bench's core soft
-# reset steps meets a segmenter flow-table request, so it cannot judge the rule (README, Closed and open).
-test: test-function test-xcheck test-iqm test-flow test-early
+# CI: functional sign-off groups of the chip, the four-state reset check, the queue manager check, the core
+# reset isolation check, the flow through placement with its targets, and the early sign-off of the placed database
+test: test-function test-xcheck test-iqm test-isolation test-flow test-early
 
 test-function:
 	signoff run signoff/beaumaris.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -153,7 +153,7 @@ sent, and it lets a frame be lost only inside the window that a reset opens.
        never committed, the links lock again, frames after it are whole
      - passes
    * - core soft reset while the flow table is in use
-     - ``reset_soft`` (12 steps after round 8), ``make isolation-check``
+     - ``reset_soft`` (36 steps), ``make isolation-check``
      - the write of CONTROL ends a core cycle later in each step, inside a
        train of 8-byte host frames behind two long ones, and a frame after
        the last step is delivered. With the checker that ``make

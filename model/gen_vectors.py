@@ -57,7 +57,7 @@ SPRAY_FLOWS = [136, 137, 138, 139]
 FULL_TABLE_TRIALS = 5
 
 # Core soft reset steps of reset_soft, each a core cycle later in a train of 8-byte frames
-CORE_RESET_STEPS = 12
+CORE_RESET_STEPS = 36
 
 SPRAY_GROUPS = [(0, 0, 0, 1), (0, 0, 3, 0), (2, 2, 0, 2), (2, 0, 0, 0), (2, 2, 2, 0)]
 

@@ -699,9 +699,9 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
     end
     // A cell of fewer than four bytes carries no whole tag. It is a last cell, so one that is
     // not also first is found by its sequence number, or its length if the frame's number is
-    // not known yet, and a frame's only cell by its flow, length and bytes, in sending order.
+    // not known yet, and a frame's only cell by its flow, length, bytes and stamp.
     if (id < 0 && length < 4) begin
-        id = match_short_cell(flow, seq, first, length, words[1], index);
+        id = match_short_cell(flow, seq, first, length, words[1], stamp_valid, stamp, index);
     end
     if (id < 0) begin
         if (!flow_untagged(flow) && length >= 4) begin
@@ -770,9 +770,10 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
             int lag;
             lag = int'(frames[id].estimate_in - stamp);
             if ($test$plusargs("trace_stamps")) begin
-                $display("stamp frame %0d flow %0d length %0d lag %0d ticks", id, flow, frames[id].length, lag);
+                $display("stamp frame %0d flow %0d seq %0d length %0d link %0d slot %0d lag %0d ticks", id, flow, seq,
+                         frames[id].length, i, slot, lag);
             end
-            if (lag < -stamp_wait_allowed(id) - TIME_TOLERANCE || lag > 20 + 24 + TIME_TOLERANCE) begin
+            if (!stamp_in_window(id, stamp)) begin
                 fail($sformatf("%s: frame %0d stamp 0x%08h, fabric time was about 0x%08h at its first byte", where,
                                id, stamp, frames[id].estimate_in));
             end
@@ -788,8 +789,11 @@ task automatic check_cell(input int i, input logic [63:0] words[8], input int sl
 endtask
 
 function automatic int match_short_cell(input int flow, input int seq, input bit first, input int length,
-                                        input logic [63:0] word, output int index);
+                                        input logic [63:0] word, input bit stamp_valid, input logic [31:0] stamp,
+                                        output int index);
     bit same;
+    int earliest;
+    int fitting;
     index = 0;
     for (int j = 0; j < frames.size(); j++) begin
         if (frames[j].flow == flow && frames[j].sent && !first && frames[j].cells > 1
@@ -800,6 +804,10 @@ function automatic int match_short_cell(input int flow, input int seq, input bit
             return j;
         end
     end
+    // Identical one-cell frames of a flow can leave in one slot on two links, in either order,
+    // so of those the first sent whose stamp window holds the cell's stamp is taken
+    earliest = -1;
+    fitting = -1;
     for (int j = 0; j < frames.size(); j++) begin
         if (frames[j].flow == flow && frames[j].sent && first && frames[j].cells == 1 && frames[j].cells_seen == 0
             && frames[j].length == length) begin
@@ -809,12 +817,24 @@ function automatic int match_short_cell(input int flow, input int seq, input bit
                     same = 1'b0;
                 end
             end
-            if (same) begin
-                return j;
+            if (same && (earliest < 0 || frames[j].send_index < frames[earliest].send_index)) begin
+                earliest = j;
+            end
+            if (same && stamp_valid && frames[j].estimate_ok_in && stamp_in_window(j, stamp)
+                && (fitting < 0 || frames[j].send_index < frames[fitting].send_index)) begin
+                fitting = j;
             end
         end
     end
-    return -1;
+    return fitting >= 0 ? fitting : earliest;
+endfunction
+
+// A stamp no earlier than the core's copy of fabric time allows, and no later than the
+// receive queue's wait allows, against the bench's estimate at the frame's first byte
+function automatic bit stamp_in_window(input int id, input logic [31:0] stamp);
+    int lag;
+    lag = int'(frames[id].estimate_in - stamp);
+    return lag >= -stamp_wait_allowed(id) - TIME_TOLERANCE && lag <= 20 + 24 + TIME_TOLERANCE;
 endfunction
 
 // Flows whose frames carry repeated bytes rather than tags

@@ -378,10 +378,11 @@ endtask
 // frames after them come at line rate, one every 100 ns, and the segmenter reads a sequence
 // number at each frame's start and writes it back at its end. Each step starts at a host clock
 // edge, the short frames at a fixed time after it, and the write of CONTROL ends 1.087 core
-// cycles later in each step, so that over the steps the reset starts in every core cycle of a
-// short frame. Groups from base: 2s long frames, 2s + 1 short frames, and after the last step
-// one frame, sent once the links have locked again.
-localparam int      CORE_RESET_STEPS = 12;
+// cycles later in each step. The segmenter's requests do not keep a fixed phase to the host
+// clock, since its cell writes wait behind the transmit fetch, so the steps span about three
+// short frames rather than one. Groups from base: 2s long frames, 2s + 1 short frames, and
+// after the last step one frame, sent once the links have locked again.
+localparam int      CORE_RESET_STEPS = 36;
 localparam realtime CORE_RESET_AHEAD = 10000.0;
 localparam realtime CORE_TRAIN_AHEAD = 1000.0;
 

@@ -827,6 +827,8 @@ task automatic test_dr03();
         fail($sformatf("FABRIC_TIME 0x%08h after loading cycle 0x1234", t0));
     end
     wait_monitor_locked();
+    // The load restarts the slots, so the receivers hunt for the framing again
+    wait_links_locked("DR-03: receivers after the time load");
 
     // Release after stamp + offset, in order of release time
     send_group(1);
