@@ -154,6 +154,24 @@ the run or test that showed it.
 
 ## Closed and open
 
+Closed in R22 against R20 (bench only; `runs/closing_r22.rst`):
+
+- The bench run `dr03` now waits for STATUS[4:1] after its time load, since
+  the load restarts the slots and the chip's receivers hunt for the framing
+  again (link 2 locked 29 us after it, and a frame sent earlier was lost).
+  The late stamp seen with that wait was the bench's: frames 16 and 20 are
+  identical one-byte frames of one flow, their cells left in one slot on
+  links 1 and 3, and the bench took the first it checked for the first
+  frame sent. Among identical one-cell frames it now takes the first sent
+  whose stamp window holds the cell's stamp. The run passes at seeds 1, 3,
+  5, 6 and 7.
+- `make isolation-check` passes again and is back in `make test` and CI:
+  the run `reset_soft` has 36 core soft reset steps in place of 12, and the
+  checker sees the segmenter request the flow table in 4 cycles with
+  CONTROL[0] set (none granted). The segmenter's requests keep no fixed
+  phase to the host clock, since its cell writes wait behind the transmit
+  fetch, so the twelve steps had missed them all.
+
 Closed in R18 against R17:
 
 - Soft reset assertion at the SRAMs (the pending row
@@ -200,22 +218,6 @@ Open:
   the far end in 90 core soft resets on release 1.7's netlist and none on
   ECO 1's trial E6. Both reset checks run in `make signoff` as `make
   measure-reset-cases`; their self-test needs release 1.7's database by name.
-- `make isolation-check` fails on the RTL of release 1.8 and is out of CI
-  (`make test`) while it does: none of the twelve core soft reset steps of the
-  run `reset_soft` meets a flow-table request of the segmenter or the
-  resequencer (0 and 0 cycles; on release 1.7, 2 and 1), so the check cannot
-  judge the isolation rule. No grant while CONTROL[0] is set was seen. The
-  cause was not established; the steps need to reach those requests again.
-- The bench run `dr03` fails (pending rows for `bench` and `gatesim`): it
-  sends its frames after the time load once the bench's own link monitor has
-  locked, but the chip's receivers hunt for the framing again after the load,
-  and link 2 locked 29 us after it, so a frame whose cell it carried was lost
-  (the slot order mend moved cells onto that link; without it the run passes
-  at its default seed). With the run waiting for STATUS[4:1] as well (tried,
-  not committed), the first frame of a line-rate run after an idle port was
-  stamped 27 ticks after the fabric time at its first byte, where the bench
-  allows 8; on the RTL without the slot order mend the run fails so at seeds
-  3, 5, 6 and 7. The cause of the late stamp is not established.
 - Mutants 4, 6, 7 and 22 survive, inside the bar: 7 is never read before it
   is written, 6 is covered by the clock monitors' reset, 4 acts only in a
   burst of calendar reads that a pause no longer causes, and 22 makes the
@@ -263,10 +265,14 @@ Weaknesses:
 - `make isolation-check` was seen to fail only on its two grant checks; its
   checks of the shadow port, link lock bits and counter events while
   CONTROL[0] is set were never seen to fail. Its `reset_soft` steps reach
-  the segmenter's write-back (2 steps) and the resequencer (1 step, not
-  required), never the segmenter's frame-start read. Its Verilator build
+  the segmenter in 4 cycles and the resequencer in none; which of the
+  segmenter's requests (frame-start read or write-back) they reach was not
+  read. Its Verilator build
   waives ASSIGNIN for the kit's pad models, and its two builds add about
   30 minutes to `make test` at one job.
+- Among identical one-cell frames of a flow the bench tells the cells apart
+  by their stamps, so for those frames the stamp check holds each stamp only
+  to the window of one of them.
 - The sizing step of the asserting path sized no cell in R18 (no path
   under its margins after the fence change); it was seen to size cells only
   in trial T9 and in a test of the eco stage's steps on R17's database. In
