@@ -7,11 +7,11 @@ Release 1.8 (in preparation)
 
 Release 1.8 is to be laid out from the RTL that holds the changes after
 release 1.7 (design plan, sections Changes after release 1.7 and RTL freeze).
-It is not released: its development run R20 (``runs/closing_r20.rst``)
-missed setup at slow and is not signed off; trial R21, R20 with the route
-repair stage of the current flow, passes the sign-off's slack and electrical
-groups in a partial run but had no full sign-off; and no release run was
-made. What changes at the ports, against release 1.7:
+It is not released: its development run R22 (``runs/closing_r22.rst``)
+ended SIGNOFF PASS in its sign-off S22, with two of the project's
+measurements failing (utilisation 53.83 %, and func setup at slow -0.028 ns
+with the metal fill grounded), and no release run was made. What changes at the
+ports, against release 1.7:
 
 * R8: ``rst_n`` falling while a calendar write is held in ``cal_ram0`` or
   ``cal_ram1``'s pin registers no longer moves the write to another entry or
@@ -59,9 +59,9 @@ made. What changes at the ports, against release 1.7:
 
 These changes were first made as ECO 1 on release 1.7's final database
 (``runs/eco1.rst``, runs E0 to E9, sign-offs SE1 and SE2); that ECO is kept in
-``eco/`` and runs at commit 1cdb7d7. R20's sign-off S20 ended
-SIGNOFF FAIL (slack, bench, gatesim, coverage, mutants); ``runs/closing_r20.rst`` gives its figures and
-``signoff/pending`` its misses.
+``eco/`` and runs at commit 1cdb7d7. The first layout, R20, missed setup at
+slow (``runs/closing_r20.rst``); R22 is the current flow's layout of the
+same RTL and constraints.
 
 Release 1.7
 ===========

@@ -17,7 +17,7 @@ ended **SIGNOFF PASS** with every project measurement passing (record
 `runs/closing_r18.rst`, excerpts `runs/final/`, picture `runs/routed.png`).
 The table under Targets and results gives release 1.7's figures.
 
-## Release 1.8 (in preparation): run R20
+## Release 1.8 (in preparation): run R22
 
 The tree now holds the changes after release 1.7 in `rtl/`, `tb/` and
 `constraints/` (design plan, sections Changes after release 1.7 and RTL
@@ -43,59 +43,41 @@ pulse; each also runs alone as `+test=case_NAME`. The four cases of
 `reset_hard` were seen to fail there on the RTL without their mends; the
 other three failed alone on the RTL without theirs.
 
-The chip was laid out from this RTL by the project's flow in one run, R20
-(`runs/closing_r20.rst`), not as an ECO: ECO 1 on release 1.7's database
-(`runs/eco1.rst`) is kept in `eco/` outside the build and CI, and its
-scripts and patches run at commit 1cdb7d7 (`eco/README.rst`). R20 is a
-development run, not the release run.
+The chip is laid out from this RTL by the project's flow, not as an ECO:
+ECO 1 on release 1.7's database (`runs/eco1.rst`) is kept in `eco/`
+outside the build and CI, and its scripts and patches run at commit 1cdb7d7
+(`eco/README.rst`). The first layout, run R20 (`runs/closing_r20.rst`),
+missed setup at slow by 0.374 ns on a string of 44 repair buffers; the
+route repair stage now takes such strings out. Run R22
+(`runs/closing_r22.rst`, picture `runs/routed_r22.png`) is the current
+flow from an empty `build/`: `make gds THREADS=8 ROUTE_THREADS=12` at
+commit 0ff29ee, then `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` in
+the same clone at commit edf999c, which changes only the bench, vectors,
+CI and documents. R22 is a development run, not the release run.
 
-Status: **release 1.8 is not signed off.** R20's sign-off S20 (`signoff run
-signoff/beaumaris.toml --record`, called by `make signoff`) ended **SIGNOFF
-FAIL**: 24 groups passed, among them DRC (no marker), LVS, crossings,
-electrical, equiv, rtl, routing, power, IR drop (0.74 %) and goals; it failed
-slack, bench and gatesim, and coverage and mutants could not judge, since a
-bench run fails. S20 ran before `signoff/pending` had its rows; with them,
-those groups read open. Figures of S20: setup at slow -0.374 ns, typical
-+2.456, fast +3.345; hold +0.121 / +0.158 / +0.030 ns (slow, typical, fast);
-shift setup +1.563 ns and hold +0.079 ns; SPI inputs from the falling edge
-+2.779 ns at slow; 50,510 logic cells, 72,381 placed, utilisation 53.85 %
-(the sign-off's figure; the specification asks for 53 % within half a
-point); host rate 99.61 % (release 1.7: 99.79 %); power 229.9 mW. Misses
-(the last two with rows in `signoff/pending`):
+Status: **release 1.8 is not signed off.** R22's sign-off S22 ended
+**SIGNOFF PASS** (29 groups passed; frozen, rebuilt, levels, faults and
+record not applicable), but two of the project's own measurements fail on
+it (below), and no release run was made.
 
-- Setup at slow, func: -0.374 ns at three endpoints, from the host receive
-  queue's read pointer through its 32-entry read multiplexer and a string of
-  44 single-load repair buffers (about 5.3 ns) into the segmenter. The
-  route repair stage now takes such strings out before its repairs: trial
-  R21, that stage and the rest of the flow on R20's eco stage database,
-  passes the sign-off's slack and electrical groups in a partial run (S21p,
-  `--only slack,electrical`): setup at slow +0.039 ns, typical +2.459, fast
-  +3.346; hold +0.119 / +0.157 / +0.039 ns; shift setup +1.555 ns, hold
-  +0.071 ns. R21 had no full sign-off and no measurements. The flow at this
-  commit makes R21's layout, not R20's (R20's flow is that of commit
-  86d0569), so `signoff/pending` has no row for the slack.
-- The bench run `dr03`, on RTL and in the gate-level runs (rows for
-  `bench` and `gatesim`), and so coverage and mutants, which need every run
-  to pass (rows for `coverage` and `mutants`): see Closed and open below.
-- Utilisation 53.85 % against 53 % within half a point.
-
-The project's measurements ran in the same `make signoff` on S20's
-parasitics: `clk_core` insertion 3.201 / 2.037 / 1.377 ns and skew 0.455 /
-0.322 / 0.240 ns (slow, typical, fast), hold buffers 2.93 % of cell area,
-current density 0.40 of the limit, TM2.bR 0 faults, scan flush on eight
-chains, the shift and reset-synchroniser false path proofs, the soft reset
-assertion check (36 of 36 event and corner checks; the core soft reset at
-the SRAM enables +1.404 ns at slow) and the reset checks of cases R8 and R16
-(no calendar pin register reached, no `clk_tx` race end) pass. Two fail:
-utilisation 53.85 % against 52.5 to 53.5 %, and the fill grounded in the
-extraction (func setup at slow -0.405 ns, the same path as unfilled
--0.374 ns). The pad list passes (no difference against R20's final DEF); the
-hand-off views had not ended when this was written.
+The project's measurements on S22's parasitics: `clk_core` insertion 3.204 / 2.036 /
+1.374 ns and skew 0.458 / 0.326 / 0.244 ns (slow, typical, fast), hold
+buffers 2.93 % of cell area, TM2.bR 0 faults, scan flush on eight chains,
+the shift and reset-synchroniser false path proofs, the soft reset assertion
+check (36 of 36; the core soft reset at the SRAM enables +1.388 ns at slow)
+and the calendar reset check of case R8 pass. Two fail, each with a row in
+`signoff/pending`: utilisation 53.83 % against 52.5 to 53.5 % (the
+die-area goal caps the core, and trial R23 with a slightly larger core was
+stopped unmeasured), and the fill grounded in the extraction (func setup at
+slow -0.028 ns at the SPI read data register, +0.173 ns without fill).
+These ran beside the sign-off as `make measure` once S22 had written its
+parasitics (`runs/closing_r22.rst` names what that run left to `make
+signoff`'s own measurements).
 
 ## Targets and results
 
-This table is release 1.7's (run R18, sign-off S18); run R20's figures are in
-the section above and in `runs/closing_r20.rst`. Targets are the
+This table is release 1.7's (run R18, sign-off S18); run R22's figures are in
+the section above and in `runs/closing_r22.rst`. Targets are the
 specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
@@ -135,7 +117,7 @@ sign-off S18 (`runs/closing_r18.rst`).
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | S18 |
 
 S18 is `signoff run signoff/beaumaris.toml --record`, called by `make signoff`
-(its figures are in `runs/signoff.csv` at commit 1cdb7d7; the file now holds S20's). The measurement scripts ran in the same `make
+(its figures are in `runs/signoff.csv` at commit 1cdb7d7; the file now holds S20's, since S22 recorded into a clone that is gone; S22's figures, read from its report, are in `runs/closing_r22.rst`). The measurement scripts ran in the same `make
 signoff` on S18's parasitics and were each seen to fail on a bad input (`make
 measure-selftest`). Earlier runs are in `runs/index.rst`.
 
@@ -154,8 +136,13 @@ the run or test that showed it.
 
 ## Closed and open
 
-Closed in R22 against R20 (bench only; `runs/closing_r22.rst`):
+Closed in R22 against R20 (`runs/closing_r22.rst`):
 
+- Setup at slow, func: -0.374 ns in S20, +0.039 ns in S22. The failing
+  path ran from the host receive queue's read pointer through a string of
+  44 single-load repair buffers into the segmenter; the route repair stage
+  now takes out runs of eight or more such buffers on failing paths before
+  its repairs (79 buffers in 3 strings in R22).
 - The bench run `dr03` now waits for STATUS[4:1] after its time load, since
   the load restarts the slots and the chip's receivers hunt for the framing
   again (link 2 locked 29 us after it, and a frame sent earlier was lost).
@@ -202,6 +189,17 @@ xcheck`, `make iqm-check` and `make isolation-check` passed on release 1.7.
 
 Open:
 
+- Utilisation is 53.83 % in R22 against 53 % within half a point (pending
+  row `measure-utilisation`). The die-area goal caps the core at 2151.84 x
+  2150.82 um, and the changes after release 1.7 added about 28,300 um2 of
+  cells. Trial R23 took 5 um off the margin between the pads and the core
+  (floorplan estimate 54.42 % against 54.87 %, about 53.41 % at R22's cell
+  area); it read -0.448 ns at slow after its eco stage and was stopped in
+  its route repair stage, unmeasured.
+- With the metal fill grounded in the extraction, func setup at slow is
+  -0.028 ns at `u_core.u_spi.read_data[5]` (+0.173 ns without fill), and
+  six pins go over a slew and five over a capacitance limit at slow in func
+  (pending row `measure-fill`).
 - Control mutant 90 (the isolation term of the flow-table arbiter's
   segmenter grant) survives the sign-off's mutant runs, inside the bar
   (control 17 of 20): they see only the ports, where its one extra access
@@ -209,7 +207,7 @@ Open:
   isolation-check`, with a checker bound into the register file, fails on
   its change (`doc/review.rst`).
 - Review cases R8, R13, R16 and R17 are not fixed in release 1.7; their
-  changes are in the RTL of release 1.8 (run R20, not signed off). Their
+  changes are in the RTL of release 1.8 (run R22, not signed off). Their
   failing-first checks failed on release 1.7 (run record ECO 1): R8 `make
   measure-reset-calendar` (windows up to 1.936 ns at slow on R18), R16 `make
   measure-reset-tx` (62 running `clk_tx` inputs reached on R18), R13 and R17
@@ -242,14 +240,17 @@ Weaknesses:
 - The last round of the repair on the final routes runs once. In R11,
   R13, R14, R17 and R18 it left no pin over a limit, but a later layout could need a second
   round.
-- Setup at slow has 0.117 ns of margin in R18 (the core soft reset
+- Setup at slow has 0.039 ns of margin in R22 (the calendar's FIFO count
+  into the ingress queue manager's count of queue 8), and R22 meets it only
+  after the route repair stage took out 79 repair buffers.
+- Setup at slow had 0.117 ns of margin in R18 (the core soft reset
   register into the segmenter), 0.102 ns in R17 (the host receive queue's
   read pointer into the segmenter) and 0.065 ns
   in R13 and R14 (the ingress queue manager's pop). In R12 an RTL change
   elsewhere moved synthesis enough to leave the pop path 0.231 ns short
   (`runs/trial_r12.rst`), so the margin depends on how synthesis happens to
   fall.
-- The bench's runs take 79 s together in S18, against the 40 s that
+- The bench's runs take 119 s together in S22 (79 s in S18), against the 40 s that
   sign-off asks for (a note, not a failure).
 - With the fill grounded in the extraction (an upper bound), nine pins go
   over a slew limit at slow in each mode in R18 (R17: three over a
@@ -318,7 +319,7 @@ Weaknesses:
 
 ## Use
 
-    make test       # CI: functional sign-off groups, four-state reset check, queue manager check, flow through placement, early sign-off
+    make test       # CI: functional sign-off groups, four-state reset check, queue manager check, isolation check, flow through placement, early sign-off
     make place      # synthesis to timing repair, databases in build/flow
     make check      # floorplan and scan targets on the placed database
     make gds        # clock tree, routing, repair on extracted wires, finishing, GDS with fill
