@@ -8,10 +8,10 @@ CORE_UTILISATION ?= 0.53
 DIE_SIDE ?=
 # Largest die area, um2: the die-area goal at RTL freeze
 DIE_AREA_LIMIT ?= 8.25e6
-# Between the pads' inner edge and the core: the core ring takes 29.5 um (4.5 um
-# offset, two 10 um lines 5 um apart), and 10.5 um are left to the pads, over the 5 um
-# that TM2.bR asks between wide TopMetal2 lines
-CORE_MARGIN ?= 40
+# Between the pads' inner edge and the core: the core ring takes 25.5 um (4.5 um
+# offset, two 8 um lines 5 um apart, grid stage), and 5.5 um are left to the pads, over
+# the 5 um that TM2.bR asks between wide TopMetal2 lines
+CORE_MARGIN ?= 31
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

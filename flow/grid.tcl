@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside them
 # for over 50 um (TM2.bR), so the ring's lines are spaced 5 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.5 \
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 

@@ -54,15 +54,15 @@ module tfi_reseq (
     localparam logic [7:0] HOLD_LIMIT = 8'd15;
     localparam logic [7:0] LATE_START = 8'd240;
 
-    // Hold time-out in ticks of 128 cycles. Seventeen ticks put the skip between
-    // 2049 and 2176 cycles after the cell was held, never before 2048.
-    localparam logic [4:0] HOLD_TICKS = 5'd17;
+    // A held cell's age counts core cycles from its hold and stops at the time-out, 2048
+    // cycles, where its flow skips.
+    localparam logic [11:0] HOLD_CYCLES = 12'd2048;
 
-    // With the table full, an entry held for two ticks (256 cycles, about two slots) is skipped
-    // at once. Cells of one flow on different links arrive within a slot of each other, so a
-    // gap that old is a lost cell; waiting for the time-out would let the flow's next frame fill
-    // the table and be lost to a resynchronisation.
-    localparam logic [4:0] FULL_HOLD_TICKS = 5'd2;
+    // With the table full, a flow skips as soon as one of its held cells has waited 256 cycles
+    // (about two slots). Cells of one flow on different links arrive within a slot or two of
+    // each other, so a gap that old is a lost cell; waiting for the time-out would let the
+    // flow's next frame fill the table and be lost to a resynchronisation.
+    localparam logic [11:0] FULL_HOLD_CYCLES = 12'd256;
 
     // Buffer and table entry: {drop, seq, flow, slot, first, last, abort}
     localparam int ENTRY_WIDTH = 26;
@@ -102,7 +102,7 @@ module tfi_reseq (
 
     // Reorder table
     logic [7:0]                        table_valid;
-    logic [7:0][4:0]                   table_age;
+    logic [7:0][11:0]                  table_age;
     logic [ENTRY_WIDTH+1:0]            table_entry [8];
     logic [7:0]                        table_insert;
     logic [7:0]                        table_clear;
@@ -120,8 +120,6 @@ module tfi_reseq (
     logic [2:0]                        free_index;
     logic                              timeout_found;
     logic [2:0]                        timeout_index;
-    logic [6:0]                        prescaler;
-    logic                              age_tick;
 
     // Operation registers
     logic                              op_skip;
@@ -241,8 +239,8 @@ module tfi_reseq (
             table_copy[entry]       = table_flow_match[entry]
                                       && table_entry[entry][SEQ_TOP -: 8] == op_seq;
             table_timed_out[entry]  = table_valid[entry]
-                                      && (table_age[entry] == HOLD_TICKS
-                                          || (table_full && table_age[entry] >= FULL_HOLD_TICKS));
+                                      && (table_age[entry] == HOLD_CYCLES
+                                          || (table_full && table_age[entry] >= FULL_HOLD_CYCLES));
         end
     end
 
@@ -555,31 +553,21 @@ module tfi_reseq (
     end
 
     // Reorder table
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            prescaler <= 7'd0;
-        end else begin
-            prescaler <= prescaler + 7'd1;
-        end
-    end
-
-    assign age_tick = (prescaler == 7'h7F);
-
     for (genvar entry = 0; entry < 8; entry++) begin : g_table
         logic entry_clk;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 table_valid[entry] <= 1'b0;
-                table_age[entry]   <= 5'd0;
+                table_age[entry]   <= 12'd0;
             end else if (table_insert[entry]) begin
                 table_valid[entry] <= 1'b1;
-                table_age[entry]   <= 5'd0;
+                table_age[entry]   <= 12'd0;
             end else if (table_clear[entry]) begin
                 table_valid[entry] <= 1'b0;
-                table_age[entry]   <= 5'd0;
-            end else if (table_valid[entry] && age_tick && table_age[entry] != HOLD_TICKS) begin
-                table_age[entry] <= table_age[entry] + 5'd1;
+                table_age[entry]   <= 12'd0;
+            end else if (table_valid[entry] && table_age[entry] != HOLD_CYCLES) begin
+                table_age[entry] <= table_age[entry] + 12'd1;
             end
         end
 
