@@ -199,8 +199,7 @@ The interface specification lets the master change ``spi_mosi`` and
 maximum input delay of 40 ns from the falling edge, the 0 ns minimum on the
 rising edge; the hand-off SDC carries the same. In sign-off S20 on run R20
 the worst setup slack of the SPI inputs (at ``spi_cs_n``) is +2.779 ns at
-slow, +4.531 ns at typical and +5.524 ns at fast. Release 1.7's constraints
-timed the maximum from the rising edge, so that case was not timed there.
+slow, +4.531 ns at typical and +5.524 ns at fast.
 
 
 SPI register access

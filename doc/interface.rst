@@ -490,7 +490,10 @@ offers form a round-robin sequence over the classes, starting at the class
 after the last one served: one cell of every class that has one, then a
 second of every class that has two, and so on. The idle links take that
 sequence in order, visited from a link pointer that moves on by one link per
-entry. A slot that neither fills carries an idle cell.
+entry. The sequence sets each idle link's class; which of a class's cells
+each of its links in one entry carries is free, and a class's cells keep
+their order from one slot to the next. A slot that neither fills carries an
+idle cell.
 
 Calendar latency, as the bench reports it, is counted in core clock edges from
 the edge that registers the entry's address at the RAM's pins to the edge that
