@@ -421,7 +421,7 @@ Changes after release 1.7
 -------------------------
 
 Four review cases change what the chip does (design review, cases R8, R13,
-R16 and R17), and seven behaviours that differed from the interface
+R16 and R17), and eight behaviours that differed from the interface
 specification are mended (section RTL freeze lists them). They were first
 made as an ECO on release 1.7's final database (run record ECO 1); the chip
 is now laid out from the changed RTL by the project's flow in one run. The
@@ -1130,6 +1130,17 @@ and the model with its reason.
      - bench case ``reseq_copy`` (run ``reset_hard``): frame 2 of flow 200
        not delivered, 0x1B counted one skip, expected number 17, before the
        change; passes after it
+   * - The resequencer counts a held cell's age in core cycles from its
+       hold, to 2048; with the table full a flow skips as soon as one of its
+       held cells has waited 256 cycles
+     - the age counted ticks of a free-running 128-cycle prescaler, so with
+       the table full an entry timed out 129 to 256 cycles after its hold,
+       and the lowest such entry's flow skipped, although another flow's
+       cells had waited longer; the skipped flow's late cell, one slot
+       behind, was then discarded and its frame lost
+     - bench case ``reseq_full_age`` (run ``reset_hard``): before the
+       change a frame of flow 242 (``f``) never left the host port while
+       the next did; passes after it
    * - The egress queue manager times a context out at the age tick after
        its age has reached the time-out (an overdue flag per context)
      - the context expired N - 1 to N units after its last cell, where the

@@ -37,6 +37,12 @@ ports, against release 1.7:
   discarded as a copy (release 1.7: both were held, and the second's
   time-out moved the flow's expected number 15 ahead, so its next cells were
   discarded as late).
+* With the reorder table full, a flow skips as soon as one of its held cells
+  has waited 256 core cycles, and no flow whose held cells have all waited
+  less skips (release 1.7: an entry timed out 129 to 256 cycles after its
+  hold, and a flow whose cell came one slot late could skip, its frame lost
+  while another flow's older cells stayed held). The resequencer's time-out
+  is 2048 core cycles (release 1.7: 2049 to 2176).
 * A reassembly context times out N to N + 1 units of 1024 core cycles after
   its last cell (release 1.7: N - 1 to N).
 * TIME_LOAD[16] reads 1 from the first write until the load (release 1.7: a

@@ -913,6 +913,7 @@ localparam int CASE_MOVE_LATE = 104;
 localparam int CASE_QUEUE_LIMIT = 105;
 localparam int CASE_SHORT_RUN_BUSY = 106;
 localparam int CASE_SLOT_ORDER = 107;
+localparam int CASE_RESEQ_FULL_AGE = 108;
 
 int case_request = 0;
 
@@ -935,6 +936,7 @@ initial begin
             CASE_QUEUE_LIMIT: ingress_queue_limit();
             CASE_SHORT_RUN_BUSY: ingress_short_run_busy();
             CASE_SLOT_ORDER: case_slot_order();
+            CASE_RESEQ_FULL_AGE: egress_reseq_full_age();
             default: fail($sformatf("bench: no case %0d", case_request));
         endcase
         if (!finishing) begin
@@ -948,8 +950,9 @@ end
 // end of the run reset_hard and CASE_SERIES_SWEEP at the end of the run reset_sweep. Each
 // also runs alone as +case=NAME or +test=case_NAME. A run's watchdog allows each case of its
 // series the time that case_watchdog gives.
-localparam int CASE_SERIES_HARD_COUNT = 4;
-localparam string CASE_SERIES_HARD[CASE_SERIES_HARD_COUNT] = '{"reseq_copy", "context_timeout", "load_pending", "move_late"};
+localparam int CASE_SERIES_HARD_COUNT = 5;
+localparam string CASE_SERIES_HARD[CASE_SERIES_HARD_COUNT] = '{"reseq_copy", "context_timeout", "load_pending", "move_late",
+                                                               "reseq_full_age"};
 localparam int CASE_SERIES_SWEEP_COUNT = 3;
 localparam string CASE_SERIES_SWEEP[CASE_SERIES_SWEEP_COUNT] = '{"queue_limit", "short_run_busy", "slot_order"};
 // Frames sent up to 30 us after an rst_n rise may be lost (hard_reset's loss window); a case
@@ -964,6 +967,9 @@ function automatic realtime case_watchdog(input string name);
     end
     if (name == "slot_order") begin
         return 1_500_000.0;
+    end
+    if (name == "reseq_full_age") begin
+        return 600_000.0;
     end
     return 400_000.0;
 endfunction
@@ -1026,6 +1032,7 @@ task automatic case_body(input string name);
     end
     if (name == "reseq_copy") run_case(CASE_RESEQ_COPY);
     if (name == "context_timeout") run_case(CASE_CONTEXT_TIMEOUT);
+    if (name == "reseq_full_age") run_case(CASE_RESEQ_FULL_AGE);
     if (name == "load_pending") run_case(CASE_LOAD_PENDING);
     if (name == "move_late") run_case(CASE_MOVE_LATE);
     if (name == "queue_limit") run_case(CASE_QUEUE_LIMIT);

@@ -13,6 +13,8 @@
 //
 // +case=reseq_copy       a copy of a held cell is freed, not held twice (section Resequencer)
 // +case=context_timeout  a context expires N to N + 1 units after its last cell
+// +case=reseq_full_age   with the reorder table full, only a flow whose held cell has waited
+//                        256 core cycles skips
 
 localparam realtime CRAFT_DRIVE_DELAY   = 1.0;
 localparam int      COUNTER_SKIPS       = 11;
@@ -201,6 +203,120 @@ task automatic egress_reseq_copy();
     if (sequence_word[15:8] != 8'd6) begin
         fail($sformatf("reseq_copy: flow %0d's expected receive number reads %0d, expected 6", RESEQ_COPY_FLOW,
                        sequence_word[15:8]));
+    end
+endtask
+
+// ---------------------------------------------------------------------------------------
+// reseq_full_age: with the reorder table full, a flow skips as soon as one of its held cells
+// has waited 256 core cycles, and no flow skips whose held cells have all waited less. One
+// slot is 147.2 core cycles. Best-effort flows a, h, f and g; each cell a one-cell frame. A
+// crafted cell also replaces the header word of the slot after it, so each link carries a
+// crafted cell at most every second slot. A trial, slot by slot from its first slot s:
+//   s:     links 0 to 2 carry a's cells 1 to 3 (held in reorder entries 0 to 2)
+//   s + 1: link 3 carries h's cell 1 (held in entry 3); h's cell 0 is lost
+//   s + 2: links 0 to 2 carry h's cells 2 to 4 (held in entries 4 to 6)
+//   s + 3: link 3 carries a's cell 0, delivered with cells 1 to 3, so entries 0 to 2 are free
+//   s + 4: link 0 carries f's cell 1 (held in entry 0)
+//   s + 5: links 1 to 3 carry g's cells 1 to 3, and the table fills about one slot after
+//          f's cell was held and three after h's first
+//   s + 6: link 0 carries f's cell 0, which is delivered and then cell 1
+//   s + 7: link 1 carries g's cell 0, which is delivered and then cells 1 to 3
+// h skips as the table fills and its cells 1 to 4 are delivered; f keeps its cell, and every
+// frame of a, f and g reaches the host port: one skip (0x1B) a trial. A skip of f at the fill
+// would discard f's cell 0 as a late copy. The trials start 9 slots apart, 1324.9 core
+// cycles, which is 44.9 modulo 128, so that twenty trials fall at phases no more than 6.7
+// cycles apart of anything in the chip that counts in steps of 128 cycles.
+
+localparam int RESEQ_AGE_FLOW   = 240;
+localparam int RESEQ_AGE_TRIALS = 20;
+localparam int RESEQ_AGE_SLOTS  = 9;
+
+task automatic egress_reseq_full_age();
+    int          flow[4];
+    int          next[4];
+    int          ids[4][5];
+    int          all_ids[4][$];
+    int          per_trial[4];
+    int          first_frame[4];
+    string       name[4];
+    int          base;
+    logic [31:0] skips_before;
+    logic [31:0] skips_after;
+    logic [31:0] sequence_word;
+    realtime     reference;
+
+    name = '{"a", "h", "f", "g"};
+    per_trial = '{4, 4, 2, 4};
+    first_frame = '{0, 1, 0, 0};
+    // Flows a, h, f, g and their expected receive numbers
+    for (int k = 0; k < 4; k++) begin
+        flow[k] = RESEQ_AGE_FLOW + k;
+        spi_read(REG_FLOW_SEQ + 16'(flow[k]), sequence_word);
+        next[k] = sequence_word[15:8];
+    end
+    read_counter(COUNTER_SKIPS, skips_before);
+
+    craft_reference(reference);
+    for (int t = 0; t < RESEQ_AGE_TRIALS; t++) begin
+        base = t * RESEQ_AGE_SLOTS;
+        for (int k = 0; k < 4; k++) begin
+            for (int n = first_frame[k]; n < first_frame[k] + per_trial[k]; n++) begin
+                ids[k][n] = craft_frame(flow[k], 20 + 4 * k + n);
+                all_ids[k].push_back(ids[k][n]);
+            end
+        end
+        fork
+            begin
+                craft_inject(0, reference, base, craft_cell(ids[0][1], 0, (next[0] + 1) & 8'hFF));
+                craft_inject(0, reference, base + 2, craft_cell(ids[1][2], 0, (next[1] + 2) & 8'hFF));
+                craft_inject(0, reference, base + 4, craft_cell(ids[2][1], 0, (next[2] + 1) & 8'hFF));
+                craft_inject(0, reference, base + 6, craft_cell(ids[2][0], 0, next[2]));
+            end
+            begin
+                craft_inject(1, reference, base, craft_cell(ids[0][2], 0, (next[0] + 2) & 8'hFF));
+                craft_inject(1, reference, base + 2, craft_cell(ids[1][3], 0, (next[1] + 3) & 8'hFF));
+                craft_inject(1, reference, base + 5, craft_cell(ids[3][1], 0, (next[3] + 1) & 8'hFF));
+                craft_inject(1, reference, base + 7, craft_cell(ids[3][0], 0, next[3]));
+            end
+            begin
+                craft_inject(2, reference, base, craft_cell(ids[0][3], 0, (next[0] + 3) & 8'hFF));
+                craft_inject(2, reference, base + 2, craft_cell(ids[1][4], 0, (next[1] + 4) & 8'hFF));
+                craft_inject(2, reference, base + 5, craft_cell(ids[3][2], 0, (next[3] + 2) & 8'hFF));
+            end
+            begin
+                craft_inject(3, reference, base + 1, craft_cell(ids[1][1], 0, (next[1] + 1) & 8'hFF));
+                craft_inject(3, reference, base + 3, craft_cell(ids[0][0], 0, next[0]));
+                craft_inject(3, reference, base + 5, craft_cell(ids[3][3], 0, (next[3] + 3) & 8'hFF));
+            end
+        join
+        next[0] = (next[0] + 4) & 8'hFF;
+        next[1] = (next[1] + 5) & 8'hFF;
+        next[2] = (next[2] + 2) & 8'hFF;
+        next[3] = (next[3] + 4) & 8'hFF;
+    end
+    #(10000.0);
+
+    read_counter(COUNTER_SKIPS, skips_after);
+    $display("reseq_full_age: %0d trials, 0x1B counted %0d skips", RESEQ_AGE_TRIALS, skips_after - skips_before);
+    for (int k = 0; k < 4; k++) begin
+        int missing;
+        string trials;
+        missing = 0;
+        trials = "";
+        foreach (all_ids[k][j]) begin
+            if (!frames[all_ids[k][j]].delivered) begin
+                missing++;
+                trials = {trials, $sformatf(" %0d", j / per_trial[k])};
+            end
+        end
+        if (missing > 0) begin
+            fail($sformatf("reseq_full_age: %0d of flow %0d's (%s) %0d frames did not reach the host port, in trials%s",
+                           missing, flow[k], name[k], all_ids[k].size(), trials));
+        end
+    end
+    if (skips_after - skips_before != RESEQ_AGE_TRIALS) begin
+        fail($sformatf("reseq_full_age: 0x1B counted %0d skips in %0d trials, expected one a trial (flow %0d's, h)",
+                       skips_after - skips_before, RESEQ_AGE_TRIALS, flow[1]));
     end
 endtask
 

@@ -1056,9 +1056,8 @@ endtask
 //   entry 4: three more of flow 140 fill the table; flow 136, held 294 cycles, is skipped
 //   entry 5: three more of flow 140 fill the table again, about 294 cycles after entry 4 was held
 // The specification skips the gap as soon as a held cell has waited 256 cycles with the table
-// full, so flow 140's second frame is delivered whole, one skip per flow. The trials fall at
-// different phases of the resequencer's 128-cycle age tick. The two frames that lost their
-// first cell are each counted once in 0x1C.
+// full, so flow 140's second frame is delivered whole, one skip per flow. The two frames
+// that lost their first cell are each counted once in 0x1C.
 task automatic test_full_table();
     logic [31:0] timeouts_before;
     logic [31:0] discarded_before;

@@ -68,6 +68,5 @@ Open, with their reasons:
 * ``7_ingress_unfinished.patch``: the cases ``queue_limit`` (a queue takes at most 32
   cells) and ``short_run_busy`` (a run of six short frames is taken whole with the links
   busy) only; there is no RTL change for either yet, and neither case was run.
-* The resequencer's skip while the table is full comes 129 to 256 cycles after the hold,
-  where the specification says 256; a skip at three ticks (257 to 384 cycles) makes the run
-  ``dr05`` fail, so it is left as released.
+* The resequencer's skip while the table is full has no patch here; ``rtl/`` times it in
+  core cycles from the hold (design plan, section RTL freeze).

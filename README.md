@@ -23,13 +23,14 @@ The tree now holds the changes after release 1.7 in `rtl/`, `tb/` and
 `constraints/` (design plan, sections Changes after release 1.7 and RTL
 freeze): design review cases R8, R13, R16, R17 and R21; `spi_mosi` and
 `spi_cs_n` timed from the falling edge of `spi_sclk` (interface
-specification, section Timing at the pins); and seven mends of behaviours
+specification, section Timing at the pins); and eight mends of behaviours
 that differed from the interface specification, each with a bench case that
 fails on the RTL without its mend and passes with it:
 
 | rule (interface specification) | bench case (run) | mend |
 |---|---|---|
 | Resequencer: a copy of a held number is discarded | `reseq_copy` (`reset_hard`) | `tfi_reseq` frees a cell whose flow and number are already held; a skip never passes numbers not lost |
+| Resequencer: with the table full, a skip once a held cell has waited 256 core cycles | `reseq_full_age` (`reset_hard`) | `tfi_reseq` counts a held cell's age in core cycles from its hold |
 | Reassembly and release: time-out N to N + 1 units | `context_timeout` (`reset_hard`) | `tfi_eqm` times a context out at the tick after its age reached N |
 | Register map: TIME_LOAD[16] pending | `load_pending` (`reset_hard`) | `tfi_slot_timer` reads the `clk_tx` armed flag through its synchroniser |
 | Fabric time, Counters: no late count at a timer move | `move_late` (`reset_hard`) | `tfi_slot_timer`, `tfi_link_tx`: the slot starts of a move neither send nor count the queue head |
@@ -37,11 +38,11 @@ fails on the RTL without its mend and passes with it:
 | Flows and queues: at most 32 cells a queue | `queue_limit` (`reset_sweep`) | `tfi_iqm` counts a cell from its allocation |
 | Host port: a run of six short frames taken whole | `short_run_busy` (`reset_sweep`) | host receive queue of 32 entries (`tfi_host_rx`) |
 
-The sign-off bench allows twelve runs, so the seven cases run in series at
+The sign-off bench allows twelve runs, so the eight cases run in series at
 the end of the runs `reset_hard` and `reset_sweep`, each after an `rst_n`
-pulse; each also runs alone as `+test=case_NAME`. The four cases of
+pulse; each also runs alone as `+test=case_NAME`. The first four cases of
 `reset_hard` were seen to fail there on the RTL without their mends; the
-other three failed alone on the RTL without theirs.
+other four failed alone on the RTL without theirs.
 
 The chip is laid out from this RTL by the project's flow, not as an ECO:
 ECO 1 on release 1.7's database (`runs/eco1.rst`) is kept in `eco/`
