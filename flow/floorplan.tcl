@@ -75,17 +75,22 @@ if {max($core_width, $core_height) > $core_most} {
     set core_width [expr {floor($core_most / $site_width) * $site_width}]
     set core_height [expr {floor($core_most / $row_height) * $row_height}]
 }
-# The last TopMetal2 strap (grid stage: 4 um wide at a 75.6 um pitch from 13.6 um)
-# needs 5 um to the core ring 4.5 um outside the core (TM2.bR): a core edge nearer
-# to it than that ends before the strap
-set strap_pitch 75.6
-set strap_offset 13.6
+# TopMetal2 straps run across the core (grid stage): 4 um lines whose centres lie
+# 11.6 um above the core's lower edge and then every 37.8 um, VDD and VSS in turn (each
+# net at a 75.6 um pitch). The core ring's inner line lies 4.5 um outside the core, so a
+# strap needs its centre at least 2.5 um inside the core's upper edge to keep 5 um from
+# that line over their whole run (TM2.bR); a core edge nearer to the last strap than
+# 3 um ends before that strap, which the grid then leaves out, and the core's width
+# follows its height.
+set strap_offset 11.6
+set strap_spacing 37.8
 set strap_width 4.0
-set strap_clearance [expr {4.5 + 5.0 + $strap_width}]
-set last_strap [expr {$strap_offset + floor(($core_width - $strap_offset) / $strap_pitch) * $strap_pitch}]
-if {$core_width - $last_strap < $strap_clearance} {
-    set core_width [expr {floor(($last_strap - $strap_width) / $site_width) * $site_width}]
+set strap_clearance 3.0
+set last_strap [expr {$strap_offset + floor(($core_height - $strap_offset) / $strap_spacing) * $strap_spacing}]
+if {$core_height - $last_strap < $strap_clearance} {
     set core_height [expr {floor(($last_strap - $strap_width) / $row_height) * $row_height}]
+    # and the width with it, so that the core stays square
+    set core_width [expr {min($core_width, floor($core_height / $site_width) * $site_width)}]
 }
 set expected [expr {$placed_area / ($core_width * $core_height)}]
 

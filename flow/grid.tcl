@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 
 # Straps: 4 um lines at the kit's 75.6 um pitch (twenty rows), across the keep-out too
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# TopMetal2's first strap 2 um lower than TopMetal1's, so that at the core sizes that the
+# die-area goal leaves the last one keeps 5 um to the core ring (TM2.bR; floorplan stage)
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 11.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
