@@ -547,10 +547,10 @@ Die and core
 
 The pad ring takes 320 um from the die edge to the core side of the pads:
 70 um seal-ring offset, 70 um bond pad and 180 um pad. Between the pads and
-the core we leave 40 um for the core power ring. The ring itself takes 29.5 um
-(4.5 um offset and two 10 um lines 5 um apart), and the 10.5 um left to the
+the core 31 um are left for the core power ring. The ring itself takes 25.5 um
+(4.5 um offset and two 8 um lines 5 um apart), and the 5.5 um left to the
 pads is over the 5 um that TM2.bR asks between wide TopMetal2 lines. The die
-side is therefore the core side plus 720 um.
+side is therefore the core side plus 702 um.
 
 A pad site is 80 um wide and the corner cells are 180 um square, so a side
 holds ``floor((D - 640) / 80)`` sites for a die side ``D`` in um. The largest
@@ -571,14 +571,14 @@ core side is 1950 um and the die 2700 um, with 25 sites a side. Leaving the
 The floorplan stage sizes the core from the synthesised cells and their scan
 twins, grown by the 29.8 % that the closing run R4 grew from the floorplan
 (884,364 um2 of cells and 161,525 um2 of scan growth) to the routed layout
-(1,357,411 um2). A 53 % core would then need a die of 2887 um, over the
-die-area goal of 8.25 mm2 (2872 um a side, with the 360 um pad ring each
-side). The core is then the largest that fits, and it ends before the last
-TopMetal2 strap so that the strap keeps its 5 um to the core ring (TM2.bR).
-In run R4, with a 50 um margin to the pads, that core was 2125.92 x 2124.36 um
-and read 55.1 %. The 40 um margin gives 2150.88 x 2150.82 um; the clock tree's
-leaf buffers (buf_8 for buf_16, about 29,000 um2 less) take the rest of the
-way to 53 %.
+(1,357,411 um2). A 53 % core then needed a die of 2887 um with a 360 um pad
+ring each side, over the die-area goal of 8.25 mm2 (2872 um a side), and the
+changes after release 1.7 need more. The core is then the largest that fits, and it ends before the last
+TopMetal2 strap if that strap would come within 5 um of the core ring
+(TM2.bR). In run R4, with a 50 um margin to the pads, that core was 2125.92 x
+2124.36 um and read 55.1 %. A 40 um margin gave 2151.84 x 2150.82 um, where
+release 1.7 read 53.22 % and the changes after it 53.83 % (run R22); the
+31 um margin gives 2169.60 x 2169.72 um (run R24).
 
 Rows and channels
 -----------------
