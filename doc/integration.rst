@@ -197,9 +197,9 @@ The interface specification lets the master change ``spi_mosi`` and
 ``spi_cs_n`` up to 40 ns after the falling edge of ``spi_sclk``, which leaves
 10 ns to the sampling edge. The func constraints time them that way: the
 maximum input delay of 40 ns from the falling edge, the 0 ns minimum on the
-rising edge; the hand-off SDC carries the same. In sign-off S20 on run R20
-the worst setup slack of the SPI inputs (at ``spi_cs_n``) is +2.779 ns at
-slow, +4.531 ns at typical and +5.524 ns at fast.
+rising edge; the hand-off SDC carries the same. In sign-off S24 on run R24
+the worst setup slack of the SPI inputs (at ``spi_cs_n``) is +2.048 ns at
+slow, +4.073 ns at typical and +5.251 ns at fast.
 
 
 SPI register access
