@@ -7,10 +7,13 @@ Release 1.8 (in preparation)
 
 Release 1.8 is to be laid out from the RTL that holds the changes after
 release 1.7 (design plan, sections Changes after release 1.7 and RTL freeze).
-It is not released: its development run R22 (``runs/closing_r22.rst``)
-ended SIGNOFF PASS in its sign-off S22, with two of the project's
-measurements failing (utilisation 53.83 %, and func setup at slow -0.028 ns
-with the metal fill grounded), and no release run was made. What changes at the
+It is not released. Development run R22 (``runs/closing_r22.rst``), of the
+RTL before the resequencer's full-table change, ended SIGNOFF PASS in its
+sign-off S22, with two of the project's measurements failing (utilisation
+53.83 %, and func setup at slow -0.028 ns with the metal fill grounded).
+Development run R24 (``runs/closing_r24.rst``), of the RTL of now with a
+larger core, misses setup at slow by 0.774 ns in its sign-off S24 and has
+one TM2.bR fault. No release run was made. What changes at the
 ports, against release 1.7:
 
 * R8: ``rst_n`` falling while a calendar write is held in ``cal_ram0`` or
@@ -66,8 +69,8 @@ ports, against release 1.7:
 These changes were first made as ECO 1 on release 1.7's final database
 (``runs/eco1.rst``, runs E0 to E9, sign-offs SE1 and SE2); that ECO is kept in
 ``eco/`` and runs at commit 1cdb7d7. The first layout, R20, missed setup at
-slow (``runs/closing_r20.rst``); R22 is the current flow's layout of the
-same RTL and constraints.
+slow (``runs/closing_r20.rst``); R22 laid out the same RTL and constraints
+with the route repair stage of now, and R24 the RTL of now.
 
 Release 1.7
 ===========

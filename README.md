@@ -17,7 +17,7 @@ ended **SIGNOFF PASS** with every project measurement passing (record
 `runs/closing_r18.rst`, excerpts `runs/final/`, picture `runs/routed.png`).
 The table under Targets and results gives release 1.7's figures.
 
-## Release 1.8 (in preparation): run R22
+## Release 1.8 (in preparation): runs R22 and R24
 
 The tree now holds the changes after release 1.7 in `rtl/`, `tb/` and
 `constraints/` (design plan, sections Changes after release 1.7 and RTL
@@ -50,35 +50,55 @@ outside the build and CI, and its scripts and patches run at commit 1cdb7d7
 (`eco/README.rst`). The first layout, run R20 (`runs/closing_r20.rst`),
 missed setup at slow by 0.374 ns on a string of 44 repair buffers; the
 route repair stage now takes such strings out. Run R22
-(`runs/closing_r22.rst`, picture `runs/routed_r22.png`) is the current
-flow from an empty `build/`: `make gds THREADS=8 ROUTE_THREADS=12` at
-commit 0ff29ee, then `make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` in
-the same clone at commit edf999c, which changes only the bench, vectors,
-CI and documents. R22 is a development run, not the release run.
+(`runs/closing_r22.rst`, picture `runs/routed_r22.png`) laid out the RTL
+before the resequencer's full-table change (commit 0ff29ee, sign-off at
+edf999c): its sign-off S22 ended **SIGNOFF PASS** (29 groups passed), and
+two of the project's own measurements failed on it, utilisation 53.83 %
+against 52.5 to 53.5 % and func setup at slow with the metal fill grounded,
+-0.028 ns.
 
-Status: **release 1.8 is not signed off.** R22's sign-off S22 ended
-**SIGNOFF PASS** (29 groups passed; frozen, rebuilt, levels, faults and
-record not applicable), but two of the project's own measurements fail on
-it (below), and no release run was made.
+Run R24 (`runs/closing_r24.rst`, picture `runs/routed_r24.png`) lays out
+the RTL of now, with the resequencer change, and a core grown to 2169.60 x
+2169.72 um by a narrower core ring and 31 um between pads and core: `make
+gds THREADS=8 ROUTE_THREADS=12` on a fresh clone of commit 328977b, then
+`make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` in the same clone at
+commit 5ac8d24, which adds the bench case and changes documents only. R24
+is a development run, not the release run. Its sign-off S24 fails setup at
+slow: -0.774 ns, 123 endpoints, from the slot timer's flush register into
+the transmit fetch's cell number registers (pending row
+`beaumaris:slack:setup/func/slow_1p08V_125C`); typical and fast meet it.
 
-The project's measurements on S22's parasitics: `clk_core` insertion 3.204 / 2.036 /
-1.374 ns and skew 0.458 / 0.326 / 0.244 ns (slow, typical, fast), hold
-buffers 2.93 % of cell area, TM2.bR 0 faults, scan flush on eight chains,
-the shift and reset-synchroniser false path proofs, the soft reset assertion
-check (36 of 36; the core soft reset at the SRAM enables +1.388 ns at slow)
-and the calendar reset check of case R8 pass. Two fail, each with a row in
-`signoff/pending`: utilisation 53.83 % against 52.5 to 53.5 % (the
-die-area goal caps the core, and trial R23 with a slightly larger core was
-stopped unmeasured), and the fill grounded in the extraction (func setup at
-slow -0.028 ns at the SPI read data register, +0.173 ns without fill).
-These ran beside the sign-off as `make measure` once S22 had written its
-parasitics (`runs/closing_r22.rst` names what that run left to `make
-signoff`'s own measurements).
+Two causes are open against R24. The transmit fetch's dequeue decision (the
+slot-order mend) lies on paths of about 8.8 ns of logic from the slot
+timer's flush register into the fetch's cell number registers; R22 met them
+with 0.039 ns to spare, and R24 misses them (above). And at R24's core the
+last TopMetal2 strap ran 4.02 um from the core ring's inner line, under
+TM2.bR's 5 um; commit 3f5e6d7 starts the TopMetal2 straps 2 um lower, which
+keeps 6.02 um on the same core, and the flow's floorplan check in `make
+test` passes with it, but no layout of that flow has been routed.
+
+Status: **release 1.8 is not signed off.** No layout of the RTL and flow of
+now has passed sign-off, and no release run was made.
+
+S24's other groups: LVS, routing, antenna, electrical, crossings, equiv,
+rtl, bench, gatesim (on the synthesised and final netlists), coverage (lines
+and branches over 97 %), mutants (26 of 30, control 15 of 20), power and
+IR pass; DRC fails on one TM2.bR marker, the strap above, and S24 ends
+**SIGNOFF FAIL** (27 groups passed; drc and slack failed). The project's measurements on S24's parasitics
+(`runs/closing_r24.rst`): `clk_core` insertion 3.145 / 1.977 / 1.326 ns
+and skew 0.433 / 0.274 / 0.191 ns (slow, typical, fast), hold buffers
+2.79 % of cell area, utilisation 53.16 %, current density at 0.26 of the
+limit (on the measurement's own grid analysis, run before S24 had written
+its IR folder), scan flush on eight chains and the shift and reset-synchroniser
+false path proofs pass; TM2.bR fails (one fault, above).
+The fill, soft reset assertion and reset case measurements, the pad list
+and the views were not read for R24: they had not ended when this was
+written and were stopped.
 
 ## Targets and results
 
-This table is release 1.7's (run R18, sign-off S18); run R22's figures are in
-the section above and in `runs/closing_r22.rst`. Targets are the
+This table is release 1.7's (run R18, sign-off S18); runs R22's and R24's figures are in
+the section above and in `runs/closing_r22.rst` and `runs/closing_r24.rst`. Targets are the
 specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
@@ -190,25 +210,31 @@ xcheck`, `make iqm-check` and `make isolation-check` passed on release 1.7.
 
 Open:
 
-- Utilisation is 53.83 % in R22 against 53 % within half a point (pending
-  row `measure-utilisation`). The die-area goal caps the core at 2151.84 x
-  2150.82 um, and the changes after release 1.7 added about 28,300 um2 of
-  cells. Trial R23 took 5 um off the margin between the pads and the core
-  (floorplan estimate 54.42 % against 54.87 %, about 53.41 % at R22's cell
-  area); it read -0.448 ns at slow after its eco stage and was stopped in
-  its route repair stage, unmeasured.
-- With the metal fill grounded in the extraction, func setup at slow is
-  -0.028 ns at `u_core.u_spi.read_data[5]` (+0.173 ns without fill), and
-  six pins go over a slew and five over a capacitance limit at slow in func
-  (pending row `measure-fill`).
+- Setup at slow in R24: -0.774 ns in S24 on paths of about 8.8 ns of logic
+  from `u_core.u_slot_timer.u_flush_sync.q` through the transmit fetch's
+  slot-order dequeue decision and the ingress queue manager's head lookup
+  into `u_core.u_txfetch.cell_id` (pending row
+  `beaumaris:slack:setup/func/slow_1p08V_125C`). R22 met the same logic
+  with 0.039 ns to spare; the eco stage put a string of repair buffers on
+  it, and the route repair stage, which took the string out, could not
+  buffer the nets again on wire-load estimates (`runs/closing_r24.rst`).
+- R24's last TopMetal2 strap runs 4.02 um from the core ring's inner line
+  (TM2.bR asks 5 um). The flow of commit 3f5e6d7 keeps 6.02 um on the same
+  core and passes the floorplan check of `make test`; no layout of it has
+  been routed.
+- Utilisation: 53.16 % in R24 (53.83 % in R22, whose pending row is
+  gone).
+- The fill grounded in the extraction was measured on R22 (func setup at
+  slow -0.028 ns at `u_core.u_spi.read_data[5]`, +0.173 ns without fill;
+  pending row `measure-fill`), not on R24.
 - Control mutant 90 (the isolation term of the flow-table arbiter's
   segmenter grant) survives the sign-off's mutant runs, inside the bar
-  (control 17 of 20): they see only the ports, where its one extra access
+  (control 15 of 20 in S24): they see only the ports, where its one extra access
   changes a sequence number of a cell that the reset cuts. `make
   isolation-check`, with a checker bound into the register file, fails on
   its change (`doc/review.rst`).
 - Review cases R8, R13, R16 and R17 are not fixed in release 1.7; their
-  changes are in the RTL of release 1.8 (run R22, not signed off). Their
+  changes are in the RTL of release 1.8 (runs R22 and R24, not signed off). Their
   failing-first checks failed on release 1.7 (run record ECO 1): R8 `make
   measure-reset-calendar` (windows up to 1.936 ns at slow on R18), R16 `make
   measure-reset-tx` (62 running `clk_tx` inputs reached on R18), R13 and R17
@@ -241,9 +267,9 @@ Weaknesses:
 - The last round of the repair on the final routes runs once. In R11,
   R13, R14, R17 and R18 it left no pin over a limit, but a later layout could need a second
   round.
-- Setup at slow has 0.039 ns of margin in R22 (the calendar's FIFO count
-  into the ingress queue manager's count of queue 8), and R22 meets it only
-  after the route repair stage took out 79 repair buffers.
+- Setup at slow had 0.039 ns of margin in R22 (the calendar's FIFO count
+  into the ingress queue manager's count of queue 8), met only after the
+  route repair stage took out 79 repair buffers, and R24 misses it (above).
 - Setup at slow had 0.117 ns of margin in R18 (the core soft reset
   register into the segmenter), 0.102 ns in R17 (the host receive queue's
   read pointer into the segmenter) and 0.065 ns
@@ -251,7 +277,7 @@ Weaknesses:
   elsewhere moved synthesis enough to leave the pop path 0.231 ns short
   (`runs/trial_r12.rst`), so the margin depends on how synthesis happens to
   fall.
-- The bench's runs take 119 s together in S22 (79 s in S18), against the 40 s that
+- The bench's runs take 128 s together in a functional sign-off run at commit 5ac8d24 (119 s in S22, 79 s in S18), against the 40 s that
   sign-off asks for (a note, not a failure).
 - With the fill grounded in the extraction (an upper bound), nine pins go
   over a slew limit at slow in each mode in R18 (R17: three over a
