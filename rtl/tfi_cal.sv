@@ -44,8 +44,10 @@ module tfi_cal #(
     input  logic                          enq_valid,
     input  logic [$clog2(N_FQ + 4) - 1:0] enq_queue,
 
-    // Grant FIFO heads, link i in slice i
+    // Grant FIFO heads, link i in slice i; grant_held is the FIFO's count
+    // alone, without the flush that grant_valid takes
     output logic [3:0]                    grant_valid,
+    output logic [3:0]                    grant_held,
     output logic [4*$clog2(N_FQ + 4)-1:0] grant_queue,
     output logic [39:0]                   grant_tag,
     input  logic [3:0]                    grant_pop
@@ -527,7 +529,8 @@ module tfi_cal #(
         end
 
         assign fifo_head[link]               = fifo_entry[link][fifo_read_pointer[link]];
-        assign grant_valid[link]             = (fifo_count[link] != 3'd0) & ~flush;
+        assign grant_held[link]              = fifo_count[link] != 3'd0;
+        assign grant_valid[link]             = grant_held[link] & ~flush;
         assign grant_queue[QW*link +: QW]    = fifo_head[link][ENTRY_BITS-1 -: QW];
         assign grant_tag[10*link +: 10]      = fifo_head[link][9:0];
     end

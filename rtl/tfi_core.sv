@@ -156,6 +156,7 @@ module tfi_core #(
     logic          deq_req;
     logic [QW-1:0] deq_queue;
     logic [6:0]    deq_cell;
+    logic [N_FQ + 3:0] deq_hot;
     logic          cbuf_rd_req;
     logic [9:0]    cbuf_rd_addr;
     logic          cbuf_rd_gnt;
@@ -237,6 +238,7 @@ module tfi_core #(
 
     // Grants and transmit FIFOs
     logic [3:0]      grant_valid;
+    logic [3:0]      grant_held;
     logic [4*QW-1:0] grant_queue;
     logic [39:0]     grant_tag;
     logic [3:0]      grant_pop;
@@ -558,6 +560,7 @@ module tfi_core #(
         .enq_valid     (enq_valid),
         .deq_req       (deq_req),
         .deq_queue     (deq_queue),
+        .deq_hot       (deq_hot),
         .deq_cell      (deq_cell),
         .cbuf_rd_req   (cbuf_rd_req),
         .cbuf_rd_addr  (cbuf_rd_addr),
@@ -633,6 +636,7 @@ module tfi_core #(
         .enq_valid      (enq_valid),
         .enq_queue      (enq_queue),
         .grant_valid    (grant_valid),
+        .grant_held     (grant_held),
         .grant_queue    (grant_queue),
         .grant_tag      (grant_tag),
         .grant_pop      (grant_pop)
@@ -650,11 +654,13 @@ module tfi_core #(
         .tx_reset      (soft_reset[1]),
         .core_reset    (soft_reset[0]),
         .grant_valid   (grant_valid),
+        .grant_held    (grant_held),
         .grant_queue   (grant_queue),
         .grant_tag     (grant_tag),
         .grant_pop     (grant_pop),
         .deq_req       (deq_req),
         .deq_queue     (deq_queue),
+        .deq_hot       (deq_hot),
         .deq_cell      (deq_cell),
         .cbuf_rd_req   (cbuf_rd_req),
         .cbuf_rd_addr  (cbuf_rd_addr),

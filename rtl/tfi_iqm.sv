@@ -36,6 +36,8 @@ module tfi_iqm #(
     // Transmit fetch
     input  logic                            deq_req,
     input  logic [$clog2(N_FQ + 4) - 1:0]   deq_queue,
+    // deq_queue decoded
+    input  logic [N_FQ + 3:0]               deq_hot,
     output logic [6:0]                      deq_cell,
     input  logic                            cbuf_rd_req,
     input  logic [9:0]                      cbuf_rd_addr,
@@ -99,6 +101,7 @@ module tfi_iqm #(
     logic [CELL_WIDTH-1:0]                 pop_cell;
     logic [CELL_WIDTH-1:0]                 pop_read;
     logic [CELL_WIDTH-1:0]                 pop_next;
+    logic [CELL_WIDTH-1:0]                 deq_head;
     logic [QUEUES-1:0]                     move_hit;
     logic                                  move_valid;
     logic [QW-1:0]                         move_queue;
@@ -223,7 +226,7 @@ module tfi_iqm #(
     // Queue select decode
     assign take_hit = {QUEUES{take}} & (QUEUES'(1) << alloc_queue);
     assign enq_hit = {QUEUES{enq_req}} & (QUEUES'(1) << enq_queue);
-    assign deq_hit = {QUEUES{deq_req}} & (QUEUES'(1) << deq_queue);
+    assign deq_hit = {QUEUES{deq_req}} & deq_hot;
     assign pop_hit = {QUEUES{pop_valid}} & (QUEUES'(1) << pop_queue);
 
     // Dequeue
@@ -239,7 +242,25 @@ module tfi_iqm #(
     end
 
     assign pop_next = (link_pending & (link_pending_from == pop_cell)) ? link_pending_to : pop_read;
-    assign deq_cell = (move_valid & (move_queue == deq_queue)) ? move_cell : head[deq_queue];
+
+    // The head read through the decoded queue, as an AND-OR of the head registers,
+    // so that the queue select fans out once per queue rather than into a multiplexer
+    // tree; the moving head stands in for its queue's register. The fetch finds the
+    // turn without the flush, so the queue it names may be decoded in a cycle
+    // without a dequeue; the cell read then is not used.
+    always_comb begin
+        deq_head = '0;
+        for (int q = 0; q < QUEUES; q++) begin
+            deq_head = deq_head | (head[q] & {CELL_WIDTH{deq_hot[q]}});
+        end
+    end
+
+    assign deq_cell = |(move_hit & deq_hot) ? move_cell : deq_head;
+
+    // The decoded queue is the queue dequeued, and the moving head its queue's
+    dequeue_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+        !deq_req || (deq_hot == (QUEUES'(1) << deq_queue)
+                     && (|(move_hit & deq_hot)) == (move_valid && move_queue == deq_queue)));
 
     // No dequeue of the queue whose head is still moving
     dequeue_after_pop: assert property (@(posedge clk) disable iff (!rst_n)

@@ -23,6 +23,7 @@ module tfi_txfetch #(
 
     // Grant FIFO heads, link i in slice i
     input  logic [3:0]                    grant_valid,
+    input  logic [3:0]                    grant_held,
     input  logic [4*$clog2(N_FQ + 4)-1:0] grant_queue,
     // Only the low four slot bits of each tag go on to the link.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -33,6 +34,7 @@ module tfi_txfetch #(
     // Ingress queue manager
     output logic                          deq_req,
     output logic [$clog2(N_FQ + 4) - 1:0] deq_queue,
+    output logic [N_FQ + 3:0]             deq_hot,
     input  logic [6:0]                    deq_cell,
     output logic                          cbuf_rd_req,
     output logic [9:0]                    cbuf_rd_addr,
@@ -106,9 +108,15 @@ module tfi_txfetch #(
     // The wait is decided a cycle ahead, from the grants that head their FIFOs now,
     // so that no compare stands before the dequeue select. A grant that reaches the
     // head of an empty FIFO in a dequeue cycle is not known yet, so it waits too.
+    //
+    // The turn and the queue it names are found from registers alone, without the
+    // flush: grant_held is grant_valid without it. The flush stops the dequeue only at
+    // the select, so it stands beside the turn, the queue decode and the head lookup,
+    // not before them. Without the flush every term is as in grant_valid; with it no
+    // dequeue is made and the turn, queue and cell found are not used.
     always_comb begin
         for (int link = 0; link < 4; link++) begin
-            deq_want[link] = ~flush & ~cell_active[link] & grant_valid[link] & ~blocked[link];
+            deq_want[link] = ~cell_active[link] & grant_held[link] & ~blocked[link];
         end
     end
 
@@ -122,14 +130,19 @@ module tfi_txfetch #(
         end
     end
 
-    assign deq_select = deq_turn & ~deq_wait;
+    assign deq_select = deq_turn & ~deq_wait & {4{~flush}};
 
+    // The queue of the turn, as a number and decoded: each link's head queue is decoded
+    // from the grant FIFO's head, before the turn is known, and the queue manager reads
+    // the head cell through the decoded queue.
     always_comb begin
         deq_queue = '0;
+        deq_hot   = '0;
         for (int link = 0; link < 4; link++) begin
             if (deq_turn[link]) begin
                 deq_queue = grant_queue[QW*link +: QW];
             end
+            deq_hot = deq_hot | (((N_FQ + 4)'(1) << grant_queue[QW*link +: QW]) & {(N_FQ + 4){deq_turn[link]}});
         end
     end
 

@@ -21,7 +21,7 @@ module iqm_check_tb;
         .enq_req(enq_req), .enq_queue(enq_queue), .enq_cell(enq_cell),
         .release_req(release_req), .release_cell(release_cell),
         .enq_valid(enq_valid),
-        .deq_req(deq_req), .deq_queue(deq_queue), .deq_cell(deq_cell),
+        .deq_req(deq_req), .deq_queue(deq_queue), .deq_hot((N_FQ + 4)'(1) << deq_queue), .deq_cell(deq_cell),
         .cbuf_rd_req(1'b0), .cbuf_rd_addr(10'd0), .cbuf_rd_gnt(cbuf_rd_gnt), .cbuf_rd_valid(cbuf_rd_valid),
         .cbuf_rd_data(cbuf_rd_data),
         .free_req(free_req), .free_cell(free_cell),
