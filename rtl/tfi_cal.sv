@@ -143,6 +143,7 @@ module tfi_cal #(
     logic [3:0][DEPTH-1:0][ENTRY_BITS-1:0] fifo_entry;
     logic [3:0][DEPTH-1:0] fifo_entry_clk;
     logic [3:0][ENTRY_BITS-1:0] fifo_head;
+    logic [3:0][1:0]       fifo_next_read;
 
     // Reservation release during a flush
     logic [3:0]            release_select;
@@ -528,7 +529,28 @@ module tfi_cal #(
             end
         end
 
-        assign fifo_head[link]               = fifo_entry[link][fifo_read_pointer[link]];
+        // Head register
+        // The head is registered, so that a grant's queue and tag leave a flop and not the
+        // read pointer's multiplexer: the transmit fetch decodes the queue and reads its head
+        // cell in the same cycle. At each edge the register takes the entry that the read
+        // pointer names after the edge, or the grant pushed into that entry at the edge. It
+        // equals the entry at the read pointer whenever the FIFO holds a grant; an empty
+        // FIFO's head is not used.
+        assign fifo_next_read[link] = fifo_read_pointer[link] + {1'b0, fifo_pop[link]};
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fifo_head[link] <= '0;
+            end else if (fifo_push[link] && fifo_write_pointer[link] == fifo_next_read[link]) begin
+                fifo_head[link] <= {c3_queue[QW*link +: QW], c3_tag};
+            end else begin
+                fifo_head[link] <= fifo_entry[link][fifo_next_read[link]];
+            end
+        end
+
+        head_is_entry: assert property (@(posedge clk) disable iff (!rst_n)
+            fifo_count[link] == 3'd0 || fifo_head[link] == fifo_entry[link][fifo_read_pointer[link]]);
+
         assign grant_held[link]              = fifo_count[link] != 3'd0;
         assign grant_valid[link]             = grant_held[link] & ~flush;
         assign grant_queue[QW*link +: QW]    = fifo_head[link][ENTRY_BITS-1 -: QW];
