@@ -151,7 +151,20 @@ no compare stands before the dequeue select. A grant that reaches the head
 of an empty FIFO in a dequeue cycle is not known then, and it waits one
 cycle too. The cell number handed to the fetch is always a register read
 through the queue select, and the next-pointer read drives only the moving
-head.
+head. The turn and the queue it names are found from registers alone: the
+calendar gives each grant FIFO's count without the transmit flush
+(``grant_held``) and holds each FIFO's head in a register of its own (loaded
+at each edge with the entry that the read pointer names after it, or with
+the grant pushed into that entry; the assertion ``head_is_entry`` checks in
+every bench run that it equals the entry at the read pointer while the FIFO
+holds a grant), each link's head queue is decoded from that register beside
+the turn, and the queue manager reads the head as an AND-OR of
+the head registers over the decoded queue (``deq_hot``). The flush stops a
+dequeue only at the select, so it stands beside the turn and the head read,
+not before them; in a flush cycle the turn and the cell read are not used.
+An assertion in the queue manager, ``dequeue_decoded``, checked in every
+bench run, fails when the decoded queue or its moving-head hit differs from
+the queue number dequeued.
 With all four links on one queue the fetch makes one dequeue every two
 cycles, eight dequeues in 16 cycles (139 ns) against a slot of 1280 ns, so a
 cell that waits is still fetched long before its slot. The calendar
@@ -1184,6 +1197,24 @@ and the model with its reason.
        of a run never reached the host before the change; the change costs
        setup at slow in run R20 (the read multiplexer into the segmenter,
        ``runs/closing_r20.rst``)
+   * - The transmit fetch finds its turn and the queue it names without
+       the transmit flush, which stops a dequeue only at the select; each
+       link's head queue is decoded beside the turn and the queue manager
+       reads the head through the decoded queue; the calendar registers
+       each grant FIFO's head (section Ingress dequeue). No port sees a
+       difference: without the flush every term is as before, with it
+       nothing found is used, and the head register equals the entry at
+       the read pointer whenever the FIFO holds a grant
+     - setup at slow -0.774 ns in sign-off S24 (123 endpoints) from the
+       slot timer's flush register through its fanout, the round robin, the
+       queue number and the head multiplexer into the fetch's cell number
+       registers; on the placement of that RTL -0.645 ns there and
+       -0.609 ns at the queue counts, and after the flush change alone
+       -0.216 ns, from the grant FIFOs' read pointers through their head
+       multiplexers
+     - run R25 (``runs/closing_r25.rst``); the assertions
+       ``dequeue_decoded`` and ``head_is_entry`` in every bench run; the
+       bench and ``make iqm-check``
 
 Protocol models
 ===============

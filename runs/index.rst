@@ -664,7 +664,7 @@ no sign-off), ``closing_attempts.rst`` (C1 to C3), ``closing_run.rst`` (R4 and S
 ``signoff.csv`` recorded by S4), ``closure_trials.rst`` (R5, R6, T1, R8 and S8 with the trials on R8's databases),
 ``closing_r14.rst`` (R14 and S14, whose ``signoff.csv`` and excerpts S17's have replaced; they stand at commit ca55a54), ``closing_r13.rst`` (R13 and S13,
 whose figures S14 repeats), ``fill_kept_clear.rst`` (the fill of R14 with its trials on
-R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with the excerpts in ``final/``, and the ``signoff.csv`` that S18 recorded at commit 1cdb7d7; S18r is recorded in ``doc/release.rst``), ``closing_r20.rst`` (R20 and S20, the changes after release 1.7 laid out, with trials T20 and R21; its ``signoff.csv`` stands at commit 0ff29ee), ``closing_r24.rst`` (R24 and S24, with the floorplan trial of the TopMetal2 strap; its ``signoff.csv`` is the one that S24 recorded), ``closing_r22.rst`` (R22 and S22, with trial R23; S22's recorded ``signoff.csv`` was written in a clone that is gone, so the file holds S20's and the record gives S22's figures from its report), ``eco1.rst`` (ECO 1: E0 to E9, SE1 and SE2, and R19, release 1.7's flow rebuilt; ``signoff.csv`` holds SE1's figures under the name beaumaris_eco1, with the excepted endpoints renewed on E6), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
+R13's layout), ``reset_isolation.rst`` (R15 and R16, branch wt-rst), ``clock_tree_estimates.rst`` (T8), ``closing_r18.rst`` (R18 and S18, the closing run, its first start and trials T9 to T11, with the excerpts in ``final/``, and the ``signoff.csv`` that S18 recorded at commit 1cdb7d7; S18r is recorded in ``doc/release.rst``), ``closing_r20.rst`` (R20 and S20, the changes after release 1.7 laid out, with trials T20 and R21; its ``signoff.csv`` stands at commit 0ff29ee), ``closing_r25.rst`` (R25 and S25, with the first start at 77baa07; its ``signoff.csv`` is the one that S25 recorded), ``closing_r24.rst`` (R24 and S24, with the floorplan trial of the TopMetal2 strap; its ``signoff.csv`` stands at commit e27a799), ``closing_r22.rst`` (R22 and S22, with trial R23; S22's recorded ``signoff.csv`` was written in a clone that is gone, so the file holds S20's and the record gives S22's figures from its report), ``eco1.rst`` (ECO 1: E0 to E9, SE1 and SE2, and R19, release 1.7's flow rebuilt; ``signoff.csv`` holds SE1's figures under the name beaumaris_eco1, with the excepted endpoints renewed on E6), ``closing_r17.rst`` (R17, S17 and F17, whose ``signoff.csv`` and excerpts S18's have replaced; they stand at commit b58965d), ``closing_r11.rst`` (R11 and
 S11, with trials T4 to T7; its ``signoff.csv`` figures are the same as S13's),
 ``closing_r10.rst`` (R10 and S10, whose ``signoff.csv``, excerpts and pictures
 S11's have replaced; they stand at commit f9ad527), ``closing_r9.rst`` (R9 and S9, whose

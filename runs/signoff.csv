@@ -3,19 +3,19 @@ beaumaris,bench_calendar_latency_cycles,5
 beaumaris,bench_host_rate_pct,99.61
 beaumaris,bench_workload_from_ns,171506
 beaumaris,bench_workload_to_ns,354096
-beaumaris,cell_area_um2,1.37174e+06
+beaumaris,cell_area_um2,1.37925e+06
 beaumaris,core_area_um2,4.70742e+06
 beaumaris,die_area_um2,8.24838e+06
-beaumaris,excepted_endpoints,15978
+beaumaris,excepted_endpoints,16011
 beaumaris,exceptions,11
-beaumaris,hold_slack_ns,0.076935
+beaumaris,hold_slack_ns,0.063627
 beaumaris,max_delays_ns,26.085
 beaumaris,period_ns,8.695
-beaumaris,power_mw,231.495
-beaumaris,setup_slack_ns,-0.774402
-beaumaris,synth_cells,55149
-beaumaris,timed_endpoints,47424
-beaumaris,wire_length_um,4.8455e+06
+beaumaris,power_mw,232.307
+beaumaris,setup_slack_ns,0.115432
+beaumaris,synth_cells,55853
+beaumaris,timed_endpoints,47556
+beaumaris,wire_length_um,4.99533e+06
 beaumaris_eco1,bench_calendar_latency_cycles,5
 beaumaris_eco1,bench_host_rate_pct,99.79
 beaumaris_eco1,bench_workload_from_ns,171806

@@ -17,7 +17,7 @@ ended **SIGNOFF PASS** with every project measurement passing (record
 `runs/closing_r18.rst`, excerpts `runs/final/`, picture `runs/routed.png`).
 The table under Targets and results gives release 1.7's figures.
 
-## Release 1.8 (in preparation): runs R22 and R24
+## Release 1.8 (in preparation): run R25
 
 The tree now holds the changes after release 1.7 in `rtl/`, `tb/` and
 `constraints/` (design plan, sections Changes after release 1.7 and RTL
@@ -47,58 +47,45 @@ other four failed alone on the RTL without theirs.
 The chip is laid out from this RTL by the project's flow, not as an ECO:
 ECO 1 on release 1.7's database (`runs/eco1.rst`) is kept in `eco/`
 outside the build and CI, and its scripts and patches run at commit 1cdb7d7
-(`eco/README.rst`). The first layout, run R20 (`runs/closing_r20.rst`),
-missed setup at slow by 0.374 ns on a string of 44 repair buffers; the
-route repair stage now takes such strings out. Run R22
-(`runs/closing_r22.rst`, picture `runs/routed_r22.png`) laid out the RTL
-before the resequencer's full-table change (commit 0ff29ee, sign-off at
-edf999c): its sign-off S22 ended **SIGNOFF PASS** (29 groups passed), and
-two of the project's own measurements failed on it, utilisation 53.83 %
-against 52.5 to 53.5 % and func setup at slow with the metal fill grounded,
--0.028 ns.
+(`eco/README.rst`).
 
-Run R24 (`runs/closing_r24.rst`, picture `runs/routed_r24.png`) lays out
-the RTL of now, with the resequencer change, and a core grown to 2169.60 x
-2169.72 um by a narrower core ring and 31 um between pads and core: `make
-gds THREADS=8 ROUTE_THREADS=12` on a fresh clone of commit 328977b, then
-`make signoff THREADS=8 ROUTE_THREADS=12 JOBS=12` in the same clone at
-commit 5ac8d24, which adds the bench case and changes documents only. R24
-is a development run, not the release run. Its sign-off S24 fails setup at
-slow: -0.774 ns, 123 endpoints, from the slot timer's flush register into
-the transmit fetch's cell number registers (pending row
-`beaumaris:slack:setup/func/slow_1p08V_125C`); typical and fast meet it.
+The transmit fetch's dequeue is timed from registers alone (design plan,
+sections Ingress dequeue and RTL freeze): the turn and its queue are found
+without the transmit flush, which stops a dequeue only at the select, each
+link's head queue is decoded beside the turn and the queue manager reads the
+head through the decoded queue, and the calendar holds each grant FIFO's
+head in a register. No port sees a difference; the assertions
+`dequeue_decoded` and `head_is_entry` check the equivalence in every bench
+run.
 
-Two causes are open against R24. The transmit fetch's dequeue decision (the
-slot-order mend) lies on paths of about 8.8 ns of logic from the slot
-timer's flush register into the fetch's cell number registers; R22 met them
-with 0.039 ns to spare, and R24 misses them (above). And at R24's core the
-last TopMetal2 strap ran 4.02 um from the core ring's inner line, under
-TM2.bR's 5 um; commit 3f5e6d7 starts the TopMetal2 straps 2 um lower, which
-keeps 6.02 um on the same core, and the flow's floorplan check in `make
-test` passes with it, but no layout of that flow has been routed.
+Run R25 (`runs/closing_r25.rst`) is `make signoff THREADS=8 ROUTE_THREADS=12
+JOBS=12` on a fresh clone of commit b22229b with an empty `build/`: the
+flow to GDS, the sign-off S25, the project's measurements, the pad list and
+the views. The flow took 189 minutes. Sign-off S25 ended:
 
-Status: **release 1.8 is not signed off.** No layout of the RTL and flow of
-now has passed sign-off, and no release run was made.
+    SIGNOFF FAIL beaumaris (not signed off): 27 passed; failed: drc, slack; not applicable: frozen, rebuilt, levels, faults, record
 
-S24's other groups: LVS, routing, antenna, electrical, crossings, equiv,
-rtl, bench, gatesim (on the synthesised and final netlists), coverage (lines
-and branches over 97 %), mutants (26 of 30, control 15 of 20), power and
-IR pass; DRC fails on one TM2.bR marker, the strap above, and S24 ends
-**SIGNOFF FAIL** (27 groups passed; drc and slack failed). The project's measurements on S24's parasitics
-(`runs/closing_r24.rst`): `clk_core` insertion 3.145 / 1.977 / 1.326 ns
-and skew 0.433 / 0.274 / 0.191 ns (slow, typical, fast), hold buffers
-2.79 % of cell area, utilisation 53.16 %, current density at 0.26 of the
-limit (on the measurement's own grid analysis, run before S24 had written
-its IR folder), scan flush on eight chains and the shift and reset-synchroniser
-false path proofs pass; TM2.bR fails (one fault, above).
-The fill, soft reset assertion and reset case measurements, the pad list
-and the views were not read for R24: they had not ended when this was
-written and were stopped.
+Both failed items are the pending rows that S24 left, for setup at slow and
+for TM2.bR: S25 reports that nothing fails under either and asks for the row
+to go. The rows are now removed, so the same sign-off on R25 is expected to
+pass, but it was not run again. S25's figures (`runs/signoff.csv`, recorded
+by S25): func setup +0.115 ns slow, +2.595 typical, +3.421 fast; func hold
++0.125 / +0.150 / +0.064 ns; shift setup +1.555 ns, hold +0.064 ns; LVS 26
+of 26, DRC no marker outside the pending row, IR drop 0.77 % (9.297 mV),
+power 232.31 mW (143.00 mW in the pads); 55,853 cells after synthesis,
+51,583 logic and 73,517 placed, 1,379,252 um2 of cells, `utilisation_pct`
+53.32; coverage lines 98.24 %, branches 97.32 %; mutants 26 of 30, control
+15 of 20; bench 22 of 22.
+
+Status: **release 1.8 is not signed off.** S25's verdict is SIGNOFF FAIL,
+on the two stale pending rows only. The project's measurements, the pad
+list and the views on R25 had not been read when this was written
+(`runs/closing_r25.rst`).
 
 ## Targets and results
 
-This table is release 1.7's (run R18, sign-off S18); runs R22's and R24's figures are in
-the section above and in `runs/closing_r22.rst` and `runs/closing_r24.rst`. Targets are the
+This table is release 1.7's (run R18, sign-off S18); run R24's figures are in
+`runs/closing_r24.rst`. Targets are the
 specification's. Timing is the sign-off command's, on the
 extracted layout with 5 % OCV and the specification's uncertainty, one corner
 at a time: slow 1.08 V 125 C (maximum RC), typical, fast 1.32 V -40 C
@@ -155,78 +142,12 @@ as ECO 1, patches on release 1.7's database, and are now in `rtl/`. The design
 plan, section RTL freeze, lists every change made since, with its reason and
 the run or test that showed it.
 
-## Closed and open
+## Open
 
-Closed in R22 against R20 (`runs/closing_r22.rst`):
-
-- Setup at slow, func: -0.374 ns in S20, +0.039 ns in S22. The failing
-  path ran from the host receive queue's read pointer through a string of
-  44 single-load repair buffers into the segmenter; the route repair stage
-  now takes out runs of eight or more such buffers on failing paths before
-  its repairs (79 buffers in 3 strings in R22).
-- The bench run `dr03` now waits for STATUS[4:1] after its time load, since
-  the load restarts the slots and the chip's receivers hunt for the framing
-  again (link 2 locked 29 us after it, and a frame sent earlier was lost).
-  The late stamp seen with that wait was the bench's: frames 16 and 20 are
-  identical one-byte frames of one flow, their cells left in one slot on
-  links 1 and 3, and the bench took the first it checked for the first
-  frame sent. Among identical one-cell frames it now takes the first sent
-  whose stamp window holds the cell's stamp. The run passes at seeds 1, 3,
-  5, 6 and 7.
-- `make isolation-check` passes again and is back in `make test` and CI:
-  the run `reset_soft` has 36 core soft reset steps in place of 12, and the
-  checker sees the segmenter request the flow table in 4 cycles with
-  CONTROL[0] set (none granted). The segmenter's requests keep no fixed
-  phase to the host clock, since its cell writes wait behind the transmit
-  fetch, so the twelve steps had missed them all.
-
-Closed in R18 against R17:
-
-- Soft reset assertion at the SRAMs (the pending row
-  `reset_assert_one_period`, now removed): at slow in R17 the core soft
-  reset's clear reached `rbank_ram1`'s enable pins 1.478 ns after the next
-  edge's setup. Cause: the enable register's output passed two hold delay
-  cells; the second drove `A_MEN` and joined the pin-edge fence, the first
-  drove only the second, joined no fence, and was placed 240 um away beyond
-  the fence, so the enable register and that cell each drove a long
-  wire. Fix in the flow (`runs/closing_r18.rst`): a cell whose loads lie in
-  one fence and include a member of a string towards an SRAM pin joins the
-  fence, in passes until none joins, and a step of the eco and route repair
-  stages sizes the weak drivers of the asserting path to the SRAM enables
-  (timed with the clear arcs on). R18: +1.264 ns at `rbank_ram1` and at
-  worst, every event and corner passes. Attempts on this check: the
-  isolation change on R16's layout, the same change with the new clock tree
-  in R17 (missed), and this change in R18 (met).
-- F17 ran apart from S17: S18 ran the bench of 71baa7a in the whole
-  sign-off, `gatesim` included.
-
-Held in R18: the soft reset isolation and the clock tree of R17
-(`runs/closing_r17.rst`), the metal fill kept clear of clock and late nets
-(R14, `runs/fill_kept_clear.rst`), mutant 15 (R13), the electrical fixes of
-R11 (`runs/closing_r11.rst`), the calendar pause fix and the Liberty pairs of
-R10 (`runs/closing_r10.rst`) and the setup, clock-pin slew, SRAM pin slew,
-NW.b and Liberty `rst_n` fixes of R9 (`runs/closing_r9.rst`). `make
-xcheck`, `make iqm-check` and `make isolation-check` passed on release 1.7.
-
-Open:
-
-- Setup at slow in R24: -0.774 ns in S24 on paths of about 8.8 ns of logic
-  from `u_core.u_slot_timer.u_flush_sync.q` through the transmit fetch's
-  slot-order dequeue decision and the ingress queue manager's head lookup
-  into `u_core.u_txfetch.cell_id` (pending row
-  `beaumaris:slack:setup/func/slow_1p08V_125C`). R22 met the same logic
-  with 0.039 ns to spare; the eco stage put a string of repair buffers on
-  it, and the route repair stage, which took the string out, could not
-  buffer the nets again on wire-load estimates (`runs/closing_r24.rst`).
-- R24's last TopMetal2 strap runs 4.02 um from the core ring's inner line
-  (TM2.bR asks 5 um). The flow of commit 3f5e6d7 keeps 6.02 um on the same
-  core and passes the floorplan check of `make test`; no layout of it has
-  been routed.
-- Utilisation: 53.16 % in R24 (53.83 % in R22, whose pending row is
-  gone).
-- The fill grounded in the extraction was measured on R22 (func setup at
-  slow -0.028 ns at `u_core.u_spi.read_data[5]`, +0.173 ns without fill;
-  pending row `measure-fill`), not on R24.
+- No layout of the RTL and flow of now has ended its sign-off (run R25
+  above). The rows of `signoff/pending` are S24's and R22's misses: setup
+  at slow -0.774 ns on the dequeue path, one TM2.bR marker, and func setup
+  at slow -0.028 ns with the metal fill grounded, measured on R22 only.
 - Control mutant 90 (the isolation term of the flow-table arbiter's
   segmenter grant) survives the sign-off's mutant runs, inside the bar
   (control 15 of 20 in S24): they see only the ports, where its one extra access
