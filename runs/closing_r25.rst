@@ -57,10 +57,24 @@ power 232.31 mW at typical (143.00 mW in the pads); coverage lines 98.24 %,
 branches 97.32 %; mutants 26 of 30 (survivors 5, 8, 9, 23), control 15 of
 20 (survivors 90, 92, 99, 106, 108).
 
+Measurements
+============
+
+``make measure`` and ``make measure-reset-cases`` on S25's parasitics, run
+by ``make signoff``: every item passes. ``clk_core`` insertion 3.295 /
+2.083 / 1.394 ns and skew 0.504 / 0.330 / 0.232 ns (slow, typical, fast),
+hold buffers 2.901 % of cell area, utilisation 53.32 %, current density
+0.3859 of the limit (Metal1), TM2.bR 0 faults, func setup at slow 0.115 ns
+unfilled and 0.092 ns with the fill grounded (worst of all modes and
+corners with the fill: +0.066 ns, shift hold at fast), scan flush on eight
+chains of 1,445 flops, shift false path proof 0 unproved, reset
+synchroniser false path 0 faults, soft reset assertion 12 of 12 at each
+corner, the calendar RAM and transmit side reset checks at each corner.
+``make pad-list``: 0 differences.
+
 Not read
 ========
 
-The project's measurements (``make measure``, ``make
-measure-reset-cases``), the pad list and the views, which ``make signoff``
-runs after the sign-off, had not been read when this record was written.
+The views (``make views``) had not ended when this record was written.
 Setup at slow has 0.115 ns of margin; which path holds it was not read.
+The sign-off was not run again with the stale rows removed.

@@ -77,10 +77,22 @@ power 232.31 mW (143.00 mW in the pads); 55,853 cells after synthesis,
 53.32; coverage lines 98.24 %, branches 97.32 %; mutants 26 of 30, control
 15 of 20; bench 22 of 22.
 
+The project's measurements on S25's parasitics, run by the same `make
+signoff`, all pass: `clk_core` insertion 3.295 / 2.083 / 1.394 ns and skew
+0.504 / 0.330 / 0.232 ns (slow, typical, fast), hold buffers 2.90 % of cell
+area, utilisation 53.32 % (band 52.5 to 53.5 %), current density at 0.386
+of the limit (Metal1), TM2.bR 0 faults, func setup at slow +0.092 ns with
+the metal fill grounded (+0.115 ns without), scan flush on eight chains of
+1,445 flops, the shift and reset-synchroniser false path proofs, the soft
+reset assertion at every corner (36 of 36) and `make measure-reset-cases`
+(calendar RAMs and transmit side, every corner); the pad list has no
+difference against the final DEF. The views had not ended when this was
+written.
+
 Status: **release 1.8 is not signed off.** S25's verdict is SIGNOFF FAIL,
-on the two stale pending rows only. The project's measurements, the pad
-list and the views on R25 had not been read when this was written
-(`runs/closing_r25.rst`).
+on the two stale pending rows only; with them and the two measurement rows
+removed, `signoff/pending` is empty, and the sign-off was not run again on
+R25 (`runs/closing_r25.rst`).
 
 ## Targets and results
 
@@ -144,10 +156,10 @@ the run or test that showed it.
 
 ## Open
 
-- No layout of the RTL and flow of now has ended its sign-off (run R25
-  above). The rows of `signoff/pending` are S24's and R22's misses: setup
-  at slow -0.774 ns on the dequeue path, one TM2.bR marker, and func setup
-  at slow -0.028 ns with the metal fill grounded, measured on R22 only.
+- S25, the sign-off of run R25, ended SIGNOFF FAIL on two stale pending
+  rows, which are now removed; no sign-off of R25 has run with them gone.
+- Setup at slow has 0.115 ns of margin in S25 (0.092 ns with the fill
+  grounded); which path holds it was not read.
 - Control mutant 90 (the isolation term of the flow-table arbiter's
   segmenter grant) survives the sign-off's mutant runs, inside the bar
   (control 15 of 20 in S24): they see only the ports, where its one extra access
