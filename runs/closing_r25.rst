@@ -25,6 +25,9 @@ Commands and times
 Flow
 ====
 
+Picture: ``runs/routed_r25.png`` (``make -f flow/Makefile routed-picture`` on R25's final DEF).
+
+
 * 55,874 cells after synthesis (946,088 um2); floorplan estimate of
   utilisation 54.32 %.
 * Eco stage: setup at slow -1.063 ns before its repair, -0.876 ns after

@@ -676,7 +676,7 @@ recorded under "T2: the NW.b marker of S7", T3 in ``closing_r10.rst``, V1 in the
 ``mutant_probes.rst``, R12 in ``trial_r12.rst``, and the metal fill's effect on R11's layout in
 ``fill_effect.rst`` (``make measure-fill``, with ``fill_effect.txt``).
 The placed picture of P4 is ``placed.png``, the routed picture of R18
-``routed.png``, R20's ``routed_r20.png`` and R22's ``routed_r22.png`` and R24's ``routed_r24.png`` (R17's stands at commit b58965d, and R11's, whose final DEF R13 and R14 repeat byte for byte,
+``routed.png``, R20's ``routed_r20.png`` and R22's ``routed_r22.png`` R24's ``routed_r24.png`` and R25's ``routed_r25.png`` (R17's stands at commit b58965d, and R11's, whose final DEF R13 and R14 repeat byte for byte,
 at commit ca55a54); report excerpts are in ``placed_timing.txt``,
 ``placed_area.txt``, ``signoff_first.txt``, ``routed_second.txt``,
 ``signoff_second.txt`` and ``signoff_third.txt``.

@@ -58,7 +58,7 @@ head in a register. No port sees a difference; the assertions
 `dequeue_decoded` and `head_is_entry` check the equivalence in every bench
 run.
 
-Run R25 (`runs/closing_r25.rst`) is `make signoff THREADS=8 ROUTE_THREADS=12
+Run R25 (`runs/closing_r25.rst`, picture `runs/routed_r25.png`) is `make signoff THREADS=8 ROUTE_THREADS=12
 JOBS=12` on a fresh clone of commit b22229b with an empty `build/`: the
 flow to GDS, the sign-off S25, the project's measurements, the pad list and
 the views. The flow took 189 minutes. Sign-off S25 ended:
