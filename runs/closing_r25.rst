@@ -78,6 +78,6 @@ corner, the calendar RAM and transmit side reset checks at each corner.
 Not read
 ========
 
-The views (``make views``) had not ended when this record was written.
+The views (``make views``) pass their read-back checks; make signoff ended with status 1, from the sign-off verdict.
 Setup at slow has 0.115 ns of margin; which path holds it was not read.
 The sign-off was not run again with the stale rows removed.

@@ -86,7 +86,7 @@ the metal fill grounded (+0.115 ns without), scan flush on eight chains of
 1,445 flops, the shift and reset-synchroniser false path proofs, the soft
 reset assertion at every corner (36 of 36) and `make measure-reset-cases`
 (calendar RAMs and transmit side, every corner); the pad list has no
-difference against the final DEF. The views had not ended when this was
+difference against the final DEF, and the views pass their read-back checks.
 written.
 
 Status: **release 1.8 is not signed off.** S25's verdict is SIGNOFF FAIL,
