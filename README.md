@@ -87,7 +87,6 @@ the metal fill grounded (+0.115 ns without), scan flush on eight chains of
 reset assertion at every corner (36 of 36) and `make measure-reset-cases`
 (calendar RAMs and transmit side, every corner); the pad list has no
 difference against the final DEF, and the views pass their read-back checks.
-written.
 
 Status: **release 1.8 is not signed off.** S25's verdict is SIGNOFF FAIL,
 on the two stale pending rows only; with them and the two measurement rows
